@@ -1,0 +1,43 @@
+// Simulation model of the fakeregfile_64x64 two-port register file, with one optional stuck bit.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+  logic [63:0] mem [0:63];
+  logic        stuck_here;
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  always_comb begin
+    stuck_here = riu_sram_fault_pkg::selects(path);
+  end
+
+  // WRITE PORT, BIT MASKED
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT, OLD DATA ON A SAME-CYCLE WRITE
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+      if (stuck_here && int'(raddr_in) == riu_sram_fault_pkg::stuck_word) begin
+        rdata_out[riu_sram_fault_pkg::stuck_bit] <= riu_sram_fault_pkg::stuck_value;
+      end
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+endmodule
