@@ -43,7 +43,7 @@ package riu_pkg;
 
   // BANKS, PENDING TABLE AND QUEUES
   localparam int BANKS = 4;
-  localparam int PENDING_ENTRIES = 32;         // sizing parameter, 16 to 48
+  localparam int PENDING_ENTRIES = 48;         // sizing parameter, 16 to 48
   localparam int WID_W = 6;
   localparam int BANK_QUEUE_DEPTH = 16;
   localparam int MERGE_DEPTH = 4;
