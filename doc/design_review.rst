@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: areas and pin counts against the floorplan, timing budgets,
+clock and power plans, and the design's own hazards. Only faults that could
+be shown with a failing case were kept. The plan was fixed for each one,
+and the Fergus-RIU specification describes the fixed design. The changed
+plan was reviewed again in the same way, which found the six cases S1 to S6.
+
+Testbench runs are named by their ``+test=`` argument, for example the
+``ordering`` run. The models are the message model and the pipeline model
+that ``make model`` checks. Layout items name the run of the flow that shows
+them, and the table says where that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Increments to counters 0 and 1 of one array word, two cycles apart.
+       The second reads the word before the first has written it, and its
+       whole-word write puts back the old counter 0. A page-write hit loses
+       data in the same way.
+     - serious
+     - Forwarding matches the word (bank, index and array) and passes the
+       older operation's whole merged word, from increments and page-write
+       hits alike.
+     - ``ordering`` run, one flit with increments to byte addresses 0x40
+       and 0x48, then polls of both. Pipeline model, which has two counters
+       in one word.
+   * - R2
+     - Increment A fills line L and makes it dirty in its write cycle.
+       Increment B to L + 64 KiB issues two cycles later, reads the tag word
+       before that write, sees L clean and evicts it without a write-back.
+     - serious
+     - The tag word is forwarded like the data, and the victim's state comes
+       from the forwarded word, held in a 34-bit tag register.
+     - ``eviction`` run, increments to L and L + 64 KiB back to back, then a
+       poll of L. Both models check that no increment is lost across an
+       eviction.
+   * - R3
+     - A release reaches a bank in the same cycle as an increment to the same
+       page arrives there. The arrival compare still sees the entry valid,
+       the release clears only queued wait sets, and the increment waits for
+       an entry that is gone. The bank stops, page writes then lack credit,
+       and the unit deadlocks.
+     - serious
+     - The arrival compare is masked with the releases of the same cycle.
+     - Pipeline model, with release and arrival in one step and the property
+       that every wait-set bit names a valid entry. ``pending`` run, which
+       moves an increment's dispatch across the release cycle at each bank
+       and asserts the same property.
+   * - R4
+     - The poll latency table wrote the bank queue straight from the pins,
+       against the rule of a register at every partition pin. Counting that
+       register, the far bank used up the bound before any added station, so
+       the allowance of extra stations broke the 14 cycles.
+     - serious
+     - Table re-derived with the bank input register and without planned
+       spine stations. Every bank answers in 11 cycles, 12 at worst, and at
+       most one station may be added each way.
+     - ``latency`` run, a poll to each bank at both read-slot parities on an
+       idle unit, checked against 14. It is repeated after any station
+       change.
+   * - R5
+     - An increment with return to counter c in slot 0 and a poll of c in
+       slot 1. The poll's response bypassed the forwarding select and
+       returned the old value, although one bank answers in request order.
+     - serious
+     - The response register is loaded through the forwarding select.
+     - ``ordering`` run, with that flit and with a page-write hit followed by
+       a poll of the same counter.
+   * - R6
+     - ``rst_n`` is pulsed in mid-traffic. A late acknowledge of an old write
+       id releases the new page write that reused the id, so increments run
+       before that write is acknowledged. A router that kept its credits can
+       overrun the 64-flit ingress buffer.
+     - serious
+     - ``rst_n`` is the reset of the whole cache group, router port and
+       slices included. The unit also drops and counts flits sent without
+       credit and cache responses that it did not ask for.
+     - ``reset`` run, with a slice model that holds an acknowledge across the
+       reset and a router model that keeps its credits. Both must be dropped
+       and counted.
+   * - R7
+     - The tag array's read data fed only the tag compare, so the tag arrays
+       (result bits 12, 17, 22 and 27) had no capture register to compare
+       in. Comparing in the data register would put test logic on the
+       single-cycle read path and test the data arrays one at a time, in
+       about 25,600 cycles.
+     - serious
+     - The data arrays compare in the 512-bit write-back buffer, all four at
+       once, and the tag array in the functional 34-bit tag register.
+     - ``stuck`` run, one stuck bit in each of the 28 macro models in turn,
+       which must set exactly that macro's result bit. ``mbist`` run for the
+       cycle count.
+   * - R8
+     - A bank of 136 x 108 um leaves bands of 24 um in all beside an 84 um
+       macro row, about 3,300 um\ :sup:`2` for cells that need about
+       7,600 um\ :sup:`2`. The plan also gave two utilization figures that
+       disagreed (47% and 69%).
+     - serious
+     - Utilization is counted as sign-off counts it (cells, taps and macros
+       over core). The bank is about 156 x 120 um, at most 1.3:1, and the die
+       is derived from it.
+     - The bank's floorplan and global placement, with band density and
+       overflow, and the floorplan check in CI for utilization. Not yet
+       made.
+   * - R9
+     - The spine was sized at 35 um for 700 wires with no margin and left out
+       the banks' scan chains, the MBIST bus and the credits. Counted from
+       the port lists, about 910 wires cross its west end.
+     - serious
+     - The spine height is derived from the counted nets with 30% margin.
+     - The top's global route with the bank abstracts and every scan and
+       MBIST port connected, reporting M4 and M6 overflow at the spine's
+       west end. Not yet made.
+   * - R10
+     - The plan split the 2% IR-drop limit as 1.4% for the top and 0.6% for
+       each partition. Most of the drop is in the top's M8 and M9 under the
+       macro power, so the top had the smaller share of the margin.
+     - serious
+     - Split 1.6% for the top and 0.4% for each partition. Pad-sized feed
+       points on M9 at a 50 um pitch for each rail, and M8 and M9 straps
+       widened over the fabric partition and the macro rows.
+     - Sign-off's IR-drop check of the bank, the fabric partition and the
+       top with the stated macro power. Not yet made.
+   * - R11
+     - The credit loop of a bank is 8 cycles, and a stream of consecutive
+       counters sends eight requests to one bank in four cycles. A queue
+       shallower than the loop stalls the dispatch below two increments per
+       cycle.
+     - minor
+     - The bank queue holds 16 entries, derived from the credit loop.
+     - ``workload`` run with a consecutive-counter stream, measuring two
+       increments per cycle.
+   * - R12
+     - March C- leaves its last background in the arrays. After a
+       checkerboard pass about half of the tag words look valid, and a poll
+       hits on pattern data.
+     - minor
+     - Each bank writes every tag word invalid after a run, before it takes
+       requests.
+     - ``mbist`` run, with a poll after the run that must miss and fetch its
+       line.
+   * - S1
+     - With the fabric partition as a full-height strip at the west edge,
+       the clock, reset, scan, ``test_mode`` and BIST pins on that edge
+       cannot reach the top logic. The top cannot cross a partition below M7,
+       and M7 runs north to south.
+     - serious
+     - The fabric partition is shortened, and a corridor owned by the top is
+       kept at the die's south-west for these pins.
+     - The top's floorplan and pin placement with the floorplan check in CI
+       (pin sides), and the top's global route. Not yet made.
+   * - S2
+     - ``bist_start`` raised while traffic runs starts a run that overwrites
+       the counter lines, so dirty counters are lost. Each bank then returns
+       its initial credits a second time, and the dispatch counts more room
+       than a queue has.
+     - serious
+     - ``bist_start`` is sampled once, 8 cycles after reset, before any
+       credit. No partition returns a credit during a run, and the initial
+       credits are returned exactly once after each reset.
+     - ``mbist`` run, in which ``bist_start`` changes during traffic with no
+       effect and exactly 64 link credits follow the run. ``reset`` run.
+   * - S3
+     - The protocol model held one page of two lines, and no two of its
+       addresses shared a line index. No line was ever evicted, so the
+       property that no increment is lost across an eviction was never
+       exercised.
+     - serious
+     - A second page whose lines share the first page's indices. The
+       pipeline re-issues an operation after its fill, so every address
+       match is computed again after a miss.
+     - ``make model``, message model and pipeline model with the second
+       page. ``eviction`` run.
+   * - S4
+     - The router and the slices leave reset with the unit and may return
+       their first credits in the next cycles, while the unit's credit
+       counters are still held by its two reset registers. The credits are
+       lost, and a bank can wait for ever for a cache credit.
+     - serious
+     - The minimum reset is 8 cycles, and a partner returns its first credit
+       no earlier than the 8th edge after ``rst_n`` is sampled high.
+     - ``reset`` run, with resets of exactly 8 cycles alone and in
+       mid-traffic and partners that return their first credit at the 8th
+       edge. ``random`` runs with seeds 1 and 2.
+   * - S5
+     - The requirements ask for valid and ready with credits on the link,
+       but the plan had no ready signal. The unit could not refuse a flit
+       while in reset, and the router could not hold a flit on the link out.
+     - serious
+     - ``fab_in_ready`` and ``fab_out_ready`` are added. ``fab_in_ready`` is
+       low in reset and until the first credit. The unit holds a flit on the
+       link out until ``fab_out_ready`` is high.
+     - ``backpressure`` run, with ``fab_out_ready`` low for long stretches.
+       ``reset`` run, in which no flit is taken while ``fab_in_ready`` is
+       low.
+   * - S6
+     - The top's early IR run had only its own grid, with no current drawn
+       by the partitions. Its power density of 1.6 to 2 W/mm\ :sup:`2` is
+       also below the 2.8 W/mm\ :sup:`2` of a bank's macro row (18 mW in
+       about 76 x 84 um).
+     - serious
+     - The top's IR analysis includes the partitions' load, their SRAM power
+       at the macro rows and their logic power.
+     - The top's IR-drop run with the partition load. Not yet made.

@@ -1,0 +1,14 @@
+Fergus-RIU documents
+====================
+
+The documents of the unit are:
+
+* Fergus-RIU specification: the design, its floorplan and clocking, and the
+  derivation of its sizes and budgets.
+* Interface: what is seen at the top ports and in the configuration
+  registers, with the ordering rules, enough to verify the unit from.
+* Integration notes: what the chip must provide around the unit.
+* Design review: the faults found in the plan, their fixes and the runs that
+  cover them.
+* MBIST connection map: the macros, their result bits and their compare
+  registers.
