@@ -1,0 +1,33 @@
+LEVELS := riu_bank riu_fabric riu_top
+
+# DESIGN FILES
+# Source lists come from designs/LEVEL.json, with their patterns expanded in order.
+design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(match for name in json.load(open(sys.argv[1]))["files"] for match in (sorted(glob.glob(name)) or [name])))' designs/$(1).json)
+
+.PHONY: all
+all: synth
+
+include tools/tools.mk
+include model/model.mk
+include flow/flow.mk
+
+# EARLY SIGN-OFF
+# Constraints of every level against its limits: the bank on its placed DEF, the others on their netlists.
+EARLY_riu_bank ?= build/riu_bank/3_place.def
+EARLY_riu_fabric ?= build/riu_fabric/1_synth.v
+EARLY_riu_top ?= build/riu_top/1_synth.v
+
+define early_level
+.PHONY: early-$(1)
+early-$(1): $$(EARLY_$(1))
+	signoff run signoff/$(1).toml -j 4 --early $$(EARLY_$(1)) --out build/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+.PHONY: early
+early: $(addprefix early-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	.ci/run
