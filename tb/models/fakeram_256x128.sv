@@ -9,18 +9,22 @@ module fakeram_256x128 (
 );
   logic [128-1:0] mem [0:256-1];
   logic          stuck_here;
+  int            seen_generation = -1;
+  bit            seen_enable = 1'b0;
   string         path;
 
   initial begin
     path = $sformatf("%m");
   end
 
-  always_comb begin
-    stuck_here = riu_sram_fault_pkg::selects(path);
-  end
-
   // READ BEFORE WRITE
-  always_ff @(posedge clk) begin
+  // The selection is a string search, so it is redone only when the fault settings change.
+  always @(posedge clk) begin
+    if (seen_generation != riu_sram_fault_pkg::generation || seen_enable != riu_sram_fault_pkg::stuck_enable) begin
+      seen_generation = riu_sram_fault_pkg::generation;
+      seen_enable = riu_sram_fault_pkg::stuck_enable;
+      stuck_here = riu_sram_fault_pkg::selects(path);
+    end
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (stuck_here && int'(addr_in) == riu_sram_fault_pkg::stuck_word) begin

@@ -12,14 +12,12 @@ module fakeregfile_64x64 (
 );
   logic [63:0] mem [0:63];
   logic        stuck_here;
+  int          seen_generation = -1;
+  bit          seen_enable = 1'b0;
   string       path;
 
   initial begin
     path = $sformatf("%m");
-  end
-
-  always_comb begin
-    stuck_here = riu_sram_fault_pkg::selects(path);
   end
 
   // WRITE PORT, BIT MASKED
@@ -30,7 +28,13 @@ module fakeregfile_64x64 (
   end
 
   // READ PORT, OLD DATA ON A SAME-CYCLE WRITE
-  always_ff @(posedge rclk) begin
+  // The selection is a string search, so it is redone only when the fault settings change.
+  always @(posedge rclk) begin
+    if (seen_generation != riu_sram_fault_pkg::generation || seen_enable != riu_sram_fault_pkg::stuck_enable) begin
+      seen_generation = riu_sram_fault_pkg::generation;
+      seen_enable = riu_sram_fault_pkg::stuck_enable;
+      stuck_here = riu_sram_fault_pkg::selects(path);
+    end
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
       if (stuck_here && int'(raddr_in) == riu_sram_fault_pkg::stuck_word) begin

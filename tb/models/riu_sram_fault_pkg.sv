@@ -7,6 +7,7 @@ package riu_sram_fault_pkg;
   int    stuck_word = 0;
   int    stuck_bit = 0;
   bit    stuck_value = 1'b0;
+  int    generation = 0;                       // advanced by inject and clear
 
   function automatic bit contains(string text, string part);
     if (part.len() == 0) return 1'b1;
@@ -18,6 +19,21 @@ package riu_sram_fault_pkg;
 
   function automatic bit selects(string path);
     return stuck_enable && contains(path, stuck_scope) && contains(path, stuck_name);
+  endfunction
+
+  function automatic void inject(string scope, string name, int word, int bit_index, bit level);
+    stuck_scope = scope;
+    stuck_name = name;
+    stuck_word = word;
+    stuck_bit = bit_index;
+    stuck_value = level;
+    stuck_enable = 1'b1;
+    generation++;
+  endfunction
+
+  function automatic void clear();
+    stuck_enable = 1'b0;
+    generation++;
   endfunction
 
 endpackage

@@ -1,0 +1,1205 @@
+module riu_tb;
+  import riu_pkg::*;
+  import riu_ref_pkg::*;
+  import riu_bench_pkg::*;
+
+  // CLOCK
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // UNIT PORTS
+  logic                    rst_n = 1'b0;
+  logic                    fab_in_valid;
+  logic [FLIT_W-1:0]       fab_in_flit;
+  logic                    fab_in_ready;
+  logic                    fab_in_credit;
+  logic                    fab_out_valid;
+  logic [FLIT_W-1:0]       fab_out_flit;
+  logic                    fab_out_ready;
+  logic                    fab_out_credit;
+  logic [BANKS-1:0]        cache_req_valid;
+  logic [1:0]              cache_req_op [BANKS];
+  logic [ADDR_W-1:0]       cache_req_addr [BANKS];
+  logic [WID_W-1:0]        cache_req_id [BANKS];
+  logic [1:0]              cache_req_beat [BANKS];
+  logic [CACHE_DATA_W-1:0] cache_req_data [BANKS];
+  logic [BANKS-1:0]        cache_req_credit;
+  logic [BANKS-1:0]        cache_rsp_valid;
+  logic [1:0]              cache_rsp_op [BANKS];
+  logic [WID_W-1:0]        cache_rsp_id [BANKS];
+  logic [1:0]              cache_rsp_beat [BANKS];
+  logic [CACHE_DATA_W-1:0] cache_rsp_data [BANKS];
+  logic                    scan_en = 1'b0;
+  logic                    test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0]  scan_in = '0;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+  logic                    bist_start = 1'b0;
+  logic                    bist_done;
+  logic                    bist_fail;
+
+  riu_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fab_in_valid      (fab_in_valid),
+    .fab_in_flit       (fab_in_flit),
+    .fab_in_ready      (fab_in_ready),
+    .fab_in_credit     (fab_in_credit),
+    .fab_out_valid     (fab_out_valid),
+    .fab_out_flit      (fab_out_flit),
+    .fab_out_ready     (fab_out_ready),
+    .fab_out_credit    (fab_out_credit),
+    .cache0_req_valid  (cache_req_valid[0]),
+    .cache0_req_op     (cache_req_op[0]),
+    .cache0_req_addr   (cache_req_addr[0]),
+    .cache0_req_id     (cache_req_id[0]),
+    .cache0_req_beat   (cache_req_beat[0]),
+    .cache0_req_data   (cache_req_data[0]),
+    .cache0_req_credit (cache_req_credit[0]),
+    .cache0_rsp_valid  (cache_rsp_valid[0]),
+    .cache0_rsp_op     (cache_rsp_op[0]),
+    .cache0_rsp_id     (cache_rsp_id[0]),
+    .cache0_rsp_beat   (cache_rsp_beat[0]),
+    .cache0_rsp_data   (cache_rsp_data[0]),
+    .cache1_req_valid  (cache_req_valid[1]),
+    .cache1_req_op     (cache_req_op[1]),
+    .cache1_req_addr   (cache_req_addr[1]),
+    .cache1_req_id     (cache_req_id[1]),
+    .cache1_req_beat   (cache_req_beat[1]),
+    .cache1_req_data   (cache_req_data[1]),
+    .cache1_req_credit (cache_req_credit[1]),
+    .cache1_rsp_valid  (cache_rsp_valid[1]),
+    .cache1_rsp_op     (cache_rsp_op[1]),
+    .cache1_rsp_id     (cache_rsp_id[1]),
+    .cache1_rsp_beat   (cache_rsp_beat[1]),
+    .cache1_rsp_data   (cache_rsp_data[1]),
+    .cache2_req_valid  (cache_req_valid[2]),
+    .cache2_req_op     (cache_req_op[2]),
+    .cache2_req_addr   (cache_req_addr[2]),
+    .cache2_req_id     (cache_req_id[2]),
+    .cache2_req_beat   (cache_req_beat[2]),
+    .cache2_req_data   (cache_req_data[2]),
+    .cache2_req_credit (cache_req_credit[2]),
+    .cache2_rsp_valid  (cache_rsp_valid[2]),
+    .cache2_rsp_op     (cache_rsp_op[2]),
+    .cache2_rsp_id     (cache_rsp_id[2]),
+    .cache2_rsp_beat   (cache_rsp_beat[2]),
+    .cache2_rsp_data   (cache_rsp_data[2]),
+    .cache3_req_valid  (cache_req_valid[3]),
+    .cache3_req_op     (cache_req_op[3]),
+    .cache3_req_addr   (cache_req_addr[3]),
+    .cache3_req_id     (cache_req_id[3]),
+    .cache3_req_beat   (cache_req_beat[3]),
+    .cache3_req_data   (cache_req_data[3]),
+    .cache3_req_credit (cache_req_credit[3]),
+    .cache3_rsp_valid  (cache_rsp_valid[3]),
+    .cache3_rsp_op     (cache_rsp_op[3]),
+    .cache3_rsp_id     (cache_rsp_id[3]),
+    .cache3_rsp_beat   (cache_rsp_beat[3]),
+    .cache3_rsp_data   (cache_rsp_data[3]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .bist_start        (bist_start),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail)
+  );
+
+  // PARTNERS
+  riu_router_model u_router (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fab_in_valid   (fab_in_valid),
+    .fab_in_flit    (fab_in_flit),
+    .fab_in_ready   (fab_in_ready),
+    .fab_in_credit  (fab_in_credit),
+    .fab_out_valid  (fab_out_valid),
+    .fab_out_flit   (fab_out_flit),
+    .fab_out_ready  (fab_out_ready),
+    .fab_out_credit (fab_out_credit)
+  );
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_slice
+    riu_slice_model #(.BANK(b)) u_slice (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .req_valid  (cache_req_valid[b]),
+      .req_op     (cache_req_op[b]),
+      .req_addr   (cache_req_addr[b]),
+      .req_id     (cache_req_id[b]),
+      .req_beat   (cache_req_beat[b]),
+      .req_data   (cache_req_data[b]),
+      .req_credit (cache_req_credit[b]),
+      .rsp_valid  (cache_rsp_valid[b]),
+      .rsp_op     (cache_rsp_op[b]),
+      .rsp_id     (cache_rsp_id[b]),
+      .rsp_beat   (cache_rsp_beat[b]),
+      .rsp_data   (cache_rsp_data[b])
+    );
+  end
+
+  // MBIST OUTPUTS AFTER RESET
+  bit bist_requested = 1'b0;
+  int edges_high = 0;
+  bit unknown_reported = 1'b0;
+
+  int edges_low = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      edges_high <= 0;
+      edges_low <= edges_low + 1;
+
+      // Outputs settle to their reset values by the third edge with rst_n low.
+      if (edges_low >= 3 && (fab_in_ready !== 1'b0 || fab_in_credit !== 1'b0 || fab_out_valid !== 1'b0 ||
+                             cache_req_valid !== '0 || bist_done !== 1'b0 || bist_fail !== 1'b0))
+        fail($sformatf("outputs not at their reset values %0d edges into reset: ready %b credit %b out_valid %b cache %b done %b fail %b",
+                       edges_low + 1, fab_in_ready, fab_in_credit, fab_out_valid, cache_req_valid, bist_done, bist_fail));
+    end else begin
+      edges_low <= 0;
+      edges_high <= edges_high + 1;
+      if (edges_high >= 2) begin
+        if (!unknown_reported && (bist_done === 1'bx || bist_fail === 1'bx)) begin
+          fail("bist_done or bist_fail unknown after reset");
+          unknown_reported <= 1'b1;
+        end
+        if (!bist_requested && (bist_done === 1'b1 || bist_fail === 1'b1)) fail("bist_done or bist_fail high with no MBIST run");
+      end
+    end
+  end
+
+  // RUN CONTROL
+  string test = "workload";
+  longint watchdog_cycles = 150000;
+  longint reset_release = 0;                   // index of the edge that first samples rst_n high
+
+  task automatic finish_run();
+    $display("checked %0d responses from %0d flits with %0d increments; cache ports saw %0d fills, %0d write-backs and %0d page writes",
+             responses_seen, flits_accepted, increments_accepted, fills_seen[0] + fills_seen[1] + fills_seen[2] + fills_seen[3],
+             writebacks_seen[0] + writebacks_seen[1] + writebacks_seen[2] + writebacks_seen[3],
+             page_writes_seen[0] + page_writes_seen[1] + page_writes_seen[2] + page_writes_seen[3]);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures in test %s", errors, test);
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  task automatic step(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic assert_reset(bit bist);
+    @(negedge clk);
+    rst_n = 1'b0;
+    bist_start = bist;
+    bist_requested = bist;
+    reset_model();
+    send_queue.delete();
+    mbist_result = '0;
+    mbist_done = 1'b0;
+  endtask
+
+  task automatic release_reset(int length);
+    step(length);
+    rst_n = 1'b1;
+    reset_release = cycle;
+  endtask
+
+  task automatic apply_reset(int length, bit bist);
+    assert_reset(bist);
+    release_reset(length);
+  endtask
+
+  task automatic wait_link(string what);
+    int waited;
+    waited = 0;
+    while (link_credits < 64 && waited < 3000) begin
+      step();
+      waited++;
+    end
+    if (link_credits < 64) begin
+      fail($sformatf("%s: %0d link credits within %0d cycles of reset", what, link_credits, waited));
+      finish_run();
+    end
+    if (!bist_requested && first_credit_cycle > reset_release + 8 + 16)
+      fail($sformatf("%s: first link credit at edge %0d after reset, later than 16 cycles after edge 8", what, first_credit_cycle - reset_release));
+  endtask
+
+  function automatic bit outstanding();
+    return stimulus::outstanding();
+  endfunction
+
+  // Posted requests give no response, so a poll to every bank follows them: each bank answers in
+  // order, and its poll returns only after every earlier request of that bank has been applied.
+  task automatic drain(int limit = 4000, int tail = 20, bit stop = 1'b1);
+    int waited;
+    int first;
+    waited = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        if (posted_since_fence == 0) break;
+        posted_since_fence = 0;
+        for (int b = 0; b < BANKS; b += 2) send(poll(counter_address(32'hFFFF_FF00, 255, b, 7)), poll(counter_address(32'hFFFF_FF00, 255, b + 1, 7)));
+      end
+      while (outstanding() && waited < limit) begin
+        step();
+        waited++;
+      end
+    end
+    if (outstanding()) begin
+      first = -1;
+      foreach (expected[t]) if (first < 0) first = t;
+      if (first >= 0)
+        fail($sformatf("timed out after %0d cycles: %0d responses outstanding, first tag %03h from %s sent at cycle %0d; %0d flits unsent",
+                       waited, expected.size(), first, expected[first].origin, expected[first].sent, send_queue.size()));
+      else
+        fail($sformatf("timed out after %0d cycles: %0d flits unsent, slices busy %b%b%b%b",
+                       waited, send_queue.size(), slice_busy[3], slice_busy[2], slice_busy[1], slice_busy[0]));
+      if (stop) finish_run();
+      expected.delete();
+      send_queue.delete();
+      return;
+    end
+    step(tail);
+    settle();
+  endtask
+
+  task automatic wait_transfers(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (transfers < count && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (transfers < count) begin
+      fail($sformatf("link stalled: %0d of %0d flits sent after %0d cycles", transfers, count, waited));
+      finish_run();
+    end
+  endtask
+
+  // REQUESTS
+  localparam slot_t EMPTY = '0;
+
+  function automatic word_t random_word();
+    return stimulus::random_word();
+  endfunction
+
+  function automatic slot_t inc(address_t address, word_t operand);
+    return stimulus::inc(address, operand);
+  endfunction
+
+  function automatic slot_t inc_ret(address_t address, word_t operand);
+    return stimulus::inc_ret(address, operand);
+  endfunction
+
+  function automatic slot_t poll(address_t address);
+    return stimulus::poll(address);
+  endfunction
+
+  function automatic slot_t page_write(address_t address, word_t data);
+    return stimulus::page_write(address, data);
+  endfunction
+
+  function automatic slot_t cfg_read(int number);
+    return stimulus::cfg_read(number);
+  endfunction
+
+  function automatic slot_t cfg_write(int number, word_t data);
+    return stimulus::cfg_write(number, data);
+  endfunction
+
+  function automatic slot_t unknown_op(int op);
+    return stimulus::unknown_op(op);
+  endfunction
+
+  function automatic void send(slot_t slot0, slot_t slot1 = '0, int gap = 0, longint not_before = 0, bit forced = 1'b0);
+    stimulus::send(slot0, slot1, gap, not_before, forced);
+  endfunction
+
+  task automatic warm(address_t address);
+    send(poll(address));
+    drain(2000, 2);
+  endtask
+
+  task automatic wait_bist_done(int limit, output longint done_edge, output bit seen);
+    int waited;
+    waited = 0;
+    seen = 1'b0;
+    while (waited < limit) begin
+      step();
+      waited++;
+      if (bist_done === 1'b1) begin
+        seen = 1'b1;
+        break;
+      end
+    end
+    done_edge = cycle;
+  endtask
+
+  // Link errors need a unit whose credits are all out, so that its count is certainly zero.
+  task automatic overrun(int count, address_t address);
+    int waited;
+    send_t entry;
+    withhold_credits = 1'b1;
+    waited = 0;
+    while (!(true_credits == 0 && quiet >= 32 && send_queue.size() > 0) && waited < 10000) begin
+      if (send_queue.size() < 4) send(poll(address), poll(address + 45'd1));
+      step();
+      waited++;
+    end
+    if (waited >= 10000) begin
+      fail("could not fill the unit to overrun the link");
+      finish_run();
+    end
+    for (int i = 0; i < count; i++) begin
+      entry.flit = {poll(address), poll(address)};
+      entry.forced = 1'b1;
+      entry.gap = 0;
+      entry.not_before = 0;
+      send_queue.push_front(entry);
+    end
+    while (send_queue.size() > 0 && send_queue[0].forced) step();
+    step(4);
+    withhold_credits = 1'b0;
+  endtask
+
+  task automatic check_error_registers();
+    send(cfg_read(4), cfg_read(5));
+    send(cfg_read(8), cfg_read(9));
+    send(cfg_read(10), cfg_read(11));
+    drain();
+  endtask
+
+  // RANDOM TRAFFIC
+  function automatic address_t random_address();
+    int unsigned line_tag;
+    line_tag = ($urandom % 100 < 70) ? 32'h10 : 32'h11 + ($urandom % 2);
+    return counter_address(line_tag, $urandom % 8, $urandom % 4, $urandom % 8);
+  endfunction
+
+  function automatic slot_t random_slot();
+    int pick;
+    int registers[6] = '{0, 1, 2, 3, 6, 8'h40};
+    pick = $urandom % 100;
+    if (pick < 30) return inc(random_address(), 64'($urandom % 4096));
+    if (pick < 45) return inc_ret(random_address(), random_word());
+    if (pick < 55) return page_write(random_address(), random_word());
+    if (pick < 78) return poll(random_address());
+    if (pick < 84) return cfg_read(registers[$urandom % 6]);
+    if (pick < 87) return cfg_write(registers[$urandom % 6], random_word() & ~64'd1);
+    if (pick < 93) return unknown_op(7 + $urandom % 9);
+    return EMPTY;
+  endfunction
+
+  task automatic random_traffic(int flits);
+    for (int f = 0; f < flits; f++) begin
+      while (send_queue.size() >= 64) step();
+      send(random_slot(), random_slot(), ($urandom % 100 < 10) ? int'($urandom % 6) : 0);
+    end
+  endtask
+
+  task automatic poll_touched();
+    address_t touched[$];
+    foreach (counters[a]) touched.push_back(a);
+    for (int i = 0; i < touched.size(); i += 2) begin
+      while (send_queue.size() >= 64) step();
+      send(poll(touched[i]), (i + 1 < touched.size()) ? poll(touched[i + 1]) : EMPTY);
+    end
+    drain(20000);
+  endtask
+
+  task automatic default_knobs();
+    keep_credits = 1'b0;
+    junk = 1'b0;
+    ready_low_percent = 0;
+    ready_stretch_max = 1;
+    credit_delay_max = 0;
+    withhold_credits = 1'b0;
+    idle_percent = 0;
+    beat_gap_percent = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 2;
+      ack_delay_max[b] = 6;
+      fill_delay_min[b] = 2;
+      fill_delay_max[b] = 6;
+      hold_ack[b] = 1'b0;
+      inject_fill[b] = 0;
+      inject_ack[b] = 0;
+      ack_spacing[b] = 0;
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int order[4];
+    int bank;
+    int swap;
+    int number;
+    slot_t slots[2];
+    longint base;
+    longint start_a;
+    longint end_a;
+    longint start_b;
+    longint end_b;
+    longint rate;
+    address_t sample;
+
+    case_name = "workload";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+
+    // random counters, each run of four requests spread over the four banks
+    base = transfers;
+    order = '{0, 1, 2, 3};
+    for (int f = 0; f < 3000; f++) begin
+      for (int k = 0; k < 2; k++) begin
+        if ((2 * f + k) % 4 == 0) begin
+          for (int i = 3; i > 0; i--) begin
+            swap = $urandom % (i + 1);
+            bank = order[i];
+            order[i] = order[swap];
+            order[swap] = bank;
+          end
+        end
+        bank = order[(2 * f + k) % 4];
+        slots[k] = inc(counter_address(32'h40, $urandom % 64, bank, $urandom % 8), 64'($urandom % 1000 + 1));
+      end
+      send(slots[0], slots[1]);
+    end
+
+    // consecutive counters
+    for (int f = 0; f < 2500; f++) begin
+      for (int k = 0; k < 2; k++) begin
+        number = 2 * f + k;
+        slots[k] = inc(counter_address(32'h40, 64 + (number / 32) % 64, (number / 8) % 4, number % 8), 64'd1);
+      end
+      send(slots[0], slots[1]);
+    end
+
+    wait_transfers(base + 1000, 20000);
+    start_a = cycle;
+    wait_transfers(base + 3000, 20000);
+    end_a = cycle;
+    wait_transfers(base + 3500, 20000);
+    start_b = cycle;
+    wait_transfers(base + 5500, 20000);
+    end_b = cycle;
+    drain(20000);
+    $display("workload: random counters %0d increments in %0d cycles, consecutive counters %0d in %0d cycles",
+             4000, end_a - start_a, 4000, end_b - start_b);
+
+    case_name = "workload final polls";
+    for (int i = 0; i < 128; i++) begin
+      sample = counter_address(32'h40, $urandom % 128, $urandom % 4, $urandom % 8);
+      send(poll(sample), poll(sample ^ 45'd1));
+    end
+    drain(20000);
+
+    case_name = "workload";
+    rate = (8000 * 1000) / ((end_a - start_a) + (end_b - start_b));
+    $display("FIGURE increments_per_kcycle %0d", rate);
+    if (4000 * 1000 / (end_a - start_a) < 1900 || 4000 * 1000 / (end_b - start_b) < 1900)
+      fail($sformatf("below two increments per cycle: %0d per 1000 cycles for random counters, %0d for consecutive counters",
+                     4000 * 1000 / (end_a - start_a), 4000 * 1000 / (end_b - start_b)));
+  endtask
+
+  // LATENCY OF A POLL THAT HITS
+  task automatic test_latency();
+    address_t line_address;
+    longint worst;
+    longint when;
+    int fills_before;
+    bit parity_seen[2];
+
+    case_name = "latency";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    step(400);
+    worst = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      line_address = counter_address(32'h77, 5 + b, b, 3);
+      warm(line_address);
+      for (int slot = 0; slot < 2; slot++) begin
+        parity_seen = '{1'b0, 1'b0};
+        for (int attempt = 0; attempt < 6 && !(parity_seen[0] && parity_seen[1]); attempt++) begin
+          case_name = $sformatf("latency bank %0d slot %0d", b, slot);
+          step(30);
+          when = cycle + 4 + attempt;
+          fills_before = fills_seen[b];
+          if (slot == 0) send(poll(line_address), EMPTY, 0, when);
+          else send(EMPTY, poll(line_address), 0, when);
+          drain(500, 2);
+          parity_seen[when % 2] = 1'b1;
+          if (fills_seen[b] != fills_before) fail("the poll missed a line that was just filled");
+          $display("latency: bank %0d slot %0d sent at edge %0d: %0d cycles", b, slot, when, last_latency);
+          if (last_latency < 11 || last_latency > 12)
+            fail($sformatf("poll hit took %0d cycles on an idle unit, where 11, or 12 when the read slot is missed, is expected", last_latency));
+          if (last_latency > worst) worst = last_latency;
+        end
+      end
+    end
+    case_name = "latency";
+    $display("FIGURE poll_hit_cycles %0d", worst);
+    if (worst > 14) fail($sformatf("worst poll hit takes %0d cycles, more than 14", worst));
+  endtask
+
+  // MBIST
+  task automatic test_mbist();
+    longint done_edge;
+    bit seen;
+    longint cycles;
+    address_t address;
+    int fills_before[BANKS];
+    int writebacks_before[BANKS];
+    int unsigned patterns[4] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'h0, 32'hFFFF_FFFF};
+    int indices[6] = '{0, 1, 2, 3, 8'h55, 8'hAA};
+
+    case_name = "mbist";
+    apply_reset(10, 1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      fills_before[b] = fills_seen[b] + writebacks_seen[b] + page_writes_seen[b];
+    end
+    wait_bist_done(21000, done_edge, seen);
+    if (first_credit_cycle >= 0 && first_credit_cycle < done_edge - 1)
+      fail($sformatf("link credit at edge %0d during the MBIST run, which ended at edge %0d", first_credit_cycle, done_edge));
+    if (fab_in_ready !== 1'b0 && first_credit_cycle < 0) fail("fab_in_ready high during the MBIST run");
+    for (int b = 0; b < BANKS; b++) begin
+      if (fills_seen[b] + writebacks_seen[b] + page_writes_seen[b] != fills_before[b])
+        fail($sformatf("cache port %0d sent requests during the MBIST run", b));
+    end
+    if (!seen) begin
+      fail("bist_done not seen within 21000 cycles");
+      finish_run();
+    end
+    cycles = done_edge - (reset_release + 8);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > 20000) fail($sformatf("MBIST took %0d cycles, more than 20000", cycles));
+    if (bist_fail !== 1'b0) fail("bist_fail high on fault-free memories");
+    mbist_done = 1'b1;
+    mbist_result = '0;
+
+    case_name = "mbist credits";
+    wait_link(case_name);
+    if (first_credit_cycle > done_edge + 16)
+      fail($sformatf("first link credit %0d cycles after bist_done", first_credit_cycle - done_edge));
+    step(100);
+    if (link_credits != 64) fail($sformatf("%0d link credits after MBIST, expected exactly 64", link_credits));
+
+    case_name = "mbist result";
+    send(cfg_read(3), cfg_read(2));
+    drain();
+
+    // Tag words left with test patterns must not look valid.
+    case_name = "mbist then poll";
+    for (int b = 0; b < BANKS; b++) begin
+      fills_before[b] = fills_seen[b];
+      writebacks_before[b] = writebacks_seen[b];
+    end
+    for (int i = 0; i < 6; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          address = counter_address(patterns[p], indices[i], b, (i + p) % 8);
+          send(poll(address));
+        end
+      end
+    end
+    drain(20000);
+    for (int b = 0; b < BANKS; b++) begin
+      if (fills_seen[b] - fills_before[b] != 24)
+        fail($sformatf("bank %0d: %0d of 24 polls after MBIST missed", b, fills_seen[b] - fills_before[b]));
+      if (writebacks_seen[b] != writebacks_before[b])
+        fail($sformatf("bank %0d wrote back %0d lines left by MBIST", b, writebacks_seen[b] - writebacks_before[b]));
+    end
+
+    // A second set of request credits would overrun the bank queue and lose increments.
+    case_name = "mbist request credits";
+    for (int f = 0; f < 40; f++) begin
+      send(inc(counter_address(32'h66, 7, 0, f % 8), 64'(f + 1)), inc(counter_address(32'h66, 7, 0, (f + 3) % 8), 64'd5));
+    end
+    for (int c = 0; c < 8; c += 2) send(poll(counter_address(32'h66, 7, 0, c)), poll(counter_address(32'h66, 7, 0, c + 1)));
+    drain(6000);
+  endtask
+
+  // STUCK BITS, ONE MACRO AT A TIME
+  task automatic test_stuck();
+    string scope;
+    string name;
+    int words;
+    int width;
+    int word;
+    int bit_index;
+    bit level;
+    int bank;
+    int macro;
+    longint done_edge;
+    bit seen;
+
+    for (macro = 0; macro < MACROS; macro++) begin
+      if (macro < FABRIC_MACROS) begin
+        scope = "u_fabric";
+        name = (macro < 4) ? $sformatf("u_ingress_ram%0d", macro) : $sformatf("u_egress_ram%0d", macro - 4);
+        words = 64;
+        width = 64;
+      end else begin
+        bank = (macro - FABRIC_MACROS) / BANK_MACROS;
+        scope = $sformatf("u_bank%0d", bank);
+        if ((macro - FABRIC_MACROS) % BANK_MACROS == 4) begin
+          name = "u_tag_ram";
+          width = 34;
+        end else begin
+          name = $sformatf("u_data_ram%0d", (macro - FABRIC_MACROS) % BANK_MACROS);
+          width = 128;
+        end
+        words = 256;
+      end
+      word = $urandom % words;
+      bit_index = $urandom % width;
+      level = 1'($urandom);
+      case_name = $sformatf("stuck macro %0d (%s.%s word %0d bit %0d at %0d)", macro, scope, name, word, bit_index, level);
+      riu_sram_fault_pkg::inject(scope, name, word, bit_index, level);
+      apply_reset(10, 1'b1);
+      wait_bist_done(20300, done_edge, seen);
+      riu_sram_fault_pkg::clear();
+      if (!seen) begin
+        fail("bist_done not seen within 20300 cycles");
+        continue;
+      end
+      if (bist_fail !== 1'b1) fail("bist_fail low");
+      mbist_done = 1'b1;
+      mbist_result = MACROS'(1) << macro;
+      wait_link(case_name);
+      send(cfg_read(3), cfg_read(2));
+      drain(2000, 2, 1'b0);
+      $display("stuck: macro %0d done at %0d cycles", macro, done_edge - reset_release);
+    end
+  endtask
+
+  // ORDER OF REQUESTS TO ONE WORD, COUNTER AND LINE
+  task automatic test_ordering();
+    address_t line_address;
+    address_t c[8];
+    int fills;
+
+    case_name = "ordering";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    for (int b = 0; b < BANKS; b += 2) send(poll(counter_address(32'hFFFF_FF00, 255, b, 7)), poll(counter_address(32'hFFFF_FF00, 255, b + 1, 7)));
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int resident = 0; resident < 2; resident++) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          line_address = counter_address(32'h300 + resident, 8 + gap, b, 0);
+          for (int k = 0; k < 8; k++) c[k] = line_address + 45'(k);
+          if (resident == 1) warm(line_address);
+
+          case_name = $sformatf("ordering R1 bank %0d resident %0d gap %0d", b, resident, gap);
+          fills = fills_seen[b];
+          send(inc(c[0], random_word()), inc(c[1], random_word()));
+          send(poll(c[0]), poll(c[1]), gap);
+          send(inc(c[2], 64'd3));
+          send(inc(c[3], 64'd4), EMPTY, gap);
+          send(poll(c[2]), poll(c[3]), gap);
+          drain();
+          if (fills_seen[b] - fills != 1 - resident)
+            fail($sformatf("%0d fills for one line that was %sheld", fills_seen[b] - fills, resident ? "" : "not "));
+
+          case_name = $sformatf("ordering R5 bank %0d resident %0d gap %0d", b, resident, gap);
+          send(inc_ret(c[4], random_word()), poll(c[4]));
+          send(poll(c[4]), EMPTY, gap);
+          send(page_write(c[5], random_word()), poll(c[5]));
+          send(page_write(c[6], random_word()));
+          send(poll(c[6]), inc(c[7], 64'd9), gap);
+          send(poll(c[7]), EMPTY, gap);
+          drain();
+
+          case_name = $sformatf("ordering one counter and one line bank %0d resident %0d gap %0d", b, resident, gap);
+          send(inc(c[1], 64'd1), inc(c[1], 64'd2));
+          send(inc_ret(c[1], 64'd3), EMPTY, gap);
+          send(inc(c[0], 64'd10), inc(c[4], 64'd20), gap);
+          send(inc_ret(c[2], 64'd1), inc_ret(c[2], 64'd1));
+          send(inc_ret(c[3], 64'd1), EMPTY, gap);
+          send(page_write(c[6], 64'd100), inc(c[7], 64'd7), gap);
+          send(inc_ret(c[6], 64'd1), inc_ret(c[7], 64'd1), gap);
+          send(poll(c[0]), poll(c[1]));
+          send(poll(c[4]), poll(c[5]), gap);
+          drain();
+        end
+      end
+    end
+  endtask
+
+  // EVICTION AND DIRTY VICTIMS
+  task automatic test_eviction();
+    address_t a;
+    address_t b_address;
+    address_t c_address;
+    address_t d;
+    int writebacks_before;
+
+    case_name = "eviction";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    for (int b = 0; b < BANKS; b++) begin
+      writebacks_before = writebacks_seen[b];
+      for (int gap = 0; gap < 4; gap++) begin
+        a = counter_address(32'h500, 32 + gap, b, gap);
+        b_address = a + 45'h2000;
+        c_address = a + 45'h4000;
+
+        case_name = $sformatf("eviction R2 bank %0d gap %0d", b, gap);
+        send(inc(a, 64'd1), inc(b_address, 64'd2));
+        send(poll(a), EMPTY, gap);
+        send(poll(b_address), EMPTY, gap);
+        drain();
+        send(inc(a, 64'd1));
+        send(inc(b_address, 64'd2), EMPTY, gap);
+        send(poll(a), EMPTY, gap);
+        drain();
+
+        case_name = $sformatf("eviction same array bank %0d gap %0d", b, gap);
+        send(inc(line_of(a) + 45'd2, 64'd5), inc(line_of(b_address) + 45'd3, 64'd6));
+        send(poll(line_of(a) + 45'd2), poll(line_of(b_address) + 45'd3), gap);
+        drain();
+
+        case_name = $sformatf("eviction dirty chain bank %0d gap %0d", b, gap);
+        send(inc(a, 64'd1), inc(b_address, 64'd1));
+        send(inc(c_address, 64'd1), inc(a + 45'd1, 64'd1), gap);
+        send(poll(b_address), poll(c_address), gap);
+        send(poll(a), poll(a + 45'd1), gap);
+        drain();
+
+        case_name = $sformatf("eviction page write behind write-back bank %0d gap %0d", b, gap);
+        d = counter_address(32'h600, 32 + gap, b, 4);
+        send(inc(d, 64'd1));
+        send(inc(d + 45'h2000, 64'd1), page_write(d + 45'd1, random_word()), gap);
+        send(poll(d + 45'd1), poll(d), gap);
+        send(page_write(d + 45'h4000, random_word()));
+        send(poll(d + 45'h4000), EMPTY, gap);
+        drain();
+      end
+      case_name = $sformatf("eviction bank %0d", b);
+      if (writebacks_seen[b] - writebacks_before < 8)
+        fail($sformatf("only %0d write-backs on cache port %0d", writebacks_seen[b] - writebacks_before, b));
+    end
+  endtask
+
+  // INCREMENTS BEHIND PAGE WRITES
+  // Page number j of a pass has its page write on line 0 of the page and its increments on line
+  // 1 + j / 16, so that the 48 increment lines of a bank sit at different indices and stay held.
+  function automatic address_t every_id_address(int pass, int number, int bank, int line);
+    return counter_address(32'hC00 + 64 * pass + number / 16, (number % 16) * 16 + (line == 0 ? 0 : 1 + number / 16), bank, line == 0 ? number % 8 : 1);
+  endfunction
+
+  task automatic test_pending();
+    address_t write_address;
+    address_t increment_address;
+    longint when;
+    longint to_port;
+    int page;
+    int delay;
+
+    case_name = "pending";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    for (int b = 0; b < BANKS; b += 2) send(poll(counter_address(32'h7FF, 0, b, 0)), poll(counter_address(32'h7FF, 0, b + 1, 0)));
+    drain();
+    delay = 24;
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = delay;
+      ack_delay_max[b] = delay;
+    end
+
+    // sweep the increment's dispatch across the release
+    page = 0;
+    for (int owner = 0; owner < BANKS; owner++) begin
+      case_name = $sformatf("pending calibration bank %0d", owner);
+      write_address = counter_address(32'h800 + owner, 8'h20, owner, 0);
+      expect_miss_at[write_address] = 1'b1;
+      when = cycle + 8;
+      send(page_write(write_address, random_word()), EMPTY, 0, when);
+      drain(2000, 2);
+      to_port = page_write_cycle[owner] - when;
+      $display("pending: a page write reaches cache port %0d %0d cycles after it is sent", owner, to_port);
+
+      for (int other = 0; other < BANKS; other++) begin
+        page++;
+        increment_address = counter_address(32'h900 + page, 8'h2F, other, 1);
+        warm(increment_address);
+        for (int offset = -6; offset <= 6; offset++) begin
+          case_name = $sformatf("pending sweep page write bank %0d increment bank %0d offset %0d", owner, other, offset);
+          write_address = counter_address(32'h900 + page, 8'h20 + offset + 6, owner, 0);
+          expect_miss_at[write_address] = 1'b1;
+          when = cycle + 8;
+          send(page_write(write_address, random_word()), EMPTY, 0, when);
+          send(inc(increment_address, 64'd1), poll(increment_address), 0, when + to_port + delay + offset);
+          drain(2000, 2);
+        end
+      end
+    end
+
+    // slow acknowledges: increments in every bank wait for the write
+    delay = 150;
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = delay;
+      ack_delay_max[b] = delay;
+    end
+    for (int owner = 0; owner < BANKS; owner++) begin
+      case_name = $sformatf("pending slow acknowledge bank %0d", owner);
+      write_address = counter_address(32'hA00 + owner, 8'h30, owner, 2);
+      expect_miss_at[write_address] = 1'b1;
+      send(page_write(write_address, random_word()), inc(counter_address(32'hA00 + owner, 8'h31, (owner + 1) % 4, 3), 64'd1));
+      for (int other = 0; other < BANKS; other++) begin
+        increment_address = counter_address(32'hA00 + owner, 8'h32 + other, other, 5);
+        send(inc_ret(increment_address, 64'd2), poll(increment_address));
+      end
+      send(poll(counter_address(32'hA00 + owner, 8'h31, (owner + 1) % 4, 3)));
+      drain(3000, 2);
+    end
+
+    // two writes to one page from two banks, and an older increment that need not wait
+    delay = 40;
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = delay;
+      ack_delay_max[b] = delay + 20;
+    end
+    for (int owner = 0; owner < BANKS; owner++) begin
+      case_name = $sformatf("pending two writes bank %0d", owner);
+      write_address = counter_address(32'hB00 + owner, 8'h40, owner, 0);
+      expect_miss_at[write_address] = 1'b1;
+      expect_miss_at[write_address + 45'h8] = 1'b1;
+      increment_address = counter_address(32'hB00 + owner, 8'h41, (owner + 2) % 4, 6);
+      send(inc(increment_address, 64'd4), page_write(write_address, random_word()));
+      send(page_write(write_address + 45'h8, random_word()), inc(increment_address, 64'd8));
+      send(poll(increment_address), inc_ret(increment_address, 64'd1));
+      drain(3000, 2);
+    end
+
+    // Every write id in turn. Acknowledges come in dispatch order and further apart than the release
+    // and response path, and the increments hit, so each increment is held by its own page write alone.
+    for (int lane = 0; lane < 2; lane++) begin
+      case_name = $sformatf("pending every write id, increments on lane %0d", lane);
+      default_knobs();
+      for (int j = 0; j < PENDING_ENTRIES; j += 2) begin
+        for (int b = 0; b < BANKS; b++) begin
+          send(poll(every_id_address(lane, j, b, 1)), poll(every_id_address(lane, j + 1, b, 1)));
+        end
+      end
+      drain(20000, 2);
+      ack_delay_min[0] = 150;
+      ack_delay_max[0] = 150;
+      ack_spacing[0] = 32;
+      for (int j = 0; j < PENDING_ENTRIES + 8; j += 2) begin
+        if (j == PENDING_ENTRIES) begin
+          for (int k = 0; k < PENDING_ENTRIES; k++) begin
+            for (int b = 0; b < BANKS; b++) begin
+              if (lane == 0) send(inc_ret(every_id_address(lane, k, b, 1), 64'd1));
+              else send(EMPTY, inc_ret(every_id_address(lane, k, b, 1), 64'd1));
+            end
+          end
+        end
+        expect_miss_at[every_id_address(lane, j, 0, 0)] = 1'b1;
+        expect_miss_at[every_id_address(lane, j + 1, 0, 0)] = 1'b1;
+        if (j < PENDING_ENTRIES) begin
+          send(page_write(every_id_address(lane, j, 0, 0), random_word()), page_write(every_id_address(lane, j + 1, 0, 0), random_word()));
+        end else begin
+          send(page_write(every_id_address(lane, j, 0, 0), random_word()));
+          send(EMPTY, page_write(every_id_address(lane, j + 1, 0, 0), random_word()));
+        end
+      end
+      most_awaiting_ack = 0;
+      drain(20000, 2);
+      $display("pending: at most %0d page writes awaited their acknowledge at once, with %0d write ids", most_awaiting_ack, PENDING_ENTRIES);
+      if (most_awaiting_ack < PENDING_ENTRIES - 2) fail("the write ids never ran out, so this case tested nothing");
+    end
+
+    // single page writes while every write id is taken
+    case_name = "pending write ids run out under single page writes";
+    default_knobs();
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 300;
+      ack_delay_max[b] = 320;
+    end
+    for (int j = 0; j < PENDING_ENTRIES + 8; j += 2) begin
+      write_address = counter_address(32'hD00 + j, 8'h60, j % 4, 0);
+      expect_miss_at[write_address] = 1'b1;
+      expect_miss_at[write_address + 45'h2000] = 1'b1;
+      if (j < PENDING_ENTRIES) begin
+        send(page_write(write_address, random_word()), page_write(write_address + 45'h2000, random_word()));
+      end else begin
+        send(page_write(write_address, random_word()));
+        send(EMPTY, page_write(write_address + 45'h2000, random_word()));
+      end
+    end
+    drain(20000, 2);
+    default_knobs();
+  endtask
+
+  // RESETS
+  task automatic test_reset();
+    address_t address;
+    longint stale_before;
+
+    // every partner drives junk while the unit is held in reset
+    case_name = "reset from a random start";
+    junk = 1'b1;
+    assert_reset(1'b0);
+    step(8);
+    junk = 1'b0;
+    rst_n = 1'b1;
+    reset_release = cycle;
+    wait_link(case_name);
+    step(20);
+    if (first_out_credit_after != 8) fail($sformatf("router's first credit %0d edges after reset", first_out_credit_after));
+    for (int b = 0; b < BANKS; b++)
+      if (first_slice_credit_after[b] != 8) fail($sformatf("slice %0d's first credit %0d edges after reset", b, first_slice_credit_after[b]));
+    random_traffic(100);
+    drain(20000);
+    check_error_registers();
+
+    // requests waiting at the router go in on the first credit
+    case_name = "first access after reset";
+    assert_reset(1'b0);
+    address = counter_address(32'h21, 3, 1, 2);
+    send(inc_ret(address, 64'd5), poll(address));
+    send(cfg_read(0), poll(address + 45'h8));
+    release_reset(8);
+    drain(2000);
+    if (first_transfer_cycle != first_credit_cycle + 1)
+      fail($sformatf("first flit went in at edge %0d, first credit seen at edge %0d", first_transfer_cycle, first_credit_cycle));
+
+    // resets in mid-traffic, with a slice that answers an old write and a router that keeps its credits
+    for (int round = 0; round < 3; round++) begin
+      case_name = $sformatf("mid-traffic reset %0d", round);
+      default_knobs();
+      ack_delay_min[0] = 60;
+      ack_delay_max[0] = 60;
+      hold_ack[0] = 1'b1;
+      keep_credits = (round != 0);
+      held_ack_sent[0] = 1'b0;
+      expect_miss_at[counter_address(32'h2200 + round, 9, 0, 1)] = 1'b1;
+      send(page_write(counter_address(32'h2200 + round, 9, 0, 1), random_word()), inc(counter_address(32'h2200 + round, 9, 1, 1), 64'd1));
+      for (int f = 0; f < 300; f++) send(random_slot(), random_slot());
+      for (int waited = 0; waited < 4000 && !slice_waiting_ack[0]; waited++) step();
+      if (!slice_waiting_ack[0]) fail("no page write reached slice 0 before the reset");
+      step($urandom % 20);
+      send_queue.delete();
+      step(4);
+      assert_reset(1'b0);
+      release_reset(8);
+      hold_ack[0] = 1'b0;
+      ack_delay_min[0] = 2;
+      ack_delay_max[0] = 6;
+      stale_before = stale_credits;
+      $display("reset: round %0d router keeps %0d credits", round, stale_before);
+      wait_link(case_name);
+      if (keep_credits) begin
+        withhold_credits = 1'b1;
+        for (int waited = 0; waited < 8000 && stale_credits > 0; waited++) begin
+          if (send_queue.size() < 8) send(poll(counter_address(32'h2300, waited % 16, waited % 4, 0)), poll(counter_address(32'h2300, waited % 16, (waited + 1) % 4, 1)));
+          step();
+        end
+        if (stale_credits > 0) fail($sformatf("%0d kept credits never spent", stale_credits));
+        withhold_credits = 1'b0;
+        keep_credits = 1'b0;
+      end
+      random_traffic(100);
+      drain(30000);
+      if (!held_ack_sent[0]) fail("slice 0 held no acknowledge across the reset");
+      $display("reset: round %0d expects %0d dropped flits and %0d dropped acknowledges", round, err_link, err_cache[0]);
+      check_error_registers();
+      poll_touched();
+    end
+    default_knobs();
+
+    // a reset that cuts an MBIST run short
+    case_name = "reset during MBIST";
+    apply_reset(8, 1'b1);
+    step(1500);
+    apply_reset(8, 1'b0);
+    wait_link(case_name);
+    send(cfg_read(2), cfg_read(3));
+    random_traffic(50);
+    drain(20000);
+    check_error_registers();
+    poll_touched();
+  endtask
+
+  // CONFIGURATION REGISTERS
+  task automatic test_config();
+    int numbers[10] = '{0, 1, 2, 3, 4, 5, 8, 9, 10, 11};
+    int unused[8] = '{6, 7, 8'h0C, 8'h0F, 8'h10, 8'h3F, 8'h7F, 8'hFF};
+    address_t address;
+
+    case_name = "config reads";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    step(100);
+    for (int i = 0; i < 10; i += 2) send(cfg_read(numbers[i]), cfg_read(numbers[i + 1]));
+    drain();
+
+    case_name = "config unknown registers";
+    for (int i = 0; i < 8; i++) send(cfg_read(unused[i]), cfg_write(unused[i], random_word()));
+    drain();
+
+    case_name = "config writes to read-only registers";
+    for (int i = 0; i < 10; i++) if (numbers[i] != 1) send(cfg_write(numbers[i], random_word()), cfg_read(numbers[i]));
+    send(cfg_write(1, 64'hFFFF_FFFF_FFFF_FFFE), cfg_read(1));
+    drain();
+
+    case_name = "config unknown opcodes";
+    for (int op = 7; op < 16; op++) send(unknown_op(op), unknown_op(22 - op));
+    address = counter_address(32'h31, 4, 2, 5);
+    send(unknown_op(9), poll(address));
+    send(inc_ret(address, 64'd3), unknown_op(15));
+    drain();
+
+    case_name = "config cache errors";
+    for (int b = 0; b < BANKS; b++) begin
+      inject_fill[b] = b + 1;
+      inject_ack[b] = 1;
+    end
+    step(100);
+
+    case_name = "config link errors";
+    overrun(3, counter_address(32'h32, 1, 0, 0));
+    drain(20000);
+    step(50);
+    case_name = "config error counters";
+    check_error_registers();
+    send(cfg_read(2), cfg_read(3));
+    drain();
+
+    case_name = "config clear";
+    send(cfg_write(1, 64'd1));
+    drain();
+    check_error_registers();
+
+    case_name = "config mixed with traffic";
+    for (int f = 0; f < 200; f++) begin
+      address = counter_address(32'h33, $urandom % 4, $urandom % 4, $urandom % 8);
+      case ($urandom % 4)
+        0: send(cfg_read($urandom % 4), inc_ret(address, 64'd1));
+        1: send(poll(address), cfg_read(6 + $urandom % 2));
+        2: send(inc(address, 64'd2), cfg_write(0, random_word()));
+        default: send(cfg_read(0), poll(address));
+      endcase
+    end
+    drain(20000);
+    check_error_registers();
+  endtask
+
+  // BACK-PRESSURE ON THE OUTPUT LINK
+  task automatic test_backpressure();
+    address_t lines[16];
+    address_t address;
+
+    case_name = "backpressure";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = counter_address(32'h44, i / 4, i % 4, 0);
+      send(poll(lines[i]));
+    end
+    drain(4000);
+
+    case_name = "backpressure ready stretches";
+    ready_low_percent = 30;
+    ready_stretch_max = 60;
+    credit_delay_max = 100;
+    for (int f = 0; f < 600; f++) begin
+      address = lines[$urandom % 16] + 45'($urandom % 8);
+      case ($urandom % 3)
+        0: send(poll(address), inc_ret(address, 64'd1));
+        1: send(inc_ret(address, 64'd2), cfg_read(0));
+        default: send(poll(address), poll(address ^ 45'd1));
+      endcase
+    end
+    drain(60000);
+
+    case_name = "backpressure credits withheld";
+    ready_low_percent = 0;
+    credit_delay_max = 0;
+    withhold_credits = 1'b1;
+    for (int f = 0; f < 300; f++) send(poll(lines[f % 16]), poll(lines[(f + 5) % 16] + 45'd1));
+    step(1500);
+    withhold_credits = 1'b0;
+    drain(20000);
+
+    case_name = "backpressure ready low";
+    ready_low_percent = 100;
+    ready_stretch_max = 400;
+    for (int f = 0; f < 200; f++) send(inc_ret(lines[f % 16], 64'd1), poll(lines[(f + 3) % 16]));
+    step(1000);
+    ready_low_percent = 0;
+    drain(20000);
+    default_knobs();
+  endtask
+
+  // MIXED RANDOM TRAFFIC
+  task automatic test_random();
+    case_name = "random";
+    apply_reset(10, 1'b0);
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 1;
+      ack_delay_max[b] = 40;
+      fill_delay_min[b] = 2;
+      fill_delay_max[b] = 20;
+    end
+    beat_gap_percent = 20;
+    ready_low_percent = 5;
+    ready_stretch_max = 8;
+    credit_delay_max = 10;
+    idle_percent = 10;
+    wait_link(case_name);
+    random_traffic(1500);
+    drain(60000);
+    case_name = "random final polls";
+    poll_touched();
+    check_error_registers();
+    default_knobs();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    if (test == "stuck") watchdog_cycles = 400000;
+    default_knobs();
+    if (self_test() != 0) fail("reference model self-test");
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "stuck": test_stuck();
+      "ordering": test_ordering();
+      "pending": test_pending();
+      "eviction": test_eviction();
+      "reset": test_reset();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    step(1);
+    repeat (watchdog_cycles) @(posedge clk);
+    case_name = "watchdog";
+    fail($sformatf("run %s passed %0d cycles", test, watchdog_cycles));
+    finish_run();
+  end
+
+endmodule
