@@ -38,6 +38,8 @@
       "rtl/fab_buffer.sv",
       "rtl/fab_ingress.sv",
       "rtl/fab_dispatch.sv",
+      "rtl/fab_config.sv",
+      "rtl/fab_egress.sv",
       "rtl/riu_fabric.sv",
       "rtl/riu_top.sv",
       "tb/riu_ref_pkg.sv",

@@ -4,7 +4,11 @@
     "rtl/riu_pkg.sv",
     "rtl/riu_clock_gate.sv",
     "rtl/riu_regfile_64x64.sv",
-    "rtl/fab_*.sv",
+    "rtl/fab_buffer.sv",
+    "rtl/fab_ingress.sv",
+    "rtl/fab_dispatch.sv",
+    "rtl/fab_config.sv",
+    "rtl/fab_egress.sv",
     "rtl/riu_fabric.sv"
   ],
   "inc": [],

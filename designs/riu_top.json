@@ -16,7 +16,11 @@
     "rtl/bank_mbist.sv",
     "rtl/riu_bank.sv",
     "rtl/riu_regfile_64x64.sv",
-    "rtl/fab_*.sv",
+    "rtl/fab_buffer.sv",
+    "rtl/fab_ingress.sv",
+    "rtl/fab_dispatch.sv",
+    "rtl/fab_config.sv",
+    "rtl/fab_egress.sv",
     "rtl/riu_fabric.sv",
     "rtl/riu_top.sv"
   ],
