@@ -15,6 +15,7 @@ module bank_pending
   input  logic [1:0][PAGE_W-1:0]            arrive_page,
   output logic [1:0][PENDING_ENTRIES-1:0]   arrive_wait,
   output logic [PENDING_ENTRIES-1:0]        released,
+  output logic [PENDING_ENTRIES-1:0]        pending_valid,
   input  logic                              scan_en
 );
 
@@ -99,5 +100,26 @@ module bank_pending
   assign same_page = arrive_write[0] & (arrive_page[0] == arrive_page[1]);
   assign arrive_wait[0] = match[0];
   assign arrive_wait[1] = match[1] | (same_page ? write0 : '0);
+  assign pending_valid = valid;
+
+  // RELEASE CHECK
+  // The owning bank releases an id only after the page write has reached every bank. The check arms at
+  // the first reset so that a random start state before reset is not judged.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (checks_armed && rst_n && release_valid_q[b]) begin
+        assert (release_id_q[b] < WID_W'(P) && valid[release_id_q[b]])
+          else $error("release of pending entry %0d from bank %0d, which is not valid", release_id_q[b], b);
+      end
+    end
+  end
 
 endmodule

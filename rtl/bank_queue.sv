@@ -29,6 +29,7 @@ module bank_queue
   output logic [1:0][PAGE_W-1:0]            arrive_page,
   input  logic [1:0][PENDING_ENTRIES-1:0]   arrive_wait,
   input  logic [PENDING_ENTRIES-1:0]        released,
+  input  logic [PENDING_ENTRIES-1:0]        pending_valid,
 
   // POINTER CONTROL
   input  logic                              issue,
@@ -222,5 +223,36 @@ module bank_queue
   assign head_line_tag = entries[head_slot].line_tag;
   assign head_index = entries[head_slot].index;
   assign head_array = entries[head_slot].array;
+
+  // WAIT-SET CHECK
+  // Wait sets have no reset, so only the entries between head and tail are checked.
+  logic [PTR_W:0]   used;
+  logic [DEPTH-1:0] occupied;
+
+  assign used = tail - head;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      occupied[i] = (PTR_W + 1)'(PTR_W'(i) - head_slot) < used;
+    end
+  end
+
+  // The check arms at the first reset so that a random start state before reset is not judged.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (checks_armed && rst_n && occupied[i]) begin
+        assert ((wait_set[i] & ~pending_valid) == '0)
+          else $error("queue entry %0d waits on pending entries that are not valid: %h", i, wait_set[i] & ~pending_valid);
+      end
+    end
+  end
 
 endmodule

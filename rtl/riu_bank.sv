@@ -75,6 +75,7 @@ module riu_bank
   logic [1:0][PAGE_W-1:0]          arrive_page;
   logic [1:0][PENDING_ENTRIES-1:0] arrive_wait;
   logic [PENDING_ENTRIES-1:0]      released;
+  logic [PENDING_ENTRIES-1:0]      pending_valid;
   logic                            issue;
   logic                            pipe_retire;
   logic                            line_retire;
@@ -156,6 +157,7 @@ module riu_bank
     .arrive_page      (arrive_page),
     .arrive_wait      (arrive_wait),
     .released         (released),
+    .pending_valid    (pending_valid),
     .issue            (issue),
     .retire           (pipe_retire | line_retire),
     .rewind           (rewind),
@@ -188,6 +190,7 @@ module riu_bank
     .arrive_page      (arrive_page),
     .arrive_wait      (arrive_wait),
     .released         (released),
+    .pending_valid    (pending_valid),
     .scan_en          (scan_en)
   );
 

@@ -475,8 +475,8 @@ module riu_tb;
       send(slots[0], slots[1]);
     end
 
-    // consecutive counters
-    for (int f = 0; f < 2500; f++) begin
+    // consecutive counters, the first 1024 flits load the lines
+    for (int f = 0; f < 3524; f++) begin
       for (int k = 0; k < 2; k++) begin
         number = 2 * f + k;
         slots[k] = inc(counter_address(32'h40, 64 + (number / 32) % 64, (number / 8) % 4, number % 8), 64'd1);
@@ -488,9 +488,9 @@ module riu_tb;
     start_a = cycle;
     wait_transfers(base + 3000, 20000);
     end_a = cycle;
-    wait_transfers(base + 3500, 20000);
+    wait_transfers(base + 4524, 20000);
     start_b = cycle;
-    wait_transfers(base + 5500, 20000);
+    wait_transfers(base + 6524, 20000);
     end_b = cycle;
     drain(20000);
     $display("workload: random counters %0d increments in %0d cycles, consecutive counters %0d in %0d cycles",
