@@ -1,0 +1,80 @@
+# TECHNOLOGY AND CELLS
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
+
+proc read_layout_views {} {
+  global platform_dir macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lef [block_views BLOCK_LEFS] {
+    read_lef $lef
+  }
+}
+
+# LIBERTY
+# One corner a session, the slow one unless CORNER names the fast one (FF).
+# The SRAMs have a single view for both.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+proc read_timing_views {} {
+  global lib_dir macro_masters corner
+  suppress_message STA 1212
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+  foreach lib [block_views BLOCK_LIBS_$corner] {
+    read_liberty $lib
+  }
+}
+
+proc block_views {variable} {
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return {}
+}
+
+# CELLS KEPT OUT OF REPAIR
+# DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins.
+# SLVT is held back so that repair does not spend the sign-off share of 35%.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* SDFL* ICG* *_ASAP7_75t_SL}
+
+# WIRE VALUES
+# The platform gives M8 and M9 no resistance, which stops the grid analysis,
+# so they take the values of the extraction rules.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# STAGES
+proc read_stage {name {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
+  read_layout_views
+  read_timing_views
+  read_db $::env(RESULTS)/$name.odb
+  read_sdc $sdc
+  set_wire_values
+  set_dont_use $::dont_use_cells
+}
+
+proc write_stage {name} {
+  write_db $::env(RESULTS)/$name.odb
+  write_def $::env(RESULTS)/$name.def
+}

@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/common/floorplan.tcl
+read_netlist riu_fabric
+
+# OUTLINE
+# The column of eight buffer macros sets the height, which leaves the top a
+# corridor below the fabric for the test, clock and reset ports. The width
+# then gives 52% of cells, taps and macros over the core. The endcaps at both
+# ends of each of the many short rows take about a point of it.
+set target_utilization 0.52
+set core_margin 1.08
+set tap_share 0.012
+set stack_gap [snap $macro_halo 0.432]
+
+set buffer_macros [macros_of fakeregfile_64x64]
+if {[llength $buffer_macros] != 8} {
+  error "expected eight fakeregfile_64x64"
+}
+set buffer_master [[lindex $buffer_macros 0] getMaster]
+set buffer_width [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+set stack_pitch [snap [expr {$buffer_height + $stack_gap}] 2.160]
+set column_height [expr {7 * $stack_pitch + $buffer_height}]
+
+lassign [netlist_areas] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+set core_height [snap [expr {$column_height + 2 * $macro_halo}] 2.160]
+set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_partition_tracks
+
+# MACRO COLUMN
+# The column stands at the west edge with its pins turned east to the logic.
+# Ingress buffers take the north half next to the link inputs, egress buffers
+# the south half next to the link outputs.
+set core [[ord::get_db_block] getCoreArea]
+set column_x [expr {[microns [$core xMin]] + $macro_halo}]
+set y [snap [expr {[microns [$core yMax]] - $macro_halo - $column_height}] 2.160]
+set order {}
+foreach pattern {*egress* *ingress*} {
+  foreach macro $buffer_macros {
+    if {[string match $pattern [$macro getName]]} {
+      lappend order $macro
+    }
+  }
+}
+if {[llength $order] != 8} {
+  error "expected four ingress and four egress buffers"
+}
+foreach macro $order {
+  place_macro_at $macro $column_x $y MY
+  set y [expr {$y + $stack_pitch}]
+}
+
+# KEEP-OUTS
+set boxes [lsort -real -index 1 [lmap macro $buffer_macros {macro_box $macro}]]
+for {set i 0} {$i < 7} {incr i} {
+  set lower [lindex $boxes $i]
+  set upper [lindex $boxes [expr {$i + 1}]]
+  create_blockage -region [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
+}
+insert_taps
+
+# PINS
+# The link faces the die's west edge and every partition port faces the top
+# logic on the east edge, with scan and test at the south end, next to the
+# corridor that brings the test ports in.
+set pin_layers {M4 M6}
+place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+pin_stretch [ports_matching {fab_in_*}] left 0.52 0.98
+pin_stretch [ports_matching {fab_out_*}] left 0.02 0.48
+pin_stretch [ports_matching {scan_* test_mode}] right 0.01 0.14
+pin_stretch [ports_matching {mbist_* rst_n}] right 0.14 0.30
+pin_stretch [ports_matching {req0_* req1_* req_credit}] right 0.52 0.80
+pin_stretch [ports_matching {rsp0_* rsp1_* rsp_credit}] right 0.32 0.48
+pin_stretch [ports_matching {release_* bank_error}] right 0.80 0.95
+foreach bus {fab_in_flit fab_out_flit req0_ req1_ rsp0_ rsp1_ release_id scan_in scan_out mbist_result} {
+  set_io_pin_constraint -group -order -pin_names [ports_matching [list ${bus}*]]
+}
+place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2
+
+# POWER GRID
+make_partition_grid
+
+report_floorplan riu_fabric
+write_stage 2_1_floorplan

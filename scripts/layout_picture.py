@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Draws a placed or routed DEF of one level as a small PNG."""
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+# Cells as grey outlines, macros and partitions by their M4 obstruction, then
+# pins and placement blockages.
+STYLE = {
+    "OUTLINE": (0xd8d8d8, 0x909090, 0),
+    "M4.OBS": (0x4a78c8, 0x1f3f7a, 0),
+    "PLACEMENT_BLK": (0xf0a030, 0xc07010, 5),
+    "M4.PIN": (0xd02020, 0xd02020, 0),
+    "M5.PIN": (0xd02020, 0xd02020, 0),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="extra LEF, such as a partition's abstract")
+    parser.add_argument("--width", type=int, default=800)
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    for flavor in ("R", "L", "SL"):
+        lefs.append(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef"))
+    for macro in ("fakeram_256x128", "fakeram7_256x34", "fakeregfile_64x64"):
+        lefs.append(os.path.join(platform, "lef", f"{macro}.lef"))
+    lefs += [os.path.abspath(path) for path in args.lef]
+    missing = [path for path in lefs + [args.def_file] if not os.path.exists(path)]
+    if missing:
+        sys.exit(f"layout_picture: missing {', '.join(missing)}")
+
+    options = db.LoadLayoutOptions()
+    lefdef = options.lefdef_config
+    lefdef.macro_resolution_mode = 1
+    lefdef.lef_files = lefs
+    lefdef.read_lef_with_def = False
+    lefdef.produce_cell_outlines = True
+    lefdef.produce_placement_blockages = True
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.load_layout(args.def_file, options, True)
+    view.clear_layers()
+    layout = view.active_cellview().layout()
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if name in STYLE:
+            fill, frame, pattern = STYLE[name]
+            node = lay.LayerPropertiesNode()
+            node.source = f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}@1"
+            node.fill_color = fill
+            node.frame_color = frame
+            node.dither_pattern = pattern
+            view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+
+    box = layout.top_cell().dbbox()
+    height = max(1, int(args.width * box.height() / box.width()))
+    view.save_image(args.png_file, args.width, height)
+    print(f"layout_picture: {args.png_file} ({args.width} x {height})")
+
+
+if __name__ == "__main__":
+    main()
