@@ -46,7 +46,7 @@ synth: $(addprefix synth-,$(LEVELS))
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level below. Scan outputs leave both sides, and scan_en is held at 0.
 EQUIV_LEVEL ?= riu_bank
-EQUIV_NETLIST ?= build/$(EQUIV_LEVEL)/3_place.v
+EQUIV_NETLIST ?= build/$(EQUIV_LEVEL)/3_stitch.v
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 4
 EQUIV_DIR = build/$(EQUIV_LEVEL)/equivalence
