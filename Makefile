@@ -10,6 +10,7 @@ all: synth
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include flow/backend.mk
 
 # EARLY SIGN-OFF
 # Constraints of every level against its limits: the bank on its placed DEF, the others on their netlists.
