@@ -19,6 +19,12 @@ tools-check:
 # LAYOUT
 PNR ?= laypnr -exit
 
+# SIMULATION
+# A four-state run that compiles and starts at once: files, top module, seed.
+SIM ?= poppy sim
+SIMULATE ?= $(SIM)
+sim_top = $(SIM) $(1) --top $(2) --seed $(3)
+
 # SYNTHESIS
 # Eight threads for one run, four each where two run side by side.
 SYNTH_THREADS ?= 8
