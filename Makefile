@@ -11,6 +11,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
 # Constraints of every level against its limits: the bank on its placed DEF, the others on their netlists.

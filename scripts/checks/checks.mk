@@ -1,0 +1,82 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each prints one PASS or FAIL line.
+# CHECK_STAGE=3_place runs the layout checks on the placed databases, without parasitics.
+CHECK_STAGE ?= 6_final
+CHECK_THREADS ?= 2
+CHECK_DIR := build/checks
+CHECK_CASES := tests/cases/checks
+PARTITIONS ?= riu_bank riu_fabric
+SLVT_MAX_PCT := 35
+CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
+
+.PHONY: checks checks-fail
+checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt
+checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails
+
+# Runs a check on a bad input and passes only where the check fails with its FAIL line.
+expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
+  echo "$(2) passed a bad input, see $(CHECK_DIR)/$(2)-fails.log"; exit 1; fi; \
+  grep -h "^FAIL $(2):" $(CHECK_DIR)/$(2)-fails.log
+
+# FOUR-STATE SIMULATION
+FOUR_STATE_FILES = $(call design_files,riu_top) tb/models/riu_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
+  tb/models/fakeram7_256x34.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  scripts/checks/four_state_tb.sv
+four_state = $(call sim_top,$(FOUR_STATE_FILES),four_state_tb,1)
+
+.PHONY: check-four-state check-four-state-fails
+check-four-state:
+	mkdir -p $(CHECK_DIR)
+	$(four_state) > $(CHECK_DIR)/four-state.log 2>&1; status=$$?; grep -h "^unknown\|^PASS\|^FAIL" $(CHECK_DIR)/four-state.log; \
+	  grep -q "^PASS four-state:" $(CHECK_DIR)/four-state.log && exit $$status; exit 1
+
+check-four-state-fails:
+	$(call expect_failure,$(four_state) $(shell cat $(CHECK_CASES)/four_state_no_reset.args),four-state)
+
+# SRAM SLACK
+# Setup at SS in func mode into and out of every macro of each partition.
+sram_slack = LAYOUT=build/$(1)/$(2).odb SDC=constraints/$(1)/func.sdc EXTRA_SDC=$(3) \
+  SPEF=$(if $(filter 6_final,$(2)),build/signoff/$(1)/parasitics/SS.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(CHECK_PNR) scripts/checks/sram_slack.tcl
+
+.PHONY: check-sram-slack check-sram-slack-fails
+check-sram-slack:
+	mkdir -p $(CHECK_DIR)
+	status=0; for level in $(PARTITIONS); do \
+	  $(call sram_slack,$$level,$(CHECK_STAGE)) > $(CHECK_DIR)/sram-slack-$$level.log 2>&1 || status=1; \
+	  sed -n '/^macro /,$$p' $(CHECK_DIR)/sram-slack-$$level.log; \
+	  grep -q "^PASS sram-slack:" $(CHECK_DIR)/sram-slack-$$level.log || { status=1; tail -3 $(CHECK_DIR)/sram-slack-$$level.log; }; \
+	done; exit $$status
+
+check-sram-slack-fails:
+	$(call expect_failure,$(call sram_slack,riu_bank,3_place,$(CHECK_CASES)/late_clock.sdc),sram-slack)
+
+# FLAT TIMING
+flat_timing = python3 scripts/checks/flat_timing.py --router "$(CHECK_PNR)" --platform $(PLATFORM_DIR)
+
+.PHONY: check-flat-timing check-flat-timing-fails
+check-flat-timing:
+	$(flat_timing) --stage $(CHECK_STAGE) --out $(CHECK_DIR)/flat_timing_$(CHECK_STAGE)
+
+check-flat-timing-fails:
+	$(call expect_failure,$(flat_timing) --stage 3_place --extra-sdc $(CHECK_CASES)/late_clock.sdc \
+	  --out $(CHECK_DIR)/flat_timing_late,flat-timing)
+	grep -q "negative: setup func SS" $(CHECK_DIR)/flat-timing-fails.log
+
+# IR DROP SHARES
+ir_split = python3 scripts/checks/ir_split.py $(1)/riu_top$(2) $(foreach level,$(PARTITIONS),$(1)/$(level)$(2))
+
+.PHONY: check-ir-split check-ir-split-fails
+check-ir-split:
+	$(call ir_split,build/signoff,/report.json)
+
+check-ir-split-fails:
+	$(call expect_failure,$(call ir_split,$(CHECK_CASES)/ir_split,.json),ir-split)
+
+# SLVT SHARE
+.PHONY: check-slvt check-slvt-fails
+check-slvt:
+	tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(foreach level,$(LEVELS),build/$(level)/$(CHECK_STAGE).v)
+
+check-slvt-fails:
+	$(call expect_failure,tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(CHECK_CASES)/slvt_heavy.v,slvt)

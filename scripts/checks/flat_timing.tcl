@@ -1,0 +1,63 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
+
+# CELLS AND MACROS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Cells first, so that their picosecond unit is the session's; the SRAM views are in ns.
+suppress_message STA 1212
+foreach vt {RVT LVT SLVT} {
+  foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# NETLISTS
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(TOP)
+
+# PARASITICS
+# Each entry is an instance path, or "-" for the top, and its SPEF.
+foreach {path spef} $::env(SPEFS) {
+  if {$path eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
+
+read_sdc $::env(SDC)
+
+# The partitions' SRAM derates, which the top's constraints leave to them.
+foreach sdc $::env(SRAM_SDCS) {
+  read_sdc $sdc
+}
+if {$::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
+if {$::env(PROPAGATED) eq "1"} {
+  set_propagated_clock [all_clocks]
+}
+
+# FIGURES
+report_parasitic_annotation
+report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_hold.rpt
+puts [format "FIGURES setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
