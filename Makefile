@@ -15,7 +15,7 @@ include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
 # Constraints of every level against its limits: the bank on its placed DEF, the others on their netlists.
-EARLY_riu_bank ?= build/riu_bank/3_place.def
+EARLY_riu_bank ?= build/riu_bank/3_stitch.def
 EARLY_riu_fabric ?= build/riu_fabric/1_synth.v
 EARLY_riu_top ?= build/riu_top/1_synth.v
 

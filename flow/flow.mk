@@ -72,3 +72,24 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 layout-pictures: $(addprefix picture-,$(LEVELS))
+
+# FLOW CHECKS
+# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supply pins, on
+# the stitched placement. The second target passes only if the checks fail on a constraint file that names
+# a missing port.
+define flow_checks
+.PHONY: flow-checks-$(1)
+flow-checks-$(1): build/$(1)/3_stitch.odb flow/common/flow_checks.tcl
+	$$(call pnr_stage,$(1),flow/common/flow_checks.tcl,flow_checks,CHECK_STAGE=3_stitch)
+	cat build/$(1)/reports/3_stitch_flow_checks.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_checks,$(level))))
+
+.PHONY: flow-checks-fail
+flow-checks-fail: build/riu_bank/3_stitch.odb flow/common/flow_checks.tcl tests/cases/flow/missing_port.sdc
+	mkdir -p build/flow_checks_fail
+	if env $(call pnr_env,riu_bank) REPORTS=$(abspath build/flow_checks_fail) CHECK_STAGE=3_stitch \
+	    SDC=$(abspath tests/cases/flow/missing_port.sdc) $(PNR) -threads $(PNR_THREADS) \
+	    $(abspath flow/common/flow_checks.tcl) > build/flow_checks_fail/log 2>&1; then \
+	  echo "flow checks passed a constraint file that names a missing port"; exit 1; fi
+	grep "FAIL constraint matches nothing" build/flow_checks_fail/log

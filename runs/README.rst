@@ -1,0 +1,89 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS in the func mode of the flow SDC, with the
+stage's parasitics; placement runs use ideal clocks and placement estimates, so their slack is an estimate.
+Overflow counts the global-route estimate against the capacity left after the router's 25% derating. Hold,
+DRC and routed figures are blank until the back end runs. Area is the standard-cell area in um2 as the
+placement report gives it, macros excluded for the partitions and partitions included for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - 30135c9 + working tree
+     - riu_bank (32 pending entries)
+     - detailed placement
+     - +44.2
+     - 0
+     -
+     - 17 on 16 edges
+     -
+     -
+     - `Bank channels <p1_bank_channels.rst>`_
+   * - P2
+     - 1b742fe
+     - riu_bank
+     - detailed placement
+     - +69.2
+     - 0
+     -
+     - 2 on 2 edges
+     -
+     - 10485
+     -
+   * - P2
+     - 1b742fe
+     - riu_fabric
+     - detailed placement
+     - +74.2
+     - 0
+     -
+     - 0
+     -
+     - 3748
+     -
+   * - P2
+     - 1b742fe
+     - riu_top
+     - detailed placement
+     - -340.7
+     - -60.2
+     -
+     - 1 on 1 edge
+     -
+     -
+     - `Top scan enable <p2_top_scan_enable.rst>`_
+   * - P3
+     - b497e44
+     - riu_top
+     - detailed placement
+     - +111.3
+     - 0
+     -
+     - 4 on 4 edges
+     -
+     - 87510
+     - `Top scan enable <p2_top_scan_enable.rst>`_
+   * - B1
+     - dc70b7f
+     - riu_top bench
+     - workload run
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Workload on cold lines <b1_workload_cold_lines.rst>`_
