@@ -7,11 +7,16 @@ clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The plan was fixed for each one,
 and the Fergus-RIU specification describes the fixed design. The changed
 plan was reviewed again in the same way, which found the six cases S1 to S6.
+For these, the last column says whether the case is fixed or still open.
 
 Testbench runs are named by their ``+test=`` argument, for example the
-``ordering`` run. The models are the message model and the pipeline model
-that ``make model`` checks. Layout items name the run of the flow that shows
-them, and the table says where that run has not been made yet.
+``ordering`` run. The twelve runs take about 5 s together in the simulator
+that sign-off uses, and the figures quoted here are from commit c434c33 and
+later. The models are the message model and the pipeline model that
+``make model`` checks. Layout items name the run of the flow that shows
+them, and the table says where that run has not been made yet. Layout
+figures come from the placement run of the trial netlist (runs/ table,
+run P2), called run P2 below.
 
 .. list-table::
    :header-rows: 1
@@ -109,18 +114,20 @@ them, and the table says where that run has not been made yet.
      - Utilization is counted as sign-off counts it (cells, taps and macros
        over core). The bank is about 156 x 120 um, at most 1.3:1, and the die
        is derived from it.
-     - The bank's floorplan and global placement, with band density and
-       overflow, and the floorplan check in CI for utilization. Not yet
-       made.
+     - Run P2. The bank is 158.98 x 123.12 um (1.29:1) at 54.11% after the
+       scan swap and 55.27% placed, with +69.2 ps and 2 tracks of overflow
+       on 2 edges. The die is derived from it.
    * - R9
      - The spine was sized at 35 um for 700 wires with no margin and left out
        the banks' scan chains, the MBIST bus and the credits. Counted from
        the port lists, about 910 wires cross its west end.
      - serious
      - The spine height is derived from the counted nets with 30% margin.
-     - The top's global route with the bank abstracts and every scan and
-       MBIST port connected, reporting M4 and M6 overflow at the spine's
-       west end. Not yet made.
+     - Run P2 counts 908 spine nets and makes the spine 60.48 um at 20
+       tracks per um with 30% margin. The top placed with 4 tracks of
+       overflow on 4 edges. The top's global route with every scan and MBIST
+       port connected, reporting M4 and M6 overflow at the spine's west end,
+       is not yet made.
    * - R10
      - The plan split the 2% IR-drop limit as 1.4% for the top and 0.6% for
        each partition. Most of the drop is in the top's M8 and M9 under the
@@ -132,14 +139,15 @@ them, and the table says where that run has not been made yet.
      - Sign-off's IR-drop check of the bank, the fabric partition and the
        top with the stated macro power. Not yet made.
    * - R11
-     - The credit loop of a bank is 8 cycles, and a stream of consecutive
-       counters sends eight requests to one bank in four cycles. A queue
-       shallower than the loop stalls the dispatch below two increments per
-       cycle.
+     - The credit loop of a bank is 10 cycles, counted at the RTL (the plan
+       gave 8), and a stream of consecutive counters sends eight requests to
+       one bank in four cycles. A queue shallower than the credits in flight
+       stalls the dispatch below two increments per cycle.
      - minor
-     - The bank queue holds 16 entries, derived from the credit loop.
-     - ``workload`` run with a consecutive-counter stream, measuring two
-       increments per cycle.
+     - The bank queue holds 16 entries. With bursts of eight, two a cycle,
+       every 16 cycles, at most 8 + 3 = 11 credits are in flight.
+     - ``workload`` run with a consecutive-counter stream, measuring 2,000
+       increments per 1,000 cycles. The queue holds at most 13 entries.
    * - R12
      - March C- leaves its last background in the arrays. After a
        checkerboard pass about half of the tag words look valid, and a poll
@@ -157,8 +165,9 @@ them, and the table says where that run has not been made yet.
      - serious
      - The fabric partition is shortened, and a corridor owned by the top is
        kept at the die's south-west for these pins.
-     - The top's floorplan and pin placement with the floorplan check in CI
-       (pin sides), and the top's global route. Not yet made.
+     - Fixed. Run P2 keeps a corridor of 17.28 um below the fabric
+       partition for 247 ports, and the top placed at +111.3 ps. The top's
+       global route is not yet made.
    * - S2
      - ``bist_start`` raised while traffic runs starts a run that overwrites
        the counter lines, so dirty counters are lost. Each bank then returns
@@ -168,8 +177,10 @@ them, and the table says where that run has not been made yet.
      - ``bist_start`` is sampled once, 8 cycles after reset, before any
        credit. No partition returns a credit during a run, and the initial
        credits are returned exactly once after each reset.
-     - ``mbist`` run, in which ``bist_start`` changes during traffic with no
-       effect and exactly 64 link credits follow the run. ``reset`` run.
+     - Fixed. ``bist_start`` is sampled once at edge 8 and credits follow.
+       ``mbist`` run, in which ``bist_start`` changes during traffic with no
+       effect and exactly 64 link credits follow the run, so no credit is
+       returned twice. ``reset`` run.
    * - S3
      - The protocol model held one page of two lines, and no two of its
        addresses shared a line index. No line was ever evicted, so the
@@ -179,8 +190,9 @@ them, and the table says where that run has not been made yet.
      - A second page whose lines share the first page's indices. The
        pipeline re-issues an operation after its fill, so every address
        match is computed again after a miss.
-     - ``make model``, message model and pipeline model with the second
-       page. ``eviction`` run.
+     - Fixed. ``make model``, message model and pipeline model with the
+       second page, both reaching the cover point on a dirty eviction.
+       ``eviction`` run, with re-issue after the miss.
    * - S4
      - The router and the slices leave reset with the unit and may return
        their first credits in the next cycles, while the unit's credit
@@ -189,9 +201,10 @@ them, and the table says where that run has not been made yet.
      - serious
      - The minimum reset is 8 cycles, and a partner returns its first credit
        no earlier than the 8th edge after ``rst_n`` is sampled high.
-     - ``reset`` run, with resets of exactly 8 cycles alone and in
-       mid-traffic and partners that return their first credit at the 8th
-       edge. ``random`` runs with seeds 1 and 2.
+     - Fixed. The 8-edge rule is in the Interface document, section
+       "Reset". ``reset`` run, with resets of exactly 8 cycles alone and in
+       mid-traffic and partners that return their first credit at exactly
+       the 8th edge. ``random`` runs with seeds 1 and 2.
    * - S5
      - The requirements ask for valid and ready with credits on the link,
        but the plan had no ready signal. The unit could not refuse a flit
@@ -200,9 +213,9 @@ them, and the table says where that run has not been made yet.
      - ``fab_in_ready`` and ``fab_out_ready`` are added. ``fab_in_ready`` is
        low in reset and until the first credit. The unit holds a flit on the
        link out until ``fab_out_ready`` is high.
-     - ``backpressure`` run, with ``fab_out_ready`` low for long stretches.
-       ``reset`` run, in which no flit is taken while ``fab_in_ready`` is
-       low.
+     - Fixed. ``backpressure`` run, with ``fab_out_ready`` low for long
+       stretches. ``reset`` run, in which no flit is taken while
+       ``fab_in_ready`` is low.
    * - S6
      - The top's early IR run had only its own grid, with no current drawn
        by the partitions. Its power density of 1.6 to 2 W/mm\ :sup:`2` is
@@ -211,4 +224,106 @@ them, and the table says where that run has not been made yet.
      - serious
      - The top's IR analysis includes the partitions' load, their SRAM power
        at the macro rows and their logic power.
-     - The top's IR-drop run with the partition load. Not yet made.
+     - Open. The rule is in the Fergus-RIU specification, section "Power
+       grid", but the top's IR-drop run with the partition load has not been
+       made.
+
+Changes since the plan
+----------------------
+
+The design departs from the plan where the RTL or the layout showed a
+better choice. Each change is stated in the Fergus-RIU specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 31 31
+
+   * - ID
+     - Change
+     - Reason
+     - Covered by
+   * - C1
+     - The pending table has 48 entries per bank, against 32 in the plan.
+     - Of the sizes from 16 to 48, 48 brings the bank nearest its planned
+       24,000 cells (24,285 in the trial synthesis). It also keeps page
+       writes at the full rate up to an acknowledge latency of 36 cycles.
+     - Trial synthesis at 16, 24, 32, 40 and 48 entries. ``pending`` run.
+   * - C2
+     - The bank has no 512-bit fill buffer. Each fill beat is written from
+       the cache response input register straight into the data array that
+       its beat names, while the bank is stalled on the miss.
+     - Saves about 520 flops and a cycle of every fill.
+     - ``eviction`` and ``random`` runs.
+   * - C3
+     - Fixed read and write slots are replaced by an issue rule. A read is
+       not issued while the read stage holds an operation or the write stage
+       is writing.
+     - The rate stays at one increment every two cycles, but an idle bank
+       issues at once. A poll takes four edges from the bank input register
+       to the response register, and one more when it meets a write.
+     - ``latency`` run, 11 cycles at every bank, both slots and both cycle
+       parities. ``workload`` run, 2,000 increments per 1,000 cycles. The
+       pipeline model still uses fixed slots (see the Protocol and pipeline
+       models document, section "Left out").
+   * - C4
+     - ``fab_out_ready`` is not registered at the fabric pin. It drives the
+       egress output register's load enable directly.
+     - Hold until ready needs it in the same cycle. It reaches flop inputs
+       only, so no combinational path crosses the partition. It keeps the
+       top's 550 ps input budget, and the fabric's budget for it is 580 ps.
+     - ``backpressure`` run. Run P2, fabric partition at +74.2 ps.
+   * - C5
+     - The credit counters are capped: 15 lane credits per lane from the
+       fabric to the merge (a four-bit counter in the merge), seven bits for
+       the egress link credits, six bits for a bank's cache request credits.
+     - The widths bound what a partner may lend: the router at most 64
+       credits and a slice at most 63, as the Interface document states.
+       The fabric itself never grants more than 15 lane credits.
+     - ``backpressure`` run. The router model lends its full 64 slots in
+       every run. The slice model lends 4, so the cap of 63 is not
+       exercised.
+   * - C6
+     - In the merge, lane 1 carries a response only beside lane 0 in the same
+       cycle. The merge returns its four response credits to each bank right
+       after reset, before ``mbist_run`` falls.
+     - Lane 0 takes the first ready bank from a rotating start and lane 1 the
+       second. The order comes from the start register, so only the ready
+       bits from the spine arrive late in the cycle. The early credits are
+       harmless because a bank sends no response during MBIST.
+     - ``mbist`` run, with traffic after the run. ``random`` runs.
+   * - C7
+     - ``bist_start`` goes from the pin straight into the MBIST controller,
+       with no pin register.
+     - It is sampled once, at edge 8, and meets the 500 ps input budget of
+       the test ports without a register.
+     - ``mbist`` run. Run P2, top at +111.3 ps.
+   * - C8
+     - The bank RTL asserts that every queued wait-set bit names a valid
+       pending entry and that every release names a valid entry. Both arm at
+       the first reset.
+     - The models check the first property, and their decisions leave the
+       second, which cannot happen in them, to an assertion in the RTL.
+     - Every testbench run, with the ``pending`` run moving an increment's
+       dispatch across the release cycle at each bank. Both assertions were
+       seen to fire on a broken pending table.
+   * - C9
+     - Throughput is specified and measured on held lines.
+     - A miss stalls its bank for about 11 cycles from the miss to the
+       re-issue, so a stream over lines that are not held runs below two
+       increments a cycle.
+     - ``workload`` run, 2,000 increments per 1,000 cycles on the random and
+       the consecutive-counter streams, with their lines loaded first.
+   * - C10
+     - The die is 504.58 x 315.36 um, against about 458 x 286 um in the
+       plan.
+     - The spine counted from the netlist needs 60.48 um for 908 nets at
+       20 usable tracks per um with 30% margin, and the die height and the
+       1.6:1 width follow from it.
+     - Run P2.
+   * - C11
+     - Setup timing from ``scan_en`` and ``test_mode`` is dropped at the
+       functional clock.
+     - The top first placed at -340.7 ps (TNS -60.2 ns), every failing path
+       starting at one of the two ports. Both are held at 0 in func and
+       mbist and are timed at 10 ns in shift.
+     - Run P2, top at +111.3 ps after the change.

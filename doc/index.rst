@@ -8,7 +8,11 @@ The documents of the unit are:
 * Interface: what is seen at the top ports and in the configuration
   registers, with the ordering rules, enough to verify the unit from.
 * Integration notes: what the chip must provide around the unit.
-* Design review: the faults found in the plan, their fixes and the runs that
-  cover them.
+* Design review: the faults found in the plan, their fixes, the changes made
+  since the plan and the runs that cover them.
+* Protocol and pipeline models: what the two models hold and check, what
+  they leave out, their results and the directed tests taken from them.
 * MBIST connection map: the macros, their result bits and their compare
   registers.
+* Scan chain map: the length and order of every scan chain, written
+  from the stitched netlists.

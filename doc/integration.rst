@@ -21,6 +21,9 @@ South     ``cache2_*`` then ``cache3_*``, from west to east
 East      None
 ========  ===================================================================
 
+The outline is 504.58 x 315.36 um, as measured in the placement run of the
+trial netlist (run P2). The corridor is 17.28 um tall.
+
 The clock enters at the south-west corridor. The top balances its own flops
 against the partitions' insertion delay, so the chip sees one clock pin with
 one insertion delay.
@@ -44,6 +47,22 @@ Two timing rules hold for the group reset:
 
 The router must not give the unit more than 64 credits at a time, and each
 slice must not give its bank more than 63.
+
+Input timing
+------------
+
+The chip must drive every input within the specification's budgets, 550 ps
+of input delay on the link and 500 ps on the test pins. Two inputs have no
+register at the unit's pin and go straight into logic, so a late arrival on
+them takes time from the unit's own path:
+
+* ``fab_out_ready`` loads the egress output register in the same cycle,
+  because the next flit must replace the one that the router takes.
+* ``bist_start`` goes straight into the MBIST controller.
+
+``scan_en`` and ``test_mode`` are not timed at the functional clock. They
+must be held low in functional and MBIST mode, and they are timed at the
+10 ns shift clock.
 
 Cache slices
 ------------
@@ -75,8 +94,9 @@ and ignores it from then on until the next reset. A run therefore never meets
 traffic, and ``bist_start`` may stay high or change freely after that edge.
 The clock must run at 1.0 GHz during the run.
 
-``bist_done`` rises at the end of the run, within the specification's 20,000
-cycles of the sample edge, and ``bist_fail`` is then valid. The unit returns
+``bist_done`` rises at the end of the run, 5,153 cycles after the sample
+edge in the ``mbist`` run against the specification's 20,000, and
+``bist_fail`` is then valid. The unit returns
 to normal operation by itself after the run, with its counter lines invalid.
 The per-macro result can be read in the ``MBIST_RESULT`` register, and the
 macro numbering is given in the Interface document, section "MBIST result
@@ -105,9 +125,11 @@ fabric partition uses ``[96 +: 16]`` and the top ``[112 +: 8]``.
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, and
 ``test_mode`` also stays high in capture so that the SRAMs, which are black
 boxes in scan, are never enabled. No chain is longer than 300 flops. The
-kit's scan flop has an inverting output, so a chain with an odd number of
-flops inverts. The scan connection map gives the length and order of each
-chain and is written after the chains are stitched.
+stitched chains hold 260 or 261 flops in a bank, 195 or 196 in the fabric
+partition and 244 or 245 in the top. The kit's scan flop has an inverting
+output, so a chain with an odd number of flops inverts. The Scan chain map
+gives the length and order of each chain and is written from the stitched
+netlists.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -144,7 +166,8 @@ Routing over the unit
 ---------------------
 
 The partitions route on M1 to M6. The top routes signals on M1 to M7 and uses
-M8 and M9 for power only.
+M8 and M9 for power only. Its M7 also carries supply straps, which sit only on
+the tracks that the top may use.
 
 Every third M7 track across the outline is kept free for the chip's own
 buses. The M7 tracks lie at a pitch of 0.064 um from the kit's offset of

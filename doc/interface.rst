@@ -49,7 +49,7 @@ Port            Dir  Width  Description
 ==============  ===  =====  =================================================
 fab_out_valid   out  1      A flit is offered
 fab_out_flit    out  256    Two response slots, slot 1 in bits 255:128
-fab_out_ready   in   1      The router takes the flit
+fab_out_ready   in   1      The router takes the flit (not registered)
 fab_out_credit  in   1      One credit for one router flit slot per cycle
                             in which it is high
 ==============  ===  =====  =================================================
@@ -92,6 +92,7 @@ test_mode    in   1      Holds every SRAM chip enable and write enable low
 scan_in      in   120    Scan chain inputs
 scan_out     out  120    Scan chain outputs
 bist_start   in   1      Request an MBIST run, sampled once after reset
+                         (not registered)
 bist_done    out  1      The MBIST run has ended
 bist_fail    out  1      At least one macro failed
 ===========  ===  =====  ====================================================
@@ -232,7 +233,9 @@ slots for the unit at any time. The unit raises ``fab_out_valid`` only while
 it holds a credit. Once raised, ``fab_out_valid`` and ``fab_out_flit`` stay
 unchanged until a cycle in which ``fab_out_ready`` is high, and the credit is
 spent at that transfer. The router may hold ``fab_out_ready`` low for any
-number of cycles.
+number of cycles. ``fab_out_ready`` has no pin register in the unit, because
+the next flit must be loaded in the same cycle that the router takes the
+current one, so it must meet the same input delay as the other link inputs.
 
 When the link out stops, the unit backs up without losing anything. The
 egress buffer fills, the banks stop as soon as they have a response they
@@ -450,11 +453,12 @@ result is then readable in ``MBIST_RESULT``, and ``STATUS`` bits 1 and 2
 follow ``bist_done`` and ``bist_fail``.
 
 A run is counted from edge 8 to the first cycle in which ``bist_done`` is
-high. The specification allows 20,000 cycles, and a run is expected to take
-about 5,150 (an estimate until the ``mbist`` run measures it).
+high. The specification allows 20,000 cycles, and the ``mbist`` run measures
+5,153 (testbench at commit c434c33).
 
-A macro with a stuck bit sets its own result bit and no other. The result
-bits are cleared only by reset.
+A macro with a stuck bit sets its own result bit and no other, which the
+``stuck`` run shows for each of the 28 macros in turn. The result bits are
+cleared only by reset.
 
 Ordering
 --------
@@ -573,22 +577,32 @@ transferred on the link in to the first cycle in which its response is on
 with a latency of 11 has its response on the link out from cycle c + 11. This
 count equals the number of registers from the fabric input register to the
 egress output register, both included. A poll that hits on an idle unit has
-a latency of 11 cycles in every bank, or 12 when it just misses its bank's
-read slot. The specification bounds it at 14, which leaves room for one
+a latency of 11 cycles in every bank, or 12 when it meets a write in its
+bank. The specification bounds it at 14, which leaves room for one
 pipeline station each way that placement may add on the spine.
 
 The bound applies to a poll that hits, with empty queues and buffers, no
 wait on a page write, an egress credit held and ``fab_out_ready`` high. It is
-checked at each bank and at both read-slot parities.
+checked at each bank, for both slots of a flit and at both cycle parities.
+The ``latency`` run measures 11 cycles in every case (testbench at commit
+c434c33).
 
 Throughput
 ~~~~~~~~~~
 
 A bank applies one increment every two cycles. The four banks together take
 two increments per cycle, which is the peak of the link in. The unit sustains
-that rate, which the testbench measures as increment slots taken per 1,000
-cycles in steady state (the specification asks for at least 2,000). The
-measurement uses flits of two increments each, with every line held, the
+that rate on lines that are held, which the testbench measures as increment
+slots taken per 1,000 cycles in steady state (the specification asks for at
+least 2,000). The measurement uses flits of two increments each, with the
 increments spread evenly over the banks and the router holding enough
-credits to send a flit every cycle. A stream of consecutive counters, which
-sends eight increments to one bank in four cycles, must reach the same rate.
+credits to send a flit every cycle. A stream of
+consecutive counters, which sends eight increments to one bank in four
+cycles, must reach the same rate.
+
+The rate is measured on held lines because a miss stalls its bank, for about
+11 cycles from the miss to the re-issue in the testbench. A stream over lines
+that are not held therefore runs below two increments a cycle. The
+``workload`` run loads the lines of each stream first and then measures
+2,000 increments per 1,000 cycles on both the random and the
+consecutive-counter streams (testbench at commit c434c33).

@@ -93,9 +93,10 @@ specification must state them.
   re-issued in the next read slot. Nothing issues between the miss and the
   re-issue, so the re-issued operation never forwards.
 * A poll answers from the add stage through the forwarding select.
-* A release for an invalid pending entry cannot happen and should be an
-  assertion in the RTL. An acknowledge for an id not sent and a fill beat with
-  no miss are dropped and counted, as the contract for the cache port states.
+* A release for an invalid pending entry cannot happen. The bank RTL asserts
+  it, together with the wait-set property, from the first reset on. An
+  acknowledge for an id not sent and a fill beat with no miss are dropped and
+  counted, as the Interface document states for the cache port.
 
 Left out
 --------
@@ -114,11 +115,19 @@ Left out
   flight at once, such as two page writes together with two increments, is not
   covered there. The message model covers it at 4 requests.
 * Livelock is checked only in the message model.
+* The model issues in fixed read and write slots. The RTL issues whenever the
+  read stage is empty and the write stage is not writing, which gives the
+  same rate and never lets a read meet a write. The RTL can therefore issue
+  one cycle earlier than the model where the model waits for its read slot,
+  for example when a wait set empties or after a fill. The order of the
+  operations is the same, and those timings are covered by the testbench
+  only.
 
 Results
 -------
 
-Runs on two threads. Fault runs set one switch in a copy of the model.
+The figures below are from ``make model`` and ``make model-faults``, on two
+threads. Fault runs set one switch in a copy of the model.
 
 ======================= ============ ========== ========= ====================================================
 run                     states       rules      time      result

@@ -9,21 +9,26 @@ an increment to a page with writes in flight waits until the cache has
 acknowledged them. Cores poll completion flags, and a poll that hits is
 answered from the counter lines.
 
-The unit is built in ASAP7 for a 1.0 GHz core clock. It has about 124,000
-cells and 28 SRAMs as placed, in three levels:
+The unit is built in ASAP7 for a 1.0 GHz core clock. It has about 111,000
+cells and 28 SRAMs after synthesis, in three levels:
 
-==============  ==========================  ===========  ========================
-Level           Instances                   Cells        SRAMs
-==============  ==========================  ===========  ========================
-``riu_top``     one, with the top logic     10,000       none
-``riu_fabric``  ``u_fabric``                18,000       8 ``fakeregfile_64x64``
-``riu_bank``    ``u_bank0`` to ``u_bank3``  24,000 each  4 ``fakeram_256x128``,
-                                                         1 ``fakeram7_256x34``
-==============  ==========================  ===========  ========================
+==============  ==========================  ===========  ===========  ========================
+Level           Instances                   Cells        Plan         SRAMs
+==============  ==========================  ===========  ===========  ========================
+``riu_top``     one, with the top logic     4,643        10,000       none
+``riu_fabric``  ``u_fabric``                9,087        18,000       8 ``fakeregfile_64x64``
+``riu_bank``    ``u_bank0`` to ``u_bank3``  24,287 each  24,000 each  4 ``fakeram_256x128``,
+                                                                      1 ``fakeram7_256x34``
+==============  ==========================  ===========  ===========  ========================
 
-Cell counts are estimates until the first synthesis. The ports, request
-formats, registers and ordering rules seen from outside are given in the
-Interface document, and what the chip must provide in the Integration notes.
+The cell counts are those of the trial synthesis (SS corner, LVT and RVT
+cells, no SLVT) with 48 pending entries per bank. The banks came out close to
+the plan, but the fabric partition and the top logic are about half their
+estimates, and the unit as a whole is about 13,000 cells under the 124,000
+planned. No setting of the pending table closes that gap, because it changes
+only the banks (see "Pending table"). The ports, request formats, registers
+and ordering rules seen from outside are given in the Interface document, and
+what the chip must provide in the Integration notes.
 
 There is one clock, ``clk``, and three modes:
 
@@ -60,7 +65,8 @@ Top logic:
   page write), and drives them east along the spine.
 * ``riu_merge`` (``u_merge``): the response merge at the same place. It has a
   four-entry buffer for each bank, returns response credits to the banks and
-  puts up to two responses a cycle on the two response lanes.
+  puts up to two responses a cycle on the two response lanes. Lane 1 carries a
+  response only beside one on lane 0 in the same cycle.
 * ``riu_station``: the register stage for the credit, release, error and
   MBIST buses, and for any station that placement adds on a long bus.
 * ``riu_mbist`` (``u_mbist``): the MBIST controller.
@@ -71,12 +77,12 @@ Bank partition:
 * ``bank_queue``: input register at the pins and a 16-entry queue that takes
   a request from each lane in the same cycle, in lane order, and returns a
   request credit for each freed entry.
-* ``bank_pending``: the pending table of 32 entries, indexed by write id, each
+* ``bank_pending``: the pending table of 48 entries, indexed by write id, each
   with a valid bit and the 36-bit page.
 * ``bank_pipe``: issue, tag compare, hit select, the 64-bit add with
   forwarding, the array writes and the response.
-* ``bank_line``: miss handling, the 512-bit write-back and fill buffers, and
-  the cache port.
+* ``bank_line``: miss handling, the 512-bit write-back buffer and the cache
+  port. There is no fill buffer (see "Bank pipeline").
 * ``bank_mbist`` and the ``riu_sram_256x128`` and ``riu_sram_256x34``
   wrappers with their collars.
 
@@ -85,7 +91,17 @@ SRAMs and clock gates sit behind wrappers (``riu_sram_256x128``,
 no synchronizer, because every interface is synchronous to ``clk``.
 
 Every partition port is registered next to its pin, inside the partition, and
-no combinational path crosses a partition boundary.
+no combinational path crosses a partition boundary. There are two exceptions
+at the unit's own pins, and neither adds a path across a partition:
+
+* ``fab_out_ready`` drives the load enable of the fabric's egress output
+  register directly, with no pin register, because a flit held until ready
+  must be replaced in the same cycle that the router takes it. It reaches flop
+  inputs only.
+* ``bist_start`` goes from its pin straight into the MBIST controller in the
+  top logic, with no pin register.
+
+Both keep the input budgets of their pins (see "Partition port budgets").
 
 Request path
 ------------
@@ -104,9 +120,11 @@ never stall, because the dispatch sends only into credit, so a request
 reaches every bank it targets in the same cycle, a fixed time after dispatch.
 
 A bank sends at most one response a cycle to the merge, which buffers four
-per bank and passes them on two response lanes to the fabric. The egress
-packs the responses of one cycle into one flit, with a configuration response
-filling a free slot, and sends it on the link out.
+per bank and passes them on two response lanes to the fabric. Lane 1 is used
+only beside lane 0 in the same cycle. The fabric returns lane credits to the
+merge, at most 15 per lane, which is what the merge's four-bit counters
+hold. The egress packs the responses of one cycle into one flit, with a
+configuration response filling a free slot, and sends it on the link out.
 
 Bank pipeline
 -------------
@@ -117,8 +135,11 @@ counters) in each. The tag array holds a 32-bit tag with valid and dirty
 bits. After reset, and again after an MBIST run, the bank writes every tag
 word invalid (256 cycles) before it returns its first request credit.
 
-A bank applies one increment every two cycles. Even cycles read the arrays
-and odd cycles write them.
+A bank applies one increment every two cycles. An operation is issued only
+while the read stage is empty and the write stage is not writing, so a read
+never meets a write and the arrays alternate between the two, which gives the
+same rate as fixed read and write slots. An increment with return or a poll
+also needs a response credit from the merge to issue.
 
 =======  =====================================================================
 Stage    Work
@@ -130,7 +151,7 @@ read     Tag compare and hit select into the 128-bit data register
 add      Forwarding select and 64-bit add into the sum register
          (single-cycle path)
 write    The 128-bit word with the new counter, and the tag word if the line
-         turns dirty, written in the next odd cycle
+         turns dirty, written in the cycle after the add
 =======  =====================================================================
 
 The arrays have no write mask, so every write replaces a whole 128-bit word.
@@ -145,12 +166,22 @@ write to a line sees the line dirty, and the tag word read is kept in a
 34-bit tag register that holds the victim's tag and state for the miss
 handler.
 
+On an idle bank a poll takes four edges from the bank input register to the
+response register, and one more when it meets a write.
+
 A miss stalls the bank. A dirty victim is read whole into the write-back
-buffer and sent as four beats, and then the fill is requested. The four fill
-beats are collected in the fill buffer and written to the four arrays. The
-operation that missed is then issued again and reads the arrays afresh, so
-every address match is computed again after a miss and no registered match
-survives one.
+buffer and sent as four beats, and then the fill is requested. There is no
+fill buffer. Each fill beat is written from the cache response input register
+straight into the data array that its beat number names, while the bank is
+stalled on the miss. This saves about 520 flops and a cycle against
+collecting the line first. The operation that missed is then issued again and
+reads the arrays afresh, so every address match is computed again after a
+miss and no registered match survives one. A fill takes about 11 cycles
+from the miss to the re-issue in the testbench.
+
+The bank RTL carries two assertions, both armed from the first reset: every
+bit of a queued wait set names a valid pending entry, and every release
+names a valid entry.
 
 Ordering of page writes and increments
 --------------------------------------
@@ -219,7 +250,8 @@ The models leave out the following, which we judged not to change the
 properties:
 
 * Queues of two entries rather than 16, and counter values modulo 4.
-* A request budget of four per run, to keep the state space small.
+* A request budget of four per run in the message model and three in the
+  pipeline model, to keep the state space small.
 * In the pipeline model, a request credit counts as returned in the cycle
   that its entry frees, which allows more traffic than the real credit loop.
 * Configuration requests, MBIST and the link buffers, which do not touch the
@@ -232,9 +264,15 @@ serves each port in order, as the Integration notes require of the chip.
 The models also carry switches, off in the checked runs, that put back a
 fault: a write id freed before every bank has seen its release, an arrival
 compare that a release of the same cycle does not mask, and forwarding
-matched on the counter instead of the word. With a switch on, the model must
-find the fault, which shows that the properties can fail. The directed tests
-for these cases are listed in the Design review.
+matched on the counter instead of the word, and a tag word that is not
+forwarded. With a switch on, the model must find the fault, which shows that
+the properties can fail. The directed tests for these cases are listed in the
+Design review.
+
+The message model checks 946k states in 25 s and the pipeline model 635k
+states in 130 s, both without an error and with every cover point reached.
+Each of the four fault switches is caught. The runs are listed in the
+Protocol and pipeline models document.
 
 MBIST
 -----
@@ -270,9 +308,12 @@ register releases, which is before any credit is returned. ``mbist_run`` is
 high from reset. It falls at that sample when ``bist_start`` is low, or at the
 end of the run. No partition returns any credit while ``mbist_run`` is high
 at its pins, so a run can never meet traffic, and the initial credits are
-returned exactly once after each reset. After the run each bank writes every
-tag word invalid again, because March C- leaves pattern data in the tag
-arrays that would otherwise hit.
+returned exactly once after each reset. The merge in the top logic returns
+its four response credits to each bank right after reset, before
+``mbist_run`` falls. This is harmless, because a bank sends no response
+during a run and the credits are not returned again. After the run each bank
+writes every tag word invalid again, because March C- leaves pattern data in
+the tag arrays that would otherwise hit.
 
 Scan
 ----
@@ -284,21 +325,22 @@ floorplan and chains are stitched by placement after a first global
 placement. The scan outputs are tied low in the RTL until then.
 
 Chains hold at most 300 flops and end on the partition edge nearest the test
-ports. In a bank this is the west end of its spine edge, in the fabric
+ports. In a bank this is the west 12% of its spine edge, in the fabric
 partition its south end next to the corridor. Each partition's chains have
 their own ``scan_in`` and ``scan_out`` bits, listed in the Integration notes:
 
-=======  ======  ================  ============================
-Level    Chains  Flops at most     Flops (est.)
-=======  ======  ================  ============================
-Bank     24      7,200             about 6,000
-Fabric   16      4,800             about 3,000
-Top      8       2,400             about 2,000
-=======  ======  ================  ============================
+=======  ======  ======  ==============
+Level    Chains  Flops   Chain length
+=======  ======  ======  ==============
+Bank     24      6,259   260 to 261
+Fabric   16      3,124   195 to 196
+Top      8       1,959   244 to 245
+=======  ======  ======  ==============
 
-The flop counts are estimates until the first synthesis. ``test_mode`` holds
-every SRAM chip enable and write enable low in shift and capture, so the SRAMs
-are black boxes. Test muxes sit on SRAM inputs only, and read data goes
+The flop counts are those of the trial netlist after the scan swap, and every
+chain ends next to its level's scan pins. ``test_mode`` holds every SRAM chip
+enable and write enable low in shift and capture, so the SRAMs are black
+boxes. Test muxes sit on SRAM inputs only, and read data goes
 straight to its functional capture flop.
 
 Clock gating
@@ -338,67 +380,121 @@ so no reset of the unit can happen without its partners.
 Floorplan
 ---------
 
-The die is about 458 x 286 um, 1.6:1 (estimate, derived below from the
-partition outlines and the spine height, and fixed at RTL freeze from the
-measured areas). The sketch below is the plan, not the result of a run.
+The outlines below are measured in the placement run of the trial netlist
+(runs/ table, run P2), at the SS corner with ideal clocks and placement
+parasitics. The die is 504.58 x 315.36 um, 1.6:1, and every partition stands
+4.32 um inside the die edge.
 
 ::
 
-   west                                                                  east
-   +--------+--------+----------------------+----+----------------------+
-   |        |        | bank 0 (R0)          |    | bank 1 (R0)          |
-   | fabric |        | 156 x 120 um         |<=12| 156 x 120 um         |
-   | 36 um  |  top   +----------------------+----+----------------------+
-   | wide   |  logic | spine, 46 um tall                                |
-   |        |  xbar  +----------------------+----+----------------------+
-   |        |  merge | bank 2 (MX)          |    | bank 3 (MX)          |
-   +--------+        | 156 x 120 um         |<=12| 156 x 120 um         |
-   |corridor|        |                      |    |                      |
-   +--------+--------+----------------------+----+----------------------+
+   west                                                                    east
+   +--------+--------+-----------------------+----+-----------------------+
+   | fabric |        | bank 0 (R0)           |    | bank 1 (R0)           |
+   | 31.00  |        | 158.98 x 123.12 um    |8.64| 158.98 x 123.12 um    |
+   | x      |  top   +-----------------------+----+-----------------------+
+   | 246.24 |  logic | spine, 60.48 um tall                               |
+   |        |  xbar  +-----------------------+----+-----------------------+
+   +--------+  merge | bank 2 (MX)           |    | bank 3 (MX)           |
+   |        |  138.4 | 158.98 x 123.12 um    |8.64| 158.98 x 123.12 um    |
+   |corridor|  wide  |                       |    |                       |
+   +--------+--------+-----------------------+----+-----------------------+
 
 The cache pins of banks 0 and 1 are on the north edge and those of banks 2
 and 3 on the south edge, each above or below its own bank.
 
-* The west column is about 134 um wide. The outline, not the logic, sets its
-  width. It holds the fabric partition at the die's west edge, then the
-  crossbar station, the merge, the other stations, the MBIST controller and
-  the clock and reset roots, and its spare area is filled with decap.
-* The fabric partition runs from the die's north edge down to a corridor of
-  about 20 um at the die's south-west, which the top owns. The clock, reset,
-  scan, ``test_mode`` and BIST pins sit on the west edge in that corridor and
-  run east to the top logic in it. The top cannot cross a partition below M7,
-  and M7 runs north to south, so a full-height fabric partition would cut
-  these pins off. The fabric's eight macros stand in one column, about 256 um
-  with their halos.
+* The die height is two banks, the spine and the two edge margins. The width
+  follows from 1.6:1, and the top logic column takes what the banks and the
+  fabric partition leave, 138.4 um. The outline, not the logic, sets its
+  width. It holds the crossbar station, the merge, the other stations, the
+  MBIST controller and the clock and reset roots, and its spare area is filled
+  with decap.
+* The fabric partition stands at the north end of the west edge. The top
+  keeps a corridor of 17.28 um at the die's south-west for 247 ports
+  (``clk``, ``rst_n``, ``scan_en``, ``test_mode``, 240 scan bits and three
+  BIST pins), which sit on the west edge there and run east to the top logic.
+  The top cannot cross a partition below M7, and M7 runs north to south, so a
+  full-height fabric partition would cut these pins off.
 * The spine runs east from the top logic between the two rows of banks.
   Banks 0 and 1 are on the north side in R0, and banks 2 and 3 on the south
   side mirrored about the x axis (MX). Every bank has its cache pins on its
   north edge, which faces the die edge after mirroring, and its lane,
-  response, release, MBIST, scan and clock pins on the spine edge.
-* The spine pins of a bank lie in the west 80% of its spine edge, with scan
-  and test at the west corner. The plain channels between banks 0 and 1 and
-  between banks 2 and 3 are at most 12 um.
-* Each bank keeps its five macros in one row at its east end, about 76 um
-  wide and 84 um tall, with the tag array at the row's west end and the data
-  arrays in two pairs whose pin edges face a shared channel. The logic fills
-  the rest of the bank, with the queue, pending table, issue, tag compare and
-  adder toward the spine and the row, and the line buffers toward the cache
-  edge.
+  response, release, MBIST, scan and clock pins on the spine edge. The plain
+  channel between the two banks of a row is 8.64 um.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+The five macros stand in one row at the bank's east end. From west to east
+they are the tag array (R0, pins toward the logic), data arrays 0 (MY) and 1
+(R0) with their pin edges facing a shared channel, and data arrays 2 (MY) and
+3 (R0) around a second channel. Each channel is 10.50 um wide, which is the
+2 um halo on each side plus room for five ``BUFx2`` per macro input at a
+fifth of its area. Soft blockages keep cells out of the channels and out of
+5 um beyond each channel mouth. The logic fills the rest of the bank.
+
+The cache pins are on the north edge and every other pin on the south (spine)
+edge. The scan pins take the west 12% of the south edge, and the clock pin
+is at its centre.
+
+Fabric partition
+~~~~~~~~~~~~~~~~
+
+The eight register files stand in one column at the west edge, mirrored (MY),
+with the egress buffer in the south half and the ingress buffer in the north
+half. The ``fab_*`` pins are on the west edge, every partition port toward
+the top on the east edge, and the scan pins at the south end.
+
+Placement
+~~~~~~~~~
+
+The same run gives the following, with overflow counted by the global router
+against the capacity derated by a quarter:
+
+==============  ========================  =====================  =========  ===================
+Level           Outline (um)              Utilization, after     WNS        Overflow
+                                          scan swap / placed
+==============  ========================  =====================  =========  ===================
+``riu_bank``    158.98 x 123.12 (1.29:1)  54.11% / 55.27%        +69.2 ps   2 tracks on 2 edges
+``riu_fabric``  31.00 x 246.24            52.29% / 53.25%        +74.2 ps   none
+``riu_top``     504.58 x 315.36 (1.60:1)  57.5% placed, with     +111.3 ps  4 tracks on 4 edges
+                                          the partitions
+==============  ========================  =====================  =========  ===================
+
+Three settings were chosen at placement:
+
+* Widening the bank's macro channels from 9.20 to 10.50 um took the overflow
+  at a channel mouth from 17 tracks to 1.
+* A placement density 20 points above the cells' share of the free area took
+  the top's overflow from 9 tracks to 0 at that stage, and the bank's WNS
+  from +44.2 to +50.5 ps.
+* Routability-driven placement was tried and not kept, because it took the
+  bank's WNS from +59.5 to +27.5 ps.
+
+The top first placed at -340.7 ps WNS and -60.2 ns TNS. Every failing path
+started at ``scan_en`` or ``test_mode``: 500 ps of input delay, about 400 ps
+of top wire, and then about 380 ps of setup in the bank's view through its
+scan-enable tree. Both ports are held at 0 in func and mbist and are timed at
+10 ns in shift, so the flow's constraints drop setup timing from them at the
+functional clock. The top then placed at +111.3 ps.
 
 Partitions route on M1 to M6, so nothing of the top can cross a bank east to
 west, and every east-west bus of the top runs in the spine on M4 and M6. M7
 runs north to south, and the top keeps every third M7 track free across the
-outline for the chip's buses.
+outline for the chip's buses. Those tracks are removed from the top's track
+grid, so no signal wire of the top can use them.
 
 Power grid
 ----------
 
 The partitions have M1 and M2 rails with M5 and M6 straps, and their power
-pins on M6. The top has the same grid below M7 in its own regions (the west
-column, the corridor, the spine and the channels), and M8 and M9 straps over
-the whole outline, with vias down to the partition pins placed off the
-reserved M7 tracks. The M8 and M9 straps are widened over the fabric
-partition and the macro rows.
+pins on M6. The top has the same grid below M7 in its own regions (the top
+logic column, the corridor, the spine and the channels). Its M7 straps are of
+the least width and stand in pairs, one rail on each of two neighbouring
+tracks, every twelve tracks, and only on tracks that the top may use, so
+neither rail nor via touches a reserved track. The partitions' M6 supply pins
+join the M7 straps that cross them. M8 and M9 straps of 1.2 um at a 10.8 um
+pitch cover the whole outline, widened to 2.0 um over the partitions, which
+hold every macro.
 
 The static IR-drop limit of 2% per rail is shared, with 1.6% for the top and
 0.4% for each partition. Most of the drop is in the top's M8 and M9, because the
@@ -412,9 +508,10 @@ power. The Integration notes state both assumptions for the chip.
 Sizes and margins
 -----------------
 
-The figures below are marked (est.) where they rest on estimates. The area
-figures will be replaced by the measured ones after the first synthesis, and
-the wire lengths after the top's first global route.
+The figures below are marked (est.) where they rest on estimates, and a
+measured figure names its run. The cell counts come from the trial synthesis
+and the outlines from run P2. The wire lengths and budgets stay estimates
+until the top's first global route.
 
 Latency of a poll that hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,8 +537,10 @@ Edge  Register
 ====  ========================================================================
 
 Every bank answers in 11 cycles, since the lanes and the response buses
-reach all banks without a station. Waiting for the read slot adds at most one
-cycle, so the worst case is 12. The specification allows 14, so placement may
+reach all banks without a station. A poll that meets a write in its bank
+waits one cycle, so the worst case is 12. The ``latency`` run measures 11
+cycles at every bank, for both slots of a flit and at both cycle parities
+(testbench at commit c434c33). The specification allows 14, so placement may
 add one station on the far banks' buses each way, and no more. The longest
 spine run, from the crossbar station to a far bank's lane pins, is about 300 um
 (est.) and needs about 150 ps with repeaters, so no station is planned.
@@ -449,31 +548,32 @@ spine run, from the crossbar station to a far bank's lane pins, is about 300 um
 Bank queue depth
 ~~~~~~~~~~~~~~~~
 
-The request credit loop of a bank has eight registers:
+The request credit loop of a bank, counted at the RTL, is 10 cycles. Edges
+are counted as in the latency table, from the fabric input register:
 
-#. bank credit output register
-#. top station
-#. fabric pin register
-#. dispatch credit count
-#. lane register
-#. crossbar station
-#. bank input register
-#. queue write
+#. The dispatch spends the credit in the cycle after edge 1.
+#. Lane register (edge 2), crossbar station (3), bank input register (4),
+   queue (5) and issue (6).
+#. The request retires in the add stage, and its entry frees.
+#. Bank credit output register (8), top station (9) and fabric pin register
+   (10).
+#. The dispatch credit count is updated at edge 11, so the credit can be
+   spent again in the cycle after it, 10 cycles after it was first spent.
 
-An entry that frees in one cycle can therefore hold a new request eight
-cycles later. The dispatch can send two requests a cycle to one bank, one on
-each lane, so up to 2 x 8 = 16 requests are in flight on credits that the
-bank has already returned. A queue of 16 entries covers the whole loop at
-that rate, and the dispatch is then held up only by a bank that is really
-behind, never by the loop. The case that needs it is a stream of consecutive
-counters, which sends the eight increments of one line to one bank in four
-cycles. With evenly spread traffic a bank takes half a request a cycle and
-uses only four entries of the loop.
+The case that needs a deep queue is a stream of consecutive counters. It
+sends the eight increments of one line to one bank in four cycles, two a
+cycle, and comes back to the same bank every 16 cycles. The bank applies one
+every two cycles, so when the next burst starts three credits of the last
+one are still out, and at most 8 + 3 = 11 credits are in flight. A queue of
+16 entries covers that, and the dispatch is then held up only by a bank that
+is really behind, never by the loop. In the ``workload`` run the queue holds
+at most 13 entries. With evenly spread traffic a bank takes half a request a
+cycle and uses only five entries of the loop.
 
-If placement adds a station each way on a far bank's buses, its loop grows to
-ten registers. At the start of each burst of a consecutive-counter stream the
-dispatch then still holds at least 11 credits (16 less the five entries freed
-in the last ten cycles), which covers the burst of eight.
+If placement adds a station each way on a far bank's buses, its loop grows
+to 12 cycles. Every credit then comes back two cycles later, so one more
+credit of the last burst is still out when the next one starts, 12 in all,
+which 16 entries still cover.
 
 Spine height
 ~~~~~~~~~~~~
@@ -503,10 +603,17 @@ The clock runs on its own tree, and the ``bank_index`` ties sit next to each
 bank, so neither is counted.
 
 The spine runs east-west on M4 and M6. M4 has a 48 nm pitch, 20.8 tracks per
-um, and M6 a 64 nm pitch, 15.6 tracks per um, of which the power straps
-take about 15%, leaving 13.3. The global router derates capacity by a quarter
-on this kit, so we count on 25.6 usable tracks per um. With 30% margin the
-908 wires need 1,180 tracks, which makes the spine 46 um tall (est.).
+um, and M6 a 64 nm pitch, 15.6 tracks per um. Once the power grid and the
+cells' pins are taken off, and with the global router's capacity derated by a
+quarter on this kit, we count on 20 usable tracks per um for the two layers
+together. With 30% margin the 908 wires need 1,180 tracks, about 59 um, and
+the floorplan rounds this up to 60.48 um on its 2.16 um grid. The top's
+floorplan counts the spine nets from the netlist and finds exactly 908. An
+earlier count of 25.6 usable tracks per um gave 46 um.
+
+The spine sets the die height, 2 x 123.12 + 60.48 plus 4.32 um at each edge,
+or 315.36 um. The die is therefore 504.58 x 315.36 um, larger than the
+458 x 286 um planned before the first placement.
 
 Pending table
 ~~~~~~~~~~~~~
@@ -528,47 +635,53 @@ Entries  Largest A at one page write     Largest A at one page write
 48       36                              84
 =======  ==============================  ===============================
 
-We plan 32 entries (the accepted range is 16 to 48). They keep page writes at
-the full rate against an acknowledge latency of 20 cycles, and at half that
-rate up to 52 cycles. A slower slice only slows page writes, which then wait
+The table of the trial synthesis gives the bank's cells against the number
+of entries. The bank also holds its five macros at every size.
+
+=======  ===========
+Entries  Bank cells
+=======  ===========
+16       15,201
+24       17,617
+32       20,055
+40       22,233
+48       24,285
+=======  ===========
+
+We set 48 entries, the top of the accepted range of 16 to 48, because it
+brings the bank nearest its planned 24,000 cells. They keep page writes at
+the full rate against an acknowledge latency of 36 cycles, and at half that
+rate up to 84 cycles. A slower slice only slows page writes, which then wait
 for an id in the dispatch, and never slows increments to other pages. Each
-entry costs about 170 cells (est.), for its page, its two compares with the
-two lanes and its bit in the 16 queued wait sets. So 32 entries are about
-5,400 cells per bank, and going to 16 or to 48 moves the unit by about 11,000
-cells either way.
+entry costs about 280 cells, for its page, its two compares with the two
+lanes and its bit in the 16 queued wait sets. The knob moves only the banks,
+so it cannot bring the fabric partition and the top logic to their estimates.
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
 Utilization is counted as sign-off counts it, cells, taps and macros over the
-core. Cells are counted at the size of the scan flops that replace the flops,
-and at 0.17 um\ :sup:`2` per cell on average (est.).
+core, with the flops counted at the size of the scan flops that replace them.
+Each partition's floorplan derives its core from the synthesized cell area
+and a target utilization. The bank's target is 54% at 1.3:1, which is the
+most that we accept as near square. The fabric's is 52%, and the column of
+its eight macros sets its height, so its width follows from its area. The
+measured outlines and utilizations are in the table under "Floorplan".
 
-========  =======  ==========  =====  ============  ===========  ===========
-Level     Cells    Cell area   Taps   Macro area    Utilization  Core
-========  =======  ==========  =====  ============  ===========  ===========
-Bank      24,000   4,080       60     5,993         54%          18,700
-Fabric    18,000   3,060       30     1,873         52%          9,500
-========  =======  ==========  =====  ============  ===========  ===========
+The bank's macros are four ``fakeram_256x128`` of 16.72 x 84 um and one
+``fakeram7_256x34`` of 8.93 x 42 um. The fabric's are eight
+``fakeregfile_64x64`` of 8.36 x 28 um.
 
-Areas are in um\ :sup:`2`. The bank's macros are four ``fakeram_256x128`` of
-16.72 x 84 um and one ``fakeram7_256x34`` of 8.93 x 42 um. The fabric's are
-eight ``fakeregfile_64x64`` of 8.36 x 28 um.
+* The bank came out at 158.98 x 123.12 um, close to the 156 x 120 um of the
+  plan, because its cell count is close to the estimate.
+* The fabric partition came out at 31.00 x 246.24 um against the planned
+  36 x 266 um, because its cells are half the estimate.
+* The top logic, 4,643 cells, fits easily in the spine and the top logic
+  column, which the outline sizes.
 
-* The bank is about 156 x 120 um, 1.3:1, which is the most that we accept as
-  near square. Its macro row of 76 x 84 um leaves bands of about 18 um above
-  and below it and about 75 um of width for the logic.
-* The fabric partition is about 36 x 266 um, set by the die height less the
-  corridor.
-* The top logic (10,000 cells, about 1,700 um\ :sup:`2`) fits in the spine
-  and the west column.
-
-The die height is two banks and the spine, 120 + 46 + 120 = 286 um, and 1.6:1
-makes it about 458 um wide. Two banks and a channel take 156 + 12 + 156 =
-324 um, which leaves the west column about 134 um. The corridor carries 247
-wires (``clk``, ``rst_n``, ``scan_en``, ``test_mode``, 240 scan bits and three
-BIST pins), which need about 13 um of tracks with 30% margin, and we keep
-20 um for it and its pins.
+The corridor carries 247 wires (``clk``, ``rst_n``, ``scan_en``,
+``test_mode``, 240 scan bits and three BIST pins). At 20 tracks per um with
+30% margin they need about 16 um, and the floorplan keeps 17.28 um.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,6 +719,16 @@ Scan and test ports                          500 ps    500 ps     470 ps
   1,000 - 600 - 30 = 370 ps, four times what its side needs.
 * The fabric link ports take the specification's 550 and 500 ps plus 30 ps
   for the top's wire between the west pins and the fabric partition.
+  ``fab_out_ready`` keeps the 580 ps input budget of the fabric's link
+  ports, but with no pin register its 390 ps inside the fabric must carry it
+  to the output register's load enable, the valid and the egress buffer's
+  pop.
+* ``bist_start`` has no pin register either. It keeps the 500 ps input
+  budget of the test ports and goes straight into the MBIST controller.
+* ``scan_en`` and ``test_mode`` are held at 0 in func and mbist, so the
+  constraints drop setup timing from them at the functional clock, where
+  their paths into the banks cannot meet 1 ns (see "Placement"). They are
+  timed at 10 ns in shift.
 * A bank's cache pins face the die edge, and the top's wire to its cache
   pins is a few um long. The bank takes the specification's 400 ps unchanged,
   and flat timing covers the few picoseconds of top wire from its margin.
@@ -623,7 +746,8 @@ A 256-word array takes 10 x 256 = 2,560 cycles per background, and two
 backgrounds take 5,120. The 64-word arrays run in step with the others,
 acting only on the first 64 addresses. With a 32-cycle drain, which covers
 the bus stations, the partition pin registers, the collar and capture stages
-and the return of the fail flags, ``bist_done`` rises about 5,150 cycles after
-``bist_start`` is sampled (est.), against the specification's 20,000. Testing the data arrays one at a time would have
-taken about 25,600 cycles, which is why all four compare at once in the
-write-back buffer.
+and the return of the fail flags, ``bist_done`` rises 5,153 cycles after
+``bist_start`` is sampled at edge 8, as the ``mbist`` run measures (testbench
+at commit c434c33), against the specification's 20,000. Testing the data
+arrays one at a time would have taken about 25,600 cycles, which is why all
+four compare at once in the write-back buffer.
