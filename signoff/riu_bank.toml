@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rsp_status"]
+reason = "a bank answers every request that reaches it with status OK; the field is part of the response format that the merge and fabric carry, and the fabric answers the error cases itself"

@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/common/floorplan.tcl
 read_stage 3_1_global_place
 set level [[ord::get_db_block] getName]
 
+# PORT BUFFERS
+# Every input gets a buffer next to its pin, so that no port drives logic directly.
+buffer_ports -inputs
+
 # REPAIR
 # Repair sizes and buffers but keeps the logic as synthesized, without pin
 # swaps or rebuilt gates, so that the placed netlist stays quick to prove.
