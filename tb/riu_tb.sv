@@ -175,6 +175,59 @@ module riu_tb;
     end
   end
 
+  // CACHE PORT AND RESPONSE LOG
+  typedef struct {
+    longint                  at;
+    logic [1:0]              op;
+    address_t                address;
+    int                      id;
+    int                      beat;
+    logic [CACHE_DATA_W-1:0] data;
+  } port_event_t;
+
+  bit logging = 1'b0;
+  port_event_t port_log[BANKS][$];
+  longint acked_at[BANKS][int];
+  longint answered_at[int];
+
+  always @(posedge clk) begin
+    if (logging && rst_n === 1'b1) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (cache_req_valid[b] === 1'b1)
+          port_log[b].push_back('{at: cycle, op: cache_req_op[b], address: cache_req_addr[b], id: int'(cache_req_id[b]),
+                                  beat: int'(cache_req_beat[b]), data: cache_req_data[b]});
+        if (cache_rsp_valid[b] === 1'b1 && cache_rsp_op[b] == CACHE_RSP_ACK) acked_at[b][int'(cache_rsp_id[b])] = cycle;
+      end
+      if (fab_out_valid === 1'b1 && fab_out_ready === 1'b1) begin
+        for (int s = 0; s < 2; s++) begin
+          if (fab_out_flit[s*SLOT_W +: OP_W] != OP_EMPTY) answered_at[int'(fab_out_flit[s*SLOT_W + SLOT_TAG_LSB +: TAG_W])] = cycle;
+        end
+      end
+    end
+  end
+
+  function automatic void clear_log();
+    for (int b = 0; b < BANKS; b++) begin
+      port_log[b].delete();
+      acked_at[b].delete();
+    end
+    answered_at.delete();
+  endfunction
+
+  // Position of the first request of one kind for a line on a cache port, -1 when there is none.
+  function automatic int find_request(int bank, logic [1:0] op, address_t address);
+    foreach (port_log[bank][i]) begin
+      if (port_log[bank][i].op == op && line_of(port_log[bank][i].address) == line_of(address) &&
+          (op != CACHE_REQ_WRITEBACK || port_log[bank][i].beat == 0))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int tag_of(slot_t slot);
+    return int'(slot[SLOT_TAG_LSB +: TAG_W]);
+  endfunction
+
   // RUN CONTROL
   string test = "workload";
   longint watchdog_cycles = 150000;
@@ -687,6 +740,8 @@ module riu_tb;
     address_t line_address;
     address_t c[8];
     int fills;
+    longint when;
+    longint to_fill;
 
     case_name = "ordering";
     apply_reset(10, 1'b0);
@@ -734,6 +789,46 @@ module riu_tb;
         end
       end
     end
+
+    // Model R1. The second increment must meet the re-issued first one in the read slot after it,
+    // so its dispatch is swept in single cycles from the first one's to past the fill.
+    logging = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      fill_delay_min[b] = 4;
+      fill_delay_max[b] = 4;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      case_name = $sformatf("model R1 calibration bank %0d", b);
+      clear_log();
+      line_address = counter_address(32'h1000, 8'hFE, b, 0);
+      when = cycle + 8;
+      send(inc(line_address, 64'd1), EMPTY, 0, when);
+      drain(2000, 2);
+      fills = find_request(b, CACHE_REQ_FILL, line_address);
+      if (fills < 0) begin
+        fail("the increment on a line not held sent no fill");
+        continue;
+      end
+      to_fill = port_log[b][fills].at - when;
+
+      for (int offset = 1; offset <= to_fill + 24; offset++) begin
+        case_name = $sformatf("model R1 word forwarding after re-issue bank %0d offset %0d", b, offset);
+        line_address = counter_address(32'h1000, 64 + offset, b, 0);
+        when = cycle + 8;
+        send(inc(line_address, 64'd1), EMPTY, 0, when);
+        send(inc(line_address + 45'd1, 64'd1), EMPTY, 0, when + offset);
+        send(poll(line_address), poll(line_address + 45'd1));
+        drain(2000, 2);
+      end
+
+      case_name = $sformatf("model R1 same flit on a held line bank %0d", b);
+      line_address = counter_address(32'h1000, 8'hFE, b, 0);
+      send(inc(line_address, 64'd1), inc(line_address + 45'd1, 64'd1));
+      send(poll(line_address), poll(line_address + 45'd1));
+      drain(2000, 2);
+    end
+    logging = 1'b0;
+    default_knobs();
   endtask
 
   // EVICTION AND DIRTY VICTIMS
@@ -743,6 +838,11 @@ module riu_tb;
     address_t c_address;
     address_t d;
     int writebacks_before;
+    longint when;
+    longint to_fill;
+    int fill;
+    int writeback;
+    word_t dirty_value;
 
     case_name = "eviction";
     apply_reset(10, 1'b0);
@@ -789,6 +889,57 @@ module riu_tb;
       if (writebacks_seen[b] - writebacks_before < 8)
         fail($sformatf("only %0d write-backs on cache port %0d", writebacks_seen[b] - writebacks_before, b));
     end
+
+    // Model R2. The access to the other tag is swept in single cycles from the increment's dispatch
+    // to past its fill, so that one of them issues in the read slot after the re-issue.
+    logging = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      fill_delay_min[b] = 4;
+      fill_delay_max[b] = 4;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      case_name = $sformatf("model R2 calibration bank %0d", b);
+      clear_log();
+      a = counter_address(32'h1100, 8'hFE, b, 0);
+      when = cycle + 8;
+      send(inc(a, 64'd1), EMPTY, 0, when);
+      drain(2000, 2);
+      fill = find_request(b, CACHE_REQ_FILL, a);
+      if (fill < 0) begin
+        fail("the increment on a line not held sent no fill");
+        continue;
+      end
+      to_fill = port_log[b][fill].at - when;
+
+      for (int second = 0; second < 2; second++) begin
+        for (int offset = 1; offset <= to_fill + 24; offset++) begin
+          case_name = $sformatf("model R2 eviction after re-issue, %s of the other tag, bank %0d offset %0d",
+                                second ? "increment" : "poll", b, offset);
+          a = counter_address(32'h1100 + 2 * second, 64 + offset, b, 0);
+          b_address = counter_address(32'h1101 + 2 * second, 64 + offset, b, 0);
+          dirty_value = value(a) + 64'd1;
+          clear_log();
+          when = cycle + 8;
+          send(inc(a, 64'd1), EMPTY, 0, when);
+          send(second ? inc(b_address, 64'd1) : poll(b_address), EMPTY, 0, when + offset);
+          send(poll(a));
+          drain(2000, 2);
+          writeback = find_request(b, CACHE_REQ_WRITEBACK, a);
+          fill = find_request(b, CACHE_REQ_FILL, b_address);
+          if (writeback < 0 || fill < 0)
+            fail($sformatf("the miss of %012h gave write-back %0d and fill %0d of the dirty line", b_address, writeback, fill));
+          else if (writeback > fill)
+            fail($sformatf("the fill of %012h went out at cycle %0d, before the write-back of %012h", b_address, port_log[b][fill].at, a));
+          else if (port_log[b][writeback].data[DATA_W-1:0] != dirty_value)
+            fail($sformatf("write-back of %012h carried %016h for counter 0, expected %016h",
+                           a, port_log[b][writeback].data[DATA_W-1:0], dirty_value));
+          if (second && find_request(b, CACHE_REQ_WRITEBACK, b_address) < 0)
+            fail($sformatf("the incremented line %012h was evicted without a write-back", b_address));
+        end
+      end
+    end
+    logging = 1'b0;
+    default_knobs();
   endtask
 
   // INCREMENTS BEHIND PAGE WRITES
@@ -805,6 +956,18 @@ module riu_tb;
     longint to_port;
     int page;
     int delay;
+    address_t second_address;
+    slot_t between;
+    slot_t behind[BANKS];
+    int first_bank;
+    int second_bank;
+    int first;
+    int second;
+    int id;
+    longint first_ack;
+    int held;
+    int seen_before;
+    longint most_after_ack;
 
     case_name = "pending";
     apply_reset(10, 1'b0);
@@ -939,6 +1102,137 @@ module riu_tb;
       end
     end
     drain(20000, 2);
+    default_knobs();
+
+    // Model R3. An older increment misses on the line of the later one, and the later increment is
+    // swept across the release of a page write to its page. The slow fill is still outstanding when
+    // the release passes.
+    delay = 24;
+    page = 0;
+    for (int slow = 0; slow < 2; slow++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        ack_delay_min[b] = delay;
+        ack_delay_max[b] = delay;
+        fill_delay_min[b] = slow ? delay : 4;
+        fill_delay_max[b] = slow ? delay : 4;
+      end
+      for (int owner = 0; owner < BANKS; owner++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          case_name = $sformatf("model R3 calibration page write bank %0d increment bank %0d fill delay %0d", owner, other, fill_delay_min[other]);
+          page++;
+          write_address = counter_address(32'h2000 + 16 * page, 8'h51, owner, 0);
+          increment_address = counter_address(32'h2000 + 16 * page, 8'h50, other, 0);
+          expect_miss_at[write_address] = 1'b1;
+          when = cycle + 8;
+          send(inc(increment_address, 64'd1), page_write(write_address, random_word()), 0, when);
+          drain(2000, 2);
+          to_port = page_write_cycle[owner] - when;
+
+          for (int offset = -6; offset <= 6; offset++) begin
+            case_name = $sformatf("model R3 release meets an arrival, page write bank %0d increment bank %0d fill delay %0d offset %0d",
+                                  owner, other, fill_delay_min[other], offset);
+            write_address = counter_address(32'h2000 + 16 * page + offset + 7, 8'h51, owner, 0);
+            increment_address = counter_address(32'h2000 + 16 * page + offset + 7, 8'h50, other, 0);
+            expect_miss_at[write_address] = 1'b1;
+            when = cycle + 8;
+            send(inc(increment_address, 64'd1), page_write(write_address, random_word()), 0, when);
+            send(inc(increment_address, 64'd1), poll(increment_address), 0, when + to_port + delay + offset);
+            drain(2000, 2);
+          end
+        end
+      end
+    end
+    default_knobs();
+
+    // Model early free. Held page writes take every write id but one, so each page write below
+    // reuses the id of the one before it at the earliest cycle that the dispatch allows. An
+    // increment between two of them must wait for the first alone, one behind both for the second.
+    case_name = "model early free, write ids taken";
+    logging = 1'b1;
+    clear_log();
+    for (int b = 0; b < BANKS; b++) begin
+      increment_address = counter_address(32'h1400, 8'h70 + b, b, 1);
+      warm(increment_address);
+      for (int round = 0; round < 12; round++) warm(counter_address(32'h1500 + round, 8'h70 + b, b, 1));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 4000;
+      ack_delay_max[b] = 4000;
+    end
+    // The slices take each acknowledge delay when the write reaches them, so all must be there first.
+    seen_before = 0;
+    for (int b = 0; b < BANKS; b++) seen_before += page_writes_seen[b];
+    held = 0;
+    for (int j = 0; j < PENDING_ENTRIES - 1; j++) begin
+      write_address = counter_address(32'h1400 + j, 8'h60, j % BANKS, 0);
+      expect_miss_at[write_address] = 1'b1;
+      send(page_write(write_address, random_word()));
+    end
+    for (int waited = 0; waited < 2000 && held < PENDING_ENTRIES - 1; waited++) begin
+      step();
+      held = 0;
+      for (int b = 0; b < BANKS; b++) held += page_writes_seen[b];
+      held -= seen_before;
+    end
+    if (held < PENDING_ENTRIES - 1) fail($sformatf("only %0d of %0d held page writes reached the cache ports", held, PENDING_ENTRIES - 1));
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 80;
+      ack_delay_max[b] = 80;
+    end
+    most_after_ack = 0;
+
+    for (int round = 0; round < 12; round++) begin
+      clear_log();
+      first_bank = round % BANKS;
+      second_bank = (first_bank + 1 + round / BANKS) % BANKS;
+      write_address = counter_address(32'h1500 + round, 8'h7C, first_bank, 0);
+      second_address = counter_address(32'h1500 + round, 8'h7D, second_bank, 0);
+      expect_miss_at[write_address] = 1'b1;
+      expect_miss_at[second_address] = 1'b1;
+      between = inc_ret(counter_address(32'h1500 + round, 8'h70 + (first_bank + 2) % BANKS, (first_bank + 2) % BANKS, 1), 64'd1);
+      send(page_write(write_address, random_word()));
+      send(between);
+      send(page_write(second_address, random_word()));
+      for (int b = 0; b < BANKS; b++) begin
+        behind[b] = inc_ret(counter_address(32'h1500 + round, 8'h70 + b, b, 1), 64'd1);
+        send(behind[b]);
+      end
+      for (int waited = 0; waited < 1000; waited++) begin
+        held = 0;
+        for (int b = 0; b < BANKS; b++) held += answered_at.exists(tag_of(behind[b]));
+        if (held == BANKS) break;
+        step();
+      end
+
+      case_name = $sformatf("model early free, page write bank %0d then bank %0d", first_bank, second_bank);
+      first = find_request(first_bank, CACHE_REQ_PAGE_WRITE, write_address);
+      second = find_request(second_bank, CACHE_REQ_PAGE_WRITE, second_address);
+      if (first < 0 || second < 0 || !answered_at.exists(tag_of(between))) begin
+        fail("a page write or the increment between them did not come out");
+        continue;
+      end
+      id = port_log[first_bank][first].id;
+      if (port_log[second_bank][second].id != id)
+        fail($sformatf("the second page write took id %0d, not the freed id %0d, so no id was reused", port_log[second_bank][second].id, id));
+      if (!acked_at[first_bank].exists(id) || !acked_at[second_bank].exists(id)) begin
+        fail("an acknowledge of the reused id was not seen");
+        continue;
+      end
+      first_ack = acked_at[first_bank][id];
+      if (answered_at[tag_of(between)] - first_ack > most_after_ack) most_after_ack = answered_at[tag_of(between)] - first_ack;
+      if (answered_at[tag_of(between)] >= acked_at[second_bank][id] + ACK_TO_RESPONSE)
+        fail($sformatf("the increment between the writes answered %0d cycles after the first acknowledge and %0d after the second, so the younger write held it",
+                       answered_at[tag_of(between)] - first_ack, answered_at[tag_of(between)] - acked_at[second_bank][id]));
+      for (int b = 0; b < BANKS; b++) begin
+        if (!answered_at.exists(tag_of(behind[b])) || answered_at[tag_of(behind[b])] < acked_at[second_bank][id] + ACK_TO_RESPONSE)
+          fail($sformatf("the increment in bank %0d behind both writes answered at cycle %0d, with the second acknowledge at %0d",
+                         b, answered_at.exists(tag_of(behind[b])) ? answered_at[tag_of(behind[b])] : -1, acked_at[second_bank][id]));
+      end
+    end
+    $display("pending: an increment between two writes that share an id answered at most %0d cycles after the first acknowledge", most_after_ack);
+    case_name = "model early free, held writes";
+    drain(6000, 2);
+    logging = 1'b0;
     default_knobs();
   endtask
 
