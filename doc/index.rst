@@ -10,6 +10,8 @@ The documents of the unit are:
 * Integration notes: what the chip must provide around the unit.
 * Design review: the faults found in the plan, their fixes, the changes made
   since the plan and the runs that cover them.
+* Verification: the testbench runs, coverage and mutants, the project's own
+  checks and the known weaknesses.
 * Protocol and pipeline models: what the two models hold and check, what
   they leave out, their results and the directed tests taken from them.
 * MBIST connection map: the macros, their result bits and their compare
