@@ -7,6 +7,19 @@ design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(match 
 .PHONY: all
 all: synth
 
+# CONTENT STAMPS
+# A stage depends on the stamps of the files that it reads. A stamp is rewritten only when its file's
+# content changes, so a stage is redone when what it reads changes and not when a date moves.
+stamp = $(patsubst %,build/stamps/%.md5,$(1))
+
+build/stamps/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk

@@ -24,25 +24,25 @@ pnr_stage = mkdir -p build/$(1)/reports build/$(1)/logs && \
   || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 
 define layout_level
-build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v flow/$(1)/floorplan.tcl $(FLOORPLAN_COMMON) \
-    $(wildcard flow/$(1)/grid.tcl) $(if $(filter riu_top,$(1)),$(PARTITION_VIEWS))
+build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v $(call stamp,flow/$(1)/floorplan.tcl $(FLOORPLAN_COMMON) \
+    $(wildcard flow/$(1)/grid.tcl)) $(if $(filter riu_top,$(1)),$(PARTITION_VIEWS))
 	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
 	cat build/$(1)/reports/2_floorplan.rpt
 
-build/$(1)/2_floorplan.odb: build/$(1)/2_1_floorplan.odb flow/common/scan_swap.tcl
+build/$(1)/2_floorplan.odb: build/$(1)/2_1_floorplan.odb $(call stamp,flow/common/scan_swap.tcl)
 	$$(call pnr_stage,$(1),flow/common/scan_swap.tcl,2_2_scan_swap)
 	cat build/$(1)/reports/2_scan_swap.rpt
 
-build/$(1)/3_1_global_place.odb: build/$(1)/2_floorplan.odb flow/common/global_place.tcl
+build/$(1)/3_1_global_place.odb: build/$(1)/2_floorplan.odb $(call stamp,flow/common/global_place.tcl)
 	$$(call pnr_stage,$(1),flow/common/global_place.tcl,3_1_global_place)
 
-build/$(1)/3_place.odb: build/$(1)/3_1_global_place.odb flow/common/detail_place.tcl
+build/$(1)/3_place.odb: build/$(1)/3_1_global_place.odb $(call stamp,flow/common/detail_place.tcl)
 	$$(call pnr_stage,$(1),flow/common/detail_place.tcl,3_2_detail_place)
 	cat build/$(1)/reports/3_place.rpt
 
 build/$(1)/3_place.def build/$(1)/3_place.v: build/$(1)/3_place.odb
 
-build/$(1)/$(1).png: build/$(1)/3_place.def scripts/layout_picture.py
+build/$(1)/$(1).png: build/$(1)/3_place.def $(call stamp,scripts/layout_picture.py)
 	$$(PYTHON_EXE) scripts/layout_picture.py build/$(1)/3_place.def $$@ \
 	  $(if $(filter riu_top,$(1)),$(foreach level,$(PARTITIONS),--lef build/$(level)/$(level).lef))
 
@@ -57,10 +57,10 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 # The abstract with the slow corner timing view, and the fast corner view, each
 # written in a session of its own.
 define partition_views
-build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib &: build/$(1)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl
+build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib &: build/$(1)/$(ABSTRACT_STAGE).odb $(call stamp,flow/common/abstract.tcl)
 	$$(call pnr_stage,$(1),flow/common/abstract.tcl,abstract_ss)
 
-build/$(1)/$(1)_ff.lib: build/$(1)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl
+build/$(1)/$(1)_ff.lib: build/$(1)/$(ABSTRACT_STAGE).odb $(call stamp,flow/common/abstract.tcl)
 	$$(call pnr_stage,$(1),flow/common/abstract.tcl,abstract_ff,CORNER=FF)
 
 .PHONY: abstract-$(1)
