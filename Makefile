@@ -27,10 +27,10 @@ include flow/backend.mk
 include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
-# Constraints of every level against its limits: the bank on its placed DEF, the others on their netlists.
+# Constraints of every level against its limits, on its stitched placement.
 EARLY_riu_bank ?= build/riu_bank/3_stitch.def
-EARLY_riu_fabric ?= build/riu_fabric/1_synth.v
-EARLY_riu_top ?= build/riu_top/1_synth.v
+EARLY_riu_fabric ?= build/riu_fabric/3_stitch.def
+EARLY_riu_top ?= build/riu_top/3_stitch.def
 
 define early_level
 .PHONY: early-$(1)

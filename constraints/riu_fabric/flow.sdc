@@ -10,3 +10,7 @@ source [file join $here ports.sdc]
 # Setup from scan_en and test_mode is not timed at the functional clock here: the func and mbist modes hold
 # both at 0 by case analysis, and the shift mode times them at its 10 ns period. Hold stays timed.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# The scan data ports carry data only in shift, which its own mode times at 10 ns. Hold stays timed here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -9,3 +9,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join $here ports.sdc]
+
+# SCAN DATA
+# scan_in and scan_out carry data only while scan_en is high, and this mode holds scan_en at 0, so every
+# scan flop takes its D input. The equivalence check proves it: with scan_en at 0 the stitched netlist
+# equals the RTL, which never reads scan_in. The shift mode times both at its 10 ns period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
