@@ -87,3 +87,25 @@ placement report gives it, macros excluded for the partitions and partitions inc
      -
      -
      - `Workload on cold lines <b1_workload_cold_lines.rst>`_
+   * - R1
+     - ef9a006 + back-end scripts
+     - riu_bank
+     - routed, ECO, GDS
+     - +52.7
+     - 0
+     - +14.8 SS, +7.7 FF
+     - 0 physical (3 derated)
+     - 0
+     -
+     - `Partition sign-off <s1_partition_signoff.rst>`_
+   * - R1
+     - ef9a006 + back-end scripts
+     - riu_fabric
+     - routed, ECO, GDS
+     - +36.9
+     - 0
+     - +20.4 SS, +7.8 FF
+     - 0
+     - 0
+     -
+     - `Partition sign-off <s1_partition_signoff.rst>`_
