@@ -46,3 +46,21 @@ early: $(addprefix early-,$(LEVELS))
 .PHONY: ci
 ci:
 	.ci/run
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, partitions first, then the
+# project's own checks. A level's failure does not stop the others; the target fails at the end.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: layouts signoff
+layouts:
+	$(MAKE) finish-riu_bank finish-riu_fabric
+	$(MAKE) finish-riu_top
+
+signoff: layouts
+	failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) -k checks scan-shift || failed=1; \
+	exit $$failed

@@ -3,31 +3,91 @@
 # Stage scripts read and write build/LEVEL through the same environment as the
 # front of the flow.
 
+# GDS
+# The kit's cell GDS replaces the abstracts of the routed DEF, the
+# partitions' GDS those of the partitions at the top. The fake macros have no
+# layout and stay empty.
+KLAYOUT ?= klayout
+GDS_ALLOW_EMPTY ?= fake.*
+FINISH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+FINISH_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINISH_BLOCK_LEFS_riu_top = $(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef)
+FINISH_GDS_riu_top = $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
+
+# The top's stages from the tree on time the partitions by their routed views.
+FINAL_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef build/$(level)/final/$(level)_ss.lib \
+  build/$(level)/final/$(level)_ff.lib)
+BACKEND_ENV_riu_top = BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level).lef))" \
+  BLOCK_LIBS_SS="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ss.lib))" \
+  BLOCK_LIBS_FF="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ff.lib))"
+BACKEND_VIEWS_riu_top = $(FINAL_VIEWS)
+
 define backend_level
-build/$(1)/3_stitch.odb: build/$(1)/3_place.odb flow/common/scan_stitch.tcl
+build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_stitch.tcl)
 	$$(call pnr_stage,$(1),flow/common/scan_stitch.tcl,3_3_scan_stitch)
 	head -3 build/$(1)/reports/3_stitch.rpt
 
 build/$(1)/3_stitch.def build/$(1)/3_stitch.v: build/$(1)/3_stitch.odb
 
-build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb flow/common/cts.tcl
-	$$(call pnr_stage,$(1),flow/common/cts.tcl,4_cts)
+build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb $(call stamp,flow/common/cts.tcl) $(BACKEND_VIEWS_$(1))
+	$$(call pnr_stage,$(1),flow/common/cts.tcl,4_cts,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/4_cts.def build/$(1)/4_cts.v: build/$(1)/4_cts.odb
 
-build/$(1)/5_route.odb: build/$(1)/4_cts.odb flow/common/route.tcl
-	$$(call pnr_stage,$(1),flow/common/route.tcl,5_route)
+build/$(1)/5_route.odb: build/$(1)/4_cts.odb $(call stamp,flow/common/route.tcl)
+	$$(call pnr_stage,$(1),flow/common/route.tcl,5_route,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/5_route.rpt
 
 build/$(1)/5_route.def build/$(1)/5_route.v: build/$(1)/5_route.odb
 
-.PHONY: stitch-$(1) cts-$(1) route-$(1)
+build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl)
+	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)))
+	cat build/$(1)/reports/6_eco.rpt
+
+build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb $(call stamp,flow/common/finish_gds.py) $(FINISH_GDS_$(1))
+	$$(KLAYOUT) -zz -rd design=$(1) -rd def_file=build/$(1)/6_final.def -rd gds_out=$$@ \
+	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd lef_files="$$(FINISH_LEFS) $(FINISH_BLOCK_LEFS_$(1))" \
+	  -rd gds_files="$$(FINISH_CELL_GDS) $(FINISH_GDS_$(1))" \
+	  -r flow/common/finish_gds.py > build/$(1)/logs/6_gds.log 2>&1 || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+	tail -1 build/$(1)/logs/6_gds.log
+
+.PHONY: stitch-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1)
 stitch-$(1): build/$(1)/3_stitch.odb
 cts-$(1): build/$(1)/4_cts.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/6_final.odb
+finish-$(1): build/$(1)/6_final.gds $(if $(filter riu_top,$(1)),,build/$(1)/final/$(1).lef build/$(1)/final/$(1)_ss.lib \
+  build/$(1)/final/$(1)_ff.lib build/$(1)/final/$(1)_tt.lib)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_level,$(level))))
+
+# FINAL PARTITION VIEWS
+# Abstract and timing views of the routed partitions for the top, one corner
+# a session, with extracted wires and the built tree.
+define final_views
+build/$(1)/final/$(1).lef build/$(1)/final/$(1)_ss.lib &: build/$(1)/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$$(call pnr_stage,$(1),flow/common/finish.tcl,6_views_ss)
+
+build/$(1)/final/$(1)_ff.lib: build/$(1)/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$$(call pnr_stage,$(1),flow/common/finish.tcl,6_views_ff,CORNER=FF)
+
+build/$(1)/final/$(1)_tt.lib: build/$(1)/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$$(call pnr_stage,$(1),flow/common/finish.tcl,6_views_tt,CORNER=TT)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call final_views,$(level))))
+
+.PHONY: stitch cts route eco finish
+stitch: $(addprefix stitch-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+eco: $(addprefix eco-,$(LEVELS))
+finish: $(addprefix finish-,$(LEVELS))
 
 # SCAN CHECKS
 # A shift through every chain of the stitched netlists, the top with its
@@ -39,7 +99,7 @@ SCAN_NETLISTS_riu_top = build/riu_top/$(SCAN_STAGE).v $(SCAN_NETLISTS_riu_bank) 
 
 define scan_checks
 .PHONY: scan-shift-$(1)
-scan-shift-$(1): $(SCAN_NETLISTS_$(1)) scripts/scan_shift_sim.py
+scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py)
 	@test -n "$$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
 	$$(PYTHON_EXE) scripts/scan_shift_sim.py $(1) $(SCAN_NETLISTS_$(1)) --out build/$(1)/scan_shift \
 	  --simulator "$$(SIMULATE)"
@@ -49,5 +109,5 @@ $(foreach level,$(LEVELS),$(eval $(call scan_checks,$(level))))
 .PHONY: scan-shift scan-map
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-scan-map: $(foreach level,$(LEVELS),build/$(level)/$(SCAN_STAGE).v) scripts/scan_map.py scripts/scan_shift_sim.py
+scan-map: $(foreach level,$(LEVELS),build/$(level)/$(SCAN_STAGE).v) $(call stamp,scripts/scan_map.py) $(call stamp,scripts/scan_shift_sim.py)
 	$(PYTHON_EXE) scripts/scan_map.py --stage $(SCAN_STAGE) --output doc/scan_map.rst

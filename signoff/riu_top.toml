@@ -22,15 +22,15 @@ sdc = ["constraints/riu_top/shift.sdc"]
 # PARTITIONS
 [[macro]]
 name = "riu_bank"
-lef = "build/riu_bank/riu_bank.lef"
+lef = "build/riu_bank/final/riu_bank.lef"
 gds = "build/riu_bank/6_final.gds"
-lib = { slow = "build/riu_bank/riu_bank_ss.lib", fast = "build/riu_bank/riu_bank_ff.lib" }
+lib = { slow = "build/riu_bank/final/riu_bank_ss.lib", typical = "build/riu_bank/final/riu_bank_tt.lib", fast = "build/riu_bank/final/riu_bank_ff.lib" }
 
 [[macro]]
 name = "riu_fabric"
-lef = "build/riu_fabric/riu_fabric.lef"
+lef = "build/riu_fabric/final/riu_fabric.lef"
 gds = "build/riu_fabric/6_final.gds"
-lib = { slow = "build/riu_fabric/riu_fabric_ss.lib", fast = "build/riu_fabric/riu_fabric_ff.lib" }
+lib = { slow = "build/riu_fabric/final/riu_fabric_ss.lib", typical = "build/riu_fabric/final/riu_fabric_tt.lib", fast = "build/riu_fabric/final/riu_fabric_ff.lib" }
 
 # MACROS
 [[macro]]

@@ -3,8 +3,12 @@ read_stage 3_1_global_place
 set level [[ord::get_db_block] getName]
 
 # PORT BUFFERS
-# Every input gets a buffer next to its pin, so that no port drives logic directly.
-buffer_ports -inputs
+# Every partition input gets a buffer next to its pin, so that no port drives logic directly. The top's
+# inputs go straight to partition pins, which buffer them at their own edge, and buffering them here
+# overflowed the top's routing.
+if {$level ne "riu_top"} {
+  buffer_ports -inputs
+}
 
 # REPAIR
 # Repair sizes and buffers but keeps the logic as synthesized, without pin

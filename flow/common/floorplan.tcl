@@ -116,8 +116,9 @@ proc utilization {} {
 
 # PARTITION POWER GRID
 # Rails on M1 and M2, straps on M5 and M6, and the supply pins on M6. The
-# macros' M4 supply bars join the M5 straps that cross them.
-proc make_partition_grid {} {
+# macros' M4 supply bars join the M5 straps that cross them. The strap widths
+# are set by level.
+proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
@@ -126,8 +127,8 @@ proc make_partition_grid {} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50 -extend_to_core_ring
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -extend_to_core_ring
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 1.50 -extend_to_core_ring
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 4.32 -offset 1.504 -extend_to_core_ring
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

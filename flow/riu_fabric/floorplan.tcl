@@ -83,7 +83,10 @@ foreach bus {fab_in_flit fab_out_flit req0_ req1_ rsp0_ rsp1_ release_id scan_in
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2
 
 # POWER GRID
-make_partition_grid
+# The column of eight register files draws its current over a strip only 31 um wide, and with the
+# bank's straps the drop at the north end of the column reached 0.55% against 0.4%. The straps here
+# are twice as wide.
+make_partition_grid 0.24 0.576
 
 report_floorplan riu_fabric
 write_stage 2_1_floorplan

@@ -38,7 +38,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Over the partitions, which hold every macro, M8 and M9 take their widest
 # straps, since the macros draw most of the current.
-define_pdn_grid -name partitions -macro -cells {riu_bank riu_fabric} -voltage_domains CORE
+define_pdn_grid -name partitions -macro -cells {riu_bank riu_fabric} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid partitions -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid partitions -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,263 @@
+source $::env(FLOW_DIR)/common/floorplan.tcl
+
+# CORNERS
+# Setup and hold are repaired at the slow and fast corners in one session.
+# The SRAM views are typical only and serve both.
+define_corners slow fast
+read_layout_views
+foreach {scene corner} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $scene $lib_dir/$macro.lib
+  }
+  foreach lib [block_views BLOCK_LIBS_$corner] {
+    read_liberty -corner $scene $lib
+  }
+}
+read_db $::env(RESULTS)/3_stitch.odb
+read_sdc $::env(SDC)
+set_wire_values
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set level [$block getName]
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average layer, which is about three times as resistive.
+set_wire_rc -clock -layer M5
+
+# REPAIR BEFORE THE TREE
+# The stitched chains bring long scan wires from the pins to the far flops.
+estimate_parasitics -placement
+repair_design
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers. They leave the clock now and join a leaf of the
+# register tree next to them afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[string match *clk [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      lappend srams [list $pin [$pin getNet]]
+      $pin disconnect
+    }
+  }
+}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_options [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr root_only]
+if {[info exists ::env(CTS_OPTIONS)]} {
+  lappend cts_options {*}$::env(CTS_OPTIONS)
+}
+clock_tree_synthesis {*}$cts_options
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each SRAM joins the leaf of its own clock net's tree, reached through
+# buffers alone, whose register clock pins lie nearest to its clock pin.
+# A leaf behind a clock gate would change what the SRAM does.
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaves [list $net {*}[pin_centre $iterm]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set sram_pins [dict create]
+set sram_leaf [dict create]
+foreach entry $srams {
+  lassign $entry pin original
+  set inst [$pin getInst]
+  lassign [pin_centre $pin] x y
+  set best ""
+  set best_distance 1e30
+  if {[dict exists $sram_leaf [$inst getName]]} {
+    lassign [dict get $sram_leaf [$inst getName]] best best_distance
+  }
+  foreach leaf [expr {$best eq "" ? [register_leaves $original] : {}}] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf on [$original getName] for [$inst getName]"
+  }
+  $pin connect $best
+  dict set sram_leaf [$inst getName] [list $best $best_distance]
+  dict lappend sram_pins [$inst getName] [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+  puts [format "%s %s on %s, %.1f um from the nearest register" [$inst getName] [[$pin getMTerm] getName] \
+    [$best getName] \
+    [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
+# An SRAM's clock pin loads its leaf so much that the registers there see
+# slow edges, so each SRAM gets a buffer of its own off the leaf. This clocks
+# it a little after those registers, which its hold of about 50 ps welcomes.
+dict for {name pins} $sram_pins {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -buffer_name ${name}_clock -net_name ${name}_clock
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The tree balances the top's registers against the partitions' longest clock
+# paths, which leaves the partitions' registers early. Buffers in front of each
+# partition's clock pin bring the mean clock arrival of its registers, as its
+# own run measured it, to that of the top's registers at the slow corner.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions] > 0} {
+  set top_mean [mean_clock_arrival clk slow]
+  foreach inst $partitions {
+    set master [[$inst getMaster] getName]
+    set view [lsearch -inline [block_views BLOCK_LIBS_SS] *${master}_ss.lib]
+    set channel [open [file rootname $view].latency]
+    set internal [string trim [read $channel]]
+    close $channel
+    set pin [get_pins [$inst getName]/clk]
+    set added 0
+    while {$added < 12} {
+      set gap [expr {$top_mean - [pin_arrival $pin slow] - $internal}]
+      if {$gap < 12} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name [$inst getName]_clock_delay \
+        -net_name [$inst getName]_clock_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "%s: %d clock delay buffers, %.1f ps from the top's mean arrival" [$inst getName] $added $gap]
+  }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# TIMING REPAIR
+# The hold margin covers what flat timing across the levels finds worse
+# than the partition alone.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# The kit's delay cells serve hold repair, though the platform's rule on xp
+# cells bars them. Partitions register every port next to its pin, so each
+# input bit needs its own few cells, more than the default share of buffers.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+
+# A partition pads the hold of its input ports by a further margin. At the
+# top these paths are timed through its timing view, without clock
+# reconvergence credit, and a buffer there would stand outside the partition,
+# far from its pins. The SDC is read again after the repair.
+set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 40}]
+if {[llength $partitions] == 0 && $port_hold_margin > 0} {
+  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $inputs
+}
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use $delay_cells
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+proc corner_slack {corner kind} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
+proc corner_tns {corner kind} {
+  return [format "%.1f" [sta::total_negative_slack -corner $corner -$kind]]
+}
+
+proc clock_pin_slew {} {
+  set worst 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 60} {
+        incr over
+      }
+    }
+  }
+  return [format "clock pin slew worst %.1f ps, %d pins over 60 ps" $worst $over]
+}
+
+set report [open $::env(REPORTS)/4_cts.rpt w]
+puts $report "level $level"
+puts $report [format "utilization %.2f %%" [utilization]]
+puts $report [clock_pin_slew]
+foreach corner {slow fast} {
+  puts $report "$corner setup worst [corner_slack $corner max] ps total [corner_tns $corner max] ps"
+  puts $report "$corner hold worst [corner_slack $corner min] ps total [corner_tns $corner min] ps"
+}
+close $report
+report_clock_skew > $::env(REPORTS)/4_cts_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS)/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS)/4_cts_hold.rpt
+
+write_verilog $::env(RESULTS)/4_cts.v
+write_stage 4_cts
+write_sdc $::env(RESULTS)/4_cts.sdc

@@ -1,0 +1,198 @@
+source $::env(FLOW_DIR)/common/floorplan.tcl
+
+# CORNERS
+define_corners slow fast
+read_layout_views
+foreach {scene corner} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty -corner $scene $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $scene $lib_dir/$macro.lib
+  }
+  foreach lib [block_views BLOCK_LIBS_$corner] {
+    read_liberty -corner $scene $lib
+  }
+}
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set level [$block getName]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $rules
+set_level_routing_layers $level
+set top_layer [expr {$level eq "riu_top" ? "M7" : "M6"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+proc corner_figures {} {
+  set lines {}
+  foreach corner {slow fast} {
+    foreach kind {max min} {
+      set paths [find_timing_paths -path_delay $kind -corner $corner]
+      set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      set total [format %.1f [sta::total_negative_slack -corner $corner -$kind]]
+      lappend lines "$corner [expr {$kind eq "max" ? "setup" : "hold"}] worst $worst ps total $total ps"
+    }
+  }
+  return $lines
+}
+
+proc worst_slack {kind} {
+  set worst 1e30
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay $kind -corner $corner]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+proc router_markers {file} {
+  drt::check_drc -output_file $file
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Each net's pins and the places of their cells, to find what an edit touched.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# TIMING AFTER ROUTING
+extract_parasitics -ext_model_file $rules -for_timing
+set report [open $::env(REPORTS)/6_eco.rpt w]
+puts $report "level $level"
+puts $report "before"
+puts $report [join [corner_figures] \n]
+
+# ECO ROUNDS
+# Hold and setup get a round each, hold first. A round is a trial, taken back
+# with its wiring unless it gains on its own check and leaves no more router
+# markers and no worse slack on the other.
+proc eco_round {kind} {
+  global block rules top_layer setup_margin hold_margin report
+  set setup_before [worst_slack max]
+  set hold_before [worst_slack min]
+  set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  begin_trial
+
+  # Only new and resized cells move: every other cell is locked around the
+  # legalization, so that the rest of the routing stands.
+  remove_fillers
+  set before [net_signatures]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  if {$kind eq "setup"} {
+    repair_design
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  } else {
+    repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+  }
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS)/6_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+  filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL \
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  global_connect
+  extract_parasitics -ext_model_file $rules -for_timing
+
+  set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  set summary [format "%s: %d nets routed again, markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $kind $touched $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
+  if {$kind eq "setup"} {
+    set gained [expr {$setup_after > $setup_before && $hold_after >= min($hold_before, 0.0) - 1.0}]
+  } else {
+    set gained [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin) - 1.0}]
+  }
+  if {$gained && $markers_after <= $markers_before} {
+    end_trial -keep
+    puts $report "kept $summary"
+  } else {
+    end_trial -undo
+    puts $report "taken back $summary"
+  }
+}
+
+set edits 0
+if {[worst_slack min] < 0} {
+  eco_round hold
+  incr edits
+}
+if {[worst_slack max] < $setup_margin} {
+  eco_round setup
+  incr edits
+}
+if {$edits == 0} {
+  puts $report "no edit: setup and hold met at both corners"
+}
+check_placement
+
+# CHECKS
+set markers [router_markers $::env(REPORTS)/6_final_drc.rpt]
+set wiring_faults [check_wiring]
+write_verilog $::env(RESULTS)/6_final.v
+write_stage 6_final
+
+extract_parasitics -ext_model_file $rules -for_timing
+write_spef $::env(RESULTS)/6_final.spef
+puts $report "after"
+puts $report "router markers $markers, wiring faults $wiring_faults"
+puts $report [join [corner_figures] \n]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS)/6_final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $::env(REPORTS)/6_final_hold.rpt
+report_clock_skew > $::env(REPORTS)/6_final_skew.rpt
