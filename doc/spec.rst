@@ -729,6 +729,12 @@ Scan and test ports                          500 ps    500 ps     470 ps
   constraints drop setup timing from them at the functional clock, where
   their paths into the banks cannot meet 1 ns (see "Placement"). They are
   timed at 10 ns in shift.
+* ``scan_in`` and ``scan_out`` carry data only while ``scan_en`` is high.
+  With ``scan_en`` at 0 every scan flop takes its D input, which the
+  equivalence check proves (the stitched netlist equals the RTL, which never
+  reads ``scan_in``), so the func and mbist constraints declare the paths
+  from ``scan_in`` and to ``scan_out`` false. Across the die they had missed
+  setup by 213 ps at the functional clock. Shift times them at 10 ns.
 * A bank's cache pins face the die edge, and the top's wire to its cache
   pins is a few um long. The bank takes the specification's 400 ps unchanged,
   and flat timing covers the few picoseconds of top wire from its margin.
