@@ -3,11 +3,13 @@ read_stage 3_1_global_place
 set level [[ord::get_db_block] getName]
 
 # PORT BUFFERS
-# Every partition input gets a buffer next to its pin, so that no port drives logic directly. The top's
-# inputs go straight to partition pins, which buffer them at their own edge, and buffering them here
-# overflowed the top's routing.
+# Every partition port gets a buffer next to its pin, so that no port drives logic directly and each
+# output drives the top's wire from a buffer. Without output buffers the bank's cache outputs reached
+# the top with 258 ps of slew, and the top's repair filled the narrow strip between the die edge and
+# the partitions with buffers until its routing overflowed. The top's own ports go straight to
+# partition pins, which buffer them at their edge.
 if {$level ne "riu_top"} {
-  buffer_ports -inputs
+  buffer_ports -inputs -outputs
 }
 
 # REPAIR
