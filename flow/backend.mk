@@ -13,7 +13,9 @@ FINISH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 FINISH_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-FINISH_BLOCK_LEFS_riu_top = $(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef)
+# The merge reads LEFs relative to the DEF's folder, so the partitions' are named in full. With a
+# relative path their sizes were missing, and the mirrored south banks landed below the die.
+FINISH_BLOCK_LEFS_riu_top = $(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level).lef))
 FINISH_GDS_riu_top = $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
 
 # The top's stages from the tree on time the partitions by their routed views.
