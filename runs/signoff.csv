@@ -1,0 +1,33 @@
+name,figure,value
+riu_bank,bench_cycles,8759
+riu_bank,bench_increments_per_kcycle,2000
+riu_bank,bench_mbist_cycles,5153
+riu_bank,bench_poll_hit_cycles,11
+riu_bank,cell_area_um2,4755.44
+riu_bank,core_area_um2,18968.5
+riu_bank,die_area_um2,19573.1
+riu_bank,excepted_endpoints,96
+riu_bank,exceptions,10
+riu_bank,hold_slack_ns,0.007246
+riu_bank,period_ns,1
+riu_bank,power_mw,37.3049
+riu_bank,setup_slack_ns,0.031634
+riu_bank,synth_cells,24265
+riu_bank,timed_endpoints,40355
+riu_bank,wire_length_um,311017
+riu_fabric,bench_cycles,8759
+riu_fabric,bench_increments_per_kcycle,2000
+riu_fabric,bench_mbist_cycles,5153
+riu_fabric,bench_poll_hit_cycles,11
+riu_fabric,cell_area_um2,2096.49
+riu_fabric,core_area_um2,7038.29
+riu_fabric,die_area_um2,7632.46
+riu_fabric,excepted_endpoints,64
+riu_fabric,exceptions,10
+riu_fabric,hold_slack_ns,0.011719
+riu_fabric,period_ns,1
+riu_fabric,power_mw,62.6565
+riu_fabric,setup_slack_ns,0.052297
+riu_fabric,synth_cells,9095
+riu_fabric,timed_endpoints,22264
+riu_fabric,wire_length_um,118715
