@@ -224,9 +224,11 @@ run P2), called run P2 below.
      - serious
      - The top's IR analysis includes the partitions' load, their SRAM power
        at the macro rows and their logic power.
-     - Open. The rule is in the Fergus-RIU specification, section "Power
-       grid", but the top's IR-drop run with the partition load has not been
-       made.
+     - Open. The top's sign-off IR run (run S2) includes each partition's
+       load from its own run, and fails at 47.7% on VDD: each partition's
+       load enters the top grid at a single node, and the top's rows beside
+       the fabric strip are weakly fed. The SRAM current is not yet placed
+       at the macro rows.
 
 Changes since the plan
 ----------------------

@@ -109,3 +109,36 @@ placement report gives it, macros excluded for the partitions and partitions inc
      - 0
      -
      - `Partition sign-off <s1_partition_signoff.rst>`_
+   * - S2
+     - 09defef
+     - riu_bank
+     - sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +24.4 SS, +7.6 FF
+     - 0 physical (3 derated)
+     - 0
+     -
+     - `Clean build and sign-off <s2_clean_build_signoff.rst>`_
+   * - S2
+     - 09defef
+     - riu_fabric
+     - sign-off, SIGNOFF PASS
+     - +48.5
+     - 0
+     - +41.6 SS, +12.1 FF
+     - 0 physical (4 derated)
+     - 0
+     -
+     - `Clean build and sign-off <s2_clean_build_signoff.rst>`_
+   * - S2
+     - 09defef
+     - riu_top
+     - sign-off, FAIL
+     - +22.4
+     - 0
+     - +2.2 SS, -5.0 FF (sign-off)
+     - 0 physical (1 derated)
+     - 0
+     -
+     - `Clean build and sign-off <s2_clean_build_signoff.rst>`_

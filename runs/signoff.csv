@@ -31,3 +31,19 @@ riu_fabric,setup_slack_ns,0.052297
 riu_fabric,synth_cells,9095
 riu_fabric,timed_endpoints,22264
 riu_fabric,wire_length_um,118715
+riu_top,bench_cycles,8759
+riu_top,bench_increments_per_kcycle,2000
+riu_top,bench_mbist_cycles,5153
+riu_top,bench_poll_hit_cycles,11
+riu_top,cell_area_um2,1658.9
+riu_top,core_area_um2,152113
+riu_top,die_area_um2,159123
+riu_top,excepted_endpoints,480
+riu_top,exceptions,10
+riu_top,hold_slack_ns,-0.004969
+riu_top,period_ns,1
+riu_top,power_mw,214.066
+riu_top,setup_slack_ns,0.038818
+riu_top,synth_cells,4646
+riu_top,timed_endpoints,21695
+riu_top,wire_length_um,444759

@@ -29,7 +29,8 @@ foreach macro $macro_masters {
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
-link_design $::env(TOP)
+# The partitions keep their hierarchy, so that each one's SPEF can be read under its instance.
+link_design -hier $::env(TOP)
 
 # PARASITICS
 # Each entry is an instance path, or "-" for the top, and its SPEF.
@@ -41,6 +42,10 @@ foreach {path spef} $::env(SPEFS) {
   }
 }
 
+# The port budgets count from the registers' mean clock arrival once the tree is built.
+if {$::env(PROPAGATED) eq "1"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 # The partitions' SRAM derates, which the top's constraints leave to them.
