@@ -477,6 +477,31 @@ scan-enable tree. Both ports are held at 0 in func and mbist and are timed at
 10 ns in shift, so the flow's constraints drop setup timing from them at the
 functional clock. The top then placed at +111.3 ps.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README, after the clean
+build and sign-off of run S2, and the outline is fixed from the measured areas
+of that run:
+
+==============  =====================  ==============  ================================
+Level           Outline (um)           Area (um2)      Set by
+==============  =====================  ==============  ================================
+``riu_top``     504.58 x 315.36        159,124         1.6:1, height from two bank rows
+                                                       and the 60.48 um spine
+``riu_bank``    158.98 x 123.12        19,574          54% utilization, at most 1.3:1
+``riu_fabric``  31.00 x 246.24         7,633           52% utilization, height from the
+                                                       column of eight register files
+==============  =====================  ==============  ================================
+
+The die height is two bank heights, the spine and the insets (2 x 123.12 +
+60.48 + 2 x 4.32 = 315.36 um), and the width follows at 1.6:1. Two banks and
+their channel take 326.6 um of it, which leaves the west column for the fabric
+strip and the top logic. After freeze, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The first such change
+waiting is the removal of the banks' constant response status (sign-off of run
+S2, check ``constrained``).
+
 Partitions route on M1 to M6, so nothing of the top can cross a bank east to
 west, and every east-west bus of the top runs in the spine on M4 and M6. M7
 runs north to south, and the top keeps every third M7 track free across the

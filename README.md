@@ -57,6 +57,13 @@ that touch an SRAM rest on the kit's single-corner SRAM views and are estimates.
 Excerpts of the reports and the causes are in [runs/s2_clean_build_signoff.rst](runs/s2_clean_build_signoff.rst);
 the recorded figures are in `runs/signoff.csv`.
 
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section, after run S2. The outline is fixed at a die of
+504.58 x 315.36 um (159,124 um2, 1.60:1), banks of 158.98 x 123.12 um and a fabric partition of
+31.00 x 246.24 um, derived in the specification, section "Outline at RTL freeze". From here on an RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Open items
 
 See `signoff/pending` for each miss with its figure. In short:
@@ -68,7 +75,6 @@ See `signoff/pending` for each miss with its figure. In short:
 - Two DRC rules at the top (M4 width over the fabric strip, V7 enclosure on the thin M7 supply straps).
 - The banks' constant response status leaves 64 merge registers untimed at the top; the planned fix drops
   the field from the bank's response.
-- RTL freeze is not declared yet: the last item above changes the RTL.
 - The fabric partition and the top logic are about half their planned cell counts at any setting of the
   sizing parameter; the bank is at its plan with 48 pending entries.
 
