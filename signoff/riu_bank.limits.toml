@@ -24,3 +24,9 @@ name = "*"
 modes = ["func", "mbist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 158.98 x 123.12 um (1.29:1), 54% utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 19600

@@ -24,3 +24,9 @@ name = "*"
 modes = ["func", "mbist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 31.00 x 246.24 um, 52% utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 7650

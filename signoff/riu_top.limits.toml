@@ -57,3 +57,9 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# OUTLINE AT RTL FREEZE
+# 504.58 x 315.36 um (1.60:1), from banks at 54% and the fabric at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 159200
