@@ -201,8 +201,11 @@ unset_dont_use $delay_cells
 # A partition pads the hold of its input ports by a further margin. At the
 # top these paths are timed through its timing view, without clock
 # reconvergence credit, and a buffer there would stand outside the partition,
-# far from its pins. The SDC is read again after the repair.
-set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 40}]
+# far from its pins. The top balances each partition's registers to its own
+# at the slow corner, and at the fast corner the banks' registers then run
+# 37 ps behind the top's (run S2), which a margin of 40 ps, about 29 ps in
+# the fast view, did not cover. The SDC is read again after the repair.
+set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 60}]
 if {[llength $partitions] == 0 && $port_hold_margin > 0} {
   set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $inputs

@@ -135,7 +135,9 @@ proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
 
   define_pdn_grid -name macros -macro -cells $::macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $::macro_halo]
-  add_pdn_connect -grid macros -layers {M4 M5}
+  # One row of cuts a crossing: with two, the M4 under a wide strap is 0.096 um
+  # tall, an even multiple of the least M4 width, which the rules forbid.
+  add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
   pdngen
 }
 

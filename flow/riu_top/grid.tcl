@@ -7,7 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 STRAPS ON FREE TRACKS
 # A strap of the least M7 width sits on a free track with its partner on the
 # next one, and the pair repeats every twelve tracks, so both rails keep off
-# the reserved tracks. The stripe offset counts to the strap's centre line.
+# the reserved tracks. A wider strap across both free tracks of a triple does
+# not serve: the technology's width table allows no M7 width between 0.032 and
+# 0.160 um, and above 0.033 um it asks 0.072 um to the next wire, which a bus
+# on the reserved track would not have. The stripe offset counts to the
+# strap's centre line.
 set core [[ord::get_db_block] getCoreArea]
 set core_lx [microns [$core xMin]]
 set track_pitch [microns $m7_pitch]
@@ -17,9 +21,11 @@ set m7_width 0.032
 set m7_offset [format %.3f [expr {$free_x - $core_lx}]]
 set m7_strap_pitch [expr {12 * $track_pitch}]
 
-# Standard cell rails, M5 and M6 in the top's own regions, M8 and M9 over the
-# whole outline. The partitions' M6 supply pins join the M7 straps that cross
-# them.
+# CORE GRID
+# Standard cell rails, M5 and M6 in the top's own regions, and M7, M8 and M9
+# over the whole outline, partitions included. Every M9 strap is a supply pin,
+# so the chip feeds the grid along each of them. M8 straps stay inside the
+# core, so that every V7 has M7 beyond it at both ends.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -36,15 +42,17 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Over the partitions, which hold every macro, M8 and M9 take their widest
-# straps, since the macros draw most of the current.
+# PARTITION SUPPLY PINS
+# The partitions' M6 supply pins join every M7 strap that crosses them. The
+# straps above are the core grid's own, so this grid adds cuts and no shapes.
 define_pdn_grid -name partitions -macro -cells {riu_bank riu_fabric} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid partitions -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid partitions -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# CUTS ON PARTITION PINS
+# The V6 cuts on each partition's M6 supply pins and the V7 cuts above it,
+# per instance and rail, for the run records.
+source $::env(FLOW_DIR)/riu_top/grid_cuts.tcl
