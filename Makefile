@@ -64,3 +64,15 @@ signoff: layouts
 	done; \
 	$(MAKE) -k checks scan-shift || failed=1; \
 	exit $$failed
+
+# PICTURES
+# The routed top for the README, and the top's static IR drop per rail from its sign-off run, red at
+# the top's share of the limit.
+.PHONY: pictures
+pictures: build/riu_top/6_final.def
+	$(PYTHON_EXE) scripts/layout_picture.py build/riu_top/6_final.def doc/pictures/riu_top_routed.png \
+	  $(foreach level,$(PARTITIONS),--lef build/$(level)/final/$(level).lef)
+	python3 scripts/ir_map.py build/signoff/riu_top/ir/VDD.voltage.csv doc/pictures/riu_top_ir_VDD.png \
+	  --def build/riu_top/6_final.def
+	python3 scripts/ir_map.py build/signoff/riu_top/ir/VSS.voltage.csv doc/pictures/riu_top_ir_VSS.png \
+	  --def build/riu_top/6_final.def --ground
