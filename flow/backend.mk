@@ -23,11 +23,7 @@ FINAL_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef b
   build/$(level)/final/$(level)_ff.lib)
 BACKEND_ENV_riu_top = BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level).lef))" \
   BLOCK_LIBS_SS="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ss.lib))" \
-  BLOCK_LIBS_FF="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ff.lib))" \
-  ROUTE_SETUP_FLOOR=-250
-# The top is routed although its setup misses at global route (-79 ps on the fabric's link outputs,
-# where hold buffers for the fast corner sit on paths that the slow corner needs), so that it reaches
-# GDS and sign-off and its misses are measured on the routed layout.
+  BLOCK_LIBS_FF="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ff.lib))"
 BACKEND_VIEWS_riu_top = $(FINAL_VIEWS)
 
 define backend_level
