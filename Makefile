@@ -24,6 +24,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF

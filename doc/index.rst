@@ -14,7 +14,9 @@ The documents of the unit are:
   checks and the known weaknesses.
 * Protocol and pipeline models: what the two models hold and check, what
   they leave out, their results and the directed tests taken from them.
-* MBIST connection map: the macros, their result bits and their compare
-  registers.
-* Scan chain map: the length and order of every scan chain, written
-  from the stitched netlists.
+* MBIST connection map: the controller's sequence, the macros, their result
+  bits and their compare registers, written from the final netlists.
+* Scan chain map: the ports, length and ends of every scan chain at every
+  level, written from the final netlists and DEF files.
+* Hand-off views: the views of every level, how they are built and checked,
+  and the partitions' timing views against flat timing.

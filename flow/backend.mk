@@ -93,7 +93,7 @@ finish: $(addprefix finish-,$(LEVELS))
 
 # SCAN CHECKS
 # A shift through every chain of the stitched netlists, the top with its
-# partitions' netlists, and the chain map in the documents.
+# partitions' netlists.
 SCAN_STAGE ?= 3_stitch
 SCAN_NETLISTS_riu_bank = build/riu_bank/$(SCAN_STAGE).v
 SCAN_NETLISTS_riu_fabric = build/riu_fabric/$(SCAN_STAGE).v
@@ -108,8 +108,23 @@ scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_checks,$(level))))
 
-.PHONY: scan-shift scan-map
+.PHONY: scan-shift
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-scan-map: $(foreach level,$(LEVELS),build/$(level)/$(SCAN_STAGE).v) $(call stamp,scripts/scan_map.py) $(call stamp,scripts/scan_shift_sim.py)
-	$(PYTHON_EXE) scripts/scan_map.py --stage $(SCAN_STAGE) --output doc/scan_map.rst
+# CONNECTION MAPS
+# The scan chain and MBIST maps of the documents, from the final netlists and
+# DEF files of every level.
+MAP_STAGE := 6_final
+MAP_INPUTS := $(foreach level,$(LEVELS),build/$(level)/$(MAP_STAGE).v build/$(level)/$(MAP_STAGE).def) \
+  $(call stamp,scripts/def_file.py scripts/scan_shift_sim.py)
+scan_map = $(PYTHON_EXE) scripts/scan_map.py --stage $(MAP_STAGE) --output $(1)
+mbist_map = $(PYTHON_EXE) scripts/mbist_map.py --stage $(MAP_STAGE) --platform $(PLATFORM_DIR) --output $(1)
+
+.PHONY: scan-map mbist-map maps
+scan-map: $(MAP_INPUTS) $(call stamp,scripts/scan_map.py)
+	$(call scan_map,doc/scan_map.rst)
+
+mbist-map: $(MAP_INPUTS) $(call stamp,scripts/mbist_map.py rtl/riu_mbist.sv rtl/riu_pkg.sv)
+	$(call mbist_map,doc/mbist_map.rst)
+
+maps: scan-map mbist-map

@@ -10,8 +10,9 @@ SLVT_MAX_PCT := 35
 CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-fail
-checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt
-checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails
+checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps
+checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
+  check-maps-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
@@ -80,3 +81,16 @@ check-slvt:
 
 check-slvt-fails:
 	$(call expect_failure,tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(CHECK_CASES)/slvt_heavy.v,slvt)
+
+# CONNECTION MAPS
+# Both maps are built again from the final netlists and DEF files and must equal the committed pages.
+# The bad input is the scan map with the length of the bank's chain 3 changed from 260 to 262.
+maps_check = python3 scripts/checks/maps.py --platform $(PLATFORM_DIR) --stage $(MAP_STAGE) $(1)
+
+.PHONY: check-maps check-maps-fails
+check-maps: $(MAP_INPUTS) $(call stamp,scripts/scan_map.py scripts/mbist_map.py scripts/checks/maps.py)
+	$(call maps_check,--out $(CHECK_DIR)/maps)
+
+check-maps-fails: $(MAP_INPUTS)
+	$(call expect_failure,$(call maps_check,--scan $(CHECK_CASES)/scan_map_length.rst --out $(CHECK_DIR)/maps_bad),maps)
+	grep -q "^-3 *3 *262 " $(CHECK_DIR)/maps_bad/scan_map.diff

@@ -14,6 +14,17 @@ MODES = ["func", "mbist", "shift"]
 CORNERS = ["SS", "FF"]
 SESSION = Path(__file__).with_name("flat_timing.tcl")
 
+# PORT GROUPS
+# A partition pin belongs to the longest group that prefixes its name. The rest,
+# the clock aside, are counted as "other".
+PORT_GROUPS = {
+    "riu_bank": ["req0", "req1", "req_credit", "rsp", "release", "mbist", "cache_req", "cache_rsp"],
+    "riu_fabric": ["fab_in", "fab_out", "req0", "req1", "req_credit", "rsp0", "rsp1", "rsp_credit", "release",
+                   "bank_error", "mbist"],
+}
+CLOCK_PORTS = {"clk"}
+UNCONSTRAINED = 1e20
+
 
 def fail(text):
     print(f"FAIL flat-timing: {text}")
@@ -26,6 +37,106 @@ def partition_instances(top_netlist):
     return {instance.lstrip("\\"): level for level, instance in pattern.findall(Path(top_netlist).read_text())}
 
 
+def port_group(level, port):
+    base = port.split("[")[0]
+    matches = [group for group in PORT_GROUPS[level] if base == group or base.startswith(group + "_")]
+    return max(matches, key=len) if matches else "other"
+
+
+def run_session(router, stem, environment):
+    """Runs one timing session and returns its log text and its four figures."""
+    with open(f"{stem}.log", "w") as log:
+        run = subprocess.run(shlex.split(router) + [str(SESSION)], env=environment, stdout=log,
+                             stderr=subprocess.STDOUT)
+    text = Path(f"{stem}.log").read_text()
+    match = re.search(r"^FIGURES setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)", text, re.M)
+    if run.returncode != 0 or not match:
+        fail(f"the session {stem.name} gave no figures (exit {run.returncode}); see {stem}.log")
+    try:
+        return text, [float(value) for value in match.groups()]
+    except ValueError:
+        fail(f"the session {stem.name} gave figures that are not numbers: {match[0]}")
+
+
+def group_slacks(path, instances):
+    """{(level, group): [worst setup, worst hold]} over every copy of a partition, None where unconstrained."""
+    worst = {}
+    for line in Path(path).read_text().splitlines():
+        instance, port, _, setup, hold = line.split()
+        level = instances.get(instance)
+        if level is None or port.split("[")[0] in CLOCK_PORTS:
+            continue
+        entry = worst.setdefault((level, port_group(level, port)), [None, None])
+        for index, value in enumerate((float(setup), float(hold))):
+            if abs(value) < UNCONSTRAINED and (entry[index] is None or value < entry[index]):
+                entry[index] = value
+    return worst
+
+
+def compare_views(arguments, netlists, spefs, instances, out):
+    """Times func mode at each corner once on the partitions' timing views and once flat, and writes a
+    table of the worst slack of each port group with the difference, flat minus views."""
+    rows = {}
+    for corner in CORNERS:
+        view = corner.lower()
+        for method in ("views", "flat"):
+            stem = out / f"{method}_{corner}"
+            spef_list = ["-", str(spefs[(TOP, corner)])]
+            environment = os.environ | {
+                "PLATFORM_DIR": arguments.platform, "CORNER": corner, "TOP": TOP,
+                "SDC": str(Path("constraints") / TOP / "func.sdc"), "EXTRA_SDC": "", "PROPAGATED": "1",
+                "REPORT_STEM": str(stem), "PORT_SLACKS": f"{stem}.slack",
+                "PARTITION_INSTANCES": " ".join(sorted(instances))}
+            if method == "views":
+                views = [Path(arguments.views.format(level=level, corner=corner, view=view)) for level in PARTITIONS]
+                abstracts = [Path(arguments.abstracts.format(level=level)) for level in PARTITIONS]
+                if missing := [str(path) for path in views + abstracts if not path.is_file()]:
+                    fail(f"partition views missing: {', '.join(missing)}")
+                environment |= {"LIBERTY_VIEWS": " ".join(map(str, views)), "ABSTRACTS": " ".join(map(str, abstracts)),
+                                "NETLISTS": str(netlists[TOP]), "SRAM_SDCS": ""}
+            else:
+                for instance, level in sorted(instances.items()):
+                    spef_list += [instance, str(spefs[(level, corner)])]
+                sram_sdcs = [Path("constraints") / level / "sram.sdc" for level in PARTITIONS]
+                environment |= {"NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
+                                "SRAM_SDCS": " ".join(map(str, sram_sdcs))}
+            environment["SPEFS"] = " ".join(spef_list)
+            run_session(arguments.router, stem, environment)
+            for key, slacks in group_slacks(f"{stem}.slack", instances).items():
+                rows.setdefault(key, {})[(method, corner)] = slacks
+
+    def figure(value):
+        return "none" if value is None else f"{value:.1f}"
+
+    def difference(flat, views):
+        return "" if flat is None or views is None else f"{flat - views:+.1f}"
+
+    header = ["partition", "group", "corner", "setup views", "setup flat", "difference",
+              "hold views", "hold flat", "difference"]
+    body = []
+    for level in PARTITIONS:
+        for group in PORT_GROUPS[level] + ["other"]:
+            if (level, group) not in rows:
+                fail(f"{level} has no pin in the group {group}")
+            for corner in CORNERS:
+                views = rows[(level, group)].get(("views", corner))
+                flat = rows[(level, group)].get(("flat", corner))
+                if views is None or flat is None:
+                    fail(f"{level} {group}: no {corner} figures from both sessions")
+                body.append([level, group, corner, figure(views[0]), figure(flat[0]), difference(flat[0], views[0]),
+                             figure(views[1]), figure(flat[1]), difference(flat[1], views[1])])
+    widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    lines.append(rule)
+    table = Path(arguments.port_groups)
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"wrote {table}: worst slack in ps of each partition port group in func mode, difference flat minus views")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--router", required=True, help="command that runs an OpenROAD script")
@@ -34,6 +145,14 @@ def main():
     parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--spef", default="build/signoff/{level}/parasitics/{corner}.spef",
+                        help="parasitics of each level and corner, with {level}, {corner} (SS) and {view} (ss)")
+    parser.add_argument("--port-groups", metavar="TABLE",
+                        help="instead of the check, compare each partition port group's slack on the views and flat")
+    parser.add_argument("--views", default="build/{level}/final/{level}_{view}.lib",
+                        help="partition timing views for --port-groups, with the keys of --spef")
+    parser.add_argument("--abstracts", default="build/{level}/final/{level}.lef",
+                        help="partition abstracts for --port-groups, with {level}")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     if not arguments.platform or not Path(arguments.platform, "lib").is_dir():
@@ -42,7 +161,7 @@ def main():
 
     # INPUTS
     netlists = {level: build / level / f"{arguments.stage}.v" for level in PARTITIONS + [TOP]}
-    spefs = {(level, corner): build / "signoff" / level / "parasitics" / f"{corner}.spef"
+    spefs = {(level, corner): Path(arguments.spef.format(level=level, corner=corner, view=corner.lower()))
              for level in PARTITIONS + [TOP] for corner in CORNERS}
     sdcs = {mode: Path("constraints") / TOP / f"{mode}.sdc" for mode in MODES}
     sram_sdcs = [Path("constraints") / level / "sram.sdc" for level in PARTITIONS]
@@ -57,6 +176,11 @@ def main():
     # SESSIONS
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    if arguments.port_groups:
+        if not final:
+            fail("the port group comparison needs the final stage and its parasitics")
+        compare_views(arguments, netlists, spefs, instances, out)
+        return
     results = {}
     missing_parasitics = 0
     for mode in MODES:
@@ -72,22 +196,12 @@ def main():
                 "SRAM_SDCS": " ".join(map(str, sram_sdcs)), "PROPAGATED": "1" if final else "0",
                 "NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
                 "SPEFS": " ".join(spef_list), "REPORT_STEM": str(stem)}
-            command = shlex.split(arguments.router) + [str(SESSION)]
-            with open(f"{stem}.log", "w") as log:
-                run = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
-            text = Path(f"{stem}.log").read_text()
-            match = re.search(r"^FIGURES setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)", text, re.M)
-            if run.returncode != 0 or not match:
-                fail(f"the {mode} {corner} session gave no figures (exit {run.returncode}); see {stem}.log")
+            text, results[(mode, corner)] = run_session(arguments.router, stem, environment)
             unannotated = re.search(r"Found (\d+) unannotated drivers", text)
             if final and not unannotated:
                 fail(f"the {mode} {corner} session did not report its parasitic annotation; see {stem}.log")
             if unannotated:
                 missing_parasitics = max(missing_parasitics, int(unannotated[1]))
-            try:
-                results[(mode, corner)] = [float(value) for value in match.groups()]
-            except ValueError:
-                fail(f"the {mode} {corner} session gave figures that are not numbers: {match[0]}")
 
     # JUDGEMENT
     print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}  (ps)")

@@ -25,6 +25,17 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 
+# PARTITION VIEWS
+# Given these, the partitions are timed by their timing views, as in the top's own timing.
+if {[info exists ::env(LIBERTY_VIEWS)]} {
+  foreach abstract $::env(ABSTRACTS) {
+    read_lef $abstract
+  }
+  foreach view $::env(LIBERTY_VIEWS) {
+    read_liberty $view
+  }
+}
+
 # NETLISTS
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
@@ -66,3 +77,19 @@ report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_STEM
 puts [format "FIGURES setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# PARTITION PINS
+# Worst setup and hold slack through each pin of each partition instance. A
+# flat run gives it on the hierarchical pin, a run on the views on the pin of
+# the timing view.
+if {[info exists ::env(PORT_SLACKS)]} {
+  set channel [open $::env(PORT_SLACKS) w]
+  foreach instance $::env(PARTITION_INSTANCES) {
+    foreach pin [get_pins $instance/*] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      puts $channel [format "%s %s %s %.2f %.2f" $instance $port [get_property $pin direction] \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  close $channel
+}

@@ -1,0 +1,74 @@
+# HAND-OFF VIEWS
+# GDS, abstracts, timing views, netlists, parasitics and constraints of every
+# level from its final database, in build/views/LEVEL. Each corner is a
+# session of its own, so that each view gets its own corner's clock to output.
+VIEW_DIR := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func mbist shift
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# The top writes its own abstract and timing views, over the partitions' final ones.
+VIEWS_ENV_riu_top = $(BACKEND_ENV_riu_top) WRITE_ABSTRACT=1 \
+  BLOCK_LIBS_TT="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_tt.lib))"
+VIEWS_INPUTS_riu_top = $(FINAL_VIEWS) $(foreach level,$(PARTITIONS),build/$(level)/final/$(level)_tt.lib)
+
+view_files = $(addprefix $(VIEW_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+# Constraint files of a mode, as the level's sign-off configuration lists them.
+mode_sdcs = python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] \
+  for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' signoff/$(1).toml $(2)
+
+# Hard links where the file system allows, so that the merged GDS is not copied.
+link_view = mkdir -p $(@D) && ln -f $(1) $@ 2> /dev/null || cp -f $(1) $@
+
+define view_corner
+$(VIEW_DIR)/$(1)/$(1)_$(2).spef $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).v $(VIEW_DIR)/$(1)/$(1)_pg.v) \
+  $(if $(VIEWS_ENV_$(1)),$(VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).lef)) &: \
+  build/$(1)/6_final.odb $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1))
+	$$(call pnr_stage,$(1),flow/common/views.tcl,views_$(2),$(VIEWS_ENV_$(1)) VIEWS=$(abspath $(VIEW_DIR)/$(1)) \
+	  CORNER=$(call upper,$(2)))
+endef
+
+define view_level
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner))))
+
+$(VIEW_DIR)/$(1)/$(1).gds: build/$(1)/6_final.gds
+	$$(call link_view,$$<)
+
+$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(1)/$(1)_$(mode).sdc): $(VIEW_DIR)/$(1)/$(1)_%.sdc: \
+    $(call stamp,signoff/$(1).toml scripts/flatten_sdc.tcl $(wildcard constraints/*.sdc constraints/$(1)/*.sdc))
+	mkdir -p $$(@D)
+	files=$$$$($(call mode_sdcs,$(1),$$*)) && test -n "$$$$files" && \
+	  for file in $$$$files; do tclsh scripts/flatten_sdc.tcl $$$$file || exit 1; done > $$@.new
+	mv $$@.new $$@
+
+.PHONY: views-$(1)
+views-$(1): $(call view_files,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_level,$(level))))
+
+# PARTITION ABSTRACTS AND TIMING VIEWS
+# The final ones of flow/common/finish.tcl, which the top was built and signed off with.
+define partition_view_links
+$(VIEW_DIR)/$(1)/$(1).lef: build/$(1)/final/$(1).lef
+	$$(call link_view,$$<)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib): $(VIEW_DIR)/$(1)/$(1)_%.lib: \
+    build/$(1)/final/$(1)_%.lib
+	$$(call link_view,$$<)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_view_links,$(level))))
+
+.PHONY: views
+views: $(addprefix views-,$(LEVELS))
+	@cd $(VIEW_DIR) && ls -l $(foreach level,$(LEVELS),$(level)/*) | awk '{print $$5, $$NF}'
+
+# VIEWS AGAINST FLAT TIMING
+# Worst slack of each partition port group in func mode at SS and FF, with the
+# partitions timed by their views as in the top's own timing, and flat.
+.PHONY: view-vs-flat
+view-vs-flat: views $(call stamp,scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl)
+	python3 scripts/checks/flat_timing.py --router "$(PNR) -threads $(PNR_THREADS)" --platform $(PLATFORM_DIR) \
+	  --spef '$(VIEW_DIR)/{level}/{level}_{view}.spef' --views '$(VIEW_DIR)/{level}/{level}_{view}.lib' \
+	  --abstracts '$(VIEW_DIR)/{level}/{level}.lef' --out build/view_vs_flat --port-groups $(VIEW_DIR)/view_vs_flat.rst
