@@ -5,7 +5,32 @@ Fergus-RIU sits beside one memory-side cache group. Its west edge faces the
 router of the scale-out fabric, its north and south edges face the four cache
 slices of the group, and its east edge faces the HBM controller and has no
 pins. These notes list what the chip must provide and what it must not do.
-The ports and their protocols are given in the Interface document.
+The ports and their protocols are given in the Interface document. Figures
+measured on the layout name their run, and most are from run S2 at commit
+09defef, the last clean build of every level.
+
+Outline
+-------
+
+The unit is one hard block of 504.576 x 315.360 um (159,123 um\ :sup:`2`),
+with its origin at the south-west corner of the die. Its core stands 4.32 um
+inside the die edge, and the partitions stand inside the core. The floorplan
+report of run S2 places them as follows:
+
+============  =================  =================  ===========
+Region        x (um)             y (um)             Orientation
+============  =================  =================  ===========
+``u_bank0``   173.664 - 332.640  187.920 - 311.040  R0
+``u_bank1``   341.280 - 500.256  187.920 - 311.040  R0
+``u_bank2``   173.664 - 332.640  4.320 - 127.440    MX
+``u_bank3``   341.280 - 500.256  4.320 - 127.440    MX
+``u_fabric``  4.320 - 35.316     64.704 - 310.944   R0
+Spine         173.664 - 500.256  127.440 - 187.920
+============  =================  =================  ===========
+
+The top logic column between the fabric strip and the west banks is
+138.35 um wide, the channel between the two banks of a row is 8.64 um, and
+the corridor under the fabric strip is 17.28 um tall.
 
 Pins and edges
 --------------
@@ -21,12 +46,70 @@ South     ``cache2_*`` then ``cache3_*``, from west to east
 East      None
 ========  ===================================================================
 
-The outline is 504.58 x 315.36 um, as measured in the placement run of the
-trial netlist (run P2). The corridor is 17.28 um tall.
+The top's final DEF of run S2 places the 2,063 pins as below, 2,061 signal
+pins on the die edge and the two supply pins on M9 inside the outline (see
+"Power and IR drop"). The spans are those of the pin centres. West edge pins
+on M4 are 0.084 x 0.024 um, on M6 0.069 x 0.032 um, and north and south pins
+on M5 are 0.024 x 0.084 um.
 
-The clock enters at the south-west corridor. The top balances its own flops
-against the partitions' insertion delay, so the chip sees one clock pin with
-one insertion delay.
+=====  ==============================================  =====  =====  ===================  ========
+Edge   Ports                                           Pins   Layer  Span (um)            Pitch
+=====  ==============================================  =====  =====  ===================  ========
+West   ``scan_out[119:0]``                             120    M6     y 6.288 - 21.520     0.128 um
+West   ``test_mode``, ``scan_en``, ``rst_n``,          7      M4     y 9.420 - 9.996      0.096 um
+       ``clk``, ``bist_start``, ``bist_fail``,
+       ``bist_done``, from south to north
+West   ``scan_in[119:0]``                              120    M4     y 10.092 - 21.516    0.096 um
+West   ``fab_out_flit``                                256    M6     y 102.800 - 135.440  0.128 um
+West   ``fab_out_credit``, ``fab_out_ready``,          3      M4     y 126.732 - 132.300
+       ``fab_out_valid``
+West   ``fab_in_ready``, ``fab_in_valid``              2      M4     y 192.780 - 192.876
+West   ``fab_in_credit``, ``fab_in_flit``              257    M6     y 192.784 - 256.528  0.128 um
+North  ``cache0_req_*``                                185    M5     x 251.628 - 269.292  0.096 um
+North  ``cache0_rsp_*``                                139    M5     x 269.388 - 282.636  0.096 um
+North  ``cache1_req_*``                                185    M5     x 419.244 - 436.908  0.096 um
+North  ``cache1_rsp_*``                                139    M5     x 437.004 - 450.252  0.096 um
+South  ``cache2_req_*``                                185    M5     x 251.628 - 269.292  0.096 um
+South  ``cache2_rsp_*``                                139    M5     x 269.388 - 282.636  0.096 um
+South  ``cache3_req_*``                                185    M5     x 419.244 - 436.908  0.096 um
+South  ``cache3_rsp_*``                                139    M5     x 437.004 - 450.252  0.096 um
+East   none
+=====  ==============================================  =====  =====  ===================  ========
+
+Each cache port stands over its own bank, from 78 to 109 um east of the
+bank's west edge, with the request pins west of the response pins.
+
+Clock
+-----
+
+``clk`` enters on M4 at the west edge, at y = 9.708 um in the corridor. The
+top's tree runs from there through the top logic column and along the spine.
+It balances the top's own registers against the partitions' registers, which
+it reaches through delay cells in front of each partition's clock pin, so the
+chip sees one clock pin with one insertion delay. We take the insertion delay
+as the mean clock arrival of the registers, midway between early and late.
+Flat timing of the final layouts of run S2, with a ``BUFx4_ASAP7_75t_R``
+driving ``clk``, gives:
+
+=============================================  ========  ========
+Point                                          SS        FF
+=============================================  ========  ========
+Insertion delay, all 30,119 registers          539.5 ps  323.9 ps
+The top's own 1,959 registers                  532.5 ps  315.2 ps
+``u_bank0`` clock pin                          341.6 ps  208.4 ps
+``u_bank1`` clock pin                          312.7 ps  194.4 ps
+``u_bank2`` clock pin                          325.5 ps  199.0 ps
+``u_bank3`` clock pin                          313.2 ps  194.9 ps
+``u_fabric`` clock pin                         353.9 ps  218.4 ps
+=============================================  ========  ========
+
+From its clock pin a bank takes 216.6 ps at SS and 128.5 ps at FF to the mean
+of its registers, and the fabric partition 171.9 ps and 102.0 ps, as the
+Partition budgets document gives them. The registers of every partition land
+within 11.1 ps of the top's mean at SS, except those of ``u_bank0`` at
+27.4 ps. The figures are the same in func and mbist. At TT the sign-off
+command gives 393.9 ps for the top's own registers, and flat timing at TT was
+not run.
 
 Reset of the cache group
 ------------------------
@@ -46,15 +129,32 @@ Two timing rules hold for the group reset:
   two registers, and a credit that comes earlier can be lost.
 
 The router must not give the unit more than 64 credits at a time, and each
-slice must not give its bank more than 63.
+slice must not give its bank more than 63. The Interface document, section
+"Reset", gives the edges of the reset sequence.
 
 Input timing
 ------------
 
-The chip must drive every input within the specification's budgets, 550 ps
-of input delay on the link and 500 ps on the test pins. Two inputs have no
-register at the unit's pin and go straight into logic, so a late arrival on
-them takes time from the unit's own path:
+The chip must drive every input and take every output within the
+specification's budgets:
+
+==================================  ===========  ============
+Ports                               Input delay  Output delay
+==================================  ===========  ============
+Fabric link, ``fab_*``              550 ps       500 ps
+Cache ports, ``cacheB_*``           400 ps       400 ps
+Reset, scan, test and BIST ports    500 ps       500 ps
+==================================  ===========  ============
+
+The delays count from the clock arrival of the top's register nearest the
+mean of the top's own registers (532.5 ps at SS and 315.2 ps at FF, see
+"Clock"), and the minimum of each is 0. The unit is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
+4.0 fF on every output. Flat timing of the final layouts of run S2 with these
+budgets passes in every mode at SS and FF, with +29.1 ps of setup and +2.0 ps
+of hold at worst.
+
+Two inputs have no register at the unit's pin and go straight into logic, so
+a late arrival on them takes time from the unit's own path:
 
 * ``fab_out_ready`` loads the egress output register in the same cycle,
   because the next flit must replace the one that the router takes.
@@ -95,12 +195,26 @@ traffic, and ``bist_start`` may stay high or change freely after that edge.
 The clock must run at 1.0 GHz during the run.
 
 ``bist_done`` rises at the end of the run, 5,153 cycles after the sample
-edge in the ``mbist`` run against the specification's 20,000, and
+edge in the ``mbist`` run of run S2 against the specification's 20,000, and
 ``bist_fail`` is then valid. The unit returns
 to normal operation by itself after the run, with its counter lines invalid.
 The per-macro result can be read in the ``MBIST_RESULT`` register, and the
 macro numbering is given in the Interface document, section "MBIST result
 bits".
+
+``test_mode`` and ``scan_en`` must be low through the whole run. The three
+BIST ports stand on M4 in the corridor and are timed at the functional clock:
+
+==============  ===  ===================  ==========================================
+Port            Dir  Budget               Notes
+==============  ===  ===================  ==========================================
+``bist_start``  in   500 ps input delay   No pin register, straight into the MBIST
+                                          controller, sampled at edge 8 only
+``bist_done``   out  500 ps output delay  Registered, high from the end of the run
+                                          until reset
+``bist_fail``   out  500 ps output delay  Registered, valid while ``bist_done`` is
+                                          high
+==============  ===  ===================  ==========================================
 
 Scan ports
 ----------
@@ -108,16 +222,17 @@ Scan ports
 The unit has N = 120 scan chains. Each partition's chains have their own
 ``scan_in`` and ``scan_out`` bits:
 
-=============  =================  ======
-Level          Bits               Chains
-=============  =================  ======
-Bank 0         ``[23:0]``         24
-Bank 1         ``[47:24]``        24
-Bank 2         ``[71:48]``        24
-Bank 3         ``[95:72]``        24
-Fabric         ``[111:96]``       16
-Top            ``[119:112]``      8
-=============  =================  ======
+=============  =================  ======  ==========  =====================
+Level          Bits               Chains  Length      Inverting chains
+=============  =================  ======  ==========  =====================
+Bank 0         ``[23:0]``         24      260 or 261  19 (chains 5 to 23)
+Bank 1         ``[47:24]``        24      260 or 261  19 (chains 5 to 23)
+Bank 2         ``[71:48]``        24      260 or 261  19 (chains 5 to 23)
+Bank 3         ``[95:72]``        24      260 or 261  19 (chains 5 to 23)
+Fabric         ``[111:96]``       16      195 or 196  12 (all but 8, 9, 10
+                                                      and 15)
+Top            ``[119:112]``      8       244 or 245  7 (all but 6)
+=============  =================  ======  ==========  =====================
 
 Bank b uses ``scan_in[b*24 +: 24]`` and the same bits of ``scan_out``. The
 fabric partition uses ``[96 +: 16]`` and the top ``[112 +: 8]``.
@@ -125,11 +240,16 @@ fabric partition uses ``[96 +: 16]`` and the top ``[112 +: 8]``.
 Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, and
 ``test_mode`` also stays high in capture so that the SRAMs, which are black
 boxes in scan, are never enabled. No chain is longer than 300 flops. The
-stitched chains hold 260 or 261 flops in a bank, 195 or 196 in the fabric
-partition and 244 or 245 in the top. The kit's scan flop has an inverting
-output, so a chain with an odd number of flops inverts. The Scan chain map
-gives the length and order of each chain and is written from the stitched
-netlists.
+kit's scan flop has an inverting output, so a chain with an odd number of
+flops inverts, and the table gives which chains do. Chain numbers count
+within the level. The Scan chain map gives the length and order of each chain
+and is written from the stitched netlists.
+
+In shift every port has 5 ns of input and output delay, half the period, with
+a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
+corridor, bit 0 at the south end. In run S2 a shift through every chain of
+the final netlists passes in simulation, and flat timing in shift passes with
++3,922.5 ps of setup and +2.0 ps of hold at worst.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -138,29 +258,57 @@ acts on the functional data input of the flop, which is not selected while
 Power and IR drop
 -----------------
 
-The unit draws power through the chip's M9. The partitions have their power
-pins on M6, and the top carries straps on M8 and M9 across the whole outline.
+The unit draws power through the chip's M9 at 0.7 V. The partitions have
+their power pins on M6, and the top carries M8 and M9 straps at a 10.8 um
+pitch across the whole outline, 1.2 um wide over its own regions and 2.0 um
+over the partitions.
 
 The static IR-drop limit of 2% per rail is shared between the levels, since
 their drops add. The top takes 1.6%, from the feed points on M9 down to the
 partitions' M6 pins, and each partition takes 0.4% from its pins down to its
-cells. The top's drop is analysed with pad-sized feed points on M9 at a 50 um
-pitch for each rail, standing for the chip's bumps. The chip must connect
-each rail to the unit's M9 at least that densely, or the top's share will not
-hold.
+cells.
 
-The top's IR analysis must carry the partitions' load as well as its own:
+The top's supply pins are its own M9 straps, 48 shapes of 1.2 um per rail.
+The M9 straps over the partitions are not pins. In run S2 the sign-off IR
+check held each rail ideal over every one of its pin shapes, along their
+whole length, so these shapes are where the chip must feed the unit:
 
-* SRAM power at the macro positions, active every cycle: 4 mW per
-  ``fakeram_256x128`` and 2 mW per ``fakeram7_256x34`` and
-  ``fakeregfile_64x64``. That is 18 mW in each bank's macro row (about
-  2.8 W/mm\ :sup:`2`) and 16 mW in the fabric partition's macro column.
-* The logic power of each partition, spread over its cell area. It is taken
-  from each partition's power report with the activity of the ``workload``
-  run. Until that run exists, synthesis's power report at its default
-  activity stands in for it, as an estimate.
+===================  ============================  ============================  =================  ======
+Region               VDD pin centres, x (um)       VSS pin centres, x (um)       y (um)             Shapes
+===================  ============================  ============================  =================  ======
+Below the fabric     8.72, 19.52, 30.32            6.32, 17.12, 27.92            4.311 - 62.624     3
+Top logic column     41.12 to 170.72, every 10.8   38.72 to 168.32, every 10.8   4.311 - 311.049    13
+Spine, west banks    181.52 to 332.72, every 10.8  179.12 to 330.32, every 10.8  129.520 - 185.840  15
+Bank channel         335.796                       338.196                       4.311 - 128.520    1
+Bank channel         335.796                       338.196                       186.840 - 311.049  1
+Spine, east banks    343.52 to 494.72, every 10.8  341.12 to 492.32, every 10.8  129.520 - 185.840  15
+===================  ============================  ============================  =================  ======
 
-The top's IR-drop run with this load has not been made yet.
+VDD and VSS pins stand in pairs 2.4 um apart, the pairs repeat every
+10.8 um, and no pin stands over a partition. With this feed the drop of run
+S2 is 47.7% on VDD (334 mV) and 26.3% on VSS (184 mV), both worst over the
+fabric strip near (19.8, 187) um, against the top's 1.6%. Each partition's load enters the top's grid at a single node, and
+the top's rows beside the fabric strip are weakly fed. The top's share does
+not hold yet, so the feed that the chip must provide is not settled by run
+S2. The partitions alone stay within their 0.4%, the bank at 0.14% and the
+fabric at 0.33%, each fed over its M6 pins.
+
+The power of each level in the ``workload`` run, func mode at TT and
+1.0 GHz, as the sign-off command reports it for run S2:
+
+=======================  ========  ============  =======  =======
+Level                    Total     SRAM macros   Clock    Leakage
+=======================  ========  ============  =======  =======
+``riu_bank``, each       37.3 mW   32.3 mW       1.3 mW   0.65 mW
+``riu_fabric``           62.7 mW   60.1 mW       0.9 mW   1.03 mW
+``riu_top``, own logic   2.2 mW    none          0.9 mW   0.01 mW
+Unit                     214.1 mW
+=======================  ========  ============  =======  =======
+
+The unit's figure is the top's, which counts each partition with the power
+of its own run. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the SRAM power is what the macros' timing views
+state, so both are estimates. The top's IR check carried this load, 214 mW on each rail.
 
 Routing over the unit
 ---------------------
@@ -176,3 +324,53 @@ on, which repeat every 0.192 um. The top places neither wires nor vias on
 them, including the power vias from M8 down to the partition pins. The chip
 must place the unit so that this grid matches its own buses, which means an
 x offset that is a multiple of 0.192 um from the chip's reserved grid.
+
+The top's DEF of run S2 keeps two M7 track patterns of 2,628 tracks each,
+from x = 0.080 um and x = 0.144 um at a 0.192 um step, so the reserved tracks
+are the 2,628 at x = 0.016 + 0.192 n um for n = 0 to 2,627. In its routed DEF
+we counted 1,835 M7 signal segments, 3,601 signal vias from M6 to M7, 1,290
+M7 supply straps, 88,302 supply vias from M6 to M7 and 35,837 from M7 to M8,
+and none of them lies on a reserved track.
+
+Apart from those tracks the chip must keep out of the whole outline on every
+layer, M1 to M9. Inside the unit the top keeps four soft placement blockages,
+which concern only its own cells:
+
+==============================================  ===========================  ===========================
+Blockage                                        x (um)                       y (um)
+==============================================  ===========================  ===========================
+Channel between ``u_bank2`` and ``u_bank3``     332.640 - 341.280            4.320 - 127.440
+Channel between ``u_bank0`` and ``u_bank1``     332.640 - 341.280            187.920 - 311.040
+Pin band along the south banks' spine edge      173.664 - 500.256            127.440 - 131.760
+Pin band along the north banks' spine edge      173.664 - 500.256            183.600 - 187.920
+==============================================  ===========================  ===========================
+
+Not checked
+-----------
+
+The following were not checked, or were checked and failed, for run S2:
+
+* The top is not signed off. Its sign-off fails on static IR drop (above),
+  on DRC in sampled windows (M4 width over the fabric strip, V7 enclosure on
+  the M7 supply straps over ``u_bank1``), on 1,540 top ports that reach
+  partition pins with no buffer, on hold at FF through the partitions' views
+  (-5.0 ps on ``cache3_rsp_data[65]``, +2.0 ps in flat timing) and on 64
+  untimed status bits in the merge.
+* No IR-drop run used the chip's bumps or package. The feed model is the
+  top's own M9 pins held ideal, the SRAM current is not placed at the macro
+  rows, and no electromigration limit was checked.
+* No antenna check ran at any level, because the kit has no antenna rules.
+* Flat timing covered SS and FF only. The insertion delay at TT is the
+  sign-off command's figure for the top's own registers.
+* The unit's pins are timed against the specification's budgets at the
+  unit's mean clock arrival. The partners' own paths, the chip's clock
+  source and its skew to the unit were not modelled.
+* The budgets of the fabric partition were not measured against the top's
+  side in flat timing. The bank's are, in the Partition budgets document,
+  where the cache ports and the responses take more than their budgets.
+* The reserved M7 tracks were counted in the routed DEF for these notes.
+  Sign-off has no check of them.
+* Scan is checked by a shift through every chain in simulation. No test
+  patterns were generated and no fault coverage was measured.
+* Nothing in the unit checks the partners' reset and first-credit rules.
+  They rest on the chip.

@@ -64,6 +64,35 @@ check-flat-timing-fails:
 	  --out $(CHECK_DIR)/flat_timing_late,flat-timing)
 	grep -q "negative: setup func SS" $(CHECK_DIR)/flat-timing-fails.log
 
+# BANK PORT SLACK
+# Flat timing of the final layouts at every port group of every bank, against the bank's own budgets, as
+# the table of the budgets document. It reports and does not judge, but stops when a figure is missing.
+BUDGET_DIR := $(CHECK_DIR)/bank_port_slack
+BUDGET_SESSIONS := func_SS func_FF mbist_SS mbist_FF
+BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+budget_spefs = - build/signoff/riu_top/parasitics/$$corner.spef \
+  $(foreach bank,$(BANK_INSTANCES),$(bank) build/signoff/riu_bank/parasitics/$$corner.spef) \
+  u_fabric build/signoff/riu_fabric/parasitics/$$corner.spef
+
+.PHONY: budgets-table
+budgets-table:
+	rm -rf $(BUDGET_DIR) $(CHECK_DIR)/bank_port_slack.txt
+	mkdir -p $(BUDGET_DIR)
+	for session in $(BUDGET_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=riu_top SDC=constraints/riu_top/$$mode.sdc \
+	    EXTRA_SDC= SRAM_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" PROPAGATED=1 \
+	    NETLISTS="$(foreach level,$(PARTITIONS) riu_top,build/$(level)/6_final.v)" SPEFS="$(budget_spefs)" \
+	    BUDGET_SDCS="constraints/clock.sdc constraints/riu_bank/ports.sdc" \
+	    REPORT_STEM=$(BUDGET_DIR)/$$session OUT=$(BUDGET_DIR)/$$session.txt \
+	    $(PNR) -threads $(PNR_THREADS) scripts/bank_port_slack.tcl > $(BUDGET_DIR)/$$session.log 2>&1 \
+	    || { tail -5 $(BUDGET_DIR)/$$session.log; exit 1; }; \
+	  tail -1 $(BUDGET_DIR)/$$session.log; \
+	done
+	PARTS="$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session).txt)" TABLE=$(CHECK_DIR)/bank_port_slack.txt \
+	  $(PNR) -threads 1 scripts/bank_port_slack.tcl
+	cat $(CHECK_DIR)/bank_port_slack.txt
+
 # IR DROP SHARES
 ir_split = python3 scripts/checks/ir_split.py $(1)/riu_top$(2) $(foreach level,$(PARTITIONS),$(1)/$(level)$(2))
 
