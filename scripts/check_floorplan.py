@@ -320,11 +320,22 @@ def check_scan(design, lef, unstitched, report):
     report.check("scan flops", not plain, f"{len(scan_flops)} scan flops, {len(plain)} plain flops")
 
     driver = {}
-    next_of = {}
     for net, pins in design.nets.items():
         for inst, pin in pins:
             if pin in ("QN", "Q") and inst in scan_flops or inst == "PIN" and pin.startswith("scan_in"):
                 driver[net] = (inst, pin)
+
+    # A scan input that meets a port buffer alone starts its chain behind it.
+    buffer_output = {inst: net for net, pins in design.nets.items() for inst, pin in pins
+                     if pin == "Y" and design.components.get(inst, ("",))[0].startswith("BUF")}
+    for net, pins in list(design.nets.items()):
+        if driver.get(net, ("",))[0] == "PIN" and len(pins) == 2:
+            loads = [inst for inst, pin in pins if inst != "PIN" and pin == "A"]
+            if loads and loads[0] in buffer_output:
+                driver[buffer_output[loads[0]]] = driver[net]
+
+    next_of = {}
+    for net, pins in design.nets.items():
         for inst, pin in pins:
             if pin == "SI" and net in driver:
                 next_of[driver[net]] = inst

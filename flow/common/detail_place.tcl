@@ -6,8 +6,8 @@ set level [[ord::get_db_block] getName]
 # Every partition port gets a buffer next to its pin, so that no port drives logic directly and each
 # output drives the top's wire from a buffer. Without output buffers the bank's cache outputs reached
 # the top with 258 ps of slew, and the top's repair filled the narrow strip between the die edge and
-# the partitions with buffers until its routing overflowed. The top's own ports go straight to
-# partition pins, which buffer them at their edge.
+# the partitions with buffers until its routing overflowed. The top's own ports get their buffers
+# in its floorplan, fixed in rows between each port and the partition pin that it meets.
 if {$level ne "riu_top"} {
   buffer_ports -inputs -outputs
 }

@@ -46,11 +46,29 @@ proc rebuild_as {inst twin} {
   return $scan_flop
 }
 
+# A port buffer from the floorplan stands between an input port and its loads,
+# so the scan enable and the chains join the net behind it.
+proc port_load_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return NULL
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # Scan enable joins every SE pin now, and SI stays open until the chains are
 # stitched by placement. A flop or latch without a twin stops the run.
 proc swap_scan_flops {enable_port} {
   set block [ord::get_db_block]
-  set enable [$block findNet $enable_port]
+  set enable [port_load_net $enable_port]
   if {$enable eq "NULL"} {
     error "no net for scan enable port $enable_port"
   }

@@ -24,22 +24,23 @@ proc driver_of {net} {
 
 # OWN CHAINS
 # The chains of this level are the scan outputs that synthesis tied low,
-# directly or through a port buffer. At the top the other scan ports pass
-# the partitions' chains through and keep their wiring.
+# directly or through buffers: the port buffer, and at the top also one that
+# synthesis put behind the tie. The chain ends at the buffer next to the tie.
+# At the top the other scan ports pass the partitions' chains through and
+# keep their wiring.
 set chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
     continue
   }
-  set net [$bterm getNet]
-  set driver [driver_of $net]
+  set driver [driver_of [$bterm getNet]]
   set buffer NULL
-  if {$driver ne "NULL" && ![is_tie $driver]} {
-    set buffer $driver
-    set input [$buffer findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      continue
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      break
     }
+    set buffer $driver
     set driver [driver_of [$input getNet]]
   }
   if {$driver eq "NULL" || ![is_tie $driver]} {
@@ -190,7 +191,7 @@ proc input_net {bterm} {
     set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
     $bterm connect $net
   }
-  return $net
+  return [port_load_net [$bterm getName]]
 }
 
 set tie_nets {}
