@@ -36,11 +36,11 @@ MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 
 MBIST fail flags   ``mbist_fail``                                      out  600 ps       0
 Cache error        ``cache_error``                                     out  600 ps       0
 Reset              ``rst_n``, ``bank_index``                           in   600 ps       0
-Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  400 ps       0
+Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  440 ps       0
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   400 ps       0
-Cache responses    ``cache_rsp_*``                                     in   400 ps       0
+Cache credit       ``cache_req_credit``                                in   440 ps       0
+Cache responses    ``cache_rsp_*``                                     in   440 ps       0
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   500 ps       0
 Scan outputs       ``scan_out``                                        out  500 ps       0
 =================  ==================================================  ===  ===========  ===========
@@ -62,9 +62,9 @@ Fabric partition
 =================  ==================================================  ===  ===========  ===========
 Interface          Ports                                               Dir  Max delay    Min delay
 =================  ==================================================  ===  ===========  ===========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   580 ps       0
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   610 ps       0
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  530 ps       0
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps       0
                    ``fab_out_valid``, ``fab_out_flit``
 Request lanes      ``req0_*``, ``req1_*``                              out  600 ps       0
 Request credits    ``req_credit``                                      in   600 ps       0
@@ -83,7 +83,7 @@ Scan outputs       ``scan_out``                                        out  500 
 =================  ==================================================  ===  ===========  ===========
 
 The shift budgets, the driver and the load are those of the bank.
-``fab_out_ready`` has no pin register, so its 580 ps leave the fabric 390 ps
+``fab_out_ready`` has no pin register, so its 610 ps leave the fabric 360 ps
 to reach the load enable of the egress output register.
 
 Clock at the partition pins
@@ -127,16 +127,17 @@ give the top most of the cycle:
   of setup uncertainty. The specification estimated the top's side at about
   255 ps for the longest spine run of about 330 um, and the 600 ps cover it
   with room for the unrouted wires.
-* The cache ports take the specification's 400 ps unchanged. The cache pins
-  stand over their bank at the die edge, and the budget leaves nothing for
-  cells of the top on those nets.
+* The cache ports take the specification's 400 ps plus 40 ps for the top's
+  port buffer (about 30 ps at SS) and its two stubs of about 2 and 4 um. The
+  cache pins stand over their bank at the die edge, in line with the port and
+  its buffer.
 * The fabric's link ports take the specification's 550 ps and 500 ps plus
-  30 ps for the top's wire from the west pins to the fabric. The fabric stands
-  4.32 um from the west edge.
+  60 ps for the top's port buffer and its wires from the west pins to the
+  fabric. The fabric stands 4.32 um from the west edge.
 * The test ports take 500 ps, and shift gives every port half of its 10 ns
   period.
 * Every minimum is 0. Each partition pads the hold of its input ports by a
-  further 40 ps in its own hold repair, because the top times these paths
+  further 60 ps in its own hold repair, because the top times these paths
   through the partition's view without clock reconvergence credit.
 
 Every bus between the fabric and a bank passes exactly one register of the

@@ -126,6 +126,11 @@ merge, at most 15 per lane, which is what the merge's four-bit counters
 hold. The egress packs the responses of one cycle into one flit, with a
 configuration response filling a free slot, and sends it on the link out.
 
+A bank answers every request that reaches it with status OK, since the
+error cases (unknown opcodes and configuration requests) are answered by
+``fab_config``. The bank response therefore has no status field, and the
+egress writes status 0 into each slot that it fills from a response lane.
+
 Bank pipeline
 -------------
 
@@ -499,8 +504,8 @@ The die height is two bank heights, the spine and the insets (2 x 123.12 +
 their channel take 326.6 um of it, which leaves the west column for the fabric
 strip and the top logic. After freeze, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The first such change
-waiting is the removal of the banks' constant response status (sign-off of run
-S2, check ``constrained``).
+is the removal of the banks' constant response status, whose 64 merge
+registers the ``constrained`` check of run S2 found untimed at the top.
 
 Partitions route on M1 to M6, so nothing of the top can cross a bank east to
 west, and every east-west bus of the top runs in the spine on M4 and M6. M7
@@ -611,7 +616,7 @@ Group                                             Width  Copies  Wires
 ================================================  =====  ======  =====
 Request lanes (valid, mask, op, tag, address,     136    2       272
 data, write id)
-Bank responses (valid, op, tag, status, data)     85     4       340
+Bank responses (valid, op, tag, data)             81     4       324
 Request credits from the banks                    1      4       4
 Response credits to the banks                     1      4       4
 Releases from the banks (valid, id)               7      4       28
@@ -621,7 +626,7 @@ MBIST bus, shared                                 13     1       13
 MBIST fail flags                                  5      4       20
 Bank scan chains (24 in, 24 out)                  48     4       192
 Reset, scan enable and test mode, shared          3      1       3
-Total                                                            908
+Total                                                            892
 ================================================  =====  ======  =====
 
 The clock runs on its own tree, and the ``bank_index`` ties sit next to each
@@ -631,10 +636,12 @@ The spine runs east-west on M4 and M6. M4 has a 48 nm pitch, 20.8 tracks per
 um, and M6 a 64 nm pitch, 15.6 tracks per um. Once the power grid and the
 cells' pins are taken off, and with the global router's capacity derated by a
 quarter on this kit, we count on 20 usable tracks per um for the two layers
-together. With 30% margin the 908 wires need 1,180 tracks, about 59 um, and
-the floorplan rounds this up to 60.48 um on its 2.16 um grid. The top's
-floorplan counts the spine nets from the netlist and finds exactly 908. An
-earlier count of 25.6 usable tracks per um gave 46 um.
+together. With 30% margin the 892 wires need 1,160 tracks, about 58 um. The
+outline at RTL freeze was derived while each bank response still carried a
+four-bit status. The top's floorplan then counted exactly 908 spine nets in
+the netlist, which need 1,180 tracks, about 59 um, and it rounded this up to
+60.48 um on its 2.16 um grid. An earlier count of 25.6 usable tracks per um
+gave 46 um.
 
 The spine sets the die height, 2 x 123.12 + 60.48 plus 4.32 um at each edge,
 or 315.36 um. The die is therefore 504.58 x 315.36 um, larger than the
@@ -733,19 +740,21 @@ Bank spine ports (lanes, credits, releases,  600 ps    600 ps     370 ps
 responses, errors, MBIST, reset)
 Fabric spine ports (lanes, credits,          600 ps    600 ps     370 ps
 releases, responses, errors, MBIST, reset)
-Fabric link ports                            580 ps    530 ps     390 ps,
-                                                                  440 ps
-Bank cache ports                             400 ps    400 ps     570 ps
+Fabric link ports                            610 ps    560 ps     360 ps,
+                                                                  410 ps
+Bank cache ports                             440 ps    440 ps     530 ps
 Scan and test ports                          500 ps    500 ps     470 ps
 ===========================================  ========  =========  ==========
 
 * The spine budgets give the top 600 ps, more than twice its estimated
   255 ps, because its wires are not routed yet. The partition keeps
   1,000 - 600 - 30 = 370 ps, four times what its side needs.
-* The fabric link ports take the specification's 550 and 500 ps plus 30 ps
-  for the top's wire between the west pins and the fabric partition.
-  ``fab_out_ready`` keeps the 580 ps input budget of the fabric's link
-  ports, but with no pin register its 390 ps inside the fabric must carry it
+* The fabric link ports take the specification's 550 and 500 ps plus 60 ps
+  for the top's port buffer (about 30 ps at SS) and its wires between the
+  west pins and the fabric partition. The bank cache ports take the
+  specification's 400 ps plus 40 ps for the same buffer and its two short
+  stubs. ``fab_out_ready`` keeps the 610 ps input budget of the fabric's link
+  ports, but with no pin register its 360 ps inside the fabric must carry it
   to the output register's load enable, the valid and the egress buffer's
   pop.
 * ``bist_start`` has no pin register either. It keeps the 500 ps input

@@ -58,7 +58,6 @@ module bank_pipe
   output logic                    rsp_valid,
   output logic [OP_W-1:0]         rsp_op,
   output logic [TAG_W-1:0]        rsp_tag,
-  output logic [STATUS_W-1:0]     rsp_status,
   output logic [DATA_W-1:0]       rsp_data,
   input  logic                    rsp_credit,
   input  logic                    scan_en
@@ -221,8 +220,6 @@ module bank_pipe
       rsp_data <= counter;
     end
   end
-
-  assign rsp_status = STATUS_OK;
 
   // ARRAY PORTS
   // The read address does not wait for the issue decision, since only the chip enable needs it.

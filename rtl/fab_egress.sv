@@ -17,12 +17,10 @@ module fab_egress
   input  logic                   rsp0_valid,
   input  logic [OP_W-1:0]        rsp0_op,
   input  logic [TAG_W-1:0]       rsp0_tag,
-  input  logic [STATUS_W-1:0]    rsp0_status,
   input  logic [DATA_W-1:0]      rsp0_data,
   input  logic                   rsp1_valid,
   input  logic [OP_W-1:0]        rsp1_op,
   input  logic [TAG_W-1:0]       rsp1_tag,
-  input  logic [STATUS_W-1:0]    rsp1_status,
   input  logic [DATA_W-1:0]      rsp1_data,
   output logic [1:0]             rsp_credit,
 
@@ -41,7 +39,7 @@ module fab_egress
   output logic [3:0]             bist_fail
 );
 
-  localparam int RESPONSE_W = OP_W + TAG_W + STATUS_W + DATA_W;
+  localparam int RESPONSE_W = OP_W + TAG_W + DATA_W;
   localparam int ZERO_W = SLOT_DATA_LSB - SLOT_STATUS_LSB - STATUS_W;
   localparam logic [6:0] CAPACITY = 7'd64;
   localparam logic [3:0] LANE_CREDITS = 4'd15;  // the merge counts at most 15 a lane
@@ -90,8 +88,8 @@ module fab_egress
     end
   end
 
-  assign arriving[0] = {rsp0_data, rsp0_status, rsp0_tag, rsp0_op};
-  assign arriving[1] = {rsp1_data, rsp1_status, rsp1_tag, rsp1_op};
+  assign arriving[0] = {rsp0_data, rsp0_tag, rsp0_op};
+  assign arriving[1] = {rsp1_data, rsp1_tag, rsp1_op};
   assign arriving_valid = {rsp1_valid, rsp0_valid};
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -109,7 +107,9 @@ module fab_egress
       response <= arriving[l];
     end
 
-    assign lane_slot[l] = {response[RESPONSE_W-1 -: DATA_W], {ZERO_W{1'b0}}, response[0 +: OP_W + TAG_W + STATUS_W]};
+    // The lanes carry bank responses only, and a bank answers every request
+    // that reaches it, so their status is OK.
+    assign lane_slot[l] = {response[RESPONSE_W-1 -: DATA_W], {ZERO_W{1'b0}}, STATUS_OK, response[0 +: OP_W + TAG_W]};
   end
 
   // PACKING

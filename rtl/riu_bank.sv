@@ -27,7 +27,6 @@ module riu_bank
   output logic                    rsp_valid,
   output logic [OP_W-1:0]         rsp_op,
   output logic [TAG_W-1:0]        rsp_tag,
-  output logic [STATUS_W-1:0]     rsp_status,
   output logic [DATA_W-1:0]       rsp_data,
   input  logic                    rsp_credit,
 
@@ -240,7 +239,6 @@ module riu_bank
     .rsp_valid        (rsp_valid),
     .rsp_op           (rsp_op),
     .rsp_tag          (rsp_tag),
-    .rsp_status       (rsp_status),
     .rsp_data         (rsp_data),
     .rsp_credit       (rsp_credit),
     .scan_en          (scan_en)

@@ -10,7 +10,6 @@ module riu_merge
   input  logic [BANKS-1:0]               bank_rsp_valid,
   input  logic [BANKS-1:0][OP_W-1:0]     bank_rsp_op,
   input  logic [BANKS-1:0][TAG_W-1:0]    bank_rsp_tag,
-  input  logic [BANKS-1:0][STATUS_W-1:0] bank_rsp_status,
   input  logic [BANKS-1:0][DATA_W-1:0]   bank_rsp_data,
   output logic [BANKS-1:0]               bank_rsp_credit,
 
@@ -18,17 +17,15 @@ module riu_merge
   output logic                           rsp0_valid,
   output logic [OP_W-1:0]                rsp0_op,
   output logic [TAG_W-1:0]               rsp0_tag,
-  output logic [STATUS_W-1:0]            rsp0_status,
   output logic [DATA_W-1:0]              rsp0_data,
   output logic                           rsp1_valid,
   output logic [OP_W-1:0]                rsp1_op,
   output logic [TAG_W-1:0]               rsp1_tag,
-  output logic [STATUS_W-1:0]            rsp1_status,
   output logic [DATA_W-1:0]              rsp1_data,
   input  logic [1:0]                     rsp_credit
 );
 
-  localparam int ENTRY_W = OP_W + TAG_W + STATUS_W + DATA_W;
+  localparam int ENTRY_W = OP_W + TAG_W + DATA_W;
   localparam int POINTER_W = $clog2(MERGE_DEPTH);
   localparam int OWED_W = $clog2(MERGE_DEPTH + 1);
   localparam int BANK_W = $clog2(BANKS);
@@ -60,7 +57,7 @@ module riu_merge
   // An arriving response is written at the tail even when it bypasses, so the
   // data enables do not wait for the arbitration. Only the pointer update does.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign arriving[b] = {bank_rsp_op[b], bank_rsp_tag[b], bank_rsp_status[b], bank_rsp_data[b]};
+    assign arriving[b] = {bank_rsp_op[b], bank_rsp_tag[b], bank_rsp_data[b]};
 
     for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
       riu_station #(
@@ -183,7 +180,7 @@ module riu_merge
     .scan_en (scan_en),
     .enable  (1'b1),
     .d       ({lane1_entry, lane0_entry}),
-    .q       ({rsp1_op, rsp1_tag, rsp1_status, rsp1_data, rsp0_op, rsp0_tag, rsp0_status, rsp0_data})
+    .q       ({rsp1_op, rsp1_tag, rsp1_data, rsp0_op, rsp0_tag, rsp0_data})
   );
 
 endmodule

@@ -124,18 +124,15 @@ module riu_top
   logic [BANKS-1:0]                   bank_rsp_valid;
   logic [BANKS-1:0][OP_W-1:0]         bank_rsp_op;
   logic [BANKS-1:0][TAG_W-1:0]        bank_rsp_tag;
-  logic [BANKS-1:0][STATUS_W-1:0]     bank_rsp_status;
   logic [BANKS-1:0][DATA_W-1:0]       bank_rsp_data;
   logic [BANKS-1:0]                   bank_rsp_credit;
   logic                               fab_rsp0_valid;
   logic [OP_W-1:0]                    fab_rsp0_op;
   logic [TAG_W-1:0]                   fab_rsp0_tag;
-  logic [STATUS_W-1:0]                fab_rsp0_status;
   logic [DATA_W-1:0]                  fab_rsp0_data;
   logic                               fab_rsp1_valid;
   logic [OP_W-1:0]                    fab_rsp1_op;
   logic [TAG_W-1:0]                   fab_rsp1_tag;
-  logic [STATUS_W-1:0]                fab_rsp1_status;
   logic [DATA_W-1:0]                  fab_rsp1_data;
   logic [1:0]                         fab_rsp_credit;
 
@@ -203,12 +200,10 @@ module riu_top
     .rsp0_valid     (fab_rsp0_valid),
     .rsp0_op        (fab_rsp0_op),
     .rsp0_tag       (fab_rsp0_tag),
-    .rsp0_status    (fab_rsp0_status),
     .rsp0_data      (fab_rsp0_data),
     .rsp1_valid     (fab_rsp1_valid),
     .rsp1_op        (fab_rsp1_op),
     .rsp1_tag       (fab_rsp1_tag),
-    .rsp1_status    (fab_rsp1_status),
     .rsp1_data      (fab_rsp1_data),
     .rsp_credit     (fab_rsp_credit),
     .release_valid  (release_valid),
@@ -252,7 +247,6 @@ module riu_top
     .rsp_valid        (bank_rsp_valid[0]),
     .rsp_op           (bank_rsp_op[0]),
     .rsp_tag          (bank_rsp_tag[0]),
-    .rsp_status       (bank_rsp_status[0]),
     .rsp_data         (bank_rsp_data[0]),
     .rsp_credit       (bank_rsp_credit[0]),
     .release_valid    (bank_release_valid[0]),
@@ -307,7 +301,6 @@ module riu_top
     .rsp_valid        (bank_rsp_valid[1]),
     .rsp_op           (bank_rsp_op[1]),
     .rsp_tag          (bank_rsp_tag[1]),
-    .rsp_status       (bank_rsp_status[1]),
     .rsp_data         (bank_rsp_data[1]),
     .rsp_credit       (bank_rsp_credit[1]),
     .release_valid    (bank_release_valid[1]),
@@ -362,7 +355,6 @@ module riu_top
     .rsp_valid        (bank_rsp_valid[2]),
     .rsp_op           (bank_rsp_op[2]),
     .rsp_tag          (bank_rsp_tag[2]),
-    .rsp_status       (bank_rsp_status[2]),
     .rsp_data         (bank_rsp_data[2]),
     .rsp_credit       (bank_rsp_credit[2]),
     .release_valid    (bank_release_valid[2]),
@@ -417,7 +409,6 @@ module riu_top
     .rsp_valid        (bank_rsp_valid[3]),
     .rsp_op           (bank_rsp_op[3]),
     .rsp_tag          (bank_rsp_tag[3]),
-    .rsp_status       (bank_rsp_status[3]),
     .rsp_data         (bank_rsp_data[3]),
     .rsp_credit       (bank_rsp_credit[3]),
     .release_valid    (bank_release_valid[3]),
@@ -505,18 +496,15 @@ module riu_top
     .bank_rsp_valid  (bank_rsp_valid),
     .bank_rsp_op     (bank_rsp_op),
     .bank_rsp_tag    (bank_rsp_tag),
-    .bank_rsp_status (bank_rsp_status),
     .bank_rsp_data   (bank_rsp_data),
     .bank_rsp_credit (bank_rsp_credit),
     .rsp0_valid      (fab_rsp0_valid),
     .rsp0_op         (fab_rsp0_op),
     .rsp0_tag        (fab_rsp0_tag),
-    .rsp0_status     (fab_rsp0_status),
     .rsp0_data       (fab_rsp0_data),
     .rsp1_valid      (fab_rsp1_valid),
     .rsp1_op         (fab_rsp1_op),
     .rsp1_tag        (fab_rsp1_tag),
-    .rsp1_status     (fab_rsp1_status),
     .rsp1_data       (fab_rsp1_data),
     .rsp_credit      (fab_rsp_credit)
   );

@@ -29,8 +29,8 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["cache_req_*", "cache_rsp_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = ["*"]
@@ -59,9 +59,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement after the floorplan"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["rsp_status"]
-reason = "a bank answers every request that reaches it with status OK; the field is part of the response format that the merge and fabric carry, and the fabric answers the error cases itself"

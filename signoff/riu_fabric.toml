@@ -23,8 +23,8 @@ sdc = ["constraints/riu_fabric/shift.sdc"]
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.58]
-output_ns = [0.0, 0.53]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "rsp_credit", "release_*", "bank_error", "mbist_*"]

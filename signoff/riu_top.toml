@@ -59,8 +59,3 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func", "mbist"]
 reason = "scan_in carries data only in shift; in func and mbist scan_en is held at 0, so no register takes it, which the equivalence check proves"
-
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.rsp_status"]
-reason = "every bank ties its response status to OK, so its timing view has no arc on these pins and the merge's status registers hold a constant"

@@ -7,18 +7,19 @@ set outside [at_mean_arrival clk]
 
 # SPINE: LANES, RESPONSE, RELEASES, MBIST, RESET
 set spine_inputs [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker}]
-set spine_outputs [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_status* rsp_data* release_valid release_id* cache_error mbist_fail*}]
+set spine_outputs [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_data* release_valid release_id* cache_error mbist_fail*}]
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # CACHE PORT
+# The slice budgets plus 40 ps for the top's port buffer and its two stubs.
 set cache_inputs [get_ports {cache_req_credit cache_rsp_*}]
 set cache_outputs [get_ports {cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
-set_input_delay {*}$outside -max 400 $cache_inputs
+set_input_delay {*}$outside -max 440 $cache_inputs
 set_input_delay {*}$outside -min 0 $cache_inputs
-set_output_delay {*}$outside -max 400 $cache_outputs
+set_output_delay {*}$outside -max 440 $cache_outputs
 set_output_delay {*}$outside -min 0 $cache_outputs
 
 # TEST

@@ -6,12 +6,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # FABRIC LINK
-# The top's link budgets plus 30 ps of top wiring between the west pins and the partition.
+# The top's link budgets plus 60 ps for the top's port buffer, about 30 ps, and its wiring between the
+# west pins and the partition.
 set link_inputs [get_ports {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}]
 set link_outputs [get_ports {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}]
-set_input_delay {*}$outside -max 580 $link_inputs
+set_input_delay {*}$outside -max 610 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 530 $link_outputs
+set_output_delay {*}$outside -max 560 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # SPINE: LANES, RESPONSES, RELEASES, MBIST, RESET
