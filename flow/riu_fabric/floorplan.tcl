@@ -85,8 +85,8 @@ place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2
 # POWER GRID
 # The column of eight register files draws its current over a strip only 31 um wide, and with the
 # bank's straps the drop at the north end of the column reached 0.55% against 0.4%. The straps here
-# are about twice as wide.
-make_partition_grid 0.216 0.576
+# are about twice as wide, at widths that the technology's width tables allow.
+make_partition_grid 0.216 0.544
 
 report_floorplan riu_fabric
 write_stage 2_1_floorplan
