@@ -69,7 +69,7 @@ set corridor_nets [llength $corridor_ports]
 # the cells' pins are taken off, and each count gets 30% of margin.
 set tracks_per_um 20.0
 set route_margin 1.3
-set spine_height [snap [expr {$route_margin * $spine_nets / $tracks_per_um}] 2.160]
+set spine_need [snap [expr {$route_margin * $spine_nets / $tracks_per_um}] 2.160]
 set corridor_height [snap [expr {$route_margin * $corridor_nets / $tracks_per_um}] 2.160]
 
 # PORT STRIPS
@@ -121,17 +121,22 @@ set strip_width [snap [expr {$core_margin + ($link_per_row + 1) * $buffer_width 
 # OUTLINE
 # Partitions stand off the north, south and west edges by their port strips,
 # and off the east edge, which has no pins, by a fixed margin. The two banks
-# of a row leave a plain channel between them. The die is 1.6 times as wide as
-# it is tall, and the west column takes what the banks leave.
+# of a row leave a plain channel between them. The outline was fixed at RTL
+# freeze, 1.6 times as wide as it is tall. The spine takes what the strips and
+# the bank rows leave, and the west column what the banks leave.
 set east_margin 4.32
 set bank_gap 8.64
-set die_height [expr {2 * $strip_height + 2 * $bank_height + $spine_height}]
+set die_width 504.576
+set die_height 315.36
+set spine_height [expr {$die_height - 2 * $strip_height - 2 * $bank_height}]
+if {$spine_height < $spine_need} {
+  error [format "the spine has %.2f um, its %d nets need %.2f um" $spine_height $spine_nets $spine_need]
+}
 set fabric_need [expr {2 * $strip_height + $fabric_height + $corridor_height}]
 if {$fabric_need > $die_height} {
   error [format "fabric %.1f um and corridor %.1f um need a die of %.1f um, the banks and spine %.1f um" \
     $fabric_height $corridor_height $fabric_need $die_height]
 }
-set die_width [snap [expr {1.6 * $die_height}] 0.432]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $east_margin}] [expr {$die_height - $core_margin}]]
@@ -256,7 +261,7 @@ source $::env(FLOW_DIR)/riu_top/grid.tcl
 
 report_floorplan riu_top
 set report [open $::env(REPORTS)/2_floorplan.rpt a]
-puts $report [format "spine %.2f um for %d nets" $spine_height $spine_nets]
+puts $report [format "spine %.2f um for %d nets, which need %.2f um" $spine_height $spine_nets $spine_need]
 puts $report [format "corridor %.2f um for %d ports" $corridor_height $corridor_nets]
 puts $report [format "top logic column %.2f um" $column_width]
 puts $report [format "bank channel %.2f um" $bank_gap]
