@@ -56,13 +56,13 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=stuck",
+      "+test=stuck,faults",
       "+test=ordering",
       "+test=pending",
       "+test=eviction",
       "+test=reset",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure,credits",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

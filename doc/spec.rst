@@ -283,12 +283,13 @@ MBIST
 -----
 
 ``riu_mbist`` runs March C- on all 28 macros at once, with two data
-backgrounds, solid and checkerboard. For bit i of the word at address a the
-written and expected value is the background XOR the element's invert bit,
-where the solid background is 0 and the checkerboard is (i XOR a) AND 1.
-Each address takes ten operations per background, up(w0), up(r0,w1),
+backgrounds, first solid and then checkerboard. For bit i of the word at
+address a the written and expected value is the background XOR the element's
+invert bit, where the solid background is 0 and the checkerboard is (i XOR a)
+AND 1. Each address takes ten operations per background, up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), with a read and the following
-write of one address in consecutive cycles. Addresses run from 0 to 255, and
+write of one address in consecutive cycles. A read holds the macro's write
+enable low, so it never writes the array. Addresses run from 0 to 255, and
 a 64-word array acts only when the upper two address bits are zero.
 
 The controller drives ``mbist_run``, ``mbist_we``, ``mbist_re``,

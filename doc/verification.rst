@@ -25,9 +25,11 @@ Runs
    * - ``test=mbist``
      - a run from reset with the result read back, no credit during the run, polls after it miss
      - ``mbist_cycles`` 5153
-   * - ``test=stuck``
-     - 28 runs, each with one stuck bit in one macro's model, which must set exactly that result bit
-     - 28 of 28
+   * - ``test=stuck,faults``
+     - 28 MBIST runs, each with one stuck bit in one macro's model, which must set exactly that result
+       bit. Then a coupling fault in a fabric macro and in a bank macro, and ``u_bank1.u_data_ram3`` as a
+       write-through array, clean and with a stuck cell (see "Coupling and write-through faults")
+     - 28 of 28, 4 of 4
    * - ``test=ordering``
      - review cases R1 and R5, increments to one counter, one word and one line, model case R1
      -
@@ -38,41 +40,91 @@ Runs
      - review case R2, dirty victims, model case R2
      -
    * - ``test=reset``
-     - resets of the minimum length in mid-traffic, partners that keep credits or hold an acknowledge across
-       the reset, the first access after reset, a reset during MBIST
+     - resets of the minimum length in mid-traffic, partners that keep credits or hold an acknowledge
+       across the reset, the first access after reset, a reset during MBIST, and four plain resets at a
+       random cycle of random traffic, each followed by requests that wait at the router for the first
+       credit
      -
    * - ``test=config``
      - every register, error counters and their clear, unknown opcodes and registers, traffic mixed in
      -
-   * - ``test=backpressure``
-     - ``fab_out_ready`` low for up to 60 cycles, link credits withheld
-     -
+   * - ``test=backpressure,credits``
+     - ``fab_out_ready`` low for up to 60 cycles, link credits withheld. Then slices that lend 63 credits
+       and return none while each bank has 82 requests to send (fills, write-backs of dirty victims, page
+       writes), so each cache port must stop at exactly 63 requests and finish once the credits return
+     - 63 requests on each port
    * - ``test=random``
      - seeds 1 and 2, every opcode at random, checked against the reference model
      -
 
-The twelve runs take about 6 s together in the simulator that sign-off uses, and about 14 s in the
-four-state simulator. Figures are from sign-off's bench check at commit c434c33 and later.
+Sign-off allows twelve runs, so the ``faults`` and ``credits`` tests share a run with the ``stuck`` and
+``backpressure`` tests. ``+test`` takes a list separated by commas, and each test in it starts from its
+own reset. The twelve runs take about 5 s together in the simulator that sign-off uses, and about 12 s
+in the four-state simulator. Figures of the ``stuck,faults``, ``reset`` and ``backpressure,credits``
+runs, the timings and the mutant counts below are from the function checks of the bench change, on
+commit 8a6ff30 with that change. The other figures are from sign-off's bench check at commit c434c33 and
+later.
 
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check passes at the top (lines and branches at 90% or more). Its mutant check passes
-with 28 of 30 drawn mutants caught and 20 of 20 in control logic (run at the top with ``--only
-bench,mutants``). Two mutants survive, and we found no test at the ports that can see them with
-stuck-bit memory models:
+Sign-off's coverage check passes at the top (lines and branches at 90% or more). Its mutant check, run
+with ``--only bench,mutants`` at each level, gives:
+
+=========  ==============  ==================
+Level      Drawn mutants   Control logic
+=========  ==============  ==================
+Top        30 of 30        20 of 20
+Bank       28 of 30        20 of 20
+Fabric     27 of 30        20 of 20
+=========  ==============  ==================
+
+At the top two further mutants were proved equivalent, and two control mutants were set aside by rule
+(a bank array's chip enable stuck at 1, which only adds reads that nothing uses). The bank's two
+survivors are in the pending table's release compare, and the fabric's three are in the egress count and
+the dispatch's count of free write ids. The fault models do not change them.
+
+Two mutants survived at the top with stuck-bit memory models. The ``faults`` test now catches both:
 
 - ``bist_invert`` inverted in the fabric's background term. The same term feeds the write data and the
-  expected data of all eight fabric macros, so writes and compares stay consistent. The backgrounds turn
-  into stripes, and March C- still writes and reads every cell at both values, so every stuck bit is still
-  found. A fault between neighbouring bits would show it, and the models have none.
-- The test write enable of ``u_bank1.u_data_ram3`` stuck at 1. The array then also writes during each test
-  read, with the value that the read expects, so a good word is rewritten with its own contents. A
-  read-disturb or write-through fault would show it, and the models have none.
+  expected data of all eight fabric macros, so writes and compares stay consistent, and every stuck bit
+  is still found. At the macro pins the solid background becomes column stripes (bits alternating within
+  a word, the same in every word) and the checkerboard becomes row stripes (whole words alternating by
+  address), so the array never holds a checkerboard. The coupling fault needs one: its odd aggressor bit
+  in an even word is raised beside a victim at 0 only by the first checkerboard write after the solid
+  background. The mutated design leaves the macro's result bit clear.
+- The test write enable of ``u_bank1.u_data_ram3`` stuck at 1. The array then also writes during each
+  test read. The design drives the expected word on the data inputs during a read (seen at the macro
+  pins in the ``mbist`` run), so a good word is rewritten with its own contents. With a write-through
+  array, such a read returns the data inputs rather than the cell, so the stuck cell behind it is never
+  seen and the result bit stays clear. Had the data inputs carried any other word, the clean
+  write-through case would have failed instead.
 
-Outputs of both mutated designs were recorded in every cycle of the mbist, stuck and reset runs and were
-identical to those of the design, and 56 further stuck bits in the affected macros were found with and
-without each mutant.
+Coupling and write-through faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM models hold one fault at a time, armed before the reset that starts the MBIST run and cleared
+when ``bist_done`` rises. ``MBIST_RESULT`` must have exactly that macro's bit set, or no bit where the
+table says clear.
+
+================================  ==========================================================  ===========
+Fault                             Model                                                       Result
+================================  ==========================================================  ===========
+Stuck bit                         one read data bit of one word at a fixed value               the macro
+Coupling                          a write that raises the aggressor bit and leaves its         the macro
+                                  neighbour (the victim) at 0 also sets the victim. A
+                                  victim that the same write changes follows its own data
+Write-through                     in a write cycle the read data shows the data inputs         clear
+Write-through with a stuck cell   as above, and one cell of one word holds a fixed value,      the macro
+                                  seen only by a read with the write enable low
+================================  ==========================================================  ===========
+
+Each ``faults`` test places a coupling fault in a random fabric macro and a random bank macro, at a
+random odd aggressor bit of a random even word, with the victim on either side. We keep the aggressor
+odd because stripes can raise an even aggressor beside a victim at 0 in the first write of a run, from
+whatever the array held at power-up, which would make the outcome depend on it. The write-through cases
+use ``u_bank1.u_data_ram3`` with a random cell. A correct design needs both backgrounds in the specified
+order and a read that never writes, as the MBIST section of the specification states.
 
 Own checks
 ----------
@@ -92,8 +144,9 @@ Weaknesses
 - Error counters are read only while the unit is quiet, and saturation is checked only in the reference
   model's self-test.
 - Latency is measured only on an idle unit.
-- The slice models lend 4 credits, so the cache port's limit of 63 credits is not exercised.
-- What the test drives on the data inputs during a test read is not specified. The second survivor
-  depends on it.
+- The specification does not say what the data inputs carry during a test read. The write-through cases
+  catch a read that writes whatever they carry, but only in ``u_bank1.u_data_ram3``. A stuck test write
+  enable of another macro would not be seen.
+- Coupling faults are placed in two macros a run, so most macros see a coupling fault in no run.
 - The bank's internal checks (every wait-set bit names a valid entry, every release names a valid entry)
   are assertions in the RTL. The bench sees them only through their effects.

@@ -43,6 +43,8 @@ package riu_bench_pkg;
   bit hold_ack[BANKS] = '{default: 1'b0};
   int inject_fill[BANKS] = '{default: 0};
   int inject_ack[BANKS] = '{default: 0};
+  int slice_slots[BANKS] = '{default: 4};     // request credits lent after reset, at most 63
+  bit hold_credits[BANKS] = '{default: 1'b0}; // freed slots keep their credits
 
   // SLICE OBSERVATIONS
   int fills_seen[BANKS] = '{default: 0};
@@ -53,6 +55,8 @@ package riu_bench_pkg;
   longint page_write_cycle[BANKS] = '{default: -1};
   bit held_ack_sent[BANKS] = '{default: 1'b0};
   longint first_slice_credit_after[BANKS] = '{default: -1};
+  int requests_since_reset[BANKS] = '{default: 0};
+  int credits_lent[BANKS] = '{default: 0};
 
   // REQUEST BUILDERS
   class stimulus;

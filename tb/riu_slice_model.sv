@@ -25,8 +25,6 @@ module riu_slice_model
   output logic [CACHE_DATA_W-1:0] rsp_data
 );
 
-  localparam int SLICE_SLOTS = 4;
-
   typedef struct {
     logic [1:0]              op;
     address_t                address;
@@ -98,6 +96,8 @@ module riu_slice_model
       slice_busy[BANK] = 1'b0;
       slice_waiting_ack[BANK] = 1'b0;
       first_slice_credit_after[BANK] = -1;
+      requests_since_reset[BANK] = 0;
+      credits_lent[BANK] = 0;
       if (junk) begin
         holding = 1'b0;
         req_credit <= 1'($urandom);
@@ -131,6 +131,7 @@ module riu_slice_model
         if (trace) $display("trace %0d cache%0d request op %0d addr %012h id %0d beat %0d data %032h", cycle, BANK, req_op, req_addr, req_id, req_beat, req_data);
         if (granted <= 0) fail($sformatf("cache port %0d: request op %0d without a credit", BANK, req_op));
         granted--;
+        requests_since_reset[BANK]++;
         if (bank_of(req_addr) != BANK)
           fail($sformatf("cache port %0d: request op %0d for address %012h of bank %0d", BANK, req_op, req_addr, bank_of(req_addr)));
         case (req_op)
@@ -253,16 +254,17 @@ module riu_slice_model
 
       // CREDITS, THE FIRST SAMPLED AT EDGE 8 AFTER RESET
       pulse = 1'b0;
-      if (after == 8) initial_left = SLICE_SLOTS;
+      if (after == 8) initial_left = slice_slots[BANK];
       if (initial_left > 0) begin
         pulse = 1'b1;
         initial_left--;
-      end else if (owed > 0 && after > 8) begin
+      end else if (owed > 0 && after > 8 && !hold_credits[BANK]) begin
         pulse = 1'b1;
         owed--;
       end
       if (pulse) begin
         granted++;
+        credits_lent[BANK]++;
         if (first_slice_credit_after[BANK] < 0) first_slice_credit_after[BANK] = after;
       end
 

@@ -1324,6 +1324,51 @@ module riu_tb;
     drain(20000);
     check_error_registers();
     poll_touched();
+
+    reset_at_random_cycle(4);
+    default_knobs();
+  endtask
+
+  // Resets of the minimum length at a random cycle of random traffic, with partners that reset with
+  // the unit. Requests wait at the router for the first credit after each one.
+  task automatic reset_at_random_cycle(int rounds);
+    address_t address;
+
+    for (int round = 0; round < rounds; round++) begin
+      case_name = $sformatf("reset at a random cycle, round %0d", round);
+      for (int b = 0; b < BANKS; b++) begin
+        ack_delay_min[b] = 1;
+        ack_delay_max[b] = 1 + $urandom % 60;
+        fill_delay_min[b] = 2;
+        fill_delay_max[b] = 2 + $urandom % 20;
+      end
+      beat_gap_percent = $urandom % 30;
+      ready_low_percent = $urandom % 20;
+      ready_stretch_max = 1 + $urandom % 20;
+      credit_delay_max = $urandom % 20;
+      for (int f = 0; f < 400; f++) send(random_slot(), random_slot(), ($urandom % 100 < 10) ? int'($urandom % 6) : 0);
+      step(20 + $urandom % 1500);
+      $display("reset: round %0d at cycle %0d with %0d flits waiting and %0d responses outstanding", round, cycle, send_queue.size(), expected.size());
+
+      assert_reset(1'b0);
+      default_knobs();
+      address = counter_address(32'h2400 + round, 2, round % BANKS, 3);
+      send(inc_ret(address, 64'd7), poll(address));
+      send(cfg_read(2), poll(address + 45'h8));
+      release_reset(8);
+      if (edges_low != 8) fail($sformatf("rst_n was sampled low at %0d edges, not 8", edges_low));
+      wait_link(case_name);
+      step(20);
+      if (first_transfer_cycle != first_credit_cycle + 1)
+        fail($sformatf("first flit went in at edge %0d, first credit seen at edge %0d", first_transfer_cycle, first_credit_cycle));
+      if (first_out_credit_after != 8) fail($sformatf("router's first credit %0d edges after reset", first_out_credit_after));
+      for (int b = 0; b < BANKS; b++)
+        if (first_slice_credit_after[b] != 8) fail($sformatf("slice %0d's first credit %0d edges after reset", b, first_slice_credit_after[b]));
+      random_traffic(100);
+      drain(30000);
+      check_error_registers();
+      poll_touched();
+    end
   endtask
 
   // CONFIGURATION REGISTERS
@@ -1461,16 +1506,156 @@ module riu_tb;
     default_knobs();
   endtask
 
+  // FAULTS THAT NEED BOTH BACKGROUNDS OR A PURE READ
+  function automatic void macro_place(int macro, output string scope, output string name, output int words, output int width);
+    int bank;
+    if (macro < FABRIC_MACROS) begin
+      scope = "u_fabric";
+      name = (macro < 4) ? $sformatf("u_ingress_ram%0d", macro) : $sformatf("u_egress_ram%0d", macro - 4);
+      words = 64;
+      width = 64;
+      return;
+    end
+    bank = (macro - FABRIC_MACROS) / BANK_MACROS;
+    scope = $sformatf("u_bank%0d", bank);
+    name = ((macro - FABRIC_MACROS) % BANK_MACROS == 4) ? "u_tag_ram" : $sformatf("u_data_ram%0d", (macro - FABRIC_MACROS) % BANK_MACROS);
+    words = 256;
+    width = ((macro - FABRIC_MACROS) % BANK_MACROS == 4) ? 34 : 128;
+  endfunction
+
+  // The fault is armed before the reset, and the MBIST result must name exactly the given macros.
+  task automatic mbist_with_fault(logic [MACROS-1:0] result);
+    longint done_edge;
+    bit seen;
+    apply_reset(10, 1'b1);
+    wait_bist_done(20300, done_edge, seen);
+    riu_sram_fault_pkg::clear();
+    if (!seen) begin
+      fail("bist_done not seen within 20300 cycles");
+      return;
+    end
+    if (bist_fail !== |result) fail($sformatf("bist_fail %b", bist_fail));
+    mbist_done = 1'b1;
+    mbist_result = result;
+    wait_link(case_name);
+    send(cfg_read(3), cfg_read(2));
+    drain(2000, 2, 1'b0);
+    $display("faults: %s done at %0d cycles", case_name, done_edge - reset_release);
+  endtask
+
+  task automatic test_faults();
+    int coupled[2];
+    string scope;
+    string name;
+    int words;
+    int width;
+    int word;
+    int aggressor;
+    int victim;
+    int through;
+    int stuck_cell;
+    bit level;
+
+    // Coupling inside a word. Only the first checkerboard write after the solid background raises an
+    // odd bit of an even word while its neighbours stay at 0. Stripes can do that to an even bit in the
+    // first write of a run, from whatever the array held, so odd aggressors keep the result independent
+    // of the power-up contents.
+    coupled[0] = $urandom % FABRIC_MACROS;
+    coupled[1] = FABRIC_MACROS + $urandom % (MACROS - FABRIC_MACROS);
+    foreach (coupled[i]) begin
+      macro_place(coupled[i], scope, name, words, width);
+      word = 2 * ($urandom % (words / 2));
+      aggressor = 1 + 2 * ($urandom % (width / 2));
+      victim = (aggressor + 1 < width && $urandom % 2) ? aggressor + 1 : aggressor - 1;
+      case_name = $sformatf("faults coupling macro %0d (%s.%s word %0d bit %0d sets bit %0d)", coupled[i], scope, name, word, aggressor, victim);
+      riu_sram_fault_pkg::inject_coupling(scope, name, word, aggressor, victim);
+      mbist_with_fault(MACROS'(1) << coupled[i]);
+    end
+
+    // A test read that also writes a write-through array returns the data inputs. The clean array then
+    // fails unless they carry the expected word, and the stuck cell is hidden if they do.
+    through = FABRIC_MACROS + BANK_MACROS + 3;
+    macro_place(through, scope, name, words, width);
+    case_name = $sformatf("faults write-through macro %0d (%s.%s)", through, scope, name);
+    riu_sram_fault_pkg::inject_write_through(scope, name, 1'b0, 0, 0, 1'b0);
+    mbist_with_fault('0);
+
+    word = $urandom % words;
+    stuck_cell = $urandom % width;
+    level = 1'($urandom);
+    case_name = $sformatf("faults write-through macro %0d (%s.%s word %0d cell %0d stuck at %0d)", through, scope, name, word, stuck_cell, level);
+    riu_sram_fault_pkg::inject_write_through(scope, name, 1'b1, word, stuck_cell, level);
+    mbist_with_fault(MACROS'(1) << through);
+  endtask
+
+  // THE CACHE PORTS AT 63 CREDITS
+  // Each bank gets more misses than credits while the slices keep every freed slot, so each port
+  // must stop at exactly 63 requests and go on once the credits come back.
+  task automatic test_credits();
+    address_t address;
+    int stopped;
+    int waited;
+
+    case_name = "credits";
+    for (int b = 0; b < BANKS; b++) slice_slots[b] = 63;
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    step(400);
+    for (int b = 0; b < BANKS; b++) begin
+      if (credits_lent[b] != 63) fail($sformatf("slice %0d lent %0d credits, not 63", b, credits_lent[b]));
+      hold_credits[b] = 1'b1;
+    end
+
+    // fills, write-backs of dirty victims, then page writes
+    case_name = "credits held";
+    for (int i = 0; i < 24; i++) begin
+      for (int b = 0; b < BANKS; b += 2) send(inc(counter_address(32'h4100, i, b, i % 8), 64'd1), inc(counter_address(32'h4100, i, b + 1, i % 8), 64'd1));
+    end
+    for (int i = 0; i < 10; i++) begin
+      for (int b = 0; b < BANKS; b += 2) send(inc(counter_address(32'h4101, i, b, 7), 64'd2), inc(counter_address(32'h4101, i, b + 1, 7), 64'd2));
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        address = counter_address(32'h4102, 8'h80 + i, b, i % 8);
+        expect_miss_at[address] = 1'b1;
+        send(page_write(address, random_word()));
+      end
+    end
+    for (waited = 0; waited < 6000; waited++) begin
+      stopped = 0;
+      for (int b = 0; b < BANKS; b++) stopped += (requests_since_reset[b] >= 63);
+      if (stopped == BANKS) break;
+      step();
+    end
+    step(300);
+    for (int b = 0; b < BANKS; b++) begin
+      $display("credits: cache port %0d sent %0d requests on 63 credits", b, requests_since_reset[b]);
+      if (requests_since_reset[b] != 63) fail($sformatf("cache port %0d sent %0d requests on 63 credits", b, requests_since_reset[b]));
+    end
+
+    case_name = "credits returned";
+    for (int b = 0; b < BANKS; b++) hold_credits[b] = 1'b0;
+    drain(30000);
+    poll_touched();
+    check_error_registers();
+    for (int b = 0; b < BANKS; b++) slice_slots[b] = 4;
+  endtask
+
   // MAIN
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    trace = $test$plusargs("trace");
-    if (test == "stuck") watchdog_cycles = 400000;
-    default_knobs();
-    if (self_test() != 0) fail("reference model self-test");
-    case (test)
+  // A run may name several tests, separated by commas, which follow each other.
+  function automatic void split_tests(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "mbist": test_mbist();
@@ -1482,8 +1667,25 @@ module riu_tb;
       "config": test_config();
       "backpressure": test_backpressure();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
+      "faults": test_faults();
+      "credits": test_credits();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int seed;
+    string names[$];
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    split_tests(test, names);
+    watchdog_cycles = 0;
+    foreach (names[i]) watchdog_cycles += (names[i] == "stuck") ? 400000 : 150000;
+    default_knobs();
+    if (self_test() != 0) fail("reference model self-test");
+    if (names.size() == 0) fail("no test named");
+    foreach (names[i]) run_test(names[i]);
     finish_run();
   end
 

@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_256x34 single-port SRAM, with one optional stuck bit.
+// Simulation model of the fakeram7_256x34 single-port SRAM, with one optional fault.
 module fakeram7_256x34 (
   output logic [34-1:0] rd_out,
   input  logic [8-1:0] addr_in,
@@ -27,11 +27,13 @@ module fakeram7_256x34 (
     end
     if (ce_in) begin
       rd_out <= mem[addr_in];
-      if (stuck_here && int'(addr_in) == riu_sram_fault_pkg::stuck_word) begin
+      if (stuck_here && riu_sram_fault_pkg::fault_kind == riu_sram_fault_pkg::STUCK_OUTPUT &&
+          int'(addr_in) == riu_sram_fault_pkg::stuck_word) begin
         rd_out[riu_sram_fault_pkg::stuck_bit] <= riu_sram_fault_pkg::stuck_value;
       end
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= 34'(riu_sram_fault_pkg::stored(stuck_here, int'(addr_in), 128'(mem[addr_in]), 128'(wd_in)));
+        if (stuck_here && riu_sram_fault_pkg::fault_kind == riu_sram_fault_pkg::WRITE_THROUGH) rd_out <= wd_in;
       end
     end else begin
       rd_out <= 'x;

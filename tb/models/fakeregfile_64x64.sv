@@ -1,4 +1,4 @@
-// Simulation model of the fakeregfile_64x64 two-port register file, with one optional stuck bit.
+// Simulation model of the fakeregfile_64x64 two-port register file, with one optional fault.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -23,7 +23,8 @@ module fakeregfile_64x64 (
   // WRITE PORT, BIT MASKED
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= 64'(riu_sram_fault_pkg::stored(stuck_here, int'(waddr_in), 128'(mem[waddr_in]),
+                                                   128'((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in))));
     end
   end
 
@@ -37,7 +38,8 @@ module fakeregfile_64x64 (
     end
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      if (stuck_here && int'(raddr_in) == riu_sram_fault_pkg::stuck_word) begin
+      if (stuck_here && riu_sram_fault_pkg::fault_kind == riu_sram_fault_pkg::STUCK_OUTPUT &&
+          int'(raddr_in) == riu_sram_fault_pkg::stuck_word) begin
         rdata_out[riu_sram_fault_pkg::stuck_bit] <= riu_sram_fault_pkg::stuck_value;
       end
     end else begin
