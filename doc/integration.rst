@@ -255,6 +255,69 @@ the final netlists passes in simulation, and flat timing in shift passes with
 acts on the functional data input of the flop, which is not selected while
 ``scan_en`` is high.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a released layout can take
+a metal-only change. A group is a cluster of 14 cells, about 3 x 2 um, whose
+inputs are all tied low by the group's own tie cell and whose outputs are
+open:
+
+========  =======================  =====
+Name      Cell                     Count
+========  =======================  =====
+``inv``   ``INVx1_ASAP7_75t_R``    3
+``nand``  ``NAND2x1_ASAP7_75t_R``  2
+``nor``   ``NOR2x1_ASAP7_75t_R``   2
+``mux``   ``AO22x1_ASAP7_75t_R``   2
+``buf``   ``BUFx2_ASAP7_75t_R``    2
+``flop``  ``SDFHx1_ASAP7_75t_R``   2
+``tie``   ``TIELOx1_ASAP7_75t_R``  1
+========  =======================  =====
+
+The kit has no 2:1 mux with a layout, so a spare mux is an AO22 with one of
+the group's inverters on the select. The flops are the scan flop that the
+flow puts in for every register. Their clock pin is on ``clk``, so the clock
+tree reaches them, and D, SI and SE are tied low. They are in no scan chain.
+The gates and the tie cell are dont_touch, so that repair neither sizes nor
+removes them. The flops are not, because the clock tree builder stops at a
+dont_touch flop.
+
+The groups are added after global placement, at least one percent of the
+cells that synthesis gives the level, and are spread by free area over the
+level's logic, clear of the macro halos and the keep-out channels:
+
+==========  ======  =====  ==================================================
+Level       Groups  Cells  Places
+==========  ======  =====  ==================================================
+riu_bank    18      252    ``west0`` to ``west11`` west of the macro row,
+                           ``north0`` to ``north2`` above it and ``south0``
+                           to ``south2`` below it
+riu_fabric  7       98     ``logic0`` to ``logic6`` east of the buffer
+                           column, from south to north
+riu_top     4       56     ``column0`` to ``column2`` in the top logic column
+                           and ``corridor0`` in the corridor below the fabric
+==========  ======  =====  ==================================================
+
+Each copy of the bank has its own groups, so the unit holds 83 groups and
+1,162 spare cells. The placement stage lists every group with the box around
+its cells in its report ``3_spares.rpt``.
+
+A spare cell is named ``spare_<group>_<cell><n>`` (``spare_west3_nand1``),
+and the tie cell of a group is ``spare_<group>_tie`` on the net
+``spare_<group>_low``. An ECO script finds them by name::
+
+    get_cells spare_*            every spare cell of the level
+    get_cells spare_north1_*     one group
+    get_cells spare_*_flop*      the spare flops
+
+The spare cells count toward no cell figure. The cell target is measured on
+the synthesized netlists, before the spares exist, and the scan chain
+lengths, the SLVT share and the floorplan check leave them out by name. They
+are counted in the utilization and area figures of placement and the later
+stages, where they add at most 0.2 points at each level. The spare cells
+came after run S2, so its figures do not include them.
+
 Power and IR drop
 -----------------
 

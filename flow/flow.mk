@@ -36,7 +36,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_1_floorplan.odb $(call stamp,flow/commo
 build/$(1)/3_1_global_place.odb: build/$(1)/2_floorplan.odb $(call stamp,flow/common/global_place.tcl)
 	$$(call pnr_stage,$(1),flow/common/global_place.tcl,3_1_global_place)
 
-build/$(1)/3_place.odb: build/$(1)/3_1_global_place.odb $(call stamp,flow/common/detail_place.tcl)
+build/$(1)/3_place.odb: build/$(1)/3_1_global_place.odb $(call stamp,flow/common/detail_place.tcl flow/common/spares.tcl)
 	$$(call pnr_stage,$(1),flow/common/detail_place.tcl,3_2_detail_place)
 	cat build/$(1)/reports/3_place.rpt
 

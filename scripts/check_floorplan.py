@@ -316,8 +316,12 @@ def check_macros(level, design, lef, report):
 
 def check_scan(design, lef, unstitched, report):
     plain = [name for name, (master, _, _, _) in design.components.items() if master.startswith("DFF")]
-    scan_flops = {name for name, (master, _, _, _) in design.components.items() if master.startswith("SDF")}
-    report.check("scan flops", not plain, f"{len(scan_flops)} scan flops, {len(plain)} plain flops")
+    scan_flops = {name for name, (master, _, _, _) in design.components.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
+    spares = [name for name, (master, _, _, _) in design.components.items()
+              if master.startswith("SDF") and name.startswith("spare_")]
+    report.check("scan flops", not plain,
+                 f"{len(scan_flops)} scan flops, {len(plain)} plain flops, {len(spares)} spare flops")
 
     driver = {}
     for net, pins in design.nets.items():

@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 CHAIN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 SEQUENTIAL = re.compile(r"^(SDFH|ICG)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFERS = re.compile(r"^(BUF|HB\d)")
@@ -222,7 +223,8 @@ class Tracer:
                     length += block["length"]
                     invert ^= block["invert"]
                     net = pin_net(instance, "scan_out", block["out"])
-        flops = {name for name, (master, _) in module.instances.items() if CHAIN_FLOP.match(master)}
+        flops = {name for name, (master, _) in module.instances.items()
+                 if CHAIN_FLOP.match(master) and not SPARE.match(name)}
         if flops - visited:
             missing = sorted(flops - visited)
             raise SystemExit(f"{module.name}: {len(missing)} scan flops in no chain, first {missing[0]}")

@@ -20,6 +20,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
+source $::env(FLOW_DIR)/common/spares.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -30,7 +31,7 @@ proc slvt_share {} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
       continue
     }
     incr cells
@@ -74,7 +75,8 @@ set place_report [list \
   [format "setup total negative slack %.1f ps" [sta::total_negative_slack -max]] \
   [format "slvt share %.1f %%" [slvt_share]] \
   "sram input worst slack [sram_slack input]" \
-  "sram output worst slack [sram_slack output]"]
+  "sram output worst slack [sram_slack output]" \
+  [report_spares $::env(REPORTS)/3_spares.rpt]]
 
 # ROUTING ESTIMATE
 # Overflow is summed from the congestion report, one entry per gcell edge.

@@ -74,9 +74,16 @@ set anchor_x [expr {$anchor_x / $pins}]
 set anchor_y [expr {$anchor_y / $pins}]
 
 # FLOPS BY ANGLE
+# Spare flops keep their tied scan input and stay out of the chains, so that a metal-only change
+# can take one without cutting a chain.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   lassign [centre [$inst getBBox]] x y
@@ -270,6 +277,7 @@ set report [open $::env(REPORTS)/3_stitch.rpt w]
 puts $report [format "level %s" $level]
 puts $report [format "anchor %.2f %.2f um" [expr {$anchor_x / $units}] [expr {$anchor_y / $units}]]
 puts $report [format "chains %d flops %d tie cells removed %d" $chain_count $flop_count $removed]
+puts $report [format "spare flops %d in no chain" $spare_flops]
 foreach row [lsort -integer -index 0 $rows] {
   lassign $row index length first last x y
   puts $report [format "chain %d length %d first %s last %s last_at %.2f %.2f" $index $length $first $last \

@@ -17,7 +17,7 @@ foreach netlist $netlists {
   }
 }
 
-# Taps, fillers and decaps carry no logic and stay out of the count.
+# Taps, fillers and decaps carry no logic and stay out of the count, and so do the spare cells.
 set failures {}
 set worst 0.0
 puts [format "%-12s %8s %8s %8s %8s %7s" level cells RVT LVT SLVT "SLVT %"]
@@ -29,8 +29,8 @@ foreach netlist $netlists {
   array set count {R 0 L 0 SL 0}
   set level ""
   regexp -line {^\s*module\s+(\w+)} $text -> level
-  foreach {match master flavor} [regexp -all -inline -line {^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(} $text] {
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+  foreach {match master flavor name} [regexp -all -inline -line {^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+(\S+)\s*\(} $text] {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master] && ![string match spare_* $name]} {
       incr count($flavor)
     }
   }
