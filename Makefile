@@ -52,6 +52,7 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each, partitions first, then the
 # project's own checks. A level's failure does not stop the others; the target fails at the end.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: layouts signoff
 layouts:
@@ -61,7 +62,7 @@ layouts:
 signoff: layouts
 	failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) -k checks scan-shift || failed=1; \
 	exit $$failed
