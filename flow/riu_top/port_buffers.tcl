@@ -97,11 +97,13 @@ proc insert_port_buffer {port} {
   global block buffer_master
   set bterm [$block findBTerm $port]
   set outer [$bterm getNet]
-  set name port_buf_[string map {[ _ ] {}} $port]
-  set inst [odb::dbInst_create $block $buffer_master $name]
-  set inner [odb::dbNet_create $block $name]
+  # The net gets a name of its own, since a netlist cannot give a net and an
+  # instance the same name.
+  set stem [string map {[ _ ] {}} $port]
+  set inst [odb::dbInst_create $block $buffer_master port_buf_$stem]
+  set inner [odb::dbNet_create $block port_stub_$stem]
   if {$inst eq "NULL" || $inner eq "NULL"} {
-    error "$name is taken"
+    error "port_buf_$stem or port_stub_$stem is taken"
   }
   foreach iterm [$outer getITerms] {
     $iterm disconnect
