@@ -55,7 +55,7 @@
       "+test=mbist",
       "+test=stuck,faults",
       "+test=ordering",
-      "+test=pending",
+      "+test=pending,write_ids",
       "+test=eviction",
       "+test=reset",
       "+test=config",

@@ -20,7 +20,8 @@ Runs
        held lines; gives the activity for power
      - ``increments_per_kcycle`` 2000
    * - ``test=latency``
-     - a poll that hits at every bank, in both slots and at both read-slot parities, on an idle unit
+     - a poll that hits at every bank, in both slots and at both read-slot parities, on an idle unit.
+       Then two polls in one flit to every ordered pair of banks, which must leave in one response flit
      - ``poll_hit_cycles`` 11
    * - ``test=mbist``
      - a run from reset with the result read back, no credit during the run, polls after it miss
@@ -33,8 +34,10 @@ Runs
    * - ``test=ordering``
      - review cases R1 and R5, increments to one counter, one word and one line, model case R1
      -
-   * - ``test=pending``
-     - review case R3 swept over the release, every write id, model cases R3 and early free
+   * - ``test=pending,write_ids``
+     - review case R3 swept over the release, every write id with its page writes owned by each bank in
+       turn, model cases R3 and early free. Then every write id held at the slices and freed one or two
+       at a time by group of eight (see "Write ids")
      -
    * - ``test=eviction``
      - review case R2, dirty victims, model case R2
@@ -57,13 +60,14 @@ Runs
      - seeds 1 and 2, every opcode at random, checked against the reference model
      -
 
-Sign-off allows twelve runs, so the ``faults`` and ``credits`` tests share a run with the ``stuck`` and
-``backpressure`` tests. ``+test`` takes a list separated by commas, and each test in it starts from its
-own reset. The twelve runs take about 5 s together in the simulator that sign-off uses, and about 12 s
-in the four-state simulator. Figures of the ``stuck,faults``, ``reset`` and ``backpressure,credits``
-runs, the timings and the mutant counts below are from the function checks of the bench change, on
-commit 8a6ff30 with that change. The other figures are from sign-off's bench check at commit c434c33 and
-later.
+Sign-off allows twelve runs, so the ``faults``, ``credits`` and ``write_ids`` tests share a run with the
+``stuck``, ``backpressure`` and ``pending`` tests. ``+test`` takes a list separated by commas, and each
+test in it starts from its own reset. The twelve runs take about 5 s together in the simulator that
+sign-off uses, and about 10 s in the four-state simulator, where all twelve pass too. Figures of the
+``stuck,faults``, ``reset`` and ``backpressure,credits`` runs are from the function checks of the bench
+change, on commit 8a6ff30 with that change. The timings and the mutant counts below are from the
+function checks of the partition mutant tests, on commit 074de95 with that change. The other figures
+are from sign-off's bench check at commit c434c33 and later.
 
 Coverage and mutants
 --------------------
@@ -71,18 +75,17 @@ Coverage and mutants
 Sign-off's coverage check passes at the top (lines and branches at 90% or more). Its mutant check, run
 with ``--only bench,mutants`` at each level, gives:
 
-=========  ==============  ==================
-Level      Drawn mutants   Control logic
-=========  ==============  ==================
-Top        30 of 30        20 of 20
-Bank       28 of 30        20 of 20
-Fabric     27 of 30        20 of 20
-=========  ==============  ==================
+=========  ==============  ==================  ==================
+Level      Drawn mutants   Control logic       Before these tests
+=========  ==============  ==================  ==================
+Top        30 of 30        20 of 20            30 of 30, 20 of 20
+Bank       30 of 30        20 of 20            28 of 30, 20 of 20
+Fabric     30 of 30        20 of 20            27 of 30, 20 of 20
+=========  ==============  ==================  ==================
 
 At the top two further mutants were proved equivalent, and two control mutants were set aside by rule
-(a bank array's chip enable stuck at 1, which only adds reads that nothing uses). The bank's two
-survivors are in the pending table's release compare, and the fabric's three are in the egress count and
-the dispatch's count of free write ids. The fault models do not change them.
+(a bank array's chip enable stuck at 1, which only adds reads that nothing uses). The new tests leave
+the draw unchanged at every level, so the same mutants were run before and after.
 
 Two mutants survived at the top with stuck-bit memory models. The ``faults`` test now catches both:
 
@@ -99,6 +102,49 @@ Two mutants survived at the top with stuck-bit memory models. The ``faults`` tes
   array, such a read returns the data inputs rather than the cell, so the stuck cell behind it is never
   seen and the result bit stays clear. Had the data inputs carried any other word, the clean
   write-through case would have failed instead.
+
+Former partition survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five survivors of the function checks of the bench change are caught by three tests:
+
+- Bank, ``bank_pending.sv`` line 51, two faults in the compare of releases from bank 2. In the first the
+  release valid of bank 2 is stuck at 0 in the compare with id 21, so a release of id 21 from bank 2
+  never clears entry 21. In the second the compare for id 34 takes id 42 instead, so entry 34 is cleared
+  by the release of id 42 and not by its own. The every-id sweep of ``pending`` had all its page writes
+  in bank 0, so only bank 0 ever released an id. The sweep now runs once for each owning bank and each
+  increment lane, eight passes in all. With the first mutant the increments behind id 21 wait for good
+  and the pass times out. With the second, id 42 is acknowledged before id 34, and the increments behind
+  id 34 are answered before its acknowledge, which the reference model reports.
+- Fabric, ``fab_egress.sv`` line 164, bit 3 of the lane 1 credit count stuck at 0. The count never
+  reaches 15, so after reset the fabric grants lane 1 credits until its egress buffer has one flit left,
+  48 in all, which the merge's four-bit counter wraps to zero. Lane 1 then stays shut and every response
+  leaves alone in its flit, which no check looked at. ``latency`` now sends two polls in one flit to each
+  ordered pair of banks on an idle unit. Both banks answer in the same cycle, so the two responses must
+  leave in one flit, within 11 or 12 cycles. With the mutant they leave 4 cycles apart.
+- Fabric, ``fab_dispatch.sv`` lines 159 and 162, two faults in the count of free write ids of group 3
+  (ids 24 to 31). The first misses two free ids in that group when no other group has one, so a flit of
+  two page writes stalls. The second counts a single free id in group 3 as two, so such a flit goes out
+  with one id for both page writes. It also misses a free id in group 3 beside one in a lower group. The
+  ``write_ids`` test (below) catches the first by its stall and the second by the id sent twice.
+
+Write ids
+~~~~~~~~~
+
+``write_ids`` holds every acknowledge at the slices and has them sent one write id at a time. First 24
+flits of two page writes take all 48 ids. Then, for each group of eight ids:
+
+- one freed id, and a flit with one page write, which must reach its cache port,
+- the same id freed again, and a flit with two page writes, which must wait, since one id is not
+  enough,
+- a second id of the group freed, after which the waiting flit must take both.
+
+Last, one id is freed in each of two groups, for every pair of groups, and a flit with two page writes
+must go. A page write must reach its cache port within 40 cycles of the flit's transfer, and one that
+must wait must not appear there in that time. The reference model also reports any id sent to a slice
+again before its acknowledge. The test frees ids by group of eight because that is how the dispatch
+counts them, which comes from the RTL, not the specification. What the test checks comes from the
+specification.
 
 Coupling and write-through faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,3 +196,6 @@ Weaknesses
 - Coupling faults are placed in two macros a run, so most macros see a coupling fault in no run.
 - The bank's internal checks (every wait-set bit names a valid entry, every release names a valid entry)
   are assertions in the RTL. The bench sees them only through their effects.
+- The response lane credits are seen only through the pairing of responses in a flit on an idle unit. A
+  count that goes wrong only under load would show as lost throughput, which no run measures for
+  responses.

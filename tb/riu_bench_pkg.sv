@@ -45,6 +45,7 @@ package riu_bench_pkg;
   int inject_ack[BANKS] = '{default: 0};
   int slice_slots[BANKS] = '{default: 4};     // request credits lent after reset, at most 63
   bit hold_credits[BANKS] = '{default: 1'b0}; // freed slots keep their credits
+  int ack_at_once[BANKS][$];                  // write ids whose acknowledge is sent now
 
   // SLICE OBSERVATIONS
   int fills_seen[BANKS] = '{default: 0};

@@ -87,6 +87,7 @@ module riu_slice_model
       after = 0;
       requests.delete();
       acks.delete();
+      ack_at_once[BANK].delete();
       last_due = 0;
       granted = 0;
       initial_left = 0;
@@ -203,6 +204,17 @@ module riu_slice_model
       end
       if (writeback_beat != 0 && working && head.op != CACHE_REQ_WRITEBACK)
         fail($sformatf("cache port %0d: request op %0d inside a write-back", BANK, head.op));
+
+      // ACKNOWLEDGES ASKED FOR BY ID
+      for (int k = 0; k < ack_at_once[BANK].size(); k++) begin
+        due = -1;
+        foreach (acks[i]) if (due < 0 && acks[i].id == ack_at_once[BANK][k]) due = i;
+        if (due >= 0) begin
+          acks[due].due = cycle;
+          ack_at_once[BANK].delete(k);
+          k--;
+        end
+      end
 
       // RESPONSES, ACKNOWLEDGES FIRST
       due = -1;

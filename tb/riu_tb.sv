@@ -487,6 +487,7 @@ module riu_tb;
       inject_fill[b] = 0;
       inject_ack[b] = 0;
       ack_spacing[b] = 0;
+      ack_at_once[b].delete();
     end
   endtask
 
@@ -571,6 +572,9 @@ module riu_tb;
     longint when;
     int fills_before;
     bit parity_seen[2];
+    int other;
+    slot_t first_poll;
+    slot_t second_poll;
 
     case_name = "latency";
     apply_reset(10, 1'b0);
@@ -599,6 +603,30 @@ module riu_tb;
         end
       end
     end
+
+    // Two banks that answer in the same cycle share a response flit, one response on each lane.
+    logging = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int distance = 1; distance < BANKS; distance++) begin
+        other = (b + distance) % BANKS;
+        case_name = $sformatf("latency banks %0d and %0d in one flit", b, other);
+        clear_log();
+        step(30);
+        first_poll = poll(counter_address(32'h77, 5 + b, b, 3));
+        second_poll = poll(counter_address(32'h77, 5 + other, other, 3));
+        send(first_poll, second_poll, 0, cycle + 4);
+        drain(500, 2);
+        if (!answered_at.exists(tag_of(first_poll)) || !answered_at.exists(tag_of(second_poll)))
+          fail("a poll of the pair was not answered");
+        else if (answered_at[tag_of(first_poll)] != answered_at[tag_of(second_poll)])
+          fail($sformatf("the polls to banks %0d and %0d left at cycles %0d and %0d, not in one flit",
+                         b, other, answered_at[tag_of(first_poll)], answered_at[tag_of(second_poll)]));
+        if (last_latency < 11 || last_latency > 12)
+          fail($sformatf("poll pair took %0d cycles on an idle unit, where 11 or 12 is expected", last_latency));
+      end
+    end
+    logging = 1'b0;
+
     case_name = "latency";
     $display("FIGURE poll_hit_cycles %0d", worst);
     if (worst > 14) fail($sformatf("worst poll hit takes %0d cycles, more than 14", worst));
@@ -946,7 +974,7 @@ module riu_tb;
   // Page number j of a pass has its page write on line 0 of the page and its increments on line
   // 1 + j / 16, so that the 48 increment lines of a bank sit at different indices and stay held.
   function automatic address_t every_id_address(int pass, int number, int bank, int line);
-    return counter_address(32'hC00 + 64 * pass + number / 16, (number % 16) * 16 + (line == 0 ? 0 : 1 + number / 16), bank, line == 0 ? number % 8 : 1);
+    return counter_address(32'h6000 + 64 * pass + number / 16, (number % 16) * 16 + (line == 0 ? 0 : 1 + number / 16), bank, line == 0 ? number % 8 : 1);
   endfunction
 
   task automatic test_pending();
@@ -968,6 +996,8 @@ module riu_tb;
     int held;
     int seen_before;
     longint most_after_ack;
+    int lane;
+    int write_bank;
 
     case_name = "pending";
     apply_reset(10, 1'b0);
@@ -1045,41 +1075,46 @@ module riu_tb;
       drain(3000, 2);
     end
 
-    // Every write id in turn. Acknowledges come in dispatch order and further apart than the release
-    // and response path, and the increments hit, so each increment is held by its own page write alone.
-    for (int lane = 0; lane < 2; lane++) begin
-      case_name = $sformatf("pending every write id, increments on lane %0d", lane);
+    // Every write id in turn, owned by each bank in turn. Acknowledges come in dispatch order and
+    // further apart than the release and response path, and the increments hit, so each increment is
+    // held by its own page write alone. A release that a bank misses holds its increments for good,
+    // and one that clears another entry lets an increment through before its acknowledge.
+    for (int pass = 0; pass < 2 * BANKS; pass++) begin
+      lane = pass % 2;
+      write_bank = pass / 2;
+      case_name = $sformatf("pending every write id, page writes in bank %0d, increments on lane %0d", write_bank, lane);
       default_knobs();
       for (int j = 0; j < PENDING_ENTRIES; j += 2) begin
         for (int b = 0; b < BANKS; b++) begin
-          send(poll(every_id_address(lane, j, b, 1)), poll(every_id_address(lane, j + 1, b, 1)));
+          send(poll(every_id_address(pass, j, b, 1)), poll(every_id_address(pass, j + 1, b, 1)));
         end
       end
       drain(20000, 2);
-      ack_delay_min[0] = 150;
-      ack_delay_max[0] = 150;
-      ack_spacing[0] = 32;
+      ack_delay_min[write_bank] = 150;
+      ack_delay_max[write_bank] = 150;
+      ack_spacing[write_bank] = 32;
       for (int j = 0; j < PENDING_ENTRIES + 8; j += 2) begin
         if (j == PENDING_ENTRIES) begin
           for (int k = 0; k < PENDING_ENTRIES; k++) begin
             for (int b = 0; b < BANKS; b++) begin
-              if (lane == 0) send(inc_ret(every_id_address(lane, k, b, 1), 64'd1));
-              else send(EMPTY, inc_ret(every_id_address(lane, k, b, 1), 64'd1));
+              if (lane == 0) send(inc_ret(every_id_address(pass, k, b, 1), 64'd1));
+              else send(EMPTY, inc_ret(every_id_address(pass, k, b, 1), 64'd1));
             end
           end
         end
-        expect_miss_at[every_id_address(lane, j, 0, 0)] = 1'b1;
-        expect_miss_at[every_id_address(lane, j + 1, 0, 0)] = 1'b1;
+        expect_miss_at[every_id_address(pass, j, write_bank, 0)] = 1'b1;
+        expect_miss_at[every_id_address(pass, j + 1, write_bank, 0)] = 1'b1;
         if (j < PENDING_ENTRIES) begin
-          send(page_write(every_id_address(lane, j, 0, 0), random_word()), page_write(every_id_address(lane, j + 1, 0, 0), random_word()));
+          send(page_write(every_id_address(pass, j, write_bank, 0), random_word()), page_write(every_id_address(pass, j + 1, write_bank, 0), random_word()));
         end else begin
-          send(page_write(every_id_address(lane, j, 0, 0), random_word()));
-          send(EMPTY, page_write(every_id_address(lane, j + 1, 0, 0), random_word()));
+          send(page_write(every_id_address(pass, j, write_bank, 0), random_word()));
+          send(EMPTY, page_write(every_id_address(pass, j + 1, write_bank, 0), random_word()));
         end
       end
       most_awaiting_ack = 0;
       drain(20000, 2);
-      $display("pending: at most %0d page writes awaited their acknowledge at once, with %0d write ids", most_awaiting_ack, PENDING_ENTRIES);
+      $display("pending: bank %0d lane %0d, at most %0d page writes awaited their acknowledge at once, with %0d write ids",
+               write_bank, lane, most_awaiting_ack, PENDING_ENTRIES);
       if (most_awaiting_ack < PENDING_ENTRIES - 2) fail("the write ids never ran out, so this case tested nothing");
     end
 
@@ -1234,6 +1269,133 @@ module riu_tb;
     drain(6000, 2);
     logging = 1'b0;
     default_knobs();
+  endtask
+
+  // WRITE IDS BY GROUP
+  int page_writes_sent = 0;
+
+  // Bank of the page write that holds a write id at the cache ports, -1 when none does.
+  function automatic int id_holder(int id);
+    longint latest;
+    int bank;
+    latest = -1;
+    bank = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (port_log[b][i]) begin
+        if (port_log[b][i].op == CACHE_REQ_PAGE_WRITE && port_log[b][i].id == id && port_log[b][i].at > latest) begin
+          latest = port_log[b][i].at;
+          bank = b;
+        end
+      end
+    end
+    if (bank >= 0 && acked_at[bank].exists(id) && acked_at[bank][id] > latest) return -1;
+    return bank;
+  endfunction
+
+  function automatic int page_writes_at_ports();
+    int total;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) total += page_writes_seen[b];
+    return total;
+  endfunction
+
+  // The acknowledge is followed by enough cycles for its release to reach the free list.
+  task automatic free_id(int id);
+    int bank;
+    bank = id_holder(id);
+    if (bank < 0) begin
+      fail($sformatf("write id %0d is not held by any page write", id));
+      return;
+    end
+    ack_at_once[bank].push_back(id);
+    for (int waited = 0; waited < 200 && id_holder(id) >= 0; waited++) step();
+    if (id_holder(id) >= 0) fail($sformatf("the acknowledge of write id %0d was not sent", id));
+    step(12);
+  endtask
+
+  // A flit of page writes whose ids are free must reach the cache ports without another
+  // acknowledge. One that needs more ids than are free must not.
+  task automatic send_page_writes(int count, int slot, bit expect_sent);
+    int at_ports;
+    longint sent_by;
+    address_t address;
+    slot_t writes[2];
+    writes = '{EMPTY, EMPTY};
+    for (int k = 0; k < count; k++) begin
+      address = counter_address(32'h7000 + page_writes_sent / 16, (page_writes_sent % 16) * 8, page_writes_sent % BANKS, 0);
+      expect_miss_at[address] = 1'b1;
+      writes[count == 1 ? slot : k] = page_write(address, random_word());
+      page_writes_sent++;
+    end
+    at_ports = page_writes_at_ports();
+    sent_by = transfers + 1;
+    send(writes[0], writes[1]);
+    for (int waited = 0; waited < 200 && transfers < sent_by; waited++) step();
+    for (int waited = 0; waited < 40 && page_writes_at_ports() < at_ports + count; waited++) step();
+    if (expect_sent && page_writes_at_ports() != at_ports + count)
+      fail($sformatf("%0d of %0d page writes reached the cache ports with enough write ids free", page_writes_at_ports() - at_ports, count));
+    if (!expect_sent && page_writes_at_ports() != at_ports)
+      fail($sformatf("%0d of %0d page writes reached the cache ports with too few write ids free", page_writes_at_ports() - at_ports, count));
+  endtask
+
+  // Every write id is held at the slices, and the ids freed for each flit lie in chosen groups of
+  // eight, which is how the dispatch counts its free ids.
+  task automatic test_write_ids();
+    int groups;
+    int held;
+    int first;
+    int second;
+
+    case_name = "write ids";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    step(400);
+    logging = 1'b1;
+    clear_log();
+    for (int b = 0; b < BANKS; b++) begin
+      ack_delay_min[b] = 1000000;
+      ack_delay_max[b] = 1000000;
+    end
+
+    case_name = "write ids all taken";
+    groups = (PENDING_ENTRIES + 7) / 8;
+    for (int j = 0; j < PENDING_ENTRIES; j += 2) send_page_writes(2, 0, 1'b1);
+    held = 0;
+    for (int id = 0; id < PENDING_ENTRIES; id++) held += (id_holder(id) >= 0);
+    if (held != PENDING_ENTRIES) fail($sformatf("%0d page writes hold %0d write ids of %0d", PENDING_ENTRIES, held, PENDING_ENTRIES));
+
+    for (int g = 0; g < groups; g++) begin
+      first = 8 * g + $urandom % 8;
+      second = 8 * g + (first % 8 + 1 + $urandom % 7) % 8;
+
+      case_name = $sformatf("write ids one free in group %0d, one page write in slot %0d", g, g % 2);
+      free_id(first);
+      send_page_writes(1, g % 2, 1'b1);
+
+      case_name = $sformatf("write ids one free in group %0d, two page writes", g);
+      free_id(first);
+      send_page_writes(2, 0, 1'b0);
+      case_name = $sformatf("write ids two free in group %0d", g);
+      free_id(second);
+      for (int waited = 0; waited < 40 && (id_holder(first) < 0 || id_holder(second) < 0); waited++) step();
+      if (id_holder(first) < 0 || id_holder(second) < 0)
+        fail($sformatf("the waiting flit did not take write ids %0d and %0d once both were free", first, second));
+    end
+
+    for (int g = 0; g < groups; g++) begin
+      for (int h = g + 1; h < groups; h++) begin
+        case_name = $sformatf("write ids one free in each of groups %0d and %0d", g, h);
+        free_id(8 * g + $urandom % 8);
+        free_id(8 * h + $urandom % 8);
+        send_page_writes(2, 0, 1'b1);
+      end
+    end
+
+    case_name = "write ids released";
+    default_knobs();
+    for (int id = 0; id < PENDING_ENTRIES; id++) if (id_holder(id) >= 0) ack_at_once[id_holder(id)].push_back(id);
+    drain(4000, 2);
+    logging = 1'b0;
   endtask
 
   // RESETS
@@ -1669,6 +1831,7 @@ module riu_tb;
       "random": test_random();
       "faults": test_faults();
       "credits": test_credits();
+      "write_ids": test_write_ids();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
