@@ -20,6 +20,14 @@ build/stamps/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# A level's design description without its bench, so that a change of the bench alone does not redo
+# synthesis and layout.
+build/stamps/designs/%.synth: designs/%.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design.pop("bench", None); \
+	  print(json.dumps(design, sort_keys=True))' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
