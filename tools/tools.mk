@@ -31,7 +31,8 @@ SYNTH_THREADS ?= 8
 SYNTH_BOXES_riu_top := riu_bank riu_fabric
 
 define synth_level
-build/$(1)/1_synth.v: $(call stamp,tools/synth.tcl designs/$(1).json $(call design_files,$(1)) $(wildcard constraints/*.sdc constraints/$(1)/*.sdc))
+build/$(1)/1_synth.v: build/stamps/designs/$(1).synth \
+    $(call stamp,tools/synth.tcl $(call design_files,$(1)) $(wildcard constraints/*.sdc constraints/$(1)/*.sdc))
 	mkdir -p build/$(1)
 	tclsh scripts/flatten_sdc.tcl constraints/$(1)/flow.sdc > build/$(1)/1_synth.sdc
 	gatesyn tools/synth.tcl $(1) build/$(1) $$(SYNTH_THREADS) constraints/$(1)/flow.sdc "$(SYNTH_BOXES_$(1))" \
