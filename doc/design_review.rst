@@ -329,3 +329,110 @@ better choice. Each change is stated in the Fergus-RIU specification.
        starting at one of the two ports. Both are held at 0 in func and
        mbist and are timed at 10 ns in shift.
      - Run P2, top at +111.3 ps after the change.
+
+Review of the closure floorplan and grid
+----------------------------------------
+
+The top's grid and port strips were changed after run S2, and the changed
+floorplan and grid were reviewed in the same way, from the scripts, a
+generated floorplan of the new grid, the technology LEF, the DRC deck and the
+partitions' abstracts. The cases T1 to T12 are what that review showed. The
+last column names the run that shows the state of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The core started 4.32 um inside the die and the partitions stood at
+       the core's edge, so the strips planned for the port buffers held no
+       row at all.
+     - serious
+     - The core reaches 0.54 um from the die on the north, south and west
+       edges, and the partitions keep their places, which leaves five rows
+       under soft blockages in each strip.
+     - Fixed. Run S3, floorplan report and the floorplan check.
+   * - T2
+     - The plan counted 1,540 top ports for buffers. The netlist has 2,061
+       signal ports, and 2,042 of them meet partition pins directly.
+     - medium
+     - Every port but ``clk`` gets a buffer, 2,060 in all.
+     - Fixed. Run S3, sign-off ``electrical`` at the top.
+   * - T3
+     - One row cannot hold a bank edge: 324 cache ports at 0.096 um pitch
+       over 31 um, and a BUFx4 of 0.378 um leaves 82 buffers a row.
+     - medium
+     - Five rows a bank edge, and six buffers a row beside the fabric, each
+       buffer in line with its port and partition pin.
+     - Fixed. Run S3, global route with no physical overflow.
+   * - T4
+     - Shrinking the spine for the strips leaves 28.5% of margin instead of
+       30% at the next step of 2.16 um.
+     - medium
+     - The spine stays at 60.48 um in the frozen outline, and the strips
+       come from the core margin. The floorplan stops when the spine cannot
+       hold its nets.
+     - Fixed. Run S3, floorplan report (892 nets, 58.32 um needed).
+   * - T5
+     - The top's M5 and M6 straps cross the strips on 56 of each bank's 324
+       cache pin tracks and on 84 of the 518 link pin tracks, so those
+       stubs must step off their track.
+     - medium
+     - None. The stubs are a few um long and the router steps them off the
+       strap. Keeping the straps out of the strips would leave the strip
+       rows fed only from their ends.
+     - Open, listed. Run S3, no router marker and no overflow in the strips.
+   * - T6
+     - The top's drop meets 1.6% only when every M9 strap is fed along its
+       length. Fed at its ends only, the VDD strap over the fabric drops
+       about 368 mV.
+     - medium
+     - The integration notes state the feed that sign-off used and ask the
+       chip for a contact on each M9 strap at most 30 um apart.
+     - Integration notes, power section.
+   * - T7
+     - The partitions in the first floorplan of the new grid predated the
+       single row of M4-M5 cuts, and the fabric still had 1,185 two-row
+       cuts with 0.096 um of M4.
+     - medium
+     - Every level is rebuilt from a clean checkout.
+     - Fixed. Run S3, sign-off ``drc`` at the fabric and the top.
+   * - T8
+     - The fabric's M6 straps were 0.576 um wide, which is not in the M6
+       width table and is an even multiple of the least width.
+     - medium
+     - 0.544 um, which the table allows.
+     - Fixed. Run S3.
+   * - T9
+     - The last VDD M8 strap ends 10.12 um below the core's north edge, and
+       the north supply pins of the partitions hang from it on M7 alone.
+     - low
+     - None. The drop there is about 3 mV of the 11.2 mV that the top may
+       lose, by the review's own estimate.
+     - Open, listed. Run S3, sign-off ``ir``.
+   * - T10
+     - 512 of the 518 link ports stood one M6 track off their fabric pin.
+     - low
+     - The link ports are placed by script at the fabric pins.
+     - Fixed. Run S3, floorplan report.
+   * - T11
+     - The M7 supply straps stand 32 nm from a least-width wire on the
+       reserved tracks, exactly the least spacing. A wider chip bus there,
+       or one with a larger spacing rule, would break it.
+     - low
+     - The integration notes state the strap positions and that the chip's
+       buses on the reserved tracks must be of least width and spacing.
+     - Integration notes, routing section.
+   * - T12
+     - The 247 corridor ports are packed into 17.28 um while 43 um of the
+       west edge below the fabric is unused.
+     - low
+     - None. The corridor's ports meet their buffers in the corridor, and
+       the routes there had no overflow.
+     - Open, listed. Run S3.
+
