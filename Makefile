@@ -57,20 +57,29 @@ ci:
 	.ci/run
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, partitions first, then the
-# project's own checks. A level's failure does not stop the others; the target fails at the end.
+# Every level from its sources to GDS, the sign-off command on each, partitions first and side by side
+# under make -j2, then the project's own checks. A level's failure does not stop the others; the target
+# fails at the end.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-.PHONY: layouts signoff
+.PHONY: layouts signoff $(addprefix signoff-,$(LEVELS))
 layouts:
 	$(MAKE) finish-riu_bank finish-riu_fabric
 	$(MAKE) finish-riu_top
 
-signoff: layouts
+signoff-riu_bank signoff-riu_fabric: layouts
+signoff-riu_top: layouts signoff-riu_bank signoff-riu_fabric
+$(addprefix signoff-,$(LEVELS)):
+	mkdir -p build/signoff
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%) \
+	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
+	tail -1 build/signoff/$(@:signoff-%=%).log
+
+signoff: $(addprefix signoff-,$(LEVELS))
 	failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level || failed=1; \
+	  test "$$(cat build/signoff/$$level.status)" = 0 || failed=1; \
 	done; \
 	$(MAKE) -k checks scan-shift || failed=1; \
 	exit $$failed
