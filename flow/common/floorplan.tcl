@@ -135,10 +135,62 @@ proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
 
   define_pdn_grid -name macros -macro -cells $::macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $::macro_halo]
-  # One row of cuts a crossing: with two, the M4 under a wide strap is 0.096 um
-  # tall, an even multiple of the least M4 width, which the rules forbid.
-  add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
+  add_pdn_connect -grid macros -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864
   pdngen
+
+  # The cuts onto the register files' supply bars carry an M4 plate as tall as
+  # the bar, 0.096 um, an even multiple of the least M4 width, which the rules
+  # forbid; the macro has no layout of its own to merge with. Such a via is
+  # drawn again with a plate of the least width, which still encloses its cuts
+  # along the bar, and every use of it moves to the new one.
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set m4_width [$m4 getWidth]
+  set thin [dict create]
+  foreach via [$block getVias] {
+    set plates {}
+    foreach box [$via getBoxes] {
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {[$box getTechLayer] eq $m4 && $height > $m4_width && $height % (2 * $m4_width) == 0} {
+        lappend plates $box
+      }
+    }
+    if {[llength $plates] == 0} {
+      continue
+    }
+    set new [odb::dbVia_create $block [$via getName]_thin]
+    foreach box [$via getBoxes] {
+      set low [$box yMin]
+      set high [$box yMax]
+      if {$box in $plates} {
+        set centre [expr {($low + $high) / 2}]
+        set low [expr {$centre - $m4_width / 2}]
+        set high [expr {$low + $m4_width}]
+      }
+      odb::dbBox_create $new [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+    }
+    dict set thin $via $new
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || ![dict exists $thin [$sbox getBlockVia]]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        set new [dict get $thin [$sbox getBlockVia]]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $new $x $y $shape
+        incr moved
+      }
+    }
+  }
+  puts "$moved supply vias redrawn with M4 of the least width"
 }
 
 # PINS
