@@ -224,11 +224,15 @@ run P2), called run P2 below.
      - serious
      - The top's IR analysis includes the partitions' load, their SRAM power
        at the macro rows and their logic power.
-     - Open. The top's sign-off IR run (run S2) includes each partition's
-       load from its own run, and fails at 47.7% on VDD: each partition's
-       load enters the top grid at a single node, and the top's rows beside
-       the fabric strip are weakly fed. The SRAM current is not yet placed
-       at the macro rows.
+     - Fixed for the grid. Run S2 failed at 47.7% on VDD because the M9
+       straps over the partitions were not supply pins, so no feed reached
+       the fabric strip or the banks. With M7, M8 and M9 over the whole die,
+       every M9 strap a pin and every partition supply pin cut to the M7
+       straps, the top drops 0.83% on VDD and 0.75% on VSS (run S4), and the
+       partitions 0.23% and 0.35%. The SRAM current is placed at the macro
+       rows only inside each partition's own run; at the top the sign-off
+       command draws each partition's current at one node on each supply
+       strap.
 
 Changes since the plan
 ----------------------
@@ -329,6 +333,36 @@ better choice. Each change is stated in the Fergus-RIU specification.
        starting at one of the two ports. Both are held at 0 in func and
        mbist and are timed at 10 ns in shift.
      - Run P2, top at +111.3 ps after the change.
+   * - C12
+     - The bank's response has no status field. The fabric writes status
+       OK into each response slot that it fills from a bank.
+     - Every bank tied the field to OK, so 64 status registers of the merge
+       held a constant and were untimed at the top (sign-off ``constrained``
+       report of run S2). This is the first RTL change after the freeze.
+     - Every testbench run. The new fabric was proved equivalent to the old
+       one with its lane status tied to OK. Run S4, ``constrained`` passes
+       at the top.
+   * - C13
+     - Every top port but ``clk`` has a fixed buffer in a strip between the
+       die edge and its partition, and the partitions' budgets on those
+       ports grow by the buffer (bank cache ports 440 ps, fabric link ports
+       610 and 560 ps).
+     - The sign-off rule wants a buffer at each port that switches, and the
+       stock port buffering had overflowed the strips in run S2.
+     - Run S4, ``electrical`` passes at the top, global route with no
+       physical overflow.
+   * - C14
+     - Each partition pads the hold of its input ports by 60 ps instead of
+       40 ps.
+     - At the fast corner the banks' registers ran 37 ps behind the top's
+       in run S2, and the top missed hold by 5.0 ps on cache response
+       inputs; its hold repair then put 555 buffers on those nets and lost
+       setup at global route.
+     - Run S4, hold met at SS and FF at every level.
+   * - C15
+     - Spare cells at every level, about 1% of its cells, with inputs tied.
+     - A released block must accept a metal-only change.
+     - Run S4, early sign-off and ``structure`` at every level.
 
 Review of the closure floorplan and grid
 ----------------------------------------

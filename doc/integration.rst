@@ -322,39 +322,34 @@ Power and IR drop
 -----------------
 
 The unit draws power through the chip's M9 at 0.7 V. The partitions have
-their power pins on M6, and the top carries M8 and M9 straps at a 10.8 um
-pitch across the whole outline, 1.2 um wide over its own regions and 2.0 um
-over the partitions.
+their power pins on M6, 0.288 um straps every 4.32 um with VDD and VSS
+alternating. The top carries M7 straps of the least width on the free tracks,
+a VDD and VSS pair every 12 tracks (0.768 um), and M8 and M9 straps of 1.2 um
+at a 10.8 um pitch across the whole outline, partitions included. Every
+crossing of a top M7 strap with a partition's supply pin has V6 cuts: 22,848
+on each rail of each bank and about 15,000 on each rail of the fabric (the
+floorplan stage writes the counts to ``2_grid_cuts.tsv``).
 
 The static IR-drop limit of 2% per rail is shared between the levels, since
 their drops add. The top takes 1.6%, from the feed points on M9 down to the
 partitions' M6 pins, and each partition takes 0.4% from its pins down to its
 cells.
 
-The top's supply pins are its own M9 straps, 48 shapes of 1.2 um per rail.
-The M9 straps over the partitions are not pins. In run S2 the sign-off IR
-check held each rail ideal over every one of its pin shapes, along their
-whole length, so these shapes are where the chip must feed the unit:
+Every M9 strap of the top is a supply pin, 46 of VDD and 47 of VSS, each
+1.2 um wide and running from y = 0.53 to 314.83 um. VSS straps are centred at
+x = 2.54 + 10.8 k um and VDD straps at x = 4.94 + 10.8 k um. The sign-off IR
+check holds each rail ideal along the whole length of every one of these
+straps, so the chip must feed each M9 strap along its length, with contacts
+on each strap at most 30 um apart. Fed at their ends alone, the straps over
+the fabric would drop several hundred mV (design review case T6).
 
-===================  ============================  ============================  =================  ======
-Region               VDD pin centres, x (um)       VSS pin centres, x (um)       y (um)             Shapes
-===================  ============================  ============================  =================  ======
-Below the fabric     8.72, 19.52, 30.32            6.32, 17.12, 27.92            4.311 - 62.624     3
-Top logic column     41.12 to 170.72, every 10.8   38.72 to 168.32, every 10.8   4.311 - 311.049    13
-Spine, west banks    181.52 to 332.72, every 10.8  179.12 to 330.32, every 10.8  129.520 - 185.840  15
-Bank channel         335.796                       338.196                       4.311 - 128.520    1
-Bank channel         335.796                       338.196                       186.840 - 311.049  1
-Spine, east banks    343.52 to 494.72, every 10.8  341.12 to 492.32, every 10.8  129.520 - 185.840  15
-===================  ============================  ============================  =================  ======
-
-VDD and VSS pins stand in pairs 2.4 um apart, the pairs repeat every
-10.8 um, and no pin stands over a partition. With this feed the drop of run
-S2 is 47.7% on VDD (334 mV) and 26.3% on VSS (184 mV), both worst over the
-fabric strip near (19.8, 187) um, against the top's 1.6%. Each partition's load enters the top's grid at a single node, and
-the top's rows beside the fabric strip are weakly fed. The top's share does
-not hold yet, so the feed that the chip must provide is not settled by run
-S2. The partitions alone stay within their 0.4%, the bank at 0.14% and the
-fabric at 0.33%, each fed over its M6 pins.
+With this feed, run S4 measures a static drop at the top of 0.83% on VDD and
+0.75% on VSS, worst at the load node of the south-east bank, and 0.23% in
+the bank and 0.35% in the fabric, so the worst sum is 1.18% against 2%. The
+sign-off command places each partition's current at a node on each of its
+supply straps, not at its cells, so the top's figure shows how the grid feeds
+the partitions' pins. Each partition's own figure covers its macro rows, with
+4 mW per 256x128 macro and 2 mW per other macro.
 
 The power of each level in the ``workload`` run, func mode at TT and
 1.0 GHz, as the sign-off command reports it for run S2:
@@ -368,8 +363,9 @@ Level                    Total     SRAM macros   Clock    Leakage
 Unit                     214.1 mW
 =======================  ========  ============  =======  =======
 
-The unit's figure is the top's, which counts each partition with the power
-of its own run. The activity comes from a simulation without cell delays, so
+The figures are from run S2; the partitions' power in run S4 is within
+0.1 mW of them. The unit's figure is the top's, which counts each partition
+with the power of its own run. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM power is what the macros' timing views
 state, so both are estimates. The top's IR check carried this load, 214 mW on each rail.
 
