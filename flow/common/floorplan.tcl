@@ -135,14 +135,16 @@ proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
 
   define_pdn_grid -name macros -macro -cells $::macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $::macro_halo]
-  add_pdn_connect -grid macros -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864
+  add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
   pdngen
 
-  # The cuts onto the register files' supply bars carry an M4 plate as tall as
+  # The cut onto a register file's supply bar carries an M4 plate as tall as
   # the bar, 0.096 um, an even multiple of the least M4 width, which the rules
   # forbid; the macro has no layout of its own to merge with. Such a via is
-  # drawn again with a plate of the least width, which still encloses its cuts
-  # along the bar, and every use of it moves to the new one.
+  # drawn again with a plate one least width shorter, 0.072 um, which still
+  # encloses its cut by 24 nm above and below, and every use of it moves to
+  # the new one. A plate of the least width with three small cuts took the
+  # fabric's drop from 0.35% to 0.41%.
   set block [ord::get_db_block]
   set m4 [[ord::get_db_tech] findLayer M4]
   set m4_width [$m4 getWidth]
@@ -163,9 +165,8 @@ proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
       set low [$box yMin]
       set high [$box yMax]
       if {$box in $plates} {
-        set centre [expr {($low + $high) / 2}]
-        set low [expr {$centre - $m4_width / 2}]
-        set high [expr {$low + $m4_width}]
+        set low [expr {$low + $m4_width / 2}]
+        set high [expr {$high - $m4_width / 2}]
       }
       odb::dbBox_create $new [$box getTechLayer] [$box xMin] $low [$box xMax] $high
     }
@@ -190,7 +191,7 @@ proc make_partition_grid {{m5_width 0.12} {m6_width 0.288}} {
       }
     }
   }
-  puts "$moved supply vias redrawn with M4 of the least width"
+  puts "$moved supply vias redrawn with a shorter M4 plate"
 }
 
 # PINS
