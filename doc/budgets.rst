@@ -12,7 +12,8 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S2 at commit 09defef.
+Measured figures are from the final layouts of run S4 at commit 21cfb9e,
+except where run S2 at commit 09defef is named.
 
 Bank partition
 --------------
@@ -96,26 +97,32 @@ its clock pin at 0, midway between early and late:
 ============  ========  ========  =========  =============  ===========  ==========
 Level         SS        FF        Registers  Clock buffers  Clock gates  Tree skew
 ============  ========  ========  =========  =============  ===========  ==========
-riu_bank      216.6 ps  128.5 ps  6,259      355            70           18.8 ps
-riu_fabric    171.9 ps  102.0 ps  3,124      124            19           12.4 ps
+riu_bank      193.3 ps  115.9 ps  6,259      311            70           15.6 ps
+riu_fabric    174.6 ps  105.1 ps  3,116      133            19           12.5 ps
 ============  ========  ========  =========  =============  ===========  ==========
 
-The bank's tree has 190 ``BUFx12f``, 154 ``BUFx6f``, 6 ``BUFx4`` and 5
-``BUFx8`` cells, and each SRAM hangs on a buffer of its own off the nearest
-register leaf. The skew is the clock-tree stage's figure for the registers.
-The sign-off command measures the partitions alone with its own extraction and
-finds 241.9 ps and 138.4 ps for the bank and 182.2 ps and 106.8 ps for the
-fabric. The top was balanced on the views' figures.
+The registers are those of the scan chains, without the spare flops (36 in
+the bank and 14 in the fabric), which the tree also reaches. The bank's tree
+has 205 ``BUFx12f``, 92 ``BUFx6f``, 9 ``BUFx8`` and 5 ``BUFx4`` cells, and
+each SRAM hangs on a buffer of its own off the nearest register leaf. The
+skew is the clock-tree stage's figure for the registers. In run S2 the
+sign-off command measured the partitions alone with its own extraction and
+found 241.9 ps and 138.4 ps for the bank and 182.2 ps and 106.8 ps for the
+fabric, where the views of that run gave 216.6 ps, 128.5 ps, 171.9 ps and
+102.0 ps. The top was balanced on the views' figures.
 
 The top's tree balances its own registers and aims each partition pin at the
 top's mean arrival less the partition's latency at SS. It does so with
-``BUFx4`` delay cells in front of each pin, two at ``u_bank0`` and
-``u_fabric`` and one at each of the other banks. The clock table in the last
-section gives the pin arrivals and the partitions' register means
-in the flat timing of run S2. The registers of ``u_bank1``, ``u_bank2``,
-``u_bank3`` and ``u_fabric`` are within 11.1 ps of the top's mean at SS and
-within 9.5 ps at FF. Those of ``u_bank0`` are 27.4 ps late at SS and 19.0 ps
-late at FF, where the clock-tree stage had estimated 3.8 ps.
+``BUFx4`` delay cells in front of each pin, two at each bank and three at
+``u_fabric``. The clock-tree stage estimated every partition's register mean
+within 3.2 ps of the top's mean. The clock table in the last section gives the
+pin arrivals and the partitions' register means in the flat timing of run S4.
+There every partition's registers are late against the top's mean, at SS by
+13.9 ps (``u_bank1``), 14.0 ps (``u_bank3``), 14.7 ps (``u_fabric``), 18.8 ps
+(``u_bank2``) and 24.4 ps (``u_bank0``), and at FF by 10.1 ps to 17.5 ps. The
+partitions' own latency in flat timing is within 3.3 ps of the views, so the
+lateness comes from the top's side. Each clock pin arrives 11 to 23 ps later
+at SS than the top's mean less the partition's latency.
 
 Derivation
 ----------
@@ -133,7 +140,7 @@ give the top most of the cycle:
   its buffer.
 * The fabric's link ports take the specification's 550 ps and 500 ps plus
   60 ps for the top's port buffer and its wires from the west pins to the
-  fabric. The fabric stands 4.32 um from the west edge.
+  fabric. The fabric stands 4.752 um from the west edge.
 * The test ports take 500 ps, and shift gives every port half of its 10 ns
   period.
 * Every minimum is 0. Each partition pads the hold of its input ports by a
@@ -142,34 +149,36 @@ give the top most of the cycle:
 
 Every bus between the fabric and a bank passes exactly one register of the
 top, its station, and placement added none, so the poll latency stays at 11
-cycles. In run S2 the stations stand as below. The distances are Manhattan,
-from the centre of the station's registers to the farthest pin of the group:
+cycles. In run S4 the stations stand as below. The distances are Manhattan,
+from the centre of the station's registers to the farthest pin of the group,
+and a bus with two stations takes the farther of the two:
 
 ===================  ===============================  ============  =======  =======  =======  =======  ========
 Bus                  Station (registers)              Centre (um)   u_bank0  u_bank1  u_bank2  u_bank3  u_fabric
 ===================  ===============================  ============  =======  =======  =======  =======  ========
-Request lanes        ``u_xbar`` lanes (272)           158, 199      85       252      145      313      164
-Responses            ``u_merge`` (1,564)              261, 159      38       206      41       208      247
-Request credits      ``u_credit_station`` (4)         131, 193      106      273      166      334      122
-Releases             ``u_release_valid_station`` (4)  313, 168      95       157      96       177      419
-                     ``u_release_id_station`` (24)    344, 159
-Cache errors         ``u_error_station`` (4)          91, 197       199      367      260      428      121
-MBIST bus            ``u_mbist_control_station`` (3)  49, 136       209      376      165      333      21
-                     ``u_mbist_data_station`` (10)    54, 136
-MBIST fail flags     ``u_fail_station`` (28)          48, 138       206      373      167      335      52
-Reset                ``core_rst_n`` (1)               6, 11         375      543      315      483      149
+Request lanes        ``u_xbar`` lanes (272)           160, 199      84       251      144      312      168
+Responses            ``u_merge`` (1,492)              270, 159      32       200      36       203      256
+Request credits      ``u_credit_station`` (4)         154, 187      81       249      139      307      152
+Releases             ``u_release_valid_station`` (4)  306, 158      84       173      89       174      411
+                     ``u_release_id_station`` (24)    334, 160
+Cache errors         ``u_error_station`` (4)          109, 187      174      341      232      400      148
+MBIST bus            ``u_mbist_control_station`` (3)  52, 134       208      376      162      330      21
+                     ``u_mbist_data_station`` (10)    51, 135
+MBIST fail flags     ``u_fail_station`` (28)          48, 143       201      369      171      339      56
+Reset                ``core_rst_n`` (1)               4, 12         375      543      315      483      153
 ===================  ===============================  ============  =======  =======  =======  =======  ========
 
-Placement moved the merge and the release stations east into the spine, so
-the far banks' responses and releases run about 210 um and 180 um, not the
-330 um of the estimate. The request lanes to ``u_bank3`` run 313 um and take
-529 ps of their 600 in run S2. About 90 ps of that is the station's clock to
-output, and the rest is about 140 ps per 100 um of buffered wire, nearly
-three times the rate of the estimate. The longer runs, the reset over 543 um
-to ``u_bank1``, the cache errors over 428 um to ``u_bank3`` and the MBIST bus
-over 376 um to ``u_bank1``, keep their budgets at the banks (groups "others"
-and ``mbist_*`` below). The fabric's ends of these
-buses are not in the table.
+The centre is the mean of the registers' placed origins. Placement moved the
+merge and the release stations east into the spine, so the far banks'
+responses and releases run about 200 um and 175 um, not the 330 um of the
+estimate. The request lanes to ``u_bank3`` run 312 um, and their top side
+takes up to 501 ps of the 600 in run S4. In run S2, where they took 529 ps,
+about 90 ps of that was the station's clock to output and the rest about
+140 ps per 100 um of buffered wire, nearly three times the rate of the
+estimate. The longer runs, the reset over 543 um to ``u_bank1``, the cache
+errors over 400 um to ``u_bank3`` and the MBIST bus over 376 um to
+``u_bank1``, keep their budgets at the banks (groups "others" and
+``mbist_*`` below). The fabric's ends of these buses are not in the table.
 
 One set of bank budgets in four placements
 ------------------------------------------
@@ -202,99 +211,105 @@ never sees, and are good to about 20 ps at SS.
 Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  mbist SS  mbist SS  mbist FF  mbist FF  Late    Early
                                        setup    hold     setup    hold     setup     hold      setup     hold      margin  margin
 ===========  ======  =======  =======  =======  =======  =======  =======  ========  ========  ========  ========  ======  ======
-req0_*       in      600      u_bank0  +390.2   +201.8   +686.7   +97.0    +390.2    +201.8    +686.7    +97.0     +335.8  +50.5
-req0_*       in      600      u_bank1  +193.9   +346.3   +582.3   +182.5   +193.9    +346.3    +582.3    +182.5    +119.9  +128.2
-req0_*       in      600      u_bank2  +318.6   +267.6   +650.1   +132.7   +318.6    +267.6    +650.1    +132.7    +248.9  +85.7
-req0_*       in      600      u_bank3  +187.2   +373.7   +571.0   +199.1   +187.2    +373.7    +571.0    +199.1    +108.3  +150.2
-req1_*       in      600      u_bank0  +378.3   +151.8   +689.6   +65.5    +378.3    +151.8    +689.6    +65.5     +316.6  +48.3
-req1_*       in      600      u_bank1  +190.1   +346.9   +580.6   +172.9   +190.1    +346.9    +580.6    +172.9    +93.0   +141.9
-req1_*       in      600      u_bank2  +319.1   +225.7   +659.2   +105.1   +319.1    +225.7    +659.2    +105.1    +247.7  +80.2
-req1_*       in      600      u_bank3  +146.1   +353.3   +556.3   +179.4   +146.1    +353.3    +556.3    +179.4    +71.0   +144.7
-req_credit   out     600      u_bank0  +404.0   +346.9   +692.4   +166.6   +404.0    +346.9    +692.4    +166.6    +332.2  +130.8
-req_credit   out     600      u_bank1  +304.1   +427.0   +644.5   +211.5   +304.1    +427.0    +644.5    +211.5    +230.5  +174.9
-req_credit   out     600      u_bank2  +511.3   +271.1   +747.5   +130.5   +511.3    +271.1    +747.5    +130.5    +433.8  +95.0
-req_credit   out     600      u_bank3  +412.3   +331.3   +697.2   +160.4   +412.3    +331.3    +697.2    +160.4    +328.9  +126.4
-rsp_*        in/out  600      u_bank0  +114.3   +121.9   +517.4   +67.4    +114.3    +121.9    +517.4    +67.4     -14.7   +22.7
-rsp_*        in/out  600      u_bank1  +85.6    +218.0   +486.2   +115.7   +85.6     +218.0    +486.2    +115.7    -49.3   +81.4
-rsp_*        in/out  600      u_bank2  +195.2   +101.7   +563.4   +54.9    +195.2    +101.7    +563.4    +54.9     +56.6   +32.7
-rsp_*        in/out  600      u_bank3  +81.5    +227.1   +490.7   +119.6   +81.5     +227.1    +490.7    +119.6    -52.1   +86.6
-release_*    in/out  600      u_bank0  +420.2   +145.2   +690.2   +77.0    +420.2    +145.2    +690.2    +77.0     +310.3  +35.0
-release_*    in/out  600      u_bank1  +230.5   +120.5   +610.2   +75.5    +230.5    +120.5    +610.2    +75.5     +137.4  +26.0
-release_*    in/out  600      u_bank2  +316.3   +123.4   +639.7   +73.3    +316.3    +123.4    +639.7    +73.3     +191.7  +25.5
-release_*    in/out  600      u_bank3  +212.2   +172.1   +602.4   +99.6    +212.2    +172.1    +602.4    +99.6     +121.2  +50.9
-mbist_*      in/out  600      u_bank0  +334.2   +279.4   +649.6   +141.5   +334.2    +279.4    +649.6    +141.5    +210.9  +98.7
-mbist_*      in/out  600      u_bank1  +171.8   +389.5   +561.9   +190.2   +171.8    +389.5    +561.9    +190.2    +75.7   +164.9
-mbist_*      in/out  600      u_bank2  +328.3   +236.3   +652.8   +111.7   +328.3    +236.3    +652.8    +111.7    +216.5  +84.9
-mbist_*      in/out  600      u_bank3  +237.1   +399.3   +600.8   +205.4   +237.1    +399.3    +600.8    +205.4    +112.5  +173.4
-cache_req_*  in/out  400      u_bank0  +84.4    +86.0    +330.8   +28.4    +84.4     +86.0     +330.8    +28.4     -182.7  -15.1
-cache_req_*  in/out  400      u_bank1  +68.7    +81.5    +299.7   +31.2    +68.7     +81.5     +299.7    +31.2     -223.5  +5.7
-cache_req_*  in/out  400      u_bank2  +198.8   +93.7    +405.4   +38.5    +198.8    +93.7     +405.4    +38.5     -106.9  +0.1
-cache_req_*  in/out  400      u_bank3  +91.4    +78.2    +324.2   +29.9    +91.4     +78.2     +324.2    +29.9     -155.1  +5.1
-cache_rsp_*  in      400      u_bank0  +153.7   +38.8    +350.5   +11.2    +153.7    +38.8     +350.5    +11.2     -134.6  -15.1
-cache_rsp_*  in      400      u_bank1  +208.6   +11.4    +389.4   +2.6     +208.6    +11.4     +389.4    +2.6      -40.9   +5.5
-cache_rsp_*  in      400      u_bank2  +221.1   +36.1    +394.0   +13.6    +221.1    +36.1     +394.0    +13.6     -114.9  -0.1
-cache_rsp_*  in      400      u_bank3  +209.2   +10.8    +389.9   +2.0     +209.2    +10.8     +389.9    +2.0      -40.3   +5.1
-others       in/out  500/600  u_bank0  +346.0   +354.3   +647.0   +185.4   +346.0    +354.3    +647.0    +185.4    +254.7  +138.5
-others       in/out  500/600  u_bank1  +206.9   +473.0   +547.4   +254.1   +206.9    +473.0    +547.4    +254.1    +128.8  +204.7
-others       in/out  500/600  u_bank2  +361.2   +380.1   +639.3   +202.3   +361.2    +380.1    +639.3    +202.3    +277.2  +151.6
-others       in/out  500/600  u_bank3  +205.0   +435.9   +545.5   +232.7   +205.0    +435.9    +545.5    +232.7    +127.8  +184.4
+req0_*       in      600      u_bank0  +328.6   +230.9   +665.1   +102.4   +328.6    +230.9    +665.1    +102.4    +266.6  +56.3
+req0_*       in      600      u_bank1  +191.7   +366.2   +560.7   +189.6   +191.7    +366.2    +560.7    +189.6    +110.6  +132.2
+req0_*       in      600      u_bank2  +280.2   +235.3   +640.6   +113.1   +280.2    +235.3    +640.6    +113.1    +233.8  +49.0
+req0_*       in      600      u_bank3  +173.3   +401.8   +553.3   +210.5   +173.3    +401.8    +553.3    +210.5    +106.2  +147.3
+req1_*       in      600      u_bank0  +316.9   +222.6   +665.0   +100.7   +316.9    +222.6    +665.0    +100.7    +300.1  +41.4
+req1_*       in      600      u_bank1  +196.9   +388.7   +583.5   +196.9   +196.9    +388.7    +583.5    +196.9    +148.9  +132.2
+req1_*       in      600      u_bank2  +272.3   +204.1   +642.8   +101.1   +272.3    +204.1    +642.8    +101.1    +242.2  +41.0
+req1_*       in      600      u_bank3  +191.1   +397.7   +574.4   +205.9   +191.1    +397.7    +574.4    +205.9    +99.3   +142.9
+req_credit   out     600      u_bank0  +504.6   +257.5   +747.5   +117.4   +504.6    +257.5    +747.5    +117.4    +377.7  +104.3
+req_credit   out     600      u_bank1  +256.9   +481.3   +628.3   +234.3   +256.9    +481.3    +628.3    +234.3    +147.6  +215.3
+req_credit   out     600      u_bank2  +515.6   +274.3   +748.0   +130.9   +515.6    +274.3    +748.0    +130.9    +388.4  +118.1
+req_credit   out     600      u_bank3  +391.0   +363.0   +694.2   +171.2   +391.0    +363.0    +694.2    +171.2    +277.7  +152.9
+rsp_*        in/out  600      u_bank0  +162.1   +116.9   +556.0   +58.1    +162.1    +116.9    +556.0    +58.1     +33.5   +30.7
+rsp_*        in/out  600      u_bank1  +91.1    +215.5   +509.3   +108.4   +91.1     +215.5    +509.3    +108.4    -29.0   +86.4
+rsp_*        in/out  600      u_bank2  +204.3   +110.2   +574.1   +53.0    +204.3    +110.2    +574.1    +53.0     +103.2  +34.0
+rsp_*        in/out  600      u_bank3  +152.4   +227.3   +540.2   +118.7   +152.4    +227.3    +540.2    +118.7    +40.5   +96.1
+release_*    in/out  600      u_bank0  +449.0   +124.1   +704.6   +60.7    +449.0    +124.1    +704.6    +60.7     +322.7  +31.0
+release_*    in/out  600      u_bank1  +230.5   +135.3   +600.6   +62.4    +230.5    +135.3    +600.6    +62.4     +92.1   +28.0
+release_*    in/out  600      u_bank2  +350.4   +126.0   +664.0   +62.0    +350.4    +126.0    +664.0    +62.0     +246.5  +34.9
+release_*    in/out  600      u_bank3  +220.9   +170.8   +586.7   +84.1    +220.9    +170.8    +586.7    +84.1     +162.1  +52.7
+mbist_*      in/out  600      u_bank0  +362.0   +267.5   +664.9   +135.3   +362.0    +267.5    +664.9    +135.3    +251.7  +92.8
+mbist_*      in/out  600      u_bank1  +225.5   +420.9   +590.5   +223.1   +225.5    +420.9    +590.5    +223.1    +114.0  +154.8
+mbist_*      in/out  600      u_bank2  +365.5   +287.4   +667.5   +143.2   +365.5    +287.4    +667.5    +143.2    +254.8  +84.2
+mbist_*      in/out  600      u_bank3  +205.5   +414.8   +599.1   +217.4   +205.5    +414.8    +599.1    +217.4    +113.5  +150.2
+cache_req_*  in/out  440      u_bank0  +159.0   +107.2   +373.6   +45.5    +159.0    +107.2    +373.6    +45.5     -0.3    +4.5
+cache_req_*  in/out  440      u_bank1  +148.8   +100.1   +370.1   +49.6    +148.8    +100.1    +370.1    +49.6     -8.0    +11.7
+cache_req_*  in/out  440      u_bank2  +153.0   +87.5    +373.7   +41.3    +153.0    +87.5     +373.7    +41.3     +18.0   +8.2
+cache_req_*  in/out  440      u_bank3  +149.0   +99.8    +370.3   +60.6    +149.0    +99.8     +370.3    +60.6     -0.6    +11.5
+cache_rsp_*  in      440      u_bank0  +121.6   +73.2    +349.8   +28.9    +121.6    +73.2     +349.8    +28.9     +4.5    +4.2
+cache_rsp_*  in      440      u_bank1  +111.3   +84.1    +342.6   +36.7    +111.3    +84.1     +342.6    +36.7     -6.1    +11.4
+cache_rsp_*  in      440      u_bank2  +115.9   +78.8    +346.2   +32.5    +115.9    +78.8     +346.2    +32.5     -0.5    +7.8
+cache_rsp_*  in      440      u_bank3  +111.6   +84.0    +342.7   +36.6    +111.6    +84.0     +342.7    +36.6     -5.9    +11.2
+others       in/out  500/600  u_bank0  +266.1   +410.0   +590.1   +215.1   +266.1    +410.0    +590.1    +215.1    +188.5  +186.9
+others       in/out  500/600  u_bank1  +251.5   +477.4   +567.3   +247.1   +251.5    +477.4    +567.3    +247.1    +134.3  +219.1
+others       in/out  500/600  u_bank2  +215.0   +403.5   +561.7   +212.5   +215.0    +403.5    +561.7    +212.5    +141.3  +183.2
+others       in/out  500/600  u_bank3  +280.5   +465.1   +586.5   +237.8   +280.5    +465.1    +586.5    +237.8    +150.4  +202.0
 ===========  ======  =======  =======  =======  =======  =======  =======  ========  ========  ========  ========  ======  ======
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF
           pin      registers  pin      registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========
-riu_top            532.5               315.2                532.5                315.2
-u_bank0   341.6    559.9      208.4    334.2      341.6     559.9      208.4     334.2
-u_bank1   312.7    530.8      194.4    320.2      312.7     530.8      194.4     320.2
-u_bank2   325.5    543.6      199.0    324.7      325.5     543.6      199.0     324.7
-u_bank3   313.2    531.3      194.9    320.6      313.2     531.3      194.9     320.6
-u_fabric  353.9    528.6      218.4    321.3      353.9     528.6      218.4     321.3
-all                539.5               323.9                539.5                323.9
+riu_top            544.9               324.8                544.9                324.8
+u_bank0   374.1    569.3      228.6    342.3      374.1     569.3      228.6     342.3
+u_bank1   363.7    558.8      221.2    334.9      363.7     558.8      221.2     334.9
+u_bank2   368.6    563.7      225.2    338.8      368.6     563.7      225.2     338.8
+u_bank3   363.8    558.9      221.3    335.0      363.8     558.9      221.3     335.0
+u_fabric  381.7    559.6      233.5    339.5      381.7     559.6      233.5     339.5
+all                561.2               337.1                561.2                337.1
 ========  =======  =========  =======  =========  ========  =========  ========  =========
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S2 at commit 09defef. Slack,
+The tables are from the final layouts of run S4 at commit 21cfb9e. Slack,
 margins and clock arrivals are in ps. The group "others" holds ``rst_n``,
 ``bank_index``, ``cache_error`` and the scan and test ports, of which only
 ``rst_n`` and ``cache_error`` are timed in func and mbist. The clock table
 gives the arrival at each partition's clock pin and the mean arrival of each
 partition's registers, and "all" is the mean over every register of the
-unit. The func and mbist columns agree because the two modes have the same
-constraints at both levels.
+unit, spare flops included. The func and mbist columns agree because the two
+modes have the same constraints at both levels.
 
 What the tables show:
 
 * Flat timing closes at every port group of every copy. The worst setup is
-  +68.7 ps on ``cache_req_*`` of ``u_bank1`` at SS, and the worst hold +2.0 ps
-  on ``cache_rsp_*`` of ``u_bank3`` at FF.
+  +91.1 ps on ``rsp_*`` of ``u_bank1`` at SS, and the worst hold +28.9 ps on
+  ``cache_rsp_*`` of ``u_bank0`` at FF.
 * The spine groups keep their budgets in all four placements. The request
   lanes, the request credit, the releases, the MBIST bus and flags, the cache
-  error and the reset have late margins of at least +71.0 ps (``req1_*`` of ``u_bank3``) and
-  early margins of at least +25.5 ps (``release_*`` of ``u_bank2``).
-* The responses miss their late budget by 14.7 ps, 49.3 ps and 52.1 ps at
-  ``u_bank0``, ``u_bank1`` and ``u_bank3``. ``rsp_valid`` feeds the merge's
-  lane choice and credit counters in the same cycle, about 650 ps of the top's
-  logic after the bank's pin. The bank's own side of the output is about
-  160 ps, so the flat slack is still +81.5 ps or more.
-* The cache ports miss their late budget by 40 to 224 ps at every bank, and
-  their early budget by up to 15.1 ps at ``u_bank0`` and ``u_bank2``. The
-  budget is the chip's own 400 ps and leaves nothing for the top, but the top
-  of run S2 has hold and slew buffers between the die edge and the bank pins,
-  up to about 240 ps on ``cache_req_data``. The early misses are on
-  ``cache_req_credit`` and ``cache_rsp_*``, inputs of banks whose registers
-  are clocked after the top's mean, from which the chip's inputs count
-  (27.4 ps at ``u_bank0`` and 11.1 ps at ``u_bank2`` at SS). The bank's side
-  of a cache output is about 220 ps against the 570 ps that it keeps, and its
-  input hold pad covers the early misses, so the flat slack holds.
+  error and the reset have late margins of at least +92.1 ps and early
+  margins of at least +28.0 ps, both on ``release_*`` of ``u_bank1``.
+* The responses miss their late budget at ``u_bank1`` by 29.0 ps and keep it
+  at the other banks by +33.5 ps or more. ``rsp_valid`` feeds the merge's
+  lane choice and credit counters in the same cycle, and the worst path runs
+  through about 615 ps of the top's logic after the bank's pin, to
+  ``u_merge.lane_credits[6]``. The bank's own side of the output is about
+  180 ps, so the flat slack is still +91.1 ps or more.
+* The cache ports miss their late budget of 440 ps by 0.3 to 8.0 ps in six
+  of the eight groups, ``cache_req_*`` at ``u_bank0``, ``u_bank1`` and
+  ``u_bank3`` and ``cache_rsp_*`` at ``u_bank1``, ``u_bank2`` and
+  ``u_bank3``. Only ``cache_req_*`` of ``u_bank2`` (+18.0 ps) and
+  ``cache_rsp_*`` of ``u_bank0`` (+4.5 ps) keep it. Every early margin is
+  positive, +4.2 ps at least. The top's cells on these ports are now only the
+  port buffers, and a buffer with its stubs takes 23.8 ps at SS into
+  ``u_bank1`` (``cache1_rsp_data[73]``) and 28.1 ps out of it
+  (``cache1_req_id[1]``), within the 40 ps that the budget allows. The rest
+  of the top's side, up to about 20 ps, is the offset between the clock of
+  the register that the chip's delays count from and the clocks of the
+  bank's registers. The misses are smaller than the 20 ps to which the
+  margins are good, and the bank's own side keeps the flat slack at
+  +111.3 ps of setup and +28.9 ps of hold or more.
 
-One set of bank budgets therefore holds for the spine in all four
-placements. For the responses and the cache ports of run S2 it does not hold
-as written, and every copy closes on slack that the bank does not use. To
-make the cache budget hold, the top must keep its cells off the cache nets
-or the bank's cache budget must leave room for them. The responses need a
-higher bank budget or less logic behind ``rsp_valid`` in the merge.
+One set of bank budgets therefore holds for the spine in all four placements
+of run S4. It does not hold as written for the responses of ``u_bank1``, nor
+by a few ps for the cache ports of most copies, and those copies close on
+slack that the bank does not use. The responses need a higher bank budget or
+less logic behind ``rsp_valid`` in the merge. The cache budget would need
+about 10 ps more to hold as measured, or the banks' registers would have to
+be clocked closer to the register that the chip's delays count from.
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments

@@ -111,61 +111,65 @@ the prefix of the port name, worst of all copies) it gives the worst slack
 through the pins. The difference is flat minus views, so a positive figure
 means that the views are pessimistic. The table is written to
 ``build/views/view_vs_flat.rst``, and the figures below come from that target
-in the run recorded under ``runs/`` that built these views. All figures are
-in ps. The group *other* holds the remaining pins (reset, test, scan and the
-bank's ``bank_index`` and ``cache_error``), the clock aside.
+on the views of run S4 at commit 21cfb9e. All figures are in ps. The group
+*other* holds the remaining pins (reset, test, scan and the bank's
+``bank_index`` and ``cache_error``), the clock aside.
 
 ==========  ==========  ======  ===========  ==========  ==========  ==========  =========  ==========
 partition   group       corner  setup views  setup flat  difference  hold views  hold flat  difference
 ==========  ==========  ======  ===========  ==========  ==========  ==========  =========  ==========
-riu_bank    req0        SS      169.3        168.1       -1.3        201.9       203.6      +1.7
-riu_bank    req0        FF      565.9        564.5       -1.4        100.5       102.2      +1.6
-riu_bank    req1        SS      143.1        141.9       -1.3        155.9       157.6      +1.7
-riu_bank    req1        FF      562.1        560.7       -1.4        67.4        69.0       +1.6
-riu_bank    req_credit  SS      287.0        289.3       +2.3        285.9       284.6      -1.3
-riu_bank    req_credit  FF      637.7        639.5       +1.8        137.9       136.7      -1.2
-riu_bank    rsp         SS      66.4         68.8        +2.4        104.4       103.0      -1.4
-riu_bank    rsp         FF      480.0        482.0       +2.0        56.2        54.9       -1.3
-riu_bank    release     SS      197.7        196.4       -1.3        115.5       114.4      -1.2
-riu_bank    release     FF      599.6        598.2       -1.4        72.7        71.3       -1.3
-riu_bank    mbist       SS      161.4        161.5       +0.1        241.2       240.0      -1.3
-riu_bank    mbist       FF      562.3        561.2       -1.0        113.3       112.1      -1.2
-riu_bank    cache_req   SS      52.3         62.6        +10.3       82.1        80.4       -1.7
-riu_bank    cache_req   FF      292.3        315.0       +22.6       23.1        30.6       +7.5
-riu_bank    cache_rsp   SS      168.2        161.1       -7.1        6.5         11.1       +4.5
-riu_bank    cache_rsp   FF      371.1        359.2       -11.9       -3.4        1.3        +4.7
-riu_bank    other       SS      203.4        202.1       -1.3        357.4       359.1      +1.7
-riu_bank    other       FF      547.1        545.7       -1.4        186.3       187.9      +1.7
-riu_fabric  fab_in      SS      49.3         42.7        -6.6        84.4        90.4       +6.0
-riu_fabric  fab_in      FF      246.3        236.2       -10.2       16.0        21.8       +5.9
-riu_fabric  fab_out     SS      26.8         29.9        +3.1        56.8        62.9       +6.1
-riu_fabric  fab_out     FF      211.4        209.2       -2.2        14.6        20.4       +5.9
-riu_fabric  req0        SS      353.9        354.5       +0.7        127.7       127.3      -0.4
-riu_fabric  req0        FF      669.8        670.1       +0.3        59.8        59.6       -0.2
-riu_fabric  req1        SS      421.7        422.4       +0.7        156.8       156.6      -0.2
-riu_fabric  req1        FF      697.0        697.3       +0.3        74.7        74.5       -0.2
-riu_fabric  req_credit  SS      322.9        322.7       -0.1        242.6       242.8      +0.2
-riu_fabric  req_credit  FF      664.9        664.7       -0.1        97.8        97.9       +0.2
-riu_fabric  rsp0        SS      180.5        180.4       -0.1        403.7       403.9      +0.2
-riu_fabric  rsp0        FF      592.5        592.4       -0.1        193.2       193.4      +0.2
-riu_fabric  rsp1        SS      196.3        196.2       -0.1        425.0       425.2      +0.2
-riu_fabric  rsp1        FF      597.0        596.8       -0.1        195.6       195.8      +0.2
-riu_fabric  rsp_credit  SS      152.5        153.6       +1.1        373.7       373.3      -0.4
-riu_fabric  rsp_credit  FF      569.6        570.1       +0.5        169.2       169.0      -0.2
-riu_fabric  release     SS      153.9        153.8       -0.1        417.5       417.7      +0.2
-riu_fabric  release     FF      553.7        553.6       -0.1        216.3       216.4      +0.2
-riu_fabric  bank_error  SS      365.3        365.1       -0.1        204.8       204.9      +0.2
-riu_fabric  bank_error  FF      690.2        690.1       -0.1        87.3        87.5       +0.2
-riu_fabric  mbist       SS      532.3        532.2       -0.1        118.8       118.8      -0.0
-riu_fabric  mbist       FF      767.8        767.7       -0.1        48.7        48.6       -0.1
-riu_fabric  other       SS      440.7        440.6       -0.1        354.5       354.7      +0.2
-riu_fabric  other       FF      702.2        702.1       -0.1        172.8       173.0      +0.2
+riu_bank    req0        SS      171.0        170.1       -1.0        233.2       234.1      +0.8
+riu_bank    req0        FF      547.1        545.9       -1.2        102.4       103.9      +1.5
+riu_bank    req1        SS      193.8        192.8       -1.0        202.8       204.2      +1.3
+riu_bank    req1        FF      573.5        572.3       -1.2        98.5        100.0      +1.5
+riu_bank    req_credit  SS      226.7        228.7       +2.1        272.7       271.9      -0.8
+riu_bank    req_credit  FF      618.2        619.9       +1.7        125.4       124.5      -1.0
+riu_bank    rsp         SS      77.7         79.5        +1.8        116.3       115.2      -1.1
+riu_bank    rsp         FF      504.1        505.8       +1.7        56.7        55.5       -1.2
+riu_bank    release     SS      190.3        207.4       +17.2       122.8       121.9      -0.9
+riu_bank    release     FF      584.1        591.7       +7.6        59.3        58.3       -1.0
+riu_bank    mbist       SS      201.3        202.8       +1.6        272.4       271.5      -0.9
+riu_bank    mbist       FF      589.2        588.0       -1.2        137.8       136.8      -1.0
+riu_bank    cache_req   SS      158.7        152.5       -6.2        122.6       105.0      -17.6
+riu_bank    cache_req   FF      362.9        371.1       +8.2        47.3        45.4       -2.0
+riu_bank    cache_rsp   SS      129.2        108.7       -20.4       62.2        77.1       +14.9
+riu_bank    cache_rsp   FF      357.6        341.0       -16.6       23.7        33.4       +9.7
+riu_bank    other       SS      206.0        205.0       -1.0        419.0       418.0      -1.0
+riu_bank    other       FF      557.8        556.6       -1.2        220.1       219.0      -1.1
+riu_fabric  fab_in      SS      34.1         14.6        -19.5       93.7        107.8      +14.0
+riu_fabric  fab_in      FF      242.2        226.8       -15.4       26.1        35.4       +9.3
+riu_fabric  fab_out     SS      39.2         19.8        -19.4       33.4        47.4       +14.0
+riu_fabric  fab_out     FF      229.8        214.3       -15.5       1.7         11.0       +9.3
+riu_fabric  req0        SS      324.2        325.2       +0.9        139.9       139.6      -0.3
+riu_fabric  req0        FF      661.7        662.1       +0.4        65.4        65.2       -0.3
+riu_fabric  req1        SS      329.0        329.8       +0.8        184.4       184.2      -0.1
+riu_fabric  req1        FF      658.8        659.3       +0.5        90.9        90.8       -0.2
+riu_fabric  req_credit  SS      265.5        265.3       -0.2        320.9       321.2      +0.3
+riu_fabric  req_credit  FF      638.8        638.6       -0.2        139.4       139.7      +0.2
+riu_fabric  rsp0        SS      173.4        173.3       -0.2        374.5       374.8      +0.3
+riu_fabric  rsp0        FF      586.2        586.1       -0.2        164.2       164.4      +0.2
+riu_fabric  rsp1        SS      166.4        166.2       -0.2        427.1       427.4      +0.3
+riu_fabric  rsp1        FF      583.7        583.5       -0.2        193.1       193.3      +0.3
+riu_fabric  rsp_credit  SS      234.4        235.2       +0.8        275.6       275.4      -0.2
+riu_fabric  rsp_credit  FF      590.4        590.9       +0.5        136.7       136.6      -0.2
+riu_fabric  release     SS      154.3        154.1       -0.2        383.0       383.3      +0.3
+riu_fabric  release     FF      564.0        563.8       -0.2        194.5       194.8      +0.2
+riu_fabric  bank_error  SS      242.1        241.9       -0.2        274.0       274.3      +0.3
+riu_fabric  bank_error  FF      615.6        615.4       -0.2        122.9       123.1      +0.2
+riu_fabric  mbist       SS      495.6        495.4       -0.2        120.3       120.2      -0.1
+riu_fabric  mbist       FF      748.5        748.3       -0.2        54.7        54.6       -0.1
+riu_fabric  other       SS      226.4        226.2       -0.2        525.6       525.9      +0.3
+riu_fabric  other       FF      585.1        585.0       -0.2        267.4       267.6      +0.3
 ==========  ==========  ======  ===========  ==========  ==========  ==========  =========  ==========
 
-Most groups agree within 2.5 ps. The pins that face the top's ports differ
-more: the bank's cache ports by up to 22.6 ps and the fabric's link ports by
-up to 10.2 ps. The largest difference in the views' favour is 11.9 ps of setup
-on the bank's ``cache_rsp`` at FF, against a margin of 359.2 ps flat. On hold
-the views are pessimistic on these pins by 4.5 to 7.5 ps, apart from the
-bank's ``cache_req`` at SS (1.7 ps in their favour). The bank's ``cache_rsp``
-misses hold at FF by 3.4 ps on the views and meets it by 1.3 ps flat.
+Most groups agree within 2.1 ps. The pins that face the top's ports and the
+bank's releases differ more. The views are optimistic on setup by up to
+20.4 ps on the bank's ``cache_rsp`` at SS, where flat timing gives +108.7 ps,
+and by 19.4 ps to 19.5 ps on the fabric's link pins at SS, where it gives
++14.6 ps at worst.
+They are pessimistic on the setup of the bank's ``release`` pins at SS by
+17.2 ps. On hold the views are pessimistic by 9.3 ps to 14.9 ps on the
+fabric's link pins and the bank's ``cache_rsp``, and optimistic by 17.6 ps on
+the bank's ``cache_req`` at SS (+105.0 ps flat). No group is negative on
+either side. The tightest are the fabric's ``fab_in`` with +14.6 ps of setup
+flat at SS and its ``fab_out`` with +1.7 ps of hold on the views at FF.

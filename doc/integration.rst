@@ -6,16 +6,18 @@ router of the scale-out fabric, its north and south edges face the four cache
 slices of the group, and its east edge faces the HBM controller and has no
 pins. These notes list what the chip must provide and what it must not do.
 The ports and their protocols are given in the Interface document. Figures
-measured on the layout name their run, and most are from run S2 at commit
-09defef, the last clean build of every level.
+measured on the layout name their run. Most are from run S4 at commit
+21cfb9e, and the few that could not be measured again keep the label of run S2
+at commit 09defef.
 
 Outline
 -------
 
 The unit is one hard block of 504.576 x 315.360 um (159,123 um\ :sup:`2`),
-with its origin at the south-west corner of the die. Its core stands 4.32 um
-inside the die edge, and the partitions stand inside the core. The floorplan
-report of run S2 places them as follows:
+with its origin at the south-west corner of the die. Its core stands 0.54 um
+inside the north, south and west edges of the die and 4.32 um inside the east
+edge, and the partitions stand inside the core. The floorplan report of run S4
+places them as follows:
 
 ============  =================  =================  ===========
 Region        x (um)             y (um)             Orientation
@@ -24,13 +26,18 @@ Region        x (um)             y (um)             Orientation
 ``u_bank1``   341.280 - 500.256  187.920 - 311.040  R0
 ``u_bank2``   173.664 - 332.640  4.320 - 127.440    MX
 ``u_bank3``   341.280 - 500.256  4.320 - 127.440    MX
-``u_fabric``  4.320 - 35.316     64.704 - 310.944   R0
+``u_fabric``  4.752 - 35.748     64.704 - 310.944   R0
 Spine         173.664 - 500.256  127.440 - 187.920
 ============  =================  =================  ===========
 
-The top logic column between the fabric strip and the west banks is
-138.35 um wide, the channel between the two banks of a row is 8.64 um, and
-the corridor under the fabric strip is 17.28 um tall.
+Every port except ``clk`` has a ``BUFx3_ASAP7_75t_L`` buffer at a fixed place
+in a port strip between the die edge and the partition that it serves, 2,060
+buffers in all. The strips are 4.32 um deep on the north and south edges, with
+five rows of buffers over the banks, and 4.75 um deep on the west edge beside
+the fabric partition. The top logic column between the fabric strip and the
+west banks is 137.92 um wide, the channel between the two banks of a row is
+8.64 um, and the corridor for the clock, reset and test pins at the south end
+of the west edge is 17.28 um tall.
 
 Pins and edges
 --------------
@@ -46,11 +53,13 @@ South     ``cache2_*`` then ``cache3_*``, from west to east
 East      None
 ========  ===================================================================
 
-The top's final DEF of run S2 places the 2,063 pins as below, 2,061 signal
+The top's final DEF of run S4 places the 2,063 pins as below, 2,061 signal
 pins on the die edge and the two supply pins on M9 inside the outline (see
 "Power and IR drop"). The spans are those of the pin centres. West edge pins
-on M4 are 0.084 x 0.024 um, on M6 0.069 x 0.032 um, and north and south pins
-on M5 are 0.024 x 0.084 um.
+on M4 are 0.084 x 0.024 um, ``scan_out`` on M6 is 0.069 x 0.032 um and the
+link pins on M6 are 0.070 x 0.032 um. North and south pins on M5 are
+0.024 x 0.084 um. A cache or link pin takes the layer, track and size of the
+partition pin that its buffer drives or is driven by.
 
 =====  ==============================================  =====  =====  ===================  ========
 Edge   Ports                                           Pins   Layer  Span (um)            Pitch
@@ -60,23 +69,24 @@ West   ``test_mode``, ``scan_en``, ``rst_n``,          7      M4     y 9.420 - 9
        ``clk``, ``bist_start``, ``bist_fail``,
        ``bist_done``, from south to north
 West   ``scan_in[119:0]``                              120    M4     y 10.092 - 21.516    0.096 um
-West   ``fab_out_flit``                                256    M6     y 102.800 - 135.440  0.128 um
-West   ``fab_out_credit``, ``fab_out_ready``,          3      M4     y 126.732 - 132.300
-       ``fab_out_valid``
+West   ``fab_out_flit``                                256    M6     y 103.120 - 135.760  0.128 um
+West   ``fab_out_credit``, ``fab_out_valid``,          3      M4     y 130.092 - 133.644
+       ``fab_out_ready``, from south to north
 West   ``fab_in_ready``, ``fab_in_valid``              2      M4     y 192.780 - 192.876
-West   ``fab_in_credit``, ``fab_in_flit``              257    M6     y 192.784 - 256.528  0.128 um
-North  ``cache0_req_*``                                185    M5     x 251.628 - 269.292  0.096 um
-North  ``cache0_rsp_*``                                139    M5     x 269.388 - 282.636  0.096 um
-North  ``cache1_req_*``                                185    M5     x 419.244 - 436.908  0.096 um
-North  ``cache1_rsp_*``                                139    M5     x 437.004 - 450.252  0.096 um
-South  ``cache2_req_*``                                185    M5     x 251.628 - 269.292  0.096 um
-South  ``cache2_rsp_*``                                139    M5     x 269.388 - 282.636  0.096 um
-South  ``cache3_req_*``                                185    M5     x 419.244 - 436.908  0.096 um
-South  ``cache3_rsp_*``                                139    M5     x 437.004 - 450.252  0.096 um
+West   ``fab_in_credit``                               1      M6     y 192.848
+West   ``fab_in_flit``                                 256    M6     y 225.232 - 257.872  0.128 um
+North  ``cache0_req_*``                                185    M5     x 252.588 - 270.252  0.096 um
+North  ``cache0_rsp_*``                                139    M5     x 270.348 - 283.596  0.096 um
+North  ``cache1_req_*``                                185    M5     x 420.204 - 437.868  0.096 um
+North  ``cache1_rsp_*``                                139    M5     x 437.964 - 451.212  0.096 um
+South  ``cache2_req_*``                                185    M5     x 252.588 - 270.252  0.096 um
+South  ``cache2_rsp_*``                                139    M5     x 270.348 - 283.596  0.096 um
+South  ``cache3_req_*``                                185    M5     x 420.204 - 437.868  0.096 um
+South  ``cache3_rsp_*``                                139    M5     x 437.964 - 451.212  0.096 um
 East   none
 =====  ==============================================  =====  =====  ===================  ========
 
-Each cache port stands over its own bank, from 78 to 109 um east of the
+Each cache port stands over its own bank, from 79 to 110 um east of the
 bank's west edge, with the request pins west of the response pins.
 
 Clock
@@ -88,28 +98,30 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S2, with a ``BUFx4_ASAP7_75t_R``
+Flat timing of the final layouts of run S4, with a ``BUFx4_ASAP7_75t_R``
 driving ``clk``, gives:
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all 30,119 registers          539.5 ps  323.9 ps
-The top's own 1,959 registers                  532.5 ps  315.2 ps
-``u_bank0`` clock pin                          341.6 ps  208.4 ps
-``u_bank1`` clock pin                          312.7 ps  194.4 ps
-``u_bank2`` clock pin                          325.5 ps  199.0 ps
-``u_bank3`` clock pin                          313.2 ps  194.9 ps
-``u_fabric`` clock pin                         353.9 ps  218.4 ps
+Insertion delay, all 30,205 registers          561.2 ps  337.1 ps
+The top's own 1,895 registers                  544.9 ps  324.8 ps
+``u_bank0`` clock pin                          374.1 ps  228.6 ps
+``u_bank1`` clock pin                          363.7 ps  221.2 ps
+``u_bank2`` clock pin                          368.6 ps  225.2 ps
+``u_bank3`` clock pin                          363.8 ps  221.3 ps
+``u_fabric`` clock pin                         381.7 ps  233.5 ps
 =============================================  ========  ========
 
-From its clock pin a bank takes 216.6 ps at SS and 128.5 ps at FF to the mean
-of its registers, and the fabric partition 171.9 ps and 102.0 ps, as the
-Partition budgets document gives them. The registers of every partition land
-within 11.1 ps of the top's mean at SS, except those of ``u_bank0`` at
-27.4 ps. The figures are the same in func and mbist. At TT the sign-off
-command gives 393.9 ps for the top's own registers, and flat timing at TT was
-not run.
+The register counts include the 166 spare flops, which hang on the clock tree
+but are in no scan chain. From its clock pin a bank takes 193.3 ps at SS and
+115.9 ps at FF to the mean of its registers, and the fabric partition
+174.6 ps and 105.1 ps, as the Partition budgets document gives them. Flat
+timing agrees with these to within 3.3 ps. The registers of every partition
+land after the top's mean, by 13.9 ps (``u_bank1``) to 24.4 ps (``u_bank0``)
+at SS and by 10.1 ps to 17.5 ps at FF. The figures are the same in func and
+mbist. At TT the sign-off command of run S2 gave 393.9 ps for the top's own
+registers, and flat timing at TT was not run.
 
 Reset of the cache group
 ------------------------
@@ -147,11 +159,14 @@ Reset, scan, test and BIST ports    500 ps       500 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (532.5 ps at SS and 315.2 ps at FF, see
-"Clock"), and the minimum of each is 0. The unit is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
-4.0 fF on every output. Flat timing of the final layouts of run S2 with these
-budgets passes in every mode at SS and FF, with +29.1 ps of setup and +2.0 ps
-of hold at worst.
+mean of the top's own registers (544.9 ps at SS and 324.8 ps at FF, see
+"Clock"), and the minimum of each is 0. The unit is timed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
+timing of the final layouts of run S4 with these budgets passes in every mode
+at SS and FF, with +13.3 ps of setup and +7.9 ps of hold at worst. The worst
+setup path runs from ``fab_in_flit[32]`` through its port buffer into the
+fabric's ingress register, and the worst hold path lies inside the fabric
+partition at FF.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -229,9 +244,8 @@ Bank 0         ``[23:0]``         24      260 or 261  19 (chains 5 to 23)
 Bank 1         ``[47:24]``        24      260 or 261  19 (chains 5 to 23)
 Bank 2         ``[71:48]``        24      260 or 261  19 (chains 5 to 23)
 Bank 3         ``[95:72]``        24      260 or 261  19 (chains 5 to 23)
-Fabric         ``[111:96]``       16      195 or 196  12 (all but 8, 9, 10
-                                                      and 15)
-Top            ``[119:112]``      8       244 or 245  7 (all but 6)
+Fabric         ``[111:96]``       16      194 or 195  12 (chains 4 to 15)
+Top            ``[119:112]``      8       235 or 236  1 (chain 6)
 =============  =================  ======  ==========  =====================
 
 Bank b uses ``scan_in[b*24 +: 24]`` and the same bits of ``scan_out``. The
@@ -247,9 +261,9 @@ and is written from the stitched netlists.
 
 In shift every port has 5 ns of input and output delay, half the period, with
 a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
-corridor, bit 0 at the south end. In run S2 a shift through every chain of
-the final netlists passes in simulation, and flat timing in shift passes with
-+3,922.5 ps of setup and +2.0 ps of hold at worst.
+corridor, bit 0 at the south end. Flat timing in shift of run S4 passes with
++3,923.2 ps of setup and +7.9 ps of hold at worst. In run S2 a shift through
+every chain of the final netlists passed in simulation.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -316,7 +330,8 @@ the synthesized netlists, before the spares exist, and the scan chain
 lengths, the SLVT share and the floorplan check leave them out by name. They
 are counted in the utilization and area figures of placement and the later
 stages, where they add at most 0.2 points at each level. The spare cells
-came after run S2, so its figures do not include them.
+came after run S2, so the figures of run S4 include them and those of run S2
+do not.
 
 Power and IR drop
 -----------------
@@ -384,15 +399,16 @@ them, including the power vias from M8 down to the partition pins. The chip
 must place the unit so that this grid matches its own buses, which means an
 x offset that is a multiple of 0.192 um from the chip's reserved grid.
 
-The top's DEF of run S2 keeps two M7 track patterns of 2,628 tracks each,
+The top's DEF of run S4 keeps two M7 track patterns of 2,628 tracks each,
 from x = 0.080 um and x = 0.144 um at a 0.192 um step, so the reserved tracks
-are the 2,628 at x = 0.016 + 0.192 n um for n = 0 to 2,627. In its routed DEF
-we counted 1,835 M7 signal segments, 3,601 signal vias from M6 to M7, 1,290
-M7 supply straps, 88,302 supply vias from M6 to M7 and 35,837 from M7 to M8,
-and none of them lies on a reserved track.
+are the 2,628 at x = 0.016 + 0.192 n um for n = 0 to 2,627. In its final DEF
+we counted 1,151 M7 signal segments, 2,256 signal vias from M6 to M7, 1,300
+M7 supply straps, 91,365 supply vias from M6 to M7 and 37,700 from M7 to M8.
+None of their M7 shapes comes within 0.016 um of a reserved track's centre
+line, so a wire of the least width on a reserved track touches none of them.
 
 Apart from those tracks the chip must keep out of the whole outline on every
-layer, M1 to M9. Inside the unit the top keeps four soft placement blockages,
+layer, M1 to M9. Inside the unit the top keeps seven soft placement blockages,
 which concern only its own cells:
 
 ==============================================  ===========================  ===========================
@@ -402,19 +418,23 @@ Channel between ``u_bank2`` and ``u_bank3``     332.640 - 341.280            4.3
 Channel between ``u_bank0`` and ``u_bank1``     332.640 - 341.280            187.920 - 311.040
 Pin band along the south banks' spine edge      173.664 - 500.256            127.440 - 131.760
 Pin band along the north banks' spine edge      173.664 - 500.256            183.600 - 187.920
+Port strip south of the south banks             173.664 - 500.256            0.540 - 4.320
+Port strip north of the north banks             173.664 - 500.256            311.040 - 314.820
+Port strip west of the fabric partition         0.540 - 4.752                64.704 - 310.944
 ==============================================  ===========================  ===========================
 
 Not checked
 -----------
 
-The following were not checked, or were checked and failed, for run S2:
+The following were not checked, or were checked and failed:
 
-* The top is not signed off. Its sign-off fails on static IR drop (above),
-  on DRC in sampled windows (M4 width over the fabric strip, V7 enclosure on
-  the M7 supply straps over ``u_bank1``), on 1,540 top ports that reach
-  partition pins with no buffer, on hold at FF through the partitions' views
-  (-5.0 ps on ``cache3_rsp_data[65]``, +2.0 ps in flat timing) and on 64
-  untimed status bits in the merge.
+* The top was not signed off in run S2. Its sign-off failed on static IR
+  drop and on DRC in sampled windows (M4 width over the fabric strip, V7
+  enclosure on the M7 supply straps over ``u_bank1``). The other misses of
+  run S2 are gone from the layout of run S4. Every top port but ``clk`` now
+  has its own buffer, the bank's response has no status bits left to go
+  untimed, and hold at FF is +1.7 ps at worst with the partitions timed by
+  their views (Hand-off views document) and +7.9 ps in flat timing.
 * No IR-drop run used the chip's bumps or package. The feed model is the
   top's own M9 pins held ideal, the SRAM current is not placed at the macro
   rows, and no electromigration limit was checked.
@@ -425,8 +445,9 @@ The following were not checked, or were checked and failed, for run S2:
   unit's mean clock arrival. The partners' own paths, the chip's clock
   source and its skew to the unit were not modelled.
 * The budgets of the fabric partition were not measured against the top's
-  side in flat timing. The bank's are, in the Partition budgets document,
-  where the cache ports and the responses take more than their budgets.
+  side in flat timing. The bank's are, in the Partition budgets document.
+  In run S4 the responses of ``u_bank1`` take 29.0 ps more than their
+  budget, and six of the eight cache port groups take up to 8.0 ps more.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
 * Scan is checked by a shift through every chain in simulation. No test
