@@ -48,13 +48,19 @@ def main():
     lefdef.produce_cell_outlines = True
     lefdef.produce_placement_blockages = True
 
-    view = lay.LayoutView()
+    view = lay.LayoutView(True)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.load_layout(args.def_file, options, True)
     view.clear_layers()
     layout = view.active_cellview().layout()
+
+    # Fill, decap and tap cells cover every free site after routing and would hide the logic.
+    top = layout.top_cell()
+    fill = [inst for inst in top.each_inst() if inst.cell.name.startswith(("FILLER", "DECAP", "TAPCELL"))]
+    for inst in fill:
+        inst.delete()
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
         if name in STYLE:
@@ -68,7 +74,7 @@ def main():
     view.max_hier()
     view.zoom_fit()
 
-    box = layout.top_cell().dbbox()
+    box = top.dbbox()
     height = max(1, int(args.width * box.height() / box.width()))
     view.save_image(args.png_file, args.width, height)
     print(f"layout_picture: {args.png_file} ({args.width} x {height})")
