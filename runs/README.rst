@@ -142,3 +142,69 @@ placement report gives it, macros excluded for the partitions and partitions inc
      - 0
      -
      - `Clean build and sign-off <s2_clean_build_signoff.rst>`_
+   * - S3
+     - 95afdf9 (sign-off at 4f8a76b)
+     - riu_top
+     - sign-off stopped in DRC; IR passed
+     - +28.4
+     - 0
+     - +34.3 SS, +1.7 FF
+     - 0 physical (2 derated)
+     - 
+     - 87672
+     - `Closure of the top <s3_s5_closure.rst>`_
+   * - S4
+     - 21cfb9e
+     - riu_fabric
+     - sign-off, FAIL on ir (0.413%)
+     - +23.2
+     - 0
+     - +34.2 SS, +8.4 FF
+     - 0 physical (4 derated)
+     - 0
+     - 3837
+     - `Closure of the top <s3_s5_closure.rst>`_
+   * - S4
+     - 21cfb9e
+     - riu_top
+     - sign-off, FAIL on levels only
+     - +28.4
+     - 0
+     - +34.3 SS, +1.7 FF
+     - 0 physical (2 derated)
+     - 0
+     - 87672
+     - `Closure of the top <s3_s5_closure.rst>`_
+   * - S5
+     - 362b6ef
+     - riu_bank
+     - sign-off, SIGNOFF PASS
+     - +9.3
+     - 0
+     - +32.4 SS, +10.8 FF
+     - 0 physical (3 derated)
+     - 0
+     - 10555
+     - `Closure of the top <s3_s5_closure.rst>`_
+   * - S5
+     - 362b6ef
+     - riu_fabric
+     - sign-off, SIGNOFF PASS
+     - +23.2
+     - 0
+     - +34.2 SS, +8.4 FF
+     - 0 physical (4 derated)
+     - 0
+     - 3837
+     - `Closure of the top <s3_s5_closure.rst>`_
+   * - S5
+     - 362b6ef
+     - riu_top
+     - sign-off, TOP_VERDICT_ROW
+     - +28.4
+     - 0
+     - +34.3 SS, +1.7 FF
+     - 0 physical (2 derated)
+     - TOP_DRC_ROW
+     - 87672
+     - `Closure of the top <s3_s5_closure.rst>`_
