@@ -389,7 +389,10 @@ Floorplan
 The outlines below are measured in the placement run of the trial netlist
 (runs/ table, run P2), at the SS corner with ideal clocks and placement
 parasitics. The die is 504.58 x 315.36 um, 1.6:1, and every partition stands
-4.32 um inside the die edge.
+4.32 um inside the die edge. Since run S5 the north, south and west strips
+between the die edge and the partitions hold the top's port buffers: the core
+reaches 0.54 um from the die on those edges, and every top port but ``clk``
+meets one fixed buffer there, in line with its port and its partition pin.
 
 ::
 
@@ -522,19 +525,25 @@ pins on M6. The top has the same grid below M7 in its own regions (the top
 logic column, the corridor, the spine and the channels). Its M7 straps are of
 the least width and stand in pairs, one rail on each of two neighbouring
 tracks, every twelve tracks, and only on tracks that the top may use, so
-neither rail nor via touches a reserved track. The partitions' M6 supply pins
-join the M7 straps that cross them. M8 and M9 straps of 1.2 um at a 10.8 um
-pitch cover the whole outline, widened to 2.0 um over the partitions, which
-hold every macro.
+neither rail nor via touches a reserved track. The M7 straps, and the M8 and
+M9 straps of 1.2 um at a 10.8 um pitch, cover the whole outline, partitions
+included, as one grid, and every M9 strap is a supply pin. The partitions' M6
+supply pins have V6 cuts to every M7 strap that crosses them. A wider M7
+strap across the two free tracks of a triple was rejected: the technology's
+width table allows no M7 width between 0.032 and 0.160 um, and above 0.033 um
+it asks 0.072 um of spacing, which a bus on the reserved track would not
+have.
 
 The static IR-drop limit of 2% per rail is shared, with 1.6% for the top and
 0.4% for each partition. Most of the drop is in the top's M8 and M9, because the
 macro power is dense. A bank's macro row draws 18 mW (four 4 mW and one 2 mW
 macro, active every cycle) in about 76 x 84 um, which is 2.8 W/mm\ :sup:`2`
-before any logic power. The top's drop is analysed with pad-sized feed points
-on M9 at a 50 um pitch for each rail, standing for the chip's bumps, and with
-the partitions' load: their SRAM power at the macro rows and their logic
-power. The Integration notes state both assumptions for the chip.
+before any logic power. Each partition's own analysis places that power at
+its macro rows. The top's analysis feeds each rail along all of its M9
+straps and draws each partition's power from its supply pins, and gives
+0.83% on VDD and 0.75% on VSS in run S5, against 0.23% in the bank and 0.35%
+in the fabric. The Integration notes state the feed that the chip must
+provide.
 
 Sizes and margins
 -----------------
