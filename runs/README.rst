@@ -200,11 +200,11 @@ placement report gives it, macros excluded for the partitions and partitions inc
    * - S5
      - 362b6ef
      - riu_top
-     - sign-off, TOP_VERDICT_ROW
+     - sign-off, SIGNOFF PASS
      - +28.4
      - 0
      - +34.3 SS, +1.7 FF
      - 0 physical (2 derated)
-     - TOP_DRC_ROW
+     - 0
      - 87672
      - `Closure of the top <s3_s5_closure.rst>`_

@@ -75,11 +75,45 @@ Figures
      - +28.4
      - +1.7
      - 0
-     - TOP_VERDICT
+     - SIGNOFF PASS
 
 Sign-off figures of S5 (``runs/signoff.csv`` holds them all):
 
-TOP_FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS (ps)
+     - hold FF (ps)
+     - IR VDD / VSS
+     - DRC beyond stock
+     - power (mW)
+   * - riu_bank
+     - +14.3 (``bank_index[1]``)
+     - +10.2
+     - 0.23% / 0.21%
+     - 0
+     - 37.3
+   * - riu_fabric
+     - +21.1 (``fab_in_flit[32]``)
+     - +7.9
+     - 0.34% / 0.35%
+     - 0
+     - 62.7
+   * - riu_top
+     - +36.8 (``fab_in_flit[32]`` into the fabric)
+     - +1.5 (``fab_out_ready`` into the fabric)
+     - 0.83% / 0.75%
+     - 0
+     - 214.5
+
+From the top's report: ``SIGNOFF PASS riu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record``; ``electrical port_buffers 0 ports meet logic with no buffer or pad between``;
+``ir drop/VDD 0.832 % (at most 1.6), 5.82 mV at u_bank3 (420.768, 66.152)``; ``goals die_area_um2
+1.5912e+05 (at most 1.592e+05)``. The DRC deck ran on 327 of the top's 1,632 windows, as it samples a
+die of this size, and found no marker beyond the rules that stock blocks break. The project's own
+checks passed: IR split 1.17% worst rail, SRAM slack +105.8 ps (bank) and +121.8 ps (fabric), flat
+timing +13.3 ps setup and +7.9 ps hold, and the scan shift through all 120 chains.
 
 What S3 and S4 showed on the way:
 

@@ -10,24 +10,24 @@ scan: a top level `riu_top` with one fabric partition `riu_fabric` and four copi
 
 ![Top level after routing, run S5](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S5 (commit S5_COMMIT): the fabric strip at the west edge with the
+The picture is the routed top of run S5 (commit 362b6ef): the fabric strip at the west edge with the
 corridor for the clock, reset and test pins below it, the top logic column, the spine between the north
 banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
 generated.
 
-**Status: STATUS_LINE**
+**Status: signed off.** A clean checkout of commit 362b6ef built with `make -j2 signoff` (run S5) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`, and the project's own checks and the scan shift simulation pass. `signoff/pending` is empty.
 
 ## Targets
 
-Figures from run S5, a clean checkout of commit S5_COMMIT built with
+Figures from run S5, a clean checkout of commit 362b6ef built with
 `make -j2 signoff SIGNOFF_ARGS=--record`, unless named otherwise. Slack figures that touch an SRAM rest on
 the kit's single-corner SRAM views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +14.3 ps, fabric +21.1 ps, top TOP_SETUP | S5 sign-off `slack` | met |
-| hold | 8 ps uncertainty | sign-off at FF: bank +10.2 ps, fabric +7.9 ps, top TOP_HOLD | S5 sign-off `slack` | met |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +14.3 ps, fabric +21.1 ps, top +36.8 ps | S5 sign-off `slack` | met |
+| hold | 8 ps uncertainty | sign-off at FF: bank +10.2 ps, fabric +7.9 ps, top +1.5 ps (`fab_out_ready` into the fabric, the margin left) | S5 sign-off `slack` | met |
 | throughput | 2 increments per cycle | 2000 per 1000 cycles | bench `test=workload` | met |
 | poll that hits | at most 14 cycles | 11 | bench `test=latency` | met |
 | MBIST run | at most 20,000 cycles | 5,153 | bench `test=mbist` | met |
@@ -38,11 +38,11 @@ the kit's single-corner SRAM views and are estimates.
 | die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S5 sign-off `goals` | met |
 | channels between partitions | at most 12 um | 8.64 um | S5 floorplan check | met |
 | every third M7 track free | | no M7 wire, via or strap within 0.016 um of a reserved track | S4 routed DEF (same top DEF as S5) | met |
-| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains; shift through every chain | S5 `make scan-shift` | SCAN_STATE |
+| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains; shift through every chain | S5 `make scan-shift` | met |
 | static IR drop, partitions | 0.4% per rail | bank 0.23%, fabric 0.35% | S5 sign-off `ir` | met |
-| static IR drop, top | 1.6% per rail | TOP_IR | S5 sign-off `ir` | met |
-| IR split between levels | 2% in all | CHECK_IRSPLIT | S5 `make check-ir-split` | met |
-| SRAM path slack in func | at least 25 ps at SS | CHECK_SRAM | S5 `make check-sram-slack` | met |
+| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.75% VSS | S5 sign-off `ir` | met |
+| IR split between levels | 2% in all | worst rail 1.17% (top 0.83% plus fabric 0.35%) | S5 `make check-ir-split` | met |
+| SRAM path slack in func | at least 25 ps at SS | bank +105.8 ps, fabric +121.8 ps | S5 `make check-sram-slack` | met |
 | flat timing across levels | extracted parasitics, every mode at SS and FF | setup +13.3 ps, hold +7.9 ps worst | S4 `make check-flat-timing` (same netlists as S5) | met |
 | one set of bank budgets in four placements | | spine groups hold in all four; responses of `u_bank1` miss their budget by 29.0 ps and six cache groups by 0.3 to 8.0 ps, with positive flat slack | S4 `make budgets-table`, `doc/budgets.rst` | listed |
 | cells | about 124,000 | about 110,800 (bank 24,284, fabric 9,129, top 4,496, spares not counted) | S5 synthesis | recorded |
@@ -53,11 +53,11 @@ the kit's single-corner SRAM views and are estimates.
 |---|---|
 | riu_bank | SIGNOFF PASS |
 | riu_fabric | SIGNOFF PASS |
-| riu_top | TOP_VERDICT |
+| riu_top | SIGNOFF PASS |
 
 The causes and fixes since run S2 are in [runs/s3_s5_closure.rst](runs/s3_s5_closure.rst); the recorded
 figures are in `runs/signoff.csv`. The project's own checks of S5 (`make checks`, `make scan-shift`):
-CHECKS_LINE
+four-state, SRAM slack, flat timing (setup +13.3 ps, hold +7.9 ps; the flat session leaves 1,096 drivers without parasitics and says so), IR split, SLVT share and connection maps pass, and the scan shift through all 120 chains of the stitched netlists passes (33,681 bits).
 
 ## Release 1.0
 
