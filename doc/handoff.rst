@@ -43,8 +43,9 @@ SDC        ``L_func.sdc``,        The constraint files that the sign-off configu
 The views of release 1.0 were built by ``make views`` in run S5, on the
 layouts of commit 362b6ef that sign-off passed at every level: 13 files a
 level, 39 in all, among them GDS files of 52.6 MB (bank), 21.9 MB (fabric)
-and 141.0 MB (top). The netlists, SPEF and top DEF of run S5 are those of run
-S4, byte for byte, so the tables below from run S4 hold for them.
+and 141.0 MB (top). The netlists and the top's DEF of run S5 are those of run S4
+byte for byte, and their SPEF too but for one value of the fabric's in its
+last digit, so the tables below from run S4 hold for them.
 
 Building
 --------
