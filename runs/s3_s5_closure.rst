@@ -39,6 +39,10 @@ drawn per rail in ``doc/pictures/riu_top_ir_VDD.png`` and ``riu_top_ir_VSS.png``
   555 buffers on the cache nets and setup fell from +16.5 ps to -78.7 ps. With the margin at 60 ps and
   the port buffers, the top's global route is at +13.1 ps setup, above the flow's floor of -50 ps, which
   is the default again.
+- **Spare cells.** Each level has groups of 14 spare cells (three inverters, two NAND2, two NOR2, two
+  AO22 as muxes, two buffers, two scan flops and a tie cell), named ``spare_<group>_<cell>``: 252 cells
+  in 18 groups in the bank, 98 in 7 in the fabric, 56 in 4 in the top's column and corridor, 1.04%,
+  1.07% and 1.25% of the synthesized cells (``3_spares.rpt`` of S5). Sign-off raised no item on them.
 - **Untimed status bits.** The bank's response no longer carries a status field (the first RTL change
   after the freeze); the fabric supplies OK.
 
@@ -114,6 +118,33 @@ faults, record``; ``electrical port_buffers 0 ports meet logic with no buffer or
 die of this size, and found no marker beyond the rules that stock blocks break. The project's own
 checks passed: IR split 1.17% worst rail, SRAM slack +105.8 ps (bank) and +121.8 ps (fabric), flat
 timing +13.3 ps setup and +7.9 ps hold, and the scan shift through all 120 chains.
+
+Port stubs
+----------
+
+Wire lengths in um from the top's global route on the trial build of the port buffers (the same
+floorplan as S5), per port group. The router adds about one 0.57 um gcell to each wire. Where hold
+repair put delay cells between a partition pin and its port buffer, the buffer-to-pin figure covers the
+whole run.
+
+==================  =====  ====================  ====  ====================  ====
+group               ports  port to buffer worst  mean  buffer to pin worst   mean
+==================  =====  ====================  ====  ====================  ====
+cache0 req          185    3.50                  2.03  7.56                  4.22
+cache0 rsp          139    3.50                  2.01  7.98                  4.24
+cache1 req          185    3.50                  2.02  23.10                 8.45
+cache1 rsp          139    3.50                  2.02  7.98                  4.20
+cache2 req          185    3.99                  1.88  23.37                 7.95
+cache2 rsp          139    3.42                  1.85  5.70                  4.30
+cache3 req          185    3.99                  1.88  21.66                 7.56
+cache3 rsp          139    3.42                  1.89  9.12                  4.30
+fabric link in      259    2.85                  1.31  7.98                  4.24
+fabric link out     259    2.85                  1.61  15.96                 6.69
+corridor            246    3.99                  1.90
+==================  =====  ====================  ====  ====================  ====
+
+The corridor's 226 scan bits run on from their buffers to the distant partition pins through repair
+buffers, as before the change.
 
 What S3 and S4 showed on the way:
 
