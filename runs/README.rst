@@ -208,3 +208,14 @@ placement report gives it, macros excluded for the partitions and partitions inc
      - 0
      - 87672
      - `Closure of the top <s3_s5_closure.rst>`_
+   * - R1.0
+     - 362b6ef
+     - every level
+     - release run, SIGNOFF PASS at riu_bank, riu_fabric and riu_top
+     - +14.3 / +21.1 / +36.8 (sign-off)
+     - 0
+     - +10.2 / +7.9 / +1.5 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 1.0 <r1_release.rst>`_

@@ -61,7 +61,18 @@ four-state, SRAM slack, flat timing (setup +13.3 ps, hold +7.9 ps; the flat sess
 
 ## Release 1.0
 
-RELEASE_SECTION
+Release 1.0 is commit 362b6ef, built from a clean checkout as run S5. On that build `make views` wrote
+the hand-off views of every level (`doc/handoff.rst`), and `signoff run --release` passed at every level:
+
+| level | release verdict |
+|---|---|
+| riu_bank | SIGNOFF PASS (29 passed) |
+| riu_fabric | SIGNOFF PASS (29 passed) |
+| riu_top | SIGNOFF PASS (30 passed) |
+
+`signoff/pending` is empty. The record with report excerpts is
+[runs/r1_release.rst](runs/r1_release.rst). Later commits change documents, pictures and the picture
+script only.
 
 ## RTL freeze
 
