@@ -71,7 +71,7 @@ the hand-off views of every level (`doc/handoff.rst`), and `signoff run --releas
 | riu_top | SIGNOFF PASS (30 passed) |
 
 `signoff/pending` is empty. The record with report excerpts is
-[runs/r1_release.rst](runs/r1_release.rst). Later commits change documents, pictures and the picture
+[runs/r1_release.rst](runs/r1_release.rst). Later commits change documents, pictures, the recorded sign-off figures and the picture
 script only.
 
 ## RTL freeze
@@ -91,6 +91,14 @@ constant status field, because sign-off found 64 merge registers untimed at the 
   straps, the north edge without a VDD M8 strap for 10 um, the crowded corridor) are listed, not fixed.
 - At the top, the sign-off IR check draws each partition's current at one node on each of its supply
   straps; the SRAM rows' current is placed only in each partition's own run.
+- The sign-off DRC ran on a sample of windows at each level (327 of 1,632 at the top); the rest of the
+  die was not checked by the deck in runs S5 and R1.0.
+- The top's hold margin at FF is +1.5 ps on `fab_out_ready`, timed through the fabric's view; flat
+  timing gives +7.9 ps, with 1,096 drivers left without parasitics in the flat session, which is not
+  explained yet.
+- The scan shift simulation runs on the stitched netlists, not on the routed ones.
+- The timing views leave out path exceptions with `-to`, so they time `scan_out` at the functional
+  clock (`doc/handoff.rst`).
 - The fabric partition and the top logic are about half their planned cell counts at any setting of the
   sizing parameter; the bank is at its plan with 48 pending entries.
 - Weaknesses of the testbench are listed in `doc/verification.rst`.
