@@ -1,7 +1,19 @@
 # BANKS AND PORT GROUPS
-# A port that matches none of the groups counts under "others".
+# Each group is a label and its port patterns. A port that matches none counts under "others". The scan
+# data ports carry data only in shift, so the other modes leave them untimed.
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set groups {req0_* req1_* req_credit rsp_* release_* mbist_* cache_req_* cache_rsp_*}
+set groups {
+  req0_* {req0_*}
+  req1_* {req1_*}
+  req_credit {req_credit}
+  rsp_* {rsp_*}
+  release_* {release_*}
+  mbist_* {mbist_*}
+  cache_req_* {cache_req_*}
+  cache_rsp_* {cache_rsp_*}
+  scan_in/out {scan_in* scan_out*}
+}
+set untimed {scan_in/out {func mbist}}
 
 proc fail {text} {
   puts "FAIL bank-port-slack: $text"
@@ -22,11 +34,22 @@ proc lookup {values keys fallback} {
   return $fallback
 }
 
-proc worst {current value side} {
+proc worst {current value} {
   if {$current eq ""} {
     return $value
   }
-  return [tcl::mathfunc::$side $current $value]
+  return [expr {min($current, $value)}]
+}
+
+proc group_of {name} {
+  foreach {label patterns} $::groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $label
+      }
+    }
+  }
+  return others
 }
 
 proc write_table {output header rows} {
@@ -48,80 +71,216 @@ proc write_table {output header rows} {
 }
 
 # TABLE
-# With PARTS set, the figures of the timing sessions are joined into one table
-# and no design is read.
+# With PARTS set, the figures of the timing sessions are joined into the tables and no design is read.
 if {[info exists ::env(PARTS)]} {
-  set parts {}
+  proc figure {value line} {
+    if {$value eq "none"} {
+      return ""
+    }
+    if {![string is double -strict $value]} {
+      fail "can't read \"$value\" in: $line"
+    }
+    return $value
+  }
+
+  set shape {flat 8 own 9 clock 6}
+  set sessions {}
+  set flat {}
+  set own {}
+  set clock {}
   foreach part $::env(PARTS) {
     if {![file readable $part]} {
       fail "no figures in $part"
     }
     set channel [open $part]
-    foreach line [split [read $channel] \n] {
-      if {[llength $line] > 0} {
-        lappend parts $line
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[llength $lines] == 0} {
+      fail "no figures in $part"
+    }
+    foreach line $lines {
+      if {[catch {llength $line} count]} {
+        fail "can't read the line: $line"
+      }
+      set kind [lindex $line 0]
+      if {![dict exists $shape $kind] || $count != [dict get $shape $kind]} {
+        fail "can't read the line: $line"
+      }
+      lassign $line - mode corner
+      if {[list $mode $corner] ni $sessions} {
+        lappend sessions [list $mode $corner]
+      }
+      switch $kind {
+        flat {
+          lassign $line - - - bank name direction setup hold
+          if {$bank ni $banks || $direction ni {in out}} {
+            fail "can't read the line: $line"
+          }
+          dict set flat $mode $corner $bank $name [list $direction [figure $setup $line] [figure $hold $line]]
+        }
+        own {
+          lassign $line - - - name direction late early setup hold
+          if {$direction ni {in out}} {
+            fail "can't read the line: $line"
+          }
+          dict set own $mode $corner $name [list $direction [figure $late $line] [figure $early $line] \
+            [figure $setup $line] [figure $hold $line]]
+        }
+        clock {
+          lassign $line - - - instance pin registers
+          dict set clock $instance $mode $corner [list [figure $pin $line] [figure $registers $line]]
+        }
       }
     }
-    close $channel
   }
 
-  set sessions {}
-  set port {}
-  set clock {}
-  set direction_of {}
-  set budget_of {}
-  foreach line $parts {
-    lassign $line kind mode corner
-    if {[list $mode $corner] ni $sessions} {
-      lappend sessions [list $mode $corner]
-    }
-    switch $kind {
-      port {
-        lassign $line - - - bank group direction budget setup hold late early
-        dict set port $group $bank $mode $corner [list $setup $hold $late $early]
-        dict set direction_of $group [lsort -unique [concat [lookup $direction_of $group {}] $direction]]
-        dict set budget_of $group [lsort -unique -integer [concat [lookup $budget_of $group {}] $budget]]
-      }
-      clock {
-        lassign $line - - - instance pin registers
-        dict set clock $instance $mode $corner [list $pin $registers]
+  # Every session needs the bank's own timing beside the flat one.
+  foreach session $sessions {
+    foreach kind {flat own} {
+      if {![dict exists [set $kind] {*}$session]} {
+        fail "no $kind figures for [join $session]"
       }
     }
+  }
+
+  # MARGINS
+  # A port's late margin is its flat setup slack less its setup slack in the bank's own timing, and the
+  # early margin the same for hold. Both sessions time the bank's side alike, so the difference is the
+  # budget less what the top takes, clock reconvergence and reference offsets included.
+  set figures {}
+  foreach session $sessions {
+    lassign $session mode corner
+    foreach bank $banks {
+      if {![dict exists $flat $mode $corner $bank]} {
+        fail "no figures for $bank in $mode $corner"
+      }
+      dict for {name values} [dict get $flat $mode $corner $bank] {
+        lassign $values direction setup hold
+        if {$setup eq "" && $hold eq ""} {
+          continue
+        }
+        if {![dict exists $own $mode $corner $name]} {
+          fail "the bank's own timing in $mode $corner has no port $name"
+        }
+        lassign [dict get $own $mode $corner $name] own_direction late early own_setup own_hold
+        if {$own_direction ne $direction} {
+          fail "$name is an $direction port of $bank but an $own_direction port of the bank alone"
+        }
+        if {$late eq "" || $early eq ""} {
+          fail "the bank's constraints for $mode give $name no budget"
+        }
+        set group [group_of $name]
+        set key [list $mode $group $bank]
+        set known [lookup $figures [list {*}$key budget $direction] {}]
+        dict set figures {*}$key budget $direction [lsort -unique -real [concat $known $late]]
+        foreach side {setup hold} own_side [list $own_setup $own_hold] margin {late early} {
+          set value [set $side]
+          if {$value eq ""} {
+            continue
+          }
+          if {$own_side eq ""} {
+            fail "$name is timed for $side in the flat $mode $corner session but not in the bank's own"
+          }
+          dict set figures {*}$key $corner $side [worst [lookup $figures [list {*}$key $corner $side] ""] $value]
+          set difference [expr {$value - $own_side}]
+          set current [lookup $figures [list {*}$key $margin] {"" ""}]
+          if {[lindex $current 0] eq "" || $difference < [lindex $current 0]} {
+            dict set figures {*}$key $margin [list $difference $corner]
+          }
+        }
+      }
+    }
+  }
+
+  # Every group has setup and hold figures in every session, except where it is listed as untimed.
+  set labels [concat [dict keys $groups] others]
+  foreach session $sessions {
+    lassign $session mode corner
+    foreach group $labels {
+      set expected [expr {$mode ni [lookup $untimed $group {}]}]
+      foreach bank $banks {
+        foreach side {setup hold} {
+          set found [dict exists $figures $mode $group $bank $corner $side]
+          if {$expected && !$found} {
+            fail "no $side figure for $group of $bank in $mode $corner"
+          }
+          if {!$expected && [dict exists $figures $mode $group $bank]} {
+            fail "$group of $bank is timed in $mode $corner, where it is listed as untimed"
+          }
+        }
+      }
+    }
+  }
+
+  proc budget_text {budgets} {
+    set parts {}
+    foreach direction {out in} {
+      if {[dict exists $budgets $direction]} {
+        lappend parts [join [lmap value [dict get $budgets $direction] { format %.0f $value }] ,]
+      }
+    }
+    if {[llength $parts] == 2 && [lindex $parts 0] eq [lindex $parts 1]} {
+      set parts [lrange $parts 0 0]
+    }
+    return [join $parts /]
   }
 
   set output [open $::env(TABLE) w]
   puts $output ".. Written by scripts/bank_port_slack.tcl (make budgets-table) from flat timing of the final layouts."
 
-  set rows {}
-  foreach group [concat $groups others] {
-    if {![dict exists $port $group]} {
-      continue
-    }
-    foreach bank $banks {
-      set cells [list $group [join [dict get $direction_of $group] /] [join [dict get $budget_of $group] /] $bank]
-      set late ""
-      set early ""
-      foreach session $sessions {
-        lassign [lookup $port [list $group $bank {*}$session] {"" "" "" ""}] setup hold late_here early_here
-        lappend cells [signed $setup] [signed $hold]
-        if {$late_here ne ""} {
-          set late [worst $late $late_here min]
-        }
-        if {$early_here ne ""} {
-          set early [worst $early $early_here min]
-        }
-      }
-      lappend rows [list {*}$cells [signed $late] [signed $early]]
-    }
-  }
-  set first [list Ports Dir Budget Bank]
-  set second [list "" "" "" ""]
+  # PORT TABLES, ONE A MODE
+  set modes {}
   foreach session $sessions {
-    lappend first [join $session] [join $session]
-    lappend second setup hold
+    if {[lindex $session 0] ni $modes} {
+      lappend modes [lindex $session 0]
+    }
   }
-  write_table $output [list [list {*}$first Late Early] [list {*}$second margin margin]] $rows
+  set worst_late {}
+  set worst_early {}
+  foreach mode $modes {
+    set corners {}
+    foreach session $sessions {
+      if {[lindex $session 0] eq $mode} {
+        lappend corners [lindex $session 1]
+      }
+    }
+    set rows {}
+    foreach group $labels {
+      if {![dict exists $figures $mode $group]} {
+        continue
+      }
+      foreach bank $banks {
+        set values [dict get $figures $mode $group $bank]
+        set budgets [dict get $values budget]
+        set cells [list $group [join [lsort -decreasing [dict keys $budgets]] /] [budget_text $budgets] $bank]
+        foreach corner $corners {
+          foreach side {setup hold} {
+            lappend cells [signed [lookup $values [list $corner $side] ""]]
+          }
+        }
+        foreach margin {late early} {
+          lassign [lookup $values $margin {"" ""}] value corner
+          lappend cells [signed $value]
+          set summary worst_$margin
+          if {$value ne "" && ([set $summary] eq "" || $value < [lindex [set $summary] 0])} {
+            set $summary [list $value $group $bank $mode $corner]
+          }
+        }
+        lappend rows $cells
+      }
+    }
+    set first [list Ports Dir Budget Bank]
+    set second [list "" "" "" ""]
+    foreach corner $corners {
+      lappend first "$mode $corner" "$mode $corner"
+      lappend second setup hold
+    }
+    lappend first "$mode late" "$mode early"
+    lappend second margin margin
+    write_table $output [list $first $second] $rows
+  }
 
+  # CLOCK TABLE
   set rows {}
   foreach instance [dict keys $clock] {
     set cells [list $instance]
@@ -139,219 +298,160 @@ if {[info exists ::env(PARTS)]} {
     lappend second pin registers
   }
   write_table $output [list $first $second] $rows
+
+  # SUMMARY
+  puts $output ""
+  foreach margin {late early} {
+    set found [set worst_$margin]
+    if {$found eq ""} {
+      fail "no $margin margin in any session"
+    }
+    lassign $found value group bank mode corner
+    puts $output "worst $margin margin [signed $value] ps $group $bank $mode $corner"
+  }
   close $output
   exit 0
 }
 
 # DESIGN
+# The flat top, or the bank alone under its own constraints.
 source [file join [file dirname [file normalize [info script]]] checks flat_timing.tcl]
 set mode $::env(MODE)
-set period [get_property [get_clocks clk] period]
-
-# BUDGETS
-# The bank's own clock and port constraints, read for their numbers only.
-set reader [interp create]
-$reader eval [list set clock_period $period]
-$reader eval {
-  set budgets {}
-  set uncertainty {}
-  proc get_ports {patterns} { return $patterns }
-  proc get_clocks {patterns} { return $patterns }
-  proc all_inputs {} {}
-  proc all_outputs {} {}
-  proc create_clock {args} {}
-  proc set_timing_derate {args} {}
-  proc set_driving_cell {args} {}
-  proc set_load {args} {}
-  proc source {file} {}
-  proc at_mean_arrival {clock} { list -clock $clock }
-  proc set_clock_uncertainty {side value clock} {
-    global uncertainty
-    dict set uncertainty [string trimleft $side -] $value
-  }
-  proc record {direction arguments} {
-    global budgets
-    set side [expr {"-min" in $arguments ? "min" : "max"}]
-    set value [lindex $arguments [lsearch $arguments -$side]+1]
-    foreach pattern [lindex $arguments end] {
-      dict set budgets $direction $pattern $side $value
-    }
-  }
-  proc set_input_delay {args} { record input $args }
-  proc set_output_delay {args} { record output $args }
-}
-foreach sdc $::env(BUDGET_SDCS) {
-  set channel [open $sdc]
-  $reader eval [read $channel]
-  close $channel
-}
-set budgets [$reader eval {set budgets}]
-set uncertainty [$reader eval {set uncertainty}]
-interp delete $reader
-if {![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
-  fail "no setup and hold uncertainty in $::env(BUDGET_SDCS)"
-}
-
-proc budget_of {name direction} {
-  dict for {pattern sides} [lookup $::budgets $direction {}] {
-    if {[string match $pattern $name]} {
-      return $sides
-    }
-  }
-  return {}
-}
-
-# CLOCK ARRIVALS
-# Early and late times of rising and falling data at a pin, from the rising
-# clock edge, {r {early late} f {early late}} with numbers only. A clock
-# arrival is taken midway between the two, as the partitions' latency views
-# take it.
-proc times_at {pin report} {
-  with_output_to_variable text {$report $pin}
-  set found {}
-  if {[regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
-    foreach edge {rise fall} key {r f} {
-      set early [set ${edge}_early]
-      set late [set ${edge}_late]
-      if {[string is double -strict $early] && [string is double -strict $late]} {
-        dict set found $key [list $early $late]
-      }
-    }
-  }
-  return $found
-}
-
-set instances [concat $banks u_fabric]
-set sums {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master] || [string match fake* $master]} {
-    continue
-  }
-  set times [lookup [times_at $pin report_arrival] r {}]
-  if {[llength $times] != 2} {
-    continue
-  }
-  set owner [lindex [split [get_full_name $pin] /] 0]
-  if {$owner ni $instances} {
-    set owner riu_top
-  }
-  foreach key [list $owner all] {
-    lassign [lookup $sums $key {0 0 0}] early late count
-    dict set sums $key [list [expr {$early + [lindex $times 0]}] [expr {$late + [lindex $times 1]}] [expr {$count + 1}]]
-  }
-}
-foreach key [concat $instances riu_top all] {
-  if {![dict exists $sums $key]} {
-    fail "no register clocked by clk in $key"
-  }
-  lassign [dict get $sums $key] early late count
-  set early_clock($key) [expr {$early / $count}]
-  set late_clock($key) [expr {$late / $count}]
-  set mean($key) [expr {($early + $late) / $count / 2.0}]
-}
-
+set corner $::env(CORNER)
 set figures {}
-foreach key [concat riu_top $instances all] {
-  set pin_arrival ""
-  if {$key in $instances} {
-    set roots [get_pins -of_objects [get_nets $key/clk]]
-    if {[llength $roots] != 1} {
-      fail "$key/clk reaches [llength $roots] cells, not one clock root"
-    }
-    lassign [lookup [times_at [lindex $roots 0] report_arrival] r {}] early late
-    set pin_arrival [expr {($early + $late) / 2.0}]
-  }
-  lappend figures [list clock $mode $::env(CORNER) $key $pin_arrival $mean($key)]
-}
 
-# PORT GROUPS
-# The top's side of a port is taken at the bank's own cell on the port's net,
-# the first load of an input or the driver of an output. It is counted from
-# the bank's registers' clock as the bank's own timing counts its budgets from
-# the reference register: a late input from the late clock, an early input
-# from the early clock, a setup required time from the early clock and a hold
-# required time from the late one.
+# The slack of a path through a port is taken at the bank's own cell on the port's net, the first load of
+# an input or the driver of an output, so that the flat session and the bank alone read the same pin.
 proc slack_of {pin side} {
   set slack [get_property $pin slack_$side]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    return ""
+    return none
   }
-  return $slack
+  return [format %.2f $slack]
 }
 
-foreach bank $banks {
-  set result {}
-  foreach port [get_pins $bank/*] {
-    set name [lindex [split [get_full_name $port] /] end]
+proc own_cell {net direction} {
+  set cells {}
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq $direction} {
+      lappend cells $pin
+    }
+  }
+  if {[llength $cells] != 1} {
+    fail "$net has [llength $cells] cells of the bank on its net, not one"
+  }
+  return [lindex $cells 0]
+}
+
+if {$::env(TOP) eq "riu_bank"} {
+  # BUDGETS
+  # Each port's input or output delay as the bank's constraints of the mode set it.
+  set written $::env(REPORT_STEM)_constraints.sdc
+  write_sdc $written
+  set budgets {}
+  set channel [open $written]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^set_(input|output)_delay} $line]} {
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay (-?[0-9.]+) (.*) \[get_ports \{([^ \}]+)\}\]$} $line -> kind value options name]} {
+      fail "can't read the constraint: $line"
+    }
+    set options [regsub -all {\[get_(clocks|pins) \{[^\}]*\}\]} $options ""]
+    set sides {max min}
+    foreach option $options {
+      switch -- $option {
+        -max - -min { set sides [string range $option 1 end] }
+        -clock - -reference_pin - -add_delay - -rise - -fall {}
+        default { fail "can't read the constraint: $line" }
+      }
+    }
+    foreach side $sides {
+      set current [lookup $budgets [list $name $side] ""]
+      if {$current eq "" || ($side eq "max" ? $value > $current : $value < $current)} {
+        dict set budgets $name $side $value
+      }
+    }
+  }
+  close $channel
+  if {[dict size $budgets] == 0} {
+    fail "no input or output delay in the bank's constraints for $mode"
+  }
+
+  # OWN PORTS
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
     if {$name eq "clk"} {
       continue
     }
     set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
-    set group others
-    foreach pattern $groups {
-      if {[string match $pattern $name]} {
-        set group $pattern
-        break
-      }
+    set cell [own_cell $name [expr {$direction eq "in" ? "input" : "output"}]]
+    lappend figures [list own $mode $corner $name $direction [lookup $budgets [list $name max] none] \
+      [lookup $budgets [list $name min] none] [slack_of $cell max] [slack_of $cell min]]
+  }
+} else {
+  # CLOCK ARRIVALS
+  # Early and late times of rising data at a pin from the rising clock edge, taken midway between the
+  # two, as the partitions' latency views take them.
+  proc arrival_at {pin} {
+    with_output_to_variable text {report_arrival $pin}
+    if {![regexp {\(clk \^\) r (\S+):(\S+) f} $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      return ""
     }
-    set budget [budget_of [regsub {\[\d+\]$} $name ""] [expr {$direction eq "in" ? "input" : "output"}]]
-    if {![dict exists $budget max] || ![dict exists $budget min]} {
-      fail "the bank's constraints give $name no input or output delay"
-    }
-    dict set result $group direction [lsort -unique [concat [lookup $result [list $group direction] {}] $direction]]
-    dict set result $group budget [lsort -unique [concat [lookup $result [list $group budget] {}] [format %.0f [dict get $budget max]]]]
+    return [expr {($early + $late) / 2.0}]
+  }
 
-    set wanted [expr {$direction eq "in" ? "input" : "output"}]
-    set cells {}
-    foreach cell [get_pins -of_objects [get_nets [get_full_name $port]]] {
-      if {[get_property $cell direction] eq $wanted} {
-        lappend cells $cell
-      }
-    }
-    if {[llength $cells] != 1} {
-      fail "$bank/$name has [llength $cells] cells of its own on its net, not one"
-    }
-    set cell [lindex $cells 0]
-    set setup [slack_of $cell max]
-    set hold [slack_of $cell min]
-    set report [expr {$direction eq "in" ? "report_arrival" : "report_required"}]
-    set times [dict values [times_at $cell $report]]
-    if {[llength $times] == 0} {
+  set instances [concat $banks u_fabric]
+  set sums {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fake* $master]} {
       continue
     }
-    set earliest [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]]
-    set latest [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]
-    if {$direction eq "in"} {
-      set late_side [expr {$latest - $late_clock($bank)}]
-      set early_side [expr {$earliest - $early_clock($bank)}]
-    } else {
-      set setup_required [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 1 }]]
-      set hold_required [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 0 }]]
-      set late_side [expr {$early_clock($bank) + $period - [dict get $uncertainty setup] - $setup_required}]
-      set early_side [expr {$late_clock($bank) + [dict get $uncertainty hold] - $hold_required}]
+    set time [arrival_at $pin]
+    if {$time eq ""} {
+      continue
     }
-    if {$setup ne ""} {
-      dict set result $group setup [worst [lookup $result [list $group setup] {}] $setup min]
-      dict set result $group late [worst [lookup $result [list $group late] {}] [expr {[dict get $budget max] - $late_side}] min]
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner ni $instances} {
+      set owner riu_top
     }
-    if {$hold ne ""} {
-      dict set result $group hold [worst [lookup $result [list $group hold] {}] $hold min]
-      dict set result $group early [worst [lookup $result [list $group early] {}] [expr {$early_side - [dict get $budget min]}] min]
+    foreach key [list $owner all] {
+      lassign [lookup $sums $key {0 0}] total count
+      dict set sums $key [list [expr {$total + $time}] [expr {$count + 1}]]
     }
+  }
+  foreach key [concat riu_top $instances all] {
+    if {![dict exists $sums $key]} {
+      fail "no register clocked by clk in $key"
+    }
+    lassign [dict get $sums $key] total count
+    set pin_arrival none
+    if {$key in $instances} {
+      set roots [get_pins -of_objects [get_nets $key/clk]]
+      if {[llength $roots] != 1} {
+        fail "$key/clk reaches [llength $roots] cells, not one clock root"
+      }
+      set pin_arrival [arrival_at [lindex $roots 0]]
+      if {$pin_arrival eq ""} {
+        fail "no clock arrival at $key/clk"
+      }
+    }
+    lappend figures [list clock $mode $corner $key $pin_arrival [expr {$total / $count}]]
   }
 
-  foreach group $groups {
-    if {![dict exists $result $group setup] || ![dict exists $result $group hold]} {
-      fail "no timed path through the $group ports of $bank"
+  # FLAT PORTS
+  foreach bank $banks {
+    foreach port [get_pins $bank/*] {
+      set name [lindex [split [get_full_name $port] /] end]
+      if {$name eq "clk"} {
+        continue
+      }
+      set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+      set cell [own_cell $bank/$name [expr {$direction eq "in" ? "input" : "output"}]]
+      lappend figures [list flat $mode $corner $bank $name $direction [slack_of $cell max] [slack_of $cell min]]
     }
-  }
-  dict for {group values} $result {
-    set line [list port $mode $::env(CORNER) $bank $group [dict get $values direction] [dict get $values budget]]
-    foreach key {setup hold late early} {
-      lappend line [lookup $values $key ""]
-    }
-    lappend figures $line
   }
 }
 
@@ -360,4 +460,4 @@ foreach line $figures {
   puts $output $line
 }
 close $output
-puts "bank-port-slack: $mode $::env(CORNER), [llength $figures] lines in $::env(OUT)"
+puts "bank-port-slack: $::env(TOP) $mode $corner, [llength $figures] lines in $::env(OUT)"

@@ -65,14 +65,17 @@ check-flat-timing-fails:
 	grep -q "negative: setup func SS" $(CHECK_DIR)/flat-timing-fails.log
 
 # BANK PORT SLACK
-# Flat timing of the final layouts at every port group of every bank, against the bank's own budgets, as
-# the table of the budgets document. It reports and does not judge, but stops when a figure is missing.
+# Flat timing of the final layouts at every port group of every bank, against the bank's own timing under
+# its constraints of the same mode, as the table of the budgets document. It reports and does not judge,
+# but stops when a session, a constraint file or a figure is missing.
 BUDGET_DIR := $(CHECK_DIR)/bank_port_slack
-BUDGET_SESSIONS := func_SS func_FF mbist_SS mbist_FF
+BUDGET_SESSIONS := func_SS func_FF mbist_SS mbist_FF shift_SS shift_FF
 BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+BANK_CONSTRAINTS ?= constraints/riu_bank
 budget_spefs = - build/signoff/riu_top/parasitics/$$corner.spef \
   $(foreach bank,$(BANK_INSTANCES),$(bank) build/signoff/riu_bank/parasitics/$$corner.spef) \
   u_fabric build/signoff/riu_fabric/parasitics/$$corner.spef
+budget_table = PARTS="$(strip $(1))" TABLE=$(strip $(2)) $(PNR) -threads 1 scripts/bank_port_slack.tcl
 
 .PHONY: budgets-table
 budgets-table:
@@ -80,17 +83,23 @@ budgets-table:
 	mkdir -p $(BUDGET_DIR)
 	for session in $(BUDGET_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=riu_bank SDC=$(BANK_CONSTRAINTS)/$$mode.sdc \
+	    EXTRA_SDC= SRAM_SDCS= PROPAGATED=1 NETLISTS=build/riu_bank/6_final.v \
+	    SPEFS="- build/signoff/riu_bank/parasitics/$$corner.spef" \
+	    REPORT_STEM=$(BUDGET_DIR)/$${session}_bank OUT=$(BUDGET_DIR)/$${session}_bank.txt \
+	    $(PNR) -threads $(PNR_THREADS) scripts/bank_port_slack.tcl > $(BUDGET_DIR)/$${session}_bank.log 2>&1 \
+	    || { tail -5 $(BUDGET_DIR)/$${session}_bank.log; exit 1; }; \
+	  tail -1 $(BUDGET_DIR)/$${session}_bank.log; \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=riu_top SDC=constraints/riu_top/$$mode.sdc \
 	    EXTRA_SDC= SRAM_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" PROPAGATED=1 \
 	    NETLISTS="$(foreach level,$(PARTITIONS) riu_top,build/$(level)/6_final.v)" SPEFS="$(budget_spefs)" \
-	    BUDGET_SDCS="constraints/clock.sdc constraints/riu_bank/ports.sdc" \
 	    REPORT_STEM=$(BUDGET_DIR)/$$session OUT=$(BUDGET_DIR)/$$session.txt \
 	    $(PNR) -threads $(PNR_THREADS) scripts/bank_port_slack.tcl > $(BUDGET_DIR)/$$session.log 2>&1 \
 	    || { tail -5 $(BUDGET_DIR)/$$session.log; exit 1; }; \
 	  tail -1 $(BUDGET_DIR)/$$session.log; \
 	done
-	PARTS="$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session).txt)" TABLE=$(CHECK_DIR)/bank_port_slack.txt \
-	  $(PNR) -threads 1 scripts/bank_port_slack.tcl
+	$(call budget_table,$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session)_bank.txt $(BUDGET_DIR)/$(session).txt),\
+	  $(CHECK_DIR)/bank_port_slack.txt)
 	cat $(CHECK_DIR)/bank_port_slack.txt
 
 # IR DROP SHARES
