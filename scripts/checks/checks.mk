@@ -77,7 +77,7 @@ budget_spefs = - build/signoff/riu_top/parasitics/$$corner.spef \
   u_fabric build/signoff/riu_fabric/parasitics/$$corner.spef
 budget_table = PARTS="$(strip $(1))" TABLE=$(strip $(2)) $(PNR) -threads 1 scripts/bank_port_slack.tcl
 
-.PHONY: budgets-table
+.PHONY: budgets-table budgets-table-fails
 budgets-table:
 	rm -rf $(BUDGET_DIR) $(CHECK_DIR)/bank_port_slack.txt
 	mkdir -p $(BUDGET_DIR)
@@ -101,6 +101,13 @@ budgets-table:
 	$(call budget_table,$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session)_bank.txt $(BUDGET_DIR)/$(session).txt),\
 	  $(CHECK_DIR)/bank_port_slack.txt)
 	cat $(CHECK_DIR)/bank_port_slack.txt
+
+# The bad input is the figures of func SS from run S5, cut to one port a group, with the responses of u_bank1
+# left out.
+budgets-table-fails:
+	$(call expect_failure,$(call budget_table,$(wildcard $(CHECK_CASES)/bank_port_slack/*.txt),\
+	  $(CHECK_DIR)/bank_port_slack_bad.txt),bank-port-slack)
+	grep -q "no setup figure for rsp_\* of u_bank1 in func SS" $(CHECK_DIR)/bank-port-slack-fails.log
 
 # IR DROP SHARES
 ir_split = python3 scripts/checks/ir_split.py $(1)/riu_top$(2) $(foreach level,$(PARTITIONS),$(1)/$(level)$(2))
