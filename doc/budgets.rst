@@ -184,26 +184,133 @@ One set of bank budgets in four placements
 ------------------------------------------
 
 ``make budgets-table`` times the final layouts flat, as the flat timing check
-does (both netlists, each bank's parasitics under its instance, the top's
-constraints of the mode and propagated clocks), once per mode at SS and FF.
-For every port of every bank it takes the worst setup and hold slack of the
-paths through the port, at the bank's own cell on the port's net. It also
-measures the top's side of the port against the bank's budget:
+does (both netlists, each partition's parasitics under its instance, the top's
+constraints of the mode and propagated clocks), in func, mbist and shift at SS
+and FF. Beside each of these six sessions it times the bank alone, with the
+same netlist and parasitics and the bank's own constraints of the mode. These
+take the budgets from the bank's port constraints in func and mbist and from
+the shift constraints in shift, and the script reads each port's budget back
+from that session as the timer holds it. No budget is written in the script.
 
-* The late margin is the budget less the top's side. For an input the top's
-  side is the latest arrival at the bank's first cell less the late clock of
-  the bank's registers. For an output it is the time that the top needs after
-  the bank's last cell, counted as an output delay from the early clock.
-* The early margin is the top's side against the minimum delay of 0, from the
-  early arrival of an input or the hold requirement of an output.
+For every port of every bank the script takes the worst setup and hold slack of
+the paths through the port at the bank's own cell on the port's net, the first
+load of an input or the driver of an output, in both sessions. The bank's side
+of such a path is the same cells and parasitics in both, so the difference
+between the two slacks is what the top leaves of the budget:
 
-Each figure is the worst over the ports of the group, and each margin the
-worst of the four sessions. A negative margin means that the top takes more
-than the budget and the bank's own slack pays for it. The margins do not
-credit the top's share of clock reconvergence, which the bank's own timing
-never sees, and are good to about 20 ps at SS.
+* The late margin is the flat setup slack less the setup slack of the bank
+  alone.
+* The early margin is the flat hold slack less the hold slack of the bank
+  alone.
 
-.. The two tables below are the output of make budgets-table, copied whole.
+Each figure is the worst over the timed ports of the group, and each margin the
+worst of SS and FF in the mode. A negative margin means that the top takes more
+than the budget and the bank's own slack pays for it. The Budget column gives
+the maximum delay of the group's timed ports, outputs first where the two
+directions differ (for example 700/600). The ports are grouped as below:
+
+===============  ========================================================  ==========
+Group            Ports                                                     Timed in
+===============  ========================================================  ==========
+``req0_*``       request lane 0 (in)                                       every mode
+``req1_*``       request lane 1 (in)                                       every mode
+``req_credit``   request credit (out)                                      every mode
+``rsp_*``        ``rsp_valid``, ``rsp_op``, ``rsp_tag``,                   every mode
+                 ``rsp_data`` (out), ``rsp_credit`` (in)
+``release_*``    ``release_valid``, ``release_id`` (out),                  every mode
+                 ``release_in_valid``, ``release_in_id`` (in)
+``mbist_*``      MBIST bus (in), ``mbist_fail`` (out)                      every mode
+``cache_req_*``  cache requests (out), ``cache_req_credit`` (in)           every mode
+``cache_rsp_*``  cache responses (in)                                      every mode
+``scan_in/out``  ``scan_in`` (in), ``scan_out`` (out)                      shift
+others           ``rst_n`` (in), ``cache_error`` (out)                     every mode
+===============  ========================================================  ==========
+
+The group "others" also holds ``bank_index``, ``scan_en`` and ``test_mode``,
+which no mode times at the top, because the top ties ``bank_index`` and holds
+the other two by case analysis. The target stops when a session, a constraint
+file or a figure is missing, when a line can't be read, when a group has no
+setup or hold figure in a mode that times it, or when the scan data ports are
+timed in func or mbist. It ends with the worst late and early margin over every
+group, copy, mode and corner.
+
+Note that in shift the chip's own ports also take half the period, so a path
+from a chip pin straight to a bank pin (the cache and scan ports) leaves the
+top's port buffer and wires outside both budgets. Such paths show a negative
+late margin in shift with several nanoseconds of flat slack.
+
+The clock table gives, for each session, the arrival at the first clock buffer
+of each partition and the mean arrival of each partition's registers, both
+midway between early and late as the partitions' latency views take them. The
+top has no clock pin of its own, so its row gives only its registers' mean,
+and "all" is the mean over every register of the unit, spare flops included.
+The modes differ only in the case analysis of test and data inputs, which
+leaves the clock arrivals alone, so the three modes give the same arrivals.
+
+Clock terms in the margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sessions count clock reconvergence and the offset between the reference
+register and the bank's registers as the timer does, so the margins need no
+allowance for either. We read the worst setup path through five ports of
+``u_bank1`` at func SS in both sessions of the S5 layouts with
+``report_checks -format full_clock_expanded``:
+
+======================  =====================================  ======  =====  ======  =====  ======
+Port                    Other end in the flat run              Flat    Flat   Alone   Alone  Margin
+                                                               slack   CRPR   slack   CRPR
+======================  =====================================  ======  =====  ======  =====  ======
+``cache_rsp_data[73]``  chip pin ``cache1_rsp_data[73]``       111.3   0.0    134.2   0.0    -22.9
+``cache_req_id[1]``     chip pin ``cache1_req_id[1]``          192.1   22.5   190.7   7.2    +1.4
+``rsp_valid``           ``u_merge.lane_credits[6]``            91.1    27.8   161.2   7.2    -70.1
+``req0_valid``          ``u_xbar.u_lane0_control.q[4]``        281.2   27.8   55.5    0.0    +225.7
+``rsp_credit``          ``u_merge.bank_rsp_credit[1]``         362.1   27.8   61.1    0.0    +301.0
+======================  =====================================  ======  =====  ======  =====  ======
+
+Slack and CRPR are in ps. Where a path ends at a register, or at an output
+delay whose reference register captures, the flat run credits 22.5 ps of
+reconvergence at SS if the two clocks part after ``clkbuf_3_0_0_clk`` and
+27.8 ps if they part after ``clkbuf_4_1_0_clk``. A path that starts at an input
+delay gets no credit, in the flat run and alone, because the timer gives none
+between the reference register of the delay and the capturing register. The
+bank alone gets 7.2 ps on its outputs.
+
+On ``cache_rsp_data[73]`` the chip's reference register (in ``u_fabric``,
+601.3 ps late) and the bank's capturing register (516.0 ps early) are 85.3 ps
+apart in the flat run, against 42.9 ps between the bank's reference and the
+same register alone. The margin of -22.9 ps is the 40 ps that the budget holds
+beyond the chip's 400 ps, less 22.5 ps for the port buffer and its stubs and
+42.4 ps for this spread, with 2.0 ps back from the slew at the bank's first
+cell.
+
+The margins of the earlier method counted the top's side from the mean late
+or early clock of the bank's registers. That leaves out both the spread
+between early and late clocks that the bank alone does not see and the
+reconvergence credit of the flat run. On the same S5 layouts in func, the
+present late margins differ from those of the earlier method by -60.2 to
++36.2 ps and the early margins by -36.9 to -0.9 ps, well beyond the 20 ps to
+which the earlier margins were taken to be good:
+
+===============  =======  =======  =========  =======  =========
+Group            Bank     Margin   Before     Now      Change
+===============  =======  =======  =========  =======  =========
+``req0_*``       u_bank1  late     +110.6     +88.9    -21.7
+``rsp_*``        u_bank1  late     -29.0      -70.2    -41.2
+``rsp_*``        u_bank2  late     +103.2     +43.0    -60.2
+``release_*``    u_bank1  late     +92.1      +128.3   +36.2
+``cache_req_*``  u_bank1  late     -8.0       -44.6    -36.6
+``cache_rsp_*``  u_bank1  late     -6.1       -23.2    -17.1
+``rsp_*``        u_bank0  early    +30.7      -2.5     -33.2
+``cache_req_*``  u_bank0  early    +4.5       -32.4    -36.9
+===============  =======  =======  =========  =======  =========
+
+The bank alone takes the reference register that the layout flow's reading of
+the port constraints picks, which is not the one that the S5 sign-off picked.
+At SS its reference is 2.9 ps later, so ``bank_index[1]`` has 11.3 ps of setup
+slack alone where the sign-off reports 14.3 ps, and the late margin of such an
+input is 2.9 ps higher than against the sign-off's own timing.
+
+.. The tables below are the output of make budgets-table, copied whole.
 
 .. Written by scripts/bank_port_slack.tcl (make budgets-table) from flat timing of the final layouts.
 
@@ -265,13 +372,8 @@ all                561.2               337.1                561.2               
 .. End of the output of make budgets-table.
 
 The tables are from the final layouts of run S4 at commit 21cfb9e. Slack,
-margins and clock arrivals are in ps. The group "others" holds ``rst_n``,
-``bank_index``, ``cache_error`` and the scan and test ports, of which only
-``rst_n`` and ``cache_error`` are timed in func and mbist. The clock table
-gives the arrival at each partition's clock pin and the mean arrival of each
-partition's registers, and "all" is the mean over every register of the
-unit, spare flops included. The func and mbist columns agree because the two
-modes have the same constraints at both levels.
+margins and clock arrivals are in ps. The func and mbist columns agree because
+the two modes have the same constraints at both levels.
 
 What the tables show:
 
