@@ -81,7 +81,7 @@ signoff: $(addprefix signoff-,$(LEVELS))
 	for level in $(LEVELS); do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || failed=1; \
 	done; \
-	$(MAKE) -k checks scan-shift || failed=1; \
+	$(MAKE) -k checks scan-shift SCAN_STAGE=6_final || failed=1; \
 	exit $$failed
 
 # PICTURES

@@ -92,19 +92,21 @@ eco: $(addprefix eco-,$(LEVELS))
 finish: $(addprefix finish-,$(LEVELS))
 
 # SCAN CHECKS
-# A shift through every chain of the stitched netlists, the top with its
-# partitions' netlists.
-SCAN_STAGE ?= 3_stitch
+# A shift through every chain of the scan chain map in the final netlists,
+# the top with its partitions' netlists. The chains traced in the netlists
+# must equal the map's in count, length, polarity and ends.
+SCAN_STAGE ?= 6_final
+SCAN_MAP := doc/scan_map.rst
 SCAN_NETLISTS_riu_bank = build/riu_bank/$(SCAN_STAGE).v
 SCAN_NETLISTS_riu_fabric = build/riu_fabric/$(SCAN_STAGE).v
 SCAN_NETLISTS_riu_top = build/riu_top/$(SCAN_STAGE).v $(SCAN_NETLISTS_riu_bank) $(SCAN_NETLISTS_riu_fabric)
+scan_shift = $(PYTHON_EXE) scripts/scan_shift_sim.py $(1) $(SCAN_NETLISTS_$(1)) --out $(2) --simulator "$(SIMULATE)"
 
 define scan_checks
 .PHONY: scan-shift-$(1)
-scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py)
+scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py $(SCAN_MAP))
 	@test -n "$$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
-	$$(PYTHON_EXE) scripts/scan_shift_sim.py $(1) $(SCAN_NETLISTS_$(1)) --out build/$(1)/scan_shift \
-	  --simulator "$$(SIMULATE)"
+	$$(call scan_shift,$(1),build/$(1)/scan_shift) --map $(SCAN_MAP)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_checks,$(level))))
 
