@@ -110,8 +110,27 @@ scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py $(
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_checks,$(level))))
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-fails
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+# Two bad inputs at the top: the map with the ends of chains 112 and 113
+# crossed, and the netlist with the middle flop of the top's own chain 112 cut
+# off its scan input.
+SCAN_CASES := tests/cases/scan
+SCAN_CROSSED := build/riu_top/scan_map_crossed.rst
+
+scan-shift-fails: $(SCAN_NETLISTS_riu_top) $(SCAN_MAP)
+	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
+	sed -f $(SCAN_CASES)/crossed_ends.sed $(SCAN_MAP) > $(SCAN_CROSSED)
+	! cmp -s $(SCAN_MAP) $(SCAN_CROSSED)
+	$(call expect_failure,$(call scan_shift,riu_top,build/riu_top/scan_shift_crossed) --map $(SCAN_CROSSED),scan-shift)
+	grep -q "^riu_top chain 112: scan_out is 113 in the map and 112 in the netlist" $(CHECK_DIR)/scan-shift-fails.log
+	grep -q "scan shift FAILED: [1-9]" $(CHECK_DIR)/scan-shift-fails.log
+	mv $(CHECK_DIR)/scan-shift-fails.log $(CHECK_DIR)/scan-shift-fails-crossed.log
+	$(call expect_failure,$(call scan_shift,riu_top,build/riu_top/scan_shift_cut) --map $(SCAN_MAP) --break-chain,scan-shift)
+	grep -q "^broken: SI of .* in chain 112 tied low" $(CHECK_DIR)/scan-shift-fails.log
+	grep -q "^chain 112 cycle [0-9]*: flop " $(CHECK_DIR)/scan-shift-fails.log
+	mv $(CHECK_DIR)/scan-shift-fails.log $(CHECK_DIR)/scan-shift-fails-cut.log
 
 # CONNECTION MAPS
 # The scan chain and MBIST maps of the documents, from the final netlists and
