@@ -257,13 +257,17 @@ boxes in scan, are never enabled. No chain is longer than 300 flops. The
 kit's scan flop has an inverting output, so a chain with an odd number of
 flops inverts, and the table gives which chains do. Chain numbers count
 within the level. The Scan chain map gives the length and order of each chain
-and is written from the stitched netlists.
+and is written from the final netlists and DEF files.
 
 In shift every port has 5 ns of input and output delay, half the period, with
 a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
 corridor, bit 0 at the south end. Flat timing in shift of run S4 passes with
-+3,923.2 ps of setup and +7.9 ps of hold at worst. In run S2 a shift through
-every chain of the final netlists passed in simulation.
++3,923.2 ps of setup and +7.9 ps of hold at worst. On the final netlists of
+run S5, a shift through every chain of the Scan chain map passes in
+simulation at each level, at the top with the partitions' netlists. Between
+their flops the chains there pass 9,000 buffers, inverters and delay cells
+(3,164 of them delay cells from hold repair), against 1,135 in the stitched
+netlists.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -450,7 +454,8 @@ The following were not checked, or were checked and failed:
   budget, and six of the eight cache port groups take up to 8.0 ps more.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
-* Scan is checked by a shift through every chain in simulation. No test
-  patterns were generated and no fault coverage was measured.
+* Scan is checked by a shift through every chain of the final netlists in
+  simulation, without delays. No capture was simulated, no test patterns were
+  generated and no fault coverage was measured.
 * Nothing in the unit checks the partners' reset and first-credit rules.
   They rest on the chip.

@@ -180,6 +180,44 @@ control output is unknown after reset, SRAM path slack at SS, flat timing across
 split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
 ``tests/cases/checks``. The protocol and pipeline models run outside CI (``make model``).
 
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` shifts a random pattern through every scan chain of the final netlists, one level at
+a time, and the top together with its partitions' netlists. Combinational cells use the kit's models. The
+scan flops and clock gates have models of their own that update after every clock edge has arrived,
+because the run has no delays and the clock tree would otherwise race the data.
+
+Each chain is first traced from its ``scan_in`` bit through the buffers, inverters and delay cells that
+the clock tree, routing and ECO stages added. The traced chains must equal those of the Scan chain map
+in number, ``scan_out`` bit, length, polarity, first and last flop, and at the top in the partition chain
+that they pass. The testbench then takes its chains from the map and shifts at 100 MHz with ``scan_en``
+and ``test_mode`` high. Every bit at ``scan_out`` is checked once a chain is full. Over the last eight
+cycles every flop of every chain is also read in place, so that a chain of the right length through
+the wrong flops or in the wrong order fails as well. ``make signoff`` runs the check after its other
+own checks.
+
+On the final netlists of run S5 every chain passes:
+
+==================  ======  ======  ===================  ================  ===========  =========
+Level               Chains  Flops   Cells between flops  Bits at scan_out  Flop states  Run time
+==================  ======  ======  ===================  ================  ===========  =========
+``riu_bank``        24      6,259   1,504 (730 delay)    6,485             50,072       14 s
+``riu_fabric``      16      3,116   466 (124 delay)      3,268             24,928       4 s
+``riu_top``         120     30,039  9,000 (3,164 delay)  33,681            240,312      13 s
+==================  ======  ======  ===================  ================  ===========  =========
+
+Traced the same way, the stitched netlists of run S5 have 24, 16 and 1,135 cells between the flops of
+their chains and the same flops in the same order, so the later stages added cells but moved no flop.
+The stitched top also passes the check against the same map. The run time is the trace and the
+simulation together, with four simulator threads. It varies with the load of the machine, and the
+bank's simulation alone took between 5 and 13 s in repeated runs.
+
+``make scan-shift-fails`` runs the top on two bad inputs, the map with the ``scan_out`` bits of chains
+112 and 113 crossed (``tests/cases/scan``) and the netlist with the middle flop of chain 112 cut off its
+scan input. Both fail, the first on the comparison with the map and at ``scan_out``, the second at
+``scan_out`` and at every flop after the cut that holds the wrong value.
+
 Weaknesses
 ----------
 
@@ -196,6 +234,8 @@ Weaknesses
 - Coupling faults are placed in two macros a run, so most macros see a coupling fault in no run.
 - The bank's internal checks (every wait-set bit names a valid entry, every release names a valid entry)
   are assertions in the RTL. The bench sees them only through their effects.
+- The scan shift runs without delays, so shift timing rests on flat timing in shift mode. Capture is not
+  simulated.
 - The response lane credits are seen only through the pairing of responses in a flit on an idle unit. A
   count that goes wrong only under load would show as lost throughput, which no run measures for
   responses.
