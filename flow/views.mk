@@ -1,19 +1,19 @@
 # HAND-OFF VIEWS
 # GDS, abstracts, timing views, netlists, parasitics and constraints of every
-# level from its final database, in build/views/LEVEL. Each corner is a
-# session of its own, so that each view gets its own corner's clock to output.
+# level from its final database, in build/views/LEVEL. Each corner, and each
+# mode's timing view at each corner, is a session of its own, so that each view
+# gets its own corner's clock to output.
 VIEW_DIR := build/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func mbist shift
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-# The top writes its own abstract and timing views, over the partitions' final ones.
-VIEWS_ENV_riu_top = $(BACKEND_ENV_riu_top) WRITE_ABSTRACT=1 \
-  BLOCK_LIBS_TT="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_tt.lib))"
-VIEWS_INPUTS_riu_top = $(FINAL_VIEWS) $(foreach level,$(PARTITIONS),build/$(level)/final/$(level)_tt.lib)
+# The top writes its own abstract. Its timing views, like the partitions', are written for each mode.
+VIEWS_ENV_riu_top = $(BACKEND_ENV_riu_top) WRITE_ABSTRACT=1
+VIEWS_INPUTS_riu_top = $(FINAL_VIEWS)
 
-view_files = $(addprefix $(VIEW_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+view_files = $(addprefix $(VIEW_DIR)/$(1)/$(1),.gds .lef .v _pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
 
 # Constraint files of a mode, as the level's sign-off configuration lists them.
 mode_sdcs = python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] \
@@ -22,16 +22,32 @@ mode_sdcs = python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] \
 # Hard links where the file system allows, so that the merged GDS is not copied.
 link_view = mkdir -p $(@D) && ln -f $(1) $@ 2> /dev/null || cp -f $(1) $@
 
+# PARASITICS, NETLISTS AND THE TOP'S ABSTRACT
 define view_corner
-$(VIEW_DIR)/$(1)/$(1)_$(2).spef $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).v $(VIEW_DIR)/$(1)/$(1)_pg.v) \
-  $(if $(VIEWS_ENV_$(1)),$(VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).lef)) &: \
+$(VIEW_DIR)/$(1)/$(1)_$(2).spef $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).v $(VIEW_DIR)/$(1)/$(1)_pg.v \
+  $(if $(filter riu_top,$(1)),$(VIEW_DIR)/$(1)/$(1).lef)) &: \
   build/$(1)/6_final.odb $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1))
 	$$(call pnr_stage,$(1),flow/common/views.tcl,views_$(2),$(VIEWS_ENV_$(1)) VIEWS=$(abspath $(VIEW_DIR)/$(1)) \
 	  CORNER=$(call upper,$(2)))
 endef
 
+# TIMING VIEWS
+# One session for each mode and corner, from the mode's flattened constraints. The top reads the
+# partitions' views of the same mode and corner.
+define view_mode
+$(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/6_final.odb $(VIEW_DIR)/$(1)/$(1)_$(2).sdc \
+    $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1)) \
+    $(if $(filter riu_top,$(1)),$(foreach level,$(PARTITIONS),$(VIEW_DIR)/$(level)/$(level)_$(2)_$(3).lib))
+	$$(call pnr_stage,$(1),flow/common/views.tcl,views_$(2)_$(3),$(VIEWS_ENV_$(1)) \
+	  $(if $(filter riu_top,$(1)),BLOCK_LIBS_$(call upper,$(3))="$(foreach level,$(PARTITIONS),$(abspath \
+	    $(VIEW_DIR)/$(level)/$(level)_$(2)_$(3).lib))") \
+	  VIEWS=$(abspath $(VIEW_DIR)/$(1)) SDC=$(abspath $(VIEW_DIR)/$(1)/$(1)_$(2).sdc) MODE=$(2) CORNER=$(call upper,$(3)))
+	grep -h "^timing view" build/$(1)/logs/views_$(2)_$(3).log
+endef
+
 define view_level
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode,$(1),$(mode),$(corner)))))
 
 $(VIEW_DIR)/$(1)/$(1).gds: build/$(1)/6_final.gds
 	$$(call link_view,$$<)
@@ -48,14 +64,10 @@ views-$(1): $(call view_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_level,$(level))))
 
-# PARTITION ABSTRACTS AND TIMING VIEWS
+# PARTITION ABSTRACTS
 # The final ones of flow/common/finish.tcl, which the top was built and signed off with.
 define partition_view_links
 $(VIEW_DIR)/$(1)/$(1).lef: build/$(1)/final/$(1).lef
-	$$(call link_view,$$<)
-
-$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib): $(VIEW_DIR)/$(1)/$(1)_%.lib: \
-    build/$(1)/final/$(1)_%.lib
 	$$(call link_view,$$<)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_view_links,$(level))))
@@ -65,10 +77,10 @@ views: $(addprefix views-,$(LEVELS))
 	@cd $(VIEW_DIR) && ls -l $(foreach level,$(LEVELS),$(level)/*) | awk '{print $$5, $$NF}'
 
 # VIEWS AGAINST FLAT TIMING
-# Worst slack of each partition port group in func mode at SS and FF, with the
-# partitions timed by their views as in the top's own timing, and flat.
+# Worst slack of each partition port group in every mode at SS and FF, with the
+# partitions timed by their views of the mode as in the top's own timing, and flat.
 .PHONY: view-vs-flat
 view-vs-flat: views $(call stamp,scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl)
 	python3 scripts/checks/flat_timing.py --router "$(PNR) -threads $(PNR_THREADS)" --platform $(PLATFORM_DIR) \
-	  --spef '$(VIEW_DIR)/{level}/{level}_{view}.spef' --views '$(VIEW_DIR)/{level}/{level}_{view}.lib' \
+	  --spef '$(VIEW_DIR)/{level}/{level}_{view}.spef' --views '$(VIEW_DIR)/{level}/{level}_{mode}_{view}.lib' \
 	  --abstracts '$(VIEW_DIR)/{level}/{level}.lef' --out build/view_vs_flat --port-groups $(VIEW_DIR)/view_vs_flat.rst

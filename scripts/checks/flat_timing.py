@@ -18,9 +18,10 @@ SESSION = Path(__file__).with_name("flat_timing.tcl")
 # A partition pin belongs to the longest group that prefixes its name. The rest,
 # the clock aside, are counted as "other".
 PORT_GROUPS = {
-    "riu_bank": ["req0", "req1", "req_credit", "rsp", "release", "mbist", "cache_req", "cache_rsp"],
+    "riu_bank": ["req0", "req1", "req_credit", "rsp", "release", "mbist", "cache_req", "cache_rsp", "scan_in",
+                 "scan_out"],
     "riu_fabric": ["fab_in", "fab_out", "req0", "req1", "req_credit", "rsp0", "rsp1", "rsp_credit", "release",
-                   "bank_error", "mbist"],
+                   "bank_error", "mbist", "scan_in", "scan_out"],
 }
 CLOCK_PORTS = {"clk"}
 UNCONSTRAINED = 1e20
@@ -74,36 +75,43 @@ def group_slacks(path, instances):
 
 
 def compare_views(arguments, netlists, spefs, instances, out):
-    """Times func mode at each corner once on the partitions' timing views and once flat, and writes a
-    table of the worst slack of each port group with the difference, flat minus views."""
-    rows = {}
-    for corner in CORNERS:
-        view = corner.lower()
-        for method in ("views", "flat"):
-            stem = out / f"{method}_{corner}"
-            spef_list = ["-", str(spefs[(TOP, corner)])]
-            environment = os.environ | {
-                "PLATFORM_DIR": arguments.platform, "CORNER": corner, "TOP": TOP,
-                "SDC": str(Path("constraints") / TOP / "func.sdc"), "EXTRA_SDC": "", "PROPAGATED": "1",
-                "REPORT_STEM": str(stem), "PORT_SLACKS": f"{stem}.slack",
-                "PARTITION_INSTANCES": " ".join(sorted(instances))}
-            if method == "views":
-                views = [Path(arguments.views.format(level=level, corner=corner, view=view)) for level in PARTITIONS]
-                abstracts = [Path(arguments.abstracts.format(level=level)) for level in PARTITIONS]
-                if missing := [str(path) for path in views + abstracts if not path.is_file()]:
-                    fail(f"partition views missing: {', '.join(missing)}")
-                environment |= {"LIBERTY_VIEWS": " ".join(map(str, views)), "ABSTRACTS": " ".join(map(str, abstracts)),
-                                "NETLISTS": str(netlists[TOP]), "SRAM_SDCS": ""}
-            else:
-                for instance, level in sorted(instances.items()):
-                    spef_list += [instance, str(spefs[(level, corner)])]
-                sram_sdcs = [Path("constraints") / level / "sram.sdc" for level in PARTITIONS]
-                environment |= {"NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
-                                "SRAM_SDCS": " ".join(map(str, sram_sdcs))}
-            environment["SPEFS"] = " ".join(spef_list)
-            run_session(arguments.router, stem, environment)
-            for key, slacks in group_slacks(f"{stem}.slack", instances).items():
-                rows.setdefault(key, {})[(method, corner)] = slacks
+    """Times every mode at each corner once on the partitions' timing views of that mode and once flat, and
+    writes a table of the worst slack of each port group with the difference, flat minus views."""
+    rows, means = {}, {}
+    for mode in MODES:
+        for corner in CORNERS:
+            view = corner.lower()
+            for method in ("views", "flat"):
+                stem = out / f"{method}_{mode}_{corner}"
+                spef_list = ["-", str(spefs[(TOP, corner)])]
+                environment = os.environ | {
+                    "PLATFORM_DIR": arguments.platform, "CORNER": corner, "TOP": TOP,
+                    "SDC": str(Path("constraints") / TOP / f"{mode}.sdc"), "EXTRA_SDC": "", "PROPAGATED": "1",
+                    "REPORT_STEM": str(stem), "PORT_SLACKS": f"{stem}.slack",
+                    "PARTITION_INSTANCES": " ".join(sorted(instances))}
+                if method == "views":
+                    views = [Path(arguments.views.format(level=level, corner=corner, view=view, mode=mode))
+                             for level in PARTITIONS]
+                    abstracts = [Path(arguments.abstracts.format(level=level)) for level in PARTITIONS]
+                    if missing := [str(path) for path in views + abstracts if not path.is_file()]:
+                        fail(f"partition views missing: {', '.join(missing)}")
+                    environment |= {"LIBERTY_VIEWS": " ".join(map(str, views)),
+                                    "ABSTRACTS": " ".join(map(str, abstracts)),
+                                    "NETLISTS": str(netlists[TOP]), "SRAM_SDCS": ""}
+                else:
+                    for instance, level in sorted(instances.items()):
+                        spef_list += [instance, str(spefs[(level, corner)])]
+                    sram_sdcs = [Path("constraints") / level / "sram.sdc" for level in PARTITIONS]
+                    environment |= {"NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
+                                    "SRAM_SDCS": " ".join(map(str, sram_sdcs))}
+                environment["SPEFS"] = " ".join(spef_list)
+                text, _ = run_session(arguments.router, stem, environment)
+                mean = re.search(r"^MEAN_ARRIVAL (\S+)", text, re.M)
+                if not mean:
+                    fail(f"the session {stem.name} gave no mean clock arrival; see {stem}.log")
+                means[(method, mode, corner)] = float(mean[1])
+                for key, slacks in group_slacks(f"{stem}.slack", instances).items():
+                    rows.setdefault(key, {})[(method, mode, corner)] = slacks
 
     def figure(value):
         return "none" if value is None else f"{value:.1f}"
@@ -111,30 +119,42 @@ def compare_views(arguments, netlists, spefs, instances, out):
     def difference(flat, views):
         return "" if flat is None or views is None else f"{flat - views:+.1f}"
 
-    header = ["partition", "group", "corner", "setup views", "setup flat", "difference",
+    header = ["partition", "group", "mode", "corner", "setup views", "setup flat", "difference",
               "hold views", "hold flat", "difference"]
     body = []
     for level in PARTITIONS:
         for group in PORT_GROUPS[level] + ["other"]:
             if (level, group) not in rows:
                 fail(f"{level} has no pin in the group {group}")
-            for corner in CORNERS:
-                views = rows[(level, group)].get(("views", corner))
-                flat = rows[(level, group)].get(("flat", corner))
-                if views is None or flat is None:
-                    fail(f"{level} {group}: no {corner} figures from both sessions")
-                body.append([level, group, corner, figure(views[0]), figure(flat[0]), difference(flat[0], views[0]),
-                             figure(views[1]), figure(flat[1]), difference(flat[1], views[1])])
-    widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
-    lines.append(rule)
+            for mode in MODES:
+                for corner in CORNERS:
+                    views = rows[(level, group)].get(("views", mode, corner))
+                    flat = rows[(level, group)].get(("flat", mode, corner))
+                    if views is None or flat is None:
+                        fail(f"{level} {group}: no {mode} {corner} figures from both sessions")
+                    body.append([level, group, mode, corner, figure(views[0]), figure(flat[0]),
+                                 difference(flat[0], views[0]), figure(views[1]), figure(flat[1]),
+                                 difference(flat[1], views[1])])
+    clock_header = ["mode", "corner", "mean views", "mean flat", "difference"]
+    clock_body = [[mode, corner, f"{means[('views', mode, corner)]:.1f}", f"{means[('flat', mode, corner)]:.1f}",
+                   f"{means[('flat', mode, corner)] - means[('views', mode, corner)]:+.1f}"]
+                  for mode in MODES for corner in CORNERS]
+    lines = [".. Written by scripts/checks/flat_timing.py (make view-vs-flat). Slack in ps, difference flat minus views.",
+             ""] + rst_table(header, body) + ["", ".. Mean clock arrival in ps that the port delays count from.", ""]
+    lines += rst_table(clock_header, clock_body)
     table = Path(arguments.port_groups)
     table.parent.mkdir(parents=True, exist_ok=True)
     table.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"wrote {table}: worst slack in ps of each partition port group in func mode, difference flat minus views")
+    print(f"wrote {table}: worst slack in ps of each partition port group in every mode, difference flat minus views")
+
+
+def rst_table(header, body):
+    widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    return lines + [rule]
 
 
 def main():
@@ -149,8 +169,8 @@ def main():
                         help="parasitics of each level and corner, with {level}, {corner} (SS) and {view} (ss)")
     parser.add_argument("--port-groups", metavar="TABLE",
                         help="instead of the check, compare each partition port group's slack on the views and flat")
-    parser.add_argument("--views", default="build/{level}/final/{level}_{view}.lib",
-                        help="partition timing views for --port-groups, with the keys of --spef")
+    parser.add_argument("--views", default="build/views/{level}/{level}_{mode}_{view}.lib",
+                        help="partition timing views for --port-groups, with the keys of --spef and {mode}")
     parser.add_argument("--abstracts", default="build/{level}/final/{level}.lef",
                         help="partition abstracts for --port-groups, with {level}")
     arguments = parser.parse_args()

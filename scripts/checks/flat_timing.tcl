@@ -82,7 +82,10 @@ puts [format "FIGURES setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f"
 # Worst setup and hold slack through each pin of each partition instance. A
 # flat run gives it on the hierarchical pin, a run on the views on the pin of
 # the timing view.
+# The mean clock arrival that the port delays count from: the top's own
+# registers on the views, every register flat.
 if {[info exists ::env(PORT_SLACKS)]} {
+  puts [format "MEAN_ARRIVAL %.2f" [mean_clock_arrival clk]]
   set channel [open $::env(PORT_SLACKS) w]
   foreach instance $::env(PARTITION_INSTANCES) {
     foreach pin [get_pins $instance/*] {
