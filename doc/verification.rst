@@ -199,7 +199,7 @@ own checks.
 
 On the final netlists of run S5 every chain passes:
 
-==================  ======  ======  ===================  ================  ===========  =========
+==================  ======  ======  ===================  ================  ===========  ==
 Level               Chains  Flops   Cells between flops  Bits at scan_out  Flop states  Run time
 ==================  ======  ======  ===================  ================  ===========  =========
 ``riu_bank``        24      6,259   1,504 (730 delay)    6,485             50,072       14 s
@@ -217,6 +217,30 @@ bank's simulation alone took between 5 and 13 s in repeated runs.
 112 and 113 crossed (``tests/cases/scan``) and the netlist with the middle flop of chain 112 cut off its
 scan input. Both fail, the first on the comparison with the map and at ``scan_out``, the second at
 ``scan_out`` and at every flop after the cut that holds the wrong value.
+=======
+The flat timing check (``make check-flat-timing``) reads the sign-off parasitics of every level, each
+partition's under its instances, and fails on any driver with a load that has no parasitics or only part
+of them. It also fails on any partition pin whose net is missing from the top's SPEF or from the
+partition's, because the timer joins the two halves of such a net and counts its driver as annotated
+when either half is there. Drivers without a load are counted apart and listed by level and cell in
+``unannotated.rst`` beside the check's reports. On the layouts of run S5 at commit 362b6ef every loaded
+driver and both sides of all 4,224 partition pins have parasitics, and the 1,096 drivers without them
+drive nothing:
+
+==========  ===================================================  ============================
+Level       Spare cell outputs without a net                     Adder carries without load
+==========  ===================================================  ============================
+riu_bank    234 a copy, 936 in all (36 each of AO22x1, BUFx2,     1 a copy (FAx1, CON)
+            NAND2x1, NOR2x1 and SDFHx1, 54 INVx1)
+riu_fabric  91 (14 each of AO22x1, BUFx2, NAND2x1, NOR2x1 and     8 (FAx1, CON)
+            SDFHx1, 21 INVx1)
+riu_top     52 (8 each of AO22x1, BUFx2, NAND2x1, NOR2x1 and      5 (FAx1, CON)
+            SDFHx1, 12 INVx1)
+==========  ===================================================  ============================
+
+The bad input for this part cuts two nets of the bank out of its sign-off SPEF
+(``tests/cases/checks/spef_cut_nets.txt``): one between two cells inside the bank, and the bank's half of
+``req_credit``, which the timer does not report and the pin check does.
 
 Weaknesses
 ----------

@@ -59,10 +59,29 @@ flat_timing = python3 scripts/checks/flat_timing.py --router "$(CHECK_PNR)" --pl
 check-flat-timing:
 	$(flat_timing) --stage $(CHECK_STAGE) --out $(CHECK_DIR)/flat_timing_$(CHECK_STAGE)
 
+# The second bad input is the sign-off parasitics without the bank's nets that the case names. One joins two
+# cells on the way to req_credit, the other is the bank's half of req_credit, which only the check of the
+# partition pins sees.
+FLAT_CUT_DIR := $(CHECK_DIR)/flat_timing_cut_spef
+cut_nets = awk -v names="$(1)" 'BEGIN { split(names, list); for (item in list) cut[list[item]] = 1 } \
+  FNR == NR { if ($$1 ~ /^\*[0-9]+$$/ && $$2 in cut) ids[$$1] = 1; next } \
+  $$1 == "*D_NET" { skip = ($$2 in ids) } !skip { print } skip && $$1 == "*END" { skip = 0 }' $(2) $(2) > $(3)
+
 check-flat-timing-fails:
 	$(call expect_failure,$(flat_timing) --stage 3_place --extra-sdc $(CHECK_CASES)/late_clock.sdc \
 	  --out $(CHECK_DIR)/flat_timing_late,flat-timing)
 	grep -q "negative: setup func SS" $(CHECK_DIR)/flat-timing-fails.log
+	rm -rf $(FLAT_CUT_DIR)
+	mkdir -p $(FLAT_CUT_DIR)
+	for level in $(LEVELS); do for corner in SS FF; do \
+	  nets="$$(awk -v level=$$level '$$1 == level { print $$2 }' $(CHECK_CASES)/spef_cut_nets.txt)"; \
+	  $(call cut_nets,$$nets,build/signoff/$$level/parasitics/$$corner.spef,$(FLAT_CUT_DIR)/$${level}_$$corner.spef) \
+	    || exit 1; \
+	done; done
+	$(call expect_failure,$(flat_timing) --spef '$(FLAT_CUT_DIR)/{level}_{corner}.spef' \
+	  --out $(CHECK_DIR)/flat_timing_cut,flat-timing)
+	grep -q "u_bank0/_24842_/Y (INVx1_ASAP7_75t_R, 1 loads" $(CHECK_DIR)/flat-timing-fails.log
+	grep -q "u_bank0/req_credit (partition side" $(CHECK_DIR)/flat-timing-fails.log
 
 # BANK PORT SLACK
 # Flat timing of the final layouts at every port group of every bank, against the bank's own timing under

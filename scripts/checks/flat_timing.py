@@ -74,6 +74,86 @@ def group_slacks(path, instances):
     return worst
 
 
+# PARASITICS
+def read_unannotated(path):
+    """[(kind, pin, cell, nets, loads)] from a session's list of drivers without full parasitics."""
+    if not Path(path).is_file():
+        fail(f"no list of unannotated drivers: {path}")
+    drivers = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5 or fields[0] not in ("unannotated", "partial") or not (fields[3] + fields[4]).isdigit():
+            fail(f"unparsed line in {path}: {line}")
+        drivers.append((fields[0], fields[1], fields[2], int(fields[3]), int(fields[4])))
+    return drivers
+
+
+def port_bits(netlist, module):
+    """{port: [bit names, most significant first]} of a module in a netlist."""
+    text = Path(netlist).read_text()
+    body = re.search(rf"^module {module}\b.*?^endmodule", text, re.S | re.M)
+    if not body:
+        fail(f"{netlist} has no module {module}")
+    ports = {}
+    for msb, lsb, names in re.findall(r"^\s*(?:input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", body[0], re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if msb:
+                step = -1 if int(msb) >= int(lsb) else 1
+                ports[name] = [f"{name}[{index}]" for index in range(int(msb), int(lsb) + step, step)]
+            else:
+                ports[name] = [name]
+    return ports
+
+
+def boundary_gaps(netlists, spefs, instances, corner):
+    """Partition pins that the top's netlist connects and that lack their net in the top's SPEF or in the
+    partition's own SPEF, and the number of pins checked. The timer joins the two halves of such a net
+    and counts its driver as annotated when either half is there, so it does not see a missing one."""
+    top_text = Path(netlists[TOP]).read_text()
+    bits = {level: port_bits(netlists[level], level) for level in PARTITIONS}
+    connected = []
+    for level, instance, body in re.findall(rf"^\s*({'|'.join(PARTITIONS)})\s+(\S+)\s*\((.*?)\);", top_text, re.S | re.M):
+        instance = instance.lstrip("\\")
+        for port, nets in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S):
+            nets = [net.strip() for net in nets.strip("{}").split(",")]
+            if port not in bits[level] or len(nets) != len(bits[level][port]):
+                fail(f"{netlists[TOP]}: {instance}.{port} does not match the ports of {level}")
+            connected += [(instance, level, bit) for bit, net in zip(bits[level][port], nets)
+                          if net and not re.match(r"\d+'", net)]
+
+    names, top_pins = {}, set()
+    for line in open(spefs[(TOP, corner)]):
+        if line.startswith("*I "):
+            top_pins.add(line.split()[1])
+        elif re.match(r"\*\d+ \S+$", line):
+            key, name = line.split()
+            names[key] = name
+    top_pins = {(names.get(node.rpartition(":")[0], node.rpartition(":")[0]), node.rpartition(":")[2])
+                for node in top_pins}
+    level_ports = {level: {line.split()[1] for line in open(spefs[(level, corner)]) if line.startswith("*P ")}
+                   for level in PARTITIONS}
+    gaps = []
+    for instance, level, bit in connected:
+        if (instance, bit) not in top_pins:
+            gaps.append(f"{instance}/{bit} (top side, {spefs[(TOP, corner)]})")
+        if bit not in level_ports[level]:
+            gaps.append(f"{instance}/{bit} (partition side, {spefs[(level, corner)]})")
+    return gaps, len(connected)
+
+
+def unannotated_table(drivers, instances):
+    """Table of the drivers without parasitics by level and cell, each driver once over every session."""
+    counts = {}
+    for pin, (cell, nets) in sorted(drivers.items()):
+        level = instances.get(pin.split("/")[0], TOP)
+        entry = counts.setdefault((level, cell), [0, 0])
+        entry[0 if nets == 0 else 1] += 1
+    header = ["level", "cell", "no net", "net without load"]
+    body = [[level, cell, str(unconnected), str(dangling)] for (level, cell), (unconnected, dangling) in sorted(counts.items())]
+    body.append(["all", "", str(sum(entry[0] for entry in counts.values())), str(sum(entry[1] for entry in counts.values()))])
+    return rst_table(header, body)
+
+
 def compare_views(arguments, netlists, spefs, instances, out):
     """Times every mode at each corner once on the partitions' timing views of that mode and once flat, and
     writes a table of the worst slack of each port group with the difference, flat minus views."""
@@ -202,7 +282,7 @@ def main():
         compare_views(arguments, netlists, spefs, instances, out)
         return
     results = {}
-    missing_parasitics = 0
+    loaded, unloaded = {}, {}
     for mode in MODES:
         for corner in CORNERS:
             stem = out / f"{mode}_{corner}"
@@ -217,11 +297,15 @@ def main():
                 "NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
                 "SPEFS": " ".join(spef_list), "REPORT_STEM": str(stem)}
             text, results[(mode, corner)] = run_session(arguments.router, stem, environment)
-            unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-            if final and not unannotated:
+            if not final:
+                continue
+            if not re.search(r"Found (\d+) unannotated drivers", text):
                 fail(f"the {mode} {corner} session did not report its parasitic annotation; see {stem}.log")
-            if unannotated:
-                missing_parasitics = max(missing_parasitics, int(unannotated[1]))
+            for kind, pin, cell, nets, loads in read_unannotated(f"{stem}_unannotated.txt"):
+                if kind == "partial" or loads > 0:
+                    loaded.setdefault(f"{pin} ({cell}, {loads} loads, {kind})", []).append(f"{mode} {corner}")
+                else:
+                    unloaded[pin] = (cell, nets)
 
     # JUDGEMENT
     print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}  (ps)")
@@ -233,7 +317,23 @@ def main():
         if hold_wns < 0:
             negative.append(f"hold {mode} {corner} {hold_wns:.1f} ps")
     if final:
-        parasitics = f"extracted parasitics ({missing_parasitics} drivers unannotated), propagated clocks"
+        boundary = 0
+        for corner in CORNERS:
+            gaps, boundary = boundary_gaps(netlists, spefs, instances, corner)
+            for gap in gaps:
+                loaded.setdefault(f"{gap}, no net in the SPEF", []).append(corner)
+        table = unannotated_table(unloaded, instances)
+        (out / "unannotated.rst").write_text("\n".join(table) + "\n")
+        print("Drivers without parasitics and without a load, each once over every session:")
+        print("\n".join(table))
+        if loaded:
+            listed = [f"{pin} in {', '.join(sessions)}" for pin, sessions in sorted(loaded.items())]
+            fail(f"{len(loaded)} loaded drivers or partition pins without parasitics: {'; '.join(listed[:12])}"
+                 f"{'; ...' if len(listed) > 12 else ''}")
+        no_net = sum(1 for _, nets in unloaded.values() if nets == 0)
+        parasitics = (f"extracted parasitics on every loaded driver and on both sides of {boundary} partition pins, "
+                      f"{len(unloaded)} drivers without a load left without ({no_net} with no net, "
+                      f"{len(unloaded) - no_net} on a net without load), propagated clocks")
     else:
         parasitics = f"{arguments.stage} netlists, no parasitics, ideal clocks (not a sign-off figure)"
     setup = min(values[0] for values in results.values())

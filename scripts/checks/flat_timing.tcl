@@ -70,8 +70,47 @@ if {$::env(PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]
 }
 
+# PARASITIC ANNOTATION
+# Every driver that the timer finds without parasitics, or with only part of its loads in them, with its
+# cell, whether it has a net and how many loads it drives. Runs without parasitics skip it.
+if {$::env(SPEFS) ne ""} {
+  report_parasitic_annotation -report_unannotated > $::env(REPORT_STEM)_annotation.rpt
+  set channel [open $::env(REPORT_STEM)_annotation.rpt]
+  set listing [open $::env(REPORT_STEM)_unannotated.txt w]
+  set kind none
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set kind unannotated
+      puts $line
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set kind partial
+      puts $line
+    } elseif {[string trim $line] ne ""} {
+      set name [string trim $line]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        puts $listing "unresolved $name"
+        continue
+      }
+      set instance [get_cells -of_objects $pin]
+      set cell [get_property $instance ref_name]
+      set nets [llength [get_nets -quiet -of_objects $pin]]
+
+      # One step also reaches the cell's own outputs through its arcs (a full adder's sum from its carry), which are no loads.
+      set loads 0
+      foreach reached [get_fanout -from $pin -pin_levels 1 -trace_arcs all] {
+        if {[string first "[get_full_name $instance]/" [get_full_name $reached]] != 0} {
+          incr loads
+        }
+      }
+      puts $listing "$kind $name $cell $nets $loads"
+    }
+  }
+  close $channel
+  close $listing
+}
+
 # FIGURES
-report_parasitic_annotation
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_hold.rpt
 puts [format "FIGURES setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" \
