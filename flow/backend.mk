@@ -33,7 +33,7 @@ build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_st
 
 build/$(1)/3_stitch.def build/$(1)/3_stitch.v: build/$(1)/3_stitch.odb
 
-build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb $(call stamp,flow/common/cts.tcl) $(BACKEND_VIEWS_$(1))
+build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb $(call stamp,flow/common/cts.tcl flow/common/clock_balance.tcl) $(BACKEND_VIEWS_$(1))
 	$$(call pnr_stage,$(1),flow/common/cts.tcl,4_cts,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/4_cts.rpt
 
@@ -45,7 +45,7 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb $(call stamp,flow/common/route.tcl)
 
 build/$(1)/5_route.def build/$(1)/5_route.v: build/$(1)/5_route.odb
 
-build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl)
+build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl flow/common/clock_balance.tcl)
 	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/6_eco.rpt
 

@@ -27,9 +27,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set level [$block getName]
 
-# Clock wires are estimated on M5, where the tree is routed, instead of the
-# platform's average layer, which is about three times as resistive.
-set_wire_rc -clock -layer M5
+# Wires are estimated by the extraction rules. With the platform's wire values
+# the top's tree came out 16% slower than extracted after routing, and the
+# partitions' registers, balanced against it, arrived 12 to 19 ps late (run S5).
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # REPAIR BEFORE THE TREE
 # The stitched chains bring long scan wires from the pins to the far flops.
@@ -140,45 +141,31 @@ estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
 # The tree balances the top's registers against the partitions' longest clock
-# paths, which leaves the partitions' registers early. Buffers in front of each
-# partition's clock pin bring the mean clock arrival of its registers, as its
-# own run measured it, to that of the top's registers at the slow corner.
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
+# paths, which leaves the partitions' registers early. Delay cells in front of
+# each partition's clock pin bring the mean arrival of its registers to that of
+# the top's registers: whole cells while it is early by more than half a cell,
+# then each cell sized to come nearest at SS and FF.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+set partitions [partition_instances]
+foreach inst $partitions {
+  set pin [get_pins [$inst getName]/clk]
+  set step 25.0
+  set added 0
+  while {$added < 12} {
+    set offset [dict get [partition_offsets $inst] slow]
+    if {$offset > -$step / 2} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name [$inst getName]_clock_delay \
+      -net_name [$inst getName]_clock_delay
+    estimate_parasitics -placement
+    set step [expr {max(5.0, [dict get [partition_offsets $inst] slow] - $offset)}]
+    incr added
   }
-  return [expr {($early + $late) / 2.0}]
-}
-
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
-    lappend partitions $inst
-  }
+  trim_delay_cells $inst {estimate_parasitics -placement}
+  puts "clock balance [offset_text $inst]"
 }
 if {[llength $partitions] > 0} {
-  set top_mean [mean_clock_arrival clk slow]
-  foreach inst $partitions {
-    set master [[$inst getMaster] getName]
-    set view [lsearch -inline [block_views BLOCK_LIBS_SS] *${master}_ss.lib]
-    set channel [open [file rootname $view].latency]
-    set internal [string trim [read $channel]]
-    close $channel
-    set pin [get_pins [$inst getName]/clk]
-    set added 0
-    while {$added < 12} {
-      set gap [expr {$top_mean - [pin_arrival $pin slow] - $internal}]
-      if {$gap < 12} {
-        break
-      }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name [$inst getName]_clock_delay \
-        -net_name [$inst getName]_clock_delay
-      estimate_parasitics -placement
-      incr added
-    }
-    puts [format "%s: %d clock delay buffers, %.1f ps from the top's mean arrival" [$inst getName] $added $gap]
-  }
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

@@ -165,6 +165,14 @@ proc eco_round {kind} {
   }
 }
 
+# PARTITION CLOCK PINS
+# The offsets of each partition's registers from the top's own mean, by the
+# partitions' timing views on the extracted wires.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+foreach inst [partition_instances] {
+  puts $report "clock [offset_text $inst]"
+}
+
 set edits 0
 if {[worst_slack min] < 0} {
   eco_round hold

@@ -37,7 +37,10 @@ if {$corner eq "SS"} {
 write_timing_model -library_name ${level}_$view $view_dir/${level}_$view.lib
 
 # The mean clock arrival of the registers behind the clock pin, which the
-# top's tree aims its own registers at.
+# top's tree aims its own registers at, for a range of slews at the pin.
 set latency [open $view_dir/${level}_$view.latency w]
-puts $latency [format %.3f [mean_clock_arrival clk]]
+foreach slew {0 10 20 30 40 50 60 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $latency [format "%d %.3f" $slew [mean_clock_arrival clk]]
+}
 close $latency
