@@ -20,6 +20,12 @@ name = "shift"
 sdc = ["constraints/riu_bank/shift.sdc"]
 
 # PORT BUDGETS
+# The response outputs leave the top 700 ps for the merge's decode of rsp_valid.
+[[timing.port]]
+name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.7]
+
 [[timing.port]]
 name = ["rst_n", "bank_index", "req0_*", "req1_*", "req_credit", "rsp_*", "release_*", "mbist_*", "cache_error"]
 modes = ["func", "mbist"]

@@ -7,11 +7,18 @@ set outside [at_mean_arrival clk]
 
 # SPINE: LANES, RESPONSE, RELEASES, MBIST, RESET
 set spine_inputs [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker}]
-set spine_outputs [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_data* release_valid release_id* cache_error mbist_fail*}]
+set spine_outputs [get_ports {req_credit release_valid release_id* cache_error mbist_fail*}]
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# RESPONSES
+# The top's merge decodes rsp_valid into its lane choice and credit counters in the same cycle, so the
+# response outputs leave the bank 270 ps and the top 700 ps.
+set response_outputs [get_ports {rsp_valid rsp_op* rsp_tag* rsp_data*}]
+set_output_delay {*}$outside -max 700 $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
 
 # CACHE PORT
 # The slice budgets plus 40 ps for the top's port buffer and its two stubs.
