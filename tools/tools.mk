@@ -22,7 +22,8 @@ PNR ?= laypnr -exit
 # SIMULATION
 # A four-state run that compiles and starts at once: files, top module, seed.
 SIM ?= poppy sim
-SIMULATE ?= $(SIM)
+# The scan shift runs pin the simulator's threads, so that runs repeat.
+SIMULATE ?= $(SIM) --threads 4 --build-threads 4
 sim_top = $(SIM) $(1) --top $(2) --seed $(3)
 
 # SYNTHESIS
