@@ -20,11 +20,11 @@ name = "shift"
 sdc = ["constraints/riu_bank/shift.sdc"]
 
 # PORT BUDGETS
-# The response outputs leave the top 700 ps for the merge's decode of rsp_valid.
+# The response outputs leave the top 740 ps for the merge's decode of rsp_valid.
 [[timing.port]]
 name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = ["rst_n", "bank_index", "req0_*", "req1_*", "req_credit", "rsp_*", "release_*", "mbist_*", "cache_error"]
@@ -35,8 +35,8 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["cache_req_*", "cache_rsp_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["*"]

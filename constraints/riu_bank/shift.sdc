@@ -10,3 +10,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join $here .. shift_ports.sdc]
+
+# PORTS THAT MEET THE TOP'S PORTS
+# The cache and scan ports reach the top's own ports, which take half the period for the chip, so their
+# budgets add the top's port buffers and wires, and on the scan ports its hold delay cells. The early
+# budgets are those of func.
+set_input_delay {*}$outside -max 5100 [get_ports {cache_req_credit cache_rsp_*}]
+set_output_delay {*}$outside -max 5100 [get_ports {cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
+set_input_delay {*}$outside -max 6000 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 6000 [get_ports {scan_out*}]
+set_input_delay {*}$outside -min -40 [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker cache_req_credit cache_rsp_*}]
+set_output_delay {*}$outside -min -40 [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_data* release_valid release_id* cache_error mbist_fail* cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
