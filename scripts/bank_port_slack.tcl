@@ -320,14 +320,24 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set figures {}
 
-# The slack of a path through a port is taken at the bank's own cell on the port's net, the first load of
-# an input or the driver of an output, so that the flat session and the bank alone read the same pin.
-proc slack_of {pin side} {
-  set slack [get_property $pin slack_$side]
-  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+# The slack of a path through a port is taken at the bank's own cells on the port's net, the loads of an
+# input or the driver of an output, so that the flat session and the bank alone read the same pins. Where an
+# input has several loads, such as a hold delay cell beside its register, the worst of them counts.
+proc slack_of {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     return none
   }
-  return [format %.2f $slack]
+  return [format %.2f $worst]
 }
 
 proc own_cell {net direction} {
@@ -337,10 +347,10 @@ proc own_cell {net direction} {
       lappend cells $pin
     }
   }
-  if {[llength $cells] != 1} {
-    fail "$net has [llength $cells] cells of the bank on its net, not one"
+  if {[llength $cells] == 0 || ($direction eq "output" && [llength $cells] != 1)} {
+    fail "$net has [llength $cells] cells of the bank on its net as its $direction"
   }
-  return [lindex $cells 0]
+  return $cells
 }
 
 if {$::env(TOP) eq "riu_bank"} {
