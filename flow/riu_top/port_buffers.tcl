@@ -115,6 +115,14 @@ proc insert_port_buffer {port} {
   } else {
     [$inst findITerm A] connect $inner
     [$inst findITerm Y] connect $outer
+    # A partition's output meets its port buffer straight. Hold repair at global route put up to 90 ps of
+    # delay cells on such stubs, where every port had 18 ps of hold slack or more, and the partitions'
+    # budgets then had to pay for them.
+    foreach iterm [$inner getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+        $inner setDoNotTouch 1
+      }
+    }
   }
   $inst setDoNotTouch 1
   $outer setDoNotTouch 1
