@@ -16,7 +16,7 @@ foreach size {1 2 3 4} {
     lappend delay_masters HB${size}xp67_ASAP7_75t_$vt
   }
 }
-set delay_slew_limit 45.0
+set delay_slew_limit 55.0
 
 proc pin_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -163,4 +163,29 @@ proc offset_text {inst} {
   return [format "%s %+.1f ps at SS, %+.1f ps at FF, %d delay cells (%s)" [$inst getName] \
     [dict get $offsets slow] [dict get $offsets fast] [llength [delay_chain $inst]] \
     [join [lmap cell [delay_chain $inst] {get_property $cell ref_name}] " "]]
+}
+
+# Where the cells of the chain leave more than a few ps either way, a fast
+# buffer joins the chain and all are sized again. It stays only if it gains.
+proc refine_delay_chain {inst update} {
+  set before [offset_cost [partition_offsets $inst]]
+  if {$before <= 3.0} {
+    return
+  }
+  set masters [lmap cell [delay_chain $inst] {list $cell [get_property $cell ref_name]}]
+  set name [$inst getName]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+  set added [get_full_name [lindex [delay_chain $inst] 0]]
+  eval $update
+  trim_delay_cells $inst $update
+  if {[offset_cost [partition_offsets $inst]] < $before - 0.5} {
+    return
+  }
+  remove_buffers $added
+  foreach entry $masters {
+    lassign $entry cell master
+    replace_cell $cell $master
+  }
+  eval $update
 }

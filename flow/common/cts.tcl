@@ -163,6 +163,7 @@ foreach inst $partitions {
     incr added
   }
   trim_delay_cells $inst {estimate_parasitics -placement}
+  refine_delay_chain $inst {estimate_parasitics -placement}
   puts "clock balance [offset_text $inst]"
 }
 if {[llength $partitions] > 0} {
