@@ -6,17 +6,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # The chip's delays count from a register of the top, whose clock shares only the trunk of the tree with the
-# bank's registers. The derates on the rest of both clock paths take up to about 40 ps each way, which the
-# early budgets of the spine and cache ports leave to the top.
+# bank's registers. The derates on the rest of both clock paths take about 40 ps each way at FF, which the
+# early budgets of the spine and cache ports leave to the top. Where the top's register captures from the
+# bank's, at SS they took up to 53 ps, so the release and cache request outputs leave the top 60 ps.
 set early -40
+set early_out -60
 
 # SPINE: LANES, RESPONSE, RELEASES, MBIST, RESET
 set spine_inputs [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker}]
-set spine_outputs [get_ports {req_credit release_valid release_id* cache_error mbist_fail*}]
+set spine_outputs [get_ports {req_credit cache_error mbist_fail*}]
+set release_outputs [get_ports {release_valid release_id*}]
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min $early $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min $early $spine_outputs
+set_output_delay {*}$outside -max 600 $release_outputs
+set_output_delay {*}$outside -min $early_out $release_outputs
 
 # RESPONSES
 # The top's merge decodes rsp_valid into its lane choice and credit counters in the same cycle, so the
@@ -33,7 +38,7 @@ set cache_outputs [get_ports {cache_req_valid cache_req_op* cache_req_addr* cach
 set_input_delay {*}$outside -max 480 $cache_inputs
 set_input_delay {*}$outside -min $early $cache_inputs
 set_output_delay {*}$outside -max 480 $cache_outputs
-set_output_delay {*}$outside -min $early $cache_outputs
+set_output_delay {*}$outside -min $early_out $cache_outputs
 
 # TEST
 set test_inputs [get_ports {scan_en test_mode scan_in*}]

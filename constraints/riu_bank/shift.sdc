@@ -20,4 +20,5 @@ set_output_delay {*}$outside -max 5100 [get_ports {cache_req_valid cache_req_op*
 set_input_delay {*}$outside -max 6000 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 6000 [get_ports {scan_out*}]
 set_input_delay {*}$outside -min -40 [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker cache_req_credit cache_rsp_*}]
-set_output_delay {*}$outside -min -40 [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_data* release_valid release_id* cache_error mbist_fail* cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
+set_output_delay {*}$outside -min -40 [get_ports {req_credit rsp_valid rsp_op* rsp_tag* rsp_data* cache_error mbist_fail*}]
+set_output_delay {*}$outside -min -60 [get_ports {release_valid release_id* cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
