@@ -12,7 +12,7 @@ CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 .PHONY: checks checks-fail
 checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps
 checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
-  check-maps-fails
+  check-maps-fails budgets-table-fails scan-shift-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
