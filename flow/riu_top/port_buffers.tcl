@@ -115,12 +115,15 @@ proc insert_port_buffer {port} {
   } else {
     [$inst findITerm A] connect $inner
     [$inst findITerm Y] connect $outer
-    # A partition's output meets its port buffer straight. Hold repair at global route put up to 90 ps of
-    # delay cells on such stubs, where every port had 18 ps of hold slack or more, and the partitions'
-    # budgets then had to pay for them.
-    foreach iterm [$inner getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-        $inner setDoNotTouch 1
+    # A cache request or link output meets its port buffer straight, in line with its partition pin. Hold
+    # repair at global route put up to 90 ps of delay cells on such stubs, where every port had 18 ps of
+    # hold slack or more, and the partitions' budgets then had to pay for them. The scan and MBIST outputs
+    # cross the die to the corridor and keep their repair.
+    if {[string match cache*_req_* $port] || [string match fab_* $port]} {
+      foreach iterm [$inner getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+          $inner setDoNotTouch 1
+        }
       }
     }
   }
