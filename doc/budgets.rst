@@ -12,8 +12,8 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S4 at commit 21cfb9e,
-except where run S2 at commit 09defef is named.
+Measured figures are from the final layouts of run S7 at commit f001cb9,
+except where another run is named.
 
 Bank partition
 --------------
@@ -24,30 +24,35 @@ the budgets are:
 =================  ==================================================  ===  ===========  ===========
 Interface          Ports                                               Dir  Max delay    Min delay
 =================  ==================================================  ===  ===========  ===========
-Request lanes      ``req0_*``, ``req1_*``                              in   600 ps       0
-Request credit     ``req_credit``                                      out  600 ps       0
-Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  600 ps       0
+Request lanes      ``req0_*``, ``req1_*``                              in   600 ps       -40 ps
+Request credit     ``req_credit``                                      out  600 ps       -40 ps
+Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  740 ps       -40 ps
                    ``rsp_data``
-Response credit    ``rsp_credit``                                      in   600 ps       0
-Releases in        ``release_in_valid``, ``release_in_id``             in   600 ps       0
-Releases out       ``release_valid``, ``release_id``                   out  600 ps       0
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       0
+Response credit    ``rsp_credit``                                      in   600 ps       -40 ps
+Releases in        ``release_in_valid``, ``release_in_id``             in   600 ps       -40 ps
+Releases out       ``release_valid``, ``release_id``                   out  600 ps       -60 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       -40 ps
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``
-MBIST fail flags   ``mbist_fail``                                      out  600 ps       0
-Cache error        ``cache_error``                                     out  600 ps       0
-Reset              ``rst_n``, ``bank_index``                           in   600 ps       0
-Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  440 ps       0
+MBIST fail flags   ``mbist_fail``                                      out  600 ps       -40 ps
+Cache error        ``cache_error``                                     out  600 ps       -40 ps
+Reset              ``rst_n``, ``bank_index``                           in   600 ps       -40 ps
+Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  480 ps       -60 ps
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   440 ps       0
-Cache responses    ``cache_rsp_*``                                     in   440 ps       0
+Cache credit       ``cache_req_credit``                                in   480 ps       -40 ps
+Cache responses    ``cache_rsp_*``                                     in   480 ps       -40 ps
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   500 ps       0
 Scan outputs       ``scan_out``                                        out  500 ps       0
 =================  ==================================================  ===  ===========  ===========
 
-In shift every port has 5,000 ps, half the 10 ns period, with a minimum of 0.
-In func and mbist the scan data ports are false paths, and setup from
+A negative minimum delay asks the bank to hold its outputs for that long
+after its register clock and to take inputs that change that early.
+
+In shift every port has 5,000 ps, half the 10 ns period, except the ports
+that meet the top's own ports: the cache ports have 5,100 ps and the scan
+ports 6,000 ps. The minimum delays of func and mbist hold in shift too. In
+func and mbist the scan data ports are false paths, and setup from
 ``scan_en`` and ``test_mode`` is not timed, since both are held at 0.
 
 The same delays apply at SS, TT and FF. Neither the constraints nor the
@@ -90,39 +95,65 @@ to reach the load enable of the egress output register.
 Clock at the partition pins
 ---------------------------
 
-The top treats each partition as one clock sink with the latency that the
-partition's routed timing views give, the mean arrival of its registers with
-its clock pin at 0, midway between early and late:
+The top treats each partition as one clock sink. Its registers arrive at the
+clock pin's arrival plus the partition's latency, the mean arrival of its
+registers from the pin, midway between early and late. The latency grows with
+the slew at the pin, which the top's delay cell sets, so the finish stage of
+each partition writes it for a range of slews beside each timing view
+(``build/LEVEL/final/LEVEL_CORNER.latency``). In run S7, in ps:
 
-============  ========  ========  =========  =============  ===========  ==========
-Level         SS        FF        Registers  Clock buffers  Clock gates  Tree skew
-============  ========  ========  =========  =============  ===========  ==========
-riu_bank      193.3 ps  115.9 ps  6,259      311            70           15.6 ps
-riu_fabric    174.6 ps  105.1 ps  3,116      133            19           12.5 ps
-============  ========  ========  =========  =============  ===========  ==========
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Slew (ps)   bank SS     bank TT     bank FF     fabric SS   fabric TT   fabric FF 
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+0           193.8       143.2       115.2       171.7       125.5       100.2     
+20          199.0       147.4       118.3       177.5       130.4       104.0     
+40          202.9       150.1       120.2       181.8       133.4       106.1     
+60          205.8       152.0       121.6       184.7       135.4       107.4     
+80          208.3       153.7       122.7       187.5       137.3       108.8     
+==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The registers are those of the scan chains, without the spare flops (36 in
-the bank and 14 in the fabric), which the tree also reaches. The bank's tree
-has 205 ``BUFx12f``, 92 ``BUFx6f``, 9 ``BUFx8`` and 5 ``BUFx4`` cells, and
-each SRAM hangs on a buffer of its own off the nearest register leaf. The
-skew is the clock-tree stage's figure for the registers. In run S2 the
-sign-off command measured the partitions alone with its own extraction and
-found 241.9 ps and 138.4 ps for the bank and 182.2 ps and 106.8 ps for the
-fabric, where the views of that run gave 216.6 ps, 128.5 ps, 171.9 ps and
-102.0 ps. The top was balanced on the views' figures.
+The registers are those of the scan chains and the spare flops, which the tree
+also reaches. Each SRAM hangs on a buffer of its own off the nearest register
+leaf of its partition.
 
-The top's tree balances its own registers and aims each partition pin at the
-top's mean arrival less the partition's latency at SS. It does so with
-``BUFx4`` delay cells in front of each pin, two at each bank and three at
-``u_fabric``. The clock-tree stage estimated every partition's register mean
-within 3.2 ps of the top's mean. The clock table in the last section gives the
-pin arrivals and the partitions' register means in the flat timing of run S4.
-There every partition's registers are late against the top's mean, at SS by
-13.9 ps (``u_bank1``), 14.0 ps (``u_bank3``), 14.7 ps (``u_fabric``), 18.8 ps
-(``u_bank2``) and 24.4 ps (``u_bank0``), and at FF by 10.1 ps to 17.5 ps. The
-partitions' own latency in flat timing is within 3.3 ps of the views, so the
-lateness comes from the top's side. Each clock pin arrives 11 to 23 ps later
-at SS than the top's mean less the partition's latency.
+The top's tree balances its own registers. In front of each partition's clock
+pin it then puts ``BUFx4_ASAP7_75t_R`` delay cells while the partition's
+registers are early by more than half a cell, and sizes each cell, among
+buffers and delay cells of the regular and low thresholds, to the least of the
+larger offset at SS and FF. Where that leaves more than 3 ps, a fast buffer
+joins the chain and the cells are sized again. The stage estimates wires by
+the extraction rules and reads each partition's latency at the slew of its pin.
+
+============  =============================================  =============  =============  =======  =======
+Partition     Delay cells of run S7                          Tree stage SS  Tree stage FF  Flat SS  Flat FF
+============  =============================================  =============  =============  =======  =======
+``u_bank0``   ``BUFx3_ASAP7_75t_R``                          -0.7           +0.9           -6.8     -2.2
+``u_bank1``   ``BUFx4f_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_R``  -4.4           +5.9           -5.1     +4.2
+``u_bank2``   ``BUFx4_ASAP7_75t_R``                          -1.3           +1.8           -1.8     +1.4
+``u_bank3``   ``BUFx3_ASAP7_75t_R``                          -5.7           +4.7           -7.2     +2.7
+``u_fabric``  ``BUFx6f_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``  +0.8           +0.0           -4.0     -4.2
+============  =============================================  =============  =============  =======  =======
+
+The offsets are each partition's register mean less the top's own, in ps, as
+the tree stage estimated them and as flat timing of the final layouts gives
+them (clock table in the last section). At FF every partition lies within
+4.2 ps of the top's mean. At SS ``u_bank2``, ``u_fabric`` and ``u_bank1`` lie
+within 5.1 ps, and ``u_bank0`` and ``u_bank3`` are early by 6.8 ps and
+7.2 ps, against the aim of 5 ps. Two things remain between the tree stage and
+the routed top. Hold repair and legalization after the tree move the top's
+register mean against the partitions' pins, by up to 6 ps at SS in this run.
+And a partition's branch carries more wire than the top's own branches, so it
+runs relatively later at FF than at SS, since wire delay does not change
+between corners and cell delay does. Sizing at the tree stage can trade one
+corner against the other but not remove that spread, which is up to 10 ps for
+``u_bank1``. Sizing the delay cells again on the routed top was tried and
+taken back (run record of S6 and S7, trial T3).
+
+In run S5 the partitions' registers were late by 13.9 ps to 24.4 ps at SS and
+10.1 ps to 17.5 ps at FF. The tree stage had estimated the top's wires 16%
+slower than extraction gave, and had taken each partition's latency at an
+ideal edge, 8.6 ps short at SS and 3.6 ps at FF of what the delay cell's slew
+gives (run record of S6 and S7).
 
 Derivation
 ----------
@@ -134,18 +165,40 @@ give the top most of the cycle:
   of setup uncertainty. The specification estimated the top's side at about
   255 ps for the longest spine run of about 330 um, and the 600 ps cover it
   with room for the unrouted wires.
+* The bank's responses take 740 ps. The merge decodes ``rsp_valid`` into its
+  lane choice and credit counters in the same cycle, and behind the pin of
+  ``u_bank1`` the top took 23 ps more than 700 ps in trial T4 before run S7,
+  measured as in the bank port table below. The bank's
+  own side of a response output is its register and output buffer, about
+  180 ps at SS, so the 1,000 - 740 - 30 = 230 ps that it keeps leave it
+  about 50 ps. The response credit input stays at 600 ps.
 * The cache ports take the specification's 400 ps plus 40 ps for the top's
-  port buffer (about 30 ps at SS) and its two stubs of about 2 and 4 um. The
-  cache pins stand over their bank at the die edge, in line with the port and
-  its buffer.
+  port buffer (about 30 ps at SS) and its two stubs of about 2 and 4 um, and
+  40 ps more for the clock. The chip's delays count from a register of the
+  top whose clock path shares only the trunk of the tree with a bank's
+  registers, and the 5% derates on the rest of the two paths, about 250 ps
+  each at SS, take up to about 25 ps. The bank alone sees far less
+  of this, because its reference register shares most of its registers'
+  tree. The cache pins stand over their bank at the die edge, in line with
+  the port and its buffer.
 * The fabric's link ports take the specification's 550 ps and 500 ps plus
   60 ps for the top's port buffer and its wires from the west pins to the
   fabric. The fabric stands 4.752 um from the west edge.
 * The test ports take 500 ps, and shift gives every port half of its 10 ns
-  period.
-* Every minimum is 0. Each partition pads the hold of its input ports by a
-  further 60 ps in its own hold repair, because the top times these paths
-  through the partition's view without clock reconvergence credit.
+  period. The bank's cache and scan ports meet the top's own ports, where
+  the chip keeps half the period, so in shift they add the top's port
+  buffers and stubs to it (5,100 ps), and on the scan ports also the top's
+  wires across the die and the hold cells of its shift paths (6,000 ps).
+* The early budgets follow from the same unshared clock paths. At FF the
+  derates take up to 31 ps of hold on the spine and cache ports, and the
+  bank's inputs and outputs there have -40 ps. Where the top's register
+  captures from the bank's, at SS they took up to 53 ps, so the release and
+  cache request outputs have -60 ps. The test ports keep 0.
+* Each partition pads the hold of its input ports by a further 60 ps in its
+  own hold repair, because the top times these paths through the
+  partition's view without clock reconvergence credit. The margin replaces
+  the minimum input delay in that repair, so with the bank's -40 ps the pad
+  is the same 60 ps.
 
 Every bus between the fabric and a bank passes exactly one register of the
 top, its station, and placement added none, so the poll latency stays at 11
@@ -207,7 +260,7 @@ Each figure is the worst over the timed ports of the group, and each margin the
 worst of SS and FF in the mode. A negative margin means that the top takes more
 than the budget and the bank's own slack pays for it. The Budget column gives
 the maximum delay of the group's timed ports, outputs first where the two
-directions differ (for example 700/600). The ports are grouped as below:
+directions differ (for example 740/600). The ports are grouped as below:
 
 ===============  ========================================================  ==========
 Group            Ports                                                     Timed in
@@ -234,10 +287,13 @@ setup or hold figure in a mode that times it, or when the scan data ports are
 timed in func or mbist. It ends with the worst late and early margin over every
 group, copy, mode and corner.
 
-Note that in shift the chip's own ports also take half the period, so a path
-from a chip pin straight to a bank pin (the cache and scan ports) leaves the
-top's port buffer and wires outside both budgets. Such paths show a negative
-late margin in shift with several nanoseconds of flat slack.
+Note that in shift the chip's own ports also take half the period, so on a
+path from a chip pin straight to a bank pin (the cache and scan ports) the
+top's port buffer and wires come on top of the chip's half. With half the
+period at those bank ports too, the S5 layouts showed late margins of -85 ps
+on the cache ports and -788 ps on the scan ports in shift, with several
+nanoseconds of flat slack. The bank's shift budgets of 5,100 ps and 6,000 ps
+on those ports hold the top's side.
 
 The clock table gives, for each session, the arrival at the first clock buffer
 of each partition and the mean arrival of each partition's registers, both
@@ -314,104 +370,180 @@ input is 2.9 ps higher than against the sign-off's own timing.
 
 .. Written by scripts/bank_port_slack.tcl (make budgets-table) from flat timing of the final layouts.
 
-===========  ======  =======  =======  =======  =======  =======  =======  ========  ========  ========  ========  ======  ======
-Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  mbist SS  mbist SS  mbist FF  mbist FF  Late    Early
-                                       setup    hold     setup    hold     setup     hold      setup     hold      margin  margin
-===========  ======  =======  =======  =======  =======  =======  =======  ========  ========  ========  ========  ======  ======
-req0_*       in      600      u_bank0  +328.6   +230.9   +665.1   +102.4   +328.6    +230.9    +665.1    +102.4    +266.6  +56.3
-req0_*       in      600      u_bank1  +191.7   +366.2   +560.7   +189.6   +191.7    +366.2    +560.7    +189.6    +110.6  +132.2
-req0_*       in      600      u_bank2  +280.2   +235.3   +640.6   +113.1   +280.2    +235.3    +640.6    +113.1    +233.8  +49.0
-req0_*       in      600      u_bank3  +173.3   +401.8   +553.3   +210.5   +173.3    +401.8    +553.3    +210.5    +106.2  +147.3
-req1_*       in      600      u_bank0  +316.9   +222.6   +665.0   +100.7   +316.9    +222.6    +665.0    +100.7    +300.1  +41.4
-req1_*       in      600      u_bank1  +196.9   +388.7   +583.5   +196.9   +196.9    +388.7    +583.5    +196.9    +148.9  +132.2
-req1_*       in      600      u_bank2  +272.3   +204.1   +642.8   +101.1   +272.3    +204.1    +642.8    +101.1    +242.2  +41.0
-req1_*       in      600      u_bank3  +191.1   +397.7   +574.4   +205.9   +191.1    +397.7    +574.4    +205.9    +99.3   +142.9
-req_credit   out     600      u_bank0  +504.6   +257.5   +747.5   +117.4   +504.6    +257.5    +747.5    +117.4    +377.7  +104.3
-req_credit   out     600      u_bank1  +256.9   +481.3   +628.3   +234.3   +256.9    +481.3    +628.3    +234.3    +147.6  +215.3
-req_credit   out     600      u_bank2  +515.6   +274.3   +748.0   +130.9   +515.6    +274.3    +748.0    +130.9    +388.4  +118.1
-req_credit   out     600      u_bank3  +391.0   +363.0   +694.2   +171.2   +391.0    +363.0    +694.2    +171.2    +277.7  +152.9
-rsp_*        in/out  600      u_bank0  +162.1   +116.9   +556.0   +58.1    +162.1    +116.9    +556.0    +58.1     +33.5   +30.7
-rsp_*        in/out  600      u_bank1  +91.1    +215.5   +509.3   +108.4   +91.1     +215.5    +509.3    +108.4    -29.0   +86.4
-rsp_*        in/out  600      u_bank2  +204.3   +110.2   +574.1   +53.0    +204.3    +110.2    +574.1    +53.0     +103.2  +34.0
-rsp_*        in/out  600      u_bank3  +152.4   +227.3   +540.2   +118.7   +152.4    +227.3    +540.2    +118.7    +40.5   +96.1
-release_*    in/out  600      u_bank0  +449.0   +124.1   +704.6   +60.7    +449.0    +124.1    +704.6    +60.7     +322.7  +31.0
-release_*    in/out  600      u_bank1  +230.5   +135.3   +600.6   +62.4    +230.5    +135.3    +600.6    +62.4     +92.1   +28.0
-release_*    in/out  600      u_bank2  +350.4   +126.0   +664.0   +62.0    +350.4    +126.0    +664.0    +62.0     +246.5  +34.9
-release_*    in/out  600      u_bank3  +220.9   +170.8   +586.7   +84.1    +220.9    +170.8    +586.7    +84.1     +162.1  +52.7
-mbist_*      in/out  600      u_bank0  +362.0   +267.5   +664.9   +135.3   +362.0    +267.5    +664.9    +135.3    +251.7  +92.8
-mbist_*      in/out  600      u_bank1  +225.5   +420.9   +590.5   +223.1   +225.5    +420.9    +590.5    +223.1    +114.0  +154.8
-mbist_*      in/out  600      u_bank2  +365.5   +287.4   +667.5   +143.2   +365.5    +287.4    +667.5    +143.2    +254.8  +84.2
-mbist_*      in/out  600      u_bank3  +205.5   +414.8   +599.1   +217.4   +205.5    +414.8    +599.1    +217.4    +113.5  +150.2
-cache_req_*  in/out  440      u_bank0  +159.0   +107.2   +373.6   +45.5    +159.0    +107.2    +373.6    +45.5     -0.3    +4.5
-cache_req_*  in/out  440      u_bank1  +148.8   +100.1   +370.1   +49.6    +148.8    +100.1    +370.1    +49.6     -8.0    +11.7
-cache_req_*  in/out  440      u_bank2  +153.0   +87.5    +373.7   +41.3    +153.0    +87.5     +373.7    +41.3     +18.0   +8.2
-cache_req_*  in/out  440      u_bank3  +149.0   +99.8    +370.3   +60.6    +149.0    +99.8     +370.3    +60.6     -0.6    +11.5
-cache_rsp_*  in      440      u_bank0  +121.6   +73.2    +349.8   +28.9    +121.6    +73.2     +349.8    +28.9     +4.5    +4.2
-cache_rsp_*  in      440      u_bank1  +111.3   +84.1    +342.6   +36.7    +111.3    +84.1     +342.6    +36.7     -6.1    +11.4
-cache_rsp_*  in      440      u_bank2  +115.9   +78.8    +346.2   +32.5    +115.9    +78.8     +346.2    +32.5     -0.5    +7.8
-cache_rsp_*  in      440      u_bank3  +111.6   +84.0    +342.7   +36.6    +111.6    +84.0     +342.7    +36.6     -5.9    +11.2
-others       in/out  500/600  u_bank0  +266.1   +410.0   +590.1   +215.1   +266.1    +410.0    +590.1    +215.1    +188.5  +186.9
-others       in/out  500/600  u_bank1  +251.5   +477.4   +567.3   +247.1   +251.5    +477.4    +567.3    +247.1    +134.3  +219.1
-others       in/out  500/600  u_bank2  +215.0   +403.5   +561.7   +212.5   +215.0    +403.5    +561.7    +212.5    +141.3  +183.2
-others       in/out  500/600  u_bank3  +280.5   +465.1   +586.5   +237.8   +280.5    +465.1    +586.5    +237.8    +150.4  +202.0
-===========  ======  =======  =======  =======  =======  =======  =======  ========  ========  ========  ========  ======  ======
+===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
+Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  func late  func early
+                                       setup    hold     setup    hold     margin     margin
+===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
+req0_*       in      600      u_bank0  +340.2   +266.7   +663.6   +125.8   +295.9     +97.4
+req0_*       in      600      u_bank1  +182.0   +334.2   +577.2   +166.3   +145.0     +142.0
+req0_*       in      600      u_bank2  +301.9   +290.8   +650.3   +130.6   +262.8     +101.1
+req0_*       in      600      u_bank3  +173.2   +374.5   +559.3   +188.6   +120.0     +164.3
+req1_*       in      600      u_bank0  +358.8   +270.2   +676.0   +117.8   +298.2     +86.5
+req1_*       in      600      u_bank1  +172.6   +385.1   +582.3   +189.6   +132.5     +155.4
+req1_*       in      600      u_bank2  +324.4   +279.7   +653.9   +128.9   +284.7     +102.9
+req1_*       in      600      u_bank3  +154.2   +425.6   +563.7   +204.2   +108.2     +174.0
+req_credit   out     600      u_bank0  +460.3   +304.4   +711.5   +156.8   +320.6     +124.2
+req_credit   out     600      u_bank1  +253.2   +478.4   +602.0   +256.8   +113.5     +224.2
+req_credit   out     600      u_bank2  +527.7   +246.2   +751.1   +118.1   +387.9     +85.5
+req_credit   out     600      u_bank3  +355.0   +393.9   +662.1   +198.3   +215.3     +165.7
+rsp_*        out/in  740/600  u_bank0  +140.8   +130.6   +546.2   +65.5    +113.6     +53.0
+rsp_*        out/in  740/600  u_bank1  +64.5    +170.8   +485.7   +88.8    +37.3      +85.9
+rsp_*        out/in  740/600  u_bank2  +132.5   +116.1   +536.1   +60.3    +105.4     +50.1
+rsp_*        out/in  740/600  u_bank3  +93.5    +170.6   +506.9   +95.2    +66.3      +86.5
+release_*    out/in  600      u_bank0  +376.1   +177.8   +664.9   +84.4    +317.7     +50.3
+release_*    out/in  600      u_bank1  +222.0   +128.9   +593.9   +70.3    +147.5     +23.9
+release_*    out/in  600      u_bank2  +343.2   +136.3   +642.7   +74.2    +273.3     +16.2
+release_*    out/in  600      u_bank3  +218.3   +213.0   +592.5   +117.6   +163.9     +85.1
+mbist_*      out/in  600      u_bank0  +279.4   +255.9   +635.4   +126.3   +256.5     +105.6
+mbist_*      out/in  600      u_bank1  +159.9   +361.9   +574.0   +209.0   +134.8     +172.3
+mbist_*      out/in  600      u_bank2  +327.6   +224.6   +659.3   +117.2   +281.1     +89.4
+mbist_*      out/in  600      u_bank3  +161.3   +408.1   +575.7   +210.7   +135.9     +182.4
+cache_req_*  out/in  480      u_bank0  +178.3   +159.9   +378.6   +69.2    +23.2      +23.8
+cache_req_*  out/in  480      u_bank1  +179.5   +157.4   +384.5   +62.0    +24.3      +21.2
+cache_req_*  out/in  480      u_bank2  +183.0   +154.8   +382.0   +65.5    +27.8      +18.7
+cache_req_*  out/in  480      u_bank3  +178.1   +159.9   +383.3   +63.9    +22.9      +23.7
+cache_rsp_*  in      480      u_bank0  +122.3   +147.9   +345.0   +68.8    +22.5      +23.6
+cache_rsp_*  in      480      u_bank1  +123.3   +145.5   +350.8   +61.8    +23.4      +21.2
+cache_rsp_*  in      480      u_bank2  +126.5   +142.6   +348.1   +64.9    +27.4      +18.3
+cache_rsp_*  in      480      u_bank3  +121.7   +148.1   +349.4   +63.8    +21.7      +23.7
+others       out/in  600      u_bank0  +328.2   +387.8   +648.6   +202.5   +181.4     +175.4
+others       out/in  600      u_bank1  +208.9   +498.2   +569.4   +263.8   +91.6      +231.3
+others       out/in  600      u_bank2  +294.5   +349.2   +629.7   +179.2   +147.7     +152.1
+others       out/in  600      u_bank3  +206.1   +420.6   +567.0   +219.2   +157.4     +186.8
+===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 
-========  =======  =========  =======  =========  ========  =========  ========  =========
-Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF
-          pin      registers  pin      registers  pin       registers  pin       registers
-========  =======  =========  =======  =========  ========  =========  ========  =========
-riu_top            544.9               324.8                544.9                324.8
-u_bank0   374.1    569.3      228.6    342.3      374.1     569.3      228.6     342.3
-u_bank1   363.7    558.8      221.2    334.9      363.7     558.8      221.2     334.9
-u_bank2   368.6    563.7      225.2    338.8      368.6     563.7      225.2     338.8
-u_bank3   363.8    558.9      221.3    335.0      363.8     558.9      221.3     335.0
-u_fabric  381.7    559.6      233.5    339.5      381.7     559.6      233.5     339.5
-all                561.2               337.1                561.2                337.1
-========  =======  =========  =======  =========  ========  =========  ========  =========
+===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
+Ports        Dir     Budget   Bank     mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
+                                       setup     hold      setup     hold      margin      margin
+===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
+req0_*       in      600      u_bank0  +340.2    +266.7    +663.6    +125.8    +295.9      +97.4
+req0_*       in      600      u_bank1  +182.0    +334.2    +577.2    +166.3    +145.0      +142.0
+req0_*       in      600      u_bank2  +301.9    +290.8    +650.3    +130.6    +262.8      +101.1
+req0_*       in      600      u_bank3  +173.2    +374.5    +559.3    +188.6    +120.0      +164.3
+req1_*       in      600      u_bank0  +358.8    +270.2    +676.0    +117.8    +298.2      +86.5
+req1_*       in      600      u_bank1  +172.6    +385.1    +582.3    +189.6    +132.5      +155.4
+req1_*       in      600      u_bank2  +324.4    +279.7    +653.9    +128.9    +284.7      +102.9
+req1_*       in      600      u_bank3  +154.2    +425.6    +563.7    +204.2    +108.2      +174.0
+req_credit   out     600      u_bank0  +460.3    +304.4    +711.5    +156.8    +320.6      +124.2
+req_credit   out     600      u_bank1  +253.2    +478.4    +602.0    +256.8    +113.5      +224.2
+req_credit   out     600      u_bank2  +527.7    +246.2    +751.1    +118.1    +387.9      +85.5
+req_credit   out     600      u_bank3  +355.0    +393.9    +662.1    +198.3    +215.3      +165.7
+rsp_*        out/in  740/600  u_bank0  +140.8    +130.6    +546.2    +65.5     +113.6      +53.0
+rsp_*        out/in  740/600  u_bank1  +64.5     +170.8    +485.7    +88.8     +37.3       +85.9
+rsp_*        out/in  740/600  u_bank2  +132.5    +116.1    +536.1    +60.3     +105.4      +50.1
+rsp_*        out/in  740/600  u_bank3  +93.5     +170.6    +506.9    +95.2     +66.3       +86.5
+release_*    out/in  600      u_bank0  +376.1    +177.8    +664.9    +84.4     +317.7      +50.3
+release_*    out/in  600      u_bank1  +222.0    +128.9    +593.9    +70.3     +147.5      +23.9
+release_*    out/in  600      u_bank2  +343.2    +136.3    +642.7    +74.2     +273.3      +16.2
+release_*    out/in  600      u_bank3  +218.3    +213.0    +592.5    +117.6    +163.9      +85.1
+mbist_*      out/in  600      u_bank0  +279.4    +255.9    +635.4    +126.3    +256.5      +105.6
+mbist_*      out/in  600      u_bank1  +159.9    +361.9    +574.0    +209.0    +134.8      +172.3
+mbist_*      out/in  600      u_bank2  +327.6    +224.6    +659.3    +117.2    +281.1      +89.4
+mbist_*      out/in  600      u_bank3  +161.3    +408.1    +575.7    +210.7    +135.9      +182.4
+cache_req_*  out/in  480      u_bank0  +178.3    +159.9    +378.6    +69.2     +23.2       +23.8
+cache_req_*  out/in  480      u_bank1  +179.5    +157.4    +384.5    +62.0     +24.3       +21.2
+cache_req_*  out/in  480      u_bank2  +183.0    +154.8    +382.0    +65.5     +27.8       +18.7
+cache_req_*  out/in  480      u_bank3  +178.1    +159.9    +383.3    +63.9     +22.9       +23.7
+cache_rsp_*  in      480      u_bank0  +122.3    +147.9    +345.0    +68.8     +22.5       +23.6
+cache_rsp_*  in      480      u_bank1  +123.3    +145.5    +350.8    +61.8     +23.4       +21.2
+cache_rsp_*  in      480      u_bank2  +126.5    +142.6    +348.1    +64.9     +27.4       +18.3
+cache_rsp_*  in      480      u_bank3  +121.7    +148.1    +349.4    +63.8     +21.7       +23.7
+others       out/in  600      u_bank0  +328.2    +387.8    +648.6    +202.5    +181.4      +175.4
+others       out/in  600      u_bank1  +208.9    +498.2    +569.4    +263.8    +91.6       +231.3
+others       out/in  600      u_bank2  +294.5    +349.2    +629.7    +179.2    +147.7      +152.1
+others       out/in  600      u_bank3  +206.1    +420.6    +567.0    +219.2    +157.4      +186.8
+===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
+
+===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
+Ports        Dir     Budget  Bank     shift SS  shift SS  shift FF  shift FF  shift late  shift early
+                                      setup     hold      setup     hold      margin      margin
+===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
+req0_*       in      5000    u_bank0  +9340.2   +266.7    +9663.6   +125.8    +4695.9     +97.4
+req0_*       in      5000    u_bank1  +9182.0   +334.2    +9577.2   +166.3    +4545.0     +142.0
+req0_*       in      5000    u_bank2  +9301.9   +291.4    +9650.3   +131.0    +4662.8     +101.4
+req0_*       in      5000    u_bank3  +9173.2   +374.5    +9559.3   +188.6    +4520.0     +164.3
+req1_*       in      5000    u_bank0  +9358.8   +270.2    +9676.2   +117.8    +4698.2     +86.5
+req1_*       in      5000    u_bank1  +9172.6   +385.1    +9582.3   +189.6    +4532.5     +155.4
+req1_*       in      5000    u_bank2  +9324.4   +279.7    +9653.9   +128.9    +4684.7     +102.9
+req1_*       in      5000    u_bank3  +9154.2   +425.6    +9563.7   +204.2    +4508.2     +174.0
+req_credit   out     5000    u_bank0  +9460.3   +304.4    +9711.5   +156.8    +4720.6     +124.2
+req_credit   out     5000    u_bank1  +9253.2   +478.4    +9602.0   +256.8    +4513.5     +224.2
+req_credit   out     5000    u_bank2  +9527.7   +246.2    +9751.1   +118.1    +4787.9     +85.5
+req_credit   out     5000    u_bank3  +9355.0   +393.9    +9662.1   +198.3    +4615.3     +165.7
+rsp_*        out/in  5000    u_bank0  +9140.8   +130.6    +9546.2   +65.5     +4373.6     +53.0
+rsp_*        out/in  5000    u_bank1  +9064.5   +170.8    +9485.7   +88.8     +4297.3     +85.9
+rsp_*        out/in  5000    u_bank2  +9132.5   +116.1    +9536.1   +60.3     +4365.4     +50.1
+rsp_*        out/in  5000    u_bank3  +9093.5   +170.6    +9506.9   +95.2     +4326.3     +86.5
+release_*    out/in  5000    u_bank0  +9376.1   +177.8    +9664.9   +84.4     +4717.7     +50.3
+release_*    out/in  5000    u_bank1  +9222.0   +128.9    +9593.9   +70.3     +4547.5     +23.9
+release_*    out/in  5000    u_bank2  +9343.2   +136.3    +9642.7   +74.2     +4673.3     +16.2
+release_*    out/in  5000    u_bank3  +9218.3   +213.0    +9592.5   +117.6    +4563.9     +85.1
+mbist_*      out/in  5000    u_bank0  +9279.4   +255.9    +9635.4   +126.3    +4656.5     +105.6
+mbist_*      out/in  5000    u_bank1  +9159.9   +361.9    +9574.0   +209.0    +4534.8     +172.3
+mbist_*      out/in  5000    u_bank2  +9327.6   +224.6    +9659.3   +117.2    +4681.1     +89.4
+mbist_*      out/in  5000    u_bank3  +9161.3   +408.1    +9575.7   +210.7    +4535.9     +182.4
+cache_req_*  out/in  5100    u_bank0  +4578.3   +159.9    +4778.6   +69.2     +43.2       +23.8
+cache_req_*  out/in  5100    u_bank1  +4579.5   +157.4    +4784.5   +62.0     +44.3       +21.2
+cache_req_*  out/in  5100    u_bank2  +4583.0   +154.8    +4782.0   +65.5     +47.8       +18.7
+cache_req_*  out/in  5100    u_bank3  +4578.1   +159.9    +4783.3   +63.9     +42.9       +23.7
+cache_rsp_*  in      5100    u_bank0  +4522.3   +147.9    +4745.0   +68.8     +42.6       +23.6
+cache_rsp_*  in      5100    u_bank1  +4523.3   +145.5    +4750.8   +61.8     +43.4       +21.2
+cache_rsp_*  in      5100    u_bank2  +4526.5   +142.6    +4748.1   +64.9     +47.4       +18.3
+cache_rsp_*  in      5100    u_bank3  +4521.7   +148.1    +4749.4   +63.8     +41.7       +23.7
+scan_in/out  out/in  6000    u_bank0  +4073.7   +402.6    +4519.2   +198.2    +431.6      +146.7
+scan_in/out  out/in  6000    u_bank1  +3917.1   +515.9    +4431.2   +258.9    +252.3      +219.5
+scan_in/out  out/in  6000    u_bank2  +4203.1   +363.7    +4565.9   +184.9    +568.6      +120.2
+scan_in/out  out/in  6000    u_bank3  +3930.2   +497.4    +4453.0   +251.3    +273.9      +199.2
+others       out/in  5000    u_bank0  +9328.2   +387.8    +9648.6   +202.5    +4581.4     +175.4
+others       out/in  5000    u_bank1  +9208.9   +498.2    +9569.4   +263.8    +4491.6     +231.3
+others       out/in  5000    u_bank2  +9294.5   +349.2    +9629.7   +179.2    +4547.7     +152.1
+others       out/in  5000    u_bank3  +9206.1   +420.6    +9567.0   +219.2    +4557.4     +186.8
+===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
+
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
+          pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+riu_top            487.0               294.3                487.0                294.3                487.0                294.3
+u_bank0   281.5    480.2      177.0    292.1      281.5     480.2      177.0     292.1      281.5     480.2      177.0     292.1
+u_bank1   286.2    481.9      184.2    298.5      286.2     481.9      184.2     298.5      286.2     481.9      184.2     298.5
+u_bank2   287.6    485.2      180.9    295.7      287.6     485.2      180.9     295.7      287.6     485.2      180.9     295.7
+u_bank3   281.4    479.8      182.0    297.0      281.4     479.8      182.0     297.0      281.4     479.8      182.0     297.0
+u_fabric  309.9    483.0      189.6    290.1      309.9     483.0      189.6     290.1      309.9     483.0      189.6     290.1
+all                482.2               295.1                482.2                295.1                482.2                295.1
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+
+worst late margin +21.7 ps cache_rsp_* u_bank3 func SS
+worst early margin +16.2 ps release_* u_bank2 func SS
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S4 at commit 21cfb9e. Slack,
-margins and clock arrivals are in ps. The func and mbist columns agree because
-the two modes have the same constraints at both levels.
+The tables are from the final layouts of run S7 at commit f001cb9, with the
+sign-off command's parasitics. Slack, margins and clock arrivals are in ps.
+The func and mbist tables agree because the two modes have the same
+constraints at both levels, and shift has the func hold figures because the
+minimum delays are the same.
 
 What the tables show:
 
+* One set of bank budgets holds in all four placements. Every late margin is
+  +21.7 ps or more (``cache_rsp_*`` of ``u_bank3`` at SS) and every early
+  margin +16.2 ps or more (``release_*`` of ``u_bank2`` at SS), in func,
+  mbist and shift at SS and FF.
 * Flat timing closes at every port group of every copy. The worst setup is
-  +91.1 ps on ``rsp_*`` of ``u_bank1`` at SS, and the worst hold +28.9 ps on
-  ``cache_rsp_*`` of ``u_bank0`` at FF.
-* The spine groups keep their budgets in all four placements. The request
-  lanes, the request credit, the releases, the MBIST bus and flags, the cache
-  error and the reset have late margins of at least +92.1 ps and early
-  margins of at least +28.0 ps, both on ``release_*`` of ``u_bank1``.
-* The responses miss their late budget at ``u_bank1`` by 29.0 ps and keep it
-  at the other banks by +33.5 ps or more. ``rsp_valid`` feeds the merge's
-  lane choice and credit counters in the same cycle, and the worst path runs
-  through about 615 ps of the top's logic after the bank's pin, to
-  ``u_merge.lane_credits[6]``. The bank's own side of the output is about
-  180 ps, so the flat slack is still +91.1 ps or more.
-* The cache ports miss their late budget of 440 ps by 0.3 to 8.0 ps in six
-  of the eight groups, ``cache_req_*`` at ``u_bank0``, ``u_bank1`` and
-  ``u_bank3`` and ``cache_rsp_*`` at ``u_bank1``, ``u_bank2`` and
-  ``u_bank3``. Only ``cache_req_*`` of ``u_bank2`` (+18.0 ps) and
-  ``cache_rsp_*`` of ``u_bank0`` (+4.5 ps) keep it. Every early margin is
-  positive, +4.2 ps at least. The top's cells on these ports are now only the
-  port buffers, and a buffer with its stubs takes 23.8 ps at SS into
-  ``u_bank1`` (``cache1_rsp_data[73]``) and 28.1 ps out of it
-  (``cache1_req_id[1]``), within the 40 ps that the budget allows. The rest
-  of the top's side, up to about 20 ps, is the offset between the clock of
-  the register that the chip's delays count from and the clocks of the
-  bank's registers. The misses are smaller than the 20 ps to which the
-  margins are good, and the bank's own side keeps the flat slack at
-  +111.3 ps of setup and +28.9 ps of hold or more.
-
-One set of bank budgets therefore holds for the spine in all four placements
-of run S4. It does not hold as written for the responses of ``u_bank1``, nor
-by a few ps for the cache ports of most copies, and those copies close on
-slack that the bank does not use. The responses need a higher bank budget or
-less logic behind ``rsp_valid`` in the merge. The cache budget would need
-about 10 ps more to hold as measured, or the banks' registers would have to
-be clocked closer to the register that the chip's delays count from.
+  +64.5 ps on ``rsp_*`` at SS and the worst hold +60.3 ps, also on
+  ``rsp_*``.
+* The responses, which took 23 ps more than 700 ps in trial T4, keep their
+  740 ps by +37.3 ps at ``u_bank1``. The cache ports keep their 480 ps by
+  +21.7 ps or more, and the release and cache request outputs their early
+  budget of -60 ps by +16.2 ps or more.
+* In shift the scan ports keep their 6,000 ps by +252.3 ps and the cache
+  ports their 5,100 ps by +41.7 ps. The spine groups have over 4 ns.
+* The clock table gives each partition's register mean against the top's
+  own (``riu_top``): at SS from -7.2 ps (``u_bank3``) to -1.8 ps
+  (``u_bank2``), at FF from -4.2 ps (``u_fabric``) to +4.2 ps (``u_bank1``).
+  The section "Clock at the partition pins" gives the cause of the SS
+  offsets.
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments

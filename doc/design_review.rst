@@ -363,6 +363,32 @@ better choice. Each change is stated in the Fergus-RIU specification.
      - Spare cells at every level, about 1% of its cells, with inputs tied.
      - A released block must accept a metal-only change.
      - Run S4, early sign-off and ``structure`` at every level.
+   * - C16
+     - The bank leaves the top 740 ps behind its responses and 480 ps on its
+       cache ports, early budgets of -40 ps on its spine and cache ports and
+       -60 ps on its release and cache request outputs, and in shift 5,100 ps
+       on its cache ports and 6,000 ps on its scan ports.
+     - Measured port by port as flat slack less the bank's own slack, the top
+       took more than the old budgets behind the responses of ``u_bank1``
+       and at the cache ports, and the derates on the unshared clock paths
+       of the chip's reference register and the banks' registers took up to
+       53 ps of hold (Partition budgets document, "Derivation").
+     - Run S7, ``make budgets-table`` in func, mbist and shift at SS and FF;
+       the bank's own sign-off at the new budgets.
+   * - C17
+     - The top's clock-tree stage estimates wires by the extraction rules,
+       reads each partition's latency at the slew of its clock pin, and sizes
+       the delay cells in front of the pin for SS and FF together.
+     - Every partition's registers ran 10 to 24 ps late against the top's
+       own in flat timing of run S5, from the stage's slower wire estimate
+       and a latency taken at an ideal edge.
+     - Run S7, clock table of ``make budgets-table``.
+   * - C18
+     - The top's stubs from partition outputs to their port buffers are held
+       against repair.
+     - Hold repair put up to 93 ps of delay cells on stubs whose ports had
+       18 ps of hold slack or more, and the banks' budgets paid for them.
+     - Run S7, ``slack`` at the top and the bank port table.
 
 Review of the closure floorplan and grid
 ----------------------------------------

@@ -747,12 +747,13 @@ Ports (func and mbist)                       Input     Output     Partition
                                                                   keeps
 ===========================================  ========  =========  ==========
 Bank spine ports (lanes, credits, releases,  600 ps    600 ps     370 ps
-responses, errors, MBIST, reset)
+errors, MBIST, reset)
+Bank responses                                         740 ps     230 ps
 Fabric spine ports (lanes, credits,          600 ps    600 ps     370 ps
 releases, responses, errors, MBIST, reset)
 Fabric link ports                            610 ps    560 ps     360 ps,
                                                                   410 ps
-Bank cache ports                             440 ps    440 ps     530 ps
+Bank cache ports                             480 ps    480 ps     490 ps
 Scan and test ports                          500 ps    500 ps     470 ps
 ===========================================  ========  =========  ==========
 
@@ -763,7 +764,10 @@ Scan and test ports                          500 ps    500 ps     470 ps
   for the top's port buffer (about 30 ps at SS) and its wires between the
   west pins and the fabric partition. The bank cache ports take the
   specification's 400 ps plus 40 ps for the same buffer and its two short
-  stubs. ``fab_out_ready`` keeps the 610 ps input budget of the fabric's link
+  stubs, and 40 ps for the derates on the clock paths that the chip's
+  reference register and the bank's registers do not share. The bank's
+  responses take 740 ps, since the merge decodes ``rsp_valid`` in the same
+  cycle (Partition budgets document, "Derivation"). ``fab_out_ready`` keeps the 610 ps input budget of the fabric's link
   ports, but with no pin register its 360 ps inside the fabric must carry it
   to the output register's load enable, the valid and the egress buffer's
   pop.
@@ -780,14 +784,18 @@ Scan and test ports                          500 ps    500 ps     470 ps
   from ``scan_in`` and to ``scan_out`` false. Across the die they had missed
   setup by 213 ps at the functional clock. Shift times them at 10 ns.
 * A bank's cache pins face the die edge, and the top's wire to its cache
-  pins is a few um long. The bank takes the specification's 400 ps unchanged,
-  and flat timing covers the few picoseconds of top wire from its margin.
-* In shift every port of every level has 50% of the 10 ns period, 5 ns, for
-  input and output delay.
+  pins is a few um long, so the top's side of a cache port is its port
+  buffer, its two stubs and the clock between the chip's reference register
+  and the bank's registers.
+* In shift every port has 50% of the 10 ns period, 5 ns, for input and
+  output delay, but for the bank's cache and scan ports, which meet the
+  top's own ports.
 
-The minimum input and output delays are zero. The budgets are estimates
-until the top's global route gives the wire lengths, and flat timing across
-both levels checks them.
+The minimum input and output delays of the fabric and the top are zero. The
+bank's are -40 ps, and -60 ps on its release and cache request outputs, for
+the same unshared clock paths, and in shift its cache ports have 5,100 ps and
+its scan ports 6,000 ps. The budgets are estimates until the top's global
+route gives the wire lengths, and flat timing across both levels checks them.
 
 MBIST run length
 ~~~~~~~~~~~~~~~~
