@@ -47,8 +47,9 @@ commit 362b6ef that sign-off passed at every level: 13 files a level, 39 in
 all, among them GDS files of 52.6 MB (bank), 21.9 MB (fabric) and 141.0 MB
 (top). Its timing views were one a corner, written from the flow constraints,
 and timed ``scan_out`` at the functional clock in every mode. The mode views
-replace them. On the same layouts of run S5 at commit 362b6ef, ``make views``
-now writes 19 files a level, 57 in all.
+replace them. Release 1.1 is handed off by ``make views`` in run S7, on the
+layouts of commit f001cb9 that sign-off passed at every level: 19 files a
+level, 57 in all.
 
 Building
 --------
@@ -107,8 +108,8 @@ Ports                       func and mbist                          shift
 ``scan_en``, ``test_mode``  none (case analysis)                    none (case analysis)
 ==========================  ======================================  ====================
 
-Each session reports what it removed. On the layouts of run S5 at commit
-362b6ef the func and mbist sessions removed 48 arcs of the bank's 24
+Each session reports what it removed. On the layouts of run S7 at commit
+f001cb9, as on those of run S5, the func and mbist sessions removed 48 arcs of the bank's 24
 ``scan_out`` bits, 32 of the fabric's 16, and 16 of the top's 120, the rest
 of which are driven through the partitions' views and already have none.
 The shift sessions removed nothing. A timer that reads the func or mbist
@@ -159,7 +160,7 @@ slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock
 arrival that the port delays count from in each session. Both tables are
 written to ``build/views/view_vs_flat.rst`` and are copied below as the
-target wrote them on the layouts of run S5 at commit 362b6ef. All figures are
+target wrote them on the layouts of run S7 at commit f001cb9. All figures are
 in ps. The group *other* holds the reset, ``scan_en``, ``test_mode`` and the
 bank's ``bank_index`` and ``cache_error``, the clock aside. *none* means that
 no path through the group is timed.
@@ -169,156 +170,156 @@ no path through the group is timed.
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 partition   group       mode   corner  setup views  setup flat  difference  hold views  hold flat  difference
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
-riu_bank    req0        func   SS      171.0        170.1       -1.0        233.2       234.1      +0.8
-riu_bank    req0        func   FF      547.1        545.9       -1.2        102.4       103.9      +1.5
-riu_bank    req0        mbist  SS      171.0        170.1       -1.0        233.2       234.1      +0.8
-riu_bank    req0        mbist  FF      547.1        545.9       -1.2        102.4       103.9      +1.5
-riu_bank    req0        shift  SS      9171.0       9170.1      -1.0        233.2       234.6      +1.3
-riu_bank    req0        shift  FF      9547.1       9545.9      -1.2        102.4       103.9      +1.5
-riu_bank    req1        func   SS      193.8        192.8       -1.0        202.8       204.2      +1.3
-riu_bank    req1        func   FF      573.5        572.3       -1.2        98.5        100.0      +1.5
-riu_bank    req1        mbist  SS      193.8        192.8       -1.0        202.8       204.2      +1.3
-riu_bank    req1        mbist  FF      573.5        572.3       -1.2        98.5        100.0      +1.5
-riu_bank    req1        shift  SS      9193.8       9192.8      -1.0        202.8       204.2      +1.3
-riu_bank    req1        shift  FF      9573.5       9572.3      -1.2        98.5        100.0      +1.5
-riu_bank    req_credit  func   SS      226.7        228.7       +2.1        272.7       271.9      -0.8
-riu_bank    req_credit  func   FF      618.2        619.9       +1.7        125.4       124.5      -1.0
-riu_bank    req_credit  mbist  SS      226.7        228.7       +2.1        272.7       271.9      -0.8
-riu_bank    req_credit  mbist  FF      618.2        619.9       +1.7        125.4       124.5      -1.0
-riu_bank    req_credit  shift  SS      9226.7       9228.7      +2.0        272.7       271.9      -0.8
-riu_bank    req_credit  shift  FF      9618.2       9619.9      +1.7        125.4       124.5      -1.0
-riu_bank    rsp         func   SS      77.7         79.5        +1.8        116.3       115.2      -1.1
-riu_bank    rsp         func   FF      504.1        505.8       +1.7        56.7        55.5       -1.2
-riu_bank    rsp         mbist  SS      77.7         79.5        +1.8        116.3       115.2      -1.1
-riu_bank    rsp         mbist  FF      504.1        505.8       +1.7        56.7        55.5       -1.2
-riu_bank    rsp         shift  SS      9077.7       9079.5      +1.8        116.3       115.2      -1.1
-riu_bank    rsp         shift  FF      9504.1       9505.8      +1.7        56.7        55.5       -1.2
-riu_bank    release     func   SS      190.3        207.4       +17.2       122.8       121.9      -0.9
-riu_bank    release     func   FF      584.1        591.7       +7.6        59.3        58.3       -1.0
-riu_bank    release     mbist  SS      190.3        207.4       +17.2       122.8       121.9      -0.9
-riu_bank    release     mbist  FF      584.1        591.7       +7.6        59.3        58.3       -1.0
-riu_bank    release     shift  SS      9190.3       9207.4      +17.2       122.8       121.9      -0.9
-riu_bank    release     shift  FF      9584.1       9591.7      +7.6        59.3        58.3       -1.0
-riu_bank    mbist       func   SS      201.3        202.8       +1.6        272.4       271.5      -0.9
-riu_bank    mbist       func   FF      589.2        588.0       -1.2        137.8       136.8      -1.0
-riu_bank    mbist       mbist  SS      201.3        202.8       +1.6        272.4       271.5      -0.9
-riu_bank    mbist       mbist  FF      589.2        588.0       -1.2        137.8       136.8      -1.0
-riu_bank    mbist       shift  SS      9201.3       9202.8      +1.6        272.4       271.5      -0.9
-riu_bank    mbist       shift  FF      9589.2       9588.0      -1.2        137.8       136.8      -1.0
-riu_bank    cache_req   func   SS      158.7        152.5       -6.2        122.6       105.0      -17.6
-riu_bank    cache_req   func   FF      362.9        371.1       +8.2        47.3        45.4       -2.0
-riu_bank    cache_req   mbist  SS      158.7        152.5       -6.2        122.6       105.0      -17.6
-riu_bank    cache_req   mbist  FF      362.9        371.1       +8.2        47.3        45.4       -2.0
-riu_bank    cache_req   shift  SS      4558.7       4552.5      -6.2        122.6       105.0      -17.6
-riu_bank    cache_req   shift  FF      4762.9       4771.1      +8.2        47.3        45.4       -2.0
-riu_bank    cache_rsp   func   SS      129.2        108.7       -20.4       62.2        77.1       +14.9
-riu_bank    cache_rsp   func   FF      357.6        341.0       -16.6       23.7        33.4       +9.7
-riu_bank    cache_rsp   mbist  SS      129.2        108.7       -20.4       62.2        77.1       +14.9
-riu_bank    cache_rsp   mbist  FF      357.6        341.0       -16.6       23.7        33.4       +9.7
-riu_bank    cache_rsp   shift  SS      4529.2       4508.7      -20.4       62.2        77.1       +14.9
-riu_bank    cache_rsp   shift  FF      4757.6       4741.0      -16.6       23.7        33.4       +9.7
+riu_bank    req0        func   SS      144.5        143.9       -0.6        273.9       274.7      +0.9
+riu_bank    req0        func   FF      556.1        555.3       -0.8        130.0       130.9      +0.9
+riu_bank    req0        mbist  SS      144.5        143.9       -0.6        273.9       274.7      +0.9
+riu_bank    req0        mbist  FF      556.1        555.3       -0.8        130.0       130.9      +0.9
+riu_bank    req0        shift  SS      9144.5       9143.9      -0.6        273.9       274.7      +0.9
+riu_bank    req0        shift  FF      9556.1       9555.3      -0.8        130.0       130.9      +0.9
+riu_bank    req1        func   SS      128.2        127.5       -0.6        277.4       278.3      +0.9
+riu_bank    req1        func   FF      553.8        553.0       -0.8        121.4       122.4      +1.0
+riu_bank    req1        mbist  SS      128.2        127.5       -0.6        277.4       278.3      +0.9
+riu_bank    req1        mbist  FF      553.8        553.0       -0.8        121.4       122.4      +1.0
+riu_bank    req1        shift  SS      9128.1       9127.5      -0.6        277.4       278.3      +0.9
+riu_bank    req1        shift  FF      9553.8       9553.0      -0.8        121.4       122.4      +1.0
+riu_bank    req_credit  func   SS      242.0        243.5       +1.5        258.0       257.4      -0.5
+riu_bank    req_credit  func   FF      599.5        600.7       +1.2        125.3       124.8      -0.5
+riu_bank    req_credit  mbist  SS      242.0        243.5       +1.5        258.0       257.4      -0.5
+riu_bank    req_credit  mbist  FF      599.5        600.7       +1.2        125.3       124.8      -0.5
+riu_bank    req_credit  shift  SS      9242.0       9243.5      +1.5        258.0       257.4      -0.5
+riu_bank    req_credit  shift  FF      9599.5       9600.7      +1.2        125.3       124.8      -0.5
+riu_bank    rsp         func   SS      53.9         55.5        +1.5        121.4       120.8      -0.6
+riu_bank    rsp         func   FF      483.2        484.6       +1.4        63.6        63.0       -0.5
+riu_bank    rsp         mbist  SS      53.9         55.5        +1.5        121.4       120.8      -0.6
+riu_bank    rsp         mbist  FF      483.2        484.6       +1.4        63.6        63.0       -0.5
+riu_bank    rsp         shift  SS      9053.9       9055.5      +1.5        121.4       120.8      -0.6
+riu_bank    rsp         shift  FF      9483.2       9484.6      +1.4        63.6        63.0       -0.5
+riu_bank    release     func   SS      214.4        213.5       -0.8        134.6       133.9      -0.7
+riu_bank    release     func   FF      596.0        595.2       -0.8        75.3        74.8       -0.4
+riu_bank    release     mbist  SS      214.4        213.5       -0.8        134.6       133.9      -0.7
+riu_bank    release     mbist  FF      596.0        595.2       -0.8        75.3        74.8       -0.4
+riu_bank    release     shift  SS      9214.4       9213.5      -0.8        134.6       133.9      -0.7
+riu_bank    release     shift  FF      9596.0       9595.2      -0.8        75.3        74.8       -0.4
+riu_bank    mbist       func   SS      154.8        154.0       -0.8        233.8       233.2      -0.6
+riu_bank    mbist       func   FF      574.3        573.4       -0.9        119.4       118.8      -0.7
+riu_bank    mbist       mbist  SS      154.8        154.0       -0.8        233.8       233.2      -0.6
+riu_bank    mbist       mbist  FF      574.3        573.4       -0.9        119.4       118.8      -0.7
+riu_bank    mbist       shift  SS      9154.8       9154.0      -0.8        233.8       233.2      -0.6
+riu_bank    mbist       shift  FF      9574.3       9573.4      -0.9        119.4       118.8      -0.7
+riu_bank    cache_req   func   SS      172.6        173.7       +1.1        165.5       158.9      -6.6
+riu_bank    cache_req   func   FF      379.9        376.7       -3.2        63.4        64.8       +1.4
+riu_bank    cache_req   mbist  SS      172.6        173.7       +1.1        165.5       158.9      -6.6
+riu_bank    cache_req   mbist  FF      379.9        376.7       -3.2        63.4        64.8       +1.4
+riu_bank    cache_req   shift  SS      4572.6       4573.7      +1.1        165.5       158.9      -6.6
+riu_bank    cache_req   shift  FF      4779.9       4776.7      -3.2        63.4        64.8       +1.4
+riu_bank    cache_rsp   func   SS      114.3        115.5       +1.1        147.9       141.0      -6.9
+riu_bank    cache_rsp   func   FF      347.8        345.2       -2.6        60.6        61.8       +1.2
+riu_bank    cache_rsp   mbist  SS      114.3        115.5       +1.1        147.9       141.0      -6.9
+riu_bank    cache_rsp   mbist  FF      347.8        345.2       -2.6        60.6        61.8       +1.2
+riu_bank    cache_rsp   shift  SS      4514.3       4515.4      +1.1        147.9       141.0      -6.9
+riu_bank    cache_rsp   shift  FF      4747.8       4745.2      -2.6        60.6        61.8       +1.2
 riu_bank    scan_in     func   SS      none         none                    none        none
 riu_bank    scan_in     func   FF      none         none                    none        none
 riu_bank    scan_in     mbist  SS      none         none                    none        none
 riu_bank    scan_in     mbist  FF      none         none                    none        none
-riu_bank    scan_in     shift  SS      3925.4       3907.9      -17.4       316.7       331.2      +14.6
-riu_bank    scan_in     shift  FF      4445.5       4430.9      -14.6       161.0       170.1      +9.1
+riu_bank    scan_in     shift  SS      3897.6       3899.0      +1.4        392.1       381.6      -10.5
+riu_bank    scan_in     shift  FF      4427.2       4424.4      -2.8        195.8       195.1      -0.7
 riu_bank    scan_out    func   SS      none         none                    none        none
 riu_bank    scan_out    func   FF      none         none                    none        none
 riu_bank    scan_out    mbist  SS      none         none                    none        none
 riu_bank    scan_out    mbist  FF      none         none                    none        none
-riu_bank    scan_out    shift  SS      3979.2       3995.0      +15.8       384.2       380.7      -3.5
-riu_bank    scan_out    shift  FF      4485.6       4499.9      +14.4       183.2       182.2      -1.1
-riu_bank    other       func   SS      206.0        205.0       -1.0        419.0       418.0      -1.0
-riu_bank    other       func   FF      557.8        556.6       -1.2        220.1       219.0      -1.1
-riu_bank    other       mbist  SS      206.0        205.0       -1.0        419.0       418.0      -1.0
-riu_bank    other       mbist  FF      557.8        556.6       -1.2        220.1       219.0      -1.1
-riu_bank    other       shift  SS      9206.0       9205.0      -1.0        419.0       418.0      -1.0
-riu_bank    other       shift  FF      9557.8       9556.6      -1.2        220.1       219.0      -1.1
-riu_fabric  fab_in      func   SS      34.1         14.6        -19.5       93.7        107.8      +14.0
-riu_fabric  fab_in      func   FF      242.2        226.8       -15.4       26.1        35.4       +9.3
-riu_fabric  fab_in      mbist  SS      34.1         14.6        -19.5       93.7        107.8      +14.0
-riu_fabric  fab_in      mbist  FF      242.2        226.8       -15.4       26.1        35.4       +9.3
-riu_fabric  fab_in      shift  SS      4584.1       4564.6      -19.5       93.7        107.8      +14.0
-riu_fabric  fab_in      shift  FF      4792.2       4776.8      -15.4       26.1        35.4       +9.3
-riu_fabric  fab_out     func   SS      39.2         19.8        -19.4       33.4        47.4       +14.0
-riu_fabric  fab_out     func   FF      229.8        214.3       -15.5       1.7         11.0       +9.3
-riu_fabric  fab_out     mbist  SS      39.2         19.8        -19.4       33.4        47.4       +14.0
-riu_fabric  fab_out     mbist  FF      229.8        214.3       -15.5       1.7         11.0       +9.3
-riu_fabric  fab_out     shift  SS      4589.2       4569.8      -19.4       33.4        47.4       +14.0
-riu_fabric  fab_out     shift  FF      4779.8       4764.4      -15.5       1.7         11.0       +9.3
-riu_fabric  req0        func   SS      324.2        325.2       +0.9        139.9       139.6      -0.3
-riu_fabric  req0        func   FF      661.7        662.1       +0.4        65.4        65.2       -0.3
-riu_fabric  req0        mbist  SS      324.2        325.2       +0.9        139.9       139.6      -0.3
-riu_fabric  req0        mbist  FF      661.7        662.1       +0.4        65.4        65.2       -0.3
-riu_fabric  req0        shift  SS      9324.2       9325.2      +0.9        139.9       139.6      -0.3
-riu_fabric  req0        shift  FF      9661.7       9662.1      +0.4        65.4        65.2       -0.3
-riu_fabric  req1        func   SS      329.0        329.8       +0.8        184.4       184.2      -0.1
-riu_fabric  req1        func   FF      658.8        659.3       +0.5        90.9        90.8       -0.2
-riu_fabric  req1        mbist  SS      329.0        329.8       +0.8        184.4       184.2      -0.1
-riu_fabric  req1        mbist  FF      658.8        659.3       +0.5        90.9        90.8       -0.2
-riu_fabric  req1        shift  SS      9329.0       9329.8      +0.8        184.4       184.2      -0.1
-riu_fabric  req1        shift  FF      9658.8       9659.3      +0.5        90.9        90.8       -0.2
-riu_fabric  req_credit  func   SS      265.5        265.3       -0.2        320.9       321.2      +0.3
-riu_fabric  req_credit  func   FF      638.8        638.6       -0.2        139.4       139.7      +0.2
-riu_fabric  req_credit  mbist  SS      265.5        265.3       -0.2        320.9       321.2      +0.3
-riu_fabric  req_credit  mbist  FF      638.8        638.6       -0.2        139.4       139.7      +0.2
-riu_fabric  req_credit  shift  SS      9265.5       9265.3      -0.2        320.9       321.2      +0.3
-riu_fabric  req_credit  shift  FF      9638.8       9638.6      -0.2        139.4       139.7      +0.2
-riu_fabric  rsp0        func   SS      173.4        173.3       -0.2        374.5       374.8      +0.3
-riu_fabric  rsp0        func   FF      586.2        586.1       -0.2        164.2       164.4      +0.2
-riu_fabric  rsp0        mbist  SS      173.4        173.3       -0.2        374.5       374.8      +0.3
-riu_fabric  rsp0        mbist  FF      586.2        586.1       -0.2        164.2       164.4      +0.2
-riu_fabric  rsp0        shift  SS      9173.4       9173.3      -0.1        374.5       374.8      +0.3
-riu_fabric  rsp0        shift  FF      9586.2       9586.1      -0.2        164.2       164.4      +0.2
-riu_fabric  rsp1        func   SS      166.4        166.2       -0.2        427.1       427.4      +0.3
-riu_fabric  rsp1        func   FF      583.7        583.5       -0.2        193.1       193.3      +0.3
-riu_fabric  rsp1        mbist  SS      166.4        166.2       -0.2        427.1       427.4      +0.3
-riu_fabric  rsp1        mbist  FF      583.7        583.5       -0.2        193.1       193.3      +0.3
-riu_fabric  rsp1        shift  SS      9166.4       9166.2      -0.2        427.1       427.4      +0.3
-riu_fabric  rsp1        shift  FF      9583.7       9583.5      -0.2        193.1       193.3      +0.3
-riu_fabric  rsp_credit  func   SS      234.4        235.2       +0.8        275.6       275.4      -0.2
-riu_fabric  rsp_credit  func   FF      590.4        590.9       +0.5        136.7       136.6      -0.2
-riu_fabric  rsp_credit  mbist  SS      234.4        235.2       +0.8        275.6       275.4      -0.2
-riu_fabric  rsp_credit  mbist  FF      590.4        590.9       +0.5        136.7       136.6      -0.2
-riu_fabric  rsp_credit  shift  SS      9234.4       9235.1      +0.8        275.6       275.4      -0.2
-riu_fabric  rsp_credit  shift  FF      9590.4       9590.9      +0.5        136.7       136.6      -0.2
-riu_fabric  release     func   SS      154.3        154.1       -0.2        383.0       383.3      +0.3
-riu_fabric  release     func   FF      564.0        563.8       -0.2        194.5       194.8      +0.2
-riu_fabric  release     mbist  SS      154.3        154.1       -0.2        383.0       383.3      +0.3
-riu_fabric  release     mbist  FF      564.0        563.8       -0.2        194.5       194.8      +0.2
-riu_fabric  release     shift  SS      9154.3       9154.1      -0.2        383.0       383.3      +0.3
-riu_fabric  release     shift  FF      9564.0       9563.8      -0.2        194.5       194.8      +0.2
-riu_fabric  bank_error  func   SS      242.1        241.9       -0.2        274.0       274.3      +0.3
-riu_fabric  bank_error  func   FF      615.6        615.4       -0.2        122.9       123.1      +0.2
-riu_fabric  bank_error  mbist  SS      242.1        241.9       -0.2        274.0       274.3      +0.3
-riu_fabric  bank_error  mbist  FF      615.6        615.4       -0.2        122.9       123.1      +0.2
-riu_fabric  bank_error  shift  SS      9242.1       9241.9      -0.2        274.0       274.3      +0.3
-riu_fabric  bank_error  shift  FF      9615.6       9615.4      -0.2        122.9       123.1      +0.2
-riu_fabric  mbist       func   SS      495.6        495.4       -0.2        120.3       120.2      -0.1
-riu_fabric  mbist       func   FF      748.5        748.3       -0.2        54.7        54.6       -0.1
-riu_fabric  mbist       mbist  SS      495.6        495.4       -0.2        120.3       120.2      -0.1
-riu_fabric  mbist       mbist  FF      748.5        748.3       -0.2        54.7        54.6       -0.1
-riu_fabric  mbist       shift  SS      9495.6       9495.4      -0.2        120.3       120.2      -0.1
-riu_fabric  mbist       shift  FF      9748.5       9748.3      -0.2        54.7        54.6       -0.1
+riu_bank    scan_out    shift  SS      4026.3       4026.2      -0.1        347.2       353.8      +6.6
+riu_bank    scan_out    shift  FF      4509.7       4515.0      +5.3        171.9       172.5      +0.6
+riu_bank    other       func   SS      205.3        204.6       -0.6        350.1       350.7      +0.6
+riu_bank    other       func   FF      569.4        568.6       -0.8        177.9       178.7      +0.8
+riu_bank    other       mbist  SS      205.3        204.6       -0.6        350.1       350.7      +0.6
+riu_bank    other       mbist  FF      569.4        568.6       -0.8        177.9       178.7      +0.8
+riu_bank    other       shift  SS      9205.3       9204.6      -0.6        350.1       350.7      +0.6
+riu_bank    other       shift  FF      9569.4       9568.6      -0.8        177.9       178.7      +0.8
+riu_fabric  fab_in      func   SS      25.3         27.2        +1.9        65.0        57.7       -7.3
+riu_fabric  fab_in      func   FF      230.0        227.7       -2.3        19.2        19.5       +0.3
+riu_fabric  fab_in      mbist  SS      25.3         27.2        +1.9        65.0        57.7       -7.3
+riu_fabric  fab_in      mbist  FF      230.0        227.7       -2.3        19.2        19.5       +0.3
+riu_fabric  fab_in      shift  SS      4575.3       4577.2      +1.9        65.0        57.7       -7.3
+riu_fabric  fab_in      shift  FF      4780.0       4777.7      -2.3        19.2        19.5       +0.3
+riu_fabric  fab_out     func   SS      13.8         15.6        +1.8        88.5        81.2       -7.3
+riu_fabric  fab_out     func   FF      202.4        200.0       -2.4        39.8        33.7       -6.1
+riu_fabric  fab_out     mbist  SS      13.8         15.6        +1.8        88.5        81.2       -7.3
+riu_fabric  fab_out     mbist  FF      202.4        200.0       -2.4        39.8        33.7       -6.1
+riu_fabric  fab_out     shift  SS      4563.8       4565.6      +1.8        88.5        81.2       -7.3
+riu_fabric  fab_out     shift  FF      4752.4       4750.0      -2.4        39.8        33.7       -6.1
+riu_fabric  req0        func   SS      405.1        405.8       +0.6        156.5       156.5      +0.0
+riu_fabric  req0        func   FF      701.3        701.5       +0.3        67.0        66.9       -0.1
+riu_fabric  req0        mbist  SS      405.1        405.8       +0.6        156.5       156.5      +0.0
+riu_fabric  req0        mbist  FF      701.3        701.5       +0.3        67.0        66.9       -0.1
+riu_fabric  req0        shift  SS      9405.1       9405.8      +0.6        156.5       156.5      +0.0
+riu_fabric  req0        shift  FF      9701.3       9701.5      +0.3        67.0        66.9       -0.1
+riu_fabric  req1        func   SS      359.5        360.1       +0.5        185.1       184.9      -0.2
+riu_fabric  req1        func   FF      671.5        671.9       +0.4        80.6        80.5       -0.1
+riu_fabric  req1        mbist  SS      359.5        360.1       +0.5        185.1       184.9      -0.2
+riu_fabric  req1        mbist  FF      671.5        671.9       +0.4        80.6        80.5       -0.1
+riu_fabric  req1        shift  SS      9359.5       9360.1      +0.5        185.1       184.9      -0.2
+riu_fabric  req1        shift  FF      9671.5       9671.9      +0.4        80.6        80.5       -0.1
+riu_fabric  req_credit  func   SS      281.9        281.8       -0.1        270.9       271.1      +0.2
+riu_fabric  req_credit  func   FF      644.0        643.9       -0.1        118.2       118.4      +0.2
+riu_fabric  req_credit  mbist  SS      281.9        281.8       -0.1        270.9       271.1      +0.2
+riu_fabric  req_credit  mbist  FF      644.0        643.9       -0.1        118.2       118.4      +0.2
+riu_fabric  req_credit  shift  SS      9281.9       9281.8      -0.1        270.9       271.1      +0.2
+riu_fabric  req_credit  shift  FF      9644.0       9643.9      -0.1        118.2       118.4      +0.2
+riu_fabric  rsp0        func   SS      186.8        186.7       -0.1        443.7       443.9      +0.2
+riu_fabric  rsp0        func   FF      586.6        586.5       -0.1        226.4       226.6      +0.2
+riu_fabric  rsp0        mbist  SS      186.8        186.7       -0.1        443.7       443.9      +0.2
+riu_fabric  rsp0        mbist  FF      586.6        586.5       -0.1        226.4       226.6      +0.2
+riu_fabric  rsp0        shift  SS      9186.8       9186.6      -0.1        443.7       443.9      +0.2
+riu_fabric  rsp0        shift  FF      9586.6       9586.5      -0.1        226.4       226.6      +0.2
+riu_fabric  rsp1        func   SS      176.6        176.5       -0.1        416.0       416.2      +0.2
+riu_fabric  rsp1        func   FF      584.8        584.7       -0.1        211.3       211.5      +0.2
+riu_fabric  rsp1        mbist  SS      176.6        176.5       -0.1        416.0       416.2      +0.2
+riu_fabric  rsp1        mbist  FF      584.8        584.7       -0.1        211.3       211.5      +0.2
+riu_fabric  rsp1        shift  SS      9176.6       9176.5      -0.1        416.0       416.2      +0.2
+riu_fabric  rsp1        shift  FF      9584.8       9584.7      -0.1        211.3       211.5      +0.2
+riu_fabric  rsp_credit  func   SS      154.5        155.1       +0.7        356.8       356.8      +0.1
+riu_fabric  rsp_credit  func   FF      569.0        569.3       +0.3        165.2       165.1      -0.1
+riu_fabric  rsp_credit  mbist  SS      154.5        155.1       +0.7        356.8       356.8      +0.1
+riu_fabric  rsp_credit  mbist  FF      569.0        569.3       +0.3        165.2       165.1      -0.1
+riu_fabric  rsp_credit  shift  SS      9154.5       9155.1      +0.7        356.8       356.8      +0.1
+riu_fabric  rsp_credit  shift  FF      9569.0       9569.3      +0.3        165.2       165.1      -0.1
+riu_fabric  release     func   SS      193.8        193.6       -0.1        376.8       377.0      +0.2
+riu_fabric  release     func   FF      561.0        561.0       -0.1        199.2       199.3      +0.2
+riu_fabric  release     mbist  SS      193.8        193.6       -0.1        376.8       377.0      +0.2
+riu_fabric  release     mbist  FF      561.0        561.0       -0.1        199.2       199.3      +0.2
+riu_fabric  release     shift  SS      9193.8       9193.6      -0.1        376.8       377.0      +0.2
+riu_fabric  release     shift  FF      9561.0       9561.0      -0.1        199.2       199.3      +0.2
+riu_fabric  bank_error  func   SS      270.7        270.6       -0.1        258.0       258.2      +0.2
+riu_fabric  bank_error  func   FF      630.0        629.9       -0.1        118.4       118.5      +0.1
+riu_fabric  bank_error  mbist  SS      270.7        270.6       -0.1        258.0       258.2      +0.2
+riu_fabric  bank_error  mbist  FF      630.0        629.9       -0.1        118.4       118.5      +0.1
+riu_fabric  bank_error  shift  SS      9270.7       9270.5      -0.1        258.0       258.2      +0.2
+riu_fabric  bank_error  shift  FF      9630.0       9629.9      -0.1        118.4       118.5      +0.1
+riu_fabric  mbist       func   SS      449.2        449.1       -0.1        122.4       122.5      +0.1
+riu_fabric  mbist       func   FF      722.0        721.9       -0.1        45.6        45.6       -0.0
+riu_fabric  mbist       mbist  SS      449.2        449.1       -0.1        122.4       122.5      +0.1
+riu_fabric  mbist       mbist  FF      722.0        721.9       -0.1        45.6        45.6       -0.0
+riu_fabric  mbist       shift  SS      9449.2       9449.1      -0.1        122.4       122.5      +0.1
+riu_fabric  mbist       shift  FF      9722.0       9721.9      -0.1        45.6        45.6       -0.0
 riu_fabric  scan_in     func   SS      none         none                    none        none
 riu_fabric  scan_in     func   FF      none         none                    none        none
 riu_fabric  scan_in     mbist  SS      none         none                    none        none
 riu_fabric  scan_in     mbist  FF      none         none                    none        none
-riu_fabric  scan_in     shift  SS      4477.7       4463.3      -14.4       141.0       155.1      +14.1
-riu_fabric  scan_in     shift  FF      4725.2       4712.1      -13.1       70.3        79.7       +9.4
+riu_fabric  scan_in     shift  SS      4428.7       4434.2      +5.5        132.6       118.0      -14.6
+riu_fabric  scan_in     shift  FF      4700.0       4701.6      +1.6        88.5        84.9       -3.6
 riu_fabric  scan_out    func   SS      none         none                    none        none
 riu_fabric  scan_out    func   FF      none         none                    none        none
 riu_fabric  scan_out    mbist  SS      none         none                    none        none
 riu_fabric  scan_out    mbist  FF      none         none                    none        none
-riu_fabric  scan_out    shift  SS      4555.0       4569.7      +14.7       188.1       168.4      -19.7
-riu_fabric  scan_out    shift  FF      4762.5       4765.5      +2.9        100.0       77.5       -22.4
-riu_fabric  other       func   SS      226.4        226.2       -0.2        525.6       525.9      +0.3
-riu_fabric  other       func   FF      585.1        585.0       -0.2        267.4       267.6      +0.3
-riu_fabric  other       mbist  SS      226.4        226.2       -0.2        525.6       525.9      +0.3
-riu_fabric  other       mbist  FF      585.1        585.0       -0.2        267.4       267.6      +0.3
-riu_fabric  other       shift  SS      9226.4       9226.2      -0.2        525.6       525.9      +0.3
-riu_fabric  other       shift  FF      9585.1       9585.0      -0.2        267.4       267.6      +0.3
+riu_fabric  scan_out    shift  SS      4596.3       4582.9      -13.4       176.9       172.1      -4.8
+riu_fabric  scan_out    shift  FF      4785.7       4782.8      -2.8        81.2        75.2       -6.1
+riu_fabric  other       func   SS      242.5        242.4       -0.1        509.1       509.2      +0.2
+riu_fabric  other       func   FF      590.4        590.3       -0.1        266.1       266.3      +0.2
+riu_fabric  other       mbist  SS      242.5        242.4       -0.1        509.1       509.2      +0.2
+riu_fabric  other       mbist  FF      590.4        590.3       -0.1        266.1       266.3      +0.2
+riu_fabric  other       shift  SS      9242.5       9242.4      -0.1        509.1       509.2      +0.2
+riu_fabric  other       shift  FF      9590.4       9590.3      -0.1        266.1       266.3      +0.2
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 
 .. Mean clock arrival in ps that the port delays count from.
@@ -326,83 +327,45 @@ riu_fabric  other       shift  FF      9585.1       9585.0      -0.2        267.
 =====  ======  ==========  =========  ==========
 mode   corner  mean views  mean flat  difference
 =====  ======  ==========  =========  ==========
-func   SS      542.5       559.2      +16.8
-func   FF      321.3       333.7      +12.4
-mbist  SS      542.5       559.2      +16.8
-mbist  FF      321.3       333.7      +12.4
-shift  SS      542.5       559.2      +16.8
-shift  FF      321.3       333.7      +12.4
+func   SS      485.6       481.1      -4.5
+func   FF      291.6       293.1      +1.4
+mbist  SS      485.6       481.1      -4.5
+mbist  FF      291.6       293.1      +1.4
+shift  SS      485.6       481.1      -4.5
+shift  FF      291.6       293.1      +1.4
 =====  ======  ==========  =========  ==========
 
 The func and mbist figures are equal. Shift gives the same hold slack and its
 setup slack at the 10 ns period. In func and mbist no path through
 ``scan_in`` or ``scan_out`` is timed on either side, so the views carry the
-false paths of those modes. The other groups agree within 2.1 ps, and the
-bank's ``scan_out`` hold within 3.5 ps. Every larger difference is at the
-pins that face the top's ports or at the bank's releases.
+false paths of those modes. Every setup difference is within 3.2 ps but at
+the scan pins in shift, and every hold difference within 5 ps but at the pins
+that face the top's ports and at the scan pins in shift.
 
 **Pins that face the top's ports.** These are the bank's ``cache_req`` and
-``cache_rsp`` groups, the fabric's ``fab_in`` and ``fab_out`` groups, and
-``scan_in`` and ``scan_out`` in shift. The port delays count from the
-register that ``at_mean_arrival`` finds nearest the registers' mean clock
-arrival. On the views these are the top's own registers, and flat they are
-all registers, the partitions' included. The partitions' registers arrive 11
-to 24 ps after the top's (Partition budgets, "Clock at the partition pins"),
-so the flat mean is 16.8 ps later at SS and 12.4 ps later at FF. This moves
-every port delay by the same amount. Inputs from the ports lose setup and gain
-hold by it, and outputs to the ports gain setup and lose hold. Per direction,
-worst pin against worst pin:
+``cache_rsp`` groups and the fabric's ``fab_in`` and ``fab_out`` groups. The
+port delays count from the register that ``at_mean_arrival`` finds nearest
+the registers' mean clock arrival. On the views these are the top's own
+registers, and flat they are all registers, the partitions' included. In run
+S7 the partitions' registers arrive up to 7.2 ps before the top's at SS
+(Partition budgets, "Clock at the partition pins"), so the flat mean is
+4.5 ps earlier at SS and 1.4 ps later at FF. This moves every port delay by
+the same amount, and it makes up 4.5 ps of the hold differences of 6.6 ps to
+7.3 ps at SS. At FF the fabric's ``fab_out`` differs by 6.1 ps of hold, of
+which the mean explains 1.4 ps. The rest, up to 2.8 ps at SS and 4.7 ps at
+FF, is of the size of the reference registers' own offsets from the means,
+and it was not traced path by path.
 
-=========  =====  ======  ==============  ==================  =============
-Direction  Check  Corner  Difference      Mean clock arrival  Rest
-=========  =====  ======  ==============  ==================  =============
-Inputs     setup  SS      -14.4 to -20.4  -16.8               -3.6 to +2.4
-Inputs     setup  FF      -13.1 to -16.6  -12.4               -4.2 to -0.7
-Inputs     hold   SS      +14.0 to +15.3  +16.8               -2.8 to -1.5
-Inputs     hold   FF      +9.1 to +10.7   +12.4               -3.3 to -1.7
-Outputs    setup  SS      +14.7 to +15.8  +16.8               -2.1 to -1.0
-Outputs    setup  FF      +2.9 to +14.4   +12.4               -9.5 to +2.0
-Outputs    hold   SS      -17.6 to -19.8  -16.8               -3.0 to -0.8
-Outputs    hold   FF      -9.8 to -22.5   -12.4               -10.1 to +2.6
-=========  =====  ======  ==============  ==================  =============
-
-The inputs are ``cache_req_credit``, ``cache_rsp_*``, ``fab_in_valid``,
-``fab_in_flit``, ``fab_out_ready`` and ``scan_in``, the outputs the other
-``cache_req_*`` pins, ``fab_in_ready``, ``fab_in_credit``, ``fab_out_valid``,
-``fab_out_flit`` and ``scan_out``. The group table shows the worst pin of
-either direction, so the bank's ``cache_req`` setup (-6.2 ps at SS, +8.2 ps at
-FF) is an output on the views and ``cache_req_credit`` flat. The bank's
-``scan_out`` hold is left out of the table, since its group differs by 3.5 ps
-only.
-
-Apart from the fabric's outputs at FF, the rest is at most 4.2 ps. That is
-the size of the difference between the views' partition latency and flat
-timing (within 3.3 ps in run S4, Partition budgets) and of the reference
-registers' own offsets from the means, and it was not traced path by path.
-At the fabric's outputs at FF the rest is -9.5 ps of setup and -10.1 ps of
-hold. On the worst hold path, to ``fab_out_flit[225]``, the views take the top's register
-``u_fail_station.q[6]`` as the reference, and flat timing takes
-``u_bank2/u_pending.g_entry[37].stored[1]``. That register's clock is 15.5 ps
-later, and it shares less of the clock tree with the fabric's launching
-register, so 6.8 ps less clock reconvergence pessimism is removed (13.3 ps
-against 20.1 ps). The required time moves by 22.2 ps in all. Once the
-partitions' registers arrive at the top's mean, the two means meet and these
-differences shrink to the rest in the table.
-
-**The bank's releases.** Setup through ``release_in_id`` is 17.2 ps worse on
-the views at SS and 7.6 ps at FF, in every mode, so the views are
-pessimistic there. The port delays take no part, because the paths run from
-the top's release station to the banks' registers. On the worst path, into
-``u_bank1/release_in_id[13]``, 16.3 ps of the 17.2 ps are in the top's
-buffers ahead of the pin. ``load_slew4711`` and ``load_slew8839`` are 9.3 ps
-and 8.0 ps slower on the views with the same load (19.9 fF and 20.8 fF), and
-``load_slew8803`` between them is 1.0 ps faster. Both slower buffers drive
-long top wires that end at bank pins. On the views the timer sees each bank input
-as the pin capacitance of the view at the end of the wire, and flat it sees
-the bank's own wire and hold buffers behind the pin, which lowers the load
-that the driver sees. The view's own arc from the pin to the register agrees
-with flat timing within 0.9 ps.
+**Scan pins in shift.** The bank's ``scan_in`` differs by 10.5 ps of hold at
+SS and its ``scan_out`` by 6.6 ps of hold at SS and 5.3 ps of setup at FF;
+the fabric's ``scan_in`` by 14.6 ps of hold and 5.5 ps of setup at SS and its
+``scan_out`` by 13.4 ps of setup at SS and 6.1 ps of hold at FF. These paths
+run from and to the top's scan ports across the die, through the top's port
+buffers and hold cells, and keep at least 3.9 ns of setup and 75 ps of hold
+on both sides. They were not traced path by path in run S7.
 
 No group is negative on either side. The tightest are the fabric's
-``fab_in`` with +14.6 ps of setup flat at SS and its ``fab_out`` with
-+1.7 ps of hold on the views at FF.
+``fab_out`` with +13.8 ps of setup on the views at SS (+15.6 ps flat) and
+its ``fab_in`` with +19.2 ps of hold on the views at FF. In run S5, before
+the partitions' registers were brought to the top's mean, the views were
+optimistic by up to 20.4 ps of setup at these pins.

@@ -98,30 +98,27 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S4, with a ``BUFx4_ASAP7_75t_R``
-driving ``clk``, gives:
+Flat timing of the final layouts of run S7, with a ``BUFx4_ASAP7_75t_R``
+driving ``clk``, gives (clock table of ``make budgets-table``):
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all 30,205 registers          561.2 ps  337.1 ps
-The top's own 1,895 registers                  544.9 ps  324.8 ps
-``u_bank0`` clock pin                          374.1 ps  228.6 ps
-``u_bank1`` clock pin                          363.7 ps  221.2 ps
-``u_bank2`` clock pin                          368.6 ps  225.2 ps
-``u_bank3`` clock pin                          363.8 ps  221.3 ps
-``u_fabric`` clock pin                         381.7 ps  233.5 ps
+Insertion delay, all registers                 482.2 ps  295.1 ps
+The top's own registers                        487.0 ps  294.3 ps
+``u_bank0`` first clock buffer                 281.5 ps  177.0 ps
+``u_bank1`` first clock buffer                 286.2 ps  184.2 ps
+``u_bank2`` first clock buffer                 287.6 ps  180.9 ps
+``u_bank3`` first clock buffer                 281.4 ps  182.0 ps
+``u_fabric`` first clock buffer                309.9 ps  189.6 ps
 =============================================  ========  ========
 
-The register counts include the 166 spare flops, which hang on the clock tree
-but are in no scan chain. From its clock pin a bank takes 193.3 ps at SS and
-115.9 ps at FF to the mean of its registers, and the fabric partition
-174.6 ps and 105.1 ps, as the Partition budgets document gives them. Flat
-timing agrees with these to within 3.3 ps. The registers of every partition
-land after the top's mean, by 13.9 ps (``u_bank1``) to 24.4 ps (``u_bank0``)
-at SS and by 10.1 ps to 17.5 ps at FF. The figures are the same in func and
-mbist. At TT the sign-off command of run S2 gave 393.9 ps for the top's own
-registers, and flat timing at TT was not run.
+The register counts include the spare flops, which hang on the clock tree
+but are in no scan chain. Each partition's registers land within 7.2 ps of
+the top's mean at SS, from -7.2 ps (``u_bank3``) to -1.8 ps (``u_bank2``),
+and within 4.2 ps at FF, as the Partition budgets document gives them with
+the partitions' latency. In run S5 they were late by 10 to 24 ps. The figures
+are the same in every mode. Flat timing at TT was not run.
 
 Reset of the cache group
 ------------------------
@@ -159,14 +156,13 @@ Reset, scan, test and BIST ports    500 ps       500 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (544.9 ps at SS and 324.8 ps at FF, see
+mean of the top's own registers (487.0 ps at SS and 294.3 ps at FF, see
 "Clock"), and the minimum of each is 0. The unit is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
-timing of the final layouts of run S4 with these budgets passes in every mode
-at SS and FF, with +13.3 ps of setup and +7.9 ps of hold at worst. The worst
-setup path runs from ``fab_in_flit[32]`` through its port buffer into the
-fabric's ingress register, and the worst hold path lies inside the fabric
-partition at FF.
+timing of the final layouts of run S7 with these budgets passes in every mode
+at SS and FF, with +15.4 ps of setup and +8.3 ps of hold at worst. The worst
+setup path runs from ``fab_out_ready`` into the fabric's egress buffer, and
+the worst hold path lies inside ``u_bank3`` at FF.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -259,15 +255,15 @@ flops inverts, and the table gives which chains do. Chain numbers count
 within the level. The Scan chain map gives the length and order of each chain
 and is written from the final netlists and DEF files.
 
-In shift every port has 5 ns of input and output delay, half the period, with
-a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
-corridor, bit 0 at the south end. Flat timing in shift of run S4 passes with
-+3,923.2 ps of setup and +7.9 ps of hold at worst. On the final netlists of
-run S5, a shift through every chain of the Scan chain map passes in
+In shift every port of the unit has 5 ns of input and output delay, half the
+period, with a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
+corridor, bit 0 at the south end. Flat timing in shift of run S7 passes with
++3,917.1 ps of setup and +8.3 ps of hold at worst. On the final netlists of
+run S7, a shift through every chain of the Scan chain map passes in
 simulation at each level, at the top with the partitions' netlists. Between
-their flops the chains there pass 9,000 buffers, inverters and delay cells
-(3,164 of them delay cells from hold repair), against 1,135 in the stitched
-netlists.
+their flops the chains there pass 8,355 buffers, inverters and delay cells
+(2,340 of them delay cells from hold repair), against 1,135 in the stitched
+netlists of run S5.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -437,8 +433,8 @@ The following were not checked, or were checked and failed:
   enclosure on the M7 supply straps over ``u_bank1``). The other misses of
   run S2 are gone from the layout of run S4. Every top port but ``clk`` now
   has its own buffer, the bank's response has no status bits left to go
-  untimed, and hold at FF is +1.7 ps at worst with the partitions timed by
-  their views (Hand-off views document) and +7.9 ps in flat timing.
+  untimed, and in run S7 hold at FF is +11.0 ps at worst at the top with the
+  partitions timed by their views and +8.3 ps in flat timing.
 * No IR-drop run used the chip's bumps or package. The feed model is the
   top's own M9 pins held ideal, the SRAM current is not placed at the macro
   rows, and no electromigration limit was checked.
@@ -449,9 +445,8 @@ The following were not checked, or were checked and failed:
   unit's mean clock arrival. The partners' own paths, the chip's clock
   source and its skew to the unit were not modelled.
 * The budgets of the fabric partition were not measured against the top's
-  side in flat timing. The bank's are, in the Partition budgets document.
-  In run S4 the responses of ``u_bank1`` take 29.0 ps more than their
-  budget, and six of the eight cache port groups take up to 8.0 ps more.
+  side in flat timing. The bank's are, in the Partition budgets document,
+  and in run S7 every bank port group keeps them in all four placements.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
 * Scan is checked by a shift through every chain of the final netlists in

@@ -197,21 +197,22 @@ cycles every flop of every chain is also read in place, so that a chain of the r
 the wrong flops or in the wrong order fails as well. ``make signoff`` runs the check after its other
 own checks.
 
-On the final netlists of run S5 every chain passes:
+On the final netlists of run S7 every chain passes:
 
-==================  ======  ======  ===================  ================  ===========  ==
+==================  ======  ======  ===================  ================  ===========  ========
 Level               Chains  Flops   Cells between flops  Bits at scan_out  Flop states  Run time
-==================  ======  ======  ===================  ================  ===========  =========
-``riu_bank``        24      6,259   1,504 (730 delay)    6,485             50,072       14 s
-``riu_fabric``      16      3,116   466 (124 delay)      3,268             24,928       4 s
-``riu_top``         120     30,039  9,000 (3,164 delay)  33,681            240,312      13 s
-==================  ======  ======  ===================  ================  ===========  =========
+==================  ======  ======  ===================  ================  ===========  ========
+``riu_bank``        24      6,259   1,289 (463 delay)    6,485             50,072       10 s
+``riu_fabric``      16      3,116   731 (369 delay)      3,268             24,928       3 s
+``riu_top``         120     30,039  8,355 (2,340 delay)  33,681            240,312      12 s
+==================  ======  ======  ===================  ================  ===========  ========
 
-Traced the same way, the stitched netlists of run S5 have 24, 16 and 1,135 cells between the flops of
-their chains and the same flops in the same order, so the later stages added cells but moved no flop.
-The stitched top also passes the check against the same map. The run time is the trace and the
-simulation together, with four simulator threads. It varies with the load of the machine, and the
-bank's simulation alone took between 5 and 13 s in repeated runs.
+The run time is the trace and the simulation together, with four simulator
+threads, and it varies with the load of the machine. On the final netlists of
+run S5 the chains passed the same way, with 1,504, 466 and 9,000 cells between
+their flops, and the stitched netlists of run S5 have 24, 16 and 1,135 such
+cells and the same flops in the same order, so the later stages added cells
+but moved no flop.
 
 ``make scan-shift-fails`` runs the top on two bad inputs, the map with the ``scan_out`` bits of chains
 112 and 113 crossed (``tests/cases/scan``) and the netlist with the middle flop of chain 112 cut off its
