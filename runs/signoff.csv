@@ -3,47 +3,47 @@ riu_bank,bench_cycles,8759
 riu_bank,bench_increments_per_kcycle,2000
 riu_bank,bench_mbist_cycles,5153
 riu_bank,bench_poll_hit_cycles,11
-riu_bank,cell_area_um2,4779.21
-riu_bank,core_area_um2,18968.5
-riu_bank,die_area_um2,19573.1
+riu_bank,cell_area_um2,4752.47
+riu_bank,core_area_um2,18916.2
+riu_bank,die_area_um2,19519.9
 riu_bank,excepted_endpoints,96
 riu_bank,exceptions,10
-riu_bank,hold_slack_ns,0.010195
+riu_bank,hold_slack_ns,0.008326
 riu_bank,period_ns,1
-riu_bank,power_mw,37.3485
-riu_bank,setup_slack_ns,0.014268
-riu_bank,synth_cells,24284
+riu_bank,power_mw,37.25
+riu_bank,setup_slack_ns,0.019006
+riu_bank,synth_cells,24249
 riu_bank,timed_endpoints,40355
-riu_bank,wire_length_um,306768
+riu_bank,wire_length_um,304233
 riu_fabric,bench_cycles,8759
 riu_fabric,bench_increments_per_kcycle,2000
 riu_fabric,bench_mbist_cycles,5153
 riu_fabric,bench_poll_hit_cycles,11
-riu_fabric,cell_area_um2,2095.63
+riu_fabric,cell_area_um2,2105.53
 riu_fabric,core_area_um2,7038.29
 riu_fabric,die_area_um2,7632.46
 riu_fabric,excepted_endpoints,64
 riu_fabric,exceptions,10
-riu_fabric,hold_slack_ns,0.007898
+riu_fabric,hold_slack_ns,0.008973
 riu_fabric,period_ns,1
-riu_fabric,power_mw,62.7078
-riu_fabric,setup_slack_ns,0.021053
+riu_fabric,power_mw,62.6651
+riu_fabric,setup_slack_ns,0.013024
 riu_fabric,synth_cells,9129
 riu_fabric,timed_endpoints,22216
-riu_fabric,wire_length_um,120296
+riu_fabric,wire_length_um,120656
 riu_top,bench_cycles,8759
 riu_top,bench_increments_per_kcycle,2000
 riu_top,bench_mbist_cycles,5153
 riu_top,bench_poll_hit_cycles,11
-riu_top,cell_area_um2,1772.78
+riu_top,cell_area_um2,1753.26
 riu_top,core_area_um2,157051
 riu_top,die_area_um2,159123
 riu_top,excepted_endpoints,480
 riu_top,exceptions,10
-riu_top,hold_slack_ns,0.001466
+riu_top,hold_slack_ns,0.011035
 riu_top,period_ns,1
-riu_top,power_mw,214.473
-riu_top,setup_slack_ns,0.036833
+riu_top,power_mw,213.898
+riu_top,setup_slack_ns,0.011701
 riu_top,synth_cells,4496
 riu_top,timed_endpoints,21431
-riu_top,wire_length_um,392332
+riu_top,wire_length_um,386040
