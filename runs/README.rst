@@ -5,7 +5,8 @@ One row per run that decided something. Slack is setup at SS in the func mode of
 stage's parasitics; placement runs use ideal clocks and placement estimates, so their slack is an estimate.
 Overflow counts the global-route estimate against the capacity left after the router's 25% derating. Hold,
 DRC and routed figures are blank until the back end runs. Area is the standard-cell area in um2 as the
-placement report gives it, macros excluded for the partitions and partitions included for the top.
+placement report gives it, macros excluded for the partitions and partitions included for the top; from
+run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells only.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,69 @@ placement report gives it, macros excluded for the partitions and partitions inc
      - 0
      -
      - `Release 1.0 <r1_release.rst>`_
+   * - S6
+     - 7da0805
+     - riu_bank, riu_fabric
+     - sign-off, SIGNOFF PASS
+     - +16.9 / +8.4
+     - 0
+     - +25.1 / +36.7 SS, +8.9 / +9.6 FF
+     - 0 physical
+     - 0
+     - 4753 / 2106
+     - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
+   * - S6
+     - 7da0805
+     - riu_top
+     - sign-off, stopped after FAIL on electrical (147 pins over their slew limit on held scan-out stubs)
+     - +13.9
+     - 0
+     - +32.7 SS, +11.1 FF
+     - 0 physical
+     - 0
+     -
+     - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
+   * - S7
+     - f001cb9
+     - riu_bank
+     - sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +25.1 SS, +8.9 FF
+     - 0 physical (3 derated)
+     - 0
+     - 4753
+     - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
+   * - S7
+     - f001cb9
+     - riu_fabric
+     - sign-off, SIGNOFF PASS
+     - +8.4
+     - 0
+     - +36.7 SS, +9.6 FF
+     - 0 physical (17 derated)
+     - 0
+     - 2106
+     - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
+   * - S7
+     - f001cb9
+     - riu_top
+     - TOPSTAGE
+     - +11.0
+     - 0
+     - +33.8 SS, +12.1 FF
+     - 0 physical (2 derated)
+     - 0
+     - TOPAREA
+     - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
+   * - R1.1
+     - f001cb9
+     - every level
+     - RELSTAGE
+     - +19.0 / +13.0 / TOPSETUPS (sign-off)
+     - 0
+     - +8.3 / +9.0 / TOPHOLDS FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 1.1 <r1_1_release.rst>`_
