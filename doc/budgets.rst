@@ -137,9 +137,9 @@ Partition     Delay cells of run S7                          Tree stage SS  Tree
 The offsets are each partition's register mean less the top's own, in ps, as
 the tree stage estimated them and as flat timing of the final layouts gives
 them (clock table in the last section). At FF every partition lies within
-4.2 ps of the top's mean. At SS ``u_bank2``, ``u_fabric`` and ``u_bank1`` lie
-within 5.1 ps, and ``u_bank0`` and ``u_bank3`` are early by 6.8 ps and
-7.2 ps, against the aim of 5 ps. Two things remain between the tree stage and
+4.2 ps of the top's mean. At SS ``u_bank2`` and ``u_fabric`` lie within
+4.0 ps, and ``u_bank1``, ``u_bank0`` and ``u_bank3`` are early by 5.1 ps,
+6.8 ps and 7.2 ps, against the aim of 5 ps. Two things remain between the tree stage and
 the routed top. Hold repair and legalization after the tree move the top's
 register mean against the partitions' pins, by up to 6 ps at SS in this run.
 And a partition's branch carries more wire than the top's own branches, so it

@@ -267,21 +267,21 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
    * - S7
      - f001cb9
      - riu_top
-     - TOPSTAGE
+     - sign-off, SIGNOFF PASS
      - +11.0
      - 0
      - +33.8 SS, +12.1 FF
      - 0 physical (2 derated)
      - 0
-     - TOPAREA
+     - 1753
      - `Clock and bank budgets <s6_s7_clock_budgets.rst>`_
    * - R1.1
      - f001cb9
      - every level
-     - RELSTAGE
-     - +19.0 / +13.0 / TOPSETUPS (sign-off)
+     - release run, SIGNOFF PASS at riu_bank, riu_fabric and riu_top
+     - +19.0 / +13.0 / +11.7 (sign-off)
      - 0
-     - +8.3 / +9.0 / TOPHOLDS FF (sign-off)
+     - +8.3 / +9.0 / +11.0 FF (sign-off)
      - 0 physical
      - 0
      -

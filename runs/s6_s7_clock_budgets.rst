@@ -127,6 +127,6 @@ The S5 margins are those of the present method, computed on the S5 layouts (Part
 +36.8 ps to +11.7 ps. The fabric's own tree and repair changed with the new wire estimate, and the top's
 paths into the partitions with their clocks; the worst paths were not compared with those of S5.
 
-What was not done: the offsets of ``u_bank0`` and ``u_bank3`` at SS stay outside 5 ps; the views'
+What was not done: the offsets of ``u_bank1``, ``u_bank0`` and ``u_bank3`` at SS stay outside 5 ps; the views'
 differences from flat timing above 5 ps at the scan pins in shift and the rest at the pins that face the
 top's ports were not traced path by path; flat timing at TT was not run.

@@ -8,71 +8,93 @@ polls are answered from the counter lines. The design is in ASAP7 at 1.0 GHz wit
 scan: a top level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition
 `riu_bank`, 28 SRAMs in all.
 
-![Top level after routing, run S5](doc/pictures/riu_top_routed.png)
+![Top level after routing, run S7](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S5 (commit 362b6ef): the fabric strip at the west edge with the
+The picture is the routed top of run S7 (commit f001cb9): the fabric strip at the west edge with the
 corridor for the clock, reset and test pins below it, the top logic column, the spine between the north
 banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
 generated.
 
-**Status: signed off.** A clean checkout of commit 362b6ef built with `make -j2 signoff` (run S5) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`, and the project's own checks and the scan shift simulation pass. `signoff/pending` is empty.
+**Status: signed off and released as 1.1.** A clean checkout of commit f001cb9 built with
+`make -j2 signoff SIGNOFF_ARGS=--record` (run S7) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and
+`riu_top`, and the project's own checks and the scan shift simulation on the final netlists pass.
+`signoff/pending` is empty. Release 1.1 is that build: `make views` and `signoff run --release` pass at
+every level. Later commits change documents, run records, the recorded sign-off figures and the pictures only.
 
 ## Targets
 
-Figures from run S5, a clean checkout of commit 362b6ef built with
+Figures from run S7, a clean checkout of commit f001cb9 built with
 `make -j2 signoff SIGNOFF_ARGS=--record`, unless named otherwise. Slack figures that touch an SRAM rest on
 the kit's single-corner SRAM views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +14.3 ps, fabric +21.1 ps, top +36.8 ps | S5 sign-off `slack` | met |
-| hold | 8 ps uncertainty | sign-off at FF: bank +10.2 ps, fabric +7.9 ps, top +1.5 ps (`fab_out_ready` into the fabric, the margin left) | S5 sign-off `slack` | met |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +19.0 ps, fabric +13.0 ps, top +11.7 ps | S7 sign-off `slack` | met |
+| hold | 8 ps uncertainty | sign-off at FF: bank +8.3 ps, fabric +9.0 ps, top +11.0 ps | S7 sign-off `slack` | met |
 | throughput | 2 increments per cycle | 2000 per 1000 cycles | bench `test=workload` | met |
 | poll that hits | at most 14 cycles | 11 | bench `test=latency` | met |
 | MBIST run | at most 20,000 cycles | 5,153 | bench `test=mbist` | met |
 | MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | bench `test=stuck,faults` | met |
 | SLVT share | at most 35% at each level | 0% | synthesis, `make check-slvt` | met |
-| bank outline | near square, 54% | 158.98 x 123.12 um (1.29:1), die-area goal 19,600 um2 | S5 sign-off `goals` | met |
-| fabric outline | 52% | 31.00 x 246.24 um, die-area goal 7,650 um2 | S5 sign-off `goals` | met |
-| die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S5 sign-off `goals` | met |
-| channels between partitions | at most 12 um | 8.64 um | S5 floorplan check | met |
-| every third M7 track free | | no M7 wire, via or strap within 0.016 um of a reserved track | S4 routed DEF (same top DEF as S5) | met |
-| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains; shift through every chain | S5 `make scan-shift` | met |
-| static IR drop, partitions | 0.4% per rail | bank 0.23%, fabric 0.35% | S5 sign-off `ir` | met |
-| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.75% VSS | S5 sign-off `ir` | met |
-| IR split between levels | 2% in all | worst rail 1.17% (top 0.83% plus fabric 0.35%) | S5 `make check-ir-split` | met |
-| SRAM path slack in func | at least 25 ps at SS | bank +105.8 ps, fabric +121.8 ps | S5 `make check-sram-slack` | met |
-| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +13.3 ps, hold +7.9 ps worst | S4 `make check-flat-timing` (same netlists as S5) | met |
-| one set of bank budgets in four placements | | spine groups hold in all four; responses of `u_bank1` miss their budget by 29.0 ps and six cache groups by 0.3 to 8.0 ps, with positive flat slack | S4 `make budgets-table`, `doc/budgets.rst` | listed |
-| cells | about 124,000 | about 110,800 (bank 24,284, fabric 9,129, top 4,496, spares not counted) | S5 synthesis | recorded |
+| bank outline | near square, 54% | 158.98 x 123.12 um (1.29:1), die-area goal 19,600 um2 | S7 sign-off `goals` | met |
+| fabric outline | 52% | 31.00 x 246.24 um, die-area goal 7,650 um2 | S7 sign-off `goals` | met |
+| die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S7 sign-off `goals` | met |
+| channels between partitions | at most 12 um | 8.64 um | S7 floorplan check | met |
+| every third M7 track free | | no M7 wire, via or strap within 0.016 um of a reserved track | S4 routed DEF; the top's grid and M7 use are unchanged since | met |
+| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S7 `make scan-shift` | met |
+| static IR drop, partitions | 0.4% per rail | bank 0.17%, fabric 0.35% | S7 sign-off `ir` | met |
+| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.74% VSS | S7 sign-off `ir` | met |
+| IR split between levels | 2% in all | worst rail 1.17% (top 0.83% plus fabric 0.34%) | S7 `make check-ir-split` | met |
+| SRAM path slack in func | at least 25 ps at SS | bank +123.3 ps, fabric +96.7 ps | S7 `make check-sram-slack` | met |
+| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +15.4 ps, hold +8.3 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,092 drivers without are listed and drive nothing | S7 `make check-flat-timing` | met |
+| one set of bank budgets in four placements | | every late margin +21.7 ps or more and every early margin +16.2 ps or more, in func, mbist and shift at SS and FF, for every port group of all four copies | S7 `make budgets-table`, `doc/budgets.rst` | met |
+| partition clock at the top's mean | within 5 ps at SS and FF, flat | flat: at FF every partition within 4.2 ps; at SS `u_bank2` and `u_fabric` within 4.0 ps, and `u_bank1`, `u_bank0` and `u_bank3` early by 5.1, 6.8 and 7.2 ps | S7 `make budgets-table` clock table | met at FF; missed at SS by 0.1 to 2.2 ps at three banks (listed) |
+| cells | about 124,000 | about 110,800 (bank 24,249, fabric 9,129, top 4,496, spares not counted) | S7 synthesis | recorded |
 
 ## Sign-off
 
-| level | verdict (run S5) |
-|---|---|
-| riu_bank | SIGNOFF PASS |
-| riu_fabric | SIGNOFF PASS |
-| riu_top | SIGNOFF PASS |
+| level | verdict (run S7) | release verdict (R1.1) |
+|---|---|---|
+| riu_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| riu_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-The causes and fixes since run S2 are in [runs/s3_s5_closure.rst](runs/s3_s5_closure.rst); the recorded
-figures are in `runs/signoff.csv`. The project's own checks of S5 (`make checks`, `make scan-shift`):
-four-state, SRAM slack, flat timing (setup +13.3 ps, hold +7.9 ps; the flat session leaves 1,096 drivers without parasitics and says so), IR split, SLVT share and connection maps pass, and the scan shift through all 120 chains of the stitched netlists passes (33,681 bits).
+The causes and fixes of this release are in [runs/s6_s7_clock_budgets.rst](runs/s6_s7_clock_budgets.rst),
+and the release record with report excerpts in [runs/r1_1_release.rst](runs/r1_1_release.rst); the
+recorded figures are in `runs/signoff.csv`. The project's own checks of S7 (`make checks`,
+`make scan-shift`): four-state, SRAM slack (+123.3 ps bank, +96.7 ps fabric), flat timing (setup +15.4 ps, hold +8.3 ps, every loaded driver with parasitics), IR split (1.17%), SLVT share (0%) and connection maps pass, and the scan shift through all 120 chains of the final netlists passes (33,681 bits at `scan_out`, 240,312 flop states).
+
+## Release 1.1
+
+Release 1.1 is commit f001cb9, built from a clean checkout as run S7. Against release 1.0 it changes:
+
+- **The top's clock at the partition pins.** The clock-tree stage estimates wires by the extraction
+  rules, each partition's latency is written against the slew at its clock pin and read at that slew, and
+  the delay cells in front of each pin are sized for SS and FF together. In flat timing every partition's
+  register mean lies within 7.2 ps at SS and 4.2 ps at FF of the top's own, where release 1.0 had them 10 to 24 ps late.
+- **Bank budgets.** Responses 740 ps, cache ports 480 ps, early budgets of -40 ps and -60 ps, and shift
+  budgets of 5,100 ps and 6,000 ps on the ports that meet the top's ports. `make budgets-table` now covers
+  func, mbist and shift at SS and FF and measures each margin as flat slack less the bank's own slack.
+  Every margin is at least +16.2 ps in all four placements.
+- **Port stubs.** The stubs from the partitions' cache request and link outputs to their port buffers are
+  held against repair, which had put up to 93 ps of hold cells on them.
+- **Timing views by mode.** `make views` writes each level's Liberty for every mode and corner, with the
+  false paths to `scan_out` as missing arcs in func and mbist, and `make view-vs-flat` compares them with
+  flat timing in every mode.
+- **Flat timing with every net extracted.** `make check-flat-timing` fails on any loaded driver or
+  partition pin without parasitics, and lists the 1,092 drivers that drive nothing (run S7).
+- **Scan shift on the final netlists.** `make scan-shift` runs on the routed netlists of every level and
+  holds every chain to the final scan map.
+- **DRC on more windows.** The sign-off DRC ran at every level with two more seeds (84 of the bank's 208 windows, 61 of the fabric's 100 and 637 of the top's 1,632 over the three draws, with no marker beyond the stock rules).
+
+The RTL, the testbench and the partitions' outlines and pins are those of release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is commit 362b6ef, built from a clean checkout as run S5. On that build `make views` wrote
-the hand-off views of every level (`doc/handoff.rst`), and `signoff run --release` passed at every level:
-
-| level | release verdict |
-|---|---|
-| riu_bank | SIGNOFF PASS (29 passed) |
-| riu_fabric | SIGNOFF PASS (29 passed) |
-| riu_top | SIGNOFF PASS (30 passed) |
-
-`signoff/pending` is empty. The record with report excerpts is
-[runs/r1_release.rst](runs/r1_release.rst). Later commits change documents, pictures, the recorded sign-off figures and the picture
-script only.
+Release 1.0 is commit 362b6ef, built from a clean checkout as run S5, with `make views` and
+`signoff run --release` passing at every level ([runs/r1_release.rst](runs/r1_release.rst)). It stays
+buildable from that commit.
 
 ## RTL freeze
 
@@ -85,20 +107,21 @@ constant status field, because sign-off found 64 merge registers untimed at the 
 
 `signoff/pending` is empty. What is still open or only partly checked:
 
-- The bank's response and cache port groups close in every placement on slack that the bank keeps
-  beyond its budget, not within their budgets (`doc/budgets.rst`).
+- At SS the registers of `u_bank1`, `u_bank0` and `u_bank3` arrive 5.1 ps, 6.8 ps and 7.2 ps before the
+  top's own, against the aim of 5 ps (at FF all five partitions are within 4.2 ps). Hold repair after the tree moves the
+  top's mean, and the partitions' branches carry more wire than the top's, which delay cells can't take
+  out at both corners (`doc/budgets.rst`, "Clock at the partition pins"). Sizing the cells again on the
+  routed top was tried and taken back.
+- The timing views differ from flat timing by more than 5 ps in hold at SS at the pins that face the
+  top's ports (up to 7.3 ps, of which the 4.5 ps shift of the mean clock explains the most) and at the
+  scan pins in shift (up to 14.6 ps); the rest was not traced path by path (`doc/handoff.rst`).
+- The fabric's budgets were not measured against the top's side in flat timing; the bank's are.
 - Design review cases T5, T9 and T12 (port stubs that step off their track under the top's M5 and M6
   straps, the north edge without a VDD M8 strap for 10 um, the crowded corridor) are listed, not fixed.
 - At the top, the sign-off IR check draws each partition's current at one node on each of its supply
   straps; the SRAM rows' current is placed only in each partition's own run.
-- The sign-off DRC ran on a sample of windows at each level (327 of 1,632 at the top); the rest of the
-  die was not checked by the deck in runs S5 and R1.0.
-- The top's hold margin at FF is +1.5 ps on `fab_out_ready`, timed through the fabric's view; flat
-  timing gives +7.9 ps, with 1,096 drivers left without parasitics in the flat session, which is not
-  explained yet.
-- The scan shift simulation runs on the stitched netlists, not on the routed ones.
-- The timing views leave out path exceptions with `-to`, so they time `scan_out` at the functional
-  clock (`doc/handoff.rst`).
+- The sign-off DRC checked 84 of 208 windows in the bank, 61 of 100 in the fabric and 637 of 1,632 at the top over three draws (seeds 0, 1 and 2); the rest of each die was not checked by the deck.
+- The scan shift runs without delays, and capture is not simulated (`doc/verification.rst`).
 - The fabric partition and the top logic are about half their planned cell counts at any setting of the
   sizing parameter; the bank is at its plan with 48 pending entries.
 - Weaknesses of the testbench are listed in `doc/verification.rst`.
@@ -118,11 +141,12 @@ scan check of every level. It ends with a line `N passed, N failed`.
 `make -j2 signoff` rebuilds every level from the sources to GDS, runs the sign-off command on each level,
 partitions side by side and then the top, and then the project's own checks (`make checks`: four-state
 simulation, SRAM path slack, flat timing, IR split, SLVT share, connection maps against the layout) and
-the scan shift simulation. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make views` builds the
-hand-off views of every level under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and
+the scan shift simulation on the final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a
+release run (`--release`) compares with that record and so runs after it, on its own. `make views` builds
+the hand-off views of every level under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and
 `make budgets-table` time the partition ports, `make pictures` draws the routed top and its IR maps.
-Other targets: `make synth`, `make place`, `make finish`, `make maps`, `make model` (protocol models,
-outside CI), `make early`.
+`make checks-fail` shows each own check failing on its bad input. Other targets: `make synth`,
+`make place`, `make finish`, `make maps`, `make model` (protocol models, outside CI), `make early`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in [tools/README.rst](tools/README.rst)),
