@@ -140,8 +140,9 @@ them (clock table in the last section). At FF every partition lies within
 4.2 ps of the top's mean. At SS ``u_bank2`` and ``u_fabric`` lie within
 4.0 ps, and ``u_bank1``, ``u_bank0`` and ``u_bank3`` are early by 5.1 ps,
 6.8 ps and 7.2 ps, against the aim of 5 ps. Two things remain between the tree stage and
-the routed top. Hold repair and legalization after the tree move the top's
-register mean against the partitions' pins, by up to 6 ps at SS in this run.
+the routed top. The stages after the tree (hold repair, legalization,
+routing and extraction) move the offsets, by up to 6.1 ps at SS in this run
+(``u_bank0``), and they were not split between those stages.
 And a partition's branch carries more wire than the top's own branches, so it
 runs relatively later at FF than at SS, since wire delay does not change
 between corners and cell delay does. Sizing at the tree stage can trade one

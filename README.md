@@ -108,9 +108,9 @@ constant status field, because sign-off found 64 merge registers untimed at the 
 `signoff/pending` is empty. What is still open or only partly checked:
 
 - At SS the registers of `u_bank1`, `u_bank0` and `u_bank3` arrive 5.1 ps, 6.8 ps and 7.2 ps before the
-  top's own, against the aim of 5 ps (at FF all five partitions are within 4.2 ps). Hold repair after the tree moves the
-  top's mean, and the partitions' branches carry more wire than the top's, which delay cells can't take
-  out at both corners (`doc/budgets.rst`, "Clock at the partition pins"). Sizing the cells again on the
+  top's own, against the aim of 5 ps (at FF all five partitions are within 4.2 ps). The stages after the tree move the
+  offsets by up to 6.1 ps at SS, and the partitions' branches carry more wire than the top's, which delay
+  cells can't take out at both corners (`doc/budgets.rst`, "Clock at the partition pins"). Sizing the cells again on the
   routed top was tried and taken back.
 - The timing views differ from flat timing by more than 5 ps in hold at SS at the pins that face the
   top's ports (up to 7.3 ps, of which the 4.5 ps shift of the mean clock explains the most) and at the
