@@ -33,6 +33,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
 include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
