@@ -18,3 +18,65 @@ $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%.sv: $(ECO_SRC)/patched ;
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# NETLIST EDIT
+# Spare cells and new nets on the released fabric's routed database, before any routing.
+ECO_LEVEL := riu_fabric_eco
+ECO_STAGE_ENV = ECO_START=$(abspath build/riu_fabric/6_final.odb) SDC=$(abspath build/riu_fabric/1_synth.sdc)
+
+build/riu_fabric_eco/6_1_edit.odb build/riu_fabric_eco/6_1_edit.v &: build/riu_fabric/6_final.odb \
+    $(call stamp,flow/eco/status_edit.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/eco/status_edit.tcl,6_1_edit,$(ECO_STAGE_ENV))
+	cat build/riu_fabric_eco/reports/6_1_edit.rpt
+
+.PHONY: eco-edit
+eco-edit: build/riu_fabric_eco/6_1_edit.odb
+
+# ROUTING OF THE TOUCHED NETS
+build/riu_fabric_eco/6_final.odb build/riu_fabric_eco/6_final.def build/riu_fabric_eco/6_final.v &: \
+    build/riu_fabric_eco/6_1_edit.odb $(call stamp,flow/eco/route.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/eco/route.tcl,6_2_route,$(ECO_STAGE_ENV))
+	cat build/riu_fabric_eco/reports/6_2_route.rpt
+
+build/riu_fabric_eco/6_final.gds: build/riu_fabric_eco/6_final.odb $(call stamp,flow/common/finish_gds.py)
+	$(KLAYOUT) -zz -rd design=riu_fabric -rd def_file=build/riu_fabric_eco/6_final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lef_files="$(FINISH_LEFS)" -rd gds_files="$(FINISH_CELL_GDS)" \
+	  -r flow/common/finish_gds.py > build/riu_fabric_eco/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/riu_fabric_eco/logs/6_gds.log; exit 1; }
+	tail -1 build/riu_fabric_eco/logs/6_gds.log
+
+# PARTITION VIEWS OF THE ECO'D FABRIC
+# Named as the released ones, since the top instantiates riu_fabric. One corner a session.
+ECO_VIEWS := $(addprefix build/riu_fabric_eco/final/,riu_fabric.lef riu_fabric_ss.lib riu_fabric_ff.lib riu_fabric_tt.lib)
+
+build/riu_fabric_eco/final/riu_fabric.lef build/riu_fabric_eco/final/riu_fabric_ss.lib &: \
+    build/riu_fabric_eco/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/common/finish.tcl,6_views_ss,$(ECO_STAGE_ENV))
+
+build/riu_fabric_eco/final/riu_fabric_ff.lib: build/riu_fabric_eco/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/common/finish.tcl,6_views_ff,$(ECO_STAGE_ENV) CORNER=FF)
+
+build/riu_fabric_eco/final/riu_fabric_tt.lib: build/riu_fabric_eco/6_final.odb $(call stamp,flow/common/finish.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/common/finish.tcl,6_views_tt,$(ECO_STAGE_ENV) CORNER=TT)
+
+.PHONY: eco-route finish-riu_fabric_eco
+eco-route: build/riu_fabric_eco/6_final.odb
+finish-riu_fabric_eco: build/riu_fabric_eco/6_final.gds $(ECO_VIEWS)
+
+# TOP WITH THE ECO'D FABRIC
+# The top's own layout is the released one. Its GDS is merged again, with the ECO'd fabric's.
+build/riu_top_eco/6_final.gds: build/riu_top/6_final.odb build/riu_bank/6_final.gds build/riu_fabric_eco/6_final.gds \
+    build/riu_fabric_eco/final/riu_fabric.lef $(call stamp,flow/common/finish_gds.py)
+	mkdir -p build/riu_top_eco/logs
+	$(KLAYOUT) -zz -rd design=riu_top -rd def_file=build/riu_top/6_final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lef_files="$(FINISH_LEFS) $(abspath build/riu_bank/final/riu_bank.lef build/riu_fabric_eco/final/riu_fabric.lef)" \
+	  -rd gds_files="$(FINISH_CELL_GDS) build/riu_bank/6_final.gds build/riu_fabric_eco/6_final.gds" \
+	  -r flow/common/finish_gds.py > build/riu_top_eco/logs/6_gds.log 2>&1 \
+	  || { tail -20 build/riu_top_eco/logs/6_gds.log; exit 1; }
+	tail -1 build/riu_top_eco/logs/6_gds.log
+
+.PHONY: finish-riu_top_eco eco-layouts
+finish-riu_top_eco: build/riu_top_eco/6_final.gds
+eco-layouts: finish-riu_fabric_eco finish-riu_top_eco

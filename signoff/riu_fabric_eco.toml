@@ -1,9 +1,13 @@
 include = "signoff/riu_fabric.limits.toml"
 design = "designs/riu_fabric_eco.json"
 
+# The netlist edit is proved before routing with -D stage=6_1_edit.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/riu_fabric_eco/1_synth.v"
-def = "build/riu_fabric_eco/6_final.def"
+def = "build/riu_fabric_eco/$stage.def"
 gds = "build/riu_fabric_eco/6_final.gds"
 
 # METAL-ONLY ECO
@@ -85,3 +89,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement after the floorplan"
+
+# FAULTS
+# The ECO script without the clear term in the register's keep must fail the proof against the patched RTL.
+[[fault]]
+patch = "tests/faults/eco_no_clear.patch"
+build = "make -o build/riu_fabric/6_final.odb eco-route"
+needs = ["build/riu_fabric/6_final.odb"]
+fails = "equiv"
