@@ -141,6 +141,20 @@ The router must not give the unit more than 64 credits at a time, and each
 slice must not give its bank more than 63. The Interface document, section
 "Reset", gives the edges of the reset sequence.
 
+Revisions
+---------
+
+The chip tells the unit's revision from the ``ID`` register (configuration
+register 0x00), which reads ``64'h0000_0000_5249_5501`` in revision 1
+(releases 1.0 and 1.1) and ``64'h0000_0000_5249_5502`` in revision 2
+(release 1.2). Bits 7:0 give the revision. Software should read ``ID`` once
+after reset and use ``STATUS`` bit 3 (cache error) only in revision 2, where
+it reads 1 while any cache error counter is non-zero. In revision 1 that bit
+reads 0, so revision 1 needs the four ``ERR_CACHE`` counters read instead.
+Ports, floorplan and pin places are the same in both revisions. Revision 2
+differs in the fabric partition's spare cells and routing, and its timing
+views are written again from that layout.
+
 Input timing
 ------------
 

@@ -312,12 +312,13 @@ operand.
 ======  ============  ======  ===============================================
 Number  Name          Access  Content
 ======  ============  ======  ===============================================
-0x00    ID            RO      ``64'h0000_0000_5249_5501``
-0x01    CONTROL       RW      Bit 0: writing 1 clears every error counter.
-                              Every bit reads 0
+0x00    ID            RO      Revision of the unit, see below
+0x01    CONTROL       RW      Bit 0: writing 1 clears every error counter
+                              and ``STATUS`` bit 3. Every bit reads 0
 0x02    STATUS        RO      Bit 0: link credits returned (reads 1 once
                               the first credit has been returned). Bit 1:
-                              MBIST done. Bit 2: MBIST fail
+                              MBIST done. Bit 2: MBIST fail. Bit 3: cache
+                              error (revision 2 on)
 0x03    MBIST_RESULT  RO      Bits 27:0, one fail bit per macro, see
                               "MBIST"
 0x04    ERR_LINK      RO      Flits dropped for lack of credit
@@ -331,6 +332,22 @@ Number  Name          Access  Content
 The error counters are 32 bits in data bits 31:0, with bits 63:32 zero. They
 saturate at 2\ :sup:`32` - 1 and are cleared by reset and by a write of 1 to
 ``CONTROL`` bit 0. Bits of ``STATUS`` and ``MBIST_RESULT`` not listed read 0.
+
+``STATUS`` bit 3 reads 1 while any of ``ERR_CACHE0`` to ``ERR_CACHE3`` is
+non-zero. It is set by the dropped fill beats and acknowledges that those
+counters count, stays set when a counter saturates, and is cleared with the
+counters. A clear in the same cycle as an event wins, for the bit as for the
+counters, and a read in slot 1 behind a clear in slot 0 of the same flit sees
+0.
+
+``ID`` gives the revision in bits 7:0:
+
+========  ==========================  ===================
+Release   ``ID``                      Revision
+========  ==========================  ===================
+1.0, 1.1  ``64'h0000_0000_5249_5501``  1
+1.2       ``64'h0000_0000_5249_5502``  2, ``STATUS`` bit 3
+========  ==========================  ===================
 
 A read of any other register number, or a write to a read-only register or
 to any other number, is answered with status 2 and data 0 and has no effect.

@@ -33,8 +33,17 @@ build/riu_fabric_eco/6_1_edit.odb build/riu_fabric_eco/6_1_edit.v &: build/riu_f
 eco-edit: build/riu_fabric_eco/6_1_edit.odb
 
 # ROUTING OF THE TOUCHED NETS
+# The router works in a scratch layout where every other net is held fixed, and only the touched nets'
+# wiring is spliced into the edited DEF. The final database is read from that DEF and timed.
+build/riu_fabric_eco/6_2_touched.def: build/riu_fabric_eco/6_1_edit.odb $(call stamp,flow/eco/route_touched.tcl)
+	$(call pnr_stage,$(ECO_LEVEL),flow/eco/route_touched.tcl,6_2_route_touched,$(ECO_STAGE_ENV))
+	grep -h "^held nets" build/riu_fabric_eco/logs/6_2_route_touched.log
+
+build/riu_fabric_eco/6_2_spliced.def: build/riu_fabric_eco/6_2_touched.def $(call stamp,flow/eco/splice_nets.py)
+	python3 flow/eco/splice_nets.py build/riu_fabric_eco/6_1_edit.def $< build/riu_fabric_eco/6_1_edit.nets $@
+
 build/riu_fabric_eco/6_final.odb build/riu_fabric_eco/6_final.def build/riu_fabric_eco/6_final.v &: \
-    build/riu_fabric_eco/6_1_edit.odb $(call stamp,flow/eco/route.tcl)
+    build/riu_fabric_eco/6_2_spliced.def $(call stamp,flow/eco/route.tcl)
 	$(call pnr_stage,$(ECO_LEVEL),flow/eco/route.tcl,6_2_route,$(ECO_STAGE_ENV))
 	cat build/riu_fabric_eco/reports/6_2_route.rpt
 

@@ -11,11 +11,12 @@ def = "build/riu_fabric_eco/$stage.def"
 gds = "build/riu_fabric_eco/6_final.gds"
 
 # METAL-ONLY ECO
-# The rebuilt release 1.1 fabric is the start. Spare cells and wires on M1 to M6 may change, nothing else.
+# The rebuilt release 1.1 fabric is the start. The ECO may change the wiring of the nets that it touches on
+# M1 to M6 and V1 to V5. The layers listed here are held unchanged: the cells' own via layer and all above M6.
 [frozen]
 start = "build/riu_fabric/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/common/floorplan.tcl
 
+# The released layout with the touched nets' new wiring spliced in, timed at both corners.
+
 # CORNERS
 define_corners slow fast
 read_layout_views
@@ -15,7 +17,7 @@ foreach {scene corner} {slow SS fast FF} {
     read_liberty -corner $scene $lib_dir/$macro.lib
   }
 }
-read_db $::env(RESULTS)/6_1_edit.odb
+read_def $::env(RESULTS)/6_2_spliced.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -46,31 +48,10 @@ proc router_markers {file} {
   return $count
 }
 
-# TOUCHED NETS
-# Only the nets whose pins the edit changed lose their wires. Cells, fill and every other wire stay.
+# CHECKS
 set channel [open $::env(RESULTS)/6_1_edit.nets]
 set touched [split [string trim [read $channel]] \n]
 close $channel
-
-global_route -start_incremental -allow_congestion
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "touched net $name is not in the database"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/6_2_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
-check_placement
-
-# CHECKS
 set markers [router_markers $::env(REPORTS)/6_final_drc.rpt]
 set wiring_faults [check_wiring]
 write_verilog $::env(RESULTS)/6_final.v

@@ -251,6 +251,17 @@ proc gate_of {net} {
 puts $report "spare cells"
 set eco_gates {}
 
+# CACHE ERROR FLOP
+# The flop holds the bit and gives it inverted on QN. The read gates take spares first, since they lie on
+# the slowest paths of the partition.
+set event_sites {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend event_sites [driver $no_event($bank)]
+}
+set flop [spare_for flop $event_sites]
+set bit_n [odb::dbNet_create $block eco_cache_error_n]
+rewire $flop QN $bit_n
+
 # READ DATA
 # Bit 0 loses the ID term, on the entry muxes' second AND input. Bit 1 gains it. Bit 3 gains the cache
 # error on a STATUS read, by a NAND in place of the inverter that drove it.
@@ -272,15 +283,14 @@ foreach {bit net} [list 1 $read1 3 $read3] {
   }
 }
 
+# STATUS BIT 3
+# Low on a STATUS read with the bit set, into the NAND of read bit 3.
+set status_error [spare_gate nor eco_status_cache_error [list A $not_status B $bit_n] [list [gate_of $read3]]]
+set no_status_error [spare_gate nand eco_no_status_error [list A $is_read B $status_error] [list [gate_of $read3]]]
+rewire [gate_of $read3] B $no_status_error
+
 # CACHE ERROR REGISTER
-# The flop holds the bit and gives it inverted on QN: next = keep & (bit | event).
-set event_sites {}
-for {set bank 0} {$bank < 4} {incr bank} {
-  lappend event_sites [driver $no_event($bank)]
-}
-set flop [spare_for flop $event_sites]
-set bit_n [odb::dbNet_create $block eco_cache_error_n]
-rewire $flop QN $bit_n
+# Next state: keep & (bit | event).
 set events01 [spare_gate nand eco_cache_events01 [list A $no_event(0) B $no_event(1)] $event_sites]
 set events23 [spare_gate nand eco_cache_events23 [list A $no_event(2) B $no_event(3)] $event_sites]
 set no_event_any [spare_gate nor eco_cache_no_event [list A $events01 B $events23] [list $flop]]
@@ -288,12 +298,6 @@ set set_or_hold [spare_gate nand eco_cache_set_or_hold [list A $bit_n B $no_even
 set next [spare_gate mux eco_cache_error_next [list A1 $keep A2 $set_or_hold] [list $flop]]
 rewire $flop D $next
 puts $report [format "  %-24s %-20s %s" [$flop getName] [[$flop getMaster] getName] eco_cache_error_n]
-
-# STATUS BIT 3
-# Low on a STATUS read with the bit set, into the NAND of read bit 3.
-set status_error [spare_gate nor eco_status_cache_error [list A $not_status B $bit_n] [list [gate_of $read3]]]
-set no_status_error [spare_gate nand eco_no_status_error [list A $is_read B $status_error] [list [gate_of $read3]]]
-rewire [gate_of $read3] B $no_status_error
 
 # SCAN
 # The register joins the chain of the nearest chain flop, just ahead of it.
