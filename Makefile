@@ -58,28 +58,32 @@ ci:
 	.ci/run
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, partitions first and side by side
-# under make -j2, then the project's own checks. A level's failure does not stop the others; the target
-# fails at the end.
+# Every released level from its sources to GDS, then the fabric's metal-only ECO and the top's GDS with it.
+# The sign-off command runs on the bank, the ECO'd fabric and the top with it, partitions first and side by
+# side under make -j2, then the project's own checks. A level's failure does not stop the others; the
+# target fails at the end. signoff-riu_fabric and signoff-riu_top sign off the release 1.1 levels alone.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS := riu_bank riu_fabric_eco riu_top_eco
 
-.PHONY: layouts signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: layouts signoff $(addprefix signoff-,$(LEVELS) $(SIGNOFF_LEVELS))
 layouts:
 	$(MAKE) finish-riu_bank finish-riu_fabric
 	$(MAKE) finish-riu_top
+	$(MAKE) eco-layouts
 
-signoff-riu_bank signoff-riu_fabric: layouts
+signoff-riu_bank signoff-riu_fabric signoff-riu_fabric_eco: layouts
 signoff-riu_top: layouts signoff-riu_bank signoff-riu_fabric
-$(addprefix signoff-,$(LEVELS)):
+signoff-riu_top_eco: layouts signoff-riu_bank signoff-riu_fabric_eco
+$(addprefix signoff-,$(LEVELS) riu_fabric_eco riu_top_eco):
 	mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%) \
 	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
 	tail -1 build/signoff/$(@:signoff-%=%).log
 
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  test "$$(cat build/signoff/$$level.status)" = 0 || failed=1; \
 	done; \
 	$(MAKE) -k checks scan-shift SCAN_STAGE=6_final || failed=1; \

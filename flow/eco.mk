@@ -29,13 +29,19 @@ build/riu_fabric_eco/6_1_edit.odb build/riu_fabric_eco/6_1_edit.v &: build/riu_f
 	$(call pnr_stage,$(ECO_LEVEL),flow/eco/status_edit.tcl,6_1_edit,$(ECO_STAGE_ENV))
 	cat build/riu_fabric_eco/reports/6_1_edit.rpt
 
+# The edit is proved equal to the patched RTL before anything is routed.
+build/riu_fabric_eco/6_1_edit.proved: build/riu_fabric_eco/6_1_edit.v build/eco/src/patched
+	$(MAKE) eco-equivalence
+	touch $@
+
 .PHONY: eco-edit
 eco-edit: build/riu_fabric_eco/6_1_edit.odb
 
 # ROUTING OF THE TOUCHED NETS
 # The router works in a scratch layout where every other net is held fixed, and only the touched nets'
 # wiring is spliced into the edited DEF. The final database is read from that DEF and timed.
-build/riu_fabric_eco/6_2_touched.def: build/riu_fabric_eco/6_1_edit.odb $(call stamp,flow/eco/route_touched.tcl)
+build/riu_fabric_eco/6_2_touched.def: build/riu_fabric_eco/6_1_edit.odb build/riu_fabric_eco/6_1_edit.proved \
+    $(call stamp,flow/eco/route_touched.tcl)
 	$(call pnr_stage,$(ECO_LEVEL),flow/eco/route_touched.tcl,6_2_route_touched,$(ECO_STAGE_ENV))
 	grep -h "^held nets" build/riu_fabric_eco/logs/6_2_route_touched.log
 
@@ -86,6 +92,11 @@ build/riu_top_eco/6_final.gds: build/riu_top/6_final.odb build/riu_bank/6_final.
 	  || { tail -20 build/riu_top_eco/logs/6_gds.log; exit 1; }
 	tail -1 build/riu_top_eco/logs/6_gds.log
 
+# The top's final DEF is the released one, copied so that its sign-off compares it with the start.
+build/riu_top_eco/6_final.def: build/riu_top/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: finish-riu_top_eco eco-layouts
-finish-riu_top_eco: build/riu_top_eco/6_final.gds
+finish-riu_top_eco: build/riu_top_eco/6_final.gds build/riu_top_eco/6_final.def
 eco-layouts: finish-riu_fabric_eco finish-riu_top_eco

@@ -93,8 +93,9 @@ reason = "scan flops are swapped in and the chains stitched by placement after t
 
 # FAULTS
 # The ECO script without the clear term in the register's keep must fail the proof against the patched RTL.
+# The build skips the flow's own proof of the edit, which would stop it before routing.
 [[fault]]
 patch = "tests/faults/eco_no_clear.patch"
-build = "make -o build/riu_fabric/6_final.odb eco-route"
+build = "make -o build/riu_fabric/6_final.odb -o build/riu_fabric_eco/6_1_edit.proved eco-route"
 needs = ["build/riu_fabric/6_final.odb"]
 fails = "equiv"

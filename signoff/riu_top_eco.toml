@@ -3,11 +3,12 @@ design = "designs/riu_top_eco.json"
 
 [files]
 synth = "build/riu_top/1_synth.v"
-def = "build/riu_top/6_final.def"
+def = "build/riu_top_eco/6_final.def"
 gds = "build/riu_top_eco/6_final.gds"
 
 # RELEASED TOP
-# The top's own layout is release 1.1's, rebuilt. Only its GDS is merged again, with the ECO'd fabric.
+# The top's own layout is release 1.1's, rebuilt, and its final DEF a copy of it. Only its GDS is merged
+# again, with the ECO'd fabric.
 [frozen]
 start = "build/riu_top/6_final.def"
 keep = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]

@@ -289,6 +289,24 @@ set status_error [spare_gate nor eco_status_cache_error [list A $not_status B $b
 set no_status_error [spare_gate nand eco_no_status_error [list A $is_read B $status_error] [list [gate_of $read3]]]
 rewire [gate_of $read3] B $no_status_error
 
+# The inverter that the NAND replaces keeps its place, with its input on the nearest spare group's tie net.
+set nearest_tie ""
+set best_distance 1e30
+lassign [centre $bit3_invert] invert_x invert_y
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z]+\d+_tie$} [$inst getName]]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set distance [expr {abs($x - $invert_x) + abs($y - $invert_y)}]
+  if {$distance < $best_distance} {
+    set nearest_tie $inst
+    set best_distance $distance
+  }
+}
+rewire $bit3_invert A [pin_net $nearest_tie L]
+puts $report "unused: [$bit3_invert getName] ([[$bit3_invert getMaster] getName]), input tied by [$nearest_tie getName]"
+
 # CACHE ERROR REGISTER
 # Next state: keep & (bit | event).
 set events01 [spare_gate nand eco_cache_events01 [list A $no_event(0) B $no_event(1)] $event_sites]
