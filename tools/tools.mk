@@ -25,6 +25,7 @@ SIM ?= poppy sim
 # The scan shift runs pin the simulator's threads, so that runs repeat.
 SIMULATE ?= $(SIM) --threads 4 --build-threads 4
 sim_top = $(SIM) $(1) --top $(2) --seed $(3)
+simulate_top = $(SIMULATE) $(1) --top $(2) --seed $(3)
 
 # SYNTHESIS
 # Eight threads for one run, four each where two run side by side.
