@@ -259,7 +259,7 @@
    endfunction
  
    // Position of the first request of one kind for a line on a cache port, -1 when there is none.
-@@ -1597,6 +1609,158 @@
+@@ -1597,6 +1609,161 @@
      check_error_registers();
    endtask
  
@@ -372,21 +372,22 @@
 +    end
 +
 +    // An error is dropped so that it reaches its counter from three edges before to three edges after
-+    // the clear executes. STATUS is read in the clear's flit, before or after it. A read sees only
-+    // errors counted before its own edge, and an error in the clear's edge is lost.
++    // the clear executes. STATUS is read in the clear's flit, before or after it, or the bank's counter
++    // before it. A read sees only errors counted before its own edge, and an error counted at the
++    // clear's edge is lost.
 +    for (int b = 0; b < BANKS; b++) begin
-+      for (int read_first = 0; read_first < 2; read_first++) begin
++      for (int variant = 0; variant < 3; variant++) begin
 +        for (int offset = -3; offset <= 3; offset++) begin
-+          case_name = $sformatf("cache error against a clear, bank %0d, STATUS read in slot %0d, error %0d edges after the clear",
-+                                b, 1 - read_first, offset);
++          case_name = $sformatf("cache error against a clear, bank %0d, %s read in slot %0d, error %0d edges after the clear",
++                                b, (variant == 2) ? "ERR_CACHE" : "STATUS", (variant == 0) ? 1 : 0, offset);
 +          ask(cfg_write(1, 64'd1));
 +          clear = cfg_write(1, 64'd1);
-+          status_read = cfg_read(2);
++          status_read = (variant == 2) ? cfg_read(8 + b) : cfg_read(2);
 +          when = cycle + 12;
-+          clear_edge = when + CONFIG_LATENCY + read_first;
++          clear_edge = when + CONFIG_LATENCY + ((variant == 0) ? 0 : 1);
 +          inject_at = clear_edge + offset - CACHE_ERROR_LATENCY;
-+          if (read_first) send(status_read, clear, 0, when);
-+          else send(clear, status_read, 0, when);
++          if (variant == 0) send(clear, status_read, 0, when);
++          else send(status_read, clear, 0, when);
 +          while (cycle < inject_at) step();
 +          drop_response(b, offset % 2 != 0);
 +          step();
@@ -396,8 +397,10 @@
 +          if (!taken_at.exists(tag_of(clear)) || taken_at[tag_of(clear)] != when)
 +            fail($sformatf("the clear's flit went in at edge %0d, not %0d", taken_at.exists(tag_of(clear)) ? taken_at[tag_of(clear)] : -1, when));
 +          status = answer(status_read);
-+          if (status[3] != (read_first && offset < -1))
-+            fail($sformatf("STATUS bit 3 reads %0d in the clear's flit, expected %0d", status[3], read_first && offset < -1));
++          if (variant == 2 && status != ((offset < -1) ? 1 : 0))
++            fail($sformatf("ERR_CACHE%0d reads %0d in the clear's flit, expected %0d", b, status, offset < -1));
++          if (variant < 2 && status[3] != (variant == 1 && offset < -1))
++            fail($sformatf("STATUS bit 3 reads %0d in the clear's flit, expected %0d", status[3], variant == 1 && offset < -1));
 +          expect_cache_error(b, offset > 0, (offset > 0) ? 1 : 0, "after the clear");
 +        end
 +      end
@@ -418,7 +421,7 @@
    // BACK-PRESSURE ON THE OUTPUT LINK
    task automatic test_backpressure();
      address_t lines[16];
-@@ -1832,6 +1996,7 @@
+@@ -1832,6 +1999,7 @@
        "faults": test_faults();
        "credits": test_credits();
        "write_ids": test_write_ids();
