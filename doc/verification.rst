@@ -172,6 +172,117 @@ whatever the array held at power-up, which would make the outcome depend on it. 
 use ``u_bank1.u_data_ram3`` with a random cell. A correct design needs both backgrounds in the specified
 order and a read that never writes, as the MBIST section of the specification states.
 
+Cache error and ID (release 1.2 ECO)
+------------------------------------
+
+Release 1.2 adds ``STATUS`` bit 3 (cache error) and revision 2 of ``ID`` to the fabric partition, as the
+Interface specification gives them under "Configuration registers". The released bench stays frozen, so
+its changes are a patch (``eco/tb.patch``) that ``make eco-sources`` applies after the RTL patch. The
+reference model reads ``64'h0000_0000_5249_5502`` for ``ID`` and sets ``STATUS`` bit 3 while any of its
+four cache error counters is non-zero, so a saturated counter keeps the bit set.
+
+To predict an error that meets a clear, the model counts each dropped response at the edge at which it
+reaches the fabric's counter, five edges after the slice drives it. A configuration request executes two
+edges after its flit is transferred, and slot 1 one edge later when slot 0 also goes to the registers. A
+read sees the errors counted before its own edge, and a clear drops those counted at its own edge. Both
+latencies hold on an idle fabric only, and the bench lets errors meet reads and clears nowhere else.
+
+The new ``cache_error`` test shares a run with ``config`` (``test=config,cache_error``) in the ECO's design
+descriptions, since sign-off allows twelve runs. It reads ``STATUS`` and the bank's ``ERR_CACHE`` counter
+together after every step:
+
+===============================  ======================================================================
+Case                             Check
+===============================  ======================================================================
+After reset                      ``ID`` reads revision 2, bit 3 and all four counters read 0
+Set by each bank                 for each bank, a dropped fill beat and then a dropped acknowledge,
+                                 each after a clear: bit 3 and the counter read 0 before and 1 after,
+                                 and the other counters as the model has them
+Held                             eight more errors from all banks, three cycles apart, with a
+                                 ``STATUS`` read behind each: every read sees bit 3 set, and so does a
+                                 read 200 cycles later
+Requests that do not clear       a ``CONTROL`` write with bit 0 low, a ``CONTROL`` read with operand 1,
+                                 writes of 1 to the eight numbers one bit away from 0x01, and opcodes
+                                 7 and 15 addressed to 0x01: bit 3 and the counters stay
+Cleared by ``CONTROL``           a write of 1 with random upper bits clears bit 3 and every counter
+Read behind a clear              for each bank, a flit with the clear in slot 0 and a ``STATUS`` read
+                                 in slot 1, with bit 3 set before: the read sees 0
+Error against a clear            see below, 84 cases
+Cleared by reset                 bit 3 set, then a reset: bit 3 and the counter read 0
+===============================  ======================================================================
+
+The slice drops its response at the first edge at which it is idle and the bench asks, and the clear's
+flit is held back to a chosen edge, so the error can be placed on any edge around the clear. For each
+bank the error reaches its counter from three edges before to three edges after the clear's edge, with
+three flits: the clear and a ``STATUS`` read behind it, a ``STATUS`` read and then the clear, and a read
+of the bank's counter and then the clear. A fill beat and an acknowledge take turns. The bench checks
+that the slice dropped its response at the planned edge and that the clear's flit went in at its edge,
+and it reads ``STATUS`` and the counter afterwards. They read 1 only for an error after the clear, and
+an error at the clear's own edge leaves both at 0. A read in slot 0 sees the error only when it is
+counted two or more edges before the clear, so these reads fix the error's edge from outside. The case
+at offset 0 is therefore the clear's own edge and not the one before it.
+
+A saturated counter cannot be reached in the hardware. It takes 2\ :sup:`32` errors, sign-off does not
+let the bench reach inside ``dut``, and no existing test forces a counter. Only the model's self-test
+checks it.
+
+On the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-fails`` applies only the bench patch to the release sources and runs ``test=cache_error``
+in the simulator. It passes only when the run fails, first on ``ID`` and then on ``STATUS`` bit 3 after
+the first dropped fill beat. In run F1 (``make eco-bench-fails``, commit cea44bd) the first failures are::
+
+  BENCH FAIL cache error after reset: tag 014 (from cache error after reset): expected op 5 status 0 data 0000000052495502, seen op 5 status 0 data 0000000052495501 (cycle 92)
+  BENCH FAIL cache error set by a fill beat dropped by bank 0: STATUS bit 3 reads 0 after a fill beat dropped by bank 0, expected 1 (cycle 421)
+
+and the run ends with ``BENCH FAIL 136 failures in test cache_error``.
+
+Results
+~~~~~~~
+
+The runs below are at commit cea44bd. The top's runs use its ECO sign-off configuration from commit
+082a4a4.
+
+===  ================================================================  ==========  ==========  ==========  ========  ========
+Run  Command                                                           Bench runs  Lines       Branches    Drawn     Control
+===  ================================================================  ==========  ==========  ==========  ========  ========
+E0   ``make eco-bench``                                                12 of 12
+E1   ``signoff --only bench,coverage,mutants`` on ``riu_fabric_eco``   12 of 12    289 of 289  130 of 130  30 of 30  20 of 20
+E2   ``signoff --only bench,coverage,mutants`` on ``riu_top_eco``      12 of 12    685 of 685  322 of 324  30 of 30  20 of 20
+===  ================================================================  ==========  ==========  ==========  ========  ========
+
+The two branches that E2 misses are in ``bank_line``, outside the ECO. At the top two further mutants
+were proved equivalent and two control mutants were set aside by rule. In sign-off's simulator the twelve
+runs take 5.6 s together at the fabric (E1) and 4.5 s at the top (E2).
+
+Neither draw put a mutant in the ECO's code (the cache error register, the ``STATUS`` read and ``ID``),
+so we drew six more at the fabric, in run E3 (``signoff --only mutants --seed N`` on ``riu_fabric_eco``
+for N from 1 to 6, commit cea44bd). Three of them landed there and all three were caught: the lost reset
+of the cache error register (seed 2), the ``STATUS`` case item stuck at a match (seed 3) and the ``ID``
+case item stuck at a match (seed 5).
+
+========  ===========  ==========  ===================================================================
+Seed      All          Control     Survivors
+========  ===========  ==========  ===================================================================
+1         26 of 30     18 of 20    buffer room (3), bit 13 of an error counter's next value, the saturation
+                                   compare of ``ERR_CACHE2``, an egress RAM's test read enable
+2         28 of 30     20 of 20    an egress RAM's test mode, bit 41 of an ingress MBIST compare
+3         29 of 30     20 of 20    the checkerboard term of the egress MBIST expected word
+4         29 of 30     20 of 20    the dispatch's credit check
+5         29 of 30     19 of 20    the dispatch's request valid, bit 26 of ``ERR_CACHE0``
+6         27 of 30     20 of 20    buffer room (2), the dispatch's credit check
+========  ===========  ==========  ===================================================================
+
+Seed 2 first ran at commit 0bd0c19 (run D1, the same command), where ``ERR_CACHE3``'s clock gate with
+its clock inverted also survived. That counter then takes an error half a cycle early, which a read of
+the counter in the error's own cycle shows and ``STATUS`` does not. The sweep now reads the counter in
+slot 0 as well, and E3 catches it.
+
+The survivors of the counters need 2\ :sup:`13`, 2\ :sup:`26` or 2\ :sup:`32` errors in one counter,
+which no run can give within sign-off's time. The others are in release 1.1 logic outside the ECO
+(buffer room, MBIST compares, the dispatch), which the patch does not touch, and we left them.
+
 Own checks
 ----------
 
@@ -252,6 +363,11 @@ Weaknesses
   waited on it, so the early-free case checks that no younger write holds an increment, not a time.
 - Error counters are read only while the unit is quiet, and saturation is checked only in the reference
   model's self-test.
+- The ECO's sweep of an error across a clear rests on the model's two latencies, from a dropped
+  response to its counter and from a flit to its configuration request. A change of either pipeline
+  fails the sweep even where the rule for the clear still holds. Errors meet reads and clears only on an
+  idle fabric.
+- ``STATUS`` bit 3 at a saturated counter is checked only in the reference model's self-test.
 - Latency is measured only on an idle unit.
 - The specification does not say what the data inputs carry during a test read. The write-through cases
   catch a read that writes whatever they carry, but only in ``u_bank1.u_data_ram3``. A stuck test write
