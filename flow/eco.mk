@@ -132,11 +132,6 @@ build/riu_top_eco/6_final.gds: build/riu_top/6_final.odb build/riu_bank/6_final.
 	  || { tail -20 build/riu_top_eco/logs/6_gds.log; exit 1; }
 	tail -1 build/riu_top_eco/logs/6_gds.log
 
-# The top's final DEF is the released one, copied so that its sign-off compares it with the start.
-build/riu_top_eco/6_final.def: build/riu_top/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
-
 .PHONY: finish-riu_top_eco eco-layouts
-finish-riu_top_eco: build/riu_top_eco/6_final.gds build/riu_top_eco/6_final.def
+finish-riu_top_eco: build/riu_top_eco/6_final.gds
 eco-layouts: finish-riu_fabric_eco finish-riu_top_eco

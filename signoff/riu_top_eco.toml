@@ -3,16 +3,30 @@ design = "designs/riu_top_eco.json"
 
 [files]
 synth = "build/riu_top/1_synth.v"
-def = "build/riu_top_eco/6_final.def"
+def = "build/riu_top/6_final.def"
 gds = "build/riu_top_eco/6_final.gds"
 
 # RELEASED TOP
-# The top's own layout is release 1.1's, rebuilt, and its final DEF a copy of it. Only its GDS is merged
-# again, with the ECO'd fabric.
+# The top's own layout is release 1.1's, rebuilt: its final DEF is the released file itself, and only its
+# GDS is merged again, with the ECO'd fabric. The sign-off command refuses a DEF start that is the final
+# layout itself, so the start is the released top's netlist, which holds ports, cells, connections and
+# clock tree.
 [frozen]
-start = "build/riu_top/6_final.def"
-keep = ["netlist", "base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+start = "build/riu_top/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 layers = []
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
