@@ -254,7 +254,7 @@ Bank 0         ``[23:0]``         24      260 or 261  19 (chains 5 to 23)
 Bank 1         ``[47:24]``        24      260 or 261  19 (chains 5 to 23)
 Bank 2         ``[71:48]``        24      260 or 261  19 (chains 5 to 23)
 Bank 3         ``[95:72]``        24      260 or 261  19 (chains 5 to 23)
-Fabric         ``[111:96]``       16      194 or 195  12 (chains 4 to 15)
+Fabric         ``[111:96]``       16      194 to 196  11 (chains 4 to 6, 8 to 15)
 Top            ``[119:112]``      8       235 or 236  1 (chain 6)
 =============  =================  ======  ==========  =====================
 
@@ -330,6 +330,12 @@ riu_top     4       56     ``column0`` to ``column2`` in the top logic column
 Each copy of the bank has its own groups, so the unit holds 83 groups and
 1,162 spare cells. The placement stage lists every group with the box around
 its cells in its report ``3_spares.rpt``.
+
+Release 1.2 uses eleven of the fabric's spare cells for its ECO, in groups
+``logic2``, ``logic3`` and ``logic4``, and ``spare_logic3_flop0`` is in a
+scan chain since then (fabric chain 7). The run record of the ECO (E1,
+section "The edit") lists them with their nets. The other 1,151 spare cells
+are free.
 
 A spare cell is named ``spare_<group>_<cell><n>`` (``spare_west3_nand1``),
 and the tie cell of a group is ``spare_<group>_tie`` on the net
