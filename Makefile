@@ -1,5 +1,22 @@
 LEVELS := riu_bank riu_fabric riu_top
 
+# RELEASE LEVELS
+# The checks, maps and views read release 1.2: the ECO'd fabric, the released bank and top, and the sign-off
+# runs named below. The ECO starts from the fabric's final layout, so earlier stages stay in build/riu_fabric.
+# Release 1.1 is FABRIC_BUILD=build/riu_fabric SIGNOFF_DIR_riu_fabric=build/signoff/riu_fabric
+# SIGNOFF_DIR_riu_top=build/signoff/riu_top.
+FABRIC_BUILD ?= build/riu_fabric_eco
+SIGNOFF_DIR_riu_bank ?= build/signoff/riu_bank
+SIGNOFF_DIR_riu_fabric ?= build/signoff/riu_fabric_eco
+SIGNOFF_DIR_riu_top ?= build/signoff/riu_top_eco
+
+# Folder of a level's stage, and the sign-off configuration of its run, from which the top's design
+# description and GDS and each level's mode constraints are taken.
+level_dir = $(if $(and $(filter riu_fabric,$(1)),$(filter 6_final,$(2))),$(FABRIC_BUILD),build/$(1))
+signoff_config = signoff/$(notdir $(SIGNOFF_DIR_$(1))).toml
+signoff_entry = $(shell python3 -c 'import sys, tomllib; entry = tomllib.load(open(sys.argv[1], "rb")); \
+  print(entry[sys.argv[2]] if len(sys.argv) < 4 else entry[sys.argv[2]][sys.argv[3]])' $(call signoff_config,$(1)) $(2) $(3))
+
 # DESIGN FILES
 # Source lists come from designs/LEVEL.json, with their patterns expanded in order.
 design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(match for name in json.load(open(sys.argv[1]))["files"] for match in (sorted(glob.glob(name)) or [name])))' designs/$(1).json)

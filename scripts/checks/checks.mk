@@ -20,44 +20,51 @@ expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 
   grep -h "^FAIL $(2):" $(CHECK_DIR)/$(2)-fails.log
 
 # FOUR-STATE SIMULATION
-FOUR_STATE_FILES = $(call design_files,riu_top) tb/models/riu_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
-  tb/models/fakeram7_256x34.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
-  scripts/checks/four_state_tb.sv
+# The RTL of the design description that the top's sign-off run reads, the patched copy for release 1.2.
+FOUR_STATE_DESIGN = $(basename $(notdir $(call signoff_entry,riu_top,design)))
+FOUR_STATE_FILES = $(call design_files,$(FOUR_STATE_DESIGN)) tb/models/riu_sram_fault_pkg.sv \
+  tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv tb/models/fakeregfile_64x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv scripts/checks/four_state_tb.sv
 four_state = $(call sim_top,$(FOUR_STATE_FILES),four_state_tb,1)
 
 .PHONY: check-four-state check-four-state-fails
-check-four-state:
+check-four-state: $(FOUR_STATE_FILES)
 	mkdir -p $(CHECK_DIR)
 	$(four_state) > $(CHECK_DIR)/four-state.log 2>&1; status=$$?; grep -h "^unknown\|^PASS\|^FAIL" $(CHECK_DIR)/four-state.log; \
 	  grep -q "^PASS four-state:" $(CHECK_DIR)/four-state.log && exit $$status; exit 1
 
-check-four-state-fails:
+check-four-state-fails: $(FOUR_STATE_FILES)
 	$(call expect_failure,$(four_state) $(shell cat $(CHECK_CASES)/four_state_no_reset.args),four-state)
 
 # SRAM SLACK
 # Setup at SS in func mode into and out of every macro of each partition.
-sram_slack = LAYOUT=build/$(1)/$(2).odb SDC=constraints/$(1)/func.sdc EXTRA_SDC=$(3) \
-  SPEF=$(if $(filter 6_final,$(2)),build/signoff/$(1)/parasitics/SS.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
+sram_slack = LAYOUT=$(call level_dir,$(1),$(2))/$(2).odb SDC=constraints/$(1)/func.sdc EXTRA_SDC=$(3) \
+  SPEF=$(if $(filter 6_final,$(2)),$(SIGNOFF_DIR_$(1))/parasitics/SS.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(CHECK_PNR) scripts/checks/sram_slack.tcl
 
 .PHONY: check-sram-slack check-sram-slack-fails
 check-sram-slack:
 	mkdir -p $(CHECK_DIR)
-	status=0; for level in $(PARTITIONS); do \
-	  $(call sram_slack,$$level,$(CHECK_STAGE)) > $(CHECK_DIR)/sram-slack-$$level.log 2>&1 || status=1; \
-	  sed -n '/^macro /,$$p' $(CHECK_DIR)/sram-slack-$$level.log; \
-	  grep -q "^PASS sram-slack:" $(CHECK_DIR)/sram-slack-$$level.log || { status=1; tail -3 $(CHECK_DIR)/sram-slack-$$level.log; }; \
-	done; exit $$status
+	status=0; \
+	$(foreach level,$(PARTITIONS),\
+	  $(call sram_slack,$(level),$(CHECK_STAGE)) > $(CHECK_DIR)/sram-slack-$(level).log 2>&1 || status=1; \
+	  sed -n '/^macro /,$$p' $(CHECK_DIR)/sram-slack-$(level).log; \
+	  grep -q "^PASS sram-slack:" $(CHECK_DIR)/sram-slack-$(level).log \
+	    || { status=1; tail -3 $(CHECK_DIR)/sram-slack-$(level).log; };) \
+	exit $$status
 
 check-sram-slack-fails:
 	$(call expect_failure,$(call sram_slack,riu_bank,3_place,$(CHECK_CASES)/late_clock.sdc),sram-slack)
 
 # FLAT TIMING
-flat_timing = python3 scripts/checks/flat_timing.py --router "$(CHECK_PNR)" --platform $(PLATFORM_DIR)
+# The fabric's netlist of the stage, and each level's sign-off parasitics.
+flat_timing = python3 scripts/checks/flat_timing.py --router "$(CHECK_PNR)" --platform $(PLATFORM_DIR) \
+  --folder riu_fabric=$(call level_dir,riu_fabric,$(1)) --stage $(1) \
+  $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_DIR_$(level)))
 
 .PHONY: check-flat-timing check-flat-timing-fails
 check-flat-timing:
-	$(flat_timing) --stage $(CHECK_STAGE) --out $(CHECK_DIR)/flat_timing_$(CHECK_STAGE)
+	$(call flat_timing,$(CHECK_STAGE)) --out $(CHECK_DIR)/flat_timing_$(CHECK_STAGE)
 
 # The second bad input is the sign-off parasitics without the bank's nets that the case names. One joins two
 # cells on the way to req_credit, the other is the bank's half of req_credit, which only the check of the
@@ -68,19 +75,19 @@ cut_nets = awk -v names="$(1)" 'BEGIN { split(names, list); for (item in list) c
   $$1 == "*D_NET" { skip = ($$2 in ids) } !skip { print } skip && $$1 == "*END" { skip = 0 }' $(2) $(2) > $(3)
 
 check-flat-timing-fails:
-	$(call expect_failure,$(flat_timing) --stage 3_place --extra-sdc $(CHECK_CASES)/late_clock.sdc \
+	$(call expect_failure,$(call flat_timing,3_place) --extra-sdc $(CHECK_CASES)/late_clock.sdc \
 	  --out $(CHECK_DIR)/flat_timing_late,flat-timing)
 	grep -q "negative: setup func SS" $(CHECK_DIR)/flat-timing-fails.log
 	rm -rf $(FLAT_CUT_DIR)
 	mkdir -p $(FLAT_CUT_DIR)
-	for level in $(LEVELS); do for corner in SS FF; do \
-	  nets="$$(awk -v level=$$level '$$1 == level { print $$2 }' $(CHECK_CASES)/spef_cut_nets.txt)"; \
-	  $(call cut_nets,$$nets,build/signoff/$$level/parasitics/$$corner.spef,$(FLAT_CUT_DIR)/$${level}_$$corner.spef) \
+	$(foreach level,$(LEVELS),for corner in SS FF; do \
+	  nets="$$(awk '$$1 == "$(level)" { print $$2 }' $(CHECK_CASES)/spef_cut_nets.txt)"; \
+	  $(call cut_nets,$$nets,$(SIGNOFF_DIR_$(level))/parasitics/$$corner.spef,$(FLAT_CUT_DIR)/$(level)_$$corner.spef) \
 	    || exit 1; \
-	done; done
-	$(call expect_failure,$(flat_timing) --spef '$(FLAT_CUT_DIR)/{level}_{corner}.spef' \
+	done;)
+	$(call expect_failure,$(call flat_timing,6_final) --spef '$(FLAT_CUT_DIR)/{level}_{corner}.spef' \
 	  --out $(CHECK_DIR)/flat_timing_cut,flat-timing)
-	grep -q "u_bank0/_24842_/Y (INVx1_ASAP7_75t_R, 1 loads" $(CHECK_DIR)/flat-timing-fails.log
+	grep -q "u_bank0/_24805_/Y (INVx2_ASAP7_75t_L, 1 loads" $(CHECK_DIR)/flat-timing-fails.log
 	grep -q "u_bank0/req_credit (partition side" $(CHECK_DIR)/flat-timing-fails.log
 
 # BANK PORT SLACK
@@ -129,19 +136,20 @@ budgets-table-fails:
 	grep -q "no setup figure for rsp_\* of u_bank1 in func SS" $(CHECK_DIR)/bank-port-slack-fails.log
 
 # IR DROP SHARES
-ir_split = python3 scripts/checks/ir_split.py $(1)/riu_top$(2) $(foreach level,$(PARTITIONS),$(1)/$(level)$(2))
+# The top's sign-off report first, then the partitions'.
+ir_split = python3 scripts/checks/ir_split.py $(1)
 
 .PHONY: check-ir-split check-ir-split-fails
 check-ir-split:
-	$(call ir_split,build/signoff,/report.json)
+	$(call ir_split,$(foreach level,riu_top $(PARTITIONS),$(SIGNOFF_DIR_$(level))/report.json))
 
 check-ir-split-fails:
-	$(call expect_failure,$(call ir_split,$(CHECK_CASES)/ir_split,.json),ir-split)
+	$(call expect_failure,$(call ir_split,$(foreach level,riu_top $(PARTITIONS),$(CHECK_CASES)/ir_split/$(level).json)),ir-split)
 
 # SLVT SHARE
 .PHONY: check-slvt check-slvt-fails
 check-slvt:
-	tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(foreach level,$(LEVELS),build/$(level)/$(CHECK_STAGE).v)
+	tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(foreach level,$(LEVELS),$(call level_dir,$(level),$(CHECK_STAGE))/$(CHECK_STAGE).v)
 
 check-slvt-fails:
 	$(call expect_failure,tclsh scripts/checks/slvt.tcl $(SLVT_MAX_PCT) $(CHECK_CASES)/slvt_heavy.v,slvt)
@@ -149,7 +157,7 @@ check-slvt-fails:
 # CONNECTION MAPS
 # Both maps are built again from the final netlists and DEF files and must equal the committed pages.
 # The bad input is the scan map with the length of the bank's chain 3 changed from 260 to 262.
-maps_check = python3 scripts/checks/maps.py --platform $(PLATFORM_DIR) --stage $(MAP_STAGE) $(1)
+maps_check = python3 scripts/checks/maps.py --platform $(PLATFORM_DIR) --stage $(MAP_STAGE) $(MAP_FOLDERS) $(1)
 
 .PHONY: check-maps check-maps-fails
 check-maps: $(MAP_INPUTS) $(call stamp,scripts/scan_map.py scripts/mbist_map.py scripts/checks/maps.py)

@@ -244,9 +244,14 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="the ASAP7 platform folder")
     parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's netlist in DIR, not in BUILD/LEVEL")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's sign-off run, {signoff} of --spef, by default build/signoff/LEVEL")
     parser.add_argument("--out", default="build/checks/flat_timing")
-    parser.add_argument("--spef", default="build/signoff/{level}/parasitics/{corner}.spef",
-                        help="parasitics of each level and corner, with {level}, {corner} (SS) and {view} (ss)")
+    parser.add_argument("--spef", default="{signoff}/parasitics/{corner}.spef",
+                        help="parasitics of each level and corner, with {level}, {signoff}, {corner} (SS) and "
+                             "{view} (ss)")
     parser.add_argument("--port-groups", metavar="TABLE",
                         help="instead of the check, compare each partition port group's slack on the views and flat")
     parser.add_argument("--views", default="build/views/{level}/{level}_{mode}_{view}.lib",
@@ -260,8 +265,17 @@ def main():
     final = arguments.stage == "6_final"
 
     # INPUTS
-    netlists = {level: build / level / f"{arguments.stage}.v" for level in PARTITIONS + [TOP]}
-    spefs = {(level, corner): Path(arguments.spef.format(level=level, corner=corner, view=corner.lower()))
+    folders = {level: build / level for level in PARTITIONS + [TOP]}
+    signoff = {level: Path("build/signoff") / level for level in PARTITIONS + [TOP]}
+    for option, paths in (("--folder", folders), ("--signoff", signoff)):
+        for item in getattr(arguments, option[2:]):
+            level, _, folder = item.partition("=")
+            if level not in paths or not folder:
+                fail(f"{option} {item} does not name a level and a folder")
+            paths[level] = Path(folder)
+    netlists = {level: folders[level] / f"{arguments.stage}.v" for level in PARTITIONS + [TOP]}
+    spefs = {(level, corner): Path(arguments.spef.format(level=level, signoff=signoff[level], corner=corner,
+                                                         view=corner.lower()))
              for level in PARTITIONS + [TOP] for corner in CORNERS}
     sdcs = {mode: Path("constraints") / TOP / f"{mode}.sdc" for mode in MODES}
     sram_sdcs = [Path("constraints") / level / "sram.sdc" for level in PARTITIONS]
