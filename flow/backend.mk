@@ -94,11 +94,12 @@ finish: $(addprefix finish-,$(LEVELS))
 # SCAN CHECKS
 # A shift through every chain of the scan chain map in the final netlists,
 # the top with its partitions' netlists. The chains traced in the netlists
-# must equal the map's in count, length, polarity and ends.
+# must equal the map's in count, length, polarity and ends. The fabric's
+# final netlist is the one in FABRIC_BUILD.
 SCAN_STAGE ?= 6_final
 SCAN_MAP := doc/scan_map.rst
 SCAN_NETLISTS_riu_bank = build/riu_bank/$(SCAN_STAGE).v
-SCAN_NETLISTS_riu_fabric = build/riu_fabric/$(SCAN_STAGE).v
+SCAN_NETLISTS_riu_fabric = $(call level_dir,riu_fabric,$(SCAN_STAGE))/$(SCAN_STAGE).v
 SCAN_NETLISTS_riu_top = build/riu_top/$(SCAN_STAGE).v $(SCAN_NETLISTS_riu_bank) $(SCAN_NETLISTS_riu_fabric)
 scan_shift = $(PYTHON_EXE) scripts/scan_shift_sim.py $(1) $(SCAN_NETLISTS_$(1)) --out $(2) --simulator "$(SIMULATE)"
 
@@ -106,7 +107,7 @@ define scan_checks
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(call stamp,scripts/scan_shift_sim.py $(SCAN_MAP))
 	@test -n "$$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
-	$$(call scan_shift,$(1),build/$(1)/scan_shift) --map $(SCAN_MAP)
+	$$(call scan_shift,$(1),$$(call level_dir,$(1),$$(SCAN_STAGE))/scan_shift) --map $(SCAN_MAP)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_checks,$(level))))
 
@@ -134,12 +135,13 @@ scan-shift-fails: $(SCAN_NETLISTS_riu_top) $(SCAN_MAP)
 
 # CONNECTION MAPS
 # The scan chain and MBIST maps of the documents, from the final netlists and
-# DEF files of every level.
+# DEF files of every level, the fabric's from FABRIC_BUILD.
 MAP_STAGE := 6_final
-MAP_INPUTS := $(foreach level,$(LEVELS),build/$(level)/$(MAP_STAGE).v build/$(level)/$(MAP_STAGE).def) \
+MAP_FOLDERS = --folder riu_fabric=$(call level_dir,riu_fabric,$(MAP_STAGE))
+MAP_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(call level_dir,$(level),$(MAP_STAGE))/$(MAP_STAGE),.v .def)) \
   $(call stamp,scripts/def_file.py scripts/scan_shift_sim.py)
-scan_map = $(PYTHON_EXE) scripts/scan_map.py --stage $(MAP_STAGE) --output $(1)
-mbist_map = $(PYTHON_EXE) scripts/mbist_map.py --stage $(MAP_STAGE) --platform $(PLATFORM_DIR) --output $(1)
+scan_map = $(PYTHON_EXE) scripts/scan_map.py --stage $(MAP_STAGE) $(MAP_FOLDERS) --output $(1)
+mbist_map = $(PYTHON_EXE) scripts/mbist_map.py --stage $(MAP_STAGE) $(MAP_FOLDERS) --platform $(PLATFORM_DIR) --output $(1)
 
 .PHONY: scan-map mbist-map maps
 scan-map: $(MAP_INPUTS) $(call stamp,scripts/scan_map.py)

@@ -349,6 +349,8 @@ of the RTL.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder with LEVEL/STAGE.v and LEVEL/STAGE.def")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's STAGE.v and STAGE.def in DIR, not in BUILD/LEVEL")
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -357,8 +359,14 @@ def main():
     args = parser.parse_args()
 
     try:
-        netlists = {level: os.path.join(args.build, level, f"{args.stage}.v") for level in PARTITIONS + (TOP,)}
-        layouts = {level: os.path.join(args.build, level, f"{args.stage}.def") for level in PARTITIONS}
+        folders = {level: os.path.join(args.build, level) for level in PARTITIONS + (TOP,)}
+        for item in args.folder:
+            level, _, folder = item.partition("=")
+            if level not in folders or not folder:
+                raise MapError(f"--folder {item} does not name a level and a folder")
+            folders[level] = folder
+        netlists = {level: os.path.join(folders[level], f"{args.stage}.v") for level in PARTITIONS + (TOP,)}
+        layouts = {level: os.path.join(folders[level], f"{args.stage}.def") for level in PARTITIONS}
         lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
         lefs += [os.path.join(args.platform, "lef", f"{macro}.lef") for macro in MACROS]
         controller = os.path.join(args.rtl, "riu_mbist.sv")

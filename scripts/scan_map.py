@@ -30,16 +30,25 @@ def polarity(chain):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder with LEVEL/STAGE.v and LEVEL/STAGE.def")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's STAGE.v and STAGE.def in DIR, not in BUILD/LEVEL")
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--output", default="doc/scan_map.rst")
     args = parser.parse_args()
 
     # NETLISTS AND LAYOUTS
+    folders = {level: os.path.join(args.build, level) for level in PARTITIONS + (TOP,)}
+    for item in args.folder:
+        level, _, folder = item.partition("=")
+        if level not in folders or not folder:
+            print(f"scan_map: --folder {item} does not name a level and a folder", file=sys.stderr)
+            return 1
+        folders[level] = folder
     modules = {}
     layouts = {}
     for level in PARTITIONS + (TOP,):
-        netlist = os.path.join(args.build, level, f"{args.stage}.v")
-        layout = os.path.join(args.build, level, f"{args.stage}.def")
+        netlist = os.path.join(folders[level], f"{args.stage}.v")
+        layout = os.path.join(folders[level], f"{args.stage}.def")
         for path in (netlist, layout):
             if not os.path.exists(path):
                 print(f"scan_map: missing {path}", file=sys.stderr)

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--scan", default="doc/scan_map.rst", help="committed scan chain map")
     parser.add_argument("--mbist", default="doc/mbist_map.rst", help="committed MBIST map")
     parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's STAGE.v and STAGE.def in DIR, not in build/LEVEL")
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder")
     parser.add_argument("--out", default="build/checks/maps")
     arguments = parser.parse_args()
@@ -26,6 +28,7 @@ def main():
         built = out / f"{name}.rst"
         built.unlink(missing_ok=True)
         command = [sys.executable, str(SCRIPTS / f"{name}.py"), "--stage", arguments.stage, "--output", str(built)]
+        command += [option for item in arguments.folder for option in ("--folder", item)]
         run = subprocess.run(command + extra, capture_output=True, text=True)
         (out / f"{name}.log").write_text(run.stdout + run.stderr)
         if run.returncode != 0 or not built.is_file():
@@ -51,8 +54,9 @@ def main():
     if failures:
         print(f"FAIL maps: {'; '.join(failures)}")
         return 1
+    folders = "".join(f", {item.replace('=', ' from ', 1)}" for item in arguments.folder)
     print(f"PASS maps: {arguments.scan} and {arguments.mbist} equal the maps of the {arguments.stage} netlists "
-          "and DEF files")
+          f"and DEF files{folders}")
     return 0
 
 
