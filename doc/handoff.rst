@@ -8,6 +8,20 @@ writes the views of every level from its final database into one folder for
 each level, ``build/views/LEVEL``. ``make views-LEVEL`` builds one level.
 Nothing in these folders is committed.
 
+Release 1.2 changes the fabric by a metal-only ECO, so its views come from
+the ECO'd layout in ``build/riu_fabric_eco``, which ``FABRIC_BUILD`` names.
+In the tables below, ``build/L`` is that folder for the fabric. The GDS and the
+constraints of each level are those that its sign-off configuration names,
+and ``SIGNOFF_DIR_L`` chooses the configuration (``riu_bank``,
+``riu_fabric_eco`` and ``riu_top_eco`` in release 1.2). The top keeps its
+release 1.1 database, so its netlist, abstract and parasitics are unchanged,
+and its GDS is ``build/riu_top_eco/6_final.gds``, the same layout merged
+again with the ECO'd fabric. The top's timing views read the ECO'd fabric's
+views. With ``FABRIC_BUILD=build/riu_fabric``,
+``SIGNOFF_DIR_riu_fabric=build/signoff/riu_fabric`` and
+``SIGNOFF_DIR_riu_top=build/signoff/riu_top`` the targets write release
+1.1's views.
+
 Views
 -----
 
@@ -18,7 +32,8 @@ SS, TT and FF, and the modes are those of the level's sign-off configuration
 =========  =====================  ===================================================================
 View       File                   Source
 =========  =====================  ===================================================================
-GDS        ``L.gds``              A link to the merged ``build/L/6_final.gds``. The top's includes
+GDS        ``L.gds``              A link to the merged GDS that the sign-off configuration names,
+                                  ``build/L/6_final.gds`` for the partitions. The top's includes
                                   the partitions' GDS. The SRAMs stay empty cells, because the
                                   kit's fake macros have no layout.
 LEF        ``L.lef``              Abstract with the supply pins. The partitions' is their final
@@ -68,7 +83,7 @@ Liberty    ``flow/common/views.tcl``                   one session for each mode
                                                        ``views-L``, the top's after the partitions'
 Netlist    ``flow/common/views.tcl``                   the SS session of ``views-L``
 SPEF       ``flow/common/views.tcl``                   one session for each corner of ``views-L``
-SDC        ``scripts/flatten_sdc.tcl``                 ``views-L``, from ``signoff/L.toml``
+SDC        ``scripts/flatten_sdc.tcl``                 ``views-L``, from the sign-off configuration
 =========  ==========================================  ==================================================
 
 Each layout session runs with the threads of ``PNR_THREADS`` (4 by default)
@@ -82,7 +97,9 @@ The partitions' final views in ``build/L/final`` stay as
 ``flow/common/finish.tcl`` writes them, one a corner from the flow
 constraints. The top's clock tree, routing and ECO stages and its sign-off
 configuration read them, and release 1.0 was signed off with them, so a
-change there would call for a new top layout and sign-off. They are not
+change there would call for a new top layout and sign-off. In release 1.2 the
+top's layout stages keep the released fabric's, and its sign-off run and
+timing views read the ECO'd fabric's. They are not
 handed off. Their one exception with ``-to`` is the setup false path to
 ``scan_out``, which their models leave out, so they give ``scan_out`` a
 setup arc at the functional clock. That only tightens the top's timing.
@@ -154,7 +171,8 @@ Timing views against flat timing
 ``make view-vs-flat`` times the top in every mode at SS and FF twice, with
 the views' parasitics: once with the partitions as their timing views of that
 mode, as the top's own timing reads them, and once flat, with the partitions'
-final netlists and SPEF under each instance. For each group of partition pins
+final netlists (the fabric's from ``FABRIC_BUILD``) and SPEF under each
+instance. For each group of partition pins
 (by the prefix of the port name, worst of all copies) it gives the worst
 slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock

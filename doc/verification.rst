@@ -291,13 +291,22 @@ control output is unknown after reset, SRAM path slack at SS, flat timing across
 split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
 ``tests/cases/checks``. The protocol and pipeline models run outside CI (``make model``).
 
+In release 1.2 the checks read the ECO'd fabric. The four-state simulation runs the RTL of the design
+description that the top's sign-off configuration names, the patched ``designs/riu_top_eco.json``. The
+layout checks, the scan shift and the connection maps take the fabric's final netlist, database and DEF
+from ``FABRIC_BUILD`` (``build/riu_fabric_eco``) and the parasitics and IR reports of each level from the
+sign-off run that ``SIGNOFF_DIR_LEVEL`` names (``build/signoff/riu_bank``, ``riu_fabric_eco`` and
+``riu_top_eco``). Stages before the final one are shared by both releases and stay in ``build/riu_fabric``.
+Setting the three variables to the released fabric and its runs checks release 1.1.
+
 Scan shift
 ~~~~~~~~~~
 
 ``make scan-shift`` shifts a random pattern through every scan chain of the final netlists, one level at
-a time, and the top together with its partitions' netlists. Combinational cells use the kit's models. The
-scan flops and clock gates have models of their own that update after every clock edge has arrived,
-because the run has no delays and the clock tree would otherwise race the data.
+a time, and the top together with its partitions' netlists, the fabric's from ``FABRIC_BUILD``.
+Combinational cells use the kit's models. The scan flops and clock gates have models of their own that
+update after every clock edge has arrived, because the run has no delays and the clock tree would
+otherwise race the data.
 
 Each chain is first traced from its ``scan_in`` bit through the buffers, inverters and delay cells that
 the clock tree, routing and ECO stages added. The traced chains must equal those of the Scan chain map
@@ -329,7 +338,7 @@ but moved no flop.
 112 and 113 crossed (``tests/cases/scan``) and the netlist with the middle flop of chain 112 cut off its
 scan input. Both fail, the first on the comparison with the map and at ``scan_out``, the second at
 ``scan_out`` and at every flop after the cut that holds the wrong value.
-=======
+
 The flat timing check (``make check-flat-timing``) reads the sign-off parasitics of every level, each
 partition's under its instances, and fails on any driver with a load that has no parasitics or only part
 of them. It also fails on any partition pin whose net is missing from the top's SPEF or from the
