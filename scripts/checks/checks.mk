@@ -90,50 +90,57 @@ check-flat-timing-fails:
 	grep -q "u_bank0/_24805_/Y (INVx2_ASAP7_75t_L, 1 loads" $(CHECK_DIR)/flat-timing-fails.log
 	grep -q "u_bank0/req_credit (partition side" $(CHECK_DIR)/flat-timing-fails.log
 
-# BANK PORT SLACK
-# Flat timing of the final layouts at every port group of every bank, against the bank's own timing under
-# its constraints of the same mode, as the table of the budgets document. It reports and does not judge,
-# but stops when a session, a constraint file or a figure is missing.
-BUDGET_DIR := $(CHECK_DIR)/bank_port_slack
+# PARTITION PORT SLACK
+# Flat timing of the final layouts at every port group of every partition copy, against the partition's own
+# timing under its constraints of the same mode, as the tables of the budgets document, one a partition.
+# It reports and does not judge, but stops when a session, a constraint file or a figure is missing.
+BUDGET_DIR := $(CHECK_DIR)/port_slack
 BUDGET_SESSIONS := func_SS func_FF mbist_SS mbist_FF shift_SS shift_FF
 BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
 BANK_CONSTRAINTS ?= constraints/riu_bank
-budget_spefs = - build/signoff/riu_top/parasitics/$$corner.spef \
-  $(foreach bank,$(BANK_INSTANCES),$(bank) build/signoff/riu_bank/parasitics/$$corner.spef) \
-  u_fabric build/signoff/riu_fabric/parasitics/$$corner.spef
-budget_table = PARTS="$(strip $(1))" TABLE=$(strip $(2)) $(PNR) -threads 1 scripts/bank_port_slack.tcl
+budget_constraints_riu_bank = $(BANK_CONSTRAINTS)
+budget_constraints_riu_fabric = constraints/riu_fabric
+budget_file = $(CHECK_DIR)/$(patsubst riu_%,%,$(1))_port_slack.txt
+budget_spefs = - $(SIGNOFF_DIR_riu_top)/parasitics/$$corner.spef \
+  $(foreach bank,$(BANK_INSTANCES),$(bank) $(SIGNOFF_DIR_riu_bank)/parasitics/$$corner.spef) \
+  u_fabric $(SIGNOFF_DIR_riu_fabric)/parasitics/$$corner.spef
+budget_session = env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=$(1) $(2) \
+  REPORT_STEM=$(BUDGET_DIR)/$(3) OUT=$(BUDGET_DIR)/$(3).txt \
+  $(PNR) -threads $(PNR_THREADS) scripts/port_slack.tcl > $(BUDGET_DIR)/$(3).log 2>&1 \
+  || { tail -5 $(BUDGET_DIR)/$(3).log; exit 1; }; \
+  tail -1 $(BUDGET_DIR)/$(3).log
+budget_table = PARTITION=$(1) PARTS="$(strip $(2))" TABLE=$(strip $(3)) $(PNR) -threads 1 scripts/port_slack.tcl
 
 .PHONY: budgets-table budgets-table-fails
 budgets-table:
-	rm -rf $(BUDGET_DIR) $(CHECK_DIR)/bank_port_slack.txt
+	rm -rf $(BUDGET_DIR) $(foreach level,$(PARTITIONS),$(call budget_file,$(level)))
 	mkdir -p $(BUDGET_DIR)
 	for session in $(BUDGET_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=riu_bank SDC=$(BANK_CONSTRAINTS)/$$mode.sdc \
-	    EXTRA_SDC= SRAM_SDCS= PROPAGATED=1 NETLISTS=build/riu_bank/6_final.v \
-	    SPEFS="- build/signoff/riu_bank/parasitics/$$corner.spef" \
-	    REPORT_STEM=$(BUDGET_DIR)/$${session}_bank OUT=$(BUDGET_DIR)/$${session}_bank.txt \
-	    $(PNR) -threads $(PNR_THREADS) scripts/bank_port_slack.tcl > $(BUDGET_DIR)/$${session}_bank.log 2>&1 \
-	    || { tail -5 $(BUDGET_DIR)/$${session}_bank.log; exit 1; }; \
-	  tail -1 $(BUDGET_DIR)/$${session}_bank.log; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner TOP=riu_top SDC=constraints/riu_top/$$mode.sdc \
-	    EXTRA_SDC= SRAM_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" PROPAGATED=1 \
-	    NETLISTS="$(foreach level,$(PARTITIONS) riu_top,build/$(level)/6_final.v)" SPEFS="$(budget_spefs)" \
-	    REPORT_STEM=$(BUDGET_DIR)/$$session OUT=$(BUDGET_DIR)/$$session.txt \
-	    $(PNR) -threads $(PNR_THREADS) scripts/bank_port_slack.tcl > $(BUDGET_DIR)/$$session.log 2>&1 \
-	    || { tail -5 $(BUDGET_DIR)/$$session.log; exit 1; }; \
-	  tail -1 $(BUDGET_DIR)/$$session.log; \
+	  $(foreach level,$(PARTITIONS),$(call budget_session,$(level),SDC=$(budget_constraints_$(level))/$$mode.sdc \
+	    EXTRA_SDC= SRAM_SDCS= PROPAGATED=1 NETLISTS=$(call level_dir,$(level),6_final)/6_final.v \
+	    SPEFS="- $(SIGNOFF_DIR_$(level))/parasitics/$$corner.spef",$${session}_$(level));) \
+	  $(call budget_session,riu_top,SDC=constraints/riu_top/$$mode.sdc EXTRA_SDC= \
+	    SRAM_SDCS="$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" PROPAGATED=1 \
+	    NETLISTS="$(foreach level,$(PARTITIONS) riu_top,$(call level_dir,$(level),6_final)/6_final.v)" \
+	    SPEFS="$(budget_spefs)",$$session); \
 	done
-	$(call budget_table,$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session)_bank.txt $(BUDGET_DIR)/$(session).txt),\
-	  $(CHECK_DIR)/bank_port_slack.txt)
-	cat $(CHECK_DIR)/bank_port_slack.txt
+	$(foreach level,$(PARTITIONS),\
+	  $(call budget_table,$(level),$(foreach session,$(BUDGET_SESSIONS),$(BUDGET_DIR)/$(session)_$(level).txt \
+	    $(BUDGET_DIR)/$(session).txt),$(call budget_file,$(level))) || exit 1; \
+	  cat $(call budget_file,$(level));)
 
-# The bad input is the figures of func SS from run S5, cut to one port a group, with the responses of u_bank1
-# left out.
+# The bad inputs are the figures of func SS, cut to one port a group: from run S5 with the responses of
+# u_bank1 left out, and from the release 1.2 build with the fabric's own figure of rsp1_valid left out.
 budgets-table-fails:
-	$(call expect_failure,$(call budget_table,$(wildcard $(CHECK_CASES)/bank_port_slack/*.txt),\
-	  $(CHECK_DIR)/bank_port_slack_bad.txt),bank-port-slack)
-	grep -q "no setup figure for rsp_\* of u_bank1 in func SS" $(CHECK_DIR)/bank-port-slack-fails.log
+	$(call expect_failure,$(call budget_table,riu_bank,$(wildcard $(CHECK_CASES)/bank_port_slack/*.txt),\
+	  $(CHECK_DIR)/bank_port_slack_bad.txt),port-slack)
+	grep -q "no setup figure for rsp_\* of u_bank1 in func SS" $(CHECK_DIR)/port-slack-fails.log
+	mv $(CHECK_DIR)/port-slack-fails.log $(CHECK_DIR)/port-slack-fails-bank.log
+	$(call expect_failure,$(call budget_table,riu_fabric,$(wildcard $(CHECK_CASES)/fabric_port_slack/*.txt),\
+	  $(CHECK_DIR)/fabric_port_slack_bad.txt),port-slack)
+	grep -q "the partition's own timing in func SS has no port rsp1_valid" $(CHECK_DIR)/port-slack-fails.log
+	mv $(CHECK_DIR)/port-slack-fails.log $(CHECK_DIR)/port-slack-fails-fabric.log
 
 # IR DROP SHARES
 # The top's sign-off report first, then the partitions'.

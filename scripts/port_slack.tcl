@@ -1,22 +1,40 @@
-# BANKS AND PORT GROUPS
+# PARTITIONS AND PORT GROUPS
 # Each group is a label and its port patterns. A port that matches none counts under "others". The scan
 # data ports carry data only in shift, so the other modes leave them untimed.
-set banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set groups {
-  req0_* {req0_*}
-  req1_* {req1_*}
-  req_credit {req_credit}
-  rsp_* {rsp_*}
-  release_* {release_*}
-  mbist_* {mbist_*}
-  cache_req_* {cache_req_*}
-  cache_rsp_* {cache_rsp_*}
-  scan_in/out {scan_in* scan_out*}
+set instances {
+  riu_bank {u_bank0 u_bank1 u_bank2 u_bank3}
+  riu_fabric {u_fabric}
+}
+set port_groups {
+  riu_bank {
+    req0_* {req0_*}
+    req1_* {req1_*}
+    req_credit {req_credit}
+    rsp_* {rsp_*}
+    release_* {release_*}
+    mbist_* {mbist_*}
+    cache_req_* {cache_req_*}
+    cache_rsp_* {cache_rsp_*}
+    scan_in/out {scan_in* scan_out*}
+  }
+  riu_fabric {
+    fab_* {fab_*}
+    req0_* {req0_*}
+    req1_* {req1_*}
+    req_credit {req_credit*}
+    rsp0_* {rsp0_*}
+    rsp1_* {rsp1_*}
+    rsp_credit {rsp_credit*}
+    release_* {release_*}
+    bank_error {bank_error*}
+    mbist_* {mbist_*}
+    scan_in/out {scan_in* scan_out*}
+  }
 }
 set untimed {scan_in/out {func mbist}}
 
 proc fail {text} {
-  puts "FAIL bank-port-slack: $text"
+  puts "FAIL port-slack: $text"
   exit 1
 }
 
@@ -71,8 +89,16 @@ proc write_table {output header rows} {
 }
 
 # TABLE
-# With PARTS set, the figures of the timing sessions are joined into the tables and no design is read.
+# With PARTS set, the figures of the timing sessions are joined into the tables of one partition, and no
+# design is read.
 if {[info exists ::env(PARTS)]} {
+  set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : ""}]
+  if {![dict exists $instances $partition]} {
+    fail "no port groups for the partition \"$partition\""
+  }
+  set copies [dict get $instances $partition]
+  set groups [dict get $port_groups $partition]
+  set column [expr {$partition eq "riu_bank" ? "Bank" : "Instance"}]
   proc figure {value line} {
     if {$value eq "none"} {
       return ""
@@ -112,11 +138,14 @@ if {[info exists ::env(PARTS)]} {
       }
       switch $kind {
         flat {
-          lassign $line - - - bank name direction setup hold
-          if {$bank ni $banks || $direction ni {in out}} {
+          lassign $line - - - copy name direction setup hold
+          if {$copy ni [concat {*}[dict values $instances]] || $direction ni {in out}} {
             fail "can't read the line: $line"
           }
-          dict set flat $mode $corner $bank $name [list $direction [figure $setup $line] [figure $hold $line]]
+          if {$copy ni $copies} {
+            continue
+          }
+          dict set flat $mode $corner $copy $name [list $direction [figure $setup $line] [figure $hold $line]]
         }
         own {
           lassign $line - - - name direction late early setup hold
@@ -134,7 +163,7 @@ if {[info exists ::env(PARTS)]} {
     }
   }
 
-  # Every session needs the bank's own timing beside the flat one.
+  # Every session needs the partition's own timing beside the flat one.
   foreach session $sessions {
     foreach kind {flat own} {
       if {![dict exists [set $kind] {*}$session]} {
@@ -144,33 +173,33 @@ if {[info exists ::env(PARTS)]} {
   }
 
   # MARGINS
-  # A port's late margin is its flat setup slack less its setup slack in the bank's own timing, and the
-  # early margin the same for hold. Both sessions time the bank's side alike, so the difference is the
-  # budget less what the top takes, clock reconvergence and reference offsets included.
+  # A port's late margin is its flat setup slack less its setup slack in the partition's own timing, and
+  # the early margin the same for hold. Both sessions time the partition's side alike, so the difference
+  # is the budget less what the top takes, clock reconvergence and reference offsets included.
   set figures {}
   foreach session $sessions {
     lassign $session mode corner
-    foreach bank $banks {
-      if {![dict exists $flat $mode $corner $bank]} {
-        fail "no figures for $bank in $mode $corner"
+    foreach copy $copies {
+      if {![dict exists $flat $mode $corner $copy]} {
+        fail "no figures for $copy in $mode $corner"
       }
-      dict for {name values} [dict get $flat $mode $corner $bank] {
+      dict for {name values} [dict get $flat $mode $corner $copy] {
         lassign $values direction setup hold
         if {$setup eq "" && $hold eq ""} {
           continue
         }
         if {![dict exists $own $mode $corner $name]} {
-          fail "the bank's own timing in $mode $corner has no port $name"
+          fail "the partition's own timing in $mode $corner has no port $name"
         }
         lassign [dict get $own $mode $corner $name] own_direction late early own_setup own_hold
         if {$own_direction ne $direction} {
-          fail "$name is an $direction port of $bank but an $own_direction port of the bank alone"
+          fail "$name is an $direction port of $copy but an $own_direction port of $partition alone"
         }
         if {$late eq "" || $early eq ""} {
-          fail "the bank's constraints for $mode give $name no budget"
+          fail "the constraints of $partition for $mode give $name no budget"
         }
         set group [group_of $name]
-        set key [list $mode $group $bank]
+        set key [list $mode $group $copy]
         set known [lookup $figures [list {*}$key budget $direction] {}]
         dict set figures {*}$key budget $direction [lsort -unique -real [concat $known $late]]
         foreach side {setup hold} own_side [list $own_setup $own_hold] margin {late early} {
@@ -179,7 +208,7 @@ if {[info exists ::env(PARTS)]} {
             continue
           }
           if {$own_side eq ""} {
-            fail "$name is timed for $side in the flat $mode $corner session but not in the bank's own"
+            fail "$name is timed for $side in the flat $mode $corner session but not in the partition's own"
           }
           dict set figures {*}$key $corner $side [worst [lookup $figures [list {*}$key $corner $side] ""] $value]
           set difference [expr {$value - $own_side}]
@@ -198,14 +227,14 @@ if {[info exists ::env(PARTS)]} {
     lassign $session mode corner
     foreach group $labels {
       set expected [expr {$mode ni [lookup $untimed $group {}]}]
-      foreach bank $banks {
+      foreach copy $copies {
         foreach side {setup hold} {
-          set found [dict exists $figures $mode $group $bank $corner $side]
+          set found [dict exists $figures $mode $group $copy $corner $side]
           if {$expected && !$found} {
-            fail "no $side figure for $group of $bank in $mode $corner"
+            fail "no $side figure for $group of $copy in $mode $corner"
           }
-          if {!$expected && [dict exists $figures $mode $group $bank]} {
-            fail "$group of $bank is timed in $mode $corner, where it is listed as untimed"
+          if {!$expected && [dict exists $figures $mode $group $copy]} {
+            fail "$group of $copy is timed in $mode $corner, where it is listed as untimed"
           }
         }
       }
@@ -226,7 +255,7 @@ if {[info exists ::env(PARTS)]} {
   }
 
   set output [open $::env(TABLE) w]
-  puts $output ".. Written by scripts/bank_port_slack.tcl (make budgets-table) from flat timing of the final layouts."
+  puts $output ".. Written by scripts/port_slack.tcl (make budgets-table) from flat timing of the final layouts."
 
   # PORT TABLES, ONE A MODE
   set modes {}
@@ -249,10 +278,10 @@ if {[info exists ::env(PARTS)]} {
       if {![dict exists $figures $mode $group]} {
         continue
       }
-      foreach bank $banks {
-        set values [dict get $figures $mode $group $bank]
+      foreach copy $copies {
+        set values [dict get $figures $mode $group $copy]
         set budgets [dict get $values budget]
-        set cells [list $group [join [lsort -decreasing [dict keys $budgets]] /] [budget_text $budgets] $bank]
+        set cells [list $group [join [lsort -decreasing [dict keys $budgets]] /] [budget_text $budgets] $copy]
         foreach corner $corners {
           foreach side {setup hold} {
             lappend cells [signed [lookup $values [list $corner $side] ""]]
@@ -263,13 +292,13 @@ if {[info exists ::env(PARTS)]} {
           lappend cells [signed $value]
           set summary worst_$margin
           if {$value ne "" && ([set $summary] eq "" || $value < [lindex [set $summary] 0])} {
-            set $summary [list $value $group $bank $mode $corner]
+            set $summary [list $value $group $copy $mode $corner]
           }
         }
         lappend rows $cells
       }
     }
-    set first [list Ports Dir Budget Bank]
+    set first [list Ports Dir Budget $column]
     set second [list "" "" "" ""]
     foreach corner $corners {
       lappend first "$mode $corner" "$mode $corner"
@@ -306,23 +335,23 @@ if {[info exists ::env(PARTS)]} {
     if {$found eq ""} {
       fail "no $margin margin in any session"
     }
-    lassign $found value group bank mode corner
-    puts $output "worst $margin margin [signed $value] ps $group $bank $mode $corner"
+    lassign $found value group copy mode corner
+    puts $output "worst $margin margin [signed $value] ps $group $copy $mode $corner"
   }
   close $output
   exit 0
 }
 
 # DESIGN
-# The flat top, or the bank alone under its own constraints.
+# The flat top, or a partition alone under its own constraints.
 source [file join [file dirname [file normalize [info script]]] checks flat_timing.tcl]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set figures {}
 
-# The slack of a path through a port is taken at the bank's own cells on the port's net, the loads of an
-# input or the driver of an output, so that the flat session and the bank alone read the same pins. Where an
-# input has several loads, such as a hold delay cell beside its register, the worst of them counts.
+# The slack of a path through a port is taken at the partition's own cells on the port's net, the loads of
+# an input or the driver of an output, so that the flat session and the partition alone read the same pins.
+# Where an input has several loads, such as a hold delay cell beside its register, the worst of them counts.
 proc slack_of {pins side} {
   set worst ""
   foreach pin $pins {
@@ -348,14 +377,14 @@ proc own_cell {net direction} {
     }
   }
   if {[llength $cells] == 0 || ($direction eq "output" && [llength $cells] != 1)} {
-    fail "$net has [llength $cells] cells of the bank on its net as its $direction"
+    fail "$net has [llength $cells] cells of the partition on its net as its $direction"
   }
   return $cells
 }
 
-if {$::env(TOP) eq "riu_bank"} {
+if {$::env(TOP) ne "riu_top"} {
   # BUDGETS
-  # Each port's input or output delay as the bank's constraints of the mode set it.
+  # Each port's input or output delay as the partition's constraints of the mode set it.
   set written $::env(REPORT_STEM)_constraints.sdc
   write_sdc $written
   set budgets {}
@@ -385,7 +414,7 @@ if {$::env(TOP) eq "riu_bank"} {
   }
   close $channel
   if {[dict size $budgets] == 0} {
-    fail "no input or output delay in the bank's constraints for $mode"
+    fail "no input or output delay in the constraints of $::env(TOP) for $mode"
   }
 
   # OWN PORTS
@@ -412,7 +441,7 @@ if {$::env(TOP) eq "riu_bank"} {
     return [expr {($early + $late) / 2.0}]
   }
 
-  set instances [concat $banks u_fabric]
+  set partitions [concat {*}[dict values $instances]]
   set sums {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -424,7 +453,7 @@ if {$::env(TOP) eq "riu_bank"} {
       continue
     }
     set owner [lindex [split [get_full_name $pin] /] 0]
-    if {$owner ni $instances} {
+    if {$owner ni $partitions} {
       set owner riu_top
     }
     foreach key [list $owner all] {
@@ -432,13 +461,13 @@ if {$::env(TOP) eq "riu_bank"} {
       dict set sums $key [list [expr {$total + $time}] [expr {$count + 1}]]
     }
   }
-  foreach key [concat riu_top $instances all] {
+  foreach key [concat riu_top $partitions all] {
     if {![dict exists $sums $key]} {
       fail "no register clocked by clk in $key"
     }
     lassign [dict get $sums $key] total count
     set pin_arrival none
-    if {$key in $instances} {
+    if {$key in $partitions} {
       set roots [get_pins -of_objects [get_nets $key/clk]]
       if {[llength $roots] != 1} {
         fail "$key/clk reaches [llength $roots] cells, not one clock root"
@@ -452,15 +481,15 @@ if {$::env(TOP) eq "riu_bank"} {
   }
 
   # FLAT PORTS
-  foreach bank $banks {
-    foreach port [get_pins $bank/*] {
+  foreach instance $partitions {
+    foreach port [get_pins $instance/*] {
       set name [lindex [split [get_full_name $port] /] end]
       if {$name eq "clk"} {
         continue
       }
       set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
-      set cell [own_cell $bank/$name [expr {$direction eq "in" ? "input" : "output"}]]
-      lappend figures [list flat $mode $corner $bank $name $direction [slack_of $cell max] [slack_of $cell min]]
+      set cell [own_cell $instance/$name [expr {$direction eq "in" ? "input" : "output"}]]
+      lappend figures [list flat $mode $corner $instance $name $direction [slack_of $cell max] [slack_of $cell min]]
     }
   }
 }
@@ -470,4 +499,4 @@ foreach line $figures {
   puts $output $line
 }
 close $output
-puts "bank-port-slack: $::env(TOP) $mode $corner, [llength $figures] lines in $::env(OUT)"
+puts "port-slack: $::env(TOP) $mode $corner, [llength $figures] lines in $::env(OUT)"
