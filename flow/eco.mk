@@ -134,4 +134,4 @@ build/riu_top_eco/6_final.gds: build/riu_top/6_final.odb build/riu_bank/6_final.
 
 .PHONY: finish-riu_top_eco eco-layouts
 finish-riu_top_eco: build/riu_top_eco/6_final.gds
-eco-layouts: finish-riu_fabric_eco finish-riu_top_eco
+eco-layouts: build/riu_fabric_eco/1_synth.v finish-riu_fabric_eco finish-riu_top_eco
