@@ -245,6 +245,8 @@ same netlist and parasitics and the bank's own constraints of the mode. These
 take the budgets from the bank's port constraints in func and mbist and from
 the shift constraints in shift, and the script reads each port's budget back
 from that session as the timer holds it. No budget is written in the script.
+The same flat sessions give the fabric's table (section "Fabric ports in the
+top").
 
 For every port of every bank the script takes the worst setup and hold slack of
 the paths through the port at the bank's own cell on the port's net, the first
@@ -546,7 +548,252 @@ What the tables show:
   The section "Clock at the partition pins" gives the cause of the SS
   offsets.
 
+On the release 1.2 build of the next section every bank margin is within
+0.6 ps of these, and the worst late margin (+21.6 ps) and the worst early
+margin (+16.2 ps) are at the same ports. Flat slack through the chip's ports
+moves by up to 15.7 ps of hold (scan ports of ``u_bank2`` in shift), because
+the fabric's registers arrive later and the chip's reference register, the
+one nearest the mean of all registers, becomes another register of
+``u_bank2``.
+
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments
 above is that file whole. For a new run, the file replaces it and the run and
-commit in this section change with it.
+commit in this section change with it. The script that wrote them is now
+``scripts/port_slack.tcl``.
+
+Fabric ports in the top
+-----------------------
+
+``make budgets-table`` also measures the fabric's budgets against the top's
+side. The six flat sessions are those of the bank table, and beside each it
+times ``riu_fabric`` alone with its final netlist, its sign-off parasitics
+and its own constraints of the mode. The margins are taken as for the bank:
+flat slack less the slack alone at the fabric's own cell on the port's net,
+worst over the group's timed ports, and the worst of SS and FF in the mode.
+The fabric has one copy, so the table gives its instance, ``u_fabric``. The
+groups are the port entries of the fabric's sign-off configuration and
+constraint files:
+
+===============  ========================================================  ==========
+Group            Ports                                                     Timed in
+===============  ========================================================  ==========
+``fab_*``        link inputs ``fab_in_valid``, ``fab_in_flit``,            every mode
+                 ``fab_out_ready``, ``fab_out_credit`` (610 ps), link
+                 outputs ``fab_in_ready``, ``fab_in_credit``,
+                 ``fab_out_valid``, ``fab_out_flit`` (560 ps)
+``req0_*``       request lane 0 (out)                                      every mode
+``req1_*``       request lane 1 (out)                                      every mode
+``req_credit``   request credits (in)                                      every mode
+``rsp0_*``       responses of lane 0 (in)                                  every mode
+``rsp1_*``       responses of lane 1 (in)                                  every mode
+``rsp_credit``   response credits (out)                                    every mode
+``release_*``    ``release_valid``, ``release_id`` (in)                    every mode
+``bank_error``   cache errors (in)                                         every mode
+``mbist_*``      MBIST bus (in), ``mbist_fail`` (out)                      every mode
+``scan_in/out``  ``scan_in`` (in), ``scan_out`` (out)                      shift
+others           ``rst_n`` (in)                                            every mode
+===============  ========================================================  ==========
+
+As for the bank, "others" also holds ``scan_en`` and ``test_mode``, which no
+mode times. The fabric's table is written into
+``build/checks/fabric_port_slack.txt``, and the text between the two comments
+below is that file whole.
+
+.. The tables below are the output of make budgets-table for the fabric, copied whole.
+
+.. Written by scripts/port_slack.tcl (make budgets-table) from flat timing of the final layouts.
+
+==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
+Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
+                                       setup    hold     setup    hold     margin     margin
+==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
+fab_*       out/in  560/610  u_fabric  +15.7    +60.3    +197.6   +20.0    -56.7      -23.2
+req0_*      out     600      u_fabric  +423.2   +153.2   +703.7   +66.2    +258.0     +24.6
+req1_*      out     600      u_fabric  +376.7   +180.8   +675.5   +78.6    +196.9     +41.4
+req_credit  in      600      u_fabric  +297.1   +263.7   +650.3   +115.5   +240.0     +52.1
+rsp0_*      in      600      u_fabric  +197.4   +434.4   +589.9   +223.5   +143.8     +147.3
+rsp1_*      in      600      u_fabric  +184.9   +413.6   +586.3   +213.8   +145.6     +139.9
+rsp_credit  out     600      u_fabric  +167.0   +349.4   +573.4   +163.3   -8.5       +110.2
+release_*   in      600      u_fabric  +184.7   +378.2   +549.9   +202.4   +64.0      +169.0
+bank_error  in      600      u_fabric  +271.0   +249.2   +627.6   +115.0   +154.9     +72.2
+mbist_*     out/in  600      u_fabric  +449.6   +114.7   +720.3   +40.9    +409.2     -33.9
+others      in      600      u_fabric  +242.8   +507.4   +587.9   +268.1   +194.0     +197.9
+==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
+
+==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
+Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
+                                       setup     hold      setup     hold      margin      margin
+==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
+fab_*       out/in  560/610  u_fabric  +15.7     +60.3     +197.6    +20.0     -56.7       -23.2
+req0_*      out     600      u_fabric  +423.2    +153.2    +703.7    +66.2     +258.0      +24.6
+req1_*      out     600      u_fabric  +376.7    +180.8    +675.5    +78.6     +196.9      +41.4
+req_credit  in      600      u_fabric  +297.1    +263.7    +650.3    +115.5    +240.0      +52.1
+rsp0_*      in      600      u_fabric  +197.4    +434.4    +589.9    +223.5    +143.8      +147.3
+rsp1_*      in      600      u_fabric  +184.9    +413.6    +586.3    +213.8    +145.6      +139.9
+rsp_credit  out     600      u_fabric  +167.0    +349.4    +573.4    +163.3    -8.5        +110.2
+release_*   in      600      u_fabric  +184.7    +378.2    +549.9    +202.4    +64.0       +169.0
+bank_error  in      600      u_fabric  +271.0    +249.2    +627.6    +115.0    +154.9      +72.2
+mbist_*     out/in  600      u_fabric  +449.6    +114.7    +720.3    +40.9     +409.2      -33.9
+others      in      600      u_fabric  +242.8    +507.4    +587.9    +268.1    +194.0      +197.9
+==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
+
+===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
+Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
+                                       setup     hold      setup     hold      margin      margin
+===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
+fab_*        out/in  5000    u_fabric  +4565.6   +60.3     +4747.6   +20.0     -116.6      -23.2
+req0_*       out     5000    u_fabric  +9423.2   +153.2    +9703.7   +66.2     +4658.0     +24.6
+req1_*       out     5000    u_fabric  +9376.7   +180.8    +9675.5   +78.6     +4596.9     +41.4
+req_credit   in      5000    u_fabric  +9297.1   +263.7    +9650.3   +115.5    +4640.0     +52.1
+rsp0_*       in      5000    u_fabric  +9197.4   +434.4    +9589.9   +223.5    +4543.8     +147.3
+rsp1_*       in      5000    u_fabric  +9184.9   +413.6    +9586.3   +213.8    +4545.6     +139.9
+rsp_credit   out     5000    u_fabric  +9167.0   +349.4    +9573.4   +163.3    +4391.5     +110.2
+release_*    in      5000    u_fabric  +9184.7   +378.2    +9549.9   +202.4    +4464.0     +169.0
+bank_error   in      5000    u_fabric  +9271.0   +249.2    +9627.6   +115.0    +4554.9     +72.2
+mbist_*      out/in  5000    u_fabric  +9449.6   +114.7    +9720.3   +40.9     +4809.2     -33.9
+scan_in/out  out/in  5000    u_fabric  +4439.3   +116.7    +4694.3   +70.1     -188.3      +20.2
+others       in      5000    u_fabric  +9242.8   +507.4    +9587.9   +268.1    +4594.0     +197.9
+===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
+
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
+          pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+riu_top            487.0               294.3                487.0                294.3                487.0                294.3
+u_bank0   281.5    480.2      177.0    292.1      281.5     480.2      177.0     292.1      281.5     480.2      177.0     292.1
+u_bank1   286.2    481.9      184.2    298.5      286.2     481.9      184.2     298.5      286.2     481.9      184.2     298.5
+u_bank2   287.6    485.2      180.9    295.7      287.6     485.2      180.9     295.7      287.6     485.2      180.9     295.7
+u_bank3   281.4    479.8      182.0    297.0      281.4     479.8      182.0     297.0      281.4     479.8      182.0     297.0
+u_fabric  309.9    484.4      189.6    290.9      309.9     484.4      189.6     290.9      309.9     484.4      189.6     290.9
+all                482.4               295.2                482.4                295.2                482.4                295.2
+========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
+
+worst late margin -188.3 ps scan_in/out u_fabric shift SS
+worst early margin -33.9 ps mbist_* u_fabric func SS
+
+.. End of the output of make budgets-table for the fabric.
+
+The table is from the release 1.2 build: the layouts of run S7 at commit
+f001cb9 with the fabric's metal-only ECO of commit 701d751
+(``build/riu_fabric_eco``). It is timed with the parasitics of the sign-off
+runs of ``riu_bank`` and ``riu_fabric_eco`` and of a run of ``riu_top_eco``
+with ``--only parasitics,ir``, whose top parasitics equal those of release
+1.1 but for the date, since the top's layout is the released one. Slack,
+margins and clock arrivals are in ps.
+
+What the table shows:
+
+* Flat timing closes at every group. The worst setup is +15.7 ps and the
+  worst hold +20.0 ps, both on ``fab_*``.
+* The spine toward the banks keeps its 600 ps. Every late margin there is
+  +64.0 ps or more, but for ``rsp_credit``, and every early margin +24.6 ps
+  or more (``req0_*``). ``others``, which is ``rst_n``, keeps +194.0 ps and
+  +197.9 ps.
+* Four groups are short, as below. Flat slack stays positive on each, so the
+  fabric's own slack covers what the top takes beyond the budget.
+
+===============  ======  ======  =====================  =================================
+Group            Margin  Worst   Port and session       Cause
+===============  ======  ======  =====================  =================================
+``fab_*``        late    -56.7   ``fab_in_flit[78]``,   hold cells of the top on eight
+                                 func and mbist SS      link input stubs, clock spread
+``fab_*``        early   -23.2   ``fab_in_flit[106]``,  clock spread against a minimum
+                                 every mode at SS       delay of 0
+``rsp_credit``   late    -8.5    ``rsp_credit[1]``,     the merge's credit count, 256 um
+                                 func and mbist SS      away
+``mbist_*``      early   -33.9   ``mbist_fail[0]``,     the top's fail flag register, its
+                                 every mode at SS       clock and hold time
+``fab_*``        late    -116.6  ``fab_in_flit[78]``,   the chip's half period
+                                 shift SS
+``scan_in/out``  late    -188.3  ``scan_in[4]``,        the chip's half period and the
+                                 shift SS               top's wires across the die
+===============  ======  ======  =====================  =================================
+
+The figures below are from paths that we read with ``report_checks -format
+full_clock_expanded`` in both sessions of the same build. Times are at SS
+and counted from the reference register's clock, which is
+``u_bank2/u_line.line_buffer[312]`` (518.5 ps late) in the flat session and
+``u_dispatch.req1_addr[22]`` (199.3 ps late) for the fabric alone.
+
+**Link inputs, late.** The top's hold repair put one cell on the stub between
+the port buffer and the fabric pin of eight link inputs: an
+``HB1xp67_ASAP7_75t_R`` on ``fab_in_flit[78]`` and a ``BUFx2`` on bits 10,
+71, 77, 212, 217, 226 and 242. These eight are the group's only negative late
+margins (-20.4 ps to -56.7 ps), and the other 510 link ports keep +3.2 ps to
++15.9 ps. On ``fab_in_flit[78]`` the chip's 550 ps, the port buffer (18.3 ps)
+and the hold cell (55.7 ps) bring the signal to the pin 627.0 ps after the
+reference, 10.6 ps later than the fabric alone assumes, and the hold cell's
+81 ps edge slows the fabric's first buffer by 10.2 ps. The capturing register
+``u_ingress.in_flit[78]`` is clocked 69.1 ps before the reference in the flat
+session and 33.6 ps before it alone, so the clock takes a further 35.5 ps. A
+path from an input delay gets no reconvergence credit in either session, and
+in the flat one the 5% derates act on the two clock paths after they part at
+the top's ``clkbuf_3_0_0_clk``, over 363 ps and 313 ps. The 60 ps that the
+link budgets add to the specification's 550 ps and 500 ps were meant for the
+port buffer and wires. The clock spread and the port buffer take about 54 ps
+of them, so a typical link input keeps +5.1 ps and any hold cell makes it
+negative. At FF the group is short by 5.4 ps only.
+
+**Link ports, early.** The same spread acts on hold, where the fabric's
+minimum delays are 0. ``u_ingress.in_flit[106]`` captures 73.8 ps after the
+reference's early clock in the flat session and 34.0 ps after it alone, and
+the top's port buffer and stub give back 16.6 ps of the 39.8 ps. 391 of the
+518 link ports have a negative early margin at SS, and 510 at FF, where the
+worst is -10.1 ps (``fab_out_credit``). Flat hold slack stays +20.0 ps or
+more.
+
+**Fail flags, early.** The top's ``u_fail_station`` captures
+``mbist_fail[0]`` on a clock 61.6 ps later than that of the fabric's flag
+register, or 35.6 ps after 26.0 ps of reconvergence credit. Alone, the
+fabric's reference is 17.1 ps later, after 12.0 ps of credit. The top's
+register also takes 8.5 ps of hold time, which a minimum output delay of 0
+leaves out, and the flat load, lighter than the 4.0 fF of the constraints,
+makes the path 6.9 ps faster. Flat hold slack stays +40.9 ps or more.
+
+**Response credits, late.** ``rsp_credit[1]`` runs to the merge's
+``lane_credits[6]``, 256 um away in run S4, through five buffers of wire and
+a chain of three full adders and a NOR that count the credit: 560.6 ps from
+the fabric pin to the register, and 34.4 ps of setup. With the released
+fabric on the same build the margin was -0.5 ps. The ECO moves the fabric's
+own reference register, the one nearest its registers' mean arrival, from
+``u_ingress.in_flit[251]`` to ``u_dispatch.req1_addr[22]``, which shares more
+of the fabric's tree with ``u_egress.rsp_credit[1]`` (12.0 ps of
+reconvergence credit alone instead of 5.1 ps). Its slack alone rises by 4.3
+ps, and the flat slack falls by 3.8 ps with the fabric's later clock (below),
+so 8.0 ps of the margin moved without a change on the top's side. Flat setup
+slack stays +167.0 ps.
+
+**Shift.** The link and scan ports meet the chip's own ports, and the chip's
+shift constraints keep half of the 10 ns period at those too, so the top's
+port buffers and wires come on top of the fabric's 5,000 ps. Every link port
+is short in shift (-44.1 ps to -116.6 ps at SS) and so is every scan port
+(-113.4 ps to -188.3 ps). ``scan_in[4]``, fed from the chip's
+``scan_in[100]``, reaches the fabric's first hold cell 5,205.8 ps after the
+reference through the port buffer and three buffers of wire, against
+5,052.2 ps alone, and the clock takes 35.5 ps as on the link inputs. The
+bank has 5,100 ps on its cache ports and 6,000 ps on its scan ports in shift
+for the same reason. Flat setup slack in shift stays +4,439 ps or more.
+
+The fabric's link, fail flag and scan budgets carry none of the clock and
+shift allowances that the bank's were given in release 1.1 (40 ps on the
+cache ports, minimum delays of -40 ps and -60 ps, and 5,100 ps and 6,000 ps
+in shift). A metal-only ECO leaves them as they are.
+
+The ECO's new wires couple onto 25 of the fabric's 119 clock nets, 8.7 fF in
+all and up to 1.1 fF on the root net ``clknet_0_clk``, so the fabric's
+registers arrive 1.4 ps later at SS and 0.8 ps later at FF than in run S7
+(clock table, 484.4 ps and 290.9 ps). The released fabric on the same build
+(``FABRIC_BUILD=build/riu_fabric`` with the sign-off runs ``riu_fabric`` and
+``riu_top``) gives:
+
+===============  ======  =========  ==============  ==========
+Group            Margin  Session    Released        ECO'd
+===============  ======  =========  ==============  ==========
+``fab_*``        late    func SS    -58.1           -56.7
+``fab_*``        early   func SS    -22.2           -23.2
+``rsp_credit``   late    func SS    -0.5            -8.5
+``mbist_*``      early   func SS    -36.3           -33.9
+``fab_*``        late    shift SS   -118.1          -116.6
+``scan_in/out``  late    shift SS   -189.7          -188.3
+===============  ======  =========  ==============  ==========

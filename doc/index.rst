@@ -9,8 +9,8 @@ The documents of the unit are:
   registers, with the ordering rules, enough to verify the unit from.
 * Integration notes: what the chip must provide around the unit.
 * Partition budgets: the budgets of the bank and fabric partitions by
-  interface, their derivation, and the bank's port slack in all four
-  placements.
+  interface, their derivation, the bank's port slack in all four placements
+  and the fabric's port slack in the top.
 * Design review: the faults found in the plan, their fixes, the changes made
   since the plan and the runs that cover them.
 * Verification: the testbench runs, coverage and mutants, the project's own
