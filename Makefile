@@ -107,13 +107,17 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	exit $$failed
 
 # PICTURES
-# The routed top for the README, and the top's static IR drop per rail from its sign-off run, red at
-# the top's share of the limit.
+# The routed top for the README, the top's static IR drop per rail from its sign-off run, red at the
+# top's share of the limit, and the middle of the ECO'd fabric with the spare cells that the ECO uses.
 .PHONY: pictures
-pictures: build/riu_top/6_final.def
+pictures: build/riu_top/6_final.def build/riu_fabric_eco/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py build/riu_top/6_final.def doc/pictures/riu_top_routed.png \
 	  $(foreach level,$(PARTITIONS),--lef build/$(level)/final/$(level).lef)
-	python3 scripts/ir_map.py build/signoff/riu_top/ir/VDD.voltage.csv doc/pictures/riu_top_ir_VDD.png \
+	python3 scripts/ir_map.py $(SIGNOFF_DIR_riu_top)/ir/VDD.voltage.csv doc/pictures/riu_top_ir_VDD.png \
 	  --def build/riu_top/6_final.def
-	python3 scripts/ir_map.py build/signoff/riu_top/ir/VSS.voltage.csv doc/pictures/riu_top_ir_VSS.png \
+	python3 scripts/ir_map.py $(SIGNOFF_DIR_riu_top)/ir/VSS.voltage.csv doc/pictures/riu_top_ir_VSS.png \
 	  --def build/riu_top/6_final.def --ground
+	awk '/^  spare_/ && NF == 3 { print $$1 } /^unused: / { print $$2 }' build/riu_fabric_eco/reports/6_1_edit.rpt \
+	  > build/riu_fabric_eco/eco_cells.txt
+	$(PYTHON_EXE) scripts/layout_picture.py build/riu_fabric_eco/6_final.def doc/pictures/riu_fabric_eco.png \
+	  --mark build/riu_fabric_eco/eco_cells.txt --window 12 80 31 165 --width 300

@@ -27,6 +27,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="extra LEF, such as a partition's abstract")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="file of instance names to draw in red")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="part of the layout to draw, in um")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -36,7 +39,8 @@ def main():
     for macro in ("fakeram_256x128", "fakeram7_256x34", "fakeregfile_64x64"):
         lefs.append(os.path.join(platform, "lef", f"{macro}.lef"))
     lefs += [os.path.abspath(path) for path in args.lef]
-    missing = [path for path in lefs + [args.def_file] if not os.path.exists(path)]
+    missing = [path for path in lefs + [args.def_file] + ([args.mark] if args.mark else [])
+               if not os.path.exists(path)]
     if missing:
         sys.exit(f"layout_picture: missing {', '.join(missing)}")
 
@@ -47,6 +51,7 @@ def main():
     lefdef.read_lef_with_def = False
     lefdef.produce_cell_outlines = True
     lefdef.produce_placement_blockages = True
+    lefdef.instance_property_name = "instance"
 
     view = lay.LayoutView(True)
     view.set_config("background-color", "#ffffff")
@@ -71,10 +76,32 @@ def main():
             node.frame_color = frame
             node.dither_pattern = pattern
             view.insert_layer(view.end_layers(), node)
+    # Marked instances as red boxes on a layer of their own.
+    if args.mark:
+        names = {line.split()[0] for line in open(args.mark) if line.strip()}
+        marked = layout.layer(db.LayerInfo(1000, 0, "MARK"))
+        found = set()
+        for inst in top.each_inst():
+            name = inst.property("instance")
+            if name in names:
+                top.shapes(marked).insert(inst.bbox())
+                found.add(name)
+        if found != names:
+            sys.exit(f"layout_picture: not in the layout: {', '.join(sorted(names - found))}")
+        node = lay.LayerPropertiesNode()
+        node.source = "1000/0@1"
+        node.fill_color = 0xe02020
+        node.frame_color = 0x900000
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
-
     box = top.dbbox()
+    if args.window:
+        box = db.DBox(*args.window)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+
     height = max(1, int(args.width * box.height() / box.width()))
     view.save_image(args.png_file, args.width, height)
     print(f"layout_picture: {args.png_file} ({args.width} x {height})")
