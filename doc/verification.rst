@@ -231,7 +231,7 @@ On the release 1.1 RTL
 
 ``make eco-bench-fails`` applies only the bench patch to the release sources and runs ``test=cache_error``
 in the simulator. It passes only when the run fails, first on ``ID`` and then on ``STATUS`` bit 3 after
-the first dropped fill beat. In run F1 (``make eco-bench-fails``, commit cea44bd) the first failures are::
+the first dropped fill beat. In run B6 (``make eco-bench-fails``, commit cea44bd) the first failures are::
 
   BENCH FAIL cache error after reset: tag 014 (from cache error after reset): expected op 5 status 0 data 0000000052495502, seen op 5 status 0 data 0000000052495501 (cycle 92)
   BENCH FAIL cache error set by a fill beat dropped by bank 0: STATUS bit 3 reads 0 after a fill beat dropped by bank 0, expected 1 (cycle 421)
@@ -247,17 +247,17 @@ The runs below are at commit cea44bd. The top's runs use its ECO sign-off config
 ===  ================================================================  ==========  ==========  ==========  ========  ========
 Run  Command                                                           Bench runs  Lines       Branches    Drawn     Control
 ===  ================================================================  ==========  ==========  ==========  ========  ========
-E0   ``make eco-bench``                                                12 of 12
-E1   ``signoff --only bench,coverage,mutants`` on ``riu_fabric_eco``   12 of 12    289 of 289  130 of 130  30 of 30  20 of 20
-E2   ``signoff --only bench,coverage,mutants`` on ``riu_top_eco``      12 of 12    685 of 685  322 of 324  30 of 30  20 of 20
+B2   ``make eco-bench``                                                12 of 12
+B3   ``signoff --only bench,coverage,mutants`` on ``riu_fabric_eco``   12 of 12    289 of 289  130 of 130  30 of 30  20 of 20
+B4   ``signoff --only bench,coverage,mutants`` on ``riu_top_eco``      12 of 12    685 of 685  322 of 324  30 of 30  20 of 20
 ===  ================================================================  ==========  ==========  ==========  ========  ========
 
-The two branches that E2 misses are in ``bank_line``, outside the ECO. At the top two further mutants
+The two branches that B4 misses are in ``bank_line``, outside the ECO. At the top two further mutants
 were proved equivalent and two control mutants were set aside by rule. In sign-off's simulator the twelve
-runs take 5.6 s together at the fabric (E1) and 4.5 s at the top (E2).
+runs take 5.6 s together at the fabric (B3) and 4.5 s at the top (B4).
 
 Neither draw put a mutant in the ECO's code (the cache error register, the ``STATUS`` read and ``ID``),
-so we drew six more at the fabric, in run E3 (``signoff --only mutants --seed N`` on ``riu_fabric_eco``
+so we drew six more at the fabric, in run B5 (``signoff --only mutants --seed N`` on ``riu_fabric_eco``
 for N from 1 to 6, commit cea44bd). Three of them landed there and all three were caught: the lost reset
 of the cache error register (seed 2), the ``STATUS`` case item stuck at a match (seed 3) and the ``ID``
 case item stuck at a match (seed 5).
@@ -277,7 +277,7 @@ Seed      All          Control     Survivors
 Seed 2 first ran at commit 0bd0c19 (run D1, the same command), where ``ERR_CACHE3``'s clock gate with
 its clock inverted also survived. That counter then takes an error half a cycle early, which a read of
 the counter in the error's own cycle shows and ``STATUS`` does not. The sweep now reads the counter in
-slot 0 as well, and E3 catches it.
+slot 0 as well, and B5 catches it.
 
 The survivors of the counters need 2\ :sup:`13`, 2\ :sup:`26` or 2\ :sup:`32` errors in one counter,
 which no run can give within sign-off's time. The others are in release 1.1 logic outside the ECO

@@ -151,7 +151,7 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      - +34.3 SS, +1.7 FF
      - 0 physical (2 derated)
-     - 
+     -
      - 87672
      - `Closure of the top <s3_s5_closure.rst>`_
    * - S4
@@ -286,3 +286,36 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      -
      - `Release 1.1 <r1_1_release.rst>`_
+   * - E1 (A1 to A5)
+     - 082a4a4 to 701d751 + working tree
+     - riu_fabric_eco
+     - ECO edit and routing of the touched nets, on the rebuilt release 1.1 fabric
+     - -77.6, +8.8, -26.6, +6.1, +5.7
+     - 0
+     - +9.6 to +8.1 FF
+     -
+     - 0
+     - 2106
+     - `Fabric ECO <e1_fabric_eco.rst>`_
+   * - S8
+     - ecbf0c8
+     - riu_bank
+     - sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +25.1 SS, +8.9 FF
+     - 0 physical (3 derated)
+     - 0
+     - 4753
+     - `Fabric ECO <e1_fabric_eco.rst>`_
+   * - S8
+     - ecbf0c8
+     - riu_fabric_eco
+     - sign-off, SIGNOFF PASS
+     - +5.7
+     - 0
+     - +36.6 SS, +8.1 FF
+     -
+     - 0
+     - 2106
+     - `Fabric ECO <e1_fabric_eco.rst>`_
