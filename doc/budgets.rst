@@ -548,7 +548,7 @@ What the tables show:
   The section "Clock at the partition pins" gives the cause of the SS
   offsets.
 
-On the release 1.2 build of the next section every bank margin is within
+On the release 1.2 build of the next section (run S8) every bank margin is within
 0.6 ps of these, and the worst late margin (+21.6 ps) and the worst early
 margin (+16.2 ps) are at the same ports. Flat slack through the chip's ports
 moves by up to 15.7 ps of hold (scan ports of ``u_bank2`` in shift), because
@@ -674,13 +674,12 @@ worst early margin -33.9 ps mbist_* u_fabric func SS
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from the release 1.2 build: the layouts of run S7 at commit
-f001cb9 with the fabric's metal-only ECO of commit 701d751
-(``build/riu_fabric_eco``). It is timed with the parasitics of the sign-off
-runs of ``riu_bank`` and ``riu_fabric_eco`` and of a run of ``riu_top_eco``
-with ``--only parasitics,ir``, whose top parasitics equal those of release
-1.1 but for the date, since the top's layout is the released one. Slack,
-margins and clock arrivals are in ps.
+The table is from run S8 (a clean build of commit ecbf0c8), the release 1.2
+build: the released bank and top with the fabric's metal-only ECO
+(``build/riu_fabric_eco``), timed with the parasitics of the sign-off runs of
+``riu_bank``, ``riu_fabric_eco`` and ``riu_top_eco``. It was first written on
+a working build of the same layouts (commit 701d751), and S8 gave the same
+file. Slack, margins and clock arrivals are in ps.
 
 What the table shows:
 

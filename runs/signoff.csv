@@ -31,6 +31,22 @@ riu_fabric,setup_slack_ns,0.013024
 riu_fabric,synth_cells,9129
 riu_fabric,timed_endpoints,22216
 riu_fabric,wire_length_um,120656
+riu_fabric_eco,bench_cycles,8759
+riu_fabric_eco,bench_increments_per_kcycle,2000
+riu_fabric_eco,bench_mbist_cycles,5153
+riu_fabric_eco,bench_poll_hit_cycles,11
+riu_fabric_eco,cell_area_um2,2105.53
+riu_fabric_eco,core_area_um2,7038.29
+riu_fabric_eco,die_area_um2,7632.46
+riu_fabric_eco,excepted_endpoints,64
+riu_fabric_eco,exceptions,10
+riu_fabric_eco,hold_slack_ns,0.008695
+riu_fabric_eco,period_ns,1
+riu_fabric_eco,power_mw,62.6681
+riu_fabric_eco,setup_slack_ns,0.011159
+riu_fabric_eco,synth_cells,9171
+riu_fabric_eco,timed_endpoints,22222
+riu_fabric_eco,wire_length_um,121170
 riu_top,bench_cycles,8759
 riu_top,bench_increments_per_kcycle,2000
 riu_top,bench_mbist_cycles,5153
@@ -47,3 +63,19 @@ riu_top,setup_slack_ns,0.011701
 riu_top,synth_cells,4496
 riu_top,timed_endpoints,21431
 riu_top,wire_length_um,386040
+riu_top_eco,bench_cycles,8759
+riu_top_eco,bench_increments_per_kcycle,2000
+riu_top_eco,bench_mbist_cycles,5153
+riu_top_eco,bench_poll_hit_cycles,11
+riu_top_eco,cell_area_um2,1753.26
+riu_top_eco,core_area_um2,157051
+riu_top_eco,die_area_um2,159123
+riu_top_eco,excepted_endpoints,480
+riu_top_eco,exceptions,10
+riu_top_eco,hold_slack_ns,0.011035
+riu_top_eco,period_ns,1
+riu_top_eco,power_mw,213.9
+riu_top_eco,setup_slack_ns,0.012293
+riu_top_eco,synth_cells,4496
+riu_top_eco,timed_endpoints,21431
+riu_top_eco,wire_length_um,386040
