@@ -319,3 +319,25 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      - 2106
      - `Fabric ECO <e1_fabric_eco.rst>`_
+   * - S8
+     - ecbf0c8
+     - riu_top_eco
+     - sign-off, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +33.8 SS, +12.1 FF
+     - 0 physical (2 derated)
+     - 0
+     - 1753
+     - `Fabric ECO <e1_fabric_eco.rst>`_
+   * - R1.2
+     - ecbf0c8
+     - riu_bank, riu_fabric_eco, riu_top_eco
+     - release run, SIGNOFF PASS at every level
+     - +19.0 / +11.2 / +12.3 (sign-off)
+     - 0
+     - +8.3 / +8.7 / +11.0 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 1.2 <r1_2_release.rst>`_
