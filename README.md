@@ -25,7 +25,8 @@ the project's own checks and the scan shift simulation on the final netlists pas
 empty. Release 1.2 is that build: `make views` and `signoff run --release` pass at those three levels
 (run R1.2). The released `riu_fabric` and `riu_top` of 1.1 are rebuilt by the same run, byte for byte
 equal in their DEF to run S7, and are not signed off again in it (`make signoff-riu_fabric
-signoff-riu_top` does). Later commits change documents, run records and the recorded figures only.
+signoff-riu_top` does). Later commits change documents, run records, the recorded figures, the tools'
+README and the pictures (`make pictures` and its drawing script) only.
 
 ## Targets
 
