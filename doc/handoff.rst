@@ -64,7 +64,9 @@ all, among them GDS files of 52.6 MB (bank), 21.9 MB (fabric) and 141.0 MB
 and timed ``scan_out`` at the functional clock in every mode. The mode views
 replace them. Release 1.1 is handed off by ``make views`` in run S7, on the
 layouts of commit f001cb9 that sign-off passed at every level: 19 files a
-level, 57 in all.
+level, 57 in all. Release 1.2 is handed off by ``make views`` in run S8, on commit
+ecbf0c8: 19 files a level, 57 in all, the fabric's from its ECO'd layout and
+the top's with the ECO'd fabric's views and GDS.
 
 Building
 --------
@@ -178,7 +180,7 @@ slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock
 arrival that the port delays count from in each session. Both tables are
 written to ``build/views/view_vs_flat.rst`` and are copied below as the
-target wrote them on the layouts of run S7 at commit f001cb9. All figures are
+target wrote them on the layouts of run S8 at commit ecbf0c8 (release 1.2). All figures are
 in ps. The group *other* holds the reset, ``scan_en``, ``test_mode`` and the
 bank's ``bank_index`` and ``cache_error``, the clock aside. *none* means that
 no path through the group is timed.
@@ -224,120 +226,120 @@ riu_bank    mbist       mbist  SS      154.8        154.0       -0.8        233.
 riu_bank    mbist       mbist  FF      574.3        573.4       -0.9        119.4       118.8      -0.7
 riu_bank    mbist       shift  SS      9154.8       9154.0      -0.8        233.8       233.2      -0.6
 riu_bank    mbist       shift  FF      9574.3       9573.4      -0.9        119.4       118.8      -0.7
-riu_bank    cache_req   func   SS      172.6        173.7       +1.1        165.5       158.9      -6.6
-riu_bank    cache_req   func   FF      379.9        376.7       -3.2        63.4        64.8       +1.4
-riu_bank    cache_req   mbist  SS      172.6        173.7       +1.1        165.5       158.9      -6.6
-riu_bank    cache_req   mbist  FF      379.9        376.7       -3.2        63.4        64.8       +1.4
-riu_bank    cache_req   shift  SS      4572.6       4573.7      +1.1        165.5       158.9      -6.6
-riu_bank    cache_req   shift  FF      4779.9       4776.7      -3.2        63.4        64.8       +1.4
-riu_bank    cache_rsp   func   SS      114.3        115.5       +1.1        147.9       141.0      -6.9
-riu_bank    cache_rsp   func   FF      347.8        345.2       -2.6        60.6        61.8       +1.2
-riu_bank    cache_rsp   mbist  SS      114.3        115.5       +1.1        147.9       141.0      -6.9
-riu_bank    cache_rsp   mbist  FF      347.8        345.2       -2.6        60.6        61.8       +1.2
-riu_bank    cache_rsp   shift  SS      4514.3       4515.4      +1.1        147.9       141.0      -6.9
-riu_bank    cache_rsp   shift  FF      4747.8       4745.2      -2.6        60.6        61.8       +1.2
+riu_bank    cache_req   func   SS      172.6        174.5       +1.9        165.5       160.0      -5.5
+riu_bank    cache_req   func   FF      379.9        376.9       -3.0        63.4        65.2       +1.8
+riu_bank    cache_req   mbist  SS      172.6        174.5       +1.9        165.5       160.0      -5.5
+riu_bank    cache_req   mbist  FF      379.9        376.9       -3.0        63.4        65.2       +1.8
+riu_bank    cache_req   shift  SS      4572.6       4574.5      +1.9        165.5       160.0      -5.5
+riu_bank    cache_req   shift  FF      4779.9       4776.9      -3.0        63.4        65.2       +1.8
+riu_bank    cache_rsp   func   SS      114.3        116.2       +1.9        147.9       142.1      -5.8
+riu_bank    cache_rsp   func   FF      347.8        345.4       -2.4        60.6        62.2       +1.6
+riu_bank    cache_rsp   mbist  SS      114.3        116.2       +1.9        147.9       142.1      -5.8
+riu_bank    cache_rsp   mbist  FF      347.8        345.4       -2.4        60.6        62.2       +1.6
+riu_bank    cache_rsp   shift  SS      4514.3       4516.2      +1.9        147.9       142.1      -5.8
+riu_bank    cache_rsp   shift  FF      4747.8       4745.4      -2.4        60.6        62.2       +1.6
 riu_bank    scan_in     func   SS      none         none                    none        none
 riu_bank    scan_in     func   FF      none         none                    none        none
 riu_bank    scan_in     mbist  SS      none         none                    none        none
 riu_bank    scan_in     mbist  FF      none         none                    none        none
-riu_bank    scan_in     shift  SS      3897.6       3899.0      +1.4        392.1       381.6      -10.5
-riu_bank    scan_in     shift  FF      4427.2       4424.4      -2.8        195.8       195.1      -0.7
+riu_bank    scan_in     shift  SS      3897.6       3899.8      +2.2        392.1       382.6      -9.4
+riu_bank    scan_in     shift  FF      4427.2       4424.6      -2.6        195.8       195.5      -0.3
 riu_bank    scan_out    func   SS      none         none                    none        none
 riu_bank    scan_out    func   FF      none         none                    none        none
 riu_bank    scan_out    mbist  SS      none         none                    none        none
 riu_bank    scan_out    mbist  FF      none         none                    none        none
-riu_bank    scan_out    shift  SS      4026.3       4026.2      -0.1        347.2       353.8      +6.6
-riu_bank    scan_out    shift  FF      4509.7       4515.0      +5.3        171.9       172.5      +0.6
+riu_bank    scan_out    shift  SS      4026.3       4043.6      +17.3       347.2       354.6      +7.4
+riu_bank    scan_out    shift  FF      4509.7       4511.7      +2.1        171.9       169.1      -2.8
 riu_bank    other       func   SS      205.3        204.6       -0.6        350.1       350.7      +0.6
 riu_bank    other       func   FF      569.4        568.6       -0.8        177.9       178.7      +0.8
 riu_bank    other       mbist  SS      205.3        204.6       -0.6        350.1       350.7      +0.6
 riu_bank    other       mbist  FF      569.4        568.6       -0.8        177.9       178.7      +0.8
 riu_bank    other       shift  SS      9205.3       9204.6      -0.6        350.1       350.7      +0.6
 riu_bank    other       shift  FF      9569.4       9568.6      -0.8        177.9       178.7      +0.8
-riu_fabric  fab_in      func   SS      25.3         27.2        +1.9        65.0        57.7       -7.3
-riu_fabric  fab_in      func   FF      230.0        227.7       -2.3        19.2        19.5       +0.3
-riu_fabric  fab_in      mbist  SS      25.3         27.2        +1.9        65.0        57.7       -7.3
-riu_fabric  fab_in      mbist  FF      230.0        227.7       -2.3        19.2        19.5       +0.3
-riu_fabric  fab_in      shift  SS      4575.3       4577.2      +1.9        65.0        57.7       -7.3
-riu_fabric  fab_in      shift  FF      4780.0       4777.7      -2.3        19.2        19.5       +0.3
-riu_fabric  fab_out     func   SS      13.8         15.6        +1.8        88.5        81.2       -7.3
-riu_fabric  fab_out     func   FF      202.4        200.0       -2.4        39.8        33.7       -6.1
-riu_fabric  fab_out     mbist  SS      13.8         15.6        +1.8        88.5        81.2       -7.3
-riu_fabric  fab_out     mbist  FF      202.4        200.0       -2.4        39.8        33.7       -6.1
-riu_fabric  fab_out     shift  SS      4563.8       4565.6      +1.8        88.5        81.2       -7.3
-riu_fabric  fab_out     shift  FF      4752.4       4750.0      -2.4        39.8        33.7       -6.1
-riu_fabric  req0        func   SS      405.1        405.8       +0.6        156.5       156.5      +0.0
-riu_fabric  req0        func   FF      701.3        701.5       +0.3        67.0        66.9       -0.1
-riu_fabric  req0        mbist  SS      405.1        405.8       +0.6        156.5       156.5      +0.0
-riu_fabric  req0        mbist  FF      701.3        701.5       +0.3        67.0        66.9       -0.1
-riu_fabric  req0        shift  SS      9405.1       9405.8      +0.6        156.5       156.5      +0.0
-riu_fabric  req0        shift  FF      9701.3       9701.5      +0.3        67.0        66.9       -0.1
-riu_fabric  req1        func   SS      359.5        360.1       +0.5        185.1       184.9      -0.2
-riu_fabric  req1        func   FF      671.5        671.9       +0.4        80.6        80.5       -0.1
-riu_fabric  req1        mbist  SS      359.5        360.1       +0.5        185.1       184.9      -0.2
-riu_fabric  req1        mbist  FF      671.5        671.9       +0.4        80.6        80.5       -0.1
-riu_fabric  req1        shift  SS      9359.5       9360.1      +0.5        185.1       184.9      -0.2
-riu_fabric  req1        shift  FF      9671.5       9671.9      +0.4        80.6        80.5       -0.1
-riu_fabric  req_credit  func   SS      281.9        281.8       -0.1        270.9       271.1      +0.2
-riu_fabric  req_credit  func   FF      644.0        643.9       -0.1        118.2       118.4      +0.2
-riu_fabric  req_credit  mbist  SS      281.9        281.8       -0.1        270.9       271.1      +0.2
-riu_fabric  req_credit  mbist  FF      644.0        643.9       -0.1        118.2       118.4      +0.2
-riu_fabric  req_credit  shift  SS      9281.9       9281.8      -0.1        270.9       271.1      +0.2
-riu_fabric  req_credit  shift  FF      9644.0       9643.9      -0.1        118.2       118.4      +0.2
-riu_fabric  rsp0        func   SS      186.8        186.7       -0.1        443.7       443.9      +0.2
-riu_fabric  rsp0        func   FF      586.6        586.5       -0.1        226.4       226.6      +0.2
-riu_fabric  rsp0        mbist  SS      186.8        186.7       -0.1        443.7       443.9      +0.2
-riu_fabric  rsp0        mbist  FF      586.6        586.5       -0.1        226.4       226.6      +0.2
-riu_fabric  rsp0        shift  SS      9186.8       9186.6      -0.1        443.7       443.9      +0.2
-riu_fabric  rsp0        shift  FF      9586.6       9586.5      -0.1        226.4       226.6      +0.2
-riu_fabric  rsp1        func   SS      176.6        176.5       -0.1        416.0       416.2      +0.2
-riu_fabric  rsp1        func   FF      584.8        584.7       -0.1        211.3       211.5      +0.2
-riu_fabric  rsp1        mbist  SS      176.6        176.5       -0.1        416.0       416.2      +0.2
-riu_fabric  rsp1        mbist  FF      584.8        584.7       -0.1        211.3       211.5      +0.2
-riu_fabric  rsp1        shift  SS      9176.6       9176.5      -0.1        416.0       416.2      +0.2
-riu_fabric  rsp1        shift  FF      9584.8       9584.7      -0.1        211.3       211.5      +0.2
-riu_fabric  rsp_credit  func   SS      154.5        155.1       +0.7        356.8       356.8      +0.1
-riu_fabric  rsp_credit  func   FF      569.0        569.3       +0.3        165.2       165.1      -0.1
-riu_fabric  rsp_credit  mbist  SS      154.5        155.1       +0.7        356.8       356.8      +0.1
-riu_fabric  rsp_credit  mbist  FF      569.0        569.3       +0.3        165.2       165.1      -0.1
-riu_fabric  rsp_credit  shift  SS      9154.5       9155.1      +0.7        356.8       356.8      +0.1
-riu_fabric  rsp_credit  shift  FF      9569.0       9569.3      +0.3        165.2       165.1      -0.1
-riu_fabric  release     func   SS      193.8        193.6       -0.1        376.8       377.0      +0.2
-riu_fabric  release     func   FF      561.0        561.0       -0.1        199.2       199.3      +0.2
-riu_fabric  release     mbist  SS      193.8        193.6       -0.1        376.8       377.0      +0.2
-riu_fabric  release     mbist  FF      561.0        561.0       -0.1        199.2       199.3      +0.2
-riu_fabric  release     shift  SS      9193.8       9193.6      -0.1        376.8       377.0      +0.2
-riu_fabric  release     shift  FF      9561.0       9561.0      -0.1        199.2       199.3      +0.2
-riu_fabric  bank_error  func   SS      270.7        270.6       -0.1        258.0       258.2      +0.2
-riu_fabric  bank_error  func   FF      630.0        629.9       -0.1        118.4       118.5      +0.1
-riu_fabric  bank_error  mbist  SS      270.7        270.6       -0.1        258.0       258.2      +0.2
-riu_fabric  bank_error  mbist  FF      630.0        629.9       -0.1        118.4       118.5      +0.1
-riu_fabric  bank_error  shift  SS      9270.7       9270.5      -0.1        258.0       258.2      +0.2
-riu_fabric  bank_error  shift  FF      9630.0       9629.9      -0.1        118.4       118.5      +0.1
-riu_fabric  mbist       func   SS      449.2        449.1       -0.1        122.4       122.5      +0.1
-riu_fabric  mbist       func   FF      722.0        721.9       -0.1        45.6        45.6       -0.0
-riu_fabric  mbist       mbist  SS      449.2        449.1       -0.1        122.4       122.5      +0.1
-riu_fabric  mbist       mbist  FF      722.0        721.9       -0.1        45.6        45.6       -0.0
-riu_fabric  mbist       shift  SS      9449.2       9449.1      -0.1        122.4       122.5      +0.1
-riu_fabric  mbist       shift  FF      9722.0       9721.9      -0.1        45.6        45.6       -0.0
+riu_fabric  fab_in      func   SS      26.6         29.2        +2.7        63.7        57.4       -6.2
+riu_fabric  fab_in      func   FF      230.8        228.7       -2.1        18.3        19.0       +0.7
+riu_fabric  fab_in      mbist  SS      26.6         29.2        +2.7        63.7        57.4       -6.2
+riu_fabric  fab_in      mbist  FF      230.8        228.7       -2.1        18.3        19.0       +0.7
+riu_fabric  fab_in      shift  SS      4576.6       4579.2      +2.7        63.7        57.4       -6.2
+riu_fabric  fab_in      shift  FF      4780.8       4778.7      -2.1        18.3        19.0       +0.7
+riu_fabric  fab_out     func   SS      14.4         17.0        +2.6        87.8        81.6       -6.2
+riu_fabric  fab_out     func   FF      202.7        200.5       -2.2        40.0        44.7       +4.7
+riu_fabric  fab_out     mbist  SS      14.4         17.0        +2.6        87.8        81.6       -6.2
+riu_fabric  fab_out     mbist  FF      202.7        200.5       -2.2        40.0        44.7       +4.7
+riu_fabric  fab_out     shift  SS      4564.4       4567.0      +2.6        87.8        81.6       -6.2
+riu_fabric  fab_out     shift  FF      4752.7       4750.5      -2.2        40.0        44.7       +4.7
+riu_fabric  req0        func   SS      402.4        403.0       +0.6        158.9       158.9      +0.0
+riu_fabric  req0        func   FF      699.7        700.0       +0.3        68.4        68.3       -0.1
+riu_fabric  req0        mbist  SS      402.4        403.0       +0.6        158.9       158.9      +0.0
+riu_fabric  req0        mbist  FF      699.7        700.0       +0.3        68.4        68.3       -0.1
+riu_fabric  req0        shift  SS      9402.4       9403.0      +0.6        158.9       158.9      +0.0
+riu_fabric  req0        shift  FF      9699.7       9700.0      +0.3        68.4        68.3       -0.1
+riu_fabric  req1        func   SS      357.3        357.8       +0.5        187.2       187.0      -0.2
+riu_fabric  req1        func   FF      670.6        671.0       +0.4        81.9        81.8       -0.1
+riu_fabric  req1        mbist  SS      357.3        357.8       +0.5        187.2       187.0      -0.2
+riu_fabric  req1        mbist  FF      670.6        671.0       +0.4        81.9        81.8       -0.1
+riu_fabric  req1        shift  SS      9357.3       9357.8      +0.5        187.2       187.0      -0.2
+riu_fabric  req1        shift  FF      9670.6       9671.0      +0.4        81.9        81.8       -0.1
+riu_fabric  req_credit  func   SS      284.2        284.1       -0.1        268.4       268.6      +0.2
+riu_fabric  req_credit  func   FF      645.5        645.4       -0.1        116.8       116.9      +0.2
+riu_fabric  req_credit  mbist  SS      284.2        284.1       -0.1        268.4       268.6      +0.2
+riu_fabric  req_credit  mbist  FF      645.5        645.4       -0.1        116.8       116.9      +0.2
+riu_fabric  req_credit  shift  SS      9284.2       9284.1      -0.1        268.4       268.6      +0.2
+riu_fabric  req_credit  shift  FF      9645.5       9645.4      -0.1        116.8       116.9      +0.2
+riu_fabric  rsp0        func   SS      187.7        187.6       -0.1        442.6       442.8      +0.2
+riu_fabric  rsp0        func   FF      586.9        586.8       -0.1        226.0       226.2      +0.2
+riu_fabric  rsp0        mbist  SS      187.7        187.6       -0.1        442.6       442.8      +0.2
+riu_fabric  rsp0        mbist  FF      586.9        586.8       -0.1        226.0       226.2      +0.2
+riu_fabric  rsp0        shift  SS      9187.7       9187.6      -0.1        442.6       442.8      +0.2
+riu_fabric  rsp0        shift  FF      9586.9       9586.8      -0.1        226.0       226.2      +0.2
+riu_fabric  rsp1        func   SS      177.2        177.1       -0.1        415.2       415.4      +0.2
+riu_fabric  rsp1        func   FF      585.1        585.0       -0.1        211.0       211.2      +0.2
+riu_fabric  rsp1        mbist  SS      177.2        177.1       -0.1        415.2       415.4      +0.2
+riu_fabric  rsp1        mbist  FF      585.1        585.0       -0.1        211.0       211.2      +0.2
+riu_fabric  rsp1        shift  SS      9177.2       9177.1      -0.1        415.2       415.4      +0.2
+riu_fabric  rsp1        shift  FF      9585.1       9585.0      -0.1        211.0       211.2      +0.2
+riu_fabric  rsp_credit  func   SS      151.1        151.8       +0.7        359.8       359.9      +0.1
+riu_fabric  rsp_credit  func   FF      567.0        567.3       +0.3        167.1       167.0      -0.1
+riu_fabric  rsp_credit  mbist  SS      151.1        151.8       +0.7        359.8       359.9      +0.1
+riu_fabric  rsp_credit  mbist  FF      567.0        567.3       +0.3        167.1       167.0      -0.1
+riu_fabric  rsp_credit  shift  SS      9151.1       9151.8      +0.7        359.8       359.9      +0.1
+riu_fabric  rsp_credit  shift  FF      9567.0       9567.3      +0.3        167.1       167.0      -0.1
+riu_fabric  release     func   SS      195.0        194.9       -0.1        375.4       375.6      +0.2
+riu_fabric  release     func   FF      561.9        561.8       -0.1        198.3       198.4      +0.2
+riu_fabric  release     mbist  SS      195.0        194.9       -0.1        375.4       375.6      +0.2
+riu_fabric  release     mbist  FF      561.9        561.8       -0.1        198.3       198.4      +0.2
+riu_fabric  release     shift  SS      9195.0       9194.9      -0.1        375.4       375.6      +0.2
+riu_fabric  release     shift  FF      9561.9       9561.8      -0.1        198.3       198.4      +0.2
+riu_fabric  bank_error  func   SS      274.0        273.9       -0.1        254.3       254.5      +0.2
+riu_fabric  bank_error  func   FF      631.9        631.8       -0.1        116.4       116.6      +0.2
+riu_fabric  bank_error  mbist  SS      274.0        273.9       -0.1        254.3       254.5      +0.2
+riu_fabric  bank_error  mbist  FF      631.9        631.8       -0.1        116.4       116.6      +0.2
+riu_fabric  bank_error  shift  SS      9274.0       9273.9      -0.1        254.3       254.5      +0.2
+riu_fabric  bank_error  shift  FF      9631.9       9631.8      -0.1        116.4       116.6      +0.2
+riu_fabric  mbist       func   SS      449.8        449.7       -0.1        123.0       123.1      +0.1
+riu_fabric  mbist       func   FF      722.2        722.1       -0.1        45.9        45.9       -0.0
+riu_fabric  mbist       mbist  SS      449.8        449.7       -0.1        123.0       123.1      +0.1
+riu_fabric  mbist       mbist  FF      722.2        722.1       -0.1        45.9        45.9       -0.0
+riu_fabric  mbist       shift  SS      9449.8       9449.7      -0.1        123.0       123.1      +0.1
+riu_fabric  mbist       shift  FF      9722.2       9722.1      -0.1        45.9        45.9       -0.0
 riu_fabric  scan_in     func   SS      none         none                    none        none
 riu_fabric  scan_in     func   FF      none         none                    none        none
 riu_fabric  scan_in     mbist  SS      none         none                    none        none
 riu_fabric  scan_in     mbist  FF      none         none                    none        none
-riu_fabric  scan_in     shift  SS      4428.7       4434.2      +5.5        132.6       118.0      -14.6
-riu_fabric  scan_in     shift  FF      4700.0       4701.6      +1.6        88.5        84.9       -3.6
+riu_fabric  scan_in     shift  SS      4429.0       4435.3      +6.3        131.2       117.7      -13.6
+riu_fabric  scan_in     shift  FF      4700.6       4702.4      +1.8        87.5        84.4       -3.2
 riu_fabric  scan_out    func   SS      none         none                    none        none
 riu_fabric  scan_out    func   FF      none         none                    none        none
 riu_fabric  scan_out    mbist  SS      none         none                    none        none
 riu_fabric  scan_out    mbist  FF      none         none                    none        none
-riu_fabric  scan_out    shift  SS      4596.3       4582.9      -13.4       176.9       172.1      -4.8
-riu_fabric  scan_out    shift  FF      4785.7       4782.8      -2.8        81.2        75.2       -6.1
-riu_fabric  other       func   SS      242.5        242.4       -0.1        509.1       509.2      +0.2
-riu_fabric  other       func   FF      590.4        590.3       -0.1        266.1       266.3      +0.2
-riu_fabric  other       mbist  SS      242.5        242.4       -0.1        509.1       509.2      +0.2
-riu_fabric  other       mbist  FF      590.4        590.3       -0.1        266.1       266.3      +0.2
-riu_fabric  other       shift  SS      9242.5       9242.4      -0.1        509.1       509.2      +0.2
-riu_fabric  other       shift  FF      9590.4       9590.3      -0.1        266.1       266.3      +0.2
+riu_fabric  scan_out    shift  SS      4595.6       4583.3      -12.3       177.5       173.5      -4.0
+riu_fabric  scan_out    shift  FF      4785.4       4795.7      +10.3       81.5        88.4       +6.9
+riu_fabric  other       func   SS      245.6        245.5       -0.1        505.7       505.9      +0.2
+riu_fabric  other       func   FF      592.3        592.2       -0.1        264.1       264.3      +0.2
+riu_fabric  other       mbist  SS      245.6        245.5       -0.1        505.7       505.9      +0.2
+riu_fabric  other       mbist  FF      592.3        592.2       -0.1        264.1       264.3      +0.2
+riu_fabric  other       shift  SS      9245.6       9245.5      -0.1        505.7       505.9      +0.2
+riu_fabric  other       shift  FF      9592.3       9592.2      -0.1        264.1       264.3      +0.2
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 
 .. Mean clock arrival in ps that the port delays count from.
@@ -345,45 +347,46 @@ riu_fabric  other       shift  FF      9590.4       9590.3      -0.1        266.
 =====  ======  ==========  =========  ==========
 mode   corner  mean views  mean flat  difference
 =====  ======  ==========  =========  ==========
-func   SS      485.6       481.1      -4.5
-func   FF      291.6       293.1      +1.4
-mbist  SS      485.6       481.1      -4.5
-mbist  FF      291.6       293.1      +1.4
-shift  SS      485.6       481.1      -4.5
-shift  FF      291.6       293.1      +1.4
+func   SS      485.6       481.2      -4.3
+func   FF      291.6       293.1      +1.5
+mbist  SS      485.6       481.2      -4.3
+mbist  FF      291.6       293.1      +1.5
+shift  SS      485.6       481.2      -4.3
+shift  FF      291.6       293.1      +1.5
 =====  ======  ==========  =========  ==========
 
 The func and mbist figures are equal. Shift gives the same hold slack and its
 setup slack at the 10 ns period. In func and mbist no path through
 ``scan_in`` or ``scan_out`` is timed on either side, so the views carry the
-false paths of those modes. Every setup difference is within 3.2 ps but at
+false paths of those modes. Every setup difference is within 3.0 ps but at
 the scan pins in shift, and every hold difference within 5 ps but at the pins
-that face the top's ports and at the scan pins in shift.
+that face the top's ports at SS and at the scan pins in shift.
 
 **Pins that face the top's ports.** These are the bank's ``cache_req`` and
 ``cache_rsp`` groups and the fabric's ``fab_in`` and ``fab_out`` groups. The
 port delays count from the register that ``at_mean_arrival`` finds nearest
 the registers' mean clock arrival. On the views these are the top's own
 registers, and flat they are all registers, the partitions' included. In run
-S7 the partitions' registers arrive up to 7.2 ps before the top's at SS
+S8 the partitions' registers arrive up to 7.2 ps before the top's at SS
 (Partition budgets, "Clock at the partition pins"), so the flat mean is
-4.5 ps earlier at SS and 1.4 ps later at FF. This moves every port delay by
-the same amount, and it makes up 4.5 ps of the hold differences of 6.6 ps to
-7.3 ps at SS. At FF the fabric's ``fab_out`` differs by 6.1 ps of hold, of
-which the mean explains 1.4 ps. The rest, up to 2.8 ps at SS and 4.7 ps at
+4.3 ps earlier at SS and 1.5 ps later at FF. This moves every port delay by
+the same amount, and it makes up 4.3 ps of the hold differences of 5.5 ps to
+6.2 ps at SS. At FF the fabric's ``fab_out`` differs by 4.7 ps of hold, of
+which the mean explains 1.5 ps. The rest, up to 1.9 ps at SS and 3.2 ps at
 FF, is of the size of the reference registers' own offsets from the means,
-and it was not traced path by path.
+and it was not traced path by path. Run S7, before the ECO, had differences
+of 6.6 ps to 7.3 ps at SS there.
 
-**Scan pins in shift.** The bank's ``scan_in`` differs by 10.5 ps of hold at
-SS and its ``scan_out`` by 6.6 ps of hold at SS and 5.3 ps of setup at FF;
-the fabric's ``scan_in`` by 14.6 ps of hold and 5.5 ps of setup at SS and its
-``scan_out`` by 13.4 ps of setup at SS and 6.1 ps of hold at FF. These paths
-run from and to the top's scan ports across the die, through the top's port
-buffers and hold cells, and keep at least 3.9 ns of setup and 75 ps of hold
-on both sides. They were not traced path by path in run S7.
+**Scan pins in shift.** The bank's ``scan_in`` differs by 9.4 ps of hold at
+SS and its ``scan_out`` by 17.3 ps of setup and 7.4 ps of hold at SS; the
+fabric's ``scan_in`` by 13.6 ps of hold and 6.3 ps of setup at SS and its
+``scan_out`` by 12.3 ps of setup at SS, 10.3 ps of setup and 6.9 ps of hold at
+FF. These paths run from and to the top's scan ports across the die, through
+the top's port buffers and hold cells, and keep at least 3.8 ns of setup and
+81 ps of hold on both sides. They were not traced path by path in run S8.
 
 No group is negative on either side. The tightest are the fabric's
-``fab_out`` with +13.8 ps of setup on the views at SS (+15.6 ps flat) and
-its ``fab_in`` with +19.2 ps of hold on the views at FF. In run S5, before
+``fab_out`` with +14.4 ps of setup on the views at SS (+17.0 ps flat) and
+its ``fab_in`` with +18.3 ps of hold on the views at FF. In run S5, before
 the partitions' registers were brought to the top's mean, the views were
 optimistic by up to 20.4 ps of setup at these pins.
