@@ -54,10 +54,8 @@ synth: $(addprefix synth-,$(LEVELS))
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level below. Scan outputs leave both sides, and scan_en is held at 0.
-# EQUIV_DESIGN names the design description of the reference, for the ECO the patched one. EQUIV_RESET
-# ("PORT CYCLES") starts both designs from a reset held low for that many cycles.
+# EQUIV_RESET ("PORT CYCLES") starts both designs from a reset held low for that many cycles.
 EQUIV_LEVEL ?= riu_bank
-EQUIV_DESIGN ?= $(EQUIV_LEVEL)
 EQUIV_NETLIST ?= build/$(EQUIV_LEVEL)/3_stitch.v
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 4
@@ -68,12 +66,12 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: equivalence
-equivalence: $(EQUIV_NETLIST) build/$(EQUIV_LEVEL)/1_synth.v $(if $(filter-out $(EQUIV_LEVEL),$(EQUIV_DESIGN)),build/eco/src/patched)
+equivalence: $(EQUIV_NETLIST) build/$(EQUIV_LEVEL)/1_synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(EQUIV_LEVEL) $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v \
-	  $(call design_files,$(EQUIV_DESIGN)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	  $(call design_files,$(EQUIV_LEVEL)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r build/$(EQUIV_LEVEL)/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|TOP|$(EQUIV_LEVEL)|; s|LIBERTY|$(EQUIV_LIBERTY)|; s|WALL|$(EQUIV_WALL_S)|; s|THREADS|$(EQUIV_THREADS)|" \
@@ -81,24 +79,3 @@ equivalence: $(EQUIV_NETLIST) build/$(EQUIV_LEVEL)/1_synth.v $(if $(filter-out $
 	$(if $(EQUIV_RESET),printf 'reset: {%s: 0}\nreset_cycles: %s\n' $(EQUIV_RESET) >> $(EQUIV_DIR)/job.yaml)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.out; exit $$status
-
-# ECO SYNTHESIS
-# The patched fabric, the reference of the ECO's equivalence and sign-off. Its top is the released
-# partition's, riu_fabric.
-build/riu_fabric_eco/1_synth.v: build/eco/src/patched $(call stamp,tools/synth.tcl constraints/riu_fabric/flow.sdc)
-	mkdir -p build/riu_fabric_eco
-	gatesyn tools/synth.tcl riu_fabric build/riu_fabric_eco $(SYNTH_THREADS) constraints/riu_fabric/flow.sdc "" \
-	  $(call design_files,riu_fabric_eco) > build/riu_fabric_eco/synth.log 2>&1 \
-	  || { tail -20 build/riu_fabric_eco/synth.log; exit 1; }
-	grep -h "FLOW-040" build/riu_fabric_eco/synth.log
-
-.PHONY: synth-riu_fabric_eco
-synth-riu_fabric_eco: build/riu_fabric_eco/1_synth.v
-
-# The ECO's netlist edit against the patched RTL, with the released synthesis stages as hints. Without a
-# reset the checker finds no relation between the registers and gives no answer; the partition's reset
-# passes a pin register, so it is held for three cycles.
-.PHONY: eco-equivalence
-eco-equivalence: build/riu_fabric_eco/6_1_edit.v build/eco/src/patched
-	$(MAKE) equivalence EQUIV_LEVEL=riu_fabric EQUIV_DESIGN=riu_fabric_eco EQUIV_NETLIST=$< \
-	  EQUIV_DIR=build/riu_fabric_eco/equivalence EQUIV_RESET="rst_n 3"
