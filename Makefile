@@ -1,14 +1,12 @@
 LEVELS := riu_bank riu_fabric riu_top
 
 # RELEASE LEVELS
-# The checks, maps and views read release 1.2: the ECO'd fabric, the released bank and top, and the sign-off
-# runs named below. The ECO starts from the fabric's final layout, so earlier stages stay in build/riu_fabric.
-# Release 1.1 is FABRIC_BUILD=build/riu_fabric SIGNOFF_DIR_riu_fabric=build/signoff/riu_fabric
-# SIGNOFF_DIR_riu_top=build/signoff/riu_top.
-FABRIC_BUILD ?= build/riu_fabric_eco
+# The checks, maps and views read the final layouts in the folders and the sign-off runs named below. Another
+# build of the fabric's final layout, with the runs that signed it and the top off, can be named instead.
+FABRIC_BUILD ?= build/riu_fabric
 SIGNOFF_DIR_riu_bank ?= build/signoff/riu_bank
-SIGNOFF_DIR_riu_fabric ?= build/signoff/riu_fabric_eco
-SIGNOFF_DIR_riu_top ?= build/signoff/riu_top_eco
+SIGNOFF_DIR_riu_fabric ?= build/signoff/riu_fabric
+SIGNOFF_DIR_riu_top ?= build/signoff/riu_top
 
 # Folder of a level's stage, and the sign-off configuration of its run, from which the top's design
 # description and GDS and each level's mode constraints are taken.
@@ -50,7 +48,6 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/eco.mk
 include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
@@ -75,24 +72,21 @@ ci:
 	.ci/run
 
 # SIGN-OFF
-# Every released level from its sources to GDS, then the fabric's metal-only ECO and the top's GDS with it.
-# The sign-off command runs on the bank, the ECO'd fabric and the top with it, partitions first and side by
-# side under make -j2, then the project's own checks. A level's failure does not stop the others; the
-# target fails at the end. signoff-riu_fabric and signoff-riu_top sign off the release 1.1 levels alone.
+# Every level from its sources to GDS, the sign-off command on each, partitions first and side by side
+# under make -j2, then the project's own checks. A level's failure does not stop the others; the target
+# fails at the end.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS := riu_bank riu_fabric_eco riu_top_eco
+SIGNOFF_LEVELS := $(LEVELS)
 
-.PHONY: layouts signoff $(addprefix signoff-,$(LEVELS) $(SIGNOFF_LEVELS))
+.PHONY: layouts signoff $(addprefix signoff-,$(LEVELS))
 layouts:
 	$(MAKE) finish-riu_bank finish-riu_fabric
 	$(MAKE) finish-riu_top
-	$(MAKE) eco-layouts
 
-signoff-riu_bank signoff-riu_fabric signoff-riu_fabric_eco: layouts
+signoff-riu_bank signoff-riu_fabric: layouts
 signoff-riu_top: layouts signoff-riu_bank signoff-riu_fabric
-signoff-riu_top_eco: layouts signoff-riu_bank signoff-riu_fabric_eco
-$(addprefix signoff-,$(LEVELS) riu_fabric_eco riu_top_eco):
+$(addprefix signoff-,$(LEVELS)):
 	mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%) \
 	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
@@ -107,17 +101,13 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	exit $$failed
 
 # PICTURES
-# The routed top for the README, the top's static IR drop per rail from its sign-off run, red at the
-# top's share of the limit, and the middle of the ECO'd fabric with the spare cells that the ECO uses.
+# The routed top for the README, and the top's static IR drop per rail from its sign-off run, red at
+# the top's share of the limit.
 .PHONY: pictures
-pictures: build/riu_top/6_final.def build/riu_fabric_eco/6_final.def
+pictures: build/riu_top/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py build/riu_top/6_final.def doc/pictures/riu_top_routed.png \
 	  $(foreach level,$(PARTITIONS),--lef build/$(level)/final/$(level).lef)
 	python3 scripts/ir_map.py $(SIGNOFF_DIR_riu_top)/ir/VDD.voltage.csv doc/pictures/riu_top_ir_VDD.png \
 	  --def build/riu_top/6_final.def
 	python3 scripts/ir_map.py $(SIGNOFF_DIR_riu_top)/ir/VSS.voltage.csv doc/pictures/riu_top_ir_VSS.png \
 	  --def build/riu_top/6_final.def --ground
-	awk '/^  spare_/ && NF == 3 { print $$1 } /^unused: / { print $$2 }' build/riu_fabric_eco/reports/6_1_edit.rpt \
-	  > build/riu_fabric_eco/eco_cells.txt
-	$(PYTHON_EXE) scripts/layout_picture.py build/riu_fabric_eco/6_final.def doc/pictures/riu_fabric_eco.png \
-	  --mark build/riu_fabric_eco/eco_cells.txt --window 12 80 31 165 --width 300

@@ -18,9 +18,6 @@ VIEWS_ENV_riu_top = BLOCK_LEFS="$(abspath $(filter %.lef,$(VIEW_FINAL)))" \
   WRITE_ABSTRACT=1
 VIEWS_INPUTS_riu_top = $(VIEW_FINAL)
 
-# The ECO keeps the fabric's flow constraints, so its folder has none of its own.
-VIEWS_ENV_riu_fabric = SDC=$(abspath build/riu_fabric/1_synth.sdc)
-
 view_files = $(addprefix $(VIEW_DIR)/$(1)/$(1),.gds .lef .v _pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
 

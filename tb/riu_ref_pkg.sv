@@ -81,7 +81,7 @@ package riu_ref_pkg;
   int most_awaiting_ack = 0;
 
   // CONFIGURATION REGISTERS
-  localparam word_t ID_VALUE = 64'h0000_0000_5249_5501;
+  localparam word_t ID_VALUE = 64'h0000_0000_5249_5502;
   longint unsigned err_link = 0;
   longint unsigned err_opcode = 0;
   longint unsigned err_cache[BANKS];
@@ -91,6 +91,21 @@ package riu_ref_pkg;
   longint increments_accepted = 0;
   longint posted_since_fence = 0;              // posted requests that no response has yet covered
   longint flits_accepted = 0;
+
+  // CACHE ERRORS IN FLIGHT
+  // A dropped response reaches its error counter five edges after the slice drives it, and a
+  // configuration request in slot 0 executes two edges after its flit is transferred, slot 1 one edge
+  // later when slot 0 also goes to the registers. Both hold on an idle fabric, which is where the bench
+  // lets an error meet a read or a clear.
+  localparam int CACHE_ERROR_LATENCY = 5;
+  localparam int CONFIG_LATENCY = 2;
+
+  typedef struct {
+    int     bank;
+    longint at;                                // edge at which the counter takes it
+  } cache_event_t;
+
+  cache_event_t cache_events[$];
 
   // MODEL OPERATIONS
   // Static methods keep the simulator from copying these bodies into every caller.
@@ -197,6 +212,7 @@ package riu_ref_pkg;
       proven.delete();
       expect_miss_at.delete();
       fabric_order.delete();
+      cache_events.delete();
       err_link = 0;
       err_opcode = 0;
       link_credits_seen = 0;
@@ -220,7 +236,27 @@ package riu_ref_pkg;
       else fabric_order.push_back(int'(tag));
     endfunction
 
-    static function automatic void config_request(logic [OP_W-1:0] op, logic [TAG_W-1:0] tag, address_t address, word_t operand);
+    // CACHE ERRORS
+    static function automatic void cache_error_sent(int bank);
+      cache_events.push_back('{bank: bank, at: cycle + CACHE_ERROR_LATENCY});
+    endfunction
+
+    // Errors that reach their counters before the edge given as the limit are counted.
+    static function automatic void count_cache_errors(longint limit);
+      cache_event_t arrival;
+      while (cache_events.size() > 0 && cache_events[0].at < limit) begin
+        arrival = cache_events.pop_front();
+        err_cache[arrival.bank] = saturate(err_cache[arrival.bank]);
+      end
+    endfunction
+
+    static function automatic bit cache_error();
+      for (int b = 0; b < BANKS; b++) if (err_cache[b] != 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function automatic void config_request(logic [OP_W-1:0] op, logic [TAG_W-1:0] tag, address_t address, word_t operand,
+                                                  longint at);
       logic [7:0] number;
       word_t data;
       word_t mask;
@@ -229,11 +265,12 @@ package riu_ref_pkg;
       data = '0;
       mask = '1;
       status = STATUS_OK;
+      count_cache_errors(at);
       if (op == OP_CFG_READ) begin
         case (number)
           8'h00: data = ID_VALUE;
           8'h01: data = '0;
-          8'h02: data = {61'b0, |mbist_result, mbist_done, 1'b1};
+          8'h02: data = {60'b0, cache_error(), |mbist_result, mbist_done, 1'b1};
           8'h03: data = 64'(mbist_result);
           8'h04: data = err_link;
           8'h05: data = err_opcode;
@@ -246,6 +283,9 @@ package riu_ref_pkg;
             err_link = 0;
             err_opcode = 0;
             for (int b = 0; b < BANKS; b++) err_cache[b] = 0;
+
+            // An error counted at the clear's own edge is lost
+            while (cache_events.size() > 0 && cache_events[0].at <= at) void'(cache_events.pop_front());
           end
         end else begin
           status = STATUS_BAD_REGISTER;
@@ -254,7 +294,7 @@ package riu_ref_pkg;
       expect_response(tag, op, status, data, mask, -1);
     endfunction
 
-    static function automatic void accept_slot(slot_t slot);
+    static function automatic void accept_slot(slot_t slot, longint at);
       logic [OP_W-1:0] op;
       logic [TAG_W-1:0] tag;
       address_t address;
@@ -298,7 +338,7 @@ package riu_ref_pkg;
           posted_since_fence++;
         end
         OP_POLL: expect_response(tag, op, STATUS_OK, value(address), '1, bank);
-        OP_CFG_READ, OP_CFG_WRITE: config_request(op, tag, address, operand);
+        OP_CFG_READ, OP_CFG_WRITE: config_request(op, tag, address, operand, at);
         default: begin
           expect_response(tag, op, STATUS_BAD_OPCODE, '0, '1, -1);
           err_opcode = saturate(err_opcode);
@@ -308,6 +348,7 @@ package riu_ref_pkg;
 
     // A flit transferred while the sender held no credit must be dropped whole.
     static function automatic void accept_flit(flit_t flit, bit dropped);
+      longint at;
       if (dropped) begin
         err_link = saturate(err_link);
         for (int s = 0; s < 2; s++) begin
@@ -317,8 +358,10 @@ package riu_ref_pkg;
         return;
       end
       flits_accepted++;
-      accept_slot(flit[SLOT_W-1:0]);
-      accept_slot(flit[FLIT_W-1:SLOT_W]);
+      at = cycle + CONFIG_LATENCY;
+      accept_slot(flit[SLOT_W-1:0], at);
+      if (flit[OP_W-1:0] >= OP_CFG_READ) at++;
+      accept_slot(flit[FLIT_W-1:SLOT_W], at);
     endfunction
 
     // ORDER OF INCREMENTS AGAINST PAGE WRITES
@@ -467,6 +510,7 @@ package riu_ref_pkg;
 
     // At a quiet point every page write is either acknowledged or was a hit.
     static function automatic void settle();
+      count_cache_errors(cycle);
       for (int b = 0; b < BANKS; b++) begin
         prove_increments(b, seq);
         resolve_hits(b, seq + 1);
@@ -584,6 +628,40 @@ package riu_ref_pkg;
       accept_flit('0, 1'b1);
       if (err_link != 64'hFFFF_FFFF) problems++;
 
+      // cache errors against reads and a clear, by the edge at which each acts
+      cache_error_sent(0);
+      if (cache_events.size() != 1 || cache_events[0].at != cycle + CACHE_ERROR_LATENCY) problems++;
+      cache_events.delete();
+      cache_events.push_back('{bank: 1, at: cycle + CONFIG_LATENCY});
+      t0 = new_tag();
+      t1 = new_tag();
+      accept_flit({make_slot(OP_CFG_READ, t1, 45'h9, 64'd0), make_slot(OP_CFG_READ, t0, 45'h2, 64'd0)}, 1'b0);
+      if (expected[int'(t0)].data != 64'd1 || expected[int'(t1)].data != 64'd1) problems++;
+      check_response(make_slot(OP_CFG_READ, t0, '0, 64'd1));
+      check_response(make_slot(OP_CFG_READ, t1, '0, 64'd1));
+      t0 = new_tag();
+      accept_flit({128'b0, make_slot(OP_CFG_READ, t0, 45'h2, 64'd0)}, 1'b0);
+      if (expected[int'(t0)].data != 64'd9) problems++;
+      check_response(make_slot(OP_CFG_READ, t0, '0, 64'd9));
+
+      cache_events.push_back('{bank: 2, at: cycle + CONFIG_LATENCY});
+      t0 = new_tag();
+      t1 = new_tag();
+      accept_flit({make_slot(OP_CFG_READ, t1, 45'hA, 64'd0), make_slot(OP_CFG_WRITE, t0, 45'h1, 64'd1)}, 1'b0);
+      if (expected[int'(t1)].data != 64'd0 || cache_error() || cache_events.size() != 0) problems++;
+      check_response({64'd0, 44'd0, STATUS_OK, t0, OP_CFG_WRITE});
+      check_response(make_slot(OP_CFG_READ, t1, '0, 64'd0));
+
+      // a saturated counter keeps its count and the STATUS bit
+      err_cache[3] = 64'hFFFF_FFFF;
+      cache_events.push_back('{bank: 3, at: cycle});
+      t0 = new_tag();
+      t1 = new_tag();
+      accept_flit({make_slot(OP_CFG_READ, t1, 45'hB, 64'd0), make_slot(OP_CFG_READ, t0, 45'h2, 64'd0)}, 1'b0);
+      if (expected[int'(t0)].data != 64'd9 || expected[int'(t1)].data != 64'hFFFF_FFFF) problems++;
+      check_response(make_slot(OP_CFG_READ, t0, '0, 64'd9));
+      check_response(make_slot(OP_CFG_READ, t1, '0, 64'hFFFF_FFFF));
+
       if (captured != 2 || errors != 0) problems++;
       capturing = 1'b0;
       reset_model();
@@ -657,6 +735,14 @@ package riu_ref_pkg;
 
   function automatic void accept_flit(flit_t flit, bit dropped);
     model::accept_flit(flit, dropped);
+  endfunction
+
+  function automatic void cache_error_sent(int bank);
+    model::cache_error_sent(bank);
+  endfunction
+
+  function automatic bit cache_error();
+    return model::cache_error();
   endfunction
 
 

@@ -247,7 +247,7 @@ module riu_slice_model
         id = held_id;
         holding = 1'b0;
         held_ack_sent[BANK] = 1'b1;
-        err_cache[BANK] = saturate(err_cache[BANK]);
+        cache_error_sent(BANK);
       end
       if (!valid && !working && requests.size() == 0 && acks.size() == 0 && after > 20 && inject_fill[BANK] > 0) begin
         valid = 1'b1;
@@ -255,13 +255,13 @@ module riu_slice_model
         id = FILL_ID;
         data = {4{$urandom}};
         inject_fill[BANK]--;
-        err_cache[BANK] = saturate(err_cache[BANK]);
+        cache_error_sent(BANK);
       end else if (!valid && !working && requests.size() == 0 && acks.size() == 0 && after > 20 && inject_ack[BANK] > 0) begin
         valid = 1'b1;
         op = CACHE_RSP_ACK;
         id = 62 - BANK;
         inject_ack[BANK]--;
-        err_cache[BANK] = saturate(err_cache[BANK]);
+        cache_error_sent(BANK);
       end
 
       // CREDITS, THE FIRST SAMPLED AT EDGE 8 AFTER RESET

@@ -189,6 +189,8 @@ module riu_tb;
   port_event_t port_log[BANKS][$];
   longint acked_at[BANKS][int];
   longint answered_at[int];
+  word_t answered_data[int];
+  longint taken_at[int];
 
   always @(posedge clk) begin
     if (logging && rst_n === 1'b1) begin
@@ -200,7 +202,15 @@ module riu_tb;
       end
       if (fab_out_valid === 1'b1 && fab_out_ready === 1'b1) begin
         for (int s = 0; s < 2; s++) begin
-          if (fab_out_flit[s*SLOT_W +: OP_W] != OP_EMPTY) answered_at[int'(fab_out_flit[s*SLOT_W + SLOT_TAG_LSB +: TAG_W])] = cycle;
+          if (fab_out_flit[s*SLOT_W +: OP_W] != OP_EMPTY) begin
+            answered_at[int'(fab_out_flit[s*SLOT_W + SLOT_TAG_LSB +: TAG_W])] = cycle;
+            answered_data[int'(fab_out_flit[s*SLOT_W + SLOT_TAG_LSB +: TAG_W])] = fab_out_flit[s*SLOT_W + SLOT_DATA_LSB +: DATA_W];
+          end
+        end
+      end
+      if (fab_in_valid === 1'b1 && fab_in_ready === 1'b1) begin
+        for (int s = 0; s < 2; s++) begin
+          if (fab_in_flit[s*SLOT_W +: OP_W] != OP_EMPTY) taken_at[int'(fab_in_flit[s*SLOT_W + SLOT_TAG_LSB +: TAG_W])] = cycle;
         end
       end
     end
@@ -212,6 +222,8 @@ module riu_tb;
       acked_at[b].delete();
     end
     answered_at.delete();
+    answered_data.delete();
+    taken_at.delete();
   endfunction
 
   // Position of the first request of one kind for a line on a cache port, -1 when there is none.
@@ -1597,6 +1609,161 @@ module riu_tb;
     check_error_registers();
   endtask
 
+  // CACHE ERROR IN STATUS
+  // One flit to the registers, answered before the task returns.
+  task automatic ask(slot_t slot0, slot_t slot1 = EMPTY);
+    send(slot0, slot1);
+    drain(2000, 2);
+  endtask
+
+  function automatic word_t answer(slot_t request);
+    if (!answered_data.exists(tag_of(request))) begin
+      fail($sformatf("no response to tag %03h", tag_of(request)));
+      return '0;
+    end
+    return answered_data[tag_of(request)];
+  endfunction
+
+  // STATUS bit 3 and the counter of one bank, read in one flit.
+  task automatic expect_cache_error(int bank, bit level, word_t count, string when);
+    slot_t status_read;
+    slot_t count_read;
+    word_t status;
+    word_t seen;
+    status_read = cfg_read(2);
+    count_read = cfg_read(8 + bank);
+    ask(status_read, count_read);
+    status = answer(status_read);
+    seen = answer(count_read);
+    if (status[3] != level) fail($sformatf("STATUS bit 3 reads %0d %s, expected %0d", status[3], when, level));
+    if (seen != count) fail($sformatf("ERR_CACHE%0d reads %0d %s, expected %0d", bank, seen, when, count));
+  endtask
+
+  task automatic drop_response(int bank, bit acknowledge);
+    if (acknowledge) inject_ack[bank] = 1;
+    else inject_fill[bank] = 1;
+  endtask
+
+  task automatic test_cache_error();
+    slot_t clear;
+    slot_t status_read;
+    slot_t reads[8];
+    word_t status;
+    longint when;
+    longint clear_edge;
+    longint inject_at;
+    int numbers[8] = '{8'h00, 8'h03, 8'h05, 8'h09, 8'h11, 8'h21, 8'h41, 8'h81};
+
+    case_name = "cache error after reset";
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    logging = 1'b1;
+    clear_log();
+    ask(cfg_read(0), cfg_read(1));
+    for (int b = 0; b < BANKS; b++) expect_cache_error(b, 1'b0, 0, "after reset");
+
+    // one bank and one kind of dropped response at a time
+    for (int b = 0; b < BANKS; b++) begin
+      for (int acknowledge = 0; acknowledge < 2; acknowledge++) begin
+        case_name = $sformatf("cache error set by %s dropped by bank %0d", acknowledge ? "an acknowledge" : "a fill beat", b);
+        ask(cfg_write(1, 64'd1));
+        expect_cache_error(b, 1'b0, 0, "before the error");
+        drop_response(b, acknowledge);
+        step(20);
+        expect_cache_error(b, 1'b1, 1, $sformatf("after %s dropped by bank %0d", acknowledge ? "an acknowledge" : "a fill beat", b));
+        check_error_registers();
+      end
+    end
+
+    // errors from every bank while STATUS is read
+    case_name = "cache error held while errors arrive";
+    for (int i = 0; i < 8; i++) begin
+      drop_response(i % BANKS, i >= BANKS);
+      reads[i] = cfg_read(2);
+      send(reads[i]);
+      step(3);
+    end
+    drain(2000, 2);
+    for (int i = 0; i < 8; i++) begin
+      status = answer(reads[i]);
+      if (status[3] != 1'b1) fail($sformatf("STATUS bit 3 reads 0 in read %0d of 8 while errors arrive", i));
+    end
+    check_error_registers();
+    step(200);
+    expect_cache_error(3, 1'b1, 3, "200 cycles after the last error");
+
+    // only a write of 1 to CONTROL bit 0 clears
+    case_name = "cache error kept by requests that do not clear";
+    ask(cfg_write(1, random_word() & ~64'd1), make_slot(OP_CFG_READ, new_tag(), 45'h1, 64'd1));
+    for (int i = 0; i < 8; i += 2) ask(cfg_write(numbers[i], 64'd1), cfg_write(numbers[i + 1], 64'd1));
+    ask(make_slot(4'd7, new_tag(), 45'h1, 64'd1), make_slot(4'd15, new_tag(), 45'h1, 64'd1));
+    expect_cache_error(3, 1'b1, 3, "after requests that do not clear");
+
+    case_name = "cache error cleared by CONTROL";
+    ask(cfg_write(1, random_word() | 64'd1));
+    for (int b = 0; b < BANKS; b++) expect_cache_error(b, 1'b0, 0, "after a write of 1 to CONTROL bit 0");
+
+    // the clear in slot 0 acts before the read in slot 1
+    for (int b = 0; b < BANKS; b++) begin
+      case_name = $sformatf("cache error read behind a clear in one flit, bank %0d", b);
+      drop_response(b, b % 2);
+      step(20);
+      expect_cache_error(b, 1'b1, 1, "before the clear");
+      clear = cfg_write(1, 64'd1);
+      status_read = cfg_read(2);
+      ask(clear, status_read);
+      status = answer(status_read);
+      if (status[3] != 1'b0) fail("STATUS bit 3 reads 1 in slot 1 behind a clear in slot 0");
+      expect_cache_error(b, 1'b0, 0, "after the clear");
+    end
+
+    // An error is dropped so that it reaches its counter from three edges before to three edges after
+    // the clear executes. STATUS is read in the clear's flit, before or after it, or the bank's counter
+    // before it. A read sees only errors counted before its own edge, and an error counted at the
+    // clear's edge is lost.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int offset = -3; offset <= 3; offset++) begin
+          case_name = $sformatf("cache error against a clear, bank %0d, %s read in slot %0d, error %0d edges after the clear",
+                                b, (variant == 2) ? "ERR_CACHE" : "STATUS", (variant == 0) ? 1 : 0, offset);
+          ask(cfg_write(1, 64'd1));
+          clear = cfg_write(1, 64'd1);
+          status_read = (variant == 2) ? cfg_read(8 + b) : cfg_read(2);
+          when = cycle + 12;
+          clear_edge = when + CONFIG_LATENCY + ((variant == 0) ? 0 : 1);
+          inject_at = clear_edge + offset - CACHE_ERROR_LATENCY;
+          if (variant == 0) send(clear, status_read, 0, when);
+          else send(status_read, clear, 0, when);
+          while (cycle < inject_at) step();
+          drop_response(b, offset % 2 != 0);
+          step();
+          if (cycle != inject_at + 1 || inject_fill[b] != 0 || inject_ack[b] != 0)
+            fail($sformatf("slice %0d did not drop its response at edge %0d", b, inject_at));
+          drain(2000, 2);
+          if (!taken_at.exists(tag_of(clear)) || taken_at[tag_of(clear)] != when)
+            fail($sformatf("the clear's flit went in at edge %0d, not %0d", taken_at.exists(tag_of(clear)) ? taken_at[tag_of(clear)] : -1, when));
+          status = answer(status_read);
+          if (variant == 2 && status != ((offset < -1) ? 1 : 0))
+            fail($sformatf("ERR_CACHE%0d reads %0d in the clear's flit, expected %0d", b, status, offset < -1));
+          if (variant < 2 && status[3] != (variant == 1 && offset < -1))
+            fail($sformatf("STATUS bit 3 reads %0d in the clear's flit, expected %0d", status[3], variant == 1 && offset < -1));
+          expect_cache_error(b, offset > 0, (offset > 0) ? 1 : 0, "after the clear");
+        end
+      end
+    end
+
+    case_name = "cache error cleared by reset";
+    drop_response(2, 1'b0);
+    step(20);
+    expect_cache_error(2, 1'b1, 1, "before the reset");
+    apply_reset(10, 1'b0);
+    wait_link(case_name);
+    ask(cfg_read(0), cfg_read(2));
+    expect_cache_error(2, 1'b0, 0, "after reset");
+    logging = 1'b0;
+    default_knobs();
+  endtask
+
   // BACK-PRESSURE ON THE OUTPUT LINK
   task automatic test_backpressure();
     address_t lines[16];
@@ -1832,6 +1999,7 @@ module riu_tb;
       "faults": test_faults();
       "credits": test_credits();
       "write_ids": test_write_ids();
+      "cache_error": test_cache_error();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
