@@ -20,17 +20,47 @@ name = "shift"
 sdc = ["constraints/riu_fabric/shift.sdc"]
 
 # PORT BUDGETS
+# Derived from the top's side (Partition budgets, "Fabric budgets from the top's side"). A minimum here is
+# the least negative that the constraints may give, and a maximum the least.
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.61]
-output_ns = [0.0, 0.56]
+input_ns = [-0.04, 0.62]
+output_ns = [-0.04, 0.57]
+
+[[timing.port]]
+name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "release_*", "bank_error", "mbist_*"]
+modes = ["func", "mbist"]
+input_ns = [-0.04, 0.6]
+output_ns = [-0.04, 0.6]
+
+[[timing.port]]
+name = ["rsp_credit"]
+modes = ["func", "mbist"]
+output_ns = [-0.04, 0.62]
+
+[[timing.port]]
+name = ["mbist_fail"]
+modes = ["func", "mbist", "shift"]
+output_ns = [-0.06, 0.6]
+
+[[timing.port]]
+name = ["fab_*"]
+modes = ["shift"]
+input_ns = [-0.04, 5.1]
+output_ns = [-0.04, 5.1]
 
 [[timing.port]]
 name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "rsp_credit", "release_*", "bank_error", "mbist_*"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+modes = ["shift"]
+input_ns = [-0.04, 5.0]
+output_ns = [-0.04, 5.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]

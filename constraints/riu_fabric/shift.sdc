@@ -10,3 +10,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join $here .. shift_ports.sdc]
+
+# PORTS THAT MEET THE TOP'S PORTS
+# The link and scan ports reach the top's own ports, which take half the period for the chip, so their
+# budgets add the top's port buffers, stubs and the clock spread (link, 5,100 ps as the bank's cache ports),
+# and on the scan ports its wires across the die (6,000 ps as the bank's). The early budgets are those of
+# func.
+set_input_delay {*}$outside -max 5100 [get_ports {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}]
+set_output_delay {*}$outside -max 5100 [get_ports {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}]
+set_input_delay {*}$outside -max 6000 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 6000 [get_ports {scan_out*}]
+set_input_delay {*}$outside -min -40 [get_ports {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit rst_n req_credit* rsp0_* rsp1_* release_valid* release_id* bank_error* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker mbist_done mbist_result*}]
+set_output_delay {*}$outside -min -40 [get_ports {fab_in_ready fab_in_credit fab_out_valid fab_out_flit* req0_* req1_* rsp_credit*}]
+set_output_delay {*}$outside -min -60 [get_ports {mbist_fail*}]
