@@ -115,16 +115,16 @@ proc insert_port_buffer {port} {
   } else {
     [$inst findITerm A] connect $inner
     [$inst findITerm Y] connect $outer
-    # A cache request or link output meets its port buffer straight, in line with its partition pin. Hold
-    # repair at global route put up to 90 ps of delay cells on such stubs, where every port had 18 ps of
-    # hold slack or more, and the partitions' budgets then had to pay for them. The scan and MBIST outputs
-    # cross the die to the corridor and keep their repair.
-    if {[string match cache*_req_* $port] || [string match fab_* $port]} {
-      foreach iterm [$inner getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-          $inner setDoNotTouch 1
-        }
-      }
+  }
+
+  # A cache request output or a link port meets its port buffer straight, in line with its partition pin.
+  # Hold repair put up to 90 ps of delay cells on such stubs, and the partitions' budgets then had to pay
+  # for them, so the stubs are held and the partitions meet hold at these pins inside, by their early
+  # budgets. The scan and MBIST outputs cross the die to the corridor and keep their repair.
+  foreach iterm [$inner getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && ([string match fab_* $port] ||
+        ([string match cache*_req_* $port] && [$iterm isOutputSignal]))} {
+      $inner setDoNotTouch 1
     }
   }
   $inst setDoNotTouch 1
