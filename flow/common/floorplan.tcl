@@ -212,6 +212,47 @@ proc pin_stretch {ports edge from to} {
   set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
 }
 
+# Signal pins from a table of scripts/pin_table.py, in microns as the abstract gives them. The supply
+# pins come from the power grid.
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set placed {}
+  foreach line $lines {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "macro"} {
+      set die [$block getDieArea]
+      lassign $fields - - width height
+      if {[$die dx] != round($width * $units) || [$die dy] != round($height * $units)} {
+        error "pin table: the die is [microns [$die dx]] x [microns [$die dy]] um, the table's $width x $height um"
+      }
+    }
+    if {[lindex $fields 0] ne "pin" || [lindex $fields 2] eq "INOUT"} {
+      continue
+    }
+    lassign $fields - name direction layer_name lx ly ux uy
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pin table: no port $name or no layer $layer_name"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}[lmap value [list $lx $ly $ux $uy] {expr {round($value * $units)}}]
+    $pin setPlacementStatus PLACED
+    lappend placed $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "pin table: port [$bterm getName] has no pin"
+    }
+  }
+  puts "pins placed from the table: [llength [lsort -unique $placed]]"
+}
+
 proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {

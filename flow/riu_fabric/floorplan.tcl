@@ -65,22 +65,10 @@ for {set i 0} {$i < 7} {incr i} {
 insert_taps
 
 # PINS
-# The link faces the die's west edge and every partition port faces the top
-# logic on the east edge, with scan and test at the south end, next to the
-# corridor that brings the test ports in.
-set pin_layers {M4 M6}
-place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-pin_stretch [ports_matching {fab_in_*}] left 0.52 0.98
-pin_stretch [ports_matching {fab_out_*}] left 0.02 0.48
-pin_stretch [ports_matching {scan_* test_mode}] right 0.01 0.14
-pin_stretch [ports_matching {mbist_* rst_n}] right 0.14 0.30
-pin_stretch [ports_matching {req0_* req1_* req_credit}] right 0.52 0.80
-pin_stretch [ports_matching {rsp0_* rsp1_* rsp_credit}] right 0.32 0.48
-pin_stretch [ports_matching {release_* bank_error}] right 0.80 0.95
-foreach bus {fab_in_flit fab_out_flit req0_ req1_ rsp0_ rsp1_ release_id scan_in scan_out mbist_result} {
-  set_io_pin_constraint -group -order -pin_names [ports_matching [list ${bus}*]]
-}
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2
+# The link faces the die's west edge and every partition port faces the top logic on the east edge, with
+# scan and test at the south end, next to the corridor that brings the test ports in. Each pin stands
+# where release 1.1 put it, so that the top's floorplan and the chip's view of the fabric stay as they were.
+place_pins_from_table $::env(FLOW_DIR)/riu_fabric/pins.tsv
 
 # POWER GRID
 # The column of eight register files draws its current over a strip only 31 um wide, and with the
