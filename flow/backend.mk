@@ -26,6 +26,10 @@ BACKEND_ENV_riu_top = BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(abspath build/
   BLOCK_LIBS_FF="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ff.lib))"
 BACKEND_VIEWS_riu_top = $(FINAL_VIEWS)
 
+# The fabric's and the top's tree stages keep the setup margin in hold repair (flow/common/cts.tcl).
+BACKEND_ENV_riu_fabric = HOLD_KEEPS_SETUP=1
+BACKEND_ENV_riu_top += HOLD_KEEPS_SETUP=1
+
 define backend_level
 build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_stitch.tcl)
 	$$(call pnr_stage,$(1),flow/common/scan_stitch.tcl,3_3_scan_stitch)

@@ -198,7 +198,12 @@ if {[llength $partitions] == 0 && $port_hold_margin > 0} {
   set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $inputs
 }
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
+# A delay cell for the input margin can land on a register's D pin that also ends a long path from
+# another port, and with no setup margin the repair spent that path's slack to zero (the fabric's
+# staged[1] behind fab_out_ready in release 1.1, run C1). With HOLD_KEEPS_SETUP the repair keeps the
+# stage's setup margin; the bank's layout is built without it and stays that of release 1.1.
+set hold_setup [expr {[info exists ::env(HOLD_KEEPS_SETUP)] ? [list -setup_margin $setup_margin] : {}}]
+repair_timing -hold -skip_pin_swap {*}$hold_setup -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use $delay_cells
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
