@@ -10,9 +10,9 @@ SLVT_MAX_PCT := 35
 CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-fail
-checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps
+checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps check-abstract
 checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
-  check-maps-fails budgets-table-fails scan-shift-fails
+  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
@@ -20,7 +20,7 @@ expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 
   grep -h "^FAIL $(2):" $(CHECK_DIR)/$(2)-fails.log
 
 # FOUR-STATE SIMULATION
-# The RTL of the design description that the top's sign-off run reads, the patched copy for release 1.2.
+# The RTL of the design description that the top's sign-off run reads.
 FOUR_STATE_DESIGN = $(basename $(notdir $(call signoff_entry,riu_top,design)))
 FOUR_STATE_FILES = $(call design_files,$(FOUR_STATE_DESIGN)) tb/models/riu_sram_fault_pkg.sv \
   tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv tb/models/fakeregfile_64x64.sv \
@@ -173,3 +173,18 @@ check-maps: $(MAP_INPUTS) $(call stamp,scripts/scan_map.py scripts/mbist_map.py 
 check-maps-fails: $(MAP_INPUTS)
 	$(call expect_failure,$(call maps_check,--scan $(CHECK_CASES)/scan_map_length.rst --out $(CHECK_DIR)/maps_bad),maps)
 	grep -q "^-3 *3 *262 " $(CHECK_DIR)/maps_bad/scan_map.diff
+
+# FABRIC ABSTRACT
+# The fabric's final abstract against the pin table of release 1.1 that its floorplan places from: the
+# outline, and every pin's direction, layer and shapes, supplies included.
+FABRIC_ABSTRACT = $(call level_dir,riu_fabric,6_final)/final/riu_fabric.lef
+FABRIC_PIN_TABLE := flow/riu_fabric/pins.tsv
+abstract_compare = python3 scripts/checks/abstract_compare.py $(FABRIC_ABSTRACT) $(1)
+
+.PHONY: check-abstract check-abstract-fails
+check-abstract: $(FABRIC_ABSTRACT)
+	$(call abstract_compare,$(FABRIC_PIN_TABLE))
+
+check-abstract-fails: $(FABRIC_ABSTRACT)
+	$(call expect_failure,$(call abstract_compare,$(CHECK_CASES)/abstract/moved_pin.tsv),abstract)
+	grep -q "pin fab_in_flit\[78\] shapes differ" $(CHECK_DIR)/abstract-fails.log
