@@ -341,3 +341,25 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      -
      - `Release 1.2 <r1_2_release.rst>`_
+   * - C1
+     - 362b6ef, f001cb9
+     - riu_fabric, riu_top
+     - worst setup paths of the final layouts, func constraints, flow's extraction
+     - +19.5 / +10.0 (fabric), +34.1 / +13.8 (top)
+     - 0
+     -
+     -
+     -
+     -
+     - `Worst setup paths <c1_worst_paths.rst>`_
+   * - C1 trial
+     - f001cb9 + tree stage's hold repair with the setup margin
+     - riu_fabric, riu_top
+     - back end from the S7 stitch, no sign-off
+     - +20.5 (fabric), +26.6 (top)
+     - 0
+     - +10.9 / +7.4 FF (flow SDC, ECO report)
+     -
+     -
+     -
+     - `Worst setup paths <c1_worst_paths.rst>`_
