@@ -342,12 +342,17 @@ counters, and a read in slot 1 behind a clear in slot 0 of the same flit sees
 
 ``ID`` gives the revision in bits 7:0:
 
-========  ==========================  ===================
-Release   ``ID``                      Revision
-========  ==========================  ===================
+========  ===========================  ====================
+Release   ``ID``                       Revision
+========  ===========================  ====================
 1.0, 1.1  ``64'h0000_0000_5249_5501``  1
 1.2       ``64'h0000_0000_5249_5502``  2, ``STATUS`` bit 3
-========  ==========================  ===================
+1.3       ``64'h0000_0000_5249_5502``  2, as release 1.2
+========  ===========================  ====================
+
+Release 1.2 added ``STATUS`` bit 3 to the fabric partition by a metal-only
+change. Release 1.3 carries it in the RTL, with the same function, registers
+and ``ID``.
 
 A read of any other register number, or a write to a read-only register or
 to any other number, is answered with status 2 and data 0 and has no effect.

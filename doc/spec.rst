@@ -51,7 +51,8 @@ Fabric partition:
   bank, keeps a request credit count for each bank, gives every page write a
   write id and keeps the free list of ids.
 * ``fab_config``: the configuration registers and error counters and their
-  responses, and the responses to unknown opcodes.
+  responses, and the responses to unknown opcodes. A cache error register
+  beside the counters gives ``STATUS`` bit 3, and ``ID`` reads revision 2.
 * ``fab_egress``: takes the two response lanes and the configuration
   responses, packs two responses to a flit, and holds the 64-flit egress
   buffer with a bypass when empty and the egress credit count.
