@@ -48,8 +48,9 @@ Runs
        random cycle of random traffic, each followed by requests that wait at the router for the first
        credit
      -
-   * - ``test=config``
-     - every register, error counters and their clear, unknown opcodes and registers, traffic mixed in
+   * - ``test=config,cache_error``
+     - every register, error counters and their clear, unknown opcodes and registers, traffic mixed in.
+       Then ``STATUS`` bit 3 and ``ID`` (see "Cache error and ID"). The bank runs ``config`` alone
      -
    * - ``test=backpressure,credits``
      - ``fab_out_ready`` low for up to 60 cycles, link credits withheld. Then slices that lend 63 credits
@@ -60,12 +61,12 @@ Runs
      - seeds 1 and 2, every opcode at random, checked against the reference model
      -
 
-Sign-off allows twelve runs, so the ``faults``, ``credits`` and ``write_ids`` tests share a run with the
-``stuck``, ``backpressure`` and ``pending`` tests. ``+test`` takes a list separated by commas, and each
-test in it starts from its own reset. The twelve runs take about 5 s together in the simulator that
-sign-off uses, and about 10 s in the four-state simulator, where all twelve pass too. Figures of the
-``stuck,faults``, ``reset`` and ``backpressure,credits`` runs are from the function checks of the bench
-change, on commit 8a6ff30 with that change. The timings and the mutant counts below are from the
+Sign-off allows twelve runs, so the ``faults``, ``credits``, ``write_ids`` and ``cache_error`` tests
+share a run with the ``stuck``, ``backpressure``, ``pending`` and ``config`` tests. ``+test`` takes a
+list separated by commas, and each test in it starts from its own reset. The twelve runs take about 5 s
+together in the simulator that sign-off uses, and about 10 s in the four-state simulator, where all
+twelve pass too. Figures of the ``stuck,faults``, ``reset`` and ``backpressure,credits`` runs are from
+the function checks of the bench change, on commit 8a6ff30 with that change. The timings and the mutant counts below are from the
 function checks of the partition mutant tests, on commit 074de95 with that change. The other figures
 are from sign-off's bench check at commit c434c33 and later.
 
@@ -172,14 +173,13 @@ whatever the array held at power-up, which would make the outcome depend on it. 
 use ``u_bank1.u_data_ram3`` with a random cell. A correct design needs both backgrounds in the specified
 order and a read that never writes, as the MBIST section of the specification states.
 
-Cache error and ID (release 1.2 ECO)
-------------------------------------
+Cache error and ID
+------------------
 
-Release 1.2 adds ``STATUS`` bit 3 (cache error) and revision 2 of ``ID`` to the fabric partition, as the
-Interface specification gives them under "Configuration registers". The released bench stays frozen, so
-its changes are a patch (``eco/tb.patch``) that ``make eco-sources`` applies after the RTL patch. The
-reference model reads ``64'h0000_0000_5249_5502`` for ``ID`` and sets ``STATUS`` bit 3 while any of its
-four cache error counters is non-zero, so a saturated counter keeps the bit set.
+The fabric partition holds ``STATUS`` bit 3 (cache error) and revision 2 of ``ID``, as the Interface
+specification gives them under "Configuration registers". The reference model reads
+``64'h0000_0000_5249_5502`` for ``ID`` and sets ``STATUS`` bit 3 while any of its four cache error
+counters is non-zero, so a saturated counter keeps the bit set.
 
 To predict an error that meets a clear, the model counts each dropped response at the edge at which it
 reaches the fabric's counter, five edges after the slice drives it. A configuration request executes two
@@ -187,9 +187,9 @@ edges after its flit is transferred, and slot 1 one edge later when slot 0 also 
 read sees the errors counted before its own edge, and a clear drops those counted at its own edge. Both
 latencies hold on an idle fabric only, and the bench lets errors meet reads and clears nowhere else.
 
-The new ``cache_error`` test shares a run with ``config`` (``test=config,cache_error``) in the ECO's design
-descriptions, since sign-off allows twelve runs. It reads ``STATUS`` and the bank's ``ERR_CACHE`` counter
-together after every step:
+The ``cache_error`` test shares a run with ``config`` (``test=config,cache_error``) in the design
+descriptions of the fabric and the top (``riu_fabric`` and ``riu_top``), since sign-off allows twelve
+runs. It reads ``STATUS`` and the bank's ``ERR_CACHE`` counter together after every step:
 
 ===============================  ======================================================================
 Case                             Check
@@ -226,41 +226,54 @@ A saturated counter cannot be reached in the hardware. It takes 2\ :sup:`32` err
 let the bench reach inside ``dut``, and no existing test forces a counter. Only the model's self-test
 checks it.
 
-On the release 1.1 RTL
-~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make eco-bench-fails`` applies only the bench patch to the release sources and runs ``test=cache_error``
-in the simulator. It passes only when the run fails, first on ``ID`` and then on ``STATUS`` bit 3 after
-the first dropped fill beat. In run B6 (``make eco-bench-fails``, commit cea44bd) the first failures are::
+Run V1 checked the folded sources of release 1.3 with the source checks on commit 354e233 (lock, design,
+bench, coverage, mutants of the sign-off command), at each level with its own design description. Every
+source file that the three reports list is the file of commit 354e233. All five checks passed at every
+level. The layout checks were not part of the run, so each report ends partial.
+
+==============  ==========  ==========  ==========  ========  ========  ============
+Level           Bench runs  Lines       Branches    Drawn     Control   Twelve runs
+==============  ==========  ==========  ==========  ========  ========  ============
+``riu_bank``    12 of 12    301 of 301  144 of 146  30 of 30  20 of 20  5.2 s
+``riu_fabric``  12 of 12    289 of 289  130 of 130  30 of 30  20 of 20  5.5 s
+``riu_top``     12 of 12    685 of 685  322 of 324  30 of 30  20 of 20  4.4 s
+==============  ==========  ==========  ==========  ========  ========  ============
+
+The times are those of sign-off's simulator for the twelve runs together. The bank's runs have
+``test=config`` where the fabric and the top run ``test=config,cache_error``. The two branches missed at
+the bank and at the top are the same, the ``else`` of lines 196 and 207 of ``bank_line``. At the top two
+further mutants were proved equivalent, and two control mutants on the chip enables of a bank's data
+and tag arrays were set aside by rule and redrawn. The bench figures at every level are those of the
+table under "Runs".
+
+No mutant of V1 landed in the cache error register, the ``STATUS`` read or ``ID``. The fabric's eight
+other mutants in ``fab_config`` were all caught by the ``config,cache_error`` run. At the top three were
+caught and the fourth is one of the two proved equivalent. The sources under ``rtl`` and ``tb`` at
+commit 354e233 are identical to the patched copy that the runs of release 1.2 read at commit cea44bd,
+so run B5 below still covers the cache error code.
+
+Release 1.2
+~~~~~~~~~~~
+
+In release 1.2 the change was a patch on a copy of the sources, and the runs used the fabric's and the
+top's ECO sign-off configurations, at commit cea44bd. Runs B3 and B4 (bench, coverage and mutants) gave
+the same figures as V1 at the fabric and at the top, 5.6 s and 4.5 s for the twelve runs.
+
+Run B6 (commit cea44bd) ran ``test=cache_error`` on the release 1.1 RTL with only the bench change. It
+failed as it must, first on ``ID`` and then on ``STATUS`` bit 3 after the first dropped fill beat::
 
   BENCH FAIL cache error after reset: tag 014 (from cache error after reset): expected op 5 status 0 data 0000000052495502, seen op 5 status 0 data 0000000052495501 (cycle 92)
   BENCH FAIL cache error set by a fill beat dropped by bank 0: STATUS bit 3 reads 0 after a fill beat dropped by bank 0, expected 1 (cycle 421)
 
-and the run ends with ``BENCH FAIL 136 failures in test cache_error``.
+and the run ended with ``BENCH FAIL 136 failures in test cache_error``.
 
-Results
-~~~~~~~
-
-The runs below are at commit cea44bd. The top's runs use its ECO sign-off configuration from commit
-082a4a4.
-
-===  ================================================================  ==========  ==========  ==========  ========  ========
-Run  Command                                                           Bench runs  Lines       Branches    Drawn     Control
-===  ================================================================  ==========  ==========  ==========  ========  ========
-B2   ``make eco-bench``                                                12 of 12
-B3   ``signoff --only bench,coverage,mutants`` on ``riu_fabric_eco``   12 of 12    289 of 289  130 of 130  30 of 30  20 of 20
-B4   ``signoff --only bench,coverage,mutants`` on ``riu_top_eco``      12 of 12    685 of 685  322 of 324  30 of 30  20 of 20
-===  ================================================================  ==========  ==========  ==========  ========  ========
-
-The two branches that B4 misses are in ``bank_line``, outside the ECO. At the top two further mutants
-were proved equivalent and two control mutants were set aside by rule. In sign-off's simulator the twelve
-runs take 5.6 s together at the fabric (B3) and 4.5 s at the top (B4).
-
-Neither draw put a mutant in the ECO's code (the cache error register, the ``STATUS`` read and ``ID``),
-so we drew six more at the fabric, in run B5 (``signoff --only mutants --seed N`` on ``riu_fabric_eco``
-for N from 1 to 6, commit cea44bd). Three of them landed there and all three were caught: the lost reset
-of the cache error register (seed 2), the ``STATUS`` case item stuck at a match (seed 3) and the ``ID``
-case item stuck at a match (seed 5).
+Neither draw of B3 and B4 put a mutant in the cache error code either, so we drew six more at the
+fabric in run B5 (the mutant check with seeds 1 to 6). Three of them landed there and all three were
+caught: the lost reset of the cache error register (seed 2), the ``STATUS`` case item stuck at a match
+(seed 3) and the ``ID`` case item stuck at a match (seed 5).
 
 ========  ===========  ==========  ===================================================================
 Seed      All          Control     Survivors
@@ -274,14 +287,14 @@ Seed      All          Control     Survivors
 6         27 of 30     20 of 20    buffer room (2), the dispatch's credit check
 ========  ===========  ==========  ===================================================================
 
-Seed 2 first ran at commit 0bd0c19 (run D1, the same command), where ``ERR_CACHE3``'s clock gate with
-its clock inverted also survived. That counter then takes an error half a cycle early, which a read of
-the counter in the error's own cycle shows and ``STATUS`` does not. The sweep now reads the counter in
-slot 0 as well, and B5 catches it.
+Seed 2 first ran at commit 0bd0c19 (run D1), where ``ERR_CACHE3``'s clock gate with its clock inverted
+also survived. That counter then takes an error half a cycle early, which a read of the counter in the
+error's own cycle shows and ``STATUS`` does not. The sweep now reads the counter in slot 0 as well, and
+B5 catches it.
 
 The survivors of the counters need 2\ :sup:`13`, 2\ :sup:`26` or 2\ :sup:`32` errors in one counter,
-which no run can give within sign-off's time. The others are in release 1.1 logic outside the ECO
-(buffer room, MBIST compares, the dispatch), which the patch does not touch, and we left them.
+which no run can give within sign-off's time. The others are in release 1.1 logic that the change does
+not touch (buffer room, MBIST compares, the dispatch), and we left them.
 
 Own checks
 ----------
@@ -291,13 +304,10 @@ control output is unknown after reset, SRAM path slack at SS, flat timing across
 split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
 ``tests/cases/checks``. The protocol and pipeline models run outside CI (``make model``).
 
-In release 1.2 the checks read the ECO'd fabric. The four-state simulation runs the RTL of the design
-description that the top's sign-off configuration names, the patched ``designs/riu_top_eco.json``. The
-layout checks, the scan shift and the connection maps take the fabric's final netlist, database and DEF
-from ``FABRIC_BUILD`` (``build/riu_fabric_eco``) and the parasitics and IR reports of each level from the
-sign-off run that ``SIGNOFF_DIR_LEVEL`` names (``build/signoff/riu_bank``, ``riu_fabric_eco`` and
-``riu_top_eco``). Stages before the final one are shared by both releases and stay in ``build/riu_fabric``.
-Setting the three variables to the released fabric and its runs checks release 1.1.
+The four-state simulation runs the RTL of the top's design description. The layout checks, the scan
+shift and the connection maps take the fabric's final netlist, database and DEF from ``FABRIC_BUILD``
+(``build/riu_fabric``) and the parasitics and IR reports of each level from the sign-off run that
+``SIGNOFF_DIR_LEVEL`` names (``build/signoff/LEVEL``).
 
 Scan shift
 ~~~~~~~~~~
@@ -372,7 +382,7 @@ Weaknesses
   waited on it, so the early-free case checks that no younger write holds an increment, not a time.
 - Error counters are read only while the unit is quiet, and saturation is checked only in the reference
   model's self-test.
-- The ECO's sweep of an error across a clear rests on the model's two latencies, from a dropped
+- The ``cache_error`` sweep of an error across a clear rests on the model's two latencies, from a dropped
   response to its counter and from a flit to its configuration request. A change of either pipeline
   fails the sweep even where the rule for the clear still holds. Errors meet reads and clears only on an
   idle fabric.
