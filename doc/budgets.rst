@@ -12,8 +12,8 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S7 at commit f001cb9,
-except where another run is named.
+Measured figures are from the final layouts of run S9 at commit 38b714f
+(release 1.3), except where another run is named.
 
 Bank partition
 --------------
@@ -68,29 +68,33 @@ Fabric partition
 =================  ==================================================  ===  ===========  ===========
 Interface          Ports                                               Dir  Max delay    Min delay
 =================  ==================================================  ===  ===========  ===========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   610 ps       0
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   620 ps       -40 ps
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps       0
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  570 ps       -40 ps
                    ``fab_out_valid``, ``fab_out_flit``
-Request lanes      ``req0_*``, ``req1_*``                              out  600 ps       0
-Request credits    ``req_credit``                                      in   600 ps       0
-Responses          ``rsp0_*``, ``rsp1_*``                              in   600 ps       0
-Response credits   ``rsp_credit``                                      out  600 ps       0
-Releases           ``release_valid``, ``release_id``                   in   600 ps       0
-Cache errors       ``bank_error``                                      in   600 ps       0
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       0
+Request lanes      ``req0_*``, ``req1_*``                              out  600 ps       -40 ps
+Request credits    ``req_credit``                                      in   600 ps       -40 ps
+Responses          ``rsp0_*``, ``rsp1_*``                              in   600 ps       -40 ps
+Response credits   ``rsp_credit``                                      out  620 ps       -40 ps
+Releases           ``release_valid``, ``release_id``                   in   600 ps       -40 ps
+Cache errors       ``bank_error``                                      in   600 ps       -40 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       -40 ps
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``, ``mbist_done``,
                    ``mbist_result``
-MBIST fail flags   ``mbist_fail``                                      out  600 ps       0
-Reset              ``rst_n``                                           in   600 ps       0
+MBIST fail flags   ``mbist_fail``                                      out  600 ps       -60 ps
+Reset              ``rst_n``                                           in   600 ps       -40 ps
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   500 ps       0
 Scan outputs       ``scan_out``                                        out  500 ps       0
 =================  ==================================================  ===  ===========  ===========
 
-The shift budgets, the driver and the load are those of the bank.
-``fab_out_ready`` has no pin register, so its 610 ps leave the fabric 360 ps
-to reach the load enable of the egress output register.
+These are the budgets of release 1.3, derived from the top's side in the
+section "Fabric budgets from the top's side". In shift every port has 5,000
+ps, except the link ports (5,100 ps) and the scan ports (6,000 ps), which meet
+the chip's own ports, and the minimum delays of func and mbist hold in shift
+too. The driver and the load are those of the bank. ``fab_out_ready`` has no
+pin register, so its 620 ps leave the fabric 350 ps to reach the load enable
+of the egress output register.
 
 Clock at the partition pins
 ---------------------------
@@ -234,6 +238,80 @@ errors over 400 um to ``u_bank3`` and the MBIST bus over 376 um to
 ``u_bank1``, keep their budgets at the banks (groups "others" and
 ``mbist_*`` below). The fabric's ends of these buses are not in the table.
 
+Fabric budgets from the top's side
+----------------------------------
+
+Until release 1.2 the fabric's budgets were those of the specification with
+60 ps added on the link, and its minimum delays were 0. The budgets table of
+release 1.2 (run S8, section "Fabric ports in the top") showed that the top
+took more than that at four groups, so release 1.3 derives every fabric budget
+from the top's side as S8 measured it. The top's side of a group is its
+budget less its margin there, the worst over SS and FF in the mode. It holds
+the chip's port delay or the top's stations and merge, the top's port buffer
+and stub, and the spread between the clock of the chip's reference register
+and the fabric's registers, since the margins count both clocks as the timer
+does. Each budget adds a margin of 10 ps to that and is rounded up to 5 ps,
+or takes the bank's figure where that is the larger:
+
+=================  ==============  ==========  ===========  ===========  ===================================
+Group              Term            1.2 budget  S8 margin    Top's side   1.3 budget
+=================  ==============  ==========  ===========  ===========  ===================================
+Link in            late            610         +3.2 [1]_    606.8        620 (550 + 20 + 36 + 10)
+Link out           late            560         [2]_         ..           570 (500 + 20 + 36 + 10)
+Link ports         early           0           -23.2        -23.2        -40 (-33.2 with the margin)
+Response credits   late            600         -8.5         608.5        620
+Other spine        late            600         +64.0        536.0        600
+MBIST fail flags   early           0           -33.9        -33.9        -60 (-43.9 with the margin)
+Other spine        early           0           +24.6        +24.6        -40 (the bank's)
+Link ports         shift late      5,000       -116.6 [1]_  5,116.6      5,100 (the bank's cache ports)
+Scan ports         shift late      5,000       -188.3       5,188.3      6,000 (the bank's scan ports)
+=================  ==============  ==========  ===========  ===========  ===================================
+
+.. [1] Without the eight link inputs whose stubs carried the top's hold
+   cells in S8. With them the link inputs had -56.7 ps in func and -116.6 ps
+   in shift. Release 1.3 holds those stubs against hold repair, as the cache
+   request and link output stubs have been held since release 1.1, and the
+   fabric meets hold at the pins inside, by its early budget.
+.. [2] The S8 table gives one figure for the link group, which the inputs set.
+   The output budget takes the same terms as the input budget.
+
+The terms of the link budgets are from the paths that the section "Fabric
+ports in the top" reads. At SS the top's port buffer takes 18.3 ps and its
+stub under 2 ps, so 20 ps covers both. The fabric's capturing register is
+clocked 35.5 ps earlier against the reference in the flat session than alone,
+since the 5% derates act on both clock paths after they part at the top's
+``clkbuf_3_0_0_clk``. That spread stays with any placement of the fabric,
+because the reference register of the chip's delays is the register nearest
+the mean of all registers, wherever it stands. At FF the link group was short
+by 5.4 ps only, so SS sets the late budgets.
+
+The early budgets take the same spread at the hold edge, of which the top's
+port buffer and stub give back 16.6 ps at SS. The worst link port needs
+-23.2 ps and the fail flags -33.9 ps, where the top's ``u_fail_station``
+captures on a clock 35.6 ps later than the fabric's flag register and takes
+8.5 ps of hold time. With the margin these round to the bank's -40 ps and
+-60 ps. The other spine groups met a minimum delay of 0 with +24.6 ps or more,
+and take the bank's -40 ps, which covers the derates on the unshared clock
+paths at FF. The partition pads the hold of its inputs by 60 ps in its own
+tree stage, which covers the input minimum delays of -40 ps. The outputs
+add some, to hold them 40 ps or 60 ps after the clock.
+
+The response credit runs 256 um to the merge's credit count, a chain of three
+full adders and a NOR behind five buffers of wire, which takes 560.6 ps from
+the fabric pin and 34.4 ps of setup. With the margin it takes 620 ps. The
+other spine groups keep the specification's 600 ps, with at least 54 ps over
+the top's side. In shift the link and scan ports meet the chip's own ports,
+whose constraints keep half of the 10 ns period for the chip, so the top's
+port buffers, wires and clock spread come on top of the fabric's half, as on
+the bank's cache and scan ports. The scan ports cross the die to the corridor
+and take the bank's 6,000 ps, which leaves the fabric 3.97 ns and the top
+over 800 ps beyond its side.
+
+The chip's port budgets in the specification's limits do not change. The
+budgets go into the fabric's port constraints by mode (func and mbist share
+them, shift has its own) and into the port entries of its sign-off
+configuration, whose minimum and maximum each constraint file must reach.
+
 One set of bank budgets in four placements
 ------------------------------------------
 
@@ -371,190 +449,190 @@ input is 2.9 ps higher than against the sign-off's own timing.
 
 .. The tables below are the output of make budgets-table, copied whole.
 
-.. Written by scripts/bank_port_slack.tcl (make budgets-table) from flat timing of the final layouts.
+.. Written by scripts/port_slack.tcl (make budgets-table) from flat timing of the final layouts.
 
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
-req0_*       in      600      u_bank0  +340.2   +266.7   +663.6   +125.8   +295.9     +97.4
-req0_*       in      600      u_bank1  +182.0   +334.2   +577.2   +166.3   +145.0     +142.0
-req0_*       in      600      u_bank2  +301.9   +290.8   +650.3   +130.6   +262.8     +101.1
-req0_*       in      600      u_bank3  +173.2   +374.5   +559.3   +188.6   +120.0     +164.3
-req1_*       in      600      u_bank0  +358.8   +270.2   +676.0   +117.8   +298.2     +86.5
-req1_*       in      600      u_bank1  +172.6   +385.1   +582.3   +189.6   +132.5     +155.4
-req1_*       in      600      u_bank2  +324.4   +279.7   +653.9   +128.9   +284.7     +102.9
-req1_*       in      600      u_bank3  +154.2   +425.6   +563.7   +204.2   +108.2     +174.0
-req_credit   out     600      u_bank0  +460.3   +304.4   +711.5   +156.8   +320.6     +124.2
-req_credit   out     600      u_bank1  +253.2   +478.4   +602.0   +256.8   +113.5     +224.2
-req_credit   out     600      u_bank2  +527.7   +246.2   +751.1   +118.1   +387.9     +85.5
-req_credit   out     600      u_bank3  +355.0   +393.9   +662.1   +198.3   +215.3     +165.7
-rsp_*        out/in  740/600  u_bank0  +140.8   +130.6   +546.2   +65.5    +113.6     +53.0
-rsp_*        out/in  740/600  u_bank1  +64.5    +170.8   +485.7   +88.8    +37.3      +85.9
-rsp_*        out/in  740/600  u_bank2  +132.5   +116.1   +536.1   +60.3    +105.4     +50.1
-rsp_*        out/in  740/600  u_bank3  +93.5    +170.6   +506.9   +95.2    +66.3      +86.5
-release_*    out/in  600      u_bank0  +376.1   +177.8   +664.9   +84.4    +317.7     +50.3
-release_*    out/in  600      u_bank1  +222.0   +128.9   +593.9   +70.3    +147.5     +23.9
-release_*    out/in  600      u_bank2  +343.2   +136.3   +642.7   +74.2    +273.3     +16.2
-release_*    out/in  600      u_bank3  +218.3   +213.0   +592.5   +117.6   +163.9     +85.1
-mbist_*      out/in  600      u_bank0  +279.4   +255.9   +635.4   +126.3   +256.5     +105.6
-mbist_*      out/in  600      u_bank1  +159.9   +361.9   +574.0   +209.0   +134.8     +172.3
-mbist_*      out/in  600      u_bank2  +327.6   +224.6   +659.3   +117.2   +281.1     +89.4
-mbist_*      out/in  600      u_bank3  +161.3   +408.1   +575.7   +210.7   +135.9     +182.4
-cache_req_*  out/in  480      u_bank0  +178.3   +159.9   +378.6   +69.2    +23.2      +23.8
-cache_req_*  out/in  480      u_bank1  +179.5   +157.4   +384.5   +62.0    +24.3      +21.2
-cache_req_*  out/in  480      u_bank2  +183.0   +154.8   +382.0   +65.5    +27.8      +18.7
-cache_req_*  out/in  480      u_bank3  +178.1   +159.9   +383.3   +63.9    +22.9      +23.7
-cache_rsp_*  in      480      u_bank0  +122.3   +147.9   +345.0   +68.8    +22.5      +23.6
-cache_rsp_*  in      480      u_bank1  +123.3   +145.5   +350.8   +61.8    +23.4      +21.2
-cache_rsp_*  in      480      u_bank2  +126.5   +142.6   +348.1   +64.9    +27.4      +18.3
-cache_rsp_*  in      480      u_bank3  +121.7   +148.1   +349.4   +63.8    +21.7      +23.7
-others       out/in  600      u_bank0  +328.2   +387.8   +648.6   +202.5   +181.4     +175.4
-others       out/in  600      u_bank1  +208.9   +498.2   +569.4   +263.8   +91.6      +231.3
-others       out/in  600      u_bank2  +294.5   +349.2   +629.7   +179.2   +147.7     +152.1
-others       out/in  600      u_bank3  +206.1   +420.6   +567.0   +219.2   +157.4     +186.8
+req0_*       in      600      u_bank0  +337.7   +251.6   +670.1   +113.0   +281.2     +81.9
+req0_*       in      600      u_bank1  +175.1   +407.6   +578.7   +204.8   +131.6     +173.2
+req0_*       in      600      u_bank2  +295.6   +304.9   +645.4   +139.0   +252.9     +110.8
+req0_*       in      600      u_bank3  +171.2   +420.1   +572.0   +211.1   +115.2     +184.5
+req1_*       in      600      u_bank0  +362.9   +254.6   +675.3   +118.4   +293.5     +83.4
+req1_*       in      600      u_bank1  +176.7   +400.7   +573.5   +199.2   +102.6     +167.3
+req1_*       in      600      u_bank2  +317.1   +302.4   +653.1   +140.3   +272.0     +107.2
+req1_*       in      600      u_bank3  +178.1   +412.2   +570.4   +202.1   +105.6     +170.1
+req_credit   out     600      u_bank0  +397.9   +362.9   +681.8   +183.0   +258.2     +150.4
+req_credit   out     600      u_bank1  +244.4   +494.2   +598.6   +259.5   +104.7     +226.9
+req_credit   out     600      u_bank2  +407.1   +350.9   +691.0   +174.0   +267.4     +141.4
+req_credit   out     600      u_bank3  +336.9   +419.9   +658.4   +204.8   +197.2     +172.2
+rsp_*        out/in  740/600  u_bank0  +182.2   +125.5   +564.1   +58.6    +155.0     +48.5
+rsp_*        out/in  740/600  u_bank1  +90.1    +169.1   +499.5   +92.9    +63.0      +82.1
+rsp_*        out/in  740/600  u_bank2  +222.3   +118.2   +574.0   +58.3    +195.1     +49.5
+rsp_*        out/in  740/600  u_bank3  +135.7   +181.8   +525.7   +96.9    +108.5     +89.3
+release_*    out/in  600      u_bank0  +351.1   +132.9   +656.4   +65.5    +294.2     +29.7
+release_*    out/in  600      u_bank1  +192.6   +128.3   +583.4   +74.5    +121.5     +26.1
+release_*    out/in  600      u_bank2  +321.1   +129.6   +635.6   +63.8    +257.3     +28.8
+release_*    out/in  600      u_bank3  +215.4   +138.7   +590.2   +71.7    +145.9     +39.7
+mbist_*      out/in  600      u_bank0  +282.5   +245.9   +630.7   +130.1   +222.3     +95.1
+mbist_*      out/in  600      u_bank1  +200.7   +429.4   +580.1   +214.2   +140.5     +193.5
+mbist_*      out/in  600      u_bank2  +336.4   +265.3   +659.8   +130.9   +276.2     +103.1
+mbist_*      out/in  600      u_bank3  +212.3   +393.6   +590.0   +204.5   +152.0     +176.6
+cache_req_*  out/in  480      u_bank0  +185.0   +152.6   +383.5   +65.0    +27.7      +16.4
+cache_req_*  out/in  480      u_bank1  +174.0   +163.5   +380.0   +68.3    +18.8      +19.7
+cache_req_*  out/in  480      u_bank2  +183.0   +154.7   +382.7   +65.9    +27.8      +18.6
+cache_req_*  out/in  480      u_bank3  +180.5   +156.6   +384.3   +63.5    +25.4      +20.4
+cache_rsp_*  in      480      u_bank0  +128.8   +140.6   +349.9   +64.6    +29.1      +16.2
+cache_rsp_*  in      480      u_bank1  +117.8   +151.7   +346.2   +68.0    +17.9      +27.3
+cache_rsp_*  in      480      u_bank2  +126.5   +142.5   +348.8   +65.3    +27.2      +18.2
+cache_rsp_*  in      480      u_bank3  +124.2   +144.8   +350.5   +63.4    +24.2      +20.4
+others       out/in  600      u_bank0  +334.8   +381.7   +635.0   +197.2   +222.3     +164.7
+others       out/in  600      u_bank1  +248.4   +491.5   +584.9   +259.7   +105.4     +232.7
+others       out/in  600      u_bank2  +289.9   +368.6   +611.6   +198.4   +241.1     +166.0
+others       out/in  600      u_bank3  +254.4   +413.1   +593.7   +215.7   +199.1     +183.2
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget   Bank     mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      600      u_bank0  +340.2    +266.7    +663.6    +125.8    +295.9      +97.4
-req0_*       in      600      u_bank1  +182.0    +334.2    +577.2    +166.3    +145.0      +142.0
-req0_*       in      600      u_bank2  +301.9    +290.8    +650.3    +130.6    +262.8      +101.1
-req0_*       in      600      u_bank3  +173.2    +374.5    +559.3    +188.6    +120.0      +164.3
-req1_*       in      600      u_bank0  +358.8    +270.2    +676.0    +117.8    +298.2      +86.5
-req1_*       in      600      u_bank1  +172.6    +385.1    +582.3    +189.6    +132.5      +155.4
-req1_*       in      600      u_bank2  +324.4    +279.7    +653.9    +128.9    +284.7      +102.9
-req1_*       in      600      u_bank3  +154.2    +425.6    +563.7    +204.2    +108.2      +174.0
-req_credit   out     600      u_bank0  +460.3    +304.4    +711.5    +156.8    +320.6      +124.2
-req_credit   out     600      u_bank1  +253.2    +478.4    +602.0    +256.8    +113.5      +224.2
-req_credit   out     600      u_bank2  +527.7    +246.2    +751.1    +118.1    +387.9      +85.5
-req_credit   out     600      u_bank3  +355.0    +393.9    +662.1    +198.3    +215.3      +165.7
-rsp_*        out/in  740/600  u_bank0  +140.8    +130.6    +546.2    +65.5     +113.6      +53.0
-rsp_*        out/in  740/600  u_bank1  +64.5     +170.8    +485.7    +88.8     +37.3       +85.9
-rsp_*        out/in  740/600  u_bank2  +132.5    +116.1    +536.1    +60.3     +105.4      +50.1
-rsp_*        out/in  740/600  u_bank3  +93.5     +170.6    +506.9    +95.2     +66.3       +86.5
-release_*    out/in  600      u_bank0  +376.1    +177.8    +664.9    +84.4     +317.7      +50.3
-release_*    out/in  600      u_bank1  +222.0    +128.9    +593.9    +70.3     +147.5      +23.9
-release_*    out/in  600      u_bank2  +343.2    +136.3    +642.7    +74.2     +273.3      +16.2
-release_*    out/in  600      u_bank3  +218.3    +213.0    +592.5    +117.6    +163.9      +85.1
-mbist_*      out/in  600      u_bank0  +279.4    +255.9    +635.4    +126.3    +256.5      +105.6
-mbist_*      out/in  600      u_bank1  +159.9    +361.9    +574.0    +209.0    +134.8      +172.3
-mbist_*      out/in  600      u_bank2  +327.6    +224.6    +659.3    +117.2    +281.1      +89.4
-mbist_*      out/in  600      u_bank3  +161.3    +408.1    +575.7    +210.7    +135.9      +182.4
-cache_req_*  out/in  480      u_bank0  +178.3    +159.9    +378.6    +69.2     +23.2       +23.8
-cache_req_*  out/in  480      u_bank1  +179.5    +157.4    +384.5    +62.0     +24.3       +21.2
-cache_req_*  out/in  480      u_bank2  +183.0    +154.8    +382.0    +65.5     +27.8       +18.7
-cache_req_*  out/in  480      u_bank3  +178.1    +159.9    +383.3    +63.9     +22.9       +23.7
-cache_rsp_*  in      480      u_bank0  +122.3    +147.9    +345.0    +68.8     +22.5       +23.6
-cache_rsp_*  in      480      u_bank1  +123.3    +145.5    +350.8    +61.8     +23.4       +21.2
-cache_rsp_*  in      480      u_bank2  +126.5    +142.6    +348.1    +64.9     +27.4       +18.3
-cache_rsp_*  in      480      u_bank3  +121.7    +148.1    +349.4    +63.8     +21.7       +23.7
-others       out/in  600      u_bank0  +328.2    +387.8    +648.6    +202.5    +181.4      +175.4
-others       out/in  600      u_bank1  +208.9    +498.2    +569.4    +263.8    +91.6       +231.3
-others       out/in  600      u_bank2  +294.5    +349.2    +629.7    +179.2    +147.7      +152.1
-others       out/in  600      u_bank3  +206.1    +420.6    +567.0    +219.2    +157.4      +186.8
+req0_*       in      600      u_bank0  +337.7    +251.6    +670.1    +113.0    +281.2      +81.9
+req0_*       in      600      u_bank1  +175.1    +407.6    +578.7    +204.8    +131.6      +173.2
+req0_*       in      600      u_bank2  +295.6    +304.9    +645.4    +139.0    +252.9      +110.8
+req0_*       in      600      u_bank3  +171.2    +420.1    +572.0    +211.1    +115.2      +184.5
+req1_*       in      600      u_bank0  +362.9    +254.6    +675.3    +118.4    +293.5      +83.4
+req1_*       in      600      u_bank1  +176.7    +400.7    +573.5    +199.2    +102.6      +167.3
+req1_*       in      600      u_bank2  +317.1    +302.4    +653.1    +140.3    +272.0      +107.2
+req1_*       in      600      u_bank3  +178.1    +412.2    +570.4    +202.1    +105.6      +170.1
+req_credit   out     600      u_bank0  +397.9    +362.9    +681.8    +183.0    +258.2      +150.4
+req_credit   out     600      u_bank1  +244.4    +494.2    +598.6    +259.5    +104.7      +226.9
+req_credit   out     600      u_bank2  +407.1    +350.9    +691.0    +174.0    +267.4      +141.4
+req_credit   out     600      u_bank3  +336.9    +419.9    +658.4    +204.8    +197.2      +172.2
+rsp_*        out/in  740/600  u_bank0  +182.2    +125.5    +564.1    +58.6     +155.0      +48.5
+rsp_*        out/in  740/600  u_bank1  +90.1     +169.1    +499.5    +92.9     +63.0       +82.1
+rsp_*        out/in  740/600  u_bank2  +222.3    +118.2    +574.0    +58.3     +195.1      +49.5
+rsp_*        out/in  740/600  u_bank3  +135.7    +181.8    +525.7    +96.9     +108.5      +89.3
+release_*    out/in  600      u_bank0  +351.1    +132.9    +656.4    +65.5     +294.2      +29.7
+release_*    out/in  600      u_bank1  +192.6    +128.3    +583.4    +74.5     +121.5      +26.1
+release_*    out/in  600      u_bank2  +321.1    +129.6    +635.6    +63.8     +257.3      +28.8
+release_*    out/in  600      u_bank3  +215.4    +138.7    +590.2    +71.7     +145.9      +39.7
+mbist_*      out/in  600      u_bank0  +282.5    +245.9    +630.7    +130.1    +222.3      +95.1
+mbist_*      out/in  600      u_bank1  +200.7    +429.4    +580.1    +214.2    +140.5      +193.5
+mbist_*      out/in  600      u_bank2  +336.4    +265.3    +659.8    +130.9    +276.2      +103.1
+mbist_*      out/in  600      u_bank3  +212.3    +393.6    +590.0    +204.5    +152.0      +176.6
+cache_req_*  out/in  480      u_bank0  +185.0    +152.6    +383.5    +65.0     +27.7       +16.4
+cache_req_*  out/in  480      u_bank1  +174.0    +163.5    +380.0    +68.3     +18.8       +19.7
+cache_req_*  out/in  480      u_bank2  +183.0    +154.7    +382.7    +65.9     +27.8       +18.6
+cache_req_*  out/in  480      u_bank3  +180.5    +156.6    +384.3    +63.5     +25.4       +20.4
+cache_rsp_*  in      480      u_bank0  +128.8    +140.6    +349.9    +64.6     +29.1       +16.2
+cache_rsp_*  in      480      u_bank1  +117.8    +151.7    +346.2    +68.0     +17.9       +27.3
+cache_rsp_*  in      480      u_bank2  +126.5    +142.5    +348.8    +65.3     +27.2       +18.2
+cache_rsp_*  in      480      u_bank3  +124.2    +144.8    +350.5    +63.4     +24.2       +20.4
+others       out/in  600      u_bank0  +334.8    +381.7    +635.0    +197.2    +222.3      +164.7
+others       out/in  600      u_bank1  +248.4    +491.5    +584.9    +259.7    +105.4      +232.7
+others       out/in  600      u_bank2  +289.9    +368.6    +611.6    +198.4    +241.1      +166.0
+others       out/in  600      u_bank3  +254.4    +413.1    +593.7    +215.7    +199.1      +183.2
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Bank     shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                       setup     hold      setup     hold      margin      margin
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      5000    u_bank0  +9340.2   +266.7    +9663.6   +125.8    +4695.9     +97.4
-req0_*       in      5000    u_bank1  +9182.0   +334.2    +9577.2   +166.3    +4545.0     +142.0
-req0_*       in      5000    u_bank2  +9301.9   +291.4    +9650.3   +131.0    +4662.8     +101.4
-req0_*       in      5000    u_bank3  +9173.2   +374.5    +9559.3   +188.6    +4520.0     +164.3
-req1_*       in      5000    u_bank0  +9358.8   +270.2    +9676.2   +117.8    +4698.2     +86.5
-req1_*       in      5000    u_bank1  +9172.6   +385.1    +9582.3   +189.6    +4532.5     +155.4
-req1_*       in      5000    u_bank2  +9324.4   +279.7    +9653.9   +128.9    +4684.7     +102.9
-req1_*       in      5000    u_bank3  +9154.2   +425.6    +9563.7   +204.2    +4508.2     +174.0
-req_credit   out     5000    u_bank0  +9460.3   +304.4    +9711.5   +156.8    +4720.6     +124.2
-req_credit   out     5000    u_bank1  +9253.2   +478.4    +9602.0   +256.8    +4513.5     +224.2
-req_credit   out     5000    u_bank2  +9527.7   +246.2    +9751.1   +118.1    +4787.9     +85.5
-req_credit   out     5000    u_bank3  +9355.0   +393.9    +9662.1   +198.3    +4615.3     +165.7
-rsp_*        out/in  5000    u_bank0  +9140.8   +130.6    +9546.2   +65.5     +4373.6     +53.0
-rsp_*        out/in  5000    u_bank1  +9064.5   +170.8    +9485.7   +88.8     +4297.3     +85.9
-rsp_*        out/in  5000    u_bank2  +9132.5   +116.1    +9536.1   +60.3     +4365.4     +50.1
-rsp_*        out/in  5000    u_bank3  +9093.5   +170.6    +9506.9   +95.2     +4326.3     +86.5
-release_*    out/in  5000    u_bank0  +9376.1   +177.8    +9664.9   +84.4     +4717.7     +50.3
-release_*    out/in  5000    u_bank1  +9222.0   +128.9    +9593.9   +70.3     +4547.5     +23.9
-release_*    out/in  5000    u_bank2  +9343.2   +136.3    +9642.7   +74.2     +4673.3     +16.2
-release_*    out/in  5000    u_bank3  +9218.3   +213.0    +9592.5   +117.6    +4563.9     +85.1
-mbist_*      out/in  5000    u_bank0  +9279.4   +255.9    +9635.4   +126.3    +4656.5     +105.6
-mbist_*      out/in  5000    u_bank1  +9159.9   +361.9    +9574.0   +209.0    +4534.8     +172.3
-mbist_*      out/in  5000    u_bank2  +9327.6   +224.6    +9659.3   +117.2    +4681.1     +89.4
-mbist_*      out/in  5000    u_bank3  +9161.3   +408.1    +9575.7   +210.7    +4535.9     +182.4
-cache_req_*  out/in  5100    u_bank0  +4578.3   +159.9    +4778.6   +69.2     +43.2       +23.8
-cache_req_*  out/in  5100    u_bank1  +4579.5   +157.4    +4784.5   +62.0     +44.3       +21.2
-cache_req_*  out/in  5100    u_bank2  +4583.0   +154.8    +4782.0   +65.5     +47.8       +18.7
-cache_req_*  out/in  5100    u_bank3  +4578.1   +159.9    +4783.3   +63.9     +42.9       +23.7
-cache_rsp_*  in      5100    u_bank0  +4522.3   +147.9    +4745.0   +68.8     +42.6       +23.6
-cache_rsp_*  in      5100    u_bank1  +4523.3   +145.5    +4750.8   +61.8     +43.4       +21.2
-cache_rsp_*  in      5100    u_bank2  +4526.5   +142.6    +4748.1   +64.9     +47.4       +18.3
-cache_rsp_*  in      5100    u_bank3  +4521.7   +148.1    +4749.4   +63.8     +41.7       +23.7
-scan_in/out  out/in  6000    u_bank0  +4073.7   +402.6    +4519.2   +198.2    +431.6      +146.7
-scan_in/out  out/in  6000    u_bank1  +3917.1   +515.9    +4431.2   +258.9    +252.3      +219.5
-scan_in/out  out/in  6000    u_bank2  +4203.1   +363.7    +4565.9   +184.9    +568.6      +120.2
-scan_in/out  out/in  6000    u_bank3  +3930.2   +497.4    +4453.0   +251.3    +273.9      +199.2
-others       out/in  5000    u_bank0  +9328.2   +387.8    +9648.6   +202.5    +4581.4     +175.4
-others       out/in  5000    u_bank1  +9208.9   +498.2    +9569.4   +263.8    +4491.6     +231.3
-others       out/in  5000    u_bank2  +9294.5   +349.2    +9629.7   +179.2    +4547.7     +152.1
-others       out/in  5000    u_bank3  +9206.1   +420.6    +9567.0   +219.2    +4557.4     +186.8
+req0_*       in      5000    u_bank0  +9337.7   +251.6    +9670.1   +113.0    +4681.2     +81.9
+req0_*       in      5000    u_bank1  +9175.1   +407.6    +9578.7   +204.8    +4531.6     +173.2
+req0_*       in      5000    u_bank2  +9295.6   +304.9    +9645.4   +139.4    +4652.9     +111.1
+req0_*       in      5000    u_bank3  +9171.2   +420.1    +9572.0   +211.1    +4515.2     +184.5
+req1_*       in      5000    u_bank0  +9362.9   +254.6    +9675.3   +118.4    +4693.5     +83.4
+req1_*       in      5000    u_bank1  +9176.6   +400.7    +9573.5   +199.2    +4502.6     +167.3
+req1_*       in      5000    u_bank2  +9317.1   +302.9    +9653.1   +140.4    +4672.0     +107.2
+req1_*       in      5000    u_bank3  +9178.0   +412.2    +9570.4   +202.1    +4505.6     +170.1
+req_credit   out     5000    u_bank0  +9398.0   +362.9    +9681.8   +183.0    +4658.2     +150.4
+req_credit   out     5000    u_bank1  +9244.4   +494.2    +9598.6   +259.5    +4504.7     +226.9
+req_credit   out     5000    u_bank2  +9407.1   +350.9    +9691.0   +174.0    +4667.4     +141.4
+req_credit   out     5000    u_bank3  +9336.9   +419.9    +9658.4   +204.8    +4597.2     +172.2
+rsp_*        out/in  5000    u_bank0  +9182.2   +125.5    +9564.1   +58.6     +4415.0     +48.5
+rsp_*        out/in  5000    u_bank1  +9090.1   +169.1    +9499.5   +92.9     +4323.0     +82.1
+rsp_*        out/in  5000    u_bank2  +9222.3   +118.2    +9574.0   +58.3     +4455.1     +49.5
+rsp_*        out/in  5000    u_bank3  +9135.6   +181.8    +9525.7   +96.9     +4368.5     +89.3
+release_*    out/in  5000    u_bank0  +9351.0   +132.9    +9656.4   +65.5     +4694.2     +29.7
+release_*    out/in  5000    u_bank1  +9192.6   +128.3    +9583.4   +74.5     +4521.5     +26.1
+release_*    out/in  5000    u_bank2  +9321.1   +129.6    +9635.6   +63.8     +4657.3     +28.8
+release_*    out/in  5000    u_bank3  +9215.4   +138.7    +9590.2   +71.7     +4545.9     +39.7
+mbist_*      out/in  5000    u_bank0  +9282.5   +245.9    +9630.7   +130.1    +4622.3     +95.1
+mbist_*      out/in  5000    u_bank1  +9200.7   +429.4    +9580.1   +214.2    +4540.5     +193.5
+mbist_*      out/in  5000    u_bank2  +9336.4   +265.3    +9659.8   +130.9    +4676.2     +103.1
+mbist_*      out/in  5000    u_bank3  +9212.3   +393.6    +9590.0   +204.5    +4552.0     +176.6
+cache_req_*  out/in  5100    u_bank0  +4585.0   +152.6    +4783.5   +65.0     +47.7       +16.4
+cache_req_*  out/in  5100    u_bank1  +4574.0   +163.5    +4780.0   +68.3     +38.8       +19.7
+cache_req_*  out/in  5100    u_bank2  +4583.0   +154.7    +4782.7   +65.9     +47.8       +18.6
+cache_req_*  out/in  5100    u_bank3  +4580.5   +156.6    +4784.3   +63.5     +45.4       +20.4
+cache_rsp_*  in      5100    u_bank0  +4528.8   +140.6    +4749.9   +64.6     +49.1       +16.2
+cache_rsp_*  in      5100    u_bank1  +4517.8   +151.7    +4746.2   +68.0     +37.9       +27.3
+cache_rsp_*  in      5100    u_bank2  +4526.5   +142.5    +4748.8   +65.3     +47.2       +18.2
+cache_rsp_*  in      5100    u_bank3  +4524.2   +144.8    +4750.5   +63.4     +44.2       +20.4
+scan_in/out  out/in  6000    u_bank0  +4161.6   +419.0    +4546.1   +206.1    +457.1      +135.9
+scan_in/out  out/in  6000    u_bank1  +3904.2   +534.4    +4432.5   +270.9    +257.6      +218.3
+scan_in/out  out/in  6000    u_bank2  +4208.0   +351.7    +4571.1   +173.1    +548.4      +126.2
+scan_in/out  out/in  6000    u_bank3  +3980.7   +498.4    +4476.3   +252.9    +298.2      +194.6
+others       out/in  5000    u_bank0  +9334.8   +381.7    +9635.0   +197.2    +4622.3     +164.7
+others       out/in  5000    u_bank1  +9248.4   +491.5    +9584.9   +259.7    +4505.4     +232.7
+others       out/in  5000    u_bank2  +9289.9   +368.6    +9611.6   +198.4    +4641.1     +166.0
+others       out/in  5000    u_bank3  +9254.4   +413.1    +9593.7   +215.7    +4599.1     +183.2
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            487.0               294.3                487.0                294.3                487.0                294.3
-u_bank0   281.5    480.2      177.0    292.1      281.5     480.2      177.0     292.1      281.5     480.2      177.0     292.1
-u_bank1   286.2    481.9      184.2    298.5      286.2     481.9      184.2     298.5      286.2     481.9      184.2     298.5
-u_bank2   287.6    485.2      180.9    295.7      287.6     485.2      180.9     295.7      287.6     485.2      180.9     295.7
-u_bank3   281.4    479.8      182.0    297.0      281.4     479.8      182.0     297.0      281.4     479.8      182.0     297.0
-u_fabric  309.9    483.0      189.6    290.1      309.9     483.0      189.6     290.1      309.9     483.0      189.6     290.1
-all                482.2               295.1                482.2                295.1                482.2                295.1
+riu_top            495.4               298.4                495.4                298.4                495.4                298.4
+u_bank0   308.2    502.9      187.3    301.4      308.2     502.9      187.3     301.4      308.2     502.9      187.3     301.4
+u_bank1   293.4    491.8      182.9    297.9      293.4     491.8      182.9     297.9      293.4     491.8      182.9     297.9
+u_bank2   304.6    501.0      185.9    300.6      304.6     501.0      185.9     300.6      304.6     501.0      185.9     300.6
+u_bank3   300.8    498.5      187.5    302.4      300.8     498.5      187.5     302.4      300.8     498.5      187.5     302.4
+u_fabric  315.8    495.0      190.2    295.2      315.8     495.0      190.2     295.2      315.8     495.0      190.2     295.2
+all                498.0               299.9                498.0                299.9                498.0                299.9
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +21.7 ps cache_rsp_* u_bank3 func SS
-worst early margin +16.2 ps release_* u_bank2 func SS
+worst late margin +17.9 ps cache_rsp_* u_bank1 func SS
+worst early margin +16.2 ps cache_rsp_* u_bank0 func SS
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S7 at commit f001cb9, with the
-sign-off command's parasitics. Slack, margins and clock arrivals are in ps.
-The func and mbist tables agree because the two modes have the same
-constraints at both levels, and shift has the func hold figures because the
-minimum delays are the same.
+The tables are from the final layouts of run S9 at commit 38b714f, the
+release 1.3 build, with the sign-off command's parasitics. The bank's layout
+is that of release 1.1, and the top and the fabric are laid out again. Slack,
+margins and clock arrivals are in ps. The func and mbist tables agree because
+the two modes have the same constraints at both levels, and shift has the
+func hold figures because the minimum delays are the same.
 
 What the tables show:
 
 * One set of bank budgets holds in all four placements. Every late margin is
-  +21.7 ps or more (``cache_rsp_*`` of ``u_bank3`` at SS) and every early
-  margin +16.2 ps or more (``release_*`` of ``u_bank2`` at SS), in func,
+  +17.9 ps or more (``cache_rsp_*`` of ``u_bank1`` at SS) and every early
+  margin +16.2 ps or more (``cache_rsp_*`` of ``u_bank0`` at SS), in func,
   mbist and shift at SS and FF.
 * Flat timing closes at every port group of every copy. The worst setup is
-  +64.5 ps on ``rsp_*`` at SS and the worst hold +60.3 ps, also on
-  ``rsp_*``.
-* The responses, which took 23 ps more than 700 ps in trial T4, keep their
-  740 ps by +37.3 ps at ``u_bank1``. The cache ports keep their 480 ps by
-  +21.7 ps or more, and the release and cache request outputs their early
-  budget of -60 ps by +16.2 ps or more.
-* In shift the scan ports keep their 6,000 ps by +252.3 ps and the cache
-  ports their 5,100 ps by +41.7 ps. The spine groups have over 4 ns.
+  +90.1 ps on ``rsp_*`` at SS and the worst hold +58.3 ps, also on
+  ``rsp_*``, at FF.
+* The responses keep their 740 ps by +63.0 ps at ``u_bank1``. The cache
+  ports keep their 480 ps by +17.9 ps or more, and the release and cache
+  request outputs their early budget of -60 ps by +16.4 ps or more.
+* In shift the scan ports keep their 6,000 ps by +257.6 ps and the cache
+  ports their 5,100 ps by +37.9 ps. The spine groups have over 4 ns.
 * The clock table gives each partition's register mean against the top's
-  own (``riu_top``): at SS from -7.2 ps (``u_bank3``) to -1.8 ps
-  (``u_bank2``), at FF from -4.2 ps (``u_fabric``) to +4.2 ps (``u_bank1``).
-  The section "Clock at the partition pins" gives the cause of the SS
-  offsets.
+  own (``riu_top``): at SS from -3.6 ps (``u_bank1``) to +7.5 ps
+  (``u_bank0``), at FF from -3.2 ps (``u_fabric``) to +4.0 ps (``u_bank3``).
+  ``u_bank0`` and ``u_bank2`` lie 7.5 ps and 5.6 ps after the top's mean at
+  SS, against the aim of 5 ps. The section "Clock at the partition pins"
+  gives the causes of such offsets.
 
-On the release 1.2 build of the next section (run S8) every bank margin is within
-0.6 ps of these, and the worst late margin (+21.6 ps) and the worst early
-margin (+16.2 ps) are at the same ports. Flat slack through the chip's ports
-moves by up to 15.7 ps of hold (scan ports of ``u_bank2`` in shift), because
-the fabric's registers arrive later and the chip's reference register, the
-one nearest the mean of all registers, becomes another register of
-``u_bank2``.
+In run S7 (release 1.1, the same bank layout with the top of that release)
+the worst late margin was +21.7 ps (``cache_rsp_*`` of ``u_bank3``) and the
+worst early margin +16.2 ps (``release_*`` of ``u_bank2``), and in run S8
+(release 1.2) every bank margin was within 0.6 ps of S7's. The top of
+release 1.3 is laid out again, so its stations, wires and tree differ from
+S7's, and the bank margins move by a few ps either way.
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments
@@ -608,89 +686,119 @@ below is that file whole.
 Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
-fab_*       out/in  560/610  u_fabric  +15.7    +60.3    +197.6   +20.0    -56.7      -23.2
-req0_*      out     600      u_fabric  +423.2   +153.2   +703.7   +66.2    +258.0     +24.6
-req1_*      out     600      u_fabric  +376.7   +180.8   +675.5   +78.6    +196.9     +41.4
-req_credit  in      600      u_fabric  +297.1   +263.7   +650.3   +115.5   +240.0     +52.1
-rsp0_*      in      600      u_fabric  +197.4   +434.4   +589.9   +223.5   +143.8     +147.3
-rsp1_*      in      600      u_fabric  +184.9   +413.6   +586.3   +213.8   +145.6     +139.9
-rsp_credit  out     600      u_fabric  +167.0   +349.4   +573.4   +163.3   -8.5       +110.2
-release_*   in      600      u_fabric  +184.7   +378.2   +549.9   +202.4   +64.0      +169.0
-bank_error  in      600      u_fabric  +271.0   +249.2   +627.6   +115.0   +154.9     +72.2
-mbist_*     out/in  600      u_fabric  +449.6   +114.7   +720.3   +40.9    +409.2     -33.9
-others      in      600      u_fabric  +242.8   +507.4   +587.9   +268.1   +194.0     +197.9
+fab_*       out/in  570/620  u_fabric  +21.4    +101.9   +207.9   +43.9    +9.5       +23.0
+req0_*      out     600      u_fabric  +393.0   +182.7   +690.2   +83.3    +280.2     +65.0
+req1_*      out     600      u_fabric  +325.9   +225.9   +656.9   +102.1   +200.8     +87.0
+req_credit  in      600      u_fabric  +272.6   +274.7   +631.0   +123.0   +222.7     +91.3
+rsp0_*      in      600      u_fabric  +175.3   +451.5   +575.3   +214.7   +135.4     +184.3
+rsp1_*      in      600      u_fabric  +184.7   +371.3   +583.2   +186.3   +149.6     +152.6
+rsp_credit  out     620      u_fabric  +171.8   +354.7   +575.8   +160.5   +44.0      +142.7
+release_*   in      600      u_fabric  +150.9   +475.9   +539.6   +252.2   +127.5     +211.8
+bank_error  in      600      u_fabric  +248.0   +307.7   +610.1   +138.2   +165.6     +111.4
+mbist_*     out/in  600      u_fabric  +447.7   +129.9   +720.6   +63.6    +409.0     +19.6
+others      in      600      u_fabric  +175.5   +563.4   +540.1   +309.9   +121.9     +283.5
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
 
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*       out/in  560/610  u_fabric  +15.7     +60.3     +197.6    +20.0     -56.7       -23.2
-req0_*      out     600      u_fabric  +423.2    +153.2    +703.7    +66.2     +258.0      +24.6
-req1_*      out     600      u_fabric  +376.7    +180.8    +675.5    +78.6     +196.9      +41.4
-req_credit  in      600      u_fabric  +297.1    +263.7    +650.3    +115.5    +240.0      +52.1
-rsp0_*      in      600      u_fabric  +197.4    +434.4    +589.9    +223.5    +143.8      +147.3
-rsp1_*      in      600      u_fabric  +184.9    +413.6    +586.3    +213.8    +145.6      +139.9
-rsp_credit  out     600      u_fabric  +167.0    +349.4    +573.4    +163.3    -8.5        +110.2
-release_*   in      600      u_fabric  +184.7    +378.2    +549.9    +202.4    +64.0       +169.0
-bank_error  in      600      u_fabric  +271.0    +249.2    +627.6    +115.0    +154.9      +72.2
-mbist_*     out/in  600      u_fabric  +449.6    +114.7    +720.3    +40.9     +409.2      -33.9
-others      in      600      u_fabric  +242.8    +507.4    +587.9    +268.1    +194.0      +197.9
+fab_*       out/in  570/620  u_fabric  +21.4     +101.9    +207.9    +43.9     +9.5        +23.0
+req0_*      out     600      u_fabric  +393.0    +182.7    +690.2    +83.3     +280.2      +65.0
+req1_*      out     600      u_fabric  +325.9    +225.9    +656.9    +102.1    +200.8      +87.0
+req_credit  in      600      u_fabric  +272.6    +274.7    +631.0    +123.0    +222.7      +91.3
+rsp0_*      in      600      u_fabric  +175.3    +451.5    +575.3    +214.7    +135.4      +184.3
+rsp1_*      in      600      u_fabric  +184.7    +371.3    +583.2    +186.3    +149.6      +152.6
+rsp_credit  out     620      u_fabric  +171.8    +354.7    +575.8    +160.5    +44.0       +142.7
+release_*   in      600      u_fabric  +150.9    +475.9    +539.6    +252.2    +127.5      +211.8
+bank_error  in      600      u_fabric  +248.0    +307.7    +610.1    +138.2    +165.6      +111.4
+mbist_*     out/in  600      u_fabric  +447.7    +129.9    +720.6    +63.6     +409.0      +19.6
+others      in      600      u_fabric  +175.5    +563.4    +540.1    +309.9    +121.9      +283.5
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*        out/in  5000    u_fabric  +4565.6   +60.3     +4747.6   +20.0     -116.6      -23.2
-req0_*       out     5000    u_fabric  +9423.2   +153.2    +9703.7   +66.2     +4658.0     +24.6
-req1_*       out     5000    u_fabric  +9376.7   +180.8    +9675.5   +78.6     +4596.9     +41.4
-req_credit   in      5000    u_fabric  +9297.1   +263.7    +9650.3   +115.5    +4640.0     +52.1
-rsp0_*       in      5000    u_fabric  +9197.4   +434.4    +9589.9   +223.5    +4543.8     +147.3
-rsp1_*       in      5000    u_fabric  +9184.9   +413.6    +9586.3   +213.8    +4545.6     +139.9
-rsp_credit   out     5000    u_fabric  +9167.0   +349.4    +9573.4   +163.3    +4391.5     +110.2
-release_*    in      5000    u_fabric  +9184.7   +378.2    +9549.9   +202.4    +4464.0     +169.0
-bank_error   in      5000    u_fabric  +9271.0   +249.2    +9627.6   +115.0    +4554.9     +72.2
-mbist_*      out/in  5000    u_fabric  +9449.6   +114.7    +9720.3   +40.9     +4809.2     -33.9
-scan_in/out  out/in  5000    u_fabric  +4439.3   +116.7    +4694.3   +70.1     -188.3      +20.2
-others       in      5000    u_fabric  +9242.8   +507.4    +9587.9   +268.1    +4594.0     +197.9
+fab_*        out/in  5100    u_fabric  +4571.4   +101.9    +4757.9   +43.9     +39.5       +23.0
+req0_*       out     5000    u_fabric  +9393.0   +182.7    +9690.2   +83.3     +4680.2     +65.0
+req1_*       out     5000    u_fabric  +9326.0   +225.9    +9656.9   +102.1    +4600.9     +87.0
+req_credit   in      5000    u_fabric  +9272.6   +274.7    +9631.0   +123.0    +4622.7     +91.3
+rsp0_*       in      5000    u_fabric  +9175.4   +451.5    +9575.3   +214.7    +4535.4     +184.3
+rsp1_*       in      5000    u_fabric  +9184.7   +371.3    +9583.2   +186.3    +4549.5     +152.6
+rsp_credit   out     5000    u_fabric  +9171.8   +354.7    +9575.8   +160.5    +4424.0     +142.7
+release_*    in      5000    u_fabric  +9150.9   +475.9    +9539.6   +252.2    +4527.5     +211.8
+bank_error   in      5000    u_fabric  +9248.0   +307.7    +9610.1   +138.2    +4565.6     +111.4
+mbist_*      out/in  5000    u_fabric  +9447.7   +129.9    +9720.6   +63.6     +4809.0     +19.6
+scan_in/out  out/in  6000    u_fabric  +4427.1   +150.9    +4693.0   +72.3     +811.2      +15.2
+others       in      5000    u_fabric  +9175.5   +563.4    +9540.1   +309.9    +4522.0     +283.5
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            487.0               294.3                487.0                294.3                487.0                294.3
-u_bank0   281.5    480.2      177.0    292.1      281.5     480.2      177.0     292.1      281.5     480.2      177.0     292.1
-u_bank1   286.2    481.9      184.2    298.5      286.2     481.9      184.2     298.5      286.2     481.9      184.2     298.5
-u_bank2   287.6    485.2      180.9    295.7      287.6     485.2      180.9     295.7      287.6     485.2      180.9     295.7
-u_bank3   281.4    479.8      182.0    297.0      281.4     479.8      182.0     297.0      281.4     479.8      182.0     297.0
-u_fabric  309.9    484.4      189.6    290.9      309.9     484.4      189.6     290.9      309.9     484.4      189.6     290.9
-all                482.4               295.2                482.4                295.2                482.4                295.2
+riu_top            495.4               298.4                495.4                298.4                495.4                298.4
+u_bank0   308.2    502.9      187.3    301.4      308.2     502.9      187.3     301.4      308.2     502.9      187.3     301.4
+u_bank1   293.4    491.8      182.9    297.9      293.4     491.8      182.9     297.9      293.4     491.8      182.9     297.9
+u_bank2   304.6    501.0      185.9    300.6      304.6     501.0      185.9     300.6      304.6     501.0      185.9     300.6
+u_bank3   300.8    498.5      187.5    302.4      300.8     498.5      187.5     302.4      300.8     498.5      187.5     302.4
+u_fabric  315.8    495.0      190.2    295.2      315.8     495.0      190.2     295.2      315.8     495.0      190.2     295.2
+all                498.0               299.9                498.0                299.9                498.0                299.9
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin -188.3 ps scan_in/out u_fabric shift SS
-worst early margin -33.9 ps mbist_* u_fabric func SS
+worst late margin +9.5 ps fab_* u_fabric func SS
+worst early margin +15.2 ps scan_in/out u_fabric shift FF
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from run S8 (a clean build of commit ecbf0c8), the release 1.2
-build: the released bank and top with the fabric's metal-only ECO
-(``build/riu_fabric_eco``), timed with the parasitics of the sign-off runs of
-``riu_bank``, ``riu_fabric_eco`` and ``riu_top_eco``. It was first written on
-a working build of the same layouts (commit 701d751), and S8 gave the same
-file. Slack, margins and clock arrivals are in ps.
+The table is from run S9 (a clean build of commit 38b714f), the release 1.3
+build, with the fabric's budgets of the section "Fabric budgets from the top's
+side", timed with the parasitics of the sign-off runs of ``riu_bank``,
+``riu_fabric`` and ``riu_top``. Slack, margins and clock arrivals are in ps.
 
 What the table shows:
 
-* Flat timing closes at every group. The worst setup is +15.7 ps and the
-  worst hold +20.0 ps, both on ``fab_*``.
-* The spine toward the banks keeps its 600 ps. Every late margin there is
-  +64.0 ps or more, but for ``rsp_credit``, and every early margin +24.6 ps
-  or more (``req0_*``). ``others``, which is ``rst_n``, keeps +194.0 ps and
-  +197.9 ps.
-* Four groups are short, as below. Flat slack stays positive on each, so the
-  fabric's own slack covers what the top takes beyond the budget.
+* Every margin of every fabric group is 0 or more, in func, mbist and shift
+  at SS and FF. The worst late margin is +9.5 ps (``fab_*`` at SS) and the
+  worst early margin +15.2 ps (``scan_in/out`` in shift at FF).
+* Flat timing closes at every group. The worst setup is +21.4 ps and the
+  worst hold +43.9 ps, both on ``fab_*``.
+* The spine toward the banks keeps its budgets by +44.0 ps or more late
+  (``rsp_credit``, now 620 ps) and +19.6 ps or more early (``mbist_*``, the
+  fail flags at -60 ps).
+* In shift the link ports keep their 5,100 ps by +39.5 ps and the scan ports
+  their 6,000 ps by +811.2 ps.
+
+The margins against those of release 1.2, worst of SS and FF:
+
+===============  ======  =========  ===============  ===============
+Group            Margin  Mode       Release 1.2, S8  Release 1.3, S9
+===============  ======  =========  ===============  ===============
+``fab_*``        late    func       -56.7            +9.5
+``fab_*``        early   func       -23.2            +23.0
+``rsp_credit``   late    func       -8.5             +44.0
+``mbist_*``      early   func       -33.9            +19.6
+``fab_*``        late    shift      -116.6           +39.5
+``scan_in/out``  late    shift      -188.3           +811.2
+``scan_in/out``  early   shift      +20.2            +15.2
+``req0_*``       early   func       +24.6            +65.0
+===============  ======  =========  ===============  ===============
+
+The fabric's own setup slack fell by the tighter budgets where they bind
+(``fab_out_ready`` into the egress buffer, +11.3 ps in the flow's final
+report), and the top's flat slack through the link ports rose, since the
+eight link input stubs carry no hold cells now. The early margins gained the
+40 ps and 60 ps of the new minimum delays, less the top's hold at those pins,
+which the fabric now meets inside.
+
+The shortfalls of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run S8 measured these margins on the release 1.2 build with the budgets of
+release 1.1: flat timing closed at every group (setup +15.7 ps and hold +20.0
+ps at worst, both on ``fab_*``), but four groups were short, and the budgets of
+release 1.3 are derived from these figures:
 
 ===============  ======  ======  =====================  =================================
 Group            Margin  Worst   Port and session       Cause
@@ -709,8 +817,8 @@ Group            Margin  Worst   Port and session       Cause
                                  shift SS               top's wires across the die
 ===============  ======  ======  =====================  =================================
 
-The figures below are from paths that we read with ``report_checks -format
-full_clock_expanded`` in both sessions of the same build. Times are at SS
+The figures below are from paths of run S8 that we read with ``report_checks
+-format full_clock_expanded`` in both sessions of the same build. Times are at SS
 and counted from the reference register's clock, which is
 ``u_bank2/u_line.line_buffer[312]`` (518.5 ps late) in the flat session and
 ``u_dispatch.req1_addr[22]`` (199.3 ps late) for the fabric alone.
@@ -774,12 +882,12 @@ reference through the port buffer and three buffers of wire, against
 bank has 5,100 ps on its cache ports and 6,000 ps on its scan ports in shift
 for the same reason. Flat setup slack in shift stays +4,439 ps or more.
 
-The fabric's link, fail flag and scan budgets carry none of the clock and
-shift allowances that the bank's were given in release 1.1 (40 ps on the
-cache ports, minimum delays of -40 ps and -60 ps, and 5,100 ps and 6,000 ps
-in shift). A metal-only ECO leaves them as they are.
+In release 1.2 the fabric's link, fail flag and scan budgets carried none of
+the clock and shift allowances that the bank's were given in release 1.1
+(40 ps on the cache ports, minimum delays of -40 ps and -60 ps, and 5,100 ps
+and 6,000 ps in shift), since a metal-only ECO left them as they were.
 
-The ECO's new wires couple onto 25 of the fabric's 119 clock nets, 8.7 fF in
+In S8 the ECO's new wires couple onto 25 of the fabric's 119 clock nets, 8.7 fF in
 all and up to 1.1 fF on the root net ``clknet_0_clk``, so the fabric's
 registers arrive 1.4 ps later at SS and 0.8 ps later at FF than in run S7
 (clock table, 484.4 ps and 290.9 ps). The released fabric on the same build

@@ -147,13 +147,18 @@ Revisions
 The chip tells the unit's revision from the ``ID`` register (configuration
 register 0x00), which reads ``64'h0000_0000_5249_5501`` in revision 1
 (releases 1.0 and 1.1) and ``64'h0000_0000_5249_5502`` in revision 2
-(release 1.2). Bits 7:0 give the revision. Software should read ``ID`` once
-after reset and use ``STATUS`` bit 3 (cache error) only in revision 2, where
-it reads 1 while any cache error counter is non-zero. In revision 1 that bit
-reads 0, so revision 1 needs the four ``ERR_CACHE`` counters read instead.
-Ports, floorplan and pin places are the same in both revisions. Revision 2
-differs in the fabric partition's spare cells and routing, and its timing
-views are written again from that layout.
+(releases 1.2 and 1.3). Bits 7:0 give the revision. Software should read
+``ID`` once after reset and use ``STATUS`` bit 3 (cache error) only in
+revision 2, where it reads 1 while any cache error counter is non-zero. In
+revision 1 that bit reads 0, so revision 1 needs the four ``ERR_CACHE``
+counters read instead.
+
+Release 1.3 has the function, the registers and the ``ID`` of release 1.2.
+Release 1.2 made the change as a metal-only ECO of the fabric partition, and
+release 1.3 carries it in the RTL, with the fabric synthesized and laid out
+again to new port budgets and the top laid out again with it. Ports,
+floorplan, the fabric's outline and pin places are the same in every release,
+so the chip's view of the unit does not change.
 
 Input timing
 ------------
@@ -331,11 +336,9 @@ Each copy of the bank has its own groups, so the unit holds 83 groups and
 1,162 spare cells. The placement stage lists every group with the box around
 its cells in its report ``3_spares.rpt``.
 
-Release 1.2 uses eleven of the fabric's spare cells for its ECO, in groups
-``logic2``, ``logic3`` and ``logic4``, and ``spare_logic3_flop0`` is in a
-scan chain since then (fabric chain 7). The run record of the ECO (E1,
-section "The edit") lists them with their nets. The other 1,151 spare cells
-are free.
+Release 1.2 used eleven of the fabric's spare cells for its ECO. Release 1.3
+builds that logic from base cells, so every spare group is again whole and
+unused at every level.
 
 A spare cell is named ``spare_<group>_<cell><n>`` (``spare_west3_nand1``),
 and the tie cell of a group is ``spare_<group>_tie`` on the net
