@@ -173,7 +173,79 @@ foreach inst [partition_instances] {
   puts $report "clock [offset_text $inst]"
 }
 
+# SIGN-OFF DRC MARKERS
+# Markers that the sign-off deck found on an earlier build of this same layout, where the router's own
+# check sees none. The signal nets of the cells within half a micron of a marker lose their wires and
+# are routed again, with every other wire in place. The round is taken back like the others.
+proc drc_round {file} {
+  global block rules top_layer setup_margin report
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $units)}]
+  set nets {}
+  set boxes 0
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] rule lx ly ux uy
+    lassign [lmap value [list $lx $ly $ux $uy] {expr {round($value * $units)}}] lx ly ux uy
+    incr boxes
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $lx - $reach || [$box xMin] > $ux + $reach ||
+          [$box yMax] < $ly - $reach || [$box yMin] > $uy + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  close $channel
+  set nets [lsort -unique $nets]
+  if {$boxes == 0 || [llength $nets] == 0} {
+    error "drc_markers: no marker or no net near the markers in $file"
+  }
+  set setup_before [worst_slack max]
+  set hold_before [worst_slack min]
+  set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  begin_trial
+  global_route -start_incremental -allow_congestion
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS)/6_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+  extract_parasitics -ext_model_file $rules -for_timing
+  set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  set summary [format "drc: %d sign-off markers, %d nets routed again (%s), markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $boxes [llength $nets] [join $nets " "] $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
+  if {$markers_after <= $markers_before && $setup_after >= min($setup_before, $setup_margin) - 1.0 &&
+      $hold_after >= min($hold_before, 0.0) - 1.0} {
+    end_trial -keep
+    puts $report "kept $summary"
+  } else {
+    end_trial -undo
+    puts $report "taken back $summary"
+  }
+}
+
 set edits 0
+set marker_file $::env(FLOW_DIR)/$level/drc_markers.tsv
+if {[file exists $marker_file]} {
+  drc_round $marker_file
+  incr edits
+}
 if {[worst_slack min] < 0} {
   eco_round hold
   incr edits
