@@ -215,6 +215,16 @@ A port hold margin of 45 ps instead (``PORT_HOLD_MARGIN=45``, fabric only) left 
 cells, but kept a 56.7 ps cell on ``staged[1]``. At 30 ps the fabric's global route stopped on one track of
 overflow. Neither was carried to the top.
 
+In release 1.3
+--------------
+
+Release 1.3 carries the fix into the flow. The tree stage of the fabric and the top runs hold repair with
+the stage's setup margin (``HOLD_KEEPS_SETUP`` in ``flow/backend.mk``, read by ``flow/common/cts.tcl``).
+The bank's tree stage runs without it, so that the bank keeps the layout of release 1.1 byte for byte, as
+its layout is not part of this release. The fabric of release 1.3 has new budgets as well, so its figures
+are not this trial's: on the working build of commit 528915c its flow reports +11.3 ps of setup at SS after
+routing, with ``fab_out_ready`` now at 620 ps of input delay, and run S9 gives the sign-off figures.
+
 Not checked
 -----------
 
