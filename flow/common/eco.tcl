@@ -175,41 +175,31 @@ foreach inst [partition_instances] {
 
 # SIGN-OFF DRC MARKERS
 # Markers that the sign-off deck found on an earlier build of this same layout, where the router's own
-# check sees none. The signal nets of the cells within half a micron of a marker lose their wires and
-# are routed again, with every other wire in place. The round is taken back like the others.
-proc drc_round {file} {
-  global block rules top_layer setup_margin report
-  set units [$block getDbUnitsPerMicron]
-  set reach [expr {round(0.5 * $units)}]
+# check sees none. For each marker the signal nets of the cells within a reach of it lose their wires and
+# are routed again, with every other wire in place. Each marker is a trial of its own, taken back like the
+# other rounds if it adds router markers or loses slack, and then tried at the next reach.
+proc nets_near {box reach} {
+  global block
+  lassign $box lx ly ux uy
   set nets {}
-  set boxes 0
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[$bbox xMax] < $lx - $reach || [$bbox xMin] > $ux + $reach ||
+        [$bbox yMax] < $ly - $reach || [$bbox yMin] > $uy + $reach} {
       continue
     }
-    lassign [split $line \t] rule lx ly ux uy
-    lassign [lmap value [list $lx $ly $ux $uy] {expr {round($value * $units)}}] lx ly ux uy
-    incr boxes
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMax] < $lx - $reach || [$box xMin] > $ux + $reach ||
-          [$box yMax] < $ly - $reach || [$box yMin] > $uy + $reach} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-          lappend nets [$net getName]
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend nets [$net getName]
       }
     }
   }
-  close $channel
-  set nets [lsort -unique $nets]
-  if {$boxes == 0 || [llength $nets] == 0} {
-    error "drc_markers: no marker or no net near the markers in $file"
-  }
+  return [lsort -unique $nets]
+}
+
+proc drc_trial {label nets} {
+  global block rules top_layer setup_margin report
   set setup_before [worst_slack max]
   set hold_before [worst_slack min]
   set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
@@ -228,16 +218,49 @@ proc drc_round {file} {
   set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
   set setup_after [worst_slack max]
   set hold_after [worst_slack min]
-  set summary [format "drc: %d sign-off markers, %d nets routed again (%s), markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
-    $boxes [llength $nets] [join $nets " "] $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
+  set summary [format "%s: %d nets routed again (%s), markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $label [llength $nets] [join $nets " "] $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
   if {$markers_after <= $markers_before && $setup_after >= min($setup_before, $setup_margin) - 1.0 &&
       $hold_after >= min($hold_before, 0.0) - 1.0} {
     end_trial -keep
     puts $report "kept $summary"
-  } else {
-    end_trial -undo
-    puts $report "taken back $summary"
+    return 1
   }
+  end_trial -undo
+  puts $report "taken back $summary"
+  return 0
+}
+
+proc drc_round {file} {
+  global block
+  set units [$block getDbUnitsPerMicron]
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set boxes 0
+  set fixed 0
+  foreach line $lines {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] rule lx ly ux uy
+    set box [lmap value [list $lx $ly $ux $uy] {expr {round($value * $units)}}]
+    incr boxes
+    foreach reach {0.5 0.0 1.0} {
+      set nets [nets_near $box [expr {round($reach * $units)}]]
+      if {[llength $nets] == 0} {
+        continue
+      }
+      if {[drc_trial "drc $rule at $lx $ly, reach $reach um" $nets]} {
+        incr fixed
+        break
+      }
+    }
+  }
+  if {$boxes == 0} {
+    error "drc_markers: no marker in $file"
+  }
+  return $fixed
 }
 
 set edits 0
