@@ -12,7 +12,7 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S9 at commit 38b714f
+Measured figures are from the final layouts of run S10 at commit 51a3e22
 (release 1.3), except where another run is named.
 
 Bank partition
@@ -455,151 +455,151 @@ input is 2.9 ps higher than against the sign-off's own timing.
 Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
-req0_*       in      600      u_bank0  +337.7   +251.6   +670.1   +113.0   +281.2     +81.9
-req0_*       in      600      u_bank1  +175.1   +407.6   +578.7   +204.8   +131.6     +173.2
-req0_*       in      600      u_bank2  +295.6   +304.9   +645.4   +139.0   +252.9     +110.8
-req0_*       in      600      u_bank3  +171.2   +420.1   +572.0   +211.1   +115.2     +184.5
-req1_*       in      600      u_bank0  +362.9   +254.6   +675.3   +118.4   +293.5     +83.4
-req1_*       in      600      u_bank1  +176.7   +400.7   +573.5   +199.2   +102.6     +167.3
-req1_*       in      600      u_bank2  +317.1   +302.4   +653.1   +140.3   +272.0     +107.2
-req1_*       in      600      u_bank3  +178.1   +412.2   +570.4   +202.1   +105.6     +170.1
-req_credit   out     600      u_bank0  +397.9   +362.9   +681.8   +183.0   +258.2     +150.4
-req_credit   out     600      u_bank1  +244.4   +494.2   +598.6   +259.5   +104.7     +226.9
-req_credit   out     600      u_bank2  +407.1   +350.9   +691.0   +174.0   +267.4     +141.4
-req_credit   out     600      u_bank3  +336.9   +419.9   +658.4   +204.8   +197.2     +172.2
-rsp_*        out/in  740/600  u_bank0  +182.2   +125.5   +564.1   +58.6    +155.0     +48.5
-rsp_*        out/in  740/600  u_bank1  +90.1    +169.1   +499.5   +92.9    +63.0      +82.1
-rsp_*        out/in  740/600  u_bank2  +222.3   +118.2   +574.0   +58.3    +195.1     +49.5
-rsp_*        out/in  740/600  u_bank3  +135.7   +181.8   +525.7   +96.9    +108.5     +89.3
-release_*    out/in  600      u_bank0  +351.1   +132.9   +656.4   +65.5    +294.2     +29.7
-release_*    out/in  600      u_bank1  +192.6   +128.3   +583.4   +74.5    +121.5     +26.1
-release_*    out/in  600      u_bank2  +321.1   +129.6   +635.6   +63.8    +257.3     +28.8
-release_*    out/in  600      u_bank3  +215.4   +138.7   +590.2   +71.7    +145.9     +39.7
-mbist_*      out/in  600      u_bank0  +282.5   +245.9   +630.7   +130.1   +222.3     +95.1
-mbist_*      out/in  600      u_bank1  +200.7   +429.4   +580.1   +214.2   +140.5     +193.5
-mbist_*      out/in  600      u_bank2  +336.4   +265.3   +659.8   +130.9   +276.2     +103.1
-mbist_*      out/in  600      u_bank3  +212.3   +393.6   +590.0   +204.5   +152.0     +176.6
-cache_req_*  out/in  480      u_bank0  +185.0   +152.6   +383.5   +65.0    +27.7      +16.4
-cache_req_*  out/in  480      u_bank1  +174.0   +163.5   +380.0   +68.3    +18.8      +19.7
-cache_req_*  out/in  480      u_bank2  +183.0   +154.7   +382.7   +65.9    +27.8      +18.6
-cache_req_*  out/in  480      u_bank3  +180.5   +156.6   +384.3   +63.5    +25.4      +20.4
-cache_rsp_*  in      480      u_bank0  +128.8   +140.6   +349.9   +64.6    +29.1      +16.2
-cache_rsp_*  in      480      u_bank1  +117.8   +151.7   +346.2   +68.0    +17.9      +27.3
-cache_rsp_*  in      480      u_bank2  +126.5   +142.5   +348.8   +65.3    +27.2      +18.2
-cache_rsp_*  in      480      u_bank3  +124.2   +144.8   +350.5   +63.4    +24.2      +20.4
-others       out/in  600      u_bank0  +334.8   +381.7   +635.0   +197.2   +222.3     +164.7
-others       out/in  600      u_bank1  +248.4   +491.5   +584.9   +259.7   +105.4     +232.7
-others       out/in  600      u_bank2  +289.9   +368.6   +611.6   +198.4   +241.1     +166.0
-others       out/in  600      u_bank3  +254.4   +413.1   +593.7   +215.7   +199.1     +183.2
+req0_*       in      600      u_bank0  +361.0   +260.8   +674.3   +121.4   +312.6     +91.8
+req0_*       in      600      u_bank1  +173.0   +420.9   +576.7   +210.8   +134.8     +174.8
+req0_*       in      600      u_bank2  +301.5   +304.5   +651.2   +143.0   +252.8     +114.7
+req0_*       in      600      u_bank3  +173.7   +425.3   +569.2   +217.6   +109.4     +186.6
+req1_*       in      600      u_bank0  +330.5   +247.3   +663.7   +110.6   +292.8     +84.4
+req1_*       in      600      u_bank1  +197.0   +367.6   +579.1   +193.1   +104.8     +163.1
+req1_*       in      600      u_bank2  +315.5   +291.9   +649.0   +128.7   +273.6     +102.9
+req1_*       in      600      u_bank3  +173.9   +396.1   +561.4   +207.3   +102.2     +178.5
+req_credit   out     600      u_bank0  +430.5   +338.2   +697.7   +168.7   +290.8     +136.1
+req_credit   out     600      u_bank1  +334.1   +419.2   +629.5   +230.3   +194.4     +197.7
+req_credit   out     600      u_bank2  +429.2   +333.1   +699.7   +166.0   +289.5     +133.4
+req_credit   out     600      u_bank3  +374.4   +385.6   +674.4   +190.6   +234.7     +158.0
+rsp_*        out/in  740/600  u_bank0  +194.6   +124.5   +569.1   +57.1    +167.5     +45.4
+rsp_*        out/in  740/600  u_bank1  +99.1    +166.1   +507.6   +90.2    +71.9      +79.4
+rsp_*        out/in  740/600  u_bank2  +171.2   +116.2   +554.3   +56.0    +144.0     +48.0
+rsp_*        out/in  740/600  u_bank3  +140.2   +183.5   +526.9   +97.1    +113.0     +89.0
+release_*    out/in  600      u_bank0  +402.9   +128.8   +686.0   +62.2    +346.1     +26.0
+release_*    out/in  600      u_bank1  +200.2   +128.6   +583.1   +74.5    +125.7     +26.4
+release_*    out/in  600      u_bank2  +328.9   +126.4   +640.7   +62.9    +265.1     +25.8
+release_*    out/in  600      u_bank3  +235.1   +140.0   +604.4   +72.5    +163.2     +41.0
+mbist_*      out/in  600      u_bank0  +299.6   +254.8   +639.3   +129.9   +243.1     +102.1
+mbist_*      out/in  600      u_bank1  +157.9   +421.4   +561.7   +209.1   +94.2      +188.4
+mbist_*      out/in  600      u_bank2  +363.2   +234.2   +670.6   +109.8   +298.4     +89.0
+mbist_*      out/in  600      u_bank3  +171.8   +410.9   +574.1   +206.1   +108.1     +184.8
+cache_req_*  out/in  480      u_bank0  +184.6   +154.4   +382.5   +65.6    +29.4      +18.2
+cache_req_*  out/in  480      u_bank1  +175.2   +163.6   +380.2   +67.6    +20.1      +26.7
+cache_req_*  out/in  480      u_bank2  +183.1   +155.9   +382.0   +66.3    +28.0      +19.8
+cache_req_*  out/in  480      u_bank3  +181.8   +156.6   +384.6   +62.8    +26.6      +20.4
+cache_rsp_*  in      480      u_bank0  +128.5   +142.4   +348.9   +65.2    +28.8      +18.1
+cache_rsp_*  in      480      u_bank1  +119.0   +151.7   +346.5   +67.3    +19.1      +27.3
+cache_rsp_*  in      480      u_bank2  +126.7   +143.7   +348.1   +65.7    +27.4      +19.4
+cache_rsp_*  in      480      u_bank3  +125.4   +144.8   +350.8   +62.7    +25.4      +20.4
+others       out/in  600      u_bank0  +210.8   +371.8   +583.4   +190.9   +162.0     +158.5
+others       out/in  600      u_bank1  +192.9   +487.6   +569.9   +266.3   +106.0     +233.9
+others       out/in  600      u_bank2  +278.0   +413.8   +618.2   +214.0   +183.3     +181.5
+others       out/in  600      u_bank3  +199.1   +377.7   +573.9   +197.9   +150.3     +165.5
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget   Bank     mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      600      u_bank0  +337.7    +251.6    +670.1    +113.0    +281.2      +81.9
-req0_*       in      600      u_bank1  +175.1    +407.6    +578.7    +204.8    +131.6      +173.2
-req0_*       in      600      u_bank2  +295.6    +304.9    +645.4    +139.0    +252.9      +110.8
-req0_*       in      600      u_bank3  +171.2    +420.1    +572.0    +211.1    +115.2      +184.5
-req1_*       in      600      u_bank0  +362.9    +254.6    +675.3    +118.4    +293.5      +83.4
-req1_*       in      600      u_bank1  +176.7    +400.7    +573.5    +199.2    +102.6      +167.3
-req1_*       in      600      u_bank2  +317.1    +302.4    +653.1    +140.3    +272.0      +107.2
-req1_*       in      600      u_bank3  +178.1    +412.2    +570.4    +202.1    +105.6      +170.1
-req_credit   out     600      u_bank0  +397.9    +362.9    +681.8    +183.0    +258.2      +150.4
-req_credit   out     600      u_bank1  +244.4    +494.2    +598.6    +259.5    +104.7      +226.9
-req_credit   out     600      u_bank2  +407.1    +350.9    +691.0    +174.0    +267.4      +141.4
-req_credit   out     600      u_bank3  +336.9    +419.9    +658.4    +204.8    +197.2      +172.2
-rsp_*        out/in  740/600  u_bank0  +182.2    +125.5    +564.1    +58.6     +155.0      +48.5
-rsp_*        out/in  740/600  u_bank1  +90.1     +169.1    +499.5    +92.9     +63.0       +82.1
-rsp_*        out/in  740/600  u_bank2  +222.3    +118.2    +574.0    +58.3     +195.1      +49.5
-rsp_*        out/in  740/600  u_bank3  +135.7    +181.8    +525.7    +96.9     +108.5      +89.3
-release_*    out/in  600      u_bank0  +351.1    +132.9    +656.4    +65.5     +294.2      +29.7
-release_*    out/in  600      u_bank1  +192.6    +128.3    +583.4    +74.5     +121.5      +26.1
-release_*    out/in  600      u_bank2  +321.1    +129.6    +635.6    +63.8     +257.3      +28.8
-release_*    out/in  600      u_bank3  +215.4    +138.7    +590.2    +71.7     +145.9      +39.7
-mbist_*      out/in  600      u_bank0  +282.5    +245.9    +630.7    +130.1    +222.3      +95.1
-mbist_*      out/in  600      u_bank1  +200.7    +429.4    +580.1    +214.2    +140.5      +193.5
-mbist_*      out/in  600      u_bank2  +336.4    +265.3    +659.8    +130.9    +276.2      +103.1
-mbist_*      out/in  600      u_bank3  +212.3    +393.6    +590.0    +204.5    +152.0      +176.6
-cache_req_*  out/in  480      u_bank0  +185.0    +152.6    +383.5    +65.0     +27.7       +16.4
-cache_req_*  out/in  480      u_bank1  +174.0    +163.5    +380.0    +68.3     +18.8       +19.7
-cache_req_*  out/in  480      u_bank2  +183.0    +154.7    +382.7    +65.9     +27.8       +18.6
-cache_req_*  out/in  480      u_bank3  +180.5    +156.6    +384.3    +63.5     +25.4       +20.4
-cache_rsp_*  in      480      u_bank0  +128.8    +140.6    +349.9    +64.6     +29.1       +16.2
-cache_rsp_*  in      480      u_bank1  +117.8    +151.7    +346.2    +68.0     +17.9       +27.3
-cache_rsp_*  in      480      u_bank2  +126.5    +142.5    +348.8    +65.3     +27.2       +18.2
-cache_rsp_*  in      480      u_bank3  +124.2    +144.8    +350.5    +63.4     +24.2       +20.4
-others       out/in  600      u_bank0  +334.8    +381.7    +635.0    +197.2    +222.3      +164.7
-others       out/in  600      u_bank1  +248.4    +491.5    +584.9    +259.7    +105.4      +232.7
-others       out/in  600      u_bank2  +289.9    +368.6    +611.6    +198.4    +241.1      +166.0
-others       out/in  600      u_bank3  +254.4    +413.1    +593.7    +215.7    +199.1      +183.2
+req0_*       in      600      u_bank0  +361.0    +260.8    +674.3    +121.4    +312.6      +91.8
+req0_*       in      600      u_bank1  +173.0    +420.9    +576.7    +210.8    +134.8      +174.8
+req0_*       in      600      u_bank2  +301.5    +304.5    +651.2    +143.0    +252.8      +114.7
+req0_*       in      600      u_bank3  +173.7    +425.3    +569.2    +217.6    +109.4      +186.6
+req1_*       in      600      u_bank0  +330.5    +247.3    +663.7    +110.6    +292.8      +84.4
+req1_*       in      600      u_bank1  +197.0    +367.6    +579.1    +193.1    +104.8      +163.1
+req1_*       in      600      u_bank2  +315.5    +291.9    +649.0    +128.7    +273.6      +102.9
+req1_*       in      600      u_bank3  +173.9    +396.1    +561.4    +207.3    +102.2      +178.5
+req_credit   out     600      u_bank0  +430.5    +338.2    +697.7    +168.7    +290.8      +136.1
+req_credit   out     600      u_bank1  +334.1    +419.2    +629.5    +230.3    +194.4      +197.7
+req_credit   out     600      u_bank2  +429.2    +333.1    +699.7    +166.0    +289.5      +133.4
+req_credit   out     600      u_bank3  +374.4    +385.6    +674.4    +190.6    +234.7      +158.0
+rsp_*        out/in  740/600  u_bank0  +194.6    +124.5    +569.1    +57.1     +167.5      +45.4
+rsp_*        out/in  740/600  u_bank1  +99.1     +166.1    +507.6    +90.2     +71.9       +79.4
+rsp_*        out/in  740/600  u_bank2  +171.2    +116.2    +554.3    +56.0     +144.0      +48.0
+rsp_*        out/in  740/600  u_bank3  +140.2    +183.5    +526.9    +97.1     +113.0      +89.0
+release_*    out/in  600      u_bank0  +402.9    +128.8    +686.0    +62.2     +346.1      +26.0
+release_*    out/in  600      u_bank1  +200.2    +128.6    +583.1    +74.5     +125.7      +26.4
+release_*    out/in  600      u_bank2  +328.9    +126.4    +640.7    +62.9     +265.1      +25.8
+release_*    out/in  600      u_bank3  +235.1    +140.0    +604.4    +72.5     +163.2      +41.0
+mbist_*      out/in  600      u_bank0  +299.6    +254.8    +639.3    +129.9    +243.1      +102.1
+mbist_*      out/in  600      u_bank1  +157.9    +421.4    +561.7    +209.1    +94.2       +188.4
+mbist_*      out/in  600      u_bank2  +363.2    +234.2    +670.6    +109.8    +298.4      +89.0
+mbist_*      out/in  600      u_bank3  +171.8    +410.9    +574.1    +206.1    +108.1      +184.8
+cache_req_*  out/in  480      u_bank0  +184.6    +154.4    +382.5    +65.6     +29.4       +18.2
+cache_req_*  out/in  480      u_bank1  +175.2    +163.6    +380.2    +67.6     +20.1       +26.7
+cache_req_*  out/in  480      u_bank2  +183.1    +155.9    +382.0    +66.3     +28.0       +19.8
+cache_req_*  out/in  480      u_bank3  +181.8    +156.6    +384.6    +62.8     +26.6       +20.4
+cache_rsp_*  in      480      u_bank0  +128.5    +142.4    +348.9    +65.2     +28.8       +18.1
+cache_rsp_*  in      480      u_bank1  +119.0    +151.7    +346.5    +67.3     +19.1       +27.3
+cache_rsp_*  in      480      u_bank2  +126.7    +143.7    +348.1    +65.7     +27.4       +19.4
+cache_rsp_*  in      480      u_bank3  +125.4    +144.8    +350.8    +62.7     +25.4       +20.4
+others       out/in  600      u_bank0  +210.8    +371.8    +583.4    +190.9    +162.0      +158.5
+others       out/in  600      u_bank1  +192.9    +487.6    +569.9    +266.3    +106.0      +233.9
+others       out/in  600      u_bank2  +278.0    +413.8    +618.2    +214.0    +183.3      +181.5
+others       out/in  600      u_bank3  +199.1    +377.7    +573.9    +197.9    +150.3      +165.5
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Bank     shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                       setup     hold      setup     hold      margin      margin
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      5000    u_bank0  +9337.7   +251.6    +9670.1   +113.0    +4681.2     +81.9
-req0_*       in      5000    u_bank1  +9175.1   +407.6    +9578.7   +204.8    +4531.6     +173.2
-req0_*       in      5000    u_bank2  +9295.6   +304.9    +9645.4   +139.4    +4652.9     +111.1
-req0_*       in      5000    u_bank3  +9171.2   +420.1    +9572.0   +211.1    +4515.2     +184.5
-req1_*       in      5000    u_bank0  +9362.9   +254.6    +9675.3   +118.4    +4693.5     +83.4
-req1_*       in      5000    u_bank1  +9176.6   +400.7    +9573.5   +199.2    +4502.6     +167.3
-req1_*       in      5000    u_bank2  +9317.1   +302.9    +9653.1   +140.4    +4672.0     +107.2
-req1_*       in      5000    u_bank3  +9178.0   +412.2    +9570.4   +202.1    +4505.6     +170.1
-req_credit   out     5000    u_bank0  +9398.0   +362.9    +9681.8   +183.0    +4658.2     +150.4
-req_credit   out     5000    u_bank1  +9244.4   +494.2    +9598.6   +259.5    +4504.7     +226.9
-req_credit   out     5000    u_bank2  +9407.1   +350.9    +9691.0   +174.0    +4667.4     +141.4
-req_credit   out     5000    u_bank3  +9336.9   +419.9    +9658.4   +204.8    +4597.2     +172.2
-rsp_*        out/in  5000    u_bank0  +9182.2   +125.5    +9564.1   +58.6     +4415.0     +48.5
-rsp_*        out/in  5000    u_bank1  +9090.1   +169.1    +9499.5   +92.9     +4323.0     +82.1
-rsp_*        out/in  5000    u_bank2  +9222.3   +118.2    +9574.0   +58.3     +4455.1     +49.5
-rsp_*        out/in  5000    u_bank3  +9135.6   +181.8    +9525.7   +96.9     +4368.5     +89.3
-release_*    out/in  5000    u_bank0  +9351.0   +132.9    +9656.4   +65.5     +4694.2     +29.7
-release_*    out/in  5000    u_bank1  +9192.6   +128.3    +9583.4   +74.5     +4521.5     +26.1
-release_*    out/in  5000    u_bank2  +9321.1   +129.6    +9635.6   +63.8     +4657.3     +28.8
-release_*    out/in  5000    u_bank3  +9215.4   +138.7    +9590.2   +71.7     +4545.9     +39.7
-mbist_*      out/in  5000    u_bank0  +9282.5   +245.9    +9630.7   +130.1    +4622.3     +95.1
-mbist_*      out/in  5000    u_bank1  +9200.7   +429.4    +9580.1   +214.2    +4540.5     +193.5
-mbist_*      out/in  5000    u_bank2  +9336.4   +265.3    +9659.8   +130.9    +4676.2     +103.1
-mbist_*      out/in  5000    u_bank3  +9212.3   +393.6    +9590.0   +204.5    +4552.0     +176.6
-cache_req_*  out/in  5100    u_bank0  +4585.0   +152.6    +4783.5   +65.0     +47.7       +16.4
-cache_req_*  out/in  5100    u_bank1  +4574.0   +163.5    +4780.0   +68.3     +38.8       +19.7
-cache_req_*  out/in  5100    u_bank2  +4583.0   +154.7    +4782.7   +65.9     +47.8       +18.6
-cache_req_*  out/in  5100    u_bank3  +4580.5   +156.6    +4784.3   +63.5     +45.4       +20.4
-cache_rsp_*  in      5100    u_bank0  +4528.8   +140.6    +4749.9   +64.6     +49.1       +16.2
-cache_rsp_*  in      5100    u_bank1  +4517.8   +151.7    +4746.2   +68.0     +37.9       +27.3
-cache_rsp_*  in      5100    u_bank2  +4526.5   +142.5    +4748.8   +65.3     +47.2       +18.2
-cache_rsp_*  in      5100    u_bank3  +4524.2   +144.8    +4750.5   +63.4     +44.2       +20.4
-scan_in/out  out/in  6000    u_bank0  +4161.6   +419.0    +4546.1   +206.1    +457.1      +135.9
-scan_in/out  out/in  6000    u_bank1  +3904.2   +534.4    +4432.5   +270.9    +257.6      +218.3
-scan_in/out  out/in  6000    u_bank2  +4208.0   +351.7    +4571.1   +173.1    +548.4      +126.2
-scan_in/out  out/in  6000    u_bank3  +3980.7   +498.4    +4476.3   +252.9    +298.2      +194.6
-others       out/in  5000    u_bank0  +9334.8   +381.7    +9635.0   +197.2    +4622.3     +164.7
-others       out/in  5000    u_bank1  +9248.4   +491.5    +9584.9   +259.7    +4505.4     +232.7
-others       out/in  5000    u_bank2  +9289.9   +368.6    +9611.6   +198.4    +4641.1     +166.0
-others       out/in  5000    u_bank3  +9254.4   +413.1    +9593.7   +215.7    +4599.1     +183.2
+req0_*       in      5000    u_bank0  +9361.0   +260.8    +9674.3   +121.4    +4712.6     +91.8
+req0_*       in      5000    u_bank1  +9173.0   +420.9    +9576.7   +210.8    +4534.8     +174.8
+req0_*       in      5000    u_bank2  +9301.5   +304.5    +9651.2   +143.3    +4652.8     +115.1
+req0_*       in      5000    u_bank3  +9173.6   +425.3    +9569.2   +217.6    +4509.4     +186.6
+req1_*       in      5000    u_bank0  +9330.5   +247.3    +9663.7   +110.6    +4692.8     +84.4
+req1_*       in      5000    u_bank1  +9197.0   +367.6    +9579.1   +193.1    +4504.8     +163.1
+req1_*       in      5000    u_bank2  +9315.5   +291.9    +9649.0   +128.7    +4673.6     +102.9
+req1_*       in      5000    u_bank3  +9173.9   +396.1    +9561.4   +207.3    +4502.2     +178.5
+req_credit   out     5000    u_bank0  +9430.5   +338.2    +9697.7   +168.7    +4690.8     +136.1
+req_credit   out     5000    u_bank1  +9334.1   +419.2    +9629.5   +230.3    +4594.4     +197.7
+req_credit   out     5000    u_bank2  +9429.2   +333.1    +9699.7   +166.0    +4689.4     +133.4
+req_credit   out     5000    u_bank3  +9374.4   +385.6    +9674.4   +190.6    +4634.7     +158.0
+rsp_*        out/in  5000    u_bank0  +9194.6   +124.5    +9569.1   +57.1     +4427.5     +45.4
+rsp_*        out/in  5000    u_bank1  +9099.1   +166.1    +9507.6   +90.2     +4331.9     +79.4
+rsp_*        out/in  5000    u_bank2  +9171.2   +116.2    +9554.3   +56.0     +4404.0     +48.0
+rsp_*        out/in  5000    u_bank3  +9140.2   +183.5    +9526.9   +97.1     +4373.0     +89.0
+release_*    out/in  5000    u_bank0  +9402.9   +128.8    +9686.0   +62.2     +4746.1     +26.0
+release_*    out/in  5000    u_bank1  +9200.2   +128.6    +9583.1   +74.5     +4525.7     +26.4
+release_*    out/in  5000    u_bank2  +9328.9   +126.4    +9640.7   +62.9     +4665.1     +25.8
+release_*    out/in  5000    u_bank3  +9235.1   +140.0    +9604.4   +72.5     +4563.2     +41.0
+mbist_*      out/in  5000    u_bank0  +9299.6   +254.8    +9639.3   +129.9    +4643.1     +102.1
+mbist_*      out/in  5000    u_bank1  +9157.9   +421.4    +9561.7   +209.1    +4494.2     +188.4
+mbist_*      out/in  5000    u_bank2  +9363.2   +234.2    +9670.6   +109.8    +4698.4     +89.0
+mbist_*      out/in  5000    u_bank3  +9171.9   +410.9    +9574.1   +206.1    +4508.2     +184.8
+cache_req_*  out/in  5100    u_bank0  +4584.6   +154.4    +4782.5   +65.6     +49.4       +18.2
+cache_req_*  out/in  5100    u_bank1  +4575.2   +163.6    +4780.2   +67.6     +40.1       +26.7
+cache_req_*  out/in  5100    u_bank2  +4583.1   +155.9    +4782.0   +66.3     +48.0       +19.8
+cache_req_*  out/in  5100    u_bank3  +4581.8   +156.6    +4784.6   +62.8     +46.6       +20.4
+cache_rsp_*  in      5100    u_bank0  +4528.5   +142.4    +4748.9   +65.2     +48.8       +18.1
+cache_rsp_*  in      5100    u_bank1  +4519.0   +151.7    +4746.5   +67.3     +39.1       +27.3
+cache_rsp_*  in      5100    u_bank2  +4526.6   +143.7    +4748.1   +65.7     +47.4       +19.4
+cache_rsp_*  in      5100    u_bank3  +4525.4   +144.8    +4750.8   +62.7     +45.4       +20.4
+scan_in/out  out/in  6000    u_bank0  +4164.0   +411.0    +4548.8   +202.7    +477.4      +138.5
+scan_in/out  out/in  6000    u_bank1  +3883.6   +538.9    +4414.9   +266.8    +208.4      +218.8
+scan_in/out  out/in  6000    u_bank2  +4218.9   +352.0    +4574.2   +168.8    +558.6      +115.8
+scan_in/out  out/in  6000    u_bank3  +3946.2   +516.9    +4462.6   +257.3    +287.6      +199.6
+others       out/in  5000    u_bank0  +9210.8   +371.8    +9583.4   +190.9    +4562.0     +158.5
+others       out/in  5000    u_bank1  +9192.9   +487.6    +9569.9   +266.3    +4506.0     +233.9
+others       out/in  5000    u_bank2  +9278.0   +413.8    +9618.2   +214.0    +4583.3     +181.5
+others       out/in  5000    u_bank3  +9199.1   +377.7    +9573.9   +197.9    +4550.3     +165.5
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            495.4               298.4                495.4                298.4                495.4                298.4
-u_bank0   308.2    502.9      187.3    301.4      308.2     502.9      187.3     301.4      308.2     502.9      187.3     301.4
-u_bank1   293.4    491.8      182.9    297.9      293.4     491.8      182.9     297.9      293.4     491.8      182.9     297.9
-u_bank2   304.6    501.0      185.9    300.6      304.6     501.0      185.9     300.6      304.6     501.0      185.9     300.6
-u_bank3   300.8    498.5      187.5    302.4      300.8     498.5      187.5     302.4      300.8     498.5      187.5     302.4
-u_fabric  315.8    495.0      190.2    295.2      315.8     495.0      190.2     295.2      315.8     495.0      190.2     295.2
-all                498.0               299.9                498.0                299.9                498.0                299.9
+riu_top            496.9               299.7                496.9                299.7                496.9                299.7
+u_bank0   307.2    501.9      186.6    300.7      307.2     501.9      186.6     300.7      307.2     501.9      186.6     300.7
+u_bank1   294.2    492.5      183.5    298.5      294.2     492.5      183.5     298.5      294.2     492.5      183.5     298.5
+u_bank2   304.2    500.6      185.5    300.2      304.2     500.6      185.5     300.2      304.2     500.6      185.5     300.2
+u_bank3   301.5    499.2      188.1    303.0      301.5     499.2      188.1     303.0      301.5     499.2      188.1     303.0
+u_fabric  315.9    495.1      190.4    295.3      315.9     495.1      190.4     295.3      315.9     495.1      190.4     295.3
+all                498.1               300.0                498.1                300.0                498.1                300.0
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +17.9 ps cache_rsp_* u_bank1 func SS
-worst early margin +16.2 ps cache_rsp_* u_bank0 func SS
+worst late margin +19.1 ps cache_rsp_* u_bank1 func SS
+worst early margin +18.1 ps cache_rsp_* u_bank0 func SS
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S9 at commit 38b714f, the
+The tables are from the final layouts of run S10 at commit 51a3e22, the
 release 1.3 build, with the sign-off command's parasitics. The bank's layout
 is that of release 1.1, and the top and the fabric are laid out again. Slack,
 margins and clock arrivals are in ps. The func and mbist tables agree because
@@ -609,23 +609,21 @@ func hold figures because the minimum delays are the same.
 What the tables show:
 
 * One set of bank budgets holds in all four placements. Every late margin is
-  +17.9 ps or more (``cache_rsp_*`` of ``u_bank1`` at SS) and every early
-  margin +16.2 ps or more (``cache_rsp_*`` of ``u_bank0`` at SS), in func,
+  +19.1 ps or more (``cache_rsp_*`` of ``u_bank1`` at SS) and every early
+  margin +18.1 ps or more (``cache_rsp_*`` of ``u_bank0`` at SS), in func,
   mbist and shift at SS and FF.
 * Flat timing closes at every port group of every copy. The worst setup is
-  +90.1 ps on ``rsp_*`` at SS and the worst hold +58.3 ps, also on
+  +99.1 ps on ``rsp_*`` at SS and the worst hold +56.0 ps, also on
   ``rsp_*``, at FF.
-* The responses keep their 740 ps by +63.0 ps at ``u_bank1``. The cache
-  ports keep their 480 ps by +17.9 ps or more, and the release and cache
-  request outputs their early budget of -60 ps by +16.4 ps or more.
-* In shift the scan ports keep their 6,000 ps by +257.6 ps and the cache
-  ports their 5,100 ps by +37.9 ps. The spine groups have over 4 ns.
+* The responses keep their 740 ps by +71.9 ps at ``u_bank1``. The cache
+  ports keep their 480 ps by +19.1 ps or more, and the release and cache
+  request outputs their early budget of -60 ps by +18.2 ps or more.
+* In shift the scan ports keep their 6,000 ps by +208.4 ps and the cache
+  ports their 5,100 ps by +39.1 ps. The spine groups have over 4 ns.
 * The clock table gives each partition's register mean against the top's
-  own (``riu_top``): at SS from -3.6 ps (``u_bank1``) to +7.5 ps
-  (``u_bank0``), at FF from -3.2 ps (``u_fabric``) to +4.0 ps (``u_bank3``).
-  ``u_bank0`` and ``u_bank2`` lie 7.5 ps and 5.6 ps after the top's mean at
-  SS, against the aim of 5 ps. The section "Clock at the partition pins"
-  gives the causes of such offsets.
+  own (``riu_top``): at SS from -4.4 ps (``u_bank1``) to +5.0 ps
+  (``u_bank0``), at FF from -4.4 ps (``u_fabric``) to +3.3 ps (``u_bank3``),
+  so every partition lies within the aim of 5 ps at both corners.
 
 In run S7 (release 1.1, the same bank layout with the top of that release)
 the worst late margin was +21.7 ps (``cache_rsp_*`` of ``u_bank3``) and the
@@ -686,73 +684,73 @@ below is that file whole.
 Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
-fab_*       out/in  570/620  u_fabric  +21.4    +101.9   +207.9   +43.9    +9.5       +23.0
-req0_*      out     600      u_fabric  +393.0   +182.7   +690.2   +83.3    +280.2     +65.0
-req1_*      out     600      u_fabric  +325.9   +225.9   +656.9   +102.1   +200.8     +87.0
-req_credit  in      600      u_fabric  +272.6   +274.7   +631.0   +123.0   +222.7     +91.3
-rsp0_*      in      600      u_fabric  +175.3   +451.5   +575.3   +214.7   +135.4     +184.3
-rsp1_*      in      600      u_fabric  +184.7   +371.3   +583.2   +186.3   +149.6     +152.6
-rsp_credit  out     620      u_fabric  +171.8   +354.7   +575.8   +160.5   +44.0      +142.7
-release_*   in      600      u_fabric  +150.9   +475.9   +539.6   +252.2   +127.5     +211.8
-bank_error  in      600      u_fabric  +248.0   +307.7   +610.1   +138.2   +165.6     +111.4
-mbist_*     out/in  600      u_fabric  +447.7   +129.9   +720.6   +63.6    +409.0     +19.6
-others      in      600      u_fabric  +175.5   +563.4   +540.1   +309.9   +121.9     +283.5
+fab_*       out/in  570/620  u_fabric  +22.1    +102.6   +207.8   +43.7    +10.0      +23.5
+req0_*      out     600      u_fabric  +391.1   +181.2   +689.0   +82.8    +270.7     +61.9
+req1_*      out     600      u_fabric  +325.6   +239.0   +656.3   +108.9   +192.9     +85.6
+req_credit  in      600      u_fabric  +263.6   +274.6   +625.5   +122.7   +213.5     +91.4
+rsp0_*      in      600      u_fabric  +190.5   +445.0   +584.6   +222.7   +146.0     +190.7
+rsp1_*      in      600      u_fabric  +183.8   +410.6   +586.9   +211.7   +146.9     +177.6
+rsp_credit  out     620      u_fabric  +182.4   +350.5   +581.2   +157.3   +47.1      +135.2
+release_*   in      600      u_fabric  +150.8   +460.6   +546.4   +244.9   +128.1     +206.4
+bank_error  in      600      u_fabric  +246.8   +307.0   +608.6   +137.7   +164.2     +111.5
+mbist_*     out/in  600      u_fabric  +486.1   +131.4   +741.3   +64.4    +431.9     +20.8
+others      in      600      u_fabric  +245.5   +504.1   +590.9   +270.4   +191.7     +244.1
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
 
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*       out/in  570/620  u_fabric  +21.4     +101.9    +207.9    +43.9     +9.5        +23.0
-req0_*      out     600      u_fabric  +393.0    +182.7    +690.2    +83.3     +280.2      +65.0
-req1_*      out     600      u_fabric  +325.9    +225.9    +656.9    +102.1    +200.8      +87.0
-req_credit  in      600      u_fabric  +272.6    +274.7    +631.0    +123.0    +222.7      +91.3
-rsp0_*      in      600      u_fabric  +175.3    +451.5    +575.3    +214.7    +135.4      +184.3
-rsp1_*      in      600      u_fabric  +184.7    +371.3    +583.2    +186.3    +149.6      +152.6
-rsp_credit  out     620      u_fabric  +171.8    +354.7    +575.8    +160.5    +44.0       +142.7
-release_*   in      600      u_fabric  +150.9    +475.9    +539.6    +252.2    +127.5      +211.8
-bank_error  in      600      u_fabric  +248.0    +307.7    +610.1    +138.2    +165.6      +111.4
-mbist_*     out/in  600      u_fabric  +447.7    +129.9    +720.6    +63.6     +409.0      +19.6
-others      in      600      u_fabric  +175.5    +563.4    +540.1    +309.9    +121.9      +283.5
+fab_*       out/in  570/620  u_fabric  +22.1     +102.6    +207.8    +43.7     +10.0       +23.5
+req0_*      out     600      u_fabric  +391.1    +181.2    +689.0    +82.8     +270.7      +61.9
+req1_*      out     600      u_fabric  +325.6    +239.0    +656.3    +108.9    +192.9      +85.6
+req_credit  in      600      u_fabric  +263.6    +274.6    +625.5    +122.7    +213.5      +91.4
+rsp0_*      in      600      u_fabric  +190.5    +445.0    +584.6    +222.7    +146.0      +190.7
+rsp1_*      in      600      u_fabric  +183.8    +410.6    +586.9    +211.7    +146.9      +177.6
+rsp_credit  out     620      u_fabric  +182.4    +350.5    +581.2    +157.3    +47.1       +135.2
+release_*   in      600      u_fabric  +150.8    +460.6    +546.4    +244.9    +128.1      +206.4
+bank_error  in      600      u_fabric  +246.8    +307.0    +608.6    +137.7    +164.2      +111.5
+mbist_*     out/in  600      u_fabric  +486.1    +131.4    +741.3    +64.4     +431.9      +20.8
+others      in      600      u_fabric  +245.5    +504.1    +590.9    +270.4    +191.7      +244.1
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*        out/in  5100    u_fabric  +4571.4   +101.9    +4757.9   +43.9     +39.5       +23.0
-req0_*       out     5000    u_fabric  +9393.0   +182.7    +9690.2   +83.3     +4680.2     +65.0
-req1_*       out     5000    u_fabric  +9326.0   +225.9    +9656.9   +102.1    +4600.9     +87.0
-req_credit   in      5000    u_fabric  +9272.6   +274.7    +9631.0   +123.0    +4622.7     +91.3
-rsp0_*       in      5000    u_fabric  +9175.4   +451.5    +9575.3   +214.7    +4535.4     +184.3
-rsp1_*       in      5000    u_fabric  +9184.7   +371.3    +9583.2   +186.3    +4549.5     +152.6
-rsp_credit   out     5000    u_fabric  +9171.8   +354.7    +9575.8   +160.5    +4424.0     +142.7
-release_*    in      5000    u_fabric  +9150.9   +475.9    +9539.6   +252.2    +4527.5     +211.8
-bank_error   in      5000    u_fabric  +9248.0   +307.7    +9610.1   +138.2    +4565.6     +111.4
-mbist_*      out/in  5000    u_fabric  +9447.7   +129.9    +9720.6   +63.6     +4809.0     +19.6
-scan_in/out  out/in  6000    u_fabric  +4427.1   +150.9    +4693.0   +72.3     +811.2      +15.2
-others       in      5000    u_fabric  +9175.5   +563.4    +9540.1   +309.9    +4522.0     +283.5
+fab_*        out/in  5100    u_fabric  +4572.1   +102.6    +4757.8   +43.7     +40.0       +23.5
+req0_*       out     5000    u_fabric  +9391.1   +181.2    +9689.0   +82.8     +4670.7     +61.9
+req1_*       out     5000    u_fabric  +9325.6   +239.0    +9656.3   +108.9    +4592.9     +85.6
+req_credit   in      5000    u_fabric  +9263.6   +274.6    +9625.5   +122.7    +4613.5     +91.4
+rsp0_*       in      5000    u_fabric  +9190.5   +445.0    +9584.6   +222.7    +4545.9     +190.7
+rsp1_*       in      5000    u_fabric  +9183.8   +410.6    +9586.9   +211.7    +4546.9     +177.6
+rsp_credit   out     5000    u_fabric  +9182.5   +350.5    +9581.2   +157.3    +4427.1     +135.2
+release_*    in      5000    u_fabric  +9150.8   +460.6    +9546.4   +244.9    +4528.1     +206.4
+bank_error   in      5000    u_fabric  +9246.8   +307.0    +9608.6   +137.7    +4564.2     +111.5
+mbist_*      out/in  5000    u_fabric  +9486.1   +131.4    +9741.3   +64.4     +4831.9     +20.8
+scan_in/out  out/in  6000    u_fabric  +4452.8   +151.3    +4697.9   +71.0     +802.7      +20.8
+others       in      5000    u_fabric  +9245.5   +504.1    +9590.9   +270.4    +4591.7     +244.1
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            495.4               298.4                495.4                298.4                495.4                298.4
-u_bank0   308.2    502.9      187.3    301.4      308.2     502.9      187.3     301.4      308.2     502.9      187.3     301.4
-u_bank1   293.4    491.8      182.9    297.9      293.4     491.8      182.9     297.9      293.4     491.8      182.9     297.9
-u_bank2   304.6    501.0      185.9    300.6      304.6     501.0      185.9     300.6      304.6     501.0      185.9     300.6
-u_bank3   300.8    498.5      187.5    302.4      300.8     498.5      187.5     302.4      300.8     498.5      187.5     302.4
-u_fabric  315.8    495.0      190.2    295.2      315.8     495.0      190.2     295.2      315.8     495.0      190.2     295.2
-all                498.0               299.9                498.0                299.9                498.0                299.9
+riu_top            496.9               299.7                496.9                299.7                496.9                299.7
+u_bank0   307.2    501.9      186.6    300.7      307.2     501.9      186.6     300.7      307.2     501.9      186.6     300.7
+u_bank1   294.2    492.5      183.5    298.5      294.2     492.5      183.5     298.5      294.2     492.5      183.5     298.5
+u_bank2   304.2    500.6      185.5    300.2      304.2     500.6      185.5     300.2      304.2     500.6      185.5     300.2
+u_bank3   301.5    499.2      188.1    303.0      301.5     499.2      188.1     303.0      301.5     499.2      188.1     303.0
+u_fabric  315.9    495.1      190.4    295.3      315.9     495.1      190.4     295.3      315.9     495.1      190.4     295.3
+all                498.1               300.0                498.1                300.0                498.1                300.0
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +9.5 ps fab_* u_fabric func SS
-worst early margin +15.2 ps scan_in/out u_fabric shift FF
+worst late margin +10.0 ps fab_* u_fabric func SS
+worst early margin +20.8 ps mbist_* u_fabric func SS
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from run S9 (a clean build of commit 38b714f), the release 1.3
+The table is from run S10 (a clean build of commit 51a3e22), the release 1.3
 build, with the fabric's budgets of the section "Fabric budgets from the top's
 side", timed with the parasitics of the sign-off runs of ``riu_bank``,
 ``riu_fabric`` and ``riu_top``. Slack, margins and clock arrivals are in ps.
@@ -760,34 +758,35 @@ side", timed with the parasitics of the sign-off runs of ``riu_bank``,
 What the table shows:
 
 * Every margin of every fabric group is 0 or more, in func, mbist and shift
-  at SS and FF. The worst late margin is +9.5 ps (``fab_*`` at SS) and the
-  worst early margin +15.2 ps (``scan_in/out`` in shift at FF).
-* Flat timing closes at every group. The worst setup is +21.4 ps and the
-  worst hold +43.9 ps, both on ``fab_*``.
-* The spine toward the banks keeps its budgets by +44.0 ps or more late
-  (``rsp_credit``, now 620 ps) and +19.6 ps or more early (``mbist_*``, the
+  at SS and FF. The worst late margin is +10.0 ps (``fab_*`` at SS) and the
+  worst early margin +20.8 ps (``mbist_*`` at SS, and ``scan_in/out`` in
+  shift).
+* Flat timing closes at every group. The worst setup is +22.1 ps and the
+  worst hold +43.7 ps, both on ``fab_*``.
+* The spine toward the banks keeps its budgets by +47.1 ps or more late
+  (``rsp_credit``, now 620 ps) and +20.8 ps or more early (``mbist_*``, the
   fail flags at -60 ps).
-* In shift the link ports keep their 5,100 ps by +39.5 ps and the scan ports
-  their 6,000 ps by +811.2 ps.
+* In shift the link ports keep their 5,100 ps by +40.0 ps and the scan ports
+  their 6,000 ps by +802.7 ps.
 
 The margins against those of release 1.2, worst of SS and FF:
 
-===============  ======  =========  ===============  ===============
-Group            Margin  Mode       Release 1.2, S8  Release 1.3, S9
-===============  ======  =========  ===============  ===============
-``fab_*``        late    func       -56.7            +9.5
-``fab_*``        early   func       -23.2            +23.0
-``rsp_credit``   late    func       -8.5             +44.0
-``mbist_*``      early   func       -33.9            +19.6
-``fab_*``        late    shift      -116.6           +39.5
-``scan_in/out``  late    shift      -188.3           +811.2
-``scan_in/out``  early   shift      +20.2            +15.2
-``req0_*``       early   func       +24.6            +65.0
-===============  ======  =========  ===============  ===============
+===============  ======  =========  ===============  ================
+Group            Margin  Mode       Release 1.2, S8  Release 1.3, S10
+===============  ======  =========  ===============  ================
+``fab_*``        late    func       -56.7            +10.0
+``fab_*``        early   func       -23.2            +23.5
+``rsp_credit``   late    func       -8.5             +47.1
+``mbist_*``      early   func       -33.9            +20.8
+``fab_*``        late    shift      -116.6           +40.0
+``scan_in/out``  late    shift      -188.3           +802.7
+``scan_in/out``  early   shift      +20.2            +20.8
+``req0_*``       early   func       +24.6            +61.9
+===============  ======  =========  ===============  ================
 
-The fabric's own setup slack fell by the tighter budgets where they bind
-(``fab_out_ready`` into the egress buffer, +11.3 ps in the flow's final
-report), and the top's flat slack through the link ports rose, since the
+The fabric's own sign-off setup slack is +15.7 ps in S10 against +11.2 ps
+in S8, with the tighter budgets binding at ``fab_out_ready`` into the egress
+buffer, and the top's flat slack through the link ports rose, since the
 eight link input stubs carry no hold cells now. The early margins gained the
 40 ps and 60 ps of the new minimum delays, less the top's hold at those pins,
 which the fabric now meets inside.

@@ -98,27 +98,29 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S7, with a ``BUFx4_ASAP7_75t_R``
-driving ``clk``, gives (clock table of ``make budgets-table``):
+Flat timing of the final layouts of run S10 (release 1.3), with a
+``BUFx4_ASAP7_75t_R`` driving ``clk``, gives (clock table of ``make
+budgets-table``):
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all registers                 482.2 ps  295.1 ps
-The top's own registers                        487.0 ps  294.3 ps
-``u_bank0`` first clock buffer                 281.5 ps  177.0 ps
-``u_bank1`` first clock buffer                 286.2 ps  184.2 ps
-``u_bank2`` first clock buffer                 287.6 ps  180.9 ps
-``u_bank3`` first clock buffer                 281.4 ps  182.0 ps
-``u_fabric`` first clock buffer                309.9 ps  189.6 ps
+Insertion delay, all registers                 498.1 ps  300.0 ps
+The top's own registers                        496.9 ps  299.7 ps
+``u_bank0`` first clock buffer                 307.2 ps  186.6 ps
+``u_bank1`` first clock buffer                 294.2 ps  183.5 ps
+``u_bank2`` first clock buffer                 304.2 ps  185.5 ps
+``u_bank3`` first clock buffer                 301.5 ps  188.1 ps
+``u_fabric`` first clock buffer                315.9 ps  190.4 ps
 =============================================  ========  ========
 
 The register counts include the spare flops, which hang on the clock tree
-but are in no scan chain. Each partition's registers land within 7.2 ps of
-the top's mean at SS, from -7.2 ps (``u_bank3``) to -1.8 ps (``u_bank2``),
-and within 4.2 ps at FF, as the Partition budgets document gives them with
-the partitions' latency. In run S5 they were late by 10 to 24 ps. The figures
-are the same in every mode. Flat timing at TT was not run.
+but are in no scan chain. Each partition's registers land within 5.0 ps of
+the top's mean at SS, from -4.4 ps (``u_bank1``) to +5.0 ps (``u_bank0``),
+and within 4.4 ps at FF, as the Partition budgets document gives them with
+the partitions' latency. In run S5 they were late by 10 to 24 ps, and in run
+S7 up to 7.2 ps early at SS. The figures are the same in every mode. Flat
+timing at TT was not run.
 
 Reset of the cache group
 ------------------------
@@ -175,13 +177,13 @@ Reset, scan, test and BIST ports    500 ps       500 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (487.0 ps at SS and 294.3 ps at FF, see
+mean of the top's own registers (496.9 ps at SS and 299.7 ps at FF, see
 "Clock"), and the minimum of each is 0. The unit is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
-timing of the final layouts of run S7 with these budgets passes in every mode
-at SS and FF, with +15.4 ps of setup and +8.3 ps of hold at worst. The worst
-setup path runs from ``fab_out_ready`` into the fabric's egress buffer, and
-the worst hold path lies inside ``u_bank3`` at FF.
+timing of the final layouts of run S10 with these budgets passes in every
+mode at SS and FF, with +22.1 ps of setup and +8.3 ps of hold at worst. The
+worst setup path runs from ``fab_out_ready`` into the fabric's egress buffer,
+and the worst hold path lies inside ``u_fabric`` at FF.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -259,7 +261,7 @@ Bank 0         ``[23:0]``         24      260 or 261  19 (chains 5 to 23)
 Bank 1         ``[47:24]``        24      260 or 261  19 (chains 5 to 23)
 Bank 2         ``[71:48]``        24      260 or 261  19 (chains 5 to 23)
 Bank 3         ``[95:72]``        24      260 or 261  19 (chains 5 to 23)
-Fabric         ``[111:96]``       16      194 to 196  11 (chains 4 to 6, 8 to 15)
+Fabric         ``[111:96]``       16      194 or 195  13 (chains 3 to 15)
 Top            ``[119:112]``      8       235 or 236  1 (chain 6)
 =============  =================  ======  ==========  =====================
 
@@ -276,13 +278,13 @@ and is written from the final netlists and DEF files.
 
 In shift every port of the unit has 5 ns of input and output delay, half the
 period, with a minimum of 0. ``scan_in`` stands on M4 and ``scan_out`` on M6 in the
-corridor, bit 0 at the south end. Flat timing in shift of run S7 passes with
-+3,917.1 ps of setup and +8.3 ps of hold at worst. On the final netlists of
-run S7, a shift through every chain of the Scan chain map passes in
-simulation at each level, at the top with the partitions' netlists. Between
-their flops the chains there pass 8,355 buffers, inverters and delay cells
-(2,340 of them delay cells from hold repair), against 1,135 in the stitched
-netlists of run S5.
+corridor, bit 0 at the south end. Flat timing in shift of run S10 passes
+with +3,883.6 ps of setup and +8.3 ps of hold at worst. On the final
+netlists of run S10, a shift through every chain of the Scan chain map
+passes in simulation at each level, at the top with the partitions'
+netlists. Between their flops the chains there pass 7,968 buffers, inverters
+and delay cells (2,145 of them delay cells from hold repair), against 1,135
+in the stitched netlists of run S5.
 
 ``rst_n`` does not disturb shift. Every reset in the unit is synchronous and
 acts on the functional data input of the flop, which is not selected while
@@ -456,8 +458,8 @@ The following were not checked, or were checked and failed:
   enclosure on the M7 supply straps over ``u_bank1``). The other misses of
   run S2 are gone from the layout of run S4. Every top port but ``clk`` now
   has its own buffer, the bank's response has no status bits left to go
-  untimed, and in run S7 hold at FF is +11.0 ps at worst at the top with the
-  partitions timed by their views and +8.3 ps in flat timing.
+  untimed, and in run S10 hold at FF is +11.7 ps at worst at the top with
+  the partitions timed by their views and +8.3 ps in flat timing.
 * No IR-drop run used the chip's bumps or package. The feed model is the
   top's own M9 pins held ideal, the SRAM current is not placed at the macro
   rows, and no electromigration limit was checked.
@@ -467,9 +469,10 @@ The following were not checked, or were checked and failed:
 * The unit's pins are timed against the specification's budgets at the
   unit's mean clock arrival. The partners' own paths, the chip's clock
   source and its skew to the unit were not modelled.
-* The budgets of the fabric partition were not measured against the top's
-  side in flat timing. The bank's are, in the Partition budgets document,
-  and in run S7 every bank port group keeps them in all four placements.
+* The partitions' budgets are measured against the top's side in flat
+  timing, in the Partition budgets document. In run S10 every port group of
+  the fabric and of all four bank copies keeps its budgets in func, mbist and
+  shift at SS and FF, the fabric's with +10.0 ps or more late and +20.8 ps or more early.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
 * Scan is checked by a shift through every chain of the final netlists in

@@ -363,3 +363,58 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      -
      -
      - `Worst setup paths <c1_worst_paths.rst>`_
+   * - L1
+     - working tree before 38b714f
+     - riu_fabric, riu_top
+     - fabric routed; top stopped at global route
+     - +6.2 (fabric), -151.1 (top, global route)
+     - 0 (fabric)
+     - +8.0 FF (fabric)
+     -
+     -
+     -
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - L2
+     - working tree before 38b714f
+     - riu_fabric, riu_top
+     - routed, flow ECO report
+     - +7.7 (fabric), +13.7 (top)
+     - 0
+     - +7.1 / +7.7 FF
+     - 0 physical
+     -
+     -
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - L3
+     - 38b714f
+     - riu_fabric, riu_top
+     - routed; fabric sign-off FAIL (drc, one V0.M1.AUX.3 marker)
+     - +11.3 (fabric), +29.3 (top)
+     - 0
+     - +9.0 / +11.3 FF
+     - 0 physical
+     - 1 (fabric, sign-off)
+     -
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - V1
+     - 354e233
+     - riu_bank, riu_fabric, riu_top
+     - source checks (lock, design, bench, coverage, mutants)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Verification document, "Cache error and ID"
+   * - S9
+     - 528915c
+     - riu_bank, riu_fabric, riu_top
+     - clean build, sign-off, SIGNOFF PASS at every level; fabric DRC seed 1 of the same layout finds a second marker
+     - +16.9 / +11.2 / +32.2
+     - 0
+     - +8.9 / +9.0 / +11.8 FF
+     - 0 physical
+     - 0 (seed 0)
+     - 4753 / 2100 / 1747
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_

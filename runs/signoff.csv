@@ -19,18 +19,18 @@ riu_fabric,bench_cycles,8759
 riu_fabric,bench_increments_per_kcycle,2000
 riu_fabric,bench_mbist_cycles,5153
 riu_fabric,bench_poll_hit_cycles,11
-riu_fabric,cell_area_um2,2105.53
+riu_fabric,cell_area_um2,2100.23
 riu_fabric,core_area_um2,7038.29
 riu_fabric,die_area_um2,7632.46
 riu_fabric,excepted_endpoints,64
 riu_fabric,exceptions,10
-riu_fabric,hold_slack_ns,0.008973
+riu_fabric,hold_slack_ns,0.008274
 riu_fabric,period_ns,1
-riu_fabric,power_mw,62.6651
-riu_fabric,setup_slack_ns,0.013024
-riu_fabric,synth_cells,9129
-riu_fabric,timed_endpoints,22216
-riu_fabric,wire_length_um,120656
+riu_fabric,power_mw,62.6496
+riu_fabric,setup_slack_ns,0.015727
+riu_fabric,synth_cells,9133
+riu_fabric,timed_endpoints,22222
+riu_fabric,wire_length_um,118981
 riu_fabric_eco,bench_cycles,8759
 riu_fabric_eco,bench_increments_per_kcycle,2000
 riu_fabric_eco,bench_mbist_cycles,5153
@@ -51,18 +51,18 @@ riu_top,bench_cycles,8759
 riu_top,bench_increments_per_kcycle,2000
 riu_top,bench_mbist_cycles,5153
 riu_top,bench_poll_hit_cycles,11
-riu_top,cell_area_um2,1753.26
+riu_top,cell_area_um2,1748.49
 riu_top,core_area_um2,157051
 riu_top,die_area_um2,159123
 riu_top,excepted_endpoints,480
 riu_top,exceptions,10
-riu_top,hold_slack_ns,0.011035
+riu_top,hold_slack_ns,0.011719
 riu_top,period_ns,1
-riu_top,power_mw,213.898
-riu_top,setup_slack_ns,0.011701
+riu_top,power_mw,213.932
+riu_top,setup_slack_ns,0.025881
 riu_top,synth_cells,4496
 riu_top,timed_endpoints,21431
-riu_top,wire_length_um,386040
+riu_top,wire_length_um,387042
 riu_top_eco,bench_cycles,8759
 riu_top_eco,bench_increments_per_kcycle,2000
 riu_top_eco,bench_mbist_cycles,5153
