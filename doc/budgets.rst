@@ -655,9 +655,9 @@ constraint files:
 Group            Ports                                                     Timed in
 ===============  ========================================================  ==========
 ``fab_*``        link inputs ``fab_in_valid``, ``fab_in_flit``,            every mode
-                 ``fab_out_ready``, ``fab_out_credit`` (610 ps), link
+                 ``fab_out_ready``, ``fab_out_credit`` (620 ps), link
                  outputs ``fab_in_ready``, ``fab_in_credit``,
-                 ``fab_out_valid``, ``fab_out_flit`` (560 ps)
+                 ``fab_out_valid``, ``fab_out_flit`` (570 ps)
 ``req0_*``       request lane 0 (out)                                      every mode
 ``req1_*``       request lane 1 (out)                                      every mode
 ``req_credit``   request credits (in)                                      every mode

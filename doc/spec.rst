@@ -752,8 +752,9 @@ errors, MBIST, reset)
 Bank responses                                         740 ps     230 ps
 Fabric spine ports (lanes, credits,          600 ps    600 ps     370 ps
 releases, responses, errors, MBIST, reset)
-Fabric link ports                            610 ps    560 ps     360 ps,
-                                                                  410 ps
+Fabric response credits                                620 ps     350 ps
+Fabric link ports                            620 ps    570 ps     350 ps,
+                                                                  400 ps
 Bank cache ports                             480 ps    480 ps     490 ps
 Scan and test ports                          500 ps    500 ps     470 ps
 ===========================================  ========  =========  ==========
@@ -761,15 +762,19 @@ Scan and test ports                          500 ps    500 ps     470 ps
 * The spine budgets give the top 600 ps, more than twice its estimated
   255 ps, because its wires are not routed yet. The partition keeps
   1,000 - 600 - 30 = 370 ps, four times what its side needs.
-* The fabric link ports take the specification's 550 and 500 ps plus 60 ps
-  for the top's port buffer (about 30 ps at SS) and its wires between the
-  west pins and the fabric partition. The bank cache ports take the
+* The fabric link ports take the specification's 550 and 500 ps plus 20 ps
+  for the top's port buffer and stub, 36 ps for the spread between the clock
+  of the chip's reference register and the fabric's registers, and 10 ps of
+  margin. The response credits take 620 ps for the merge's credit count.
+  Release 1.3 derives these from the top's side as measured (Partition
+  budgets document, "Fabric budgets from the top's side"); until release 1.2
+  the link ports had 610 ps and 560 ps and the response credits 600 ps. The bank cache ports take the
   specification's 400 ps plus 40 ps for the same buffer and its two short
   stubs, and 40 ps for the derates on the clock paths that the chip's
   reference register and the bank's registers do not share. The bank's
   responses take 740 ps, since the merge decodes ``rsp_valid`` in the same
-  cycle (Partition budgets document, "Derivation"). ``fab_out_ready`` keeps the 610 ps input budget of the fabric's link
-  ports, but with no pin register its 360 ps inside the fabric must carry it
+  cycle (Partition budgets document, "Derivation"). ``fab_out_ready`` keeps the 620 ps input budget of the fabric's link
+  ports, but with no pin register its 350 ps inside the fabric must carry it
   to the output register's load enable, the valid and the egress buffer's
   pop.
 * ``bist_start`` has no pin register either. It keeps the 500 ps input
@@ -789,13 +794,14 @@ Scan and test ports                          500 ps    500 ps     470 ps
   buffer, its two stubs and the clock between the chip's reference register
   and the bank's registers.
 * In shift every port has 50% of the 10 ns period, 5 ns, for input and
-  output delay, but for the bank's cache and scan ports, which meet the
-  top's own ports.
+  output delay, but for the partition ports that meet the top's own ports:
+  the bank's cache and scan ports and the fabric's link and scan ports.
 
-The minimum input and output delays of the fabric and the top are zero. The
-bank's are -40 ps, and -60 ps on its release and cache request outputs, for
-the same unshared clock paths, and in shift its cache ports have 5,100 ps and
-its scan ports 6,000 ps. The budgets are estimates until the top's global
+The minimum input and output delays of the top are zero. The partitions'
+are -40 ps, and -60 ps on the bank's release and cache request outputs and
+on the fabric's MBIST fail flags, for the same unshared clock paths. In
+shift the bank's cache ports and the fabric's link ports have 5,100 ps and
+the scan ports of both 6,000 ps. The budgets are estimates until the top's global
 route gives the wire lengths, and flat timing across both levels checks them.
 
 MBIST run length

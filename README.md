@@ -8,119 +8,145 @@ polls are answered from the counter lines. The design is in ASAP7 at 1.0 GHz wit
 scan: a top level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition
 `riu_bank`, 28 SRAMs in all.
 
-![Top level after routing, run S8](doc/pictures/riu_top_routed.png)
+![Top level after routing, run S9](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S8 (commit ecbf0c8), whose own layout is release 1.1's and draws the
-same as in run S7: the fabric strip at the west edge with the
-corridor for the clock, reset and test pins below it, the top logic column, the spine between the north
-banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
+The picture is the routed top of run S9 (commit 528915c), release 1.3: the fabric strip at the west edge
+with the corridor for the clock, reset and test pins below it, the top logic column, the spine between the
+north banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
 generated.
 
-**Status: signed off and released as 1.2.** Release 1.2 adds `STATUS` bit 3 (cache error) and ID
-revision 2 to the fabric partition by a metal-only ECO on the released fabric database. A clean checkout
-of commit ecbf0c8 built with `make -j2 signoff SIGNOFF_ARGS=--record` (run S8) rebuilds every level of
-release 1.1, makes the ECO, and gives SIGNOFF PASS at `riu_bank`, `riu_fabric_eco` and `riu_top_eco`;
-the project's own checks and the scan shift simulation on the final netlists pass. `signoff/pending` is
-empty. Release 1.2 is that build: `make views` and `signoff run --release` pass at those three levels
-(run R1.2). The released `riu_fabric` and `riu_top` of 1.1 are rebuilt by the same run, byte for byte
-equal in their DEF to run S7, and are not signed off again in it (`make signoff-riu_fabric
-signoff-riu_top` does). Later commits change documents, run records, the recorded figures, the tools'
-README and the pictures (`make pictures` and its drawing script) only.
+**Status: signed off and released as 1.3.** Release 1.3 is the next base-layer build of the fabric. The
+cache error bit (`STATUS` bit 3) and ID revision 2, which release 1.2 added by a metal-only ECO, are now in
+the RTL, the fabric's port budgets are derived from the top's side, and the fabric and the top are laid out
+again to them. A clean checkout of commit 528915c built with `make -j2 signoff SIGNOFF_ARGS=--record` (run
+S9) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`; the project's own checks and the scan
+shift simulation on the final netlists pass. `signoff/pending` is empty. Release 1.3 is that build: `make
+views`, `make view-vs-flat`, `make budgets-table` and `signoff run --release` at the three levels pass
+(run R1.3). @LATER@
 
 ## Targets
 
-Figures from run S8, a clean checkout of commit ecbf0c8 built with
-`make -j2 signoff SIGNOFF_ARGS=--record`, unless named otherwise; the fabric is the ECO'd one
-(`riu_fabric_eco`) and the top is the one with it (`riu_top_eco`). Slack figures that touch an SRAM rest on
+Figures from run S10, a clean checkout of commit 51a3e22 built with
+`make -j2 signoff SIGNOFF_ARGS=--record`, unless named otherwise. Slack figures that touch an SRAM rest on
 the kit's single-corner SRAM views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +19.0 ps, fabric +11.2 ps, top +12.3 ps | S8 sign-off `slack` | met |
-| hold | 8 ps uncertainty | sign-off at FF: bank +8.3 ps, fabric +8.7 ps, top +11.0 ps | S8 sign-off `slack` | met |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +19.0 ps, fabric +15.7 ps, top +25.9 ps | S10 sign-off `slack` | met |
+| hold | 8 ps uncertainty | sign-off at FF: bank +8.3 ps, fabric +8.3 ps, top +11.7 ps | S10 sign-off `slack` | met |
 | throughput | 2 increments per cycle | 2000 per 1000 cycles | bench `test=workload` | met |
 | poll that hits | at most 14 cycles | 11 | bench `test=latency` | met |
 | MBIST run | at most 20,000 cycles | 5,153 | bench `test=mbist` | met |
 | MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | bench `test=stuck,faults` | met |
 | SLVT share | at most 35% at each level | 0% | synthesis, `make check-slvt` | met |
-| bank outline | near square, 54% | 158.98 x 123.12 um (1.29:1), die-area goal 19,600 um2 | S8 sign-off `goals` | met |
-| fabric outline | 52% | 31.00 x 246.24 um, die-area goal 7,650 um2 | S8 sign-off `goals` | met |
-| die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S8 sign-off `goals` | met |
-| channels between partitions | at most 12 um | 8.64 um | S7 floorplan check | met |
+| bank outline | near square, 54% | 158.98 x 123.12 um (1.29:1), die-area goal 19,600 um2 | S10 sign-off `goals` | met |
+| fabric outline | 52% | 31.00 x 246.24 um, die-area goal 7,650 um2; outline and every pin as in release 1.1 | S10 sign-off `goals`, `make check-abstract` | met |
+| die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S10 sign-off `goals` | met |
+| channels between partitions | at most 12 um | 8.64 um | S7 floorplan check; the top's floorplan is unchanged since | met |
 | every third M7 track free | | no M7 wire, via or strap within 0.016 um of a reserved track | S4 routed DEF; the top's grid and M7 use are unchanged since | met |
-| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops (fabric chain 7 with the ECO's register, 196); shift through every chain of the final netlists | S8 `make scan-shift` | met |
-| static IR drop, partitions | 0.4% per rail | bank 0.17%, fabric 0.35% | S8 sign-off `ir` | met |
-| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.74% VSS | S8 sign-off `ir` | met |
-| IR split between levels | 2% in all | worst rail 1.17% (top 0.83% plus fabric 0.34%) | S8 `make check-ir-split` | met |
-| SRAM path slack in func | at least 25 ps at SS | bank +123.3 ps, fabric +95.3 ps (S7: +96.7 ps before the ECO) | S8 `make check-sram-slack` | met |
-| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +15.7 ps, hold +8.3 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,082 drivers without are listed and drive nothing | S8 `make check-flat-timing` | met |
-| one set of bank budgets in four placements | | every late margin +21.6 ps or more and every early margin +16.2 ps or more, in func, mbist and shift at SS and FF, for every port group of all four copies | S8 `make budgets-table`, `doc/budgets.rst` | met |
-| fabric budgets against the top's side | | flat slack positive at every group; margins short at the link ports (late -56.7 ps, early -23.2 ps), `rsp_credit` (late -8.5 ps), `mbist_*` (early -33.9 ps) and in shift at the link and scan ports (down to -188.3 ps) | S8 `make budgets-table`, `doc/budgets.rst` | measured; short groups listed |
-| partition clock at the top's mean | within 5 ps at SS and FF, flat | flat: at FF every partition within 4.2 ps; at SS `u_bank2` and `u_fabric` within 2.6 ps, and `u_bank1`, `u_bank0` and `u_bank3` early by 5.1, 6.8 and 7.2 ps | S8 `make budgets-table` clock table | met at FF; missed at SS by 0.1 to 2.2 ps at three banks (listed) |
-| cells | about 124,000 | about 110,800 (bank 24,249, fabric 9,129, top 4,496, spares not counted) | S7 synthesis | recorded |
+| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S10 `make scan-shift` | met |
+| static IR drop, partitions | 0.4% per rail | bank 0.17%, fabric 0.35% | S10 sign-off `ir` | met |
+| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.74% VSS | S10 sign-off `ir` | met |
+| IR split between levels | 2% in all | worst rail 1.17% | S10 `make check-ir-split` | met |
+| SRAM path slack in func | at least 25 ps at SS | bank +123.3 ps, fabric +131.9 ps | S10 `make check-sram-slack` | met |
+| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +22.1 ps, hold +8.3 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,090 drivers without are listed and drive nothing | S10 `make check-flat-timing` | met |
+| one set of bank budgets in four placements | | every late margin +19.1 ps or more and every early margin +18.1 ps or more, in func, mbist and shift at SS and FF, for every port group of all four copies | S10 `make budgets-table`, `doc/budgets.rst` | met |
+| fabric budgets against the top's side | every margin 0 or more | every late margin +10.0 ps or more and every early margin +20.8 ps or more, in func, mbist and shift at SS and FF, for every port group (release 1.2: down to -188.3 ps late and -33.9 ps early) | S10 `make budgets-table`, `doc/budgets.rst` | met |
+| partition clock at the top's mean | within 5 ps at SS and FF, flat | SS: -4.4 ps (`u_bank1`) to +5.0 ps (`u_bank0`); FF: -4.4 ps (`u_fabric`) to +3.3 ps (`u_bank3`) | S10 `make budgets-table` clock table | met |
+| cells | about 124,000 | about 110,800 (bank 24,249, fabric 9,133, top 4,496, spares not counted) | S10 synthesis | recorded |
 
 ## Sign-off
 
-| level | verdict (run S8) | release verdict (R1.2) |
+| level | verdict (run S10) | release verdict (R1.3) |
 |---|---|---|
 | riu_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| riu_fabric_eco | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) |
-| riu_top_eco | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) |
+| riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| riu_top | SIGNOFF PASS (29 passed) | @TOPREL@ |
 
-The released `riu_fabric` and `riu_top` of 1.1 are not signed off again in S8: their layouts are rebuilt
-byte for byte (the DEFs equal those of S7), and release 1.1's verdicts stand for them (runs S7, R1.1).
-The ECO's record with its spare cells, nets, trials and slack before and after is in
-[runs/e1_fabric_eco.rst](runs/e1_fabric_eco.rst), and the release record with report excerpts in
-[runs/r1_2_release.rst](runs/r1_2_release.rst); the recorded figures are in `runs/signoff.csv`. The
-project's own checks of S8 (`make checks`, `make scan-shift`) on the bank, the ECO'd fabric and the top
-with it: four-state, SRAM slack (+123.3 ps bank, +95.3 ps fabric), flat timing (setup +15.7 ps, hold
-+8.3 ps, every loaded driver with parasitics), IR split (1.17%), SLVT share (0%) and connection maps
-pass, and the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`,
-240,320 flop states).
+The layout trials, the DRC markers and the runs S9 and S10 are in
+[runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst), the comparison of releases 1.0 and 1.1 in
+[runs/c1_worst_paths.rst](runs/c1_worst_paths.rst), and the release record with report excerpts in
+[runs/r1_3_release.rst](runs/r1_3_release.rst); the recorded figures are in `runs/signoff.csv`. The
+project's own checks of S10 (`make checks`, `make scan-shift`): four-state, SRAM slack (+123.3 ps bank,
++131.9 ps fabric), flat timing (setup +22.1 ps, hold +8.3 ps, every loaded driver with parasitics), IR
+split (1.17%), SLVT share (0%), connection maps and the fabric's abstract against release 1.1's pins pass,
+and the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`, 240,320
+flop states). CI (`.ci/run` in a clean clone of 51a3e22, empty environment and HOME): 18 passed, 0
+failed, 591 s.
 
-![Middle of the ECO'd fabric, run S8](doc/pictures/riu_fabric_eco.png)
+## Release 1.3
 
-The picture shows the fabric from y 80 um to 165 um in run S8, with the eleven spare cells that the ECO
-uses and the inverter whose input it tied in red, in groups logic4 (top), logic3 and logic2 (bottom).
+Release 1.3 is commit 528915c, built from a clean checkout as run S9 and released as run R1.3. Against
+release 1.2 it changes:
+
+- **The ECO folded into the sources.** `rtl/` and `tb/` are release 1.1's with release 1.2's patches
+  applied: the cache error register in `fab_config`, `STATUS` bit 3 and `ID` reading
+  `64'h0000_0000_5249_5502`. The function, the registers and the ID are release 1.2's, and no other RTL
+  or bench change is in this release. The fabric and the top run `+test=cache_error` in their benches.
+  The ECO's patches, flow stage (`flow/eco.mk`), design descriptions and sign-off configurations
+  (`riu_fabric_eco`, `riu_top_eco`) are gone, and `make signoff` signs off `riu_bank`, `riu_fabric` and
+  `riu_top` again. Synthesis builds the register and its read from base cells, and every spare group of
+  the fabric is placed whole and unused (7 groups, 98 cells, at the centres of release 1.1).
+- **Fabric budgets from the top's side.** Each fabric port group's late and early budget in func, mbist
+  and shift is derived from the top's side as run S8 measured it, with a margin of 10 ps: link inputs
+  620 ps and outputs 570 ps, response credits 620 ps, minimum delays of -40 ps (-60 ps on the fail flags),
+  and in shift 5,100 ps on the link and 6,000 ps on the scan ports (Partition budgets, "Fabric budgets
+  from the top's side"). They are in the fabric's constraints by mode and in its sign-off configuration.
+  The chip's port budgets in the limits do not change.
+  On the release 1.3 build every fabric margin is 0 or more (late +10.0 ps and early +20.8 ps at worst),
+  where release 1.2 had the link ports at -56.7 ps late and -23.2 ps early, the response credits at
+  -8.5 ps, the fail flags at -33.9 ps early and in shift the link and scan ports down to -188.3 ps.
+- **The top's link input stubs held.** The top's hold repair had put a cell on eight link input stubs
+  (up to 55.7 ps); those stubs are now held against repair like the link and cache request outputs, and
+  the fabric meets hold at those pins by its early budget.
+- **Hold repair that keeps the setup margin.** Run C1 ([runs/c1_worst_paths.rst](runs/c1_worst_paths.rst))
+  laid out releases 1.0 and 1.1 from their commits and compared their ten worst setup paths: the fabric
+  lost its slack between them (+21.1 ps in S5 to +13.0 ps in S7 at sign-off) to one 56 ps hold delay cell
+  that the tree stage put on a register's D pin behind `fab_out_ready`, since its hold repair could spend
+  a path's setup slack to zero; the top lost it through the fabric's timing view and 7 ps of intended
+  clock balance. The fabric's and the top's tree stages now keep the setup margin in hold repair; the
+  bank's layout is unchanged and stays that of release 1.1, byte for byte.
+- **The fabric's outline and pins kept.** The fabric's floorplan places every pin from a table of release
+  1.1's abstract (`flow/riu_fabric/pins.tsv`, written by `scripts/pin_table.py`) and stops if the die
+  differs; with the folded RTL the pin placer had moved pins by up to 1.9 um. `make check-abstract`
+  compares the final abstract with the table (outline, 1,078 pins, 1,190 shapes) and passes; its bad
+  input is a table with one pin moved. Macro placement and spare group centres are computed as in 1.1.
+- **A DRC repair round.** The ECO stage routes again the nets near each sign-off DRC marker listed for the
+  level (`flow/LEVEL/drc_markers.tsv`). The fabric lists one V0.M1.AUX.3 marker of its working build's
+  sign-off, where the router had left an M1 stub over a cell's V0; 37 nets were routed again, with no
+  router marker and setup 11.3 to 11.2 ps in the flow's report.
+
+The fabric's and the top's slack and margins before and after, in ps (sign-off figures unless named):
+
+| figure | release 1.2, run S8 | release 1.3, run S10 |
+|---|---|---|
+| `riu_bank` setup / hold | +19.0 / +8.3 | +19.0 / +8.3 (same layout) |
+| fabric setup / hold | +11.2 / +8.7 (`riu_fabric_eco`) | +15.7 / +8.3 |
+| top setup / hold | +12.3 / +11.0 (`riu_top_eco`) | +25.9 / +11.7 |
+| flat timing setup / hold (`make check-flat-timing`) | +15.7 / +8.3 | +22.1 / +8.3 |
+| fabric SRAM path slack at SS (`make check-sram-slack`) | +95.3 | +131.9 |
+| fabric IR drop, worst rail | 0.35% | 0.35% |
+| worst fabric budget margin, late / early (`make budgets-table`) | -188.3 / -33.9 | +10.0 / +20.8 |
+| worst bank budget margin, late / early | +21.6 / +16.2 | +19.1 / +18.1 |
+| partition registers against the top's mean, SS / FF | -7.2 to -1.8 / -4.2 to +4.2 (S7) | -4.4 to +5.0 / -4.4 to +3.3 |
+
+Release 1.2 stays buildable: a clean checkout of ecbf0c8 and `make -j2 signoff` rebuild its layouts,
+ECO and checks as run S8 did, and a clean checkout of f001cb9 builds release 1.1 as run S7 did (`make
+layouts` alone builds the layouts). The sign-off command's `lock` check now holds the function of release
+1.2 as folded files, so the sign-off of such a rebuild fails `lock` at every level, as expected; the
+release records of 1.2 and 1.1 stand.
 
 ## Release 1.2
 
-Release 1.2 is commit ecbf0c8, built from a clean checkout as run S8 and released as run R1.2. Against
-release 1.1 it changes:
-
-- **`STATUS` bit 3 and ID revision 2.** `STATUS` bit 3 reads 1 while any cache error counter is
-  non-zero, and `ID` reads `64'h0000_0000_5249_5502` (Interface document, "Configuration registers";
-  the Integration notes, "Revisions", say how the chip tells the revisions apart). The RTL and bench
-  changes are patches in `eco/`, which `make` applies to a copy under `build/eco/src`; `rtl/` and `tb/`
-  are release 1.1's.
-- **Metal-only ECO of the fabric.** `flow/eco.mk` edits the rebuilt release 1.1 fabric's routed database
-  with eleven spare cells in groups logic2 to logic4 (`flow/eco/status_edit.tcl`, every object found by
-  query), proves the edited netlist equal to the synthesised patched RTL before routing, and routes the
-  28 touched nets on M1 to M6 with every other net held fixed. No cell was added, removed, moved or
-  resized (sign-off `frozen` and `goals`, `nets_rerouted` = 28). The new register joins fabric scan
-  chain 7, now 196 flops. The figures, spare cells, nets and failed attempts are in
-  [runs/e1_fabric_eco.rst](runs/e1_fabric_eco.rst).
-- **Sign-off of the ECO.** `signoff/riu_fabric_eco.toml` signs off the ECO'd fabric against the
-  patched RTL and bench, with the release 1.1 fabric as its frozen start and a planted fault (the script
-  without the clear term) that `equiv` catches. `signoff/riu_top_eco.toml` signs off the released top
-  with the ECO'd fabric's views and GDS; its final DEF is the released top's own file, and its frozen
-  check holds ports, cells, connections and clock tree against the released netlist, since the sign-off
-  command refuses a start that is the final layout itself.
-- **Checks, views and budgets on the ECO'd design.** `make checks`, the scan shift, the connection maps,
-  `make views` and `make view-vs-flat` read the ECO'd fabric and the top with it (`FABRIC_BUILD` and
-  `SIGNOFF_DIR_*` in the Makefile name them, and its comment gives their values for release 1.1).
-  `make budgets-table` now also measures the fabric's port budgets against the top's side (Partition
-  budgets document, "Fabric ports in the top").
-- **Tests.** The patched bench adds `+test=cache_error` (bit set by each bank, held, cleared, an error
-  swept across the clear's edge, a read behind a clear, new ID). `make eco-bench` runs it in the
-  simulator, `make eco-bench-fails` shows it failing on the release 1.1 RTL, and CI runs
-  `signoff run --only lock,design,bench` of the ECO'd fabric. CI in a clean clone of commit 8fa1e9b
-  with an empty environment and HOME: 19 passed, 0 failed, 613 s.
-
-Release 1.1 stays buildable: a clean checkout of f001cb9 and `make -j2 signoff` build it as run S7 did.
-The same levels are rebuilt by every later `make signoff`, and `make signoff-riu_fabric signoff-riu_top`
-signs them off again.
+Release 1.2 is commit ecbf0c8, built from a clean checkout as run S8 and released as run R1.2
+([runs/r1_2_release.rst](runs/r1_2_release.rst)). Against release 1.1 it added `STATUS` bit 3 (cache
+error) and ID revision 2 to the fabric partition by a metal-only ECO of the released fabric database:
+eleven spare cells in groups logic2 to logic4, 28 rerouted nets, no cell added, removed, moved or resized
+([runs/e1_fabric_eco.rst](runs/e1_fabric_eco.rst)). The RTL and bench changes were patches in `eco/`,
+applied by `make` to a copy. It was signed off at `riu_bank` (+19.0 ps setup, +8.3 ps hold),
+`riu_fabric_eco` (+11.2 ps, +8.7 ps) and `riu_top_eco` (+12.3 ps, +11.0 ps). Its budgets table showed the
+fabric's port budgets short against the top's side, which release 1.3 fixes.
 
 ## Release 1.1
 
@@ -164,32 +190,18 @@ constant status field, because sign-off found 64 merge registers untimed at the 
 
 `signoff/pending` is empty. What is still open or only partly checked:
 
-- At SS the registers of `u_bank1`, `u_bank0` and `u_bank3` arrive 5.1 ps, 6.8 ps and 7.2 ps before the
-  top's own, against the aim of 5 ps (at FF all five partitions are within 4.2 ps). The stages after the tree move the
-  offsets by up to 6.1 ps at SS, and the partitions' branches carry more wire than the top's, which delay
-  cells can't take out at both corners (`doc/budgets.rst`, "Clock at the partition pins"). Sizing the cells again on the
-  routed top was tried and taken back.
-- The timing views differ from flat timing by more than 5 ps in hold at the pins that face the top's
-  ports (up to 6.2 ps in run S8, where the mean clock of the views lies 4.3 ps from the flat one at SS)
-  and at the scan pins in shift (up to 17.3 ps in setup and 13.6 ps in hold); the rest was not traced
-  path by path (`doc/handoff.rst`). Setup differs by at most 3.0 ps elsewhere.
-- The fabric's budgets do not all hold against the top's side, measured in flat timing on the release
-  1.2 build (Partition budgets document, "Fabric ports in the top"). Flat slack is positive on every
-  group, so the fabric's own slack covers each shortfall, but the margins are: link ports (`fab_*`) late
-  -56.7 ps and early -23.2 ps, `rsp_credit` late -8.5 ps (8.0 ps of it from the ECO's later fabric
-  clock), `mbist_*` early -33.9 ps, and in shift the link ports down to -116.6 ps and the scan ports down
-  to -188.3 ps. The causes found: the top's hold repair put a cell on eight link-input stubs, the link
-  budgets carry no allowance for the clock spread between the chip's reference register and the
-  fabric's (35.5 ps), the fabric's minimum delays are 0 where the bank's are -40 ps and -60 ps, and the
-  fabric has no shift budgets of its own as the bank has. A metal-only release keeps the fabric's
-  constraints, so the budgets were not changed.
-- The top's frozen check in `riu_top_eco` compares ports, cells, connections and clock tree with the
-  released netlist. Placement, base layers and pins are the released ones because the final DEF is the
-  released top's own file; the sign-off command would not compare that file with itself or with a copy
-  of it.
-- The ECO asked for `[frozen] layers` to list the layers that the ECO may touch; the sign-off command
-  holds the layers listed there unchanged, so `riu_fabric_eco` lists those that it must not touch (V0
-  and V6 to Pad), and the changes on M1 to M6 are judged by `nets_rerouted` and the other keys.
+- The timing views differ from flat timing by more than 5 ps of setup at the fabric's `fab_out` pins at
+  SS, where the views are 7.0 ps optimistic (+25.1 ps against +18.2 ps flat), and at the scan pins in
+  shift (up to 23.8 ps, pessimistic); neither was traced path by path (`doc/handoff.rst`). Hold differs by
+  at most 2.0 ps outside shift.
+- The bank's tree stage runs hold repair without the setup margin that the fabric's and the top's now
+  keep, so that the bank's layout stays that of release 1.1; the bank was not laid out with the change.
+- The flow's finish and ECO stages read the port constraints before extracting, so they take the port
+  budgets' reference register from clock arrivals without wires. On the release 1.1 fabric that register
+  was 8.9 ps earlier than on extracted wires, and the flow saw the input paths that much better than
+  sign-off does (run C1). Not changed in this release.
+- The DRC repair round acts on a list of sign-off markers. Sign-off's deck checks a draw of windows, so
+  @DRC_OPEN@
 - A saturated error counter keeping `STATUS` bit 3 at 1 is checked only in the reference model's own
   test: the bench cannot reach 2^32 errors, and sign-off forbids forcing a counter inside the design.
   The sweep of an error across the clear's edge rests on the fabric's latencies on an idle link.
@@ -197,7 +209,6 @@ constant status field, because sign-off found 64 merge registers untimed at the 
   straps, the north edge without a VDD M8 strap for 10 um, the crowded corridor) are listed, not fixed.
 - At the top, the sign-off IR check draws each partition's current at one node on each of its supply
   straps; the SRAM rows' current is placed only in each partition's own run.
-- The sign-off DRC checked 84 of 208 windows in the bank, 61 of 100 in the fabric and 637 of 1,632 at the top over three draws (seeds 0, 1 and 2); the rest of each die was not checked by the deck.
 - The scan shift runs without delays, and capture is not simulated (`doc/verification.rst`).
 - The fabric partition and the top logic are about half their planned cell counts at any setting of the
   sizing parameter; the bank is at its plan with 48 pending entries.
@@ -209,27 +220,22 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` for every level and
-`--only lock,design,bench` for the ECO'd fabric on the patched sources, synthesis of every level,
+It runs `signoff run --only lock,design,bench,coverage,mutants` for every level, synthesis of every level,
 placement and scan stitching of every level, the flow checks on the bank (a constraint that matches
 nothing, an unconstrained endpoint, an illegal macro or an unconnected supply pin stops it), equivalence of
 the stitched bank with its RTL, `signoff run --early` on every stitched placement, and the floorplan and
 scan check of every level. It ends with a line `N passed, N failed`.
 
-`make -j2 signoff` rebuilds every level of release 1.1 from the sources to GDS, makes the fabric's ECO
-(`make eco-layouts`: patched sources, synthesis of the patched fabric, netlist edit, its proof, routing of
-the touched nets, GDS and views, and the top's GDS with the ECO'd fabric), runs the sign-off command on
-`riu_bank`, `riu_fabric_eco` and `riu_top_eco`, partitions side by side and then the top, and then the
-project's own checks (`make checks`: four-state
-simulation, SRAM path slack, flat timing, IR split, SLVT share, connection maps against the layout) and
-the scan shift simulation on the final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a
-release run (`--release`) compares with that record and so runs after it, on its own. `make views` builds
-the hand-off views of every level under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and
-`make budgets-table` time the partition ports, `make pictures` draws the routed top and its IR maps.
-`make checks-fail` shows each own check failing on its bad input, and `make eco-bench-fails` the
-patched bench failing on the release 1.1 RTL. `make eco-bench` runs the patched bench in the simulator,
-and `make eco-equivalence` proves the ECO's netlist edit. Other targets: `make synth`,
-`make place`, `make finish`, `make maps`, `make model` (protocol models, outside CI), `make early`.
+`make -j2 signoff` rebuilds every level from the sources to GDS, runs the sign-off command on `riu_bank`,
+`riu_fabric` and `riu_top`, partitions side by side and then the top, and then the project's own checks
+(`make checks`: four-state simulation, SRAM path slack, flat timing, IR split, SLVT share, connection maps
+against the layout, the fabric's abstract against release 1.1's pins) and the scan shift simulation on the
+final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a release run (`--release`) compares
+with that record and so runs after it, on its own. `make views` builds the hand-off views of every level
+under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and `make budgets-table` time the partition
+ports, `make pictures` draws the routed top and its IR maps. `make checks-fail` shows each own check
+failing on its bad input. Other targets: `make synth`, `make place`, `make finish`, `make maps`, `make
+model` (protocol models, outside CI), `make early`.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), the team's synthesis, layout,
 simulation and equivalence tools (versions and the step each runs in [tools/README.rst](tools/README.rst)),
@@ -244,7 +250,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | tb/ | top-level testbench, reference model, partner models, SRAM models with fault models |
 | model/ | protocol and bank pipeline models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, grid, port buffers, spare cells, placement, scan, clock tree, routing, ECO, GDS and view scripts |
+| flow/ | floorplan, pin table, grid, port buffers, spare cells, placement, scan, clock tree, routing, ECO and DRC repair, GDS and view scripts |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | scripts/ | own checks, generators of the connection maps and pictures |
