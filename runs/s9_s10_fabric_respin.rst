@@ -67,3 +67,27 @@ Run S10 built it, commit 51a3e22, from an empty folder.
 Of the fabric's 336 M1 stubs in the L3 layout, these two lay over a V0 in the windows that the draws
 covered. The other stubs were not checked one by one, and the windows that no draw took were not checked
 by the deck.
+
+Runs S9 and S10
+---------------
+
+Both runs are ``make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone with an empty build folder.
+Sign-off slack in ps:
+
+===========  ==================  ==================  ==================
+Level        S8 (release 1.2)    S9 (528915c)        S10 (51a3e22)
+             setup / hold        setup / hold        setup / hold
+===========  ==================  ==================  ==================
+riu_bank     +19.0 / +8.3        +19.0 / +8.3        +19.0 / +8.3
+riu_fabric   +11.2 / +8.7 [1]_   +18.6 / +8.3        +15.7 / +8.3
+riu_top      +12.3 / +11.0 [1]_  +30.8 / +11.5       +25.9 / +11.7
+===========  ==================  ==================  ==================
+
+.. [1] ``riu_fabric_eco`` and ``riu_top_eco``.
+
+S9 passed at every level, and S10 too, with ``make checks`` and the scan shift through all 120 chains. The
+second marker's round cost the fabric 2.9 ps of sign-off setup slack and the top 4.9 ps, through the
+fabric's timing view, between S9 and S10. In S10 the fabric's final netlist holds all 98 spare cells in
+their 7 groups, and no spare cell's output drives a load. The fabric's worst setup path is
+``fab_out_ready`` into the egress buffer, and the top's flat timing is +22.1 ps of setup and +8.3 ps of
+hold at worst.

@@ -87,7 +87,9 @@ release 1.2 it changes:
   The ECO's patches, flow stage (`flow/eco.mk`), design descriptions and sign-off configurations
   (`riu_fabric_eco`, `riu_top_eco`) are gone, and `make signoff` signs off `riu_bank`, `riu_fabric` and
   `riu_top` again. Synthesis builds the register and its read from base cells, and every spare group of
-  the fabric is placed whole and unused (7 groups, 98 cells, at the centres of release 1.1).
+  the fabric is placed whole and unused (7 groups, 98 cells, at the centres of release 1.1; in S10 no
+  spare cell's output drives a load). Bench, coverage and mutants pass at the three levels on the folded
+  sources (run V1 and every sign-off run since).
 - **Fabric budgets from the top's side.** Each fabric port group's late and early budget in func, mbist
   and shift is derived from the top's side as run S8 measured it, with a margin of 10 ps: link inputs
   620 ps and outputs 570 ps, response credits 620 ps, minimum delays of -40 ps (-60 ps on the fail flags),
