@@ -418,3 +418,47 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0 (seed 0)
      - 4753 / 2100 / 1747
      - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - S10
+     - 51a3e22
+     - riu_bank
+     - clean build, sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +25.1 SS, +8.9 FF
+     - 0 physical (3 derated)
+     - 0
+     - 4753
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - S10
+     - 51a3e22
+     - riu_fabric
+     - clean build, sign-off, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +29.5 SS, +9.0 FF
+     - 0 physical (3 derated)
+     - 0
+     - 2100
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - S10
+     - 51a3e22
+     - riu_top
+     - clean build, sign-off, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +33.6 SS, +11.8 FF
+     - 0 physical (1 derated)
+     - 0
+     - 1749
+     - `Fabric respin <s9_s10_fabric_respin.rst>`_
+   * - R1.3
+     - 51a3e22 (S10 build)
+     - riu_bank, riu_fabric, riu_top
+     - release run, SIGNOFF PASS at every level
+     - +19.0 / +15.7 / +25.9 (sign-off)
+     - 0
+     - +8.3 / +8.3 / +11.7 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 1.3 <r1_3_release.rst>`_

@@ -20,7 +20,7 @@ Verdicts
 
    SIGNOFF PASS riu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS riu_fabric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @TOPVERDICT@
+   SIGNOFF PASS riu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make views`` wrote 19 files a level, 57 in all. ``make view-vs-flat`` compared the mode views with flat
 timing in every mode (Hand-off views document), and ``make budgets-table`` found every margin of every
@@ -48,7 +48,23 @@ Report excerpts
    PASS  drc          3 of 3 items passed, 1218 s
    PASS  record       18 of 18 items passed, 0 s
 
-@TOPEXCERPT@
+.. code-block:: text
+
+   riu_top
+   figures: synth_cells=4496 die_area_um2=1.5912e+05 power_mw=213.93 setup_slack_ns=0.025881
+     hold_slack_ns=0.011719
+   PASS  slack        54 of 54 items passed, 255 s
+           note: timed by the project's Liberty views as given, not flat: riu_bank, riu_fabric
+   PASS  ir           2 of 2 items passed, 915 s
+           drop/VDD 0.83214 % (at most 1.6); drop/VSS 0.74057 % (at most 1.6)
+   PASS  drc          3 of 3 items passed, 2794 s
+           note: the deck ran on 327 of the die's 1632 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+
+No level lists a planted fault (``faults`` does not apply). The fault of release 1.2 was a fault of the
+ECO's script, which left with the ECO.
 
 Project checks of S10
 ---------------------
@@ -73,5 +89,7 @@ first ``V0.M1.AUX.3`` marker on the fabric of commit 38b714f. On the fabric of c
 differs from the release only around the second marker, seeds 0 to 11 found the second (seeds 1, 6 and 9)
 and no other marker beyond the rules that stock blocks break too. The ECO stage now routes both away (run
 record of S9 and S10). On the release fabric seeds 0, 1, 6 and 9, the draws that
-had found a marker, pass. @TOPDRC@ The bank's layout is release 1.1's, whose three draws are in the
+had found a marker, pass. The top's layout of release 1.3 passes seed 0 (its sign-off and release runs)
+and seed 1 (``signoff run signoff/riu_top.toml --only drc --seed 1`` on the S10 build, 2,096 s), each a
+draw of 327 windows. The bank's layout is release 1.1's, whose three draws are in the
 release 1.1 record. The windows that no draw took were not checked by the deck.

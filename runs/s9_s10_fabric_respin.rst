@@ -12,15 +12,15 @@ Layout trials
 
 The flow's figures after routing, with its own extraction and the flow constraints, in ps:
 
-=====  ============================================  ==========  ==========  ==========  ==========
-Trial  Change                                        Fabric      Fabric      Top         Top
-                                                     setup SS    hold FF     setup SS    hold FF
-=====  ============================================  ==========  ==========  ==========  ==========
-L1     folded RTL, new fabric budgets, link input    +6.2        +8.0        stopped at global route,
-       stubs held                                                            -151.1
-L2     fabric pins from release 1.1's abstract       +7.7        +7.1        +13.7       +7.7
-L3     hold repair keeps the setup margin (C1)       +11.3       +9.0        +29.3       +11.3
-=====  ============================================  ==========  ==========  ==========  ==========
+=====  ============================================  ==========  ==========  ==============  ==========
+Trial  Change                                        Fabric      Fabric      Top             Top
+                                                     setup SS    hold FF     setup SS        hold FF
+=====  ============================================  ==========  ==========  ==============  ==========
+L1     folded RTL, new fabric budgets, link input    +6.2        +8.0        -151.1 at       stopped
+       stubs held                                                            global route
+L2     fabric pins from release 1.1's abstract       +7.7        +7.1        +13.7           +7.7
+L3     hold repair keeps the setup margin (C1)       +11.3       +9.0        +29.3           +11.3
+=====  ============================================  ==========  ==========  ==============  ==========
 
 **L1.** The fabric routed, but the top stopped at global route with -151.1 ps on
 ``u_release_id_station.q[18]`` to ``u_fabric/release_id[18]``. The top's repair had reached -19.4 ps by

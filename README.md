@@ -8,9 +8,9 @@ polls are answered from the counter lines. The design is in ASAP7 at 1.0 GHz wit
 scan: a top level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition
 `riu_bank`, 28 SRAMs in all.
 
-![Top level after routing, run S9](doc/pictures/riu_top_routed.png)
+![Top level after routing, run S10](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S9 (commit 528915c), release 1.3: the fabric strip at the west edge
+The picture is the routed top of run S10 (commit 51a3e22), release 1.3: the fabric strip at the west edge
 with the corridor for the clock, reset and test pins below it, the top logic column, the spine between the
 north banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
@@ -19,11 +19,12 @@ generated.
 **Status: signed off and released as 1.3.** Release 1.3 is the next base-layer build of the fabric. The
 cache error bit (`STATUS` bit 3) and ID revision 2, which release 1.2 added by a metal-only ECO, are now in
 the RTL, the fabric's port budgets are derived from the top's side, and the fabric and the top are laid out
-again to them. A clean checkout of commit 528915c built with `make -j2 signoff SIGNOFF_ARGS=--record` (run
-S9) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`; the project's own checks and the scan
+again to them. A clean checkout of commit 51a3e22 built with `make -j2 signoff SIGNOFF_ARGS=--record` (run
+S10) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`; the project's own checks and the scan
 shift simulation on the final netlists pass. `signoff/pending` is empty. Release 1.3 is that build: `make
 views`, `make view-vs-flat`, `make budgets-table` and `signoff run --release` at the three levels pass
-(run R1.3). @LATER@
+(run R1.3). The figures in this README are from S10 and R1.3 unless another run is named. Later
+commits change documents, run records, the recorded figures and the pictures drawn from S10 only.
 
 ## Targets
 
@@ -62,7 +63,7 @@ the kit's single-corner SRAM views and are estimates.
 |---|---|---|
 | riu_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
-| riu_top | SIGNOFF PASS (29 passed) | @TOPREL@ |
+| riu_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
 The layout trials, the DRC markers and the runs S9 and S10 are in
 [runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst), the comparison of releases 1.0 and 1.1 in
@@ -77,7 +78,7 @@ failed, 591 s.
 
 ## Release 1.3
 
-Release 1.3 is commit 528915c, built from a clean checkout as run S9 and released as run R1.3. Against
+Release 1.3 is commit 51a3e22, built from a clean checkout as run S10 and released as run R1.3. Against
 release 1.2 it changes:
 
 - **The ECO folded into the sources.** `rtl/` and `tb/` are release 1.1's with release 1.2's patches
@@ -203,7 +204,10 @@ constant status field, because sign-off found 64 merge registers untimed at the 
   was 8.9 ps earlier than on extracted wires, and the flow saw the input paths that much better than
   sign-off does (run C1). Not changed in this release.
 - The DRC repair round acts on a list of sign-off markers. Sign-off's deck checks a draw of windows, so
-  @DRC_OPEN@
+  a marker in a window that no draw took is not found. Twelve draws of the fabric found two markers, both
+  now routed away; the release fabric passes the four draws that had found them (seeds 0, 1, 6, 9). The
+  top of release 1.3 passes seeds 0 and 1 (327 of its 1,632 windows each), and the bank's three draws are
+  those of release 1.1 (84 of 208 windows). The rest of each die was not checked by the deck.
 - A saturated error counter keeping `STATUS` bit 3 at 1 is checked only in the reference model's own
   test: the bench cannot reach 2^32 errors, and sign-off forbids forcing a counter inside the design.
   The sweep of an error across the clear's edge rests on the fabric's latencies on an idle link.
