@@ -116,9 +116,11 @@ release 1.2 it changes:
   compares the final abstract with the table (outline, 1,078 pins, 1,190 shapes) and passes; its bad
   input is a table with one pin moved. Macro placement and spare group centres are computed as in 1.1.
 - **A DRC repair round.** The ECO stage routes again the nets near each sign-off DRC marker listed for the
-  level (`flow/LEVEL/drc_markers.tsv`). The fabric lists one V0.M1.AUX.3 marker of its working build's
-  sign-off, where the router had left an M1 stub over a cell's V0; 37 nets were routed again, with no
-  router marker and setup 11.3 to 11.2 ps in the flow's report.
+  level (`flow/LEVEL/drc_markers.tsv`), each marker a trial of its own. The fabric lists two V0.M1.AUX.3
+  markers that the sign-off deck found on working builds (seed 0, and seeds 1, 6 and 9 of twelve draws),
+  where the router had left an M1 stub over a cell's V0, which the router's own check cannot see; 37 and
+  38 nets were routed again, with no router marker and setup 11.3 to 11.2 ps in the flow's report
+  ([runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst)).
 
 The fabric's and the top's slack and margins before and after, in ps (sign-off figures unless named):
 
@@ -204,8 +206,8 @@ constant status field, because sign-off found 64 merge registers untimed at the 
   was 8.9 ps earlier than on extracted wires, and the flow saw the input paths that much better than
   sign-off does (run C1). Not changed in this release.
 - The DRC repair round acts on a list of sign-off markers. Sign-off's deck checks a draw of windows, so
-  a marker in a window that no draw took is not found. Twelve draws of the fabric found two markers, both
-  now routed away; the release fabric passes the four draws that had found them (seeds 0, 1, 6, 9). The
+  a marker in a window that no draw took is not found. On working builds the deck found two markers in
+  the fabric (seed 0 on one layout, seeds 1, 6 and 9 of twelve draws on the next), both now routed away; the release fabric passes the four draws that had found them (seeds 0, 1, 6, 9). The
   top of release 1.3 passes seeds 0 and 1 (327 of its 1,632 windows each), and the bank's three draws are
   those of release 1.1 (84 of 208 windows). The rest of each die was not checked by the deck.
 - A saturated error counter keeping `STATUS` bit 3 at 1 is checked only in the reference model's own
