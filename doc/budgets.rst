@@ -294,7 +294,8 @@ captures on a clock 35.6 ps later than the fabric's flag register and takes
 and take the bank's -40 ps, which covers the derates on the unshared clock
 paths at FF. The partition pads the hold of its inputs by 60 ps in its own
 tree stage, which covers the input minimum delays of -40 ps. The outputs
-add some, to hold them 40 ps or 60 ps after the clock.
+must hold 40 ps or 60 ps after the clock, which the partition's hold repair
+meets and its sign-off checks.
 
 The response credit runs 256 um to the merge's credit count, a chain of three
 full adders and a NOR behind five buffers of wire, which takes 560.6 ps from
