@@ -15,6 +15,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# FAILING sets a file for every endpoint with negative setup or hold slack (scripts/endpoint_list.tcl).
+if {[info exists ::env(FAILING)]} {
+  source [file join [file dirname [info script]] endpoint_list.tcl]
+  puts "failing endpoints: [write_failing_endpoints $::env(FAILING)]"
+}
+
 # PATHS
 # ENDPOINTS names pins or ports to report in place of the worst endpoints.
 set selection {}

@@ -258,6 +258,8 @@ def main():
                         help="partition timing views for --port-groups, with the keys of --spef and {mode}")
     parser.add_argument("--abstracts", default="build/{level}/final/{level}.lef",
                         help="partition abstracts for --port-groups, with {level}")
+    parser.add_argument("--endpoints", action="store_true",
+                        help="each session also lists every endpoint with negative slack in OUT/MODE_CORNER.failing")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     if not arguments.platform or not Path(arguments.platform, "lib").is_dir():
@@ -310,7 +312,12 @@ def main():
                 "SRAM_SDCS": " ".join(map(str, sram_sdcs)), "PROPAGATED": "1" if final else "0",
                 "NETLISTS": " ".join(str(netlists[level]) for level in PARTITIONS + [TOP]),
                 "SPEFS": " ".join(spef_list), "REPORT_STEM": str(stem)}
+            if arguments.endpoints:
+                environment["FAILING"] = f"{stem}.failing"
             text, results[(mode, corner)] = run_session(arguments.router, stem, environment)
+            if arguments.endpoints and not re.search(r"^END setup \d+ hold \d+$", Path(f"{stem}.failing").read_text()
+                                                      if Path(f"{stem}.failing").is_file() else "", re.M):
+                fail(f"the {mode} {corner} session wrote no complete list of failing endpoints; see {stem}.log")
             if not final:
                 continue
             if not re.search(r"Found (\d+) unannotated drivers", text):

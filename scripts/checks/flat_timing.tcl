@@ -110,6 +110,13 @@ if {$::env(SPEFS) ne ""} {
   close $listing
 }
 
+# FAILING ENDPOINTS
+# Every endpoint with negative setup or hold slack, where FAILING names a file (scripts/endpoint_list.tcl).
+if {[info exists ::env(FAILING)]} {
+  source [file join [file dirname [file dirname [info script]]] endpoint_list.tcl]
+  puts "failing endpoints: [write_failing_endpoints $::env(FAILING)]"
+}
+
 # FIGURES
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_hold.rpt
