@@ -19,31 +19,32 @@ Bank partition
 --------------
 
 Every port of ``riu_bank`` is registered next to its pin. In func and mbist
-the budgets are:
+the budgets of the 909 ps grade (release 2.0, section "Budgets at 909 ps")
+are:
 
 =================  ==================================================  ===  ===========  ===========
 Interface          Ports                                               Dir  Max delay    Min delay
 =================  ==================================================  ===  ===========  ===========
-Request lanes      ``req0_*``, ``req1_*``                              in   600 ps       -40 ps
-Request credit     ``req_credit``                                      out  600 ps       -40 ps
-Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  740 ps       -40 ps
+Request lanes      ``req0_*``, ``req1_*``                              in   510 ps       0
+Request credit     ``req_credit``                                      out  455 ps       0
+Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  680 ps       -5 ps
                    ``rsp_data``
-Response credit    ``rsp_credit``                                      in   600 ps       -40 ps
-Releases in        ``release_in_valid``, ``release_in_id``             in   600 ps       -40 ps
-Releases out       ``release_valid``, ``release_id``                   out  600 ps       -60 ps
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       -40 ps
+Response credit    ``rsp_credit``                                      in   455 ps       0
+Releases in        ``release_in_valid``, ``release_in_id``             in   485 ps       0
+Releases out       ``release_valid``, ``release_id``                   out  455 ps       -45 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   520 ps       0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``
-MBIST fail flags   ``mbist_fail``                                      out  600 ps       -40 ps
-Cache error        ``cache_error``                                     out  600 ps       -40 ps
-Reset              ``rst_n``, ``bank_index``                           in   600 ps       -40 ps
-Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  480 ps       -60 ps
+MBIST fail flags   ``mbist_fail``                                      out  475 ps       0
+Cache error        ``cache_error``                                     out  505 ps       0
+Reset              ``rst_n``, ``bank_index``                           in   470 ps       0
+Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps       -45 ps
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   480 ps       -40 ps
-Cache responses    ``cache_rsp_*``                                     in   480 ps       -40 ps
-Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   500 ps       0
-Scan outputs       ``scan_out``                                        out  500 ps       0
+Cache credit       ``cache_req_credit``                                in   470 ps       -35 ps
+Cache responses    ``cache_rsp_*``                                     in   475 ps       -35 ps
+Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps     0
+Scan outputs       ``scan_out``                                        out  454.5 ps     0
 =================  ==================================================  ===  ===========  ===========
 
 A negative minimum delay asks the bank to hold its outputs for that long
@@ -68,33 +69,34 @@ Fabric partition
 =================  ==================================================  ===  ===========  ===========
 Interface          Ports                                               Dir  Max delay    Min delay
 =================  ==================================================  ===  ===========  ===========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   620 ps       -40 ps
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   620 ps       -30 ps
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  570 ps       -40 ps
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps       -25 ps
                    ``fab_out_valid``, ``fab_out_flit``
-Request lanes      ``req0_*``, ``req1_*``                              out  600 ps       -40 ps
-Request credits    ``req_credit``                                      in   600 ps       -40 ps
-Responses          ``rsp0_*``, ``rsp1_*``                              in   600 ps       -40 ps
-Response credits   ``rsp_credit``                                      out  620 ps       -40 ps
-Releases           ``release_valid``, ``release_id``                   in   600 ps       -40 ps
-Cache errors       ``bank_error``                                      in   600 ps       -40 ps
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps       -40 ps
+Request lanes      ``req0_*``, ``req1_*``                              out  455 ps       0
+Request credits    ``req_credit``                                      in   455 ps       0
+Responses          ``rsp0_*``, ``rsp1_*``                              in   465 ps       0
+Response credits   ``rsp_credit``                                      out  585 ps       0
+Releases           ``release_valid``, ``release_id``                   in   485 ps       0
+Cache errors       ``bank_error``                                      in   455 ps       0
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   455 ps       0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``, ``mbist_done``,
                    ``mbist_result``
-MBIST fail flags   ``mbist_fail``                                      out  600 ps       -60 ps
-Reset              ``rst_n``                                           in   600 ps       -40 ps
-Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   500 ps       0
-Scan outputs       ``scan_out``                                        out  500 ps       0
+MBIST fail flags   ``mbist_fail``                                      out  455 ps       -50 ps
+Reset              ``rst_n``                                           in   455 ps       0
+Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps     0
+Scan outputs       ``scan_out``                                        out  454.5 ps     0
 =================  ==================================================  ===  ===========  ===========
 
-These are the budgets of release 1.3, derived from the top's side in the
-section "Fabric budgets from the top's side". In shift every port has 5,000
+These are the budgets of the 909 ps grade (section "Budgets at 909 ps");
+release 1.3's are in the section "Fabric budgets from the top's side". In shift every port has 5,000
 ps, except the link ports (5,100 ps) and the scan ports (6,000 ps), which meet
 the chip's own ports, and the minimum delays of func and mbist hold in shift
 too. The driver and the load are those of the bank. ``fab_out_ready`` has no
-pin register, so its 620 ps leave the fabric 350 ps to reach the load enable
-of the egress output register.
+pin register, so its 620 ps leave the fabric 909 - 620 - 30 = 259 ps to reach
+the load enable of the egress output register, through the clock gates that
+the tree stage clones (section "Budgets at 909 ps").
 
 Clock at the partition pins
 ---------------------------
@@ -163,8 +165,10 @@ gives (run record of S6 and S7).
 Derivation
 ----------
 
-The partition's side of every port is a register and a buffer, so the budgets
-give the top most of the cycle:
+This section gives the derivation of the 1.0 GHz budgets up to release 1.3;
+the section "Budgets at 909 ps" gives release 2.0's. The partition's side of
+every port is a register and a buffer, so the budgets give the top most of
+the cycle:
 
 * A spine port keeps 1,000 - 600 - 30 = 370 ps for the partition, with 30 ps
   of setup uncertainty. The specification estimated the top's side at about
@@ -199,11 +203,10 @@ give the top most of the cycle:
   bank's inputs and outputs there have -40 ps. Where the top's register
   captures from the bank's, at SS they took up to 53 ps, so the release and
   cache request outputs have -60 ps. The test ports keep 0.
-* Each partition pads the hold of its input ports by a further 60 ps in its
-  own hold repair, because the top times these paths through the
-  partition's view without clock reconvergence credit. The margin replaces
-  the minimum input delay in that repair, so with the bank's -40 ps the pad
-  is the same 60 ps.
+* Up to release 1.3 each partition padded the hold of its input ports by a
+  further 60 ps in its own hold repair, because the top times these paths
+  through the partition's view without clock reconvergence credit. Release
+  2.0 pads them to the early budgets alone (section "Budgets at 909 ps").
 
 Every bus between the fabric and a bank passes exactly one register of the
 top, its station, and placement added none, so the poll latency stays at 11
@@ -312,6 +315,87 @@ The chip's port budgets in the specification's limits do not change. The
 budgets go into the fabric's port constraints by mode (func and mbist share
 them, shift has its own) and into the port entries of its sign-off
 configuration, whose minimum and maximum each constraint file must reach.
+
+Budgets at 909 ps
+-----------------
+
+Release 2.0 closes the unit at 909 ps, with the chip's port delays unchanged
+in ps. The top's side of a port group does not shrink with the period: it is
+the chip's port delay or the top's stations, merge and wires, the top's port
+buffer and stubs, and the spread between the clock of the reference register
+and the partition's registers. So every budget of the grade is derived from
+the top's side as release 1.3's final layouts give it (run S10, whose top has
+the floorplan, ports and stations of release 2.0), by the same measurement
+as the section "One set of bank budgets in four placements": for each port,
+the budget less its late margin is the top's late side, and the minimum delay
+plus its early margin the top's early side, each the worst over the copies,
+SS and FF, func and mbist.
+
+* The late budget is the top's late side plus a margin of 10 ps, rounded up
+  to 5 ps. No late budget goes below half the period, 454.5 ps, the share
+  that the test and reset ports keep, so that the top keeps at least half
+  of the cycle on every spine port, where its side is at most 506 ps today.
+* The early budget is the top's early side less the same 10 ps, rounded
+  down to 5 ps, and 0 at most: a partition always holds its inputs against
+  data that changes at the clock edge and its outputs up to it.
+* In shift the late budgets stay those of release 1.3 (5,000 ps, 5,100 ps on
+  the ports that meet the chip's ports and 6,000 ps on the scan ports), and
+  the early budgets are those of func.
+
+``scripts/budget_derivation.py`` computes the table from the port slack
+figures that ``make budgets-table`` leaves in ``build/checks/port_slack``
+(``make budget-derivation``). On S10:
+
+.. Written by scripts/budget_derivation.py from the port slack figures of make budgets-table on run S10, margin 10 ps, floor 454.5 ps.
+
+==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
+level       group             dir  budget   top's side late  top's side early  derived late  derived early  worst late at                        worst early at
+==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
+riu_bank    request lanes     in   600 -40  497.8            +44.4             510           0              u_bank3/req1_addr[36] func SS        u_bank0/req1_tag[4] func FF
+riu_bank    request credit    out  600 -40  405.6            +93.4             455           0              u_bank1/req_credit func SS           u_bank2/req_credit func FF
+riu_bank    responses         out  740 -40  668.1            +5.4              680           -5             u_bank1/rsp_valid func SS            u_bank0/rsp_data[56] func FF
+riu_bank    response credit   in   600 -40  300.1            +57.5             455           0              u_bank1/rsp_credit func SS           u_bank2/rsp_credit func FF
+riu_bank    releases in       in   600 -40  474.3            +37.6             485           0              u_bank1/release_in_valid[0] func SS  u_bank1/release_in_id[8] func FF
+riu_bank    releases out      out  600 -60  209.0            -34.2             455           -45            u_bank3/release_id[3] func SS        u_bank2/release_id[2] func SS
+riu_bank    MBIST bus         in   600 -40  505.8            +100.1            520           0              u_bank1/mbist_addr[6] func SS        u_bank2/mbist_we func FF
+riu_bank    MBIST fail flags  out  600 -40  464.2            +49.0             475           0              u_bank1/mbist_fail[0] func SS        u_bank2/mbist_fail[4] func FF
+riu_bank    cache error       out  600 -40  494.0            +118.5            505           0              u_bank1/cache_error func SS          u_bank0/cache_error func FF
+riu_bank    reset             in   600 -40  455.9            +170.2            470           0              u_bank1/rst_n func SS                u_bank2/rst_n func FF
+riu_bank    cache requests    out  480 -60  444.8            -33.3             455           -45            u_bank0/cache_req_data[109] func SS  u_bank1/cache_req_addr[16] func SS
+riu_bank    cache credit      in   480 -40  459.9            -21.8             470           -35            u_bank1/cache_req_credit func SS     u_bank0/cache_req_credit func SS
+riu_bank    cache responses   in   480 -40  460.9            -21.9             475           -35            u_bank1/cache_rsp_data[78] func SS   u_bank0/cache_rsp_data[40] func SS
+riu_fabric  link in           in   620 -40  610.0            -16.5             620           -30            u_fabric/fab_in_flit[217] func SS    u_fabric/fab_out_credit func SS
+riu_fabric  link out          out  570 -40  545.9            -12.0             560           -25            u_fabric/fab_in_ready func SS        u_fabric/fab_in_credit func SS
+riu_fabric  request lanes     out  600 -40  407.1            +21.9             455           0              u_fabric/req1_valid func SS          u_fabric/req0_data[29] func FF
+riu_fabric  request credits   in   600 -40  386.5            +51.4             455           0              u_fabric/req_credit[3] func SS       u_fabric/req_credit[0] func FF
+riu_fabric  responses         in   600 -40  454.0            +137.6            465           0              u_fabric/rsp0_data[26] func SS       u_fabric/rsp1_data[63] func FF
+riu_fabric  response credits  out  620 -40  572.9            +95.2             585           0              u_fabric/rsp_credit[0] func SS       u_fabric/rsp_credit[0] func FF
+riu_fabric  releases          in   600 -40  471.9            +166.4            485           0              u_fabric/release_id[5] func SS       u_fabric/release_id[1] func FF
+riu_fabric  cache errors      in   600 -40  435.8            +71.5             455           0              u_fabric/bank_error[3] func SS       u_fabric/bank_error[0] func FF
+riu_fabric  MBIST bus         in   600 -40  168.1            +39.9             455           0              u_fabric/mbist_done func SS          u_fabric/mbist_we func FF
+riu_fabric  MBIST fail flags  out  600 -60  65.7             -39.2             455           -50            u_fabric/mbist_fail[4] func SS       u_fabric/mbist_fail[0] func SS
+riu_fabric  reset             in   600 -40  408.3            +204.1            455           0              u_fabric/rst_n func SS               u_fabric/rst_n func FF
+==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
+
+The derivation moves four groups against release 1.3 beyond rounding. The
+responses take 680 ps in place of 740 ps: the top's merge took 668 ps of its
+side in S10, and the bank's side of a response (its register's clock to
+output and the output buffer, about 200 ps at SS) no longer fits the 139 ps
+that 740 ps leave at 909 ps. The request lanes take 510 ps in place of
+600 ps, which gives the lane clock gates of the bank, whose enables come
+from ``req*_valid`` and the lane masks, the time that their early clock
+takes. The other spine budgets come down to between 455 ps and 520 ps. The
+early budgets of the spine rise to 0, since the top's side there is at least
++21.9 ps; those of the cache, link, release and fail flag ports stay negative.
+
+The hold padding at the partitions' ports is what the early budgets ask. The
+layout's hold repairs read the port constraints with ``port_hold_offset`` at
+their own hold margin (10 ps in the tree stage), which the constraints add to
+every minimum delay, so that the margin, which the early budgets hold
+already, pads only the partition's own paths. Until release 1.3 the tree stage
+padded every input by 60 ps beyond its minimum delay, on top of the hold
+margin; at 909 ps the delay cells of that pad took up to 285 ps at SS and
+were the largest class of failing endpoints (run C2).
 
 One set of bank budgets in four placements
 ------------------------------------------

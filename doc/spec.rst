@@ -35,8 +35,8 @@ There is one clock, ``clk``, and three modes:
 =========  ========  =====================================================
 Mode       Period    Use
 =========  ========  =====================================================
-func       1.000 ns  Normal operation
-mbist      1.000 ns  MBIST run at the full core clock
+func       0.909 ns  Normal operation, the 1.1 GHz grade (see "Speed grades")
+mbist      0.909 ns  MBIST run at the full core clock
 shift      10.0 ns   Scan shift, SRAMs as black boxes
 =========  ========  =====================================================
 
@@ -383,6 +383,49 @@ the partners, which share ``rst_n``. A partner returns its first credit no
 earlier than the eighth edge after ``rst_n`` is sampled high, by which time
 every credit counter in the unit has left reset. There is one reset domain,
 so no reset of the unit can happen without its partners.
+
+Speed grades
+------------
+
+Release 2.0 is the 1.1 GHz speed grade of the unit: the same unit, function,
+registers and outline as release 1.3, which stays the signed-off 1.0 GHz part
+(commit 51a3e22). The grade closes at a period of 909 ps at SS, 0.63 V,
+100 C. The specification's limits keep 1.0 ns as the longest period that
+sign-off accepts; each level's sign-off configuration adds the grade as a goal
+on the period, at most 0.909 ns.
+
+===================  ===========================================================
+Item                 1.1 GHz grade (release 2.0)
+===================  ===========================================================
+Core clock           909 ps at SS in func and mbist; setup uncertainty 30 ps,
+                     hold 8 ps, 5% on-chip variation on cells and nets
+Scan shift           100 MHz, as at 1.0 GHz
+Chip port delays     fabric in 550 ps, fabric out 500 ps, cache ports 400 ps in
+                     and out, unchanged in ps: they are wire flight to the
+                     router two tiles away and to the adjacent slices. Test and
+                     reset ports keep half the period, 454.5 ps
+Function, ID         release 1.3's, ID ``64'h0000_0000_5249_5502``
+Bench targets        2 increments per cycle, a poll hit in at most 14 cycles,
+                     MBIST of all 28 macros within 20,000 cycles naming a faulty
+                     macro, all at the new clock
+SRAM paths           at least 25 ps of setup slack at SS in func at 909 ps
+SLVT                 at most 35% of cells at each level; LVT unrestricted
+IR drop              2% per rail in all (top 1.6%, partitions 0.4%), with
+                     4.4 mW per ``fakeram_256x128`` and 2.2 mW per other macro,
+                     the energy per cycle at 1.1 GHz
+Outline              the die, the unit's pins and the free M7 tracks as
+                     released; the partitions' outlines of the RTL freeze
+===================  ===========================================================
+
+The macros' power of the specification's limits is that of 1.0 GHz (4.0 mW
+and 2.0 mW), which sign-off's IR analysis takes. The drop is linear in the
+currents, so at 4.4 mW and 2.2 mW no node drops more than 1.1 times what
+sign-off reports, and the project's IR split check takes that bound against
+the grade's limits.
+
+The partitions' port budgets of the grade are derived from the top's side of
+each port group on release 1.3's final layouts (Partition budgets document,
+"Budgets at 909 ps").
 
 Floorplan
 ---------

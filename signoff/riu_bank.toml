@@ -20,23 +20,72 @@ name = "shift"
 sdc = ["constraints/riu_bank/shift.sdc"]
 
 # PORT BUDGETS
-# The response outputs leave the top 740 ps for the merge's decode of rsp_valid.
+# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as the port constraints give them. A
+# minimum here is the least negative that the constraints may give, and a maximum the least.
+[[timing.port]]
+name = ["req0_*", "req1_*"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.51]
+
+[[timing.port]]
+name = ["req_credit"]
+modes = ["func", "mbist"]
+output_ns = [0, 0.455]
+
 [[timing.port]]
 name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.74]
+output_ns = [-0.005, 0.68]
 
 [[timing.port]]
-name = ["rst_n", "bank_index", "req0_*", "req1_*", "req_credit", "rsp_*", "release_*", "mbist_*", "cache_error"]
+name = ["rsp_credit"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0, 0.455]
 
 [[timing.port]]
-name = ["cache_req_*", "cache_rsp_*"]
+name = ["release_in_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0, 0.485]
+
+[[timing.port]]
+name = ["release_valid", "release_id*"]
+modes = ["func", "mbist"]
+output_ns = [-0.045, 0.455]
+
+[[timing.port]]
+name = ["mbist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0, 0.475]
+
+[[timing.port]]
+name = ["mbist_*"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.52]
+
+[[timing.port]]
+name = ["cache_error"]
+modes = ["func", "mbist"]
+output_ns = [0, 0.505]
+
+[[timing.port]]
+name = ["rst_n", "bank_index"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.47]
+
+[[timing.port]]
+name = ["cache_req_credit"]
+modes = ["func", "mbist"]
+input_ns = [-0.035, 0.47]
+
+[[timing.port]]
+name = ["cache_req_*"]
+modes = ["func", "mbist"]
+output_ns = [-0.045, 0.455]
+
+[[timing.port]]
+name = ["cache_rsp_*"]
+modes = ["func", "mbist"]
+input_ns = [-0.035, 0.475]
 
 [[timing.port]]
 name = ["*"]
@@ -45,6 +94,13 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# SPEED GRADE
+# Release 2.0 closes the 1.1 GHz grade (specification, "Speed grades"), inside the specification's longest
+# period of 1.0 ns.
+[[goal]]
+figure = "period_ns"
+max = 0.909
 
 # MACROS
 [[macro]]

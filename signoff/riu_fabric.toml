@@ -20,41 +20,74 @@ name = "shift"
 sdc = ["constraints/riu_fabric/shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the top's side (Partition budgets, "Fabric budgets from the top's side"). A minimum here is
-# the least negative that the constraints may give, and a maximum the least.
+# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as the port constraints give them. A
+# minimum here is the least negative that the constraints may give, and a maximum the least.
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.04, 0.62]
-output_ns = [-0.04, 0.57]
+input_ns = [-0.03, 0.62]
 
 [[timing.port]]
-name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "release_*", "bank_error", "mbist_*"]
+name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.04, 0.6]
-output_ns = [-0.04, 0.6]
+output_ns = [-0.025, 0.56]
+
+[[timing.port]]
+name = ["req0_*", "req1_*"]
+modes = ["func", "mbist"]
+output_ns = [0, 0.455]
+
+[[timing.port]]
+name = ["req_credit"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.455]
+
+[[timing.port]]
+name = ["rsp0_*", "rsp1_*"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.465]
 
 [[timing.port]]
 name = ["rsp_credit"]
 modes = ["func", "mbist"]
-output_ns = [-0.04, 0.62]
+output_ns = [0, 0.585]
+
+[[timing.port]]
+name = ["release_*"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.485]
+
+[[timing.port]]
+name = ["bank_error"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.455]
 
 [[timing.port]]
 name = ["mbist_fail"]
-modes = ["func", "mbist", "shift"]
-output_ns = [-0.06, 0.6]
+modes = ["func", "mbist"]
+output_ns = [-0.05, 0.455]
+
+[[timing.port]]
+name = ["mbist_*"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.455]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0, 0.455]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["shift"]
-input_ns = [-0.04, 5.1]
-output_ns = [-0.04, 5.1]
+input_ns = [-0.03, 5.1]
+output_ns = [-0.025, 5.1]
 
 [[timing.port]]
 name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "rsp_credit", "release_*", "bank_error", "mbist_*"]
 modes = ["shift"]
-input_ns = [-0.04, 5.0]
-output_ns = [-0.04, 5.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
@@ -69,6 +102,13 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# SPEED GRADE
+# Release 2.0 closes the 1.1 GHz grade (specification, "Speed grades"), inside the specification's longest
+# period of 1.0 ns.
+[[goal]]
+figure = "period_ns"
+max = 0.909
 
 # MACROS
 [[macro]]

@@ -32,6 +32,13 @@ lef = "build/riu_fabric/final/riu_fabric.lef"
 gds = "build/riu_fabric/6_final.gds"
 lib = { slow = "build/riu_fabric/final/riu_fabric_ss.lib", typical = "build/riu_fabric/final/riu_fabric_tt.lib", fast = "build/riu_fabric/final/riu_fabric_ff.lib" }
 
+# SPEED GRADE
+# Release 2.0 closes the 1.1 GHz grade (specification, "Speed grades"), inside the specification's longest
+# period of 1.0 ns.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -1,5 +1,5 @@
-set clock_period 1000.0
 set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
 source [file join $here .. clock.sdc]
 source [file join $here sram.sdc]
 

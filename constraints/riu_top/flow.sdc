@@ -1,5 +1,5 @@
-set clock_period 1000.0
 set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
 source [file join $here .. clock.sdc]
 
 # The scan enable and test mode get no case analysis here, so that layout repairs the shift paths for hold.

@@ -24,7 +24,7 @@ set_output_delay {*}$outside -min 0 $cache_outputs
 # RESET, TEST AND MBIST
 set test_inputs [get_ports {rst_n scan_en test_mode scan_in* bist_start}]
 set test_outputs [get_ports {scan_out* bist_done bist_fail}]
-set_input_delay {*}$outside -max 500 $test_inputs
+set_input_delay {*}$outside -max [expr {0.5 * $clock_period}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 500 $test_outputs
+set_output_delay {*}$outside -max [expr {0.5 * $clock_period}] $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

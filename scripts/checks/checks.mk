@@ -188,3 +188,11 @@ check-abstract: $(FABRIC_ABSTRACT)
 check-abstract-fails: $(FABRIC_ABSTRACT)
 	$(call expect_failure,$(call abstract_compare,$(CHECK_CASES)/abstract/moved_pin.tsv),abstract)
 	grep -q "pin fab_in_flit\[78\] shapes differ" $(CHECK_DIR)/abstract-fails.log
+
+# BUDGET DERIVATION
+# The partitions' budgets from the top's side of every port group, from the figures of make budgets-table
+# (Partition budgets, "Budgets at 909 ps"). It reports and does not judge.
+BUDGET_MARGIN_PS ?= 10
+.PHONY: budget-derivation
+budget-derivation:
+	python3 scripts/budget_derivation.py $(BUDGET_DIR) --margin $(BUDGET_MARGIN_PS) --out $(CHECK_DIR)/budget_derivation.rst
