@@ -144,7 +144,11 @@ budgets-table-fails:
 
 # IR DROP SHARES
 # The top's sign-off report first, then the partitions'.
-ir_split = python3 scripts/checks/ir_split.py $(1)
+# The specification's limits give sign-off the macros' power at 1.0 GHz (4.0 mW a 256x128 array, 2.0 mW the
+# others), and the 1.1 GHz grade draws 4.4 mW and 2.2 mW. The drop is linear in the currents, so each node's
+# drop with the macros at 1.1 times their power is at most 1.1 times sign-off's: the check takes that bound.
+IR_MACRO_SCALE ?= 1.1
+ir_split = python3 scripts/checks/ir_split.py --macro-scale $(IR_MACRO_SCALE) $(1)
 
 .PHONY: check-ir-split check-ir-split-fails
 check-ir-split:
