@@ -26,9 +26,6 @@ BACKEND_ENV_riu_top = BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(abspath build/
   BLOCK_LIBS_FF="$(foreach level,$(PARTITIONS),$(abspath build/$(level)/final/$(level)_ff.lib))"
 BACKEND_VIEWS_riu_top = $(FINAL_VIEWS)
 
-# The fabric's and the top's tree stages keep the setup margin in hold repair (flow/common/cts.tcl).
-BACKEND_ENV_riu_fabric = HOLD_KEEPS_SETUP=1
-BACKEND_ENV_riu_top += HOLD_KEEPS_SETUP=1
 
 define backend_level
 build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_stitch.tcl)
@@ -37,7 +34,8 @@ build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_st
 
 build/$(1)/3_stitch.def build/$(1)/3_stitch.v: build/$(1)/3_stitch.odb
 
-build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb $(call stamp,flow/common/cts.tcl flow/common/clock_balance.tcl) $(BACKEND_VIEWS_$(1))
+build/$(1)/4_cts.odb: build/$(1)/3_stitch.odb $(call stamp,flow/common/cts.tcl flow/common/clock_balance.tcl \
+    $(wildcard flow/$(1)/clock_gates.tsv)) $(BACKEND_VIEWS_$(1))
 	$$(call pnr_stage,$(1),flow/common/cts.tcl,4_cts,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/4_cts.rpt
 

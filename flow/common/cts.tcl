@@ -54,6 +54,82 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE CLONES
+# A clock gate whose enable comes from a port through little logic gets its clock well before the
+# registers, since the tree builder clocks it early by the depth of the branch behind it, and the enable's
+# setup time comes on top. The gates listed in flow/LEVEL/clock_gates.tsv (instance, registers per clone,
+# cell) are cloned, each clone with its share of the registers by place, the same clock, enable and scan
+# enable, so that each branch is shallow and each gate is clocked close to its registers. The gate and its
+# clones take the cell named, a gate of the same function whose threshold voltage sets the enable's setup
+# time: at SS an RVT ICGx1 takes 67 ps of it (run C2).
+proc clone_clock_gate {name size master_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock gate $name not found"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || ![string match ICG* $master_name]} {
+    error "no clock gate cell $master_name for $name"
+  }
+  $inst swapMaster $master
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $inst} {
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                  [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set clones [expr {int(ceil(double($count) / $size))}]
+  set per [expr {int(ceil(double($count) / $clones))}]
+  for {set k 1} {$k < $clones} {incr k} {
+    set group [lrange $sinks [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
+    if {[llength $group] == 0} {
+      break
+    }
+    set clone [odb::dbInst_create $block $master ${name}_clone$k]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gclk getName]_clone$k]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+  puts "clock gate $name: $count registers on [expr {min($clones, $k)}] gates of $master_name"
+}
+
+set gate_table $::env(FLOW_DIR)/$level/clock_gates.tsv
+if {[file exists $gate_table]} {
+  set channel [open $gate_table]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign [split $line \t] name size master_name
+    clone_clock_gate $name $size $master_name
+  }
+  close $channel
+}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr root_only]
@@ -178,7 +254,9 @@ if {[llength $partitions] > 0} {
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 repair_design
+allow_slvt
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+bar_slvt
 
 # The kit's delay cells serve hold repair, though the platform's rule on xp
 # cells bars them. Partitions register every port next to its pin, so each
@@ -186,24 +264,17 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 
-# A partition pads the hold of its input ports by a further margin. At the
-# top these paths are timed through its timing view, without clock
-# reconvergence credit, and a buffer there would stand outside the partition,
-# far from its pins. The top balances each partition's registers to its own
-# at the slow corner, and at the fast corner the banks' registers then run
-# 37 ps behind the top's (run S2), which a margin of 40 ps, about 29 ps in
-# the fast view, did not cover. The SDC is read again after the repair.
-set port_hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 60}]
-if {[llength $partitions] == 0 && $port_hold_margin > 0} {
-  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $inputs
-}
-# A delay cell for the input margin can land on a register's D pin that also ends a long path from
-# another port, and with no setup margin the repair spent that path's slack to zero (the fabric's
-# staged[1] behind fab_out_ready in release 1.1, run C1). With HOLD_KEEPS_SETUP the repair keeps the
-# stage's setup margin; the bank's layout is built without it and stays that of release 1.1.
-set hold_setup [expr {[info exists ::env(HOLD_KEEPS_SETUP)] ? [list -setup_margin $setup_margin] : {}}]
-repair_timing -hold -skip_pin_swap {*}$hold_setup -hold_margin $hold_margin -max_buffer_percent 40
+# A partition's ports are padded for hold to their early budgets, which the constraints give per port
+# group from the top's side with a stated margin (Partition budgets, "Budgets at 909 ps"). The constraints
+# are read with port_hold_offset at the stage's hold margin, which offsets the margin on the ports, so that
+# it pads only the partition's own paths. Until release 1.3 every input took a further 60 ps here, which
+# the delay cells turned into up to 285 ps of setup at SS (run C2).
+# A delay cell can land on a register's D pin that also ends a long path from another port, so the
+# repair keeps the stage's setup margin (run C1).
+read_port_hold_sdc $hold_margin
+estimate_parasitics -placement
+repair_timing -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 40
+set ::port_hold_offset 0
 set_dont_use $delay_cells
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

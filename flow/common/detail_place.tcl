@@ -17,7 +17,9 @@ if {$level ne "riu_top"} {
 # swaps or rebuilt gates, so that the placed netlist stays quick to prove.
 estimate_parasitics -placement
 repair_design
+allow_slvt
 repair_timing -setup -skip_pin_swap
+bar_slvt
 
 # DETAILED PLACEMENT
 source $::env(FLOW_DIR)/common/spares.tcl

@@ -83,17 +83,18 @@ proc net_signatures {} {
 }
 
 # TIMING AFTER ROUTING
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $::env(SDC)
 set report [open $::env(REPORTS)/6_eco.rpt w]
 puts $report "level $level"
 puts $report "before"
 puts $report [join [corner_figures] \n]
 
 # ECO ROUNDS
-# Hold and setup get a round each, hold first. A round is a trial, taken back
+# Hold and setup get a round each, hold first, and hold endpoints that the hold round leaves a round of
+# buffers in front of their pins. A round is a trial, taken back
 # with its wiring unless it gains on its own check and leaves no more router
 # markers and no worse slack on the other.
-proc eco_round {kind} {
+proc eco_round {kind {cell ""}} {
   global block rules top_layer setup_margin hold_margin report
   set setup_before [worst_slack max]
   set hold_before [worst_slack min]
@@ -114,9 +115,27 @@ proc eco_round {kind} {
   global_route -start_incremental -allow_congestion
   if {$kind eq "setup"} {
     repair_design
+    allow_slvt
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-  } else {
+    bar_slvt
+  } elseif {$kind eq "hold"} {
+    read_port_hold_sdc $hold_margin
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+    set ::port_hold_offset 0
+  } else {
+    # Hold endpoints that the repair leaves (RSZ-0064) get a buffer in front of their pin.
+    set count 0
+    foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+                   -slack_max 0] {
+      set pin [get_property $end endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend_$count \
+        -net_name hold_mend_net_$count
+      puts $report [format "mend hold at %s with hold_mend_%d, %s" [get_full_name $pin] $count $cell]
+    }
   }
   foreach name $locked {
     set inst [$block findInst $name]
@@ -144,7 +163,7 @@ proc eco_round {kind} {
   filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL \
     FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
   global_connect
-  extract_parasitics -ext_model_file $rules -for_timing
+  extract_for_timing $::env(SDC)
 
   set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
   set setup_after [worst_slack max]
@@ -214,7 +233,7 @@ proc drc_trial {label nets} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS)/6_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
-  extract_parasitics -ext_model_file $rules -for_timing
+  extract_for_timing $::env(SDC)
   set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
   set setup_after [worst_slack max]
   set hold_after [worst_slack min]
@@ -273,6 +292,15 @@ if {[worst_slack min] < 0} {
   eco_round hold
   incr edits
 }
+# The mending buffers go from the fastest threshold voltage to the slowest, the first round that gains kept,
+# since a buffer in front of a register can cost three to five times its hold gain in setup at SS.
+foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+  if {[worst_slack min] >= 0} {
+    break
+  }
+  eco_round mend $cell
+  incr edits
+}
 if {[worst_slack max] < $setup_margin} {
   eco_round setup
   incr edits
@@ -288,7 +316,7 @@ set wiring_faults [check_wiring]
 write_verilog $::env(RESULTS)/6_final.v
 write_stage 6_final
 
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $::env(SDC)
 write_spef $::env(RESULTS)/6_final.spef
 puts $report "after"
 puts $report "router markers $markers, wiring faults $wiring_faults"

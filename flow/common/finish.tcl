@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $view_sdc
 set level [[ord::get_db_block] getName]
 
 # PARTITION VIEWS

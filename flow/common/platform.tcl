@@ -49,8 +49,21 @@ proc block_views {variable} {
 
 # CELLS KEPT OUT OF REPAIR
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins.
-# SLVT is held back so that repair does not spend the sign-off share of 35%.
+# SLVT is held back but for setup repair, so that repair does not spend the sign-off share of 35%.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* SDFL* ICG* *_ASAP7_75t_SL}
+
+# SLVT IN SETUP REPAIR
+# The specification allows up to 35% of SLVT cells at each level. Synthesis and design repair use RVT and
+# LVT, and each setup repair may take SLVT cells where a path needs them, through allow_slvt before it and
+# bar_slvt after it.
+proc allow_slvt {} {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_dont_use [lsearch -all -inline -not -exact $::dont_use_cells *_ASAP7_75t_SL]
+}
+
+proc bar_slvt {} {
+  set_dont_use $::dont_use_cells
+}
 
 # WIRE VALUES
 # The platform gives M8 and M9 no resistance, which stops the grid analysis,
@@ -59,6 +72,29 @@ proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# EXTRACTED TIMING
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose
+# when they are read. Read again after extraction, as sign-off reads them on an extracted layout, they take
+# the same reference as sign-off. The wires are extracted once more, since a load that the constraints set
+# after the parasitics is timed wrongly until they are read again.
+proc extract_for_timing {sdc} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules -for_timing
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# PORT HOLD OFFSET
+# The partitions' port constraints add port_hold_offset to every minimum delay. A hold repair reads them
+# with its own hold margin there, so that the ports are padded to their early budgets alone, which hold
+# their margin already, and reads them again at 0 after it (Partition budgets, "Budgets at 909 ps").
+proc read_port_hold_sdc {offset} {
+  set ::port_hold_offset $offset
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # STAGES

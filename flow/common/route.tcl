@@ -77,8 +77,13 @@ proc overflow {file} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+allow_slvt
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+bar_slvt
+read_port_hold_sdc $hold_margin
+estimate_parasitics -global_routing
+repair_timing -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+read_port_hold_sdc 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
@@ -110,10 +115,14 @@ detailed_route -output_drc $::env(REPORTS)/5_route_drc.rpt -bottom_routing_layer
 
 # REPAIR ON EXTRACTED WIRES
 set_extraction_rules_file $rules
+allow_slvt
+read_port_hold_sdc [expr {$hold_margin / 2.0}]
 repair_routed_timing -setup_margin [expr {$setup_margin / 2.0}] -hold_margin [expr {$hold_margin / 2.0}] \
   -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap} \
   -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+bar_slvt
+read_port_hold_sdc 0
 
 set cell_utilization [utilization]
 
@@ -141,7 +150,7 @@ write_stage 5_route
 
 # The database is written first, because extraction drops the router's
 # patches from the session.
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $::env(SDC)
 write_spef $::env(RESULTS)/5_route.spef
 set report [open $::env(REPORTS)/5_route.rpt w]
 puts $report "level $level"

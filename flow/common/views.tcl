@@ -44,7 +44,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_wire_values
 set level [[ord::get_db_block] getName]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $view_sdc
 
 # TIMING VIEW OF A MODE
 # A mode session writes its timing view only. The corner session writes the

@@ -2,21 +2,14 @@ source $::env(FLOW_DIR)/common/floorplan.tcl
 read_netlist riu_bank
 
 # OUTLINE
-# Cells, taps and macros over the core make 54%, the core is 1.3 times as wide
-# as it is tall, and the margin to the die edge leaves room for the pins. The
-# width steps by 0.432 um, so that every copy of the bank keeps its M5 pins on
-# the top's tracks.
-set target_utilization 0.54
-set aspect 1.3
+# The outline of the RTL freeze, 158.544 x 123.120 um, which every release keeps so that the top's
+# floorplan and the chip's view of the bank stay as they are. It was sized for cells, taps and macros
+# to fill 54% of the core at 1.3 times as wide as tall, and its width steps by 0.432 um, so that every
+# copy of the bank keeps its M5 pins on the top's tracks. The margin to the die edge leaves room for
+# the pins.
 set core_margin 1.08
-set tap_share 0.003
-
-lassign [netlist_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$core_area / $core_height}] 0.432]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width 158.544
+set die_height 123.120
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -2,13 +2,14 @@ source $::env(FLOW_DIR)/common/floorplan.tcl
 read_netlist riu_fabric
 
 # OUTLINE
-# The column of eight buffer macros sets the height, which leaves the top a
-# corridor below the fabric for the test, clock and reset ports. The width
-# then gives 52% of cells, taps and macros over the core. The endcaps at both
-# ends of each of the many short rows take about a point of it.
-set target_utilization 0.52
+# The outline of the RTL freeze, 30.996 x 246.240 um, which every release keeps so that the top's
+# floorplan and the chip's view of the fabric stay as they are. The column of eight buffer macros set
+# the height, which leaves the top a corridor below the fabric for the test, clock and reset ports, and
+# the width gave 52% of cells, taps and macros over the core. The endcaps at both ends of each of the
+# many short rows take about a point of it.
 set core_margin 1.08
-set tap_share 0.012
+set die_width 30.996
+set die_height 246.240
 set stack_gap [snap $macro_halo 0.432]
 
 set buffer_macros [macros_of fakeregfile_64x64]
@@ -16,17 +17,9 @@ if {[llength $buffer_macros] != 8} {
   error "expected eight fakeregfile_64x64"
 }
 set buffer_master [[lindex $buffer_macros 0] getMaster]
-set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 set stack_pitch [snap [expr {$buffer_height + $stack_gap}] 2.160]
 set column_height [expr {7 * $stack_pitch + $buffer_height}]
-
-lassign [netlist_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
-set core_height [snap [expr {$column_height + 2 * $macro_halo}] 2.160]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
