@@ -20,32 +20,32 @@ Bank partition
 
 Every port of ``riu_bank`` is registered next to its pin. In func and mbist
 the budgets of the 909 ps grade (release 2.0, section "Budgets at 909 ps")
-are:
+are below, with the minimum delay at SS and at FF (TT takes FF's):
 
-=================  ==================================================  ===  ===========  ===========
-Interface          Ports                                               Dir  Max delay    Min delay
-=================  ==================================================  ===  ===========  ===========
-Request lanes      ``req0_*``, ``req1_*``                              in   510 ps       0
-Request credit     ``req_credit``                                      out  455 ps       0
-Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  680 ps       -5 ps
+=================  ==================================================  ===  =========  =========  =========
+Interface          Ports                                               Dir  Max delay  Min SS     Min FF
+=================  ==================================================  ===  =========  =========  =========
+Request lanes      ``req0_*``, ``req1_*``                              in   515 ps     0          0
+Request credit     ``req_credit``                                      out  455 ps     0          0
+Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  675 ps     0          0
                    ``rsp_data``
-Response credit    ``rsp_credit``                                      in   455 ps       0
-Releases in        ``release_in_valid``, ``release_in_id``             in   485 ps       0
-Releases out       ``release_valid``, ``release_id``                   out  455 ps       -45 ps
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   520 ps       0
+Response credit    ``rsp_credit``                                      in   455 ps     0          0
+Releases in        ``release_in_valid``, ``release_in_id``             in   495 ps     0          0
+Releases out       ``release_valid``, ``release_id``                   out  455 ps     -40 ps     -30 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   515 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``
-MBIST fail flags   ``mbist_fail``                                      out  475 ps       0
-Cache error        ``cache_error``                                     out  505 ps       0
-Reset              ``rst_n``, ``bank_index``                           in   470 ps       0
-Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps       -45 ps
+MBIST fail flags   ``mbist_fail``                                      out  470 ps     0          0
+Cache error        ``cache_error``                                     out  500 ps     0          0
+Reset              ``rst_n``, ``bank_index``                           in   465 ps     0          0
+Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps     -40 ps     -20 ps
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   470 ps       -35 ps
-Cache responses    ``cache_rsp_*``                                     in   475 ps       -35 ps
-Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps     0
-Scan outputs       ``scan_out``                                        out  454.5 ps     0
-=================  ==================================================  ===  ===========  ===========
+Cache credit       ``cache_req_credit``                                in   475 ps     -40 ps     -25 ps
+Cache responses    ``cache_rsp_*``                                     in   475 ps     -40 ps     -25 ps
+Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
+Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
+=================  ==================================================  ===  =========  =========  =========
 
 A negative minimum delay asks the bank to hold its outputs for that long
 after its register clock and to take inputs that change that early.
@@ -56,9 +56,9 @@ ports 6,000 ps. The minimum delays of func and mbist hold in shift too. In
 func and mbist the scan data ports are false paths, and setup from
 ``scan_en`` and ``test_mode`` is not timed, since both are held at 0.
 
-The same delays apply at SS, TT and FF. Neither the constraints nor the
-sign-off entries name a corner, and the corner enters only through the clock
-that the delays count from (see "Clock at the partition pins"). Every input
+The maximum delays apply at SS, TT and FF; the minimum delays are SS's at
+SS and FF's at FF and TT, and the clock that the delays count from follows
+the corner too (see "Clock at the partition pins"). Every input
 is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 4.0 fF, in
 every mode. The timing views that the top reads are written without the
 driver, because the top drives the pins with its own cells.
@@ -66,35 +66,35 @@ driver, because the top drives the pins with its own cells.
 Fabric partition
 ----------------
 
-=================  ==================================================  ===  ===========  ===========
-Interface          Ports                                               Dir  Max delay    Min delay
-=================  ==================================================  ===  ===========  ===========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   620 ps       -30 ps
+=================  ==================================================  ===  =========  =========  =========
+Interface          Ports                                               Dir  Max delay  Min SS     Min FF
+=================  ==================================================  ===  =========  =========  =========
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   625 ps     -40 ps     -30 ps
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps       -25 ps
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps     -20 ps     -20 ps
                    ``fab_out_valid``, ``fab_out_flit``
-Request lanes      ``req0_*``, ``req1_*``                              out  455 ps       0
-Request credits    ``req_credit``                                      in   455 ps       0
-Responses          ``rsp0_*``, ``rsp1_*``                              in   465 ps       0
-Response credits   ``rsp_credit``                                      out  585 ps       0
-Releases           ``release_valid``, ``release_id``                   in   485 ps       0
-Cache errors       ``bank_error``                                      in   455 ps       0
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   455 ps       0
+Request lanes      ``req0_*``, ``req1_*``                              out  500 ps     0          0
+Request credits    ``req_credit``                                      in   455 ps     0          0
+Responses          ``rsp0_*``, ``rsp1_*``                              in   510 ps     0          0
+Response credits   ``rsp_credit``                                      out  580 ps     0          0
+Releases           ``release_valid``, ``release_id``                   in   500 ps     0          0
+Cache errors       ``bank_error``                                      in   455 ps     0          0
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   455 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``, ``mbist_done``,
                    ``mbist_result``
-MBIST fail flags   ``mbist_fail``                                      out  455 ps       -50 ps
-Reset              ``rst_n``                                           in   455 ps       0
-Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps     0
-Scan outputs       ``scan_out``                                        out  454.5 ps     0
-=================  ==================================================  ===  ===========  ===========
+MBIST fail flags   ``mbist_fail``                                      out  455 ps     -50 ps     -30 ps
+Reset              ``rst_n``                                           in   455 ps     0          0
+Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
+Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
+=================  ==================================================  ===  =========  =========  =========
 
 These are the budgets of the 909 ps grade (section "Budgets at 909 ps");
 release 1.3's are in the section "Fabric budgets from the top's side". In shift every port has 5,000
 ps, except the link ports (5,100 ps) and the scan ports (6,000 ps), which meet
 the chip's own ports, and the minimum delays of func and mbist hold in shift
 too. The driver and the load are those of the bank. ``fab_out_ready`` has no
-pin register, so its 620 ps leave the fabric 909 - 620 - 30 = 259 ps to reach
+pin register, so its 625 ps leave the fabric 909 - 625 - 30 = 254 ps to reach
 the load enable of the egress output register, through the clock gates that
 the tree stage clones (section "Budgets at 909 ps").
 
@@ -324,69 +324,89 @@ in ps. The top's side of a port group does not shrink with the period: it is
 the chip's port delay or the top's stations, merge and wires, the top's port
 buffer and stubs, and the spread between the clock of the reference register
 and the partition's registers. So every budget of the grade is derived from
-the top's side as release 1.3's final layouts give it (run S10, whose top has
-the floorplan, ports and stations of release 2.0), by the same measurement
-as the section "One set of bank budgets in four placements": for each port,
-the budget less its late margin is the top's late side, and the minimum delay
-plus its early margin the top's early side, each the worst over the copies,
-SS and FF, func and mbist.
+the top's side as measured on two routed tops with the floorplan, ports and
+stations of release 2.0: release 1.3's final layouts (run S10) and the first
+routed top of release 2.0 (run D4, where the top had been synthesized and laid
+out at 909 ps). The measurement is that of the section "One set of bank
+budgets in four placements": for each port, the budget less its late margin
+is the top's late side, and the minimum delay plus its early margin the top's
+early side, each the worst over the copies, both runs, and func and mbist.
 
-* The late budget is the top's late side plus a margin of 10 ps, rounded up
-  to 5 ps. No late budget goes below half the period, 454.5 ps, the share
-  that the test and reset ports keep, so that the top keeps at least half
-  of the cycle on every spine port, where its side is at most 506 ps today.
-* The early budget is the top's early side less the same 10 ps, rounded
-  down to 5 ps, and 0 at most: a partition always holds its inputs against
-  data that changes at the clock edge and its outputs up to it.
+* The late budget is the top's late side, the worse of SS and FF, plus a
+  margin of 5 ps, rounded up to 5 ps. No late budget goes below half the
+  period, 454.5 ps, the share that the test and reset ports keep, so that
+  the top keeps at least half of the cycle on every spine port.
+* There are two early budgets, one for SS and one for FF: the top's early
+  side at that corner less the same 5 ps, rounded down to 5 ps, and 0 at
+  most, so that a partition always holds its inputs against data that
+  changes at the clock edge and its outputs up to it. The top's early side
+  is wider at SS, where the 5% derates act on clock paths about 1.7 times as
+  long: -31.5 ps at SS against -20.0 ps at FF on the link inputs. TT takes
+  the FF budgets. The constraints pick the corner's budget from the
+  session's corner (``SIGNOFF_CORNER`` in sign-off, ``CORNER`` in the
+  project's own sessions), and a layout stage, which loads both corners,
+  takes the FF budgets, since its hold repair sizes the pads at FF and the
+  delay cells that meet FF give about three times as much at SS.
 * In shift the late budgets stay those of release 1.3 (5,000 ps, 5,100 ps on
   the ports that meet the chip's ports and 6,000 ps on the scan ports), and
   the early budgets are those of func.
 
+The margin is 5 ps, half release 1.3's: the top's side of the link moved by
+8.3 ps between S10 and D4, and 10 ps on top of that would have taken the
+fabric's ``fab_out_ready`` below zero (run record D). The derivation is
+checked by ``make budgets-table`` on the release's own layouts, where every
+margin must be 0 or more.
+
 ``scripts/budget_derivation.py`` computes the table from the port slack
 figures that ``make budgets-table`` leaves in ``build/checks/port_slack``
-(``make budget-derivation``). On S10:
+(``make budget-derivation BUDGET_RUNS="S10=... D4=..."``). The table of the
+release:
 
-.. Written by scripts/budget_derivation.py from the port slack figures of make budgets-table on run S10, margin 10 ps, floor 454.5 ps.
+.. Written by scripts/budget_derivation.py from runs S10, D4, margin 5 ps, floor 454.5 ps.
 
-==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
-level       group             dir  budget   top's side late  top's side early  derived late  derived early  worst late at                        worst early at
-==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
-riu_bank    request lanes     in   600 -40  497.8            +44.4             510           0              u_bank3/req1_addr[36] func SS        u_bank0/req1_tag[4] func FF
-riu_bank    request credit    out  600 -40  405.6            +93.4             455           0              u_bank1/req_credit func SS           u_bank2/req_credit func FF
-riu_bank    responses         out  740 -40  668.1            +5.4              680           -5             u_bank1/rsp_valid func SS            u_bank0/rsp_data[56] func FF
-riu_bank    response credit   in   600 -40  300.1            +57.5             455           0              u_bank1/rsp_credit func SS           u_bank2/rsp_credit func FF
-riu_bank    releases in       in   600 -40  474.3            +37.6             485           0              u_bank1/release_in_valid[0] func SS  u_bank1/release_in_id[8] func FF
-riu_bank    releases out      out  600 -60  209.0            -34.2             455           -45            u_bank3/release_id[3] func SS        u_bank2/release_id[2] func SS
-riu_bank    MBIST bus         in   600 -40  505.8            +100.1            520           0              u_bank1/mbist_addr[6] func SS        u_bank2/mbist_we func FF
-riu_bank    MBIST fail flags  out  600 -40  464.2            +49.0             475           0              u_bank1/mbist_fail[0] func SS        u_bank2/mbist_fail[4] func FF
-riu_bank    cache error       out  600 -40  494.0            +118.5            505           0              u_bank1/cache_error func SS          u_bank0/cache_error func FF
-riu_bank    reset             in   600 -40  455.9            +170.2            470           0              u_bank1/rst_n func SS                u_bank2/rst_n func FF
-riu_bank    cache requests    out  480 -60  444.8            -33.3             455           -45            u_bank0/cache_req_data[109] func SS  u_bank1/cache_req_addr[16] func SS
-riu_bank    cache credit      in   480 -40  459.9            -21.8             470           -35            u_bank1/cache_req_credit func SS     u_bank0/cache_req_credit func SS
-riu_bank    cache responses   in   480 -40  460.9            -21.9             475           -35            u_bank1/cache_rsp_data[78] func SS   u_bank0/cache_rsp_data[40] func SS
-riu_fabric  link in           in   620 -40  610.0            -16.5             620           -30            u_fabric/fab_in_flit[217] func SS    u_fabric/fab_out_credit func SS
-riu_fabric  link out          out  570 -40  545.9            -12.0             560           -25            u_fabric/fab_in_ready func SS        u_fabric/fab_in_credit func SS
-riu_fabric  request lanes     out  600 -40  407.1            +21.9             455           0              u_fabric/req1_valid func SS          u_fabric/req0_data[29] func FF
-riu_fabric  request credits   in   600 -40  386.5            +51.4             455           0              u_fabric/req_credit[3] func SS       u_fabric/req_credit[0] func FF
-riu_fabric  responses         in   600 -40  454.0            +137.6            465           0              u_fabric/rsp0_data[26] func SS       u_fabric/rsp1_data[63] func FF
-riu_fabric  response credits  out  620 -40  572.9            +95.2             585           0              u_fabric/rsp_credit[0] func SS       u_fabric/rsp_credit[0] func FF
-riu_fabric  releases          in   600 -40  471.9            +166.4            485           0              u_fabric/release_id[5] func SS       u_fabric/release_id[1] func FF
-riu_fabric  cache errors      in   600 -40  435.8            +71.5             455           0              u_fabric/bank_error[3] func SS       u_fabric/bank_error[0] func FF
-riu_fabric  MBIST bus         in   600 -40  168.1            +39.9             455           0              u_fabric/mbist_done func SS          u_fabric/mbist_we func FF
-riu_fabric  MBIST fail flags  out  600 -60  65.7             -39.2             455           -50            u_fabric/mbist_fail[4] func SS       u_fabric/mbist_fail[0] func SS
-riu_fabric  reset             in   600 -40  408.3            +204.1            455           0              u_fabric/rst_n func SS               u_fabric/rst_n func FF
-==========  ================  ===  =======  ===============  ================  ============  =============  ===================================  ==================================
+==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
+level       group             dir  budget           top's side late  early SS  early FF  derived late  derived early SS  derived early FF  worst late at
+==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
+riu_bank    request lanes     in   510 +0/600 -40   508.5            +92.6     +44.4     515           0                 0                 D4 u_bank3/req0_addr[36] func SS
+riu_bank    request credit    out  455 +0/600 -40   405.6            +115.5    +67.7     455           0                 0                 S10 u_bank1/req_credit func SS
+riu_bank    responses         out  680 -5/740 -40   668.1            +20.6     +5.4      675           0                 0                 S10 u_bank1/rsp_valid func SS
+riu_bank    response credit   in   455 +0/600 -40   329.6            +107.6    +49.5     455           0                 0                 D4 u_bank1/rsp_credit func SS
+riu_bank    releases in       in   485 +0/600 -40   485.5            +67.6     +37.1     495           0                 0                 D4 u_bank3/release_in_id[5] func SS
+riu_bank    releases out      out  455 -45/600 -60  225.0            -34.2     -23.8     455           -40               -30               D4 u_bank3/release_valid func SS
+riu_bank    MBIST bus         in   520 +0/600 -40   505.8            +194.1    +100.1    515           0                 0                 S10 u_bank1/mbist_addr[6] func SS
+riu_bank    MBIST fail flags  out  475 +0/600 -40   464.2            +98.4     +49.0     470           0                 0                 S10 u_bank1/mbist_fail[0] func SS
+riu_bank    cache error       out  505 +0/600 -40   494.0            +197.0    +101.6    500           0                 0                 S10 u_bank1/cache_error func SS
+riu_bank    reset             in   470 +0/600 -40   455.9            +239.5    +138.5    465           0                 0                 S10 u_bank1/rst_n func SS
+riu_bank    cache requests    out  455 -45/480 -60  446.2            -33.3     -14.7     455           -40               -20               D4 u_bank1/cache_req_data[112] func SS
+riu_bank    cache credit      in   470 -35/480 -40  465.4            -30.2     -19.0     475           -40               -25               D4 u_bank3/cache_req_credit func SS
+riu_bank    cache responses   in   475 -35/480 -40  466.3            -30.2     -19.3     475           -40               -25               D4 u_bank3/cache_rsp_data[87] func SS
+riu_fabric  link in           in   620 -40/620 -30  618.3            -31.5     -20.0     625           -40               -30               D4 u_fabric/fab_in_flit[181] func SS
+riu_fabric  link out          out  560 -25/570 -40  551.5            -12.0     -11.4     560           -20               -20               D4 u_fabric/fab_out_flit[73] func SS
+riu_fabric  request lanes     out  455 +0/600 -40   492.5            +20.6     +19.7     500           0                 0                 D4 u_fabric/req1_valid func SS
+riu_fabric  request credits   in   455 +0/600 -40   401.7            +118.2    +51.4     455           0                 0                 D4 u_fabric/req_credit[3] func SS
+riu_fabric  responses         in   465 +0/600 -40   504.2            +246.6    +137.6    510           0                 0                 D4 u_fabric/rsp1_op[3] func SS
+riu_fabric  response credits  out  585 +0/620 -40   572.9            +131.5    +73.8     580           0                 0                 S10 u_fabric/rsp_credit[0] func SS
+riu_fabric  releases          in   485 +0/600 -40   490.9            +289.4    +166.4    500           0                 0                 D4 u_fabric/release_id[4] func SS
+riu_fabric  cache errors      in   455 +0/600 -40   435.8            +152.2    +71.5     455           0                 0                 S10 u_fabric/bank_error[3] func SS
+riu_fabric  MBIST bus         in   455 +0/600 -40   214.9            +75.0     +39.6     455           0                 0                 D4 u_fabric/mbist_we func SS
+riu_fabric  MBIST fail flags  out  455 -50/600 -60  67.5             -41.5     -23.5     455           -50               -30               D4 u_fabric/mbist_fail[4] func SS
+riu_fabric  reset             in   455 +0/600 -40   408.3            +311.0    +177.3    455           0                 0                 S10 u_fabric/rst_n func SS
+==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
 
-The derivation moves four groups against release 1.3 beyond rounding. The
-responses take 680 ps in place of 740 ps: the top's merge took 668 ps of its
+The table is in ``constraints/riu_bank/budgets.sdc`` and
+``constraints/riu_fabric/budgets.sdc``, which the port constraints of every
+mode read, and in the port entries of each partition's sign-off
+configuration. Against release 1.3 four groups move beyond rounding. The
+responses take 675 ps in place of 740 ps: the top's merge took 668 ps of its
 side in S10, and the bank's side of a response (its register's clock to
 output and the output buffer, about 200 ps at SS) no longer fits the 139 ps
-that 740 ps leave at 909 ps. The request lanes take 510 ps in place of
+that 740 ps leave at 909 ps. The request lanes take 515 ps in place of
 600 ps, which gives the lane clock gates of the bank, whose enables come
 from ``req*_valid`` and the lane masks, the time that their early clock
-takes. The other spine budgets come down to between 455 ps and 520 ps. The
+takes. The other spine budgets come down to between 455 ps and 515 ps. The
 early budgets of the spine rise to 0, since the top's side there is at least
-+21.9 ps; those of the cache, link, release and fail flag ports stay negative.
++19.7 ps; those of the cache, link, release and fail flag ports stay
+negative.
 
 The hold padding at the partitions' ports is what the early budgets ask. The
 layout's hold repairs read the port constraints with ``port_hold_offset`` at

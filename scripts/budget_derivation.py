@@ -8,10 +8,12 @@ port's budget as the timer held it. For every port the top's side is
     late:  maximum delay less the late margin (flat setup slack less own setup slack)
     early: minimum delay plus the early margin (flat hold slack less own hold slack)
 
-taken at its worst over the copies, SS and FF, and func and mbist. A group of ports takes its worst port. The
+taken at its worst over the copies, the runs given, and func and mbist, the late side over SS and FF and
+the early side at each of SS and FF. A group of ports takes its worst port. The
 derived budget adds the stated margin and rounds outward to 5 ps: the late budget is the top's side plus the
 margin, and not below the floor (half the period, which the test and reset ports keep), rounded up; the early
-budget is the top's side less the margin, rounded down, and 0 at most, so that a partition
+budgets, one for SS and one for FF, are the top's side at that corner less the margin, rounded down, and 0
+at most, so that a partition
 always holds its inputs against data that changes at the clock edge and its outputs up to that edge.
 """
 
@@ -106,14 +108,21 @@ def read_flat(path, instances):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folder", help="the port_slack folder of make budgets-table")
+    parser.add_argument("folders", nargs="+", metavar="LABEL=FOLDER",
+                        help="port_slack folders of make budgets-table, each named by its run; the worst side of all counts")
     parser.add_argument("--margin", type=float, default=10.0, help="stated margin in ps")
     parser.add_argument("--floor", type=float, default=454.5, help="least late budget in ps, half the period")
     parser.add_argument("--out", required=True, help="reStructuredText table")
     arguments = parser.parse_args()
-    folder = Path(arguments.folder)
     sides = {}
-    for level, instances in INSTANCES.items():
+    runs = []
+    for item in arguments.folders:
+        label, _, folder = item.partition("=")
+        if not folder:
+            fail(f"{item} is not LABEL=FOLDER")
+        runs.append((label, Path(folder)))
+    for (label, folder), level in ((run, level) for run in runs for level in INSTANCES):
+        instances = INSTANCES[level]
         for mode in MODES:
             for corner in CORNERS:
                 own_path = folder / f"{mode}_{corner}_{level}.txt"
@@ -131,39 +140,40 @@ def main():
                     if group is None:
                         continue
                     entry = sides.setdefault((level, own_direction, group), {
-                        "late": None, "early": None, "budget": set(), "where": {}})
+                        "late": None, "early": {}, "budget": set(), "where": {}})
                     entry["budget"].add((late, early))
                     if abs(flat_setup) < 1e9 and abs(own_setup) < 1e9:
                         side = late - (flat_setup - own_setup)
                         if entry["late"] is None or side > entry["late"]:
                             entry["late"] = side
-                            entry["where"]["late"] = f"{instance}/{port} {mode} {corner}"
+                            entry["where"]["late"] = f"{label} {instance}/{port} {mode} {corner}"
                     if abs(flat_hold) < 1e9 and abs(own_hold) < 1e9:
                         side = early + (flat_hold - own_hold)
-                        if entry["early"] is None or side < entry["early"]:
-                            entry["early"] = side
-                            entry["where"]["early"] = f"{instance}/{port} {mode} {corner}"
+                        if corner not in entry["early"] or side < entry["early"][corner]:
+                            entry["early"][corner] = side
+                            entry["where"][corner] = f"{label} {instance}/{port} {mode}"
     missing = [f"{level} {direction} {name}" for level, direction, name, _ in GROUPS
                if (level, direction, name) not in sides]
     if missing:
         fail(f"no port of the groups {', '.join(missing)}")
-    header = ["level", "group", "dir", "budget", "top's side late", "top's side early", "derived late",
-              "derived early", "worst late at", "worst early at"]
+    header = ["level", "group", "dir", "budget", "top's side late", "early SS", "early FF", "derived late",
+              "derived early SS", "derived early FF", "worst late at"]
     body = []
     for level, direction, name, _ in GROUPS:
         entry = sides[(level, direction, name)]
         budgets = sorted(entry["budget"])
-        if entry["late"] is None or entry["early"] is None:
-            fail(f"{level} {name}: no timed port in func or mbist")
+        if entry["late"] is None or sorted(entry["early"]) != sorted(CORNERS):
+            fail(f"{level} {name}: no timed port in func or mbist at every corner")
         late = math.ceil(max(entry["late"] + arguments.margin, arguments.floor) / 5.0) * 5
-        early = min(0, math.floor((entry["early"] - arguments.margin) / 5.0) * 5)
+        early = {corner: min(0, math.floor((entry["early"][corner] - arguments.margin) / 5.0) * 5)
+                 for corner in CORNERS}
         body.append([level, name, direction, "/".join(f"{a:.0f} {b:+.0f}" for a, b in budgets),
-                     f"{entry['late']:.1f}", f"{entry['early']:+.1f}", str(late), str(early),
-                     entry["where"]["late"], entry["where"]["early"]])
+                     f"{entry['late']:.1f}", f"{entry['early']['SS']:+.1f}", f"{entry['early']['FF']:+.1f}",
+                     str(late), str(early["SS"]), str(early["FF"]), entry["where"]["late"]])
     widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [f".. Written by scripts/budget_derivation.py from {folder}, margin {arguments.margin:.0f} ps, "
-             f"floor {arguments.floor:g} ps.", "",
+    lines = [f".. Written by scripts/budget_derivation.py from runs {', '.join(label for label, _ in runs)}, "
+             f"margin {arguments.margin:g} ps, floor {arguments.floor:g} ps.", "",
              rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
     lines.append(rule)

@@ -20,12 +20,13 @@ name = "shift"
 sdc = ["constraints/riu_bank/shift.sdc"]
 
 # PORT BUDGETS
-# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as the port constraints give them. A
-# minimum here is the least negative that the constraints may give, and a maximum the least.
+# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as constraints/riu_bank/budgets.sdc
+# gives them. A minimum here is the least negative that the constraints may give, the FF one of the table,
+# and a maximum the least.
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.51]
+input_ns = [0, 0.515]
 
 [[timing.port]]
 name = ["req_credit"]
@@ -35,7 +36,7 @@ output_ns = [0, 0.455]
 [[timing.port]]
 name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
 modes = ["func", "mbist"]
-output_ns = [-0.005, 0.68]
+output_ns = [0, 0.675]
 
 [[timing.port]]
 name = ["rsp_credit"]
@@ -45,47 +46,47 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["release_in_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.485]
+input_ns = [0, 0.495]
 
 [[timing.port]]
 name = ["release_valid", "release_id*"]
 modes = ["func", "mbist"]
-output_ns = [-0.045, 0.455]
+output_ns = [-0.03, 0.455]
 
 [[timing.port]]
 name = ["mbist_fail*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.475]
+output_ns = [0, 0.47]
 
 [[timing.port]]
 name = ["mbist_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.52]
+input_ns = [0, 0.515]
 
 [[timing.port]]
 name = ["cache_error"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.505]
+output_ns = [0, 0.5]
 
 [[timing.port]]
 name = ["rst_n", "bank_index"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.47]
+input_ns = [0, 0.465]
 
 [[timing.port]]
 name = ["cache_req_credit"]
 modes = ["func", "mbist"]
-input_ns = [-0.035, 0.47]
+input_ns = [-0.025, 0.475]
 
 [[timing.port]]
 name = ["cache_req_*"]
 modes = ["func", "mbist"]
-output_ns = [-0.045, 0.455]
+output_ns = [-0.02, 0.455]
 
 [[timing.port]]
 name = ["cache_rsp_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.035, 0.475]
+input_ns = [-0.025, 0.475]
 
 [[timing.port]]
 name = ["*"]

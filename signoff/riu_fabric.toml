@@ -20,22 +20,23 @@ name = "shift"
 sdc = ["constraints/riu_fabric/shift.sdc"]
 
 # PORT BUDGETS
-# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as the port constraints give them. A
-# minimum here is the least negative that the constraints may give, and a maximum the least.
+# The 909 ps grade's budgets (Partition budgets, "Budgets at 909 ps"), as constraints/riu_fabric/budgets.sdc
+# gives them. A minimum here is the least negative that the constraints may give, the FF one of the table,
+# and a maximum the least.
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.03, 0.62]
+input_ns = [-0.03, 0.625]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-output_ns = [-0.025, 0.56]
+output_ns = [-0.02, 0.56]
 
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.455]
+output_ns = [0, 0.5]
 
 [[timing.port]]
 name = ["req_credit"]
@@ -45,17 +46,17 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["rsp0_*", "rsp1_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.465]
+input_ns = [0, 0.51]
 
 [[timing.port]]
 name = ["rsp_credit"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.585]
+output_ns = [0, 0.58]
 
 [[timing.port]]
 name = ["release_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.485]
+input_ns = [0, 0.5]
 
 [[timing.port]]
 name = ["bank_error"]
@@ -65,7 +66,7 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["mbist_fail"]
 modes = ["func", "mbist"]
-output_ns = [-0.05, 0.455]
+output_ns = [-0.03, 0.455]
 
 [[timing.port]]
 name = ["mbist_*"]
@@ -81,7 +82,7 @@ input_ns = [0, 0.455]
 name = ["fab_*"]
 modes = ["shift"]
 input_ns = [-0.03, 5.1]
-output_ns = [-0.025, 5.1]
+output_ns = [-0.02, 5.1]
 
 [[timing.port]]
 name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "rsp_credit", "release_*", "bank_error", "mbist_*"]

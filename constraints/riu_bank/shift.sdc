@@ -14,13 +14,10 @@ source [file join $here .. shift_ports.sdc]
 # PORTS THAT MEET THE TOP'S PORTS
 # The cache and scan ports reach the top's own ports, which take half the period for the chip, so their
 # budgets add the top's port buffers and wires, and on the scan ports its hold delay cells. The early
-# budgets are those of func.
+# budgets are those of func, from the table of budgets.sdc.
 set_input_delay {*}$outside -max 5100 [get_ports {cache_req_credit cache_rsp_*}]
 set_output_delay {*}$outside -max 5100 [get_ports {cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
 set_input_delay {*}$outside -max 6000 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 6000 [get_ports {scan_out*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n bank_index* req0_* req1_* rsp_credit release_in_* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker}]
-set_input_delay {*}$outside -min -35 [get_ports {cache_req_credit cache_rsp_*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_credit cache_error mbist_fail*}]
-set_output_delay {*}$outside -min -5 [get_ports {rsp_valid rsp_op* rsp_tag* rsp_data*}]
-set_output_delay {*}$outside -min -45 [get_ports {release_valid release_id* cache_req_valid cache_req_op* cache_req_addr* cache_req_id* cache_req_beat* cache_req_data*}]
+source [file join $here budgets.sdc]
+apply_early_budgets $outside $budgets $budget_corner

@@ -20,8 +20,5 @@ set_input_delay {*}$outside -max 5100 [get_ports {fab_in_valid fab_in_flit* fab_
 set_output_delay {*}$outside -max 5100 [get_ports {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}]
 set_input_delay {*}$outside -max 6000 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 6000 [get_ports {scan_out*}]
-set_input_delay {*}$outside -min -30 [get_ports {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n req_credit* rsp0_* rsp1_* release_valid* release_id* bank_error* mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker mbist_done mbist_result*}]
-set_output_delay {*}$outside -min -25 [get_ports {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}]
-set_output_delay {*}$outside -min 0 [get_ports {req0_* req1_* rsp_credit*}]
-set_output_delay {*}$outside -min -50 [get_ports {mbist_fail*}]
+source [file join $here budgets.sdc]
+apply_early_budgets $outside $budgets $budget_corner

@@ -196,7 +196,9 @@ check-abstract-fails: $(FABRIC_ABSTRACT)
 # BUDGET DERIVATION
 # The partitions' budgets from the top's side of every port group, from the figures of make budgets-table
 # (Partition budgets, "Budgets at 909 ps"). It reports and does not judge.
-BUDGET_MARGIN_PS ?= 10
+# BUDGET_RUNS names each run's folder of figures as RUN=FOLDER; the worst side of all counts.
+BUDGET_MARGIN_PS ?= 5
+BUDGET_RUNS ?= build=$(BUDGET_DIR)
 .PHONY: budget-derivation
 budget-derivation:
-	python3 scripts/budget_derivation.py $(BUDGET_DIR) --margin $(BUDGET_MARGIN_PS) --out $(CHECK_DIR)/budget_derivation.rst
+	python3 scripts/budget_derivation.py $(BUDGET_RUNS) --margin $(BUDGET_MARGIN_PS) --out $(CHECK_DIR)/budget_derivation.rst
