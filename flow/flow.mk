@@ -58,7 +58,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 # written in a session of its own.
 define partition_views
 build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib &: build/$(1)/$(ABSTRACT_STAGE).odb $(call stamp,flow/common/abstract.tcl)
-	$$(call pnr_stage,$(1),flow/common/abstract.tcl,abstract_ss)
+	$$(call pnr_stage,$(1),flow/common/abstract.tcl,abstract_ss,CORNER=SS)
 
 build/$(1)/$(1)_ff.lib: build/$(1)/$(ABSTRACT_STAGE).odb $(call stamp,flow/common/abstract.tcl)
 	$$(call pnr_stage,$(1),flow/common/abstract.tcl,abstract_ff,CORNER=FF)

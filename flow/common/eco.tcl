@@ -123,18 +123,32 @@ proc eco_round {kind {cell ""}} {
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
     set ::port_hold_offset 0
   } else {
-    # Hold endpoints that the repair leaves (RSZ-0064) get a buffer in front of their pin.
+    # Hold endpoints that the repair leaves (RSZ-0064) get their pin's driver in a slower threshold voltage
+    # (cell L or R), or a buffer in front of their pin (cell a buffer's name).
     set count 0
     foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-                   -slack_max 0] {
+                   -slack_max $::mend_margin] {
       set pin [get_property $end endpoint]
       if {[$pin is_top_level_port]} {
         continue
       }
       incr count
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend_$count \
-        -net_name hold_mend_net_$count
-      puts $report [format "mend hold at %s with hold_mend_%d, %s" [get_full_name $pin] $count $cell]
+      if {$cell in {L R}} {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        set master [get_property $driver ref_name]
+        set slower [regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_$cell]
+        if {$slower eq $master || [llength [get_lib_cells -quiet */$slower]] == 0 || [string match *_R $master] ||
+            ($cell eq "L" && ![string match *_SL $master])} {
+          continue
+        }
+        replace_cell $driver $slower
+        puts $report [format "mend hold at %s: %s from %s to %s" [get_full_name $pin] [get_full_name $driver] \
+          $master $slower]
+      } else {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend_$count \
+          -net_name hold_mend_net_$count
+        puts $report [format "mend hold at %s with hold_mend_%d, %s" [get_full_name $pin] $count $cell]
+      }
     }
   }
   foreach name $locked {
@@ -190,6 +204,95 @@ proc eco_round {kind {cell ""}} {
 source $::env(FLOW_DIR)/common/clock_balance.tcl
 foreach inst [partition_instances] {
   puts $report "clock [offset_text $inst]"
+}
+
+# PARTITION CLOCK TRIM
+# The tree stage balances each partition's registers to the top's on placement estimates, and flat timing
+# of the routed top found them up to 10.6 ps off at SS (run D1). With the bias of flow/LEVEL/clock_bias.tsv
+# the views on the extracted wires estimate the flat offsets, and the buffers in front of each partition's
+# clock pin that lies more than 3 ps off are sized again among buffers alone, whose delay the views follow
+# more closely than a delay cell's. A trial like the other rounds.
+proc clock_round {} {
+  global block top_layer setup_margin report delay_masters
+  set setup_before [worst_slack max]
+  set hold_before [worst_slack min]
+  set cost_before [tcl::mathfunc::max {*}[lmap inst [partition_instances] {offset_cost [partition_offsets $inst]}]]
+  set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  begin_trial
+  remove_fillers
+  set before [net_signatures]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  set changed {}
+  foreach inst [partition_instances] {
+    if {[offset_cost [partition_offsets $inst]] > 3.0} {
+      lappend changed {*}[trim_delay_cells $inst {}]
+      set count [llength [delay_chain $inst]]
+      refine_delay_chain $inst {}
+      if {[llength [delay_chain $inst]] > $count} {
+        lappend changed [get_full_name [lindex [delay_chain $inst] 0]]
+      }
+    }
+  }
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS)/6_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+  filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL \
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  global_connect
+  extract_for_timing $::env(SDC)
+  set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  set cost_after [tcl::mathfunc::max {*}[lmap inst [partition_instances] {offset_cost [partition_offsets $inst]}]]
+  set summary [format "clock: %d cells sized (%s), %d nets routed again, worst offset %.1f -> %.1f ps, markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    [llength $changed] [join $changed " "] $touched $cost_before $cost_after $markers_before $markers_after \
+    $setup_before $setup_after $hold_before $hold_after]
+  if {$cost_after < $cost_before - 0.5 && $markers_after <= $markers_before &&
+      $setup_after >= min($setup_before, $setup_margin) - 1.0 && $hold_after >= min($hold_before, 0.0) - 1.0} {
+    end_trial -keep
+    puts $report "kept $summary"
+  } else {
+    end_trial -undo
+    puts $report "taken back $summary"
+  }
+}
+
+set bias_file $::env(FLOW_DIR)/$level/clock_bias.tsv
+if {[llength [partition_instances]] > 0 && [file exists $bias_file]} {
+  load_offset_bias $bias_file
+  set delay_masters [lsearch -all -inline -glob $delay_masters BUF*]
+  foreach inst [partition_instances] {
+    puts $report "clock with bias [offset_text $inst]"
+  }
+  clock_round
+  foreach inst [partition_instances] {
+    puts $report "clock with bias [offset_text $inst]"
+  }
 }
 
 # SIGN-OFF DRC MARKERS
@@ -292,10 +395,13 @@ if {[worst_slack min] < 0} {
   eco_round hold
   incr edits
 }
-# The mending buffers go from the fastest threshold voltage to the slowest, the first round that gains kept,
-# since a buffer in front of a register can cost three to five times its hold gain in setup at SS.
-foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
-  if {[worst_slack min] >= 0} {
+# The mends go from the least delay to the most, the first round that gains kept: the driver of the pin in
+# LVT, then in RVT, then a buffer from the fastest threshold voltage to the slowest, since a buffer in front
+# of a register can cost three to five times its hold gain in setup at SS.
+# They mend endpoints under 2 ps of hold slack, since sign-off read hold 0.9 ps under this stage (run D1).
+set mend_margin 2.0
+foreach cell {L R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+  if {[worst_slack min] >= $mend_margin} {
     break
   }
   eco_round mend $cell
