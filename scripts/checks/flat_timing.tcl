@@ -117,6 +117,22 @@ if {[info exists ::env(FAILING)]} {
   puts "failing endpoints: [write_failing_endpoints $::env(FAILING)]"
 }
 
+# TRACE
+# Where TRACE names partition pins, the worst setup and hold path through each, with the clocks expanded.
+if {[info exists ::env(TRACE)]} {
+  set channel [open $::env(REPORT_STEM)_trace.rpt w]
+  foreach name $::env(TRACE) {
+    foreach {kind label} {max setup min hold} {
+      puts $channel "TRACE $label through $name"
+      with_output_to_variable text {
+        report_checks -path_delay $kind -through [get_pins $name] -format full_clock_expanded -digits 1
+      }
+      puts $channel $text
+    }
+  }
+  close $channel
+}
+
 # FIGURES
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORT_STEM)_hold.rpt
