@@ -25,24 +25,24 @@ are below, with the minimum delay at SS and at FF (TT takes FF's):
 =================  ==================================================  ===  =========  =========  =========
 Interface          Ports                                               Dir  Max delay  Min SS     Min FF
 =================  ==================================================  ===  =========  =========  =========
-Request lanes      ``req0_*``, ``req1_*``                              in   515 ps     0          0
+Request lanes      ``req0_*``, ``req1_*``                              in   514 ps     0          0
 Request credit     ``req_credit``                                      out  455 ps     0          0
-Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  675 ps     0          0
+Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  674 ps     0          0
                    ``rsp_data``
 Response credit    ``rsp_credit``                                      in   455 ps     0          0
-Releases in        ``release_in_valid``, ``release_in_id``             in   495 ps     0          0
-Releases out       ``release_valid``, ``release_id``                   out  455 ps     -40 ps     -30 ps
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   515 ps     0          0
+Releases in        ``release_in_valid``, ``release_in_id``             in   491 ps     0          0
+Releases out       ``release_valid``, ``release_id``                   out  455 ps     -40 ps     -29 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   511 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``
 MBIST fail flags   ``mbist_fail``                                      out  470 ps     0          0
 Cache error        ``cache_error``                                     out  500 ps     0          0
-Reset              ``rst_n``, ``bank_index``                           in   465 ps     0          0
-Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps     -40 ps     -20 ps
+Reset              ``rst_n``, ``bank_index``                           in   461 ps     0          0
+Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps     -39 ps     -20 ps
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   475 ps     -40 ps     -25 ps
-Cache responses    ``cache_rsp_*``                                     in   475 ps     -40 ps     -25 ps
+Cache credit       ``cache_req_credit``                                in   471 ps     -36 ps     -24 ps
+Cache responses    ``cache_rsp_*``                                     in   472 ps     -36 ps     -25 ps
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
 Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
 =================  ==================================================  ===  =========  =========  =========
@@ -69,21 +69,21 @@ Fabric partition
 =================  ==================================================  ===  =========  =========  =========
 Interface          Ports                                               Dir  Max delay  Min SS     Min FF
 =================  ==================================================  ===  =========  =========  =========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   625 ps     -40 ps     -30 ps
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   624 ps     -37 ps     -26 ps
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  560 ps     -20 ps     -20 ps
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  557 ps     -17 ps     -17 ps
                    ``fab_out_valid``, ``fab_out_flit``
-Request lanes      ``req0_*``, ``req1_*``                              out  500 ps     0          0
+Request lanes      ``req0_*``, ``req1_*``                              out  498 ps     0          0
 Request credits    ``req_credit``                                      in   455 ps     0          0
 Responses          ``rsp0_*``, ``rsp1_*``                              in   510 ps     0          0
-Response credits   ``rsp_credit``                                      out  580 ps     0          0
-Releases           ``release_valid``, ``release_id``                   in   500 ps     0          0
+Response credits   ``rsp_credit``                                      out  578 ps     0          0
+Releases           ``release_valid``, ``release_id``                   in   496 ps     0          0
 Cache errors       ``bank_error``                                      in   455 ps     0          0
 MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   455 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``, ``mbist_done``,
                    ``mbist_result``
-MBIST fail flags   ``mbist_fail``                                      out  455 ps     -50 ps     -30 ps
+MBIST fail flags   ``mbist_fail``                                      out  455 ps     -47 ps     -29 ps
 Reset              ``rst_n``                                           in   455 ps     0          0
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
 Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
@@ -94,7 +94,7 @@ release 1.3's are in the section "Fabric budgets from the top's side". In shift 
 ps, except the link ports (5,100 ps) and the scan ports (6,000 ps), which meet
 the chip's own ports, and the minimum delays of func and mbist hold in shift
 too. The driver and the load are those of the bank. ``fab_out_ready`` has no
-pin register, so its 625 ps leave the fabric 909 - 625 - 30 = 254 ps to reach
+pin register, so its 624 ps leave the fabric 909 - 624 - 30 = 255 ps to reach
 the load enable of the egress output register, through the clock gates that
 the tree stage clones (section "Budgets at 909 ps").
 
@@ -333,11 +333,11 @@ is the top's late side, and the minimum delay plus its early margin the top's
 early side, each the worst over the copies, both runs, and func and mbist.
 
 * The late budget is the top's late side, the worse of SS and FF, plus a
-  margin of 5 ps, rounded up to 5 ps. No late budget goes below half the
+  margin of 5 ps, rounded up to 1 ps. No late budget goes below half the
   period, 454.5 ps, the share that the test and reset ports keep, so that
   the top keeps at least half of the cycle on every spine port.
 * There are two early budgets, one for SS and one for FF: the top's early
-  side at that corner less the same 5 ps, rounded down to 5 ps, and 0 at
+  side at that corner less the same 5 ps, rounded down to 1 ps, and 0 at
   most, so that a partition always holds its inputs against data that
   changes at the clock edge and its outputs up to it. The top's early side
   is wider at SS, where the 5% derates act on clock paths about 1.7 times as
@@ -362,34 +362,34 @@ figures that ``make budgets-table`` leaves in ``build/checks/port_slack``
 (``make budget-derivation BUDGET_RUNS="S10=... D4=..."``). The table of the
 release:
 
-.. Written by scripts/budget_derivation.py from runs S10, D4, margin 5 ps, floor 454.5 ps.
+.. Written by scripts/budget_derivation.py from runs S10, D4, margin 5 ps, floor 454.5 ps, step 1 ps.
 
 ==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
 level       group             dir  budget           top's side late  early SS  early FF  derived late  derived early SS  derived early FF  worst late at
 ==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
-riu_bank    request lanes     in   510 +0/600 -40   508.5            +92.6     +44.4     515           0                 0                 D4 u_bank3/req0_addr[36] func SS
+riu_bank    request lanes     in   510 +0/600 -40   508.5            +92.6     +44.4     514           0                 0                 D4 u_bank3/req0_addr[36] func SS
 riu_bank    request credit    out  455 +0/600 -40   405.6            +115.5    +67.7     455           0                 0                 S10 u_bank1/req_credit func SS
-riu_bank    responses         out  680 -5/740 -40   668.1            +20.6     +5.4      675           0                 0                 S10 u_bank1/rsp_valid func SS
+riu_bank    responses         out  680 -5/740 -40   668.1            +20.6     +5.4      674           0                 0                 S10 u_bank1/rsp_valid func SS
 riu_bank    response credit   in   455 +0/600 -40   329.6            +107.6    +49.5     455           0                 0                 D4 u_bank1/rsp_credit func SS
-riu_bank    releases in       in   485 +0/600 -40   485.5            +67.6     +37.1     495           0                 0                 D4 u_bank3/release_in_id[5] func SS
-riu_bank    releases out      out  455 -45/600 -60  225.0            -34.2     -23.8     455           -40               -30               D4 u_bank3/release_valid func SS
-riu_bank    MBIST bus         in   520 +0/600 -40   505.8            +194.1    +100.1    515           0                 0                 S10 u_bank1/mbist_addr[6] func SS
+riu_bank    releases in       in   485 +0/600 -40   485.5            +67.6     +37.1     491           0                 0                 D4 u_bank3/release_in_id[5] func SS
+riu_bank    releases out      out  455 -45/600 -60  225.0            -34.2     -23.8     455           -40               -29               D4 u_bank3/release_valid func SS
+riu_bank    MBIST bus         in   520 +0/600 -40   505.8            +194.1    +100.1    511           0                 0                 S10 u_bank1/mbist_addr[6] func SS
 riu_bank    MBIST fail flags  out  475 +0/600 -40   464.2            +98.4     +49.0     470           0                 0                 S10 u_bank1/mbist_fail[0] func SS
 riu_bank    cache error       out  505 +0/600 -40   494.0            +197.0    +101.6    500           0                 0                 S10 u_bank1/cache_error func SS
-riu_bank    reset             in   470 +0/600 -40   455.9            +239.5    +138.5    465           0                 0                 S10 u_bank1/rst_n func SS
-riu_bank    cache requests    out  455 -45/480 -60  446.2            -33.3     -14.7     455           -40               -20               D4 u_bank1/cache_req_data[112] func SS
-riu_bank    cache credit      in   470 -35/480 -40  465.4            -30.2     -19.0     475           -40               -25               D4 u_bank3/cache_req_credit func SS
-riu_bank    cache responses   in   475 -35/480 -40  466.3            -30.2     -19.3     475           -40               -25               D4 u_bank3/cache_rsp_data[87] func SS
-riu_fabric  link in           in   620 -40/620 -30  618.3            -31.5     -20.0     625           -40               -30               D4 u_fabric/fab_in_flit[181] func SS
-riu_fabric  link out          out  560 -25/570 -40  551.5            -12.0     -11.4     560           -20               -20               D4 u_fabric/fab_out_flit[73] func SS
-riu_fabric  request lanes     out  455 +0/600 -40   492.5            +20.6     +19.7     500           0                 0                 D4 u_fabric/req1_valid func SS
+riu_bank    reset             in   470 +0/600 -40   455.9            +239.5    +138.5    461           0                 0                 S10 u_bank1/rst_n func SS
+riu_bank    cache requests    out  455 -45/480 -60  446.2            -33.3     -14.7     455           -39               -20               D4 u_bank1/cache_req_data[112] func SS
+riu_bank    cache credit      in   470 -35/480 -40  465.4            -30.2     -19.0     471           -36               -24               D4 u_bank3/cache_req_credit func SS
+riu_bank    cache responses   in   475 -35/480 -40  466.3            -30.2     -19.3     472           -36               -25               D4 u_bank3/cache_rsp_data[87] func SS
+riu_fabric  link in           in   620 -40/620 -30  618.3            -31.5     -20.0     624           -37               -26               D4 u_fabric/fab_in_flit[181] func SS
+riu_fabric  link out          out  560 -25/570 -40  551.5            -12.0     -11.4     557           -17               -17               D4 u_fabric/fab_out_flit[73] func SS
+riu_fabric  request lanes     out  455 +0/600 -40   492.5            +20.6     +19.7     498           0                 0                 D4 u_fabric/req1_valid func SS
 riu_fabric  request credits   in   455 +0/600 -40   401.7            +118.2    +51.4     455           0                 0                 D4 u_fabric/req_credit[3] func SS
 riu_fabric  responses         in   465 +0/600 -40   504.2            +246.6    +137.6    510           0                 0                 D4 u_fabric/rsp1_op[3] func SS
-riu_fabric  response credits  out  585 +0/620 -40   572.9            +131.5    +73.8     580           0                 0                 S10 u_fabric/rsp_credit[0] func SS
-riu_fabric  releases          in   485 +0/600 -40   490.9            +289.4    +166.4    500           0                 0                 D4 u_fabric/release_id[4] func SS
+riu_fabric  response credits  out  585 +0/620 -40   572.9            +131.5    +73.8     578           0                 0                 S10 u_fabric/rsp_credit[0] func SS
+riu_fabric  releases          in   485 +0/600 -40   490.9            +289.4    +166.4    496           0                 0                 D4 u_fabric/release_id[4] func SS
 riu_fabric  cache errors      in   455 +0/600 -40   435.8            +152.2    +71.5     455           0                 0                 S10 u_fabric/bank_error[3] func SS
 riu_fabric  MBIST bus         in   455 +0/600 -40   214.9            +75.0     +39.6     455           0                 0                 D4 u_fabric/mbist_we func SS
-riu_fabric  MBIST fail flags  out  455 -50/600 -60  67.5             -41.5     -23.5     455           -50               -30               D4 u_fabric/mbist_fail[4] func SS
+riu_fabric  MBIST fail flags  out  455 -50/600 -60  67.5             -41.5     -23.5     455           -47               -29               D4 u_fabric/mbist_fail[4] func SS
 riu_fabric  reset             in   455 +0/600 -40   408.3            +311.0    +177.3    455           0                 0                 S10 u_fabric/rst_n func SS
 ==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
 
@@ -397,13 +397,13 @@ The table is in ``constraints/riu_bank/budgets.sdc`` and
 ``constraints/riu_fabric/budgets.sdc``, which the port constraints of every
 mode read, and in the port entries of each partition's sign-off
 configuration. Against release 1.3 four groups move beyond rounding. The
-responses take 675 ps in place of 740 ps: the top's merge took 668 ps of its
+responses take 674 ps in place of 740 ps: the top's merge took 668 ps of its
 side in S10, and the bank's side of a response (its register's clock to
 output and the output buffer, about 200 ps at SS) no longer fits the 139 ps
-that 740 ps leave at 909 ps. The request lanes take 515 ps in place of
+that 740 ps leave at 909 ps. The request lanes take 514 ps in place of
 600 ps, which gives the lane clock gates of the bank, whose enables come
 from ``req*_valid`` and the lane masks, the time that their early clock
-takes. The other spine budgets come down to between 455 ps and 515 ps. The
+takes. The other spine budgets come down to between 455 ps and 511 ps. The
 early budgets of the spine rise to 0, since the top's side there is at least
 +19.7 ps; those of the cache, link, release and fail flag ports stay
 negative.

@@ -11,8 +11,8 @@ port's budget as the timer held it. For every port the top's side is
 taken at its worst over the copies, the runs given, and func and mbist, the late side over SS and FF and
 the early side at each of SS and FF. A group of ports takes its worst port. The
 derived budget adds the stated margin and rounds outward to 5 ps: the late budget is the top's side plus the
-margin, and not below the floor (half the period, which the test and reset ports keep), rounded up; the early
-budgets, one for SS and one for FF, are the top's side at that corner less the margin, rounded down, and 0
+margin, and not below the floor (half the period, which the test and reset ports keep), rounded up to the step; the early
+budgets, one for SS and one for FF, are the top's side at that corner less the margin, rounded down to the step, and 0
 at most, so that a partition
 always holds its inputs against data that changes at the clock edge and its outputs up to that edge.
 """
@@ -112,6 +112,7 @@ def main():
                         help="port_slack folders of make budgets-table, each named by its run; the worst side of all counts")
     parser.add_argument("--margin", type=float, default=10.0, help="stated margin in ps")
     parser.add_argument("--floor", type=float, default=454.5, help="least late budget in ps, half the period")
+    parser.add_argument("--step", type=float, default=1.0, help="budgets are rounded outward to this step in ps")
     parser.add_argument("--out", required=True, help="reStructuredText table")
     arguments = parser.parse_args()
     sides = {}
@@ -164,16 +165,17 @@ def main():
         budgets = sorted(entry["budget"])
         if entry["late"] is None or sorted(entry["early"]) != sorted(CORNERS):
             fail(f"{level} {name}: no timed port in func or mbist at every corner")
-        late = math.ceil(max(entry["late"] + arguments.margin, arguments.floor) / 5.0) * 5
-        early = {corner: min(0, math.floor((entry["early"][corner] - arguments.margin) / 5.0) * 5)
+        step = arguments.step
+        late = round(math.ceil(max(entry["late"] + arguments.margin, arguments.floor) / step) * step, 3)
+        early = {corner: min(0, round(math.floor((entry["early"][corner] - arguments.margin) / step) * step, 3))
                  for corner in CORNERS}
         body.append([level, name, direction, "/".join(f"{a:.0f} {b:+.0f}" for a, b in budgets),
                      f"{entry['late']:.1f}", f"{entry['early']['SS']:+.1f}", f"{entry['early']['FF']:+.1f}",
-                     str(late), str(early["SS"]), str(early["FF"]), entry["where"]["late"]])
+                     f"{late:g}", f"{early['SS']:g}", f"{early['FF']:g}", entry["where"]["late"]])
     widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [f".. Written by scripts/budget_derivation.py from runs {', '.join(label for label, _ in runs)}, "
-             f"margin {arguments.margin:g} ps, floor {arguments.floor:g} ps.", "",
+             f"margin {arguments.margin:g} ps, floor {arguments.floor:g} ps, step {arguments.step:g} ps.", "",
              rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
     lines.append(rule)

@@ -26,7 +26,7 @@ sdc = ["constraints/riu_bank/shift.sdc"]
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.515]
+input_ns = [0, 0.514]
 
 [[timing.port]]
 name = ["req_credit"]
@@ -36,7 +36,7 @@ output_ns = [0, 0.455]
 [[timing.port]]
 name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.675]
+output_ns = [0, 0.674]
 
 [[timing.port]]
 name = ["rsp_credit"]
@@ -46,12 +46,12 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["release_in_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.495]
+input_ns = [0, 0.491]
 
 [[timing.port]]
 name = ["release_valid", "release_id*"]
 modes = ["func", "mbist"]
-output_ns = [-0.03, 0.455]
+output_ns = [-0.029, 0.455]
 
 [[timing.port]]
 name = ["mbist_fail*"]
@@ -61,7 +61,7 @@ output_ns = [0, 0.47]
 [[timing.port]]
 name = ["mbist_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.515]
+input_ns = [0, 0.511]
 
 [[timing.port]]
 name = ["cache_error"]
@@ -71,12 +71,12 @@ output_ns = [0, 0.5]
 [[timing.port]]
 name = ["rst_n", "bank_index"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.465]
+input_ns = [0, 0.461]
 
 [[timing.port]]
 name = ["cache_req_credit"]
 modes = ["func", "mbist"]
-input_ns = [-0.025, 0.475]
+input_ns = [-0.024, 0.471]
 
 [[timing.port]]
 name = ["cache_req_*"]
@@ -86,7 +86,7 @@ output_ns = [-0.02, 0.455]
 [[timing.port]]
 name = ["cache_rsp_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.025, 0.475]
+input_ns = [-0.025, 0.472]
 
 [[timing.port]]
 name = ["*"]

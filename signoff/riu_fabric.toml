@@ -26,17 +26,17 @@ sdc = ["constraints/riu_fabric/shift.sdc"]
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.03, 0.625]
+input_ns = [-0.026, 0.624]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-output_ns = [-0.02, 0.56]
+output_ns = [-0.017, 0.557]
 
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.5]
+output_ns = [0, 0.498]
 
 [[timing.port]]
 name = ["req_credit"]
@@ -51,12 +51,12 @@ input_ns = [0, 0.51]
 [[timing.port]]
 name = ["rsp_credit"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.58]
+output_ns = [0, 0.578]
 
 [[timing.port]]
 name = ["release_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.5]
+input_ns = [0, 0.496]
 
 [[timing.port]]
 name = ["bank_error"]
@@ -66,7 +66,7 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["mbist_fail"]
 modes = ["func", "mbist"]
-output_ns = [-0.03, 0.455]
+output_ns = [-0.029, 0.455]
 
 [[timing.port]]
 name = ["mbist_*"]
@@ -81,8 +81,8 @@ input_ns = [0, 0.455]
 [[timing.port]]
 name = ["fab_*"]
 modes = ["shift"]
-input_ns = [-0.03, 5.1]
-output_ns = [-0.02, 5.1]
+input_ns = [-0.026, 5.1]
+output_ns = [-0.017, 5.1]
 
 [[timing.port]]
 name = ["rst_n", "req0_*", "req1_*", "req_credit", "rsp0_*", "rsp1_*", "rsp_credit", "release_*", "bank_error", "mbist_*"]
