@@ -90,9 +90,14 @@ proc extract_for_timing {sdc} {
 # PORT HOLD OFFSET
 # The partitions' port constraints add port_hold_offset to every minimum delay. A hold repair reads them
 # with its own hold margin there, so that the ports are padded to their early budgets alone, which hold
-# their margin already, and reads them again at 0 after it (Partition budgets, "Budgets at 909 ps").
+# their margin already, less a few ps for the difference to sign-off, and reads them again at 0 after it
+# (Partition budgets, "Budgets at 909 ps").
+# The ports keep 2 ps of the stage's margin, the most by which sign-off read the ports' hold under the
+# layout's own timing (run D5: 2.0 ps on the bank's cache responses).
+set port_hold_margin 2.0
+
 proc read_port_hold_sdc {offset} {
-  set ::port_hold_offset $offset
+  set ::port_hold_offset [expr {max(0.0, $offset - $::port_hold_margin)}]
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }

@@ -54,7 +54,11 @@ global_route -allow_congestion -congestion_report_file $congestion_file
 
 # Overflow is summed against the capacity that the layer adjustment leaves,
 # and against the whole tracks of each gcell edge. The adjustment is the one
-# that set_level_routing_layers gives.
+# that set_level_routing_layers gives. An edge of T tracks keeps floor(T x 0.75)
+# after it, so the least T that the reported capacity allows is the ceiling of
+# capacity / 0.75: with the floor, an edge of capacity 2 counted 2 tracks where
+# it has 3, and the check stopped routes that the router found free tracks for
+# (GRT-9010, run D7).
 set adjustment 0.25
 proc overflow {file} {
   set derated 0
@@ -64,7 +68,7 @@ proc overflow {file} {
     foreach line [split [read $channel] \n] {
       if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage count]} {
         incr derated $count
-        set tracks [expr {int(floor($capacity / (1.0 - $::adjustment) + 1e-6))}]
+        set tracks [expr {int(ceil($capacity / (1.0 - $::adjustment) - 1e-6))}]
         incr physical [expr {max(0, $usage - $tracks)}]
       }
     }
