@@ -25,24 +25,24 @@ are below, with the minimum delay at SS and at FF (TT takes FF's):
 =================  ==================================================  ===  =========  =========  =========
 Interface          Ports                                               Dir  Max delay  Min SS     Min FF
 =================  ==================================================  ===  =========  =========  =========
-Request lanes      ``req0_*``, ``req1_*``                              in   514 ps     0          0
-Request credit     ``req_credit``                                      out  455 ps     0          0
-Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  674 ps     0          0
+Request lanes      ``req0_*``, ``req1_*``                              in   541 ps     0          0
+Request credit     ``req_credit``                                      out  600 ps     0          0
+Responses          ``rsp_valid``, ``rsp_op``, ``rsp_tag``,             out  690 ps     0          0
                    ``rsp_data``
-Response credit    ``rsp_credit``                                      in   455 ps     0          0
-Releases in        ``release_in_valid``, ``release_in_id``             in   491 ps     0          0
-Releases out       ``release_valid``, ``release_id``                   out  455 ps     -40 ps     -29 ps
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   511 ps     0          0
+Response credit    ``rsp_credit``                                      in   600 ps     0          0
+Releases in        ``release_in_valid``, ``release_in_id``             in   600 ps     0          0
+Releases out       ``release_valid``, ``release_id``                   out  600 ps     -50 ps     -43 ps
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``
-MBIST fail flags   ``mbist_fail``                                      out  470 ps     0          0
-Cache error        ``cache_error``                                     out  500 ps     0          0
-Reset              ``rst_n``, ``bank_index``                           in   461 ps     0          0
+MBIST fail flags   ``mbist_fail``                                      out  600 ps     0          0
+Cache error        ``cache_error``                                     out  600 ps     0          0
+Reset              ``rst_n``, ``bank_index``                           in   600 ps     0          0
 Cache requests     ``cache_req_valid``, ``cache_req_op``,              out  455 ps     -39 ps     -20 ps
                    ``cache_req_addr``, ``cache_req_id``,
                    ``cache_req_beat``, ``cache_req_data``
-Cache credit       ``cache_req_credit``                                in   471 ps     -36 ps     -24 ps
-Cache responses    ``cache_rsp_*``                                     in   472 ps     -36 ps     -25 ps
+Cache credit       ``cache_req_credit``                                in   472 ps     -36 ps     -25 ps
+Cache responses    ``cache_rsp_*``                                     in   502 ps     -36 ps     -25 ps
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
 Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
 =================  ==================================================  ===  =========  =========  =========
@@ -69,22 +69,22 @@ Fabric partition
 =================  ==================================================  ===  =========  =========  =========
 Interface          Ports                                               Dir  Max delay  Min SS     Min FF
 =================  ==================================================  ===  =========  =========  =========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   624 ps     -37 ps     -26 ps
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   624 ps     -43 ps     -28 ps
                    ``fab_out_ready``, ``fab_out_credit``
-Link out           ``fab_in_ready``, ``fab_in_credit``,                out  557 ps     -17 ps     -17 ps
+Link out           ``fab_in_ready``, ``fab_in_credit``,                out  565 ps     -20 ps     -17 ps
                    ``fab_out_valid``, ``fab_out_flit``
-Request lanes      ``req0_*``, ``req1_*``                              out  498 ps     0          0
-Request credits    ``req_credit``                                      in   455 ps     0          0
-Responses          ``rsp0_*``, ``rsp1_*``                              in   510 ps     0          0
-Response credits   ``rsp_credit``                                      out  578 ps     0          0
-Releases           ``release_valid``, ``release_id``                   in   496 ps     0          0
-Cache errors       ``bank_error``                                      in   455 ps     0          0
-MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   455 ps     0          0
+Request lanes      ``req0_*``, ``req1_*``                              out  600 ps     0          0
+Request credits    ``req_credit``                                      in   600 ps     0          0
+Responses          ``rsp0_*``, ``rsp1_*``                              in   600 ps     0          0
+Response credits   ``rsp_credit``                                      out  600 ps     0          0
+Releases           ``release_valid``, ``release_id``                   in   600 ps     0          0
+Cache errors       ``bank_error``                                      in   600 ps     0          0
+MBIST bus          ``mbist_run``, ``mbist_we``, ``mbist_re``,          in   600 ps     0          0
                    ``mbist_addr``, ``mbist_invert``,
                    ``mbist_checker``, ``mbist_done``,
                    ``mbist_result``
-MBIST fail flags   ``mbist_fail``                                      out  455 ps     -47 ps     -29 ps
-Reset              ``rst_n``                                           in   455 ps     0          0
+MBIST fail flags   ``mbist_fail``                                      out  600 ps     -47 ps     -42 ps
+Reset              ``rst_n``                                           in   600 ps     0          0
 Test inputs        ``scan_en``, ``test_mode``, ``scan_in``             in   454.5 ps   0          0
 Scan outputs       ``scan_out``                                        out  454.5 ps   0          0
 =================  ==================================================  ===  =========  =========  =========
@@ -324,18 +324,24 @@ in ps. The top's side of a port group does not shrink with the period: it is
 the chip's port delay or the top's stations, merge and wires, the top's port
 buffer and stubs, and the spread between the clock of the reference register
 and the partition's registers. So every budget of the grade is derived from
-the top's side as measured on two routed tops with the floorplan, ports and
-stations of release 2.0: release 1.3's final layouts (run S10) and the first
-routed top of release 2.0 (run D4, where the top had been synthesized and laid
-out at 909 ps). The measurement is that of the section "One set of bank
+the top's side as measured on five routed tops with the floorplan, ports and
+stations of release 2.0: release 1.3's final layouts (run S10) and four
+routed tops of release 2.0 (runs D4, D7, D8 and D9, where the top had been
+synthesized and laid out at 909 ps against the partitions of the time). The measurement is that of the section "One set of bank
 budgets in four placements": for each port, the budget less its late margin
 is the top's late side, and the minimum delay plus its early margin the top's
-early side, each the worst over the copies, both runs, and func and mbist.
+early side, each the worst over the copies, the five runs, and func and mbist.
 
 * The late budget is the top's late side, the worse of SS and FF, plus a
   margin of 5 ps, rounded up to 1 ps. No late budget goes below half the
-  period, 454.5 ps, the share that the test and reset ports keep, so that
-  the top keeps at least half of the cycle on every spine port.
+  period, 454.5 ps, the share that the test and reset ports keep, and the
+  spine groups whose partition side is a pin register and a buffer keep the
+  specification's 600 ps, as in release 1.3: the partition needs about
+  150 ps of the 279 ps that they leave it, and the top's side on these
+  groups moved by up to 35 ps between the routed tops of release 2.0, as its
+  stations and reset tree moved. The request lanes, the responses, the
+  cache ports and the link take the top's side with the margin, since the
+  partition's side needs the rest of the cycle there.
 * There are two early budgets, one for SS and one for FF: the top's early
   side at that corner less the same 5 ps, rounded down to 1 ps, and 0 at
   most, so that a partition always holds its inputs against data that
@@ -359,54 +365,65 @@ margin must be 0 or more.
 
 ``scripts/budget_derivation.py`` computes the table from the port slack
 figures that ``make budgets-table`` leaves in ``build/checks/port_slack``
-(``make budget-derivation BUDGET_RUNS="S10=... D4=..."``). The table of the
-release:
+(``make budget-derivation BUDGET_RUNS="S10=... D4=... D7=... D8=... D9=..."``). The table of
+the release:
 
-.. Written by scripts/budget_derivation.py from runs S10, D4, margin 5 ps, floor 454.5 ps, step 1 ps.
+.. Written by scripts/budget_derivation.py from runs S10, D4, D7, D8, D9, margin 5 ps, floor 454.5 ps, step 1 ps.
 
-==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
-level       group             dir  budget           top's side late  early SS  early FF  derived late  derived early SS  derived early FF  worst late at
-==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
-riu_bank    request lanes     in   510 +0/600 -40   508.5            +92.6     +44.4     514           0                 0                 D4 u_bank3/req0_addr[36] func SS
-riu_bank    request credit    out  455 +0/600 -40   405.6            +115.5    +67.7     455           0                 0                 S10 u_bank1/req_credit func SS
-riu_bank    responses         out  680 -5/740 -40   668.1            +20.6     +5.4      674           0                 0                 S10 u_bank1/rsp_valid func SS
-riu_bank    response credit   in   455 +0/600 -40   329.6            +107.6    +49.5     455           0                 0                 D4 u_bank1/rsp_credit func SS
-riu_bank    releases in       in   485 +0/600 -40   485.5            +67.6     +37.1     491           0                 0                 D4 u_bank3/release_in_id[5] func SS
-riu_bank    releases out      out  455 -45/600 -60  225.0            -34.2     -23.8     455           -40               -29               D4 u_bank3/release_valid func SS
-riu_bank    MBIST bus         in   520 +0/600 -40   505.8            +194.1    +100.1    511           0                 0                 S10 u_bank1/mbist_addr[6] func SS
-riu_bank    MBIST fail flags  out  475 +0/600 -40   464.2            +98.4     +49.0     470           0                 0                 S10 u_bank1/mbist_fail[0] func SS
-riu_bank    cache error       out  505 +0/600 -40   494.0            +197.0    +101.6    500           0                 0                 S10 u_bank1/cache_error func SS
-riu_bank    reset             in   470 +0/600 -40   455.9            +239.5    +138.5    461           0                 0                 S10 u_bank1/rst_n func SS
-riu_bank    cache requests    out  455 -45/480 -60  446.2            -33.3     -14.7     455           -39               -20               D4 u_bank1/cache_req_data[112] func SS
-riu_bank    cache credit      in   470 -35/480 -40  465.4            -30.2     -19.0     471           -36               -24               D4 u_bank3/cache_req_credit func SS
-riu_bank    cache responses   in   475 -35/480 -40  466.3            -30.2     -19.3     472           -36               -25               D4 u_bank3/cache_rsp_data[87] func SS
-riu_fabric  link in           in   620 -40/620 -30  618.3            -31.5     -20.0     624           -37               -26               D4 u_fabric/fab_in_flit[181] func SS
-riu_fabric  link out          out  560 -25/570 -40  551.5            -12.0     -11.4     557           -17               -17               D4 u_fabric/fab_out_flit[73] func SS
-riu_fabric  request lanes     out  455 +0/600 -40   492.5            +20.6     +19.7     498           0                 0                 D4 u_fabric/req1_valid func SS
-riu_fabric  request credits   in   455 +0/600 -40   401.7            +118.2    +51.4     455           0                 0                 D4 u_fabric/req_credit[3] func SS
-riu_fabric  responses         in   465 +0/600 -40   504.2            +246.6    +137.6    510           0                 0                 D4 u_fabric/rsp1_op[3] func SS
-riu_fabric  response credits  out  585 +0/620 -40   572.9            +131.5    +73.8     578           0                 0                 S10 u_fabric/rsp_credit[0] func SS
-riu_fabric  releases          in   485 +0/600 -40   490.9            +289.4    +166.4    496           0                 0                 D4 u_fabric/release_id[4] func SS
-riu_fabric  cache errors      in   455 +0/600 -40   435.8            +152.2    +71.5     455           0                 0                 S10 u_fabric/bank_error[3] func SS
-riu_fabric  MBIST bus         in   455 +0/600 -40   214.9            +75.0     +39.6     455           0                 0                 D4 u_fabric/mbist_we func SS
-riu_fabric  MBIST fail flags  out  455 -50/600 -60  67.5             -41.5     -23.5     455           -47               -29               D4 u_fabric/mbist_fail[4] func SS
-riu_fabric  reset             in   455 +0/600 -40   408.3            +311.0    +177.3    455           0                 0                 S10 u_fabric/rst_n func SS
-==========  ================  ===  ===============  ===============  ========  ========  ============  ================  ================  ======================================
+==========  ================  ===  ===============================================  ===============  ========  ========  ============  ================  ================  =====================================
+level       group             dir  budget                                           top's side late  early SS  early FF  derived late  derived early SS  derived early FF  worst late at
+==========  ================  ===  ===============================================  ===============  ========  ========  ============  ================  ================  =====================================
+riu_bank    request lanes     in   510 +0/514 +0/541 +0/600 -40                     535.9            +67.0     +43.7     541           0                 0                 D8 u_bank3/req0_data[58] func SS
+riu_bank    request credit    out  455 +0/600 -40                                   428.9            +75.8     +35.9     600           0                 0                 D9 u_bank1/req_credit func SS
+riu_bank    responses         out  674 +0/680 -5/690 +0/740 -40                     684.1            +20.6     +5.4      690           0                 0                 D8 u_bank1/rsp_valid func SS
+riu_bank    response credit   in   455 +0/600 -40                                   346.7            +98.5     +49.5     600           0                 0                 D8 u_bank3/rsp_credit func SS
+riu_bank    releases in       in   485 +0/491 +0/526 +0/600 -40                     520.3            +67.6     +37.1     600           0                 0                 D8 u_bank1/release_in_id[2] func SS
+riu_bank    releases out      out  455 -50/455 -45/455 -43/455 -40/455 -29/600 -60  250.7            -44.1     -37.7     600           -50               -43               D7 u_bank3/release_id[1] func SS
+riu_bank    MBIST bus         in   511 +0/520 +0/600 -40                            512.3            +155.2    +95.5     600           0                 0                 D9 u_bank1/mbist_run func SS
+riu_bank    MBIST fail flags  out  470 +0/475 +0/600 -40                            464.2            +89.6     +31.9     600           0                 0                 S10 u_bank1/mbist_fail[0] func SS
+riu_bank    cache error       out  500 +0/505 +0/600 -40                            494.0            +159.7    +85.6     600           0                 0                 S10 u_bank1/cache_error func SS
+riu_bank    reset             in   461 +0/462 +0/470 +0/600 -40                     476.9            +208.4    +138.5    600           0                 0                 D9 u_bank1/rst_n func SS
+riu_bank    cache requests    out  455 -45/455 -39/455 -20/480 -60                  447.0            -33.3     -14.7     455           -39               -20               D9 u_bank2/cache_req_data[33] func SS
+riu_bank    cache credit      in   470 -35/471 -36/471 -24/472 -36/472 -24/480 -40  466.4            -30.8     -19.1     472           -36               -25               D8 u_bank1/cache_req_credit func SS
+riu_bank    cache responses   in   472 -36/472 -25/475 -36/475 -35/475 -25/480 -40  496.8            -30.7     -19.3     502           -36               -25               D9 u_bank3/cache_rsp_id[2] func SS
+riu_fabric  link in           in   620 -40/620 -30/624 -43/624 -37/624 -30/624 -26  622.8            -37.7     -24.6     628           -43               -30               D9 u_fabric/fab_in_flit[183] func SS
+riu_fabric  link out          out  557 -17/560 -25/565 -17/570 -40                  559.5            -14.9     -11.4     565           -20               -17               D8 u_fabric/fab_out_flit[56] func SS
+riu_fabric  request lanes     out  455 +0/498 +0/600 -40                            492.5            +20.6     +19.7     600           0                 0                 D4 u_fabric/req1_valid func SS
+riu_fabric  request credits   in   455 +0/600 -40                                   431.9            +118.2    +51.4     600           0                 0                 D8 u_fabric/req_credit[3] func SS
+riu_fabric  responses         in   465 +0/510 +0/519 +0/600 -40                     516.3            +246.6    +132.8    600           0                 0                 D9 u_fabric/rsp1_data[30] func SS
+riu_fabric  response credits  out  578 +0/585 +0/589 +0/620 -40                     583.4            +131.5    +73.8     600           0                 0                 D8 u_fabric/rsp_credit[0] func SS
+riu_fabric  releases          in   485 +0/496 +0/514 +0/526 +0/600 -40              520.1            +221.7    +155.5    600           0                 0                 D8 u_fabric/release_id[4] func SS
+riu_fabric  cache errors      in   455 +0/600 -40                                   435.8            +152.2    +71.5     600           0                 0                 S10 u_fabric/bank_error[3] func SS
+riu_fabric  MBIST bus         in   455 +0/600 -40                                   251.5            +75.0     +39.6     600           0                 0                 D8 u_fabric/mbist_addr[0] func SS
+riu_fabric  MBIST fail flags  out  455 -50/455 -47/455 -42/455 -29/600 -60          177.0            -41.5     -36.0     600           -47               -42               D8 u_fabric/mbist_fail[0] func SS
+riu_fabric  reset             in   455 +0/600 -40                                   464.5            +246.2    +155.0    600           0                 0                 D9 u_fabric/rst_n func SS
+==========  ================  ===  ===============================================  ===============  ========  ========  ============  ================  ================  =====================================
 
 The table is in ``constraints/riu_bank/budgets.sdc`` and
 ``constraints/riu_fabric/budgets.sdc``, which the port constraints of every
 mode read, and in the port entries of each partition's sign-off
-configuration. Against release 1.3 four groups move beyond rounding. The
-responses take 674 ps in place of 740 ps: the top's merge took 668 ps of its
-side in S10, and the bank's side of a response (its register's clock to
-output and the output buffer, about 200 ps at SS) no longer fits the 139 ps
-that 740 ps leave at 909 ps. The request lanes take 514 ps in place of
-600 ps, which gives the lane clock gates of the bank, whose enables come
-from ``req*_valid`` and the lane masks, the time that their early clock
-takes. The other spine budgets come down to between 455 ps and 511 ps. The
-early budgets of the spine rise to 0, since the top's side there is at least
-+19.7 ps; those of the cache, link, release and fail flag ports stay
-negative.
+configuration. Against release 1.3, the responses take 690 ps in place of
+740 ps: the top's merge took 684 ps of its side in D8, and the bank's side of
+a response (its register's clock to output and the output buffer, about
+190 ps at SS) no longer fits the 139 ps that 740 ps leave at 909 ps. The
+request lanes take 541 ps in place of 600 ps, which gives the lane clock
+gates of the bank, whose enables come from ``req*_valid`` and the lane masks,
+the time that their early clock takes. The cache responses take 502 ps, from
+D9, where the top's hold repair had put 57 ps on a stub of ``u_bank3``; the
+top now holds every cache stub against repair, as it holds the link's. The
+link takes 624 ps and 565 ps. The link's inputs are the one group below the
+rule: they take 624 ps and -28 ps at FF, 1.2 ps over D9's late side and
+3.4 ps under D8's early side at FF, in place of the derived 628 ps and
+-30 ps. The fabric's paths from ``fab_out_ready`` to its egress buffer,
+``u_egress.u_buffer.staged`` and the output valid, must take 2 to 4 ps more
+at FF than they do and lose three to five times that at SS; with 628 ps and
+-30 ps they held neither (run D10: sign-off hold -0.2 ps at FF with +5.4 ps
+of setup), and 624 ps and -28 ps are all the room they leave. The top's side
+of the link moved between 604 ps and 623 ps late and -20 ps and -25 ps early
+at FF over the four tops of release 2.0, with the spread between the clock of
+the chip's reference register and the fabric's registers. The early budgets of the spine rise to 0,
+since the top's side there is at least +19.7 ps; those of the cache, link,
+release and fail flag ports stay negative.
 
 The hold padding at the partitions' ports is what the early budgets ask. The
 layout's hold repairs read the port constraints with ``port_hold_offset`` at

@@ -11,7 +11,8 @@ port's budget as the timer held it. For every port the top's side is
 taken at its worst over the copies, the runs given, and func and mbist, the late side over SS and FF and
 the early side at each of SS and FF. A group of ports takes its worst port. The
 derived budget adds the stated margin and rounds outward to 5 ps: the late budget is the top's side plus the
-margin, and not below the floor (half the period, which the test and reset ports keep), rounded up to the step; the early
+margin, and not below the floor (half the period, which the test and reset ports keep, or the group's own: 600 ps on
+the spine groups whose partition side is a pin register and a buffer), rounded up to the step; the early
 budgets, one for SS and one for FF, are the top's side at that corner less the margin, rounded down to the step, and 0
 at most, so that a partition
 always holds its inputs against data that changes at the clock edge and its outputs up to that edge.
@@ -24,32 +25,33 @@ import sys
 from pathlib import Path
 
 # GROUPS
-# (level, direction, group, port patterns)
+# (level, direction, group, floor of the late budget in ps or None, port patterns). The spine groups whose
+# partition side is a pin register and a buffer keep the specification's 600 ps, as in release 1.3.
 GROUPS = [
-    ("riu_bank", "in", "request lanes", r"req[01]_.*"),
-    ("riu_bank", "out", "request credit", r"req_credit"),
-    ("riu_bank", "out", "responses", r"rsp_(valid|op|tag|data).*"),
-    ("riu_bank", "in", "response credit", r"rsp_credit"),
-    ("riu_bank", "in", "releases in", r"release_in_.*"),
-    ("riu_bank", "out", "releases out", r"release_(valid|id).*"),
-    ("riu_bank", "in", "MBIST bus", r"mbist_.*"),
-    ("riu_bank", "out", "MBIST fail flags", r"mbist_fail.*"),
-    ("riu_bank", "out", "cache error", r"cache_error"),
-    ("riu_bank", "in", "reset", r"rst_n|bank_index.*"),
-    ("riu_bank", "out", "cache requests", r"cache_req_(valid|op|addr|id|beat|data).*"),
-    ("riu_bank", "in", "cache credit", r"cache_req_credit"),
-    ("riu_bank", "in", "cache responses", r"cache_rsp_.*"),
-    ("riu_fabric", "in", "link in", r"fab_in_valid|fab_in_flit.*|fab_out_ready|fab_out_credit"),
-    ("riu_fabric", "out", "link out", r"fab_in_ready|fab_in_credit|fab_out_valid|fab_out_flit.*"),
-    ("riu_fabric", "out", "request lanes", r"req[01]_.*"),
-    ("riu_fabric", "in", "request credits", r"req_credit.*"),
-    ("riu_fabric", "in", "responses", r"rsp[01]_.*"),
-    ("riu_fabric", "out", "response credits", r"rsp_credit.*"),
-    ("riu_fabric", "in", "releases", r"release_.*"),
-    ("riu_fabric", "in", "cache errors", r"bank_error.*"),
-    ("riu_fabric", "in", "MBIST bus", r"mbist_.*"),
-    ("riu_fabric", "out", "MBIST fail flags", r"mbist_fail.*"),
-    ("riu_fabric", "in", "reset", r"rst_n"),
+    ("riu_bank", "in", "request lanes", None, r"req[01]_.*"),
+    ("riu_bank", "out", "request credit", 600, r"req_credit"),
+    ("riu_bank", "out", "responses", None, r"rsp_(valid|op|tag|data).*"),
+    ("riu_bank", "in", "response credit", 600, r"rsp_credit"),
+    ("riu_bank", "in", "releases in", 600, r"release_in_.*"),
+    ("riu_bank", "out", "releases out", 600, r"release_(valid|id).*"),
+    ("riu_bank", "in", "MBIST bus", 600, r"mbist_.*"),
+    ("riu_bank", "out", "MBIST fail flags", 600, r"mbist_fail.*"),
+    ("riu_bank", "out", "cache error", 600, r"cache_error"),
+    ("riu_bank", "in", "reset", 600, r"rst_n|bank_index.*"),
+    ("riu_bank", "out", "cache requests", None, r"cache_req_(valid|op|addr|id|beat|data).*"),
+    ("riu_bank", "in", "cache credit", None, r"cache_req_credit"),
+    ("riu_bank", "in", "cache responses", None, r"cache_rsp_.*"),
+    ("riu_fabric", "in", "link in", None, r"fab_in_valid|fab_in_flit.*|fab_out_ready|fab_out_credit"),
+    ("riu_fabric", "out", "link out", None, r"fab_in_ready|fab_in_credit|fab_out_valid|fab_out_flit.*"),
+    ("riu_fabric", "out", "request lanes", 600, r"req[01]_.*"),
+    ("riu_fabric", "in", "request credits", 600, r"req_credit.*"),
+    ("riu_fabric", "in", "responses", 600, r"rsp[01]_.*"),
+    ("riu_fabric", "out", "response credits", 600, r"rsp_credit.*"),
+    ("riu_fabric", "in", "releases", 600, r"release_.*"),
+    ("riu_fabric", "in", "cache errors", 600, r"bank_error.*"),
+    ("riu_fabric", "in", "MBIST bus", 600, r"mbist_.*"),
+    ("riu_fabric", "out", "MBIST fail flags", 600, r"mbist_fail.*"),
+    ("riu_fabric", "in", "reset", 600, r"rst_n"),
 ]
 MODES = ("func", "mbist")
 CORNERS = ("SS", "FF")
@@ -63,7 +65,7 @@ def fail(text):
 
 def group_of(level, port, direction):
     base = port.split("[")[0]
-    for group_level, group_direction, name, pattern in GROUPS:
+    for group_level, group_direction, name, _, pattern in GROUPS:
         if group_level == level and group_direction == direction and re.fullmatch(pattern, base):
             return name
     return None
@@ -153,20 +155,20 @@ def main():
                         if corner not in entry["early"] or side < entry["early"][corner]:
                             entry["early"][corner] = side
                             entry["where"][corner] = f"{label} {instance}/{port} {mode}"
-    missing = [f"{level} {direction} {name}" for level, direction, name, _ in GROUPS
+    missing = [f"{level} {direction} {name}" for level, direction, name, _, _ in GROUPS
                if (level, direction, name) not in sides]
     if missing:
         fail(f"no port of the groups {', '.join(missing)}")
     header = ["level", "group", "dir", "budget", "top's side late", "early SS", "early FF", "derived late",
               "derived early SS", "derived early FF", "worst late at"]
     body = []
-    for level, direction, name, _ in GROUPS:
+    for level, direction, name, floor, _ in GROUPS:
         entry = sides[(level, direction, name)]
         budgets = sorted(entry["budget"])
         if entry["late"] is None or sorted(entry["early"]) != sorted(CORNERS):
             fail(f"{level} {name}: no timed port in func or mbist at every corner")
         step = arguments.step
-        late = round(math.ceil(max(entry["late"] + arguments.margin, arguments.floor) / step) * step, 3)
+        late = round(math.ceil(max(entry["late"] + arguments.margin, arguments.floor, floor or 0) / step) * step, 3)
         early = {corner: min(0, round(math.floor((entry["early"][corner] - arguments.margin) / step) * step, 3))
                  for corner in CORNERS}
         body.append([level, name, direction, "/".join(f"{a:.0f} {b:+.0f}" for a, b in budgets),

@@ -26,57 +26,57 @@ sdc = ["constraints/riu_bank/shift.sdc"]
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.514]
+input_ns = [0, 0.541]
 
 [[timing.port]]
 name = ["req_credit"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.455]
+output_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_op*", "rsp_tag*", "rsp_data*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.674]
+output_ns = [0, 0.69]
 
 [[timing.port]]
 name = ["rsp_credit"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.455]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["release_in_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.491]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["release_valid", "release_id*"]
 modes = ["func", "mbist"]
-output_ns = [-0.029, 0.455]
+output_ns = [-0.043, 0.6]
 
 [[timing.port]]
 name = ["mbist_fail*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.47]
+output_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["mbist_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.511]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["cache_error"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.5]
+output_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["rst_n", "bank_index"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.461]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["cache_req_credit"]
 modes = ["func", "mbist"]
-input_ns = [-0.024, 0.471]
+input_ns = [-0.025, 0.472]
 
 [[timing.port]]
 name = ["cache_req_*"]
@@ -86,7 +86,7 @@ output_ns = [-0.02, 0.455]
 [[timing.port]]
 name = ["cache_rsp_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.025, 0.472]
+input_ns = [-0.025, 0.502]
 
 [[timing.port]]
 name = ["*"]

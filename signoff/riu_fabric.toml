@@ -26,62 +26,62 @@ sdc = ["constraints/riu_fabric/shift.sdc"]
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.026, 0.624]
+input_ns = [-0.028, 0.624]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-output_ns = [-0.017, 0.557]
+output_ns = [-0.017, 0.565]
 
 [[timing.port]]
 name = ["req0_*", "req1_*"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.498]
+output_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["req_credit"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.455]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["rsp0_*", "rsp1_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.51]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["rsp_credit"]
 modes = ["func", "mbist"]
-output_ns = [0, 0.578]
+output_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["release_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.496]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["bank_error"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.455]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["mbist_fail"]
 modes = ["func", "mbist"]
-output_ns = [-0.029, 0.455]
+output_ns = [-0.042, 0.6]
 
 [[timing.port]]
 name = ["mbist_*"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.455]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "mbist"]
-input_ns = [0, 0.455]
+input_ns = [0, 0.6]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["shift"]
-input_ns = [-0.026, 5.1]
+input_ns = [-0.028, 5.1]
 output_ns = [-0.017, 5.1]
 
 [[timing.port]]

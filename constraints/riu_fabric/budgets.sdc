@@ -1,8 +1,12 @@
 # PORT BUDGETS
 # The budgets of the 909 ps grade (Partition budgets, "Budgets at 909 ps"), derived from the top's side of
-# every port group on the final layouts of release 1.3 (run S10) and on the first routed top of release 2.0
-# (run D4), the worse of the two. The late budget is the top's side with 5 ps of margin, not below half the
-# period (the share that the test and reset ports keep), rounded up to 1 ps. The early budgets, one for SS
+# every port group on the final layouts of release 1.3 (run S10) and on four routed tops of release 2.0
+# (runs D4, D7, D8 and D9), the worst of the five. The late budget is the top's side with 5 ps of margin, not
+# below half the period (the share that the test and reset ports keep), rounded up to 1 ps; the spine groups
+# whose partition side is a pin register and a buffer keep the specification's 600 ps, as in release 1.3.
+# The link's inputs take 624 ps and -28 ps at FF, 1.2 ps over D9's late side and 3.4 ps under D8's early
+# side at FF, in place of 628 ps and -30 ps: the fabric's paths from fab_out_ready to its egress buffer
+# held neither (run D10, hold -0.2 ps at sign-off), and these are all the room they leave. The early budgets, one for SS
 # and one for FF, are the top's side at that corner less 5 ps, rounded down to 1 ps, and 0 at most. The
 # top's side at SS is the wider, since the 5% derates act on longer clock paths there. A negative early
 # budget asks the partition to hold its outputs that long after its register clock and to take inputs that
@@ -20,17 +24,17 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 }
 #   direction  late  early SS  early FF  ports
 set budgets {
-  in    624  -37  -26  {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}
-  out   557  -17  -17  {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}
-  out   498    0    0  {req0_* req1_*}
-  in    455    0    0  {req_credit*}
-  in    510    0    0  {rsp0_* rsp1_*}
-  out   578    0    0  {rsp_credit*}
-  in    496    0    0  {release_valid* release_id*}
-  in    455    0    0  {bank_error*}
-  in    455    0    0  {mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker mbist_done mbist_result*}
-  out   455  -47  -29  {mbist_fail*}
-  in    455    0    0  {rst_n}
+  in    624  -43  -28  {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}
+  out   565  -20  -17  {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}
+  out   600    0    0  {req0_* req1_*}
+  in    600    0    0  {req_credit*}
+  in    600    0    0  {rsp0_* rsp1_*}
+  out   600    0    0  {rsp_credit*}
+  in    600    0    0  {release_valid* release_id*}
+  in    600    0    0  {bank_error*}
+  in    600    0    0  {mbist_run mbist_we mbist_re mbist_addr* mbist_invert mbist_checker mbist_done mbist_result*}
+  out   600  -47  -42  {mbist_fail*}
+  in    600    0    0  {rst_n}
 }
 
 # Minimum delays. The layout's hold repair sets port_hold_offset to its own hold margin while it repairs,

@@ -65,6 +65,22 @@ proc router_markers {file} {
   return $count
 }
 
+# Signal nets with two or more pins and no wire. A trial that leaves more of them than before is taken
+# back: the router's check and check_wiring pass a net that was never routed (a mending buffer's net on
+# run D8).
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Each net's pins and the places of their cells, to find what an edit touched.
 proc net_signatures {} {
   set signatures [dict create]
@@ -99,6 +115,7 @@ proc eco_round {kind {cell ""}} {
   set setup_before [worst_slack max]
   set hold_before [worst_slack min]
   set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  set unrouted_before [unrouted_nets]
   begin_trial
 
   # Only new and resized cells move: every other cell is locked around the
@@ -119,8 +136,10 @@ proc eco_round {kind {cell ""}} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     bar_slvt
   } elseif {$kind eq "hold"} {
+    # The repair keeps 5 ps of setup: without it, it took the fabric's fab_out_ready paths from +5.3 ps to
+    # +0.5 ps for 2.4 ps of hold (run D9).
     read_port_hold_sdc $hold_margin
-    repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+    repair_timing -hold -skip_pin_swap -setup_margin 5.0 -hold_margin $hold_margin
     set ::port_hold_offset 0
   } else {
     # Hold endpoints that the repair leaves (RSZ-0064) get their pin's driver in a slower threshold voltage
@@ -182,14 +201,16 @@ proc eco_round {kind {cell ""}} {
   set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
   set setup_after [worst_slack max]
   set hold_after [worst_slack min]
-  set summary [format "%s: %d nets routed again, markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
-    $kind $touched $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
+  set unrouted_after [unrouted_nets]
+  set summary [format "%s: %d nets routed again, markers %d -> %d, unrouted nets %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $kind $touched $markers_before $markers_after $unrouted_before $unrouted_after $setup_before $setup_after \
+    $hold_before $hold_after]
   if {$kind eq "setup"} {
     set gained [expr {$setup_after > $setup_before && $hold_after >= min($hold_before, 0.0) - 1.0}]
   } else {
     set gained [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin) - 1.0}]
   }
-  if {$gained && $markers_after <= $markers_before} {
+  if {$gained && $markers_after <= $markers_before && $unrouted_after <= $unrouted_before} {
     end_trial -keep
     puts $report "kept $summary"
   } else {
@@ -218,6 +239,7 @@ proc clock_round {} {
   set hold_before [worst_slack min]
   set cost_before [tcl::mathfunc::max {*}[lmap inst [partition_instances] {offset_cost [partition_offsets $inst]}]]
   set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  set unrouted_before [unrouted_nets]
   begin_trial
   remove_fillers
   set before [net_signatures]
@@ -272,7 +294,7 @@ proc clock_round {} {
   set summary [format "clock: %d cells sized (%s), %d nets routed again, worst offset %.1f -> %.1f ps, markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
     [llength $changed] [join $changed " "] $touched $cost_before $cost_after $markers_before $markers_after \
     $setup_before $setup_after $hold_before $hold_after]
-  if {$cost_after < $cost_before - 0.5 && $markers_after <= $markers_before &&
+  if {$cost_after < $cost_before - 0.5 && $markers_after <= $markers_before && [unrouted_nets] <= $unrouted_before &&
       $setup_after >= min($setup_before, $setup_margin) - 1.0 && $hold_after >= min($hold_before, 0.0) - 1.0} {
     end_trial -keep
     puts $report "kept $summary"
@@ -325,6 +347,7 @@ proc drc_trial {label nets} {
   set setup_before [worst_slack max]
   set hold_before [worst_slack min]
   set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  set unrouted_before [unrouted_nets]
   begin_trial
   global_route -start_incremental -allow_congestion
   foreach name $nets {
@@ -342,7 +365,8 @@ proc drc_trial {label nets} {
   set hold_after [worst_slack min]
   set summary [format "%s: %d nets routed again (%s), markers %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
     $label [llength $nets] [join $nets " "] $markers_before $markers_after $setup_before $setup_after $hold_before $hold_after]
-  if {$markers_after <= $markers_before && $setup_after >= min($setup_before, $setup_margin) - 1.0 &&
+  if {$markers_after <= $markers_before && [unrouted_nets] <= $unrouted_before &&
+      $setup_after >= min($setup_before, $setup_margin) - 1.0 &&
       $hold_after >= min($hold_before, 0.0) - 1.0} {
     end_trial -keep
     puts $report "kept $summary"
@@ -419,6 +443,10 @@ check_placement
 # CHECKS
 set markers [router_markers $::env(REPORTS)/6_final_drc.rpt]
 set wiring_faults [check_wiring]
+set unrouted [unrouted_nets]
+if {$unrouted > 0} {
+  error "eco: $unrouted signal nets with two or more pins and no wire"
+}
 write_verilog $::env(RESULTS)/6_final.v
 write_stage 6_final
 

@@ -117,13 +117,13 @@ proc insert_port_buffer {port} {
     [$inst findITerm Y] connect $outer
   }
 
-  # A cache request output or a link port meets its port buffer straight, in line with its partition pin.
-  # Hold repair put up to 90 ps of delay cells on such stubs, and the partitions' budgets then had to pay
-  # for them, so the stubs are held and the partitions meet hold at these pins inside, by their early
-  # budgets. The scan and MBIST outputs cross the die to the corridor and keep their repair.
+  # A cache or link port meets its port buffer straight, in line with its partition pin. Hold repair put
+  # up to 90 ps of delay cells on such stubs, and the partitions' budgets then had to pay for them, so the
+  # stubs are held and the partitions meet hold at these pins inside, by their early budgets. The cache
+  # response and credit inputs are held since release 2.0, where the top's repair put 57 ps on one of
+  # u_bank3's (run D9). The scan and MBIST outputs cross the die to the corridor and keep their repair.
   foreach iterm [$inner getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && ([string match fab_* $port] ||
-        ([string match cache*_req_* $port] && [$iterm isOutputSignal]))} {
+    if {[[[$iterm getInst] getMaster] isBlock] && ([string match fab_* $port] || [string match cache* $port])} {
       $inner setDoNotTouch 1
     }
   }
