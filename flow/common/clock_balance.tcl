@@ -70,29 +70,8 @@ proc partition_instances {} {
 }
 
 # Register arrival of a partition less the top's mean, by scene. Positive is
-# late. A bias, where one is set, corrects an estimate to flat timing.
+# late. A bias, where one is set, corrects an estimate to extracted wires.
 set offset_bias [dict create]
-
-# flow/LEVEL/clock_bias.tsv gives a bias for each partition instance at SS and
-# FF: what flat timing of a routed top gave less what the ECO stage estimated
-# from the partitions' views on the extracted wires, for the same delay cells.
-proc load_offset_bias {path} {
-  global offset_bias
-  set offset_bias [dict create]
-  set channel [open $path]
-  foreach line [split [read $channel] \n] {
-    if {[string trim $line] eq "" || [string match #* $line]} {
-      continue
-    }
-    lassign [split $line \t] name slow fast
-    if {![string is double -strict $slow] || ![string is double -strict $fast]} {
-      error "$path: unparsed line: $line"
-    }
-    dict set offset_bias $name slow $slow
-    dict set offset_bias $name fast $fast
-  }
-  close $channel
-}
 
 proc partition_offsets {inst} {
   global offset_bias
@@ -195,20 +174,18 @@ proc refine_delay_chain {inst update} {
   }
   set masters [lmap cell [delay_chain $inst] {list $cell [get_property $cell ref_name]}]
   set name [$inst getName]
-  foreach joining {BUFx12f_ASAP7_75t_L} {
-    insert_buffer -buffer_cell $joining -load_pins [get_pins $name/clk] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    set added [get_full_name [lindex [delay_chain $inst] 0]]
-    eval $update
-    trim_delay_cells $inst $update
-    if {[offset_cost [partition_offsets $inst]] < $before - 0.5} {
-      return
-    }
-    remove_buffers $added
-    foreach entry $masters {
-      lassign $entry cell master
-      replace_cell $cell $master
-    }
-    eval $update
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+  set added [get_full_name [lindex [delay_chain $inst] 0]]
+  eval $update
+  trim_delay_cells $inst $update
+  if {[offset_cost [partition_offsets $inst]] < $before - 0.5} {
+    return
   }
+  remove_buffers $added
+  foreach entry $masters {
+    lassign $entry cell master
+    replace_cell $cell $master
+  }
+  eval $update
 }
