@@ -69,7 +69,7 @@ Fabric partition
 =================  ==================================================  ===  =========  =========  =========
 Interface          Ports                                               Dir  Max delay  Min SS     Min FF
 =================  ==================================================  ===  =========  =========  =========
-Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   624 ps     -43 ps     -28 ps
+Link in            ``fab_in_valid``, ``fab_in_flit``,                  in   626 ps     -43 ps     -28 ps
                    ``fab_out_ready``, ``fab_out_credit``
 Link out           ``fab_in_ready``, ``fab_in_credit``,                out  565 ps     -20 ps     -17 ps
                    ``fab_out_valid``, ``fab_out_flit``
@@ -94,7 +94,7 @@ release 1.3's are in the section "Fabric budgets from the top's side". In shift 
 ps, except the link ports (5,100 ps) and the scan ports (6,000 ps), which meet
 the chip's own ports, and the minimum delays of func and mbist hold in shift
 too. The driver and the load are those of the bank. ``fab_out_ready`` has no
-pin register, so its 624 ps leave the fabric 909 - 624 - 30 = 255 ps to reach
+pin register, so its 626 ps leave the fabric 909 - 626 - 30 = 253 ps to reach
 the load enable of the egress output register, through the clock gates that
 the tree stage clones (section "Budgets at 909 ps").
 
@@ -411,17 +411,16 @@ gates of the bank, whose enables come from ``req*_valid`` and the lane masks,
 the time that their early clock takes. The cache responses take 502 ps, from
 D9, where the top's hold repair had put 57 ps on a stub of ``u_bank3``; the
 top now holds every cache stub against repair, as it holds the link's. The
-link takes 624 ps and 565 ps. The link's inputs are the one group below the
-rule: they take 624 ps and -28 ps at FF, 1.2 ps over D9's late side and
+link takes 626 ps and 565 ps. The link's inputs are the one group below the
+rule: they take 626 ps and -28 ps at FF, 3.2 ps over D9's late side and
 3.4 ps under D8's early side at FF, in place of the derived 628 ps and
 -30 ps. The fabric's paths from ``fab_out_ready`` to its egress buffer,
 ``u_egress.u_buffer.staged`` and the output valid, must take 2 to 4 ps more
 at FF than they do and lose three to five times that at SS; with 628 ps and
 -30 ps they held neither (run D10: sign-off hold -0.2 ps at FF with +5.4 ps
-of setup), and 624 ps and -28 ps are all the room they leave. The top's side
-of the link moved between 604 ps and 623 ps late and -20 ps and -25 ps early
-at FF over the four tops of release 2.0, with the spread between the clock of
-the chip's reference register and the fabric's registers. The early budgets of the spine rise to 0,
+of setup). The top's side of the link moved between 604 ps and 623 ps late
+and -20 ps and -25 ps early at FF over the four tops of release 2.0, with the
+spread between the clock of the chip's reference register and the fabric's registers. The early budgets of the spine rise to 0,
 since the top's side there is at least +19.7 ps; those of the cache, link,
 release and fail flag ports stay negative.
 

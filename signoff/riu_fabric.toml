@@ -26,7 +26,7 @@ sdc = ["constraints/riu_fabric/shift.sdc"]
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.028, 0.624]
+input_ns = [-0.028, 0.626]
 
 [[timing.port]]
 name = ["fab_*"]

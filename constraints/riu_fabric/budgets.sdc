@@ -4,14 +4,10 @@
 # (runs D4, D7, D8 and D9), the worst of the five. The late budget is the top's side with 5 ps of margin, not
 # below half the period (the share that the test and reset ports keep), rounded up to 1 ps; the spine groups
 # whose partition side is a pin register and a buffer keep the specification's 600 ps, as in release 1.3.
-# The link's inputs take 624 ps and -28 ps at FF, 1.2 ps over D9's late side and 3.4 ps under D8's early
-# side at FF, in place of 628 ps and -30 ps: the fabric's paths from fab_out_ready to its egress buffer
-# held neither (run D10, hold -0.2 ps at sign-off), and these are all the room they leave. The early budgets, one for SS
-# and one for FF, are the top's side at that corner less 5 ps, rounded down to 1 ps, and 0 at most. The
-# top's side at SS is the wider, since the 5% derates act on longer clock paths there. A negative early
-# budget asks the partition to hold its outputs that long after its register clock and to take inputs that
-# change that early; the layout's hold repairs, which load both corners, pad the ports to the FF budget,
-# and the delay cells that meet it cover SS three times over.
+# The link's inputs take 626 ps and -28 ps at FF, 3.2 ps over D9's late side and 3.4 ps under D8's early
+# side at FF, in place of the derived 628 ps and -30 ps: the fabric's paths from fab_out_ready to its
+# egress buffer must take 2 to 4 ps more at FF than they do and lose three to five times that at SS, and
+# with 628 ps and -30 ps they held neither (run D10, hold -0.2 ps at sign-off).
 #
 # The corner of the session: sign-off sets SIGNOFF_CORNER, the project's own timing sessions CORNER. A layout
 # stage with both corners loaded takes FF's, and TT takes FF's.
@@ -24,7 +20,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 }
 #   direction  late  early SS  early FF  ports
 set budgets {
-  in    624  -43  -28  {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}
+  in    626  -43  -28  {fab_in_valid fab_in_flit* fab_out_ready fab_out_credit}
   out   565  -20  -17  {fab_in_ready fab_in_credit fab_out_valid fab_out_flit*}
   out   600    0    0  {req0_* req1_*}
   in    600    0    0  {req_credit*}
