@@ -60,7 +60,11 @@ EQUIV_NETLIST ?= build/$(EQUIV_LEVEL)/3_stitch.v
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 4
 EQUIV_DIR ?= build/$(EQUIV_LEVEL)/equivalence
-EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBERTY),'$(lib)')))
+# The layout's setup repair may take SLVT cells, so the check reads the SLVT views beside synthesis's own.
+EQUIV_LIBS := $(SLOW_LIBS) $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_SLVT_SS_nldm_211120.lib.gz \
+  INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  SEQ_SLVT_SS_nldm_220123.lib) $(MACRO_LIBS)
+EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -69,7 +73,7 @@ comma := ,
 equivalence: $(EQUIV_NETLIST) build/$(EQUIV_LEVEL)/1_synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(EQUIV_LEVEL) $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
+	gatesyn ref --top $(EQUIV_LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v \
 	  $(call design_files,$(EQUIV_LEVEL)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
