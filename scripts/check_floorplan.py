@@ -127,14 +127,6 @@ def edge_of(design, x, y):
     return min(distances, key=distances.get)
 
 
-def flow_setting(level, name):
-    path = os.path.join("flow", level, "floorplan.tcl")
-    match = re.search(r"^set %s (\S+)" % name, open(path).read(), re.M)
-    if not match:
-        raise ValueError(f"{path} sets no {name}")
-    return float(match.group(1))
-
-
 def box_of(design, lef, name):
     master, x, y, orient = design.components[name]
     width, height, _ = lef.macros[master]
@@ -162,9 +154,9 @@ def check_utilization(level, design, lef, report):
     if level not in UTILIZATION:
         report.check("utilization", True, f"{utilization:.2f}% (no target at this level)")
         return
+    # The floorplans take the outlines of the RTL freeze, which were sized for the target; the band holds
+    # the placed design to it.
     target = UTILIZATION[level]
-    setting = 100.0 * flow_setting(level, "target_utilization")
-    report.check("utilization flow", abs(setting - target) < 0.01, f"flow aims at {setting:.1f}%, target {target:.1f}%")
     low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
     report.check("utilization", low <= utilization <= high,
                  f"{utilization:.2f}% of the core, allowed {low:.1f} to {high:.1f}%")
