@@ -81,6 +81,27 @@ proc unrouted_nets {} {
   return $count
 }
 
+# Ports that meet logic with no buffer between: an input whose net reaches a cell other than a buffer or
+# a delay cell, or an output driven by one. The placement stage's setup repair took out the buffer of the bank's mbist_run
+# (run S11's first sign-off), which sign-off's electrical check does not allow.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 # Each net's pins and the places of their cells, to find what an edit touched.
 proc net_signatures {} {
   set signatures [dict create]
@@ -116,6 +137,7 @@ proc eco_round {kind {cell ""}} {
   set hold_before [worst_slack min]
   set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
   set unrouted_before [unrouted_nets]
+  set bare_before [llength [bare_ports]]
   begin_trial
 
   # Only new and resized cells move: every other cell is locked around the
@@ -135,6 +157,20 @@ proc eco_round {kind {cell ""}} {
     allow_slvt
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     bar_slvt
+  } elseif {$kind eq "ports"} {
+    set count 0
+    foreach name [bare_ports] {
+      set port [get_ports $name]
+      set net [get_nets -of_objects $port]
+      incr count
+      if {[get_property $port direction] ne "input"} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name port_buffer_$count \
+        -net_name port_buffer_net_$count
+      puts $report "port buffer on $name"
+    }
   } elseif {$kind eq "hold"} {
     # The repair keeps 5 ps of setup: without it, it took the fabric's fab_out_ready paths from +5.3 ps to
     # +0.5 ps for 2.4 ps of hold (run D9).
@@ -205,7 +241,10 @@ proc eco_round {kind {cell ""}} {
   set summary [format "%s: %d nets routed again, markers %d -> %d, unrouted nets %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
     $kind $touched $markers_before $markers_after $unrouted_before $unrouted_after $setup_before $setup_after \
     $hold_before $hold_after]
-  if {$kind eq "setup"} {
+  if {$kind eq "ports"} {
+    set gained [expr {[llength [bare_ports]] < $bare_before && $setup_after >= min($setup_before, $setup_margin) - 1.0
+                      && $hold_after >= min($hold_before, 0.0) - 1.0}]
+  } elseif {$kind eq "setup"} {
     set gained [expr {$setup_after > $setup_before && $hold_after >= min($hold_before, 0.0) - 1.0}]
   } else {
     set gained [expr {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin) - 1.0}]
@@ -320,6 +359,10 @@ proc drc_round {file} {
 }
 
 set edits 0
+if {[llength [bare_ports]] > 0} {
+  eco_round ports
+  incr edits
+}
 set marker_file $::env(FLOW_DIR)/$level/drc_markers.tsv
 if {[file exists $marker_file]} {
   drc_round $marker_file
@@ -356,6 +399,9 @@ set wiring_faults [check_wiring]
 set unrouted [unrouted_nets]
 if {$unrouted > 0} {
   error "eco: $unrouted signal nets with two or more pins and no wire"
+}
+if {[llength [bare_ports]] > 0} {
+  error "eco: ports without a buffer: [bare_ports]"
 }
 write_verilog $::env(RESULTS)/6_final.v
 write_stage 6_final
