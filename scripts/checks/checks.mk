@@ -145,14 +145,28 @@ budgets-table-fails:
 # IR DROP SHARES
 # The top's sign-off report first, then the partitions'.
 # The specification's limits give sign-off the macros' power at 1.0 GHz (4.0 mW a 256x128 array, 2.0 mW the
-# others), and the 1.1 GHz grade draws 4.4 mW and 2.2 mW. The drop is linear in the currents, so each node's
-# drop with the macros at 1.1 times their power is at most 1.1 times sign-off's: the check takes that bound.
-IR_MACRO_SCALE ?= 1.1
-ir_split = python3 scripts/checks/ir_split.py --macro-scale $(IR_MACRO_SCALE) $(1)
+# others), and the 1.1 GHz grade draws 4.4 mW and 2.2 mW. The partitions' drops come from sign-off's IR check
+# run alone on a copy of each partition's configuration whose limits give the grade's macro power
+# (scripts/grade_config.py). The top's run draws each partition's current as its own run states it, so the
+# top's drop is taken 1.1 times, a bound, since the drop is linear in the currents.
+GRADE_RATIO := 1.1
+GRADE_DIR := build/grade
+GRADE_SIGNOFF_DIR := build/signoff_grade
+ir_split = python3 scripts/checks/ir_split.py --top-scale $(GRADE_RATIO) $(1)
+
+define grade_ir
+$(GRADE_SIGNOFF_DIR)/$(1)/report.json: $(call stamp,signoff/$(1).toml signoff/$(1).limits.toml scripts/grade_config.py) \
+    $(call level_dir,$(1),6_final)/6_final.def
+	python3 scripts/grade_config.py $(1) $(GRADE_RATIO) $(GRADE_DIR)
+	signoff run $(GRADE_DIR)/$(1).toml -j $(SIGNOFF_JOBS) --only ir --out $(GRADE_SIGNOFF_DIR)/$(1) \
+	  > $(GRADE_SIGNOFF_DIR).$(1).log 2>&1 || { tail -5 $(GRADE_SIGNOFF_DIR).$(1).log; exit 1; }
+	tail -1 $(GRADE_SIGNOFF_DIR).$(1).log
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call grade_ir,$(level))))
 
 .PHONY: check-ir-split check-ir-split-fails
-check-ir-split:
-	$(call ir_split,$(foreach level,riu_top $(PARTITIONS),$(SIGNOFF_DIR_$(level))/report.json))
+check-ir-split: $(foreach level,$(PARTITIONS),$(GRADE_SIGNOFF_DIR)/$(level)/report.json)
+	$(call ir_split,$(SIGNOFF_DIR_riu_top)/report.json $(foreach level,$(PARTITIONS),$(GRADE_SIGNOFF_DIR)/$(level)/report.json))
 
 check-ir-split-fails:
 	$(call expect_failure,$(call ir_split,$(foreach level,riu_top $(PARTITIONS),$(CHECK_CASES)/ir_split/$(level).json)),ir-split)

@@ -41,19 +41,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top", help="the top's report.json")
     parser.add_argument("partitions", nargs="+", help="each partition's report.json")
-    parser.add_argument("--macro-scale", type=float, default=1.0,
-                        help="the macros' power over that of the sign-off run; every drop is taken that many times, "
-                             "a bound, since each node's drop grows at most as fast as the largest current scale")
+    parser.add_argument("--top-scale", type=float, default=1.0,
+                        help="the macros' power over that of the top's sign-off run; the top's drops are taken that "
+                             "many times, a bound, since each node's drop grows at most as fast as the largest "
+                             "current scale")
     arguments = parser.parse_args()
-    if arguments.macro_scale < 1.0:
-        fail(f"a macro scale of {arguments.macro_scale} would lower the drops")
+    if arguments.top_scale < 1.0:
+        fail(f"a scale of {arguments.top_scale} would lower the drops")
 
-    def scaled(figures):
+    def scaled(figures, scale):
         worst, rails = figures
-        return worst * arguments.macro_scale, {rail: drop * arguments.macro_scale for rail, drop in rails.items()}
+        return worst * scale, {rail: drop * scale for rail, drop in rails.items()}
 
-    top_worst, top_rails = scaled(drops(arguments.top))
-    partitions = {path: scaled(drops(path)) for path in arguments.partitions}
+    top_worst, top_rails = scaled(drops(arguments.top), arguments.top_scale)
+    partitions = {path: drops(path) for path in arguments.partitions}
     rails = sorted(set(top_rails).union(*(rails for _, rails in partitions.values()))) or ["all"]
 
     failures = []
@@ -75,8 +76,8 @@ def main():
     worst_sum = max(top_rails.get(rail, top_worst) + max(rails.get(rail, worst) for worst, rails in partitions.values())
                     for rail in rails)
     summary = f"worst rail {worst_sum:.3f}% of the supply (at most {TOTAL_PCT}, top {TOP_PCT}, partitions {PARTITION_PCT})"
-    if arguments.macro_scale != 1.0:
-        summary += f", sign-off's drops taken {arguments.macro_scale:g} times for the macros' power"
+    if arguments.top_scale != 1.0:
+        summary += f", the top's drops taken {arguments.top_scale:g} times for the macros' power"
     if failures:
         fail(f"{summary}; " + "; ".join(failures))
     print(f"PASS ir-split: {summary}")
