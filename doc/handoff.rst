@@ -59,6 +59,9 @@ level, 57 in all. Release 1.2 is handed off by ``make views`` in run S8, on comm
 ecbf0c8: 19 files a level, 57 in all, the fabric's from its ECO'd layout and
 the top's with the ECO'd fabric's views and GDS. Release 1.3 is handed off by
 ``make views`` in run S10, on commit 51a3e22: 19 files a level, 57 in all.
+Release 2.0, the 1.1 GHz grade, is handed off by ``make views`` in run R2.0,
+on the layouts of run S11 at commit ff9947f: 19 files a level, 57 in all,
+with each mode's constraints at 909 ps and each corner's own minimum delays.
 
 Building
 --------
@@ -170,7 +173,7 @@ slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock
 arrival that the port delays count from in each session. Both tables are
 written to ``build/views/view_vs_flat.rst`` and are copied below as the
-target wrote them on the layouts of run S10 at commit 51a3e22 (release 1.3). All figures are
+target wrote them on the layouts of run S11 at commit ff9947f (release 2.0, 909 ps). All figures are
 in ps. The group *other* holds the reset, ``scan_en``, ``test_mode`` and the
 bank's ``bank_index`` and ``cache_error``, the clock aside. *none* means that
 no path through the group is timed.
@@ -180,156 +183,156 @@ no path through the group is timed.
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 partition   group       mode   corner  setup views  setup flat  difference  hold views  hold flat  difference
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
-riu_bank    req0        func   SS      168.7        168.2       -0.5        266.6       267.3      +0.8
-riu_bank    req0        func   FF      554.5        553.9       -0.6        123.7       124.4      +0.7
-riu_bank    req0        mbist  SS      168.7        168.2       -0.5        266.6       267.3      +0.8
-riu_bank    req0        mbist  FF      554.5        553.9       -0.6        123.7       124.4      +0.7
-riu_bank    req0        shift  SS      9168.7       9168.2      -0.5        266.6       267.3      +0.8
-riu_bank    req0        shift  FF      9554.5       9553.9      -0.6        123.7       124.4      +0.7
-riu_bank    req1        func   SS      157.7        157.2       -0.6        254.3       255.1      +0.8
-riu_bank    req1        func   FF      555.0        554.4       -0.6        113.7       114.4      +0.7
-riu_bank    req1        mbist  SS      157.7        157.2       -0.6        254.3       255.1      +0.8
-riu_bank    req1        mbist  FF      555.0        554.4       -0.6        113.7       114.4      +0.7
-riu_bank    req1        shift  SS      9157.7       9157.2      -0.5        254.3       255.1      +0.8
-riu_bank    req1        shift  FF      9555.0       9554.4      -0.6        113.7       114.4      +0.7
-riu_bank    req_credit  func   SS      311.1        312.5       +1.4        346.8       346.2      -0.6
-riu_bank    req_credit  func   FF      623.7        624.9       +1.2        172.5       171.9      -0.6
-riu_bank    req_credit  mbist  SS      311.1        312.5       +1.4        346.8       346.2      -0.6
-riu_bank    req_credit  mbist  FF      623.7        624.9       +1.2        172.5       171.9      -0.6
-riu_bank    req_credit  shift  SS      9311.1       9312.5      +1.4        346.8       346.2      -0.6
-riu_bank    req_credit  shift  FF      9623.7       9624.9      +1.2        172.5       171.9      -0.6
-riu_bank    rsp         func   SS      90.7         92.4        +1.7        121.8       121.1      -0.6
-riu_bank    rsp         func   FF      502.9        504.3       +1.4        59.2        58.8       -0.4
-riu_bank    rsp         mbist  SS      90.7         92.4        +1.7        121.8       121.1      -0.6
-riu_bank    rsp         mbist  FF      502.9        504.3       +1.4        59.2        58.8       -0.4
-riu_bank    rsp         shift  SS      9090.7       9092.4      +1.6        121.8       121.1      -0.6
-riu_bank    rsp         shift  FF      9502.9       9504.3      +1.4        59.2        58.8       -0.4
-riu_bank    release     func   SS      185.0        184.3       -0.6        130.6       130.1      -0.5
-riu_bank    release     func   FF      580.9        580.1       -0.8        64.9        64.4       -0.5
-riu_bank    release     mbist  SS      185.0        184.3       -0.6        130.6       130.1      -0.5
-riu_bank    release     mbist  FF      580.9        580.1       -0.8        64.9        64.4       -0.5
-riu_bank    release     shift  SS      9185.0       9184.4      -0.6        130.6       130.1      -0.5
-riu_bank    release     shift  FF      9580.9       9580.1      -0.8        64.9        64.4       -0.5
-riu_bank    mbist       func   SS      148.5        147.9       -0.6        241.2       240.5      -0.7
-riu_bank    mbist       func   FF      560.5        559.7       -0.8        112.1       111.5      -0.6
-riu_bank    mbist       mbist  SS      148.5        147.9       -0.6        241.2       240.5      -0.7
-riu_bank    mbist       mbist  FF      560.5        559.7       -0.8        112.1       111.5      -0.6
-riu_bank    mbist       shift  SS      9148.5       9147.9      -0.6        241.2       240.5      -0.7
-riu_bank    mbist       shift  FF      9560.5       9559.7      -0.8        112.1       111.5      -0.6
-riu_bank    cache_req   func   SS      173.3        169.8       -3.5        155.3       156.6      +1.4
-riu_bank    cache_req   func   FF      380.0        377.4       -2.6        63.6        64.7       +1.1
-riu_bank    cache_req   mbist  SS      173.3        169.8       -3.5        155.3       156.6      +1.4
-riu_bank    cache_req   mbist  FF      380.0        377.4       -2.6        63.6        64.7       +1.1
-riu_bank    cache_req   shift  SS      4573.3       4569.8      -3.5        155.3       156.6      +1.4
-riu_bank    cache_req   shift  FF      4780.0       4777.4      -2.7        63.6        64.7       +1.1
-riu_bank    cache_rsp   func   SS      115.1        111.5       -3.5        137.8       138.9      +1.1
-riu_bank    cache_rsp   func   FF      347.9        345.7       -2.1        60.6        61.5       +0.9
-riu_bank    cache_rsp   mbist  SS      115.1        111.5       -3.5        137.8       138.9      +1.1
-riu_bank    cache_rsp   mbist  FF      347.9        345.7       -2.1        60.6        61.5       +0.9
-riu_bank    cache_rsp   shift  SS      4515.1       4511.6      -3.5        137.8       138.9      +1.1
-riu_bank    cache_rsp   shift  FF      4747.9       4745.7      -2.1        60.6        61.5       +0.9
+riu_bank    req0        func   SS      177.7        176.5       -1.1        156.7       158.2      +1.5
+riu_bank    req0        func   FF      518.8        517.6       -1.2        71.5        73.2       +1.7
+riu_bank    req0        mbist  SS      177.7        176.5       -1.1        156.7       158.2      +1.5
+riu_bank    req0        mbist  FF      518.8        517.6       -1.2        71.5        73.2       +1.7
+riu_bank    req0        shift  SS      9268.7       9267.5      -1.1        156.7       158.2      +1.5
+riu_bank    req0        shift  FF      9609.8       9608.8      -1.0        71.5        73.2       +1.7
+riu_bank    req1        func   SS      166.1        165.0       -1.1        153.4       155.0      +1.5
+riu_bank    req1        func   FF      504.6        503.3       -1.3        67.8        69.5       +1.8
+riu_bank    req1        mbist  SS      166.1        165.0       -1.1        153.4       155.0      +1.5
+riu_bank    req1        mbist  FF      504.6        503.3       -1.3        67.8        69.5       +1.8
+riu_bank    req1        shift  SS      9257.1       9256.0      -1.1        153.4       155.0      +1.5
+riu_bank    req1        shift  FF      9595.6       9594.6      -1.0        67.8        69.5       +1.8
+riu_bank    req_credit  func   SS      292.5        294.3       +1.8        198.7       197.6      -1.2
+riu_bank    req_credit  func   FF      589.4        591.2       +1.8        93.1        92.0       -1.1
+riu_bank    req_credit  mbist  SS      292.5        294.3       +1.8        198.7       197.6      -1.2
+riu_bank    req_credit  mbist  FF      589.4        591.2       +1.8        93.1        92.0       -1.1
+riu_bank    req_credit  shift  SS      9383.5       9385.3      +1.8        198.7       197.6      -1.2
+riu_bank    req_credit  shift  FF      9680.4       9682.2      +1.8        93.1        92.0       -1.1
+riu_bank    rsp         func   SS      47.8         49.7        +1.9        103.4       102.1      -1.3
+riu_bank    rsp         func   FF      448.4        449.9       +1.5        49.7        48.2       -1.4
+riu_bank    rsp         mbist  SS      47.8         49.7        +1.9        103.4       102.1      -1.3
+riu_bank    rsp         mbist  FF      448.4        449.9       +1.5        49.7        48.2       -1.4
+riu_bank    rsp         shift  SS      9138.8       9140.7      +1.9        103.4       102.1      -1.3
+riu_bank    rsp         shift  FF      9539.5       9540.9      +1.5        49.7        48.2       -1.4
+riu_bank    release     func   SS      176.3        179.4       +3.1        93.6        92.5       -1.0
+riu_bank    release     func   FF      534.9        537.5       +2.7        55.5        54.4       -1.0
+riu_bank    release     mbist  SS      176.3        179.4       +3.1        93.6        92.5       -1.0
+riu_bank    release     mbist  FF      534.9        537.5       +2.7        55.5        54.4       -1.0
+riu_bank    release     shift  SS      9267.3       9270.4      +3.1        93.6        92.5       -1.0
+riu_bank    release     shift  FF      9625.9       9628.5      +2.7        55.5        54.4       -1.0
+riu_bank    mbist       func   SS      174.4        173.3       -1.1        172.4       171.4      -1.0
+riu_bank    mbist       func   FF      531.2        530.3       -0.9        87.7        86.6       -1.1
+riu_bank    mbist       mbist  SS      174.4        173.3       -1.1        172.4       171.4      -1.0
+riu_bank    mbist       mbist  FF      531.2        530.3       -0.9        87.7        86.6       -1.1
+riu_bank    mbist       shift  SS      9265.4       9264.3      -1.1        172.4       171.4      -1.0
+riu_bank    mbist       shift  FF      9622.2       9621.3      -0.9        87.7        86.6       -1.1
+riu_bank    cache_req   func   SS      140.9        139.2       -1.7        97.7        101.1      +3.3
+riu_bank    cache_req   func   FF      314.8        315.2       +0.3        36.1        34.0       -2.2
+riu_bank    cache_req   mbist  SS      140.9        139.2       -1.7        97.7        101.1      +3.3
+riu_bank    cache_req   mbist  FF      314.8        315.2       +0.3        36.1        34.0       -2.2
+riu_bank    cache_req   shift  SS      4631.9       4630.2      -1.7        97.7        101.1      +3.3
+riu_bank    cache_req   shift  FF      4805.8       4806.2      +0.3        36.1        34.0       -2.2
+riu_bank    cache_rsp   func   SS      117.0        115.3       -1.7        76.8        74.4       -2.4
+riu_bank    cache_rsp   func   FF      302.7        303.1       +0.3        25.4        23.4       -2.0
+riu_bank    cache_rsp   mbist  SS      117.0        115.3       -1.7        76.8        74.4       -2.4
+riu_bank    cache_rsp   mbist  FF      302.7        303.1       +0.3        25.4        23.4       -2.0
+riu_bank    cache_rsp   shift  SS      4608.0       4606.3      -1.7        76.8        74.4       -2.4
+riu_bank    cache_rsp   shift  FF      4793.7       4794.1      +0.3        25.4        23.4       -2.0
 riu_bank    scan_in     func   SS      none         none                    none        none
 riu_bank    scan_in     func   FF      none         none                    none        none
 riu_bank    scan_in     mbist  SS      none         none                    none        none
 riu_bank    scan_in     mbist  FF      none         none                    none        none
-riu_bank    scan_in     shift  SS      3856.8       3865.0      +8.2        374.7       375.5      +0.8
-riu_bank    scan_in     shift  FF      4416.9       4420.9      +4.0        192.8       193.4      +0.6
+riu_bank    scan_in     shift  SS      3978.8       3983.4      +4.7        279.1       275.9      -3.2
+riu_bank    scan_in     shift  FF      4475.3       4480.4      +5.2        138.4       136.1      -2.4
 riu_bank    scan_out    func   SS      none         none                    none        none
 riu_bank    scan_out    func   FF      none         none                    none        none
 riu_bank    scan_out    mbist  SS      none         none                    none        none
 riu_bank    scan_out    mbist  FF      none         none                    none        none
-riu_bank    scan_out    shift  SS      4046.5       4042.3      -4.2        359.2       350.0      -9.2
-riu_bank    scan_out    shift  FF      4519.7       4528.8      +9.1        171.2       168.8      -2.5
-riu_bank    other       func   SS      187.9        187.3       -0.6        384.3       383.8      -0.6
-riu_bank    other       func   FF      568.6        567.8       -0.8        194.2       193.8      -0.5
-riu_bank    other       mbist  SS      187.9        187.3       -0.6        384.3       383.8      -0.6
-riu_bank    other       mbist  FF      568.6        567.8       -0.8        194.2       193.8      -0.5
-riu_bank    other       shift  SS      9187.9       9187.3      -0.6        384.3       383.8      -0.6
-riu_bank    other       shift  FF      9568.6       9567.8      -0.8        194.2       193.8      -0.5
-riu_fabric  fab_in      func   SS      28.6         25.8        -2.8        114.3       114.8      +0.6
-riu_fabric  fab_in      func   FF      227.7        226.0       -1.7        50.1        49.7       -0.4
-riu_fabric  fab_in      mbist  SS      28.6         25.8        -2.8        114.3       114.8      +0.6
-riu_fabric  fab_in      mbist  FF      227.7        226.0       -1.7        50.1        49.7       -0.4
-riu_fabric  fab_in      shift  SS      4578.6       4575.8      -2.8        114.3       114.8      +0.6
-riu_fabric  fab_in      shift  FF      4777.7       4776.0      -1.7        50.1        49.7       -0.4
-riu_fabric  fab_out     func   SS      25.1         18.2        -7.0        102.0       102.6      +0.6
-riu_fabric  fab_out     func   FF      208.0        206.3       -1.7        48.2        46.2       -2.0
-riu_fabric  fab_out     mbist  SS      25.1         18.2        -7.0        102.0       102.6      +0.6
-riu_fabric  fab_out     mbist  FF      208.0        206.3       -1.7        48.2        46.2       -2.0
-riu_fabric  fab_out     shift  SS      4575.1       4568.2      -7.0        102.0       102.6      +0.6
-riu_fabric  fab_out     shift  FF      4758.0       4756.3      -1.7        48.2        46.2       -2.0
-riu_fabric  req0        func   SS      360.2        360.9       +0.6        188.8       188.9      +0.1
-riu_fabric  req0        func   FF      676.4        676.7       +0.3        85.5        85.4       -0.0
-riu_fabric  req0        mbist  SS      360.2        360.9       +0.6        188.8       188.9      +0.1
-riu_fabric  req0        mbist  FF      676.4        676.7       +0.3        85.5        85.4       -0.0
-riu_fabric  req0        shift  SS      9360.2       9360.9      +0.6        188.8       188.9      +0.1
-riu_fabric  req0        shift  FF      9676.4       9676.7      +0.3        85.5        85.4       -0.0
-riu_fabric  req1        func   SS      313.8        314.4       +0.6        238.8       238.9      +0.1
-riu_fabric  req1        func   FF      652.8        653.0       +0.2        107.8       107.8      -0.0
-riu_fabric  req1        mbist  SS      313.8        314.4       +0.6        238.8       238.9      +0.1
-riu_fabric  req1        mbist  FF      652.8        653.0       +0.2        107.8       107.8      -0.0
-riu_fabric  req1        shift  SS      9313.8       9314.4      +0.6        238.8       238.9      +0.1
-riu_fabric  req1        shift  FF      9652.8       9653.0      +0.2        107.8       107.8      -0.0
-riu_fabric  req_credit  func   SS      247.8        247.7       -0.1        280.6       280.7      +0.1
-riu_fabric  req_credit  func   FF      621.1        621.0       -0.1        125.3       125.4      +0.1
-riu_fabric  req_credit  mbist  SS      247.8        247.7       -0.1        280.6       280.7      +0.1
-riu_fabric  req_credit  mbist  FF      621.1        621.0       -0.1        125.3       125.4      +0.1
-riu_fabric  req_credit  shift  SS      9247.8       9247.7      -0.1        280.6       280.7      +0.1
-riu_fabric  req_credit  shift  FF      9621.1       9621.0      -0.1        125.3       125.4      +0.1
-riu_fabric  rsp0        func   SS      170.2        170.1       -0.1        455.4       455.6      +0.2
-riu_fabric  rsp0        func   FF      577.0        577.0       -0.1        225.9       226.0      +0.1
-riu_fabric  rsp0        mbist  SS      170.2        170.1       -0.1        455.4       455.6      +0.2
-riu_fabric  rsp0        mbist  FF      577.0        577.0       -0.1        225.9       226.0      +0.1
-riu_fabric  rsp0        shift  SS      9170.2       9170.1      -0.1        455.4       455.6      +0.2
-riu_fabric  rsp0        shift  FF      9577.0       9577.0      -0.1        225.9       226.0      +0.1
-riu_fabric  rsp1        func   SS      168.1        168.0       -0.1        421.2       421.4      +0.1
-riu_fabric  rsp1        func   FF      579.7        579.6       -0.1        212.7       212.8      +0.1
-riu_fabric  rsp1        mbist  SS      168.1        168.0       -0.1        421.2       421.4      +0.1
-riu_fabric  rsp1        mbist  FF      579.7        579.6       -0.1        212.7       212.8      +0.1
-riu_fabric  rsp1        shift  SS      9168.1       9168.0      -0.1        421.2       421.4      +0.1
-riu_fabric  rsp1        shift  FF      9579.7       9579.6      -0.1        212.7       212.8      +0.1
-riu_fabric  rsp_credit  func   SS      166.4        166.9       +0.6        361.5       361.6      +0.0
-riu_fabric  rsp_credit  func   FF      573.6        573.9       +0.3        162.3       162.3      -0.1
-riu_fabric  rsp_credit  mbist  SS      166.4        166.9       +0.6        361.5       361.6      +0.0
-riu_fabric  rsp_credit  mbist  FF      573.6        573.9       +0.3        162.3       162.3      -0.1
-riu_fabric  rsp_credit  shift  SS      9166.4       9166.9      +0.6        361.5       361.6      +0.0
-riu_fabric  rsp_credit  shift  FF      9573.6       9573.9      +0.3        162.3       162.3      -0.1
-riu_fabric  release     func   SS      150.9        150.8       -0.1        458.4       458.5      +0.1
-riu_fabric  release     func   FF      552.5        552.4       -0.1        243.8       243.9      +0.1
-riu_fabric  release     mbist  SS      150.9        150.8       -0.1        458.4       458.5      +0.1
-riu_fabric  release     mbist  FF      552.5        552.4       -0.1        243.8       243.9      +0.1
-riu_fabric  release     shift  SS      9150.9       9150.8      -0.1        458.4       458.5      +0.1
-riu_fabric  release     shift  FF      9552.5       9552.4      -0.1        243.8       243.9      +0.1
-riu_fabric  bank_error  func   SS      237.8        237.7       -0.1        317.2       317.4      +0.2
-riu_fabric  bank_error  func   FF      607.0        606.9       -0.1        142.6       142.7      +0.1
-riu_fabric  bank_error  mbist  SS      237.8        237.7       -0.1        317.2       317.4      +0.2
-riu_fabric  bank_error  mbist  FF      607.0        606.9       -0.1        142.6       142.7      +0.1
-riu_fabric  bank_error  shift  SS      9237.9       9237.7      -0.1        317.2       317.4      +0.2
-riu_fabric  bank_error  shift  FF      9607.0       9606.9      -0.1        142.6       142.7      +0.1
-riu_fabric  mbist       func   SS      480.3        480.2       -0.1        133.9       134.0      +0.1
-riu_fabric  mbist       func   FF      738.0        738.0       -0.0        65.1        65.1       +0.0
-riu_fabric  mbist       mbist  SS      480.3        480.2       -0.1        133.9       134.0      +0.1
-riu_fabric  mbist       mbist  FF      738.0        738.0       -0.0        65.1        65.1       +0.0
-riu_fabric  mbist       shift  SS      9480.3       9480.2      -0.1        133.9       134.0      +0.1
-riu_fabric  mbist       shift  FF      9738.0       9738.0      -0.0        65.1        65.1       +0.0
+riu_bank    scan_out    shift  SS      4027.6       4025.7      -1.9        348.2       364.8      +16.6
+riu_bank    scan_out    shift  FF      4516.9       4514.7      -2.1        165.3       170.0      +4.7
+riu_bank    other       func   SS      171.4        173.0       +1.6        297.8       299.3      +1.4
+riu_bank    other       func   FF      512.8        513.9       +1.1        165.4       166.9      +1.6
+riu_bank    other       mbist  SS      171.4        173.0       +1.6        297.8       299.3      +1.4
+riu_bank    other       mbist  FF      512.8        513.9       +1.1        165.4       166.9      +1.6
+riu_bank    other       shift  SS      9262.4       9264.0      +1.6        297.8       299.3      +1.4
+riu_bank    other       shift  FF      9603.8       9604.9      +1.1        165.4       166.9      +1.6
+riu_fabric  fab_in      func   SS      17.5         17.2        -0.3        58.4        54.4       -3.9
+riu_fabric  fab_in      func   FF      152.3        154.2       +1.9        16.6        12.9       -3.7
+riu_fabric  fab_in      mbist  SS      17.5         17.2        -0.3        58.4        54.4       -3.9
+riu_fabric  fab_in      mbist  FF      152.3        154.2       +1.9        16.6        12.9       -3.7
+riu_fabric  fab_in      shift  SS      4655.6       4652.2      -3.4        58.4        54.4       -3.9
+riu_fabric  fab_in      shift  FF      4793.4       4795.2      +1.9        16.6        12.9       -3.7
+riu_fabric  fab_out     func   SS      20.3         19.0        -1.3        42.5        38.7       -3.9
+riu_fabric  fab_out     func   FF      152.4        154.2       +1.8        20.4        16.8       -3.6
+riu_fabric  fab_out     mbist  SS      20.3         19.0        -1.3        42.5        38.7       -3.9
+riu_fabric  fab_out     mbist  FF      152.4        154.2       +1.8        20.4        16.8       -3.6
+riu_fabric  fab_out     shift  SS      4661.3       4660.0      -1.3        42.5        38.7       -3.9
+riu_fabric  fab_out     shift  FF      4793.4       4795.2      +1.8        20.4        16.8       -3.6
+riu_fabric  req0        func   SS      339.3        340.1       +0.8        136.0       135.9      -0.1
+riu_fabric  req0        func   FF      610.7        611.1       +0.4        63.4        63.3       -0.1
+riu_fabric  req0        mbist  SS      339.3        340.1       +0.8        136.0       135.9      -0.1
+riu_fabric  req0        mbist  FF      610.7        611.1       +0.4        63.4        63.3       -0.1
+riu_fabric  req0        shift  SS      9430.3       9431.1      +0.8        136.0       135.9      -0.1
+riu_fabric  req0        shift  FF      9701.7       9702.1      +0.4        63.4        63.3       -0.1
+riu_fabric  req1        func   SS      235.1        235.6       +0.5        171.0       170.8      -0.1
+riu_fabric  req1        func   FF      564.4        564.6       +0.2        79.6        79.4       -0.2
+riu_fabric  req1        mbist  SS      235.1        235.6       +0.5        171.0       170.8      -0.1
+riu_fabric  req1        mbist  FF      564.4        564.6       +0.2        79.6        79.4       -0.2
+riu_fabric  req1        shift  SS      9326.1       9326.6      +0.5        171.0       170.8      -0.1
+riu_fabric  req1        shift  FF      9655.4       9655.6      +0.2        79.6        79.4       -0.2
+riu_fabric  req_credit  func   SS      273.9        273.9       -0.1        196.8       196.9      +0.1
+riu_fabric  req_credit  func   FF      587.4        587.3       -0.1        82.1        82.2       +0.1
+riu_fabric  req_credit  mbist  SS      273.9        273.9       -0.1        196.8       196.9      +0.1
+riu_fabric  req_credit  mbist  FF      587.4        587.3       -0.1        82.1        82.2       +0.1
+riu_fabric  req_credit  shift  SS      9364.9       9364.9      -0.1        196.8       196.9      +0.1
+riu_fabric  req_credit  shift  FF      9678.4       9678.3      -0.1        82.1        82.2       +0.1
+riu_fabric  rsp0        func   SS      196.2        196.1       -0.0        359.3       359.4      +0.1
+riu_fabric  rsp0        func   FF      545.7        545.6       -0.1        166.3       166.4      +0.1
+riu_fabric  rsp0        mbist  SS      196.2        196.1       -0.0        359.3       359.4      +0.1
+riu_fabric  rsp0        mbist  FF      545.7        545.6       -0.1        166.3       166.4      +0.1
+riu_fabric  rsp0        shift  SS      9287.2       9287.1      -0.1        359.3       359.4      +0.1
+riu_fabric  rsp0        shift  FF      9636.7       9636.6      -0.1        166.3       166.4      +0.1
+riu_fabric  rsp1        func   SS      208.4        208.3       -0.1        353.6       353.7      +0.1
+riu_fabric  rsp1        func   FF      546.6        546.5       -0.1        172.5       172.6      +0.1
+riu_fabric  rsp1        mbist  SS      208.4        208.3       -0.1        353.6       353.7      +0.1
+riu_fabric  rsp1        mbist  FF      546.6        546.5       -0.1        172.5       172.6      +0.1
+riu_fabric  rsp1        shift  SS      9299.4       9299.3      -0.1        353.6       353.7      +0.1
+riu_fabric  rsp1        shift  FF      9637.6       9637.5      -0.1        172.5       172.6      +0.1
+riu_fabric  rsp_credit  func   SS      131.4        132.1       +0.7        301.9       301.8      -0.1
+riu_fabric  rsp_credit  func   FF      498.9        499.3       +0.4        143.8       143.6      -0.2
+riu_fabric  rsp_credit  mbist  SS      131.4        132.1       +0.7        301.9       301.8      -0.1
+riu_fabric  rsp_credit  mbist  FF      498.9        499.3       +0.4        143.8       143.6      -0.2
+riu_fabric  rsp_credit  shift  SS      9222.4       9223.1      +0.7        301.9       301.8      -0.1
+riu_fabric  rsp_credit  shift  FF      9589.9       9590.3      +0.4        143.8       143.6      -0.2
+riu_fabric  release     func   SS      223.1        223.1       -0.1        337.5       337.6      +0.1
+riu_fabric  release     func   FF      519.1        519.5       +0.5        190.8       190.9      +0.1
+riu_fabric  release     mbist  SS      223.1        223.1       -0.1        337.5       337.6      +0.1
+riu_fabric  release     mbist  FF      519.1        519.5       +0.5        190.8       190.9      +0.1
+riu_fabric  release     shift  SS      9314.1       9314.0      -0.1        337.5       337.6      +0.1
+riu_fabric  release     shift  FF      9610.1       9610.5      +0.5        190.8       190.9      +0.1
+riu_fabric  bank_error  func   SS      307.6        307.5       -0.1        285.7       285.8      +0.1
+riu_fabric  bank_error  func   FF      594.0        593.9       -0.1        128.7       128.8      +0.1
+riu_fabric  bank_error  mbist  SS      307.6        307.5       -0.1        285.7       285.8      +0.1
+riu_fabric  bank_error  mbist  FF      594.0        593.9       -0.1        128.7       128.8      +0.1
+riu_fabric  bank_error  shift  SS      9398.6       9398.5      -0.1        285.7       285.8      +0.1
+riu_fabric  bank_error  shift  FF      9685.0       9684.9      -0.1        128.7       128.8      +0.1
+riu_fabric  mbist       func   SS      512.0        512.0       -0.1        103.3       103.3      +0.1
+riu_fabric  mbist       func   FF      705.4        705.3       -0.1        51.8        51.8       +0.1
+riu_fabric  mbist       mbist  SS      512.0        512.0       -0.1        103.3       103.3      +0.1
+riu_fabric  mbist       mbist  FF      705.4        705.3       -0.1        51.8        51.8       +0.1
+riu_fabric  mbist       shift  SS      9603.0       9603.0      -0.1        103.3       103.3      +0.1
+riu_fabric  mbist       shift  FF      9796.4       9796.3      -0.1        51.8        51.8       +0.1
 riu_fabric  scan_in     func   SS      none         none                    none        none
 riu_fabric  scan_in     func   FF      none         none                    none        none
 riu_fabric  scan_in     mbist  SS      none         none                    none        none
 riu_fabric  scan_in     mbist  FF      none         none                    none        none
-riu_fabric  scan_in     shift  SS      4437.7       4436.8      -0.9        154.6       154.3      -0.2
-riu_fabric  scan_in     shift  FF      4696.5       4695.4      -1.1        87.9        87.5       -0.3
+riu_fabric  scan_in     shift  SS      4326.3       4327.9      +1.7        91.7        86.7       -5.0
+riu_fabric  scan_in     shift  FF      4648.5       4652.4      +4.0        36.4        32.1       -4.2
 riu_fabric  scan_out    func   SS      none         none                    none        none
 riu_fabric  scan_out    func   FF      none         none                    none        none
 riu_fabric  scan_out    mbist  SS      none         none                    none        none
 riu_fabric  scan_out    mbist  FF      none         none                    none        none
-riu_fabric  scan_out    shift  SS      4579.0       4602.8      +23.8       169.0       189.0      +20.0
-riu_fabric  scan_out    shift  FF      4777.2       4777.8      +0.6        74.3        72.5       -1.8
-riu_fabric  other       func   SS      247.1        247.0       -0.1        503.7       503.9      +0.1
-riu_fabric  other       func   FF      593.8        593.7       -0.1        268.1       268.2      +0.1
-riu_fabric  other       mbist  SS      247.1        247.0       -0.1        503.7       503.9      +0.1
-riu_fabric  other       mbist  FF      593.8        593.7       -0.1        268.1       268.2      +0.1
-riu_fabric  other       shift  SS      9247.1       9247.0      -0.1        503.7       503.9      +0.1
-riu_fabric  other       shift  FF      9593.8       9593.7      -0.1        268.1       268.2      +0.1
+riu_fabric  scan_out    shift  SS      4589.5       4586.1      -3.4        152.6       152.2      -0.4
+riu_fabric  scan_out    shift  FF      4782.0       4778.8      -3.3        69.0        70.7       +1.8
+riu_fabric  other       func   SS      484.3        484.2       -0.1        214.1       214.3      +0.1
+riu_fabric  other       func   FF      670.9        670.8       -0.1        110.7       110.8      +0.1
+riu_fabric  other       mbist  SS      484.3        484.2       -0.1        214.1       214.3      +0.1
+riu_fabric  other       mbist  FF      670.9        670.8       -0.1        110.7       110.8      +0.1
+riu_fabric  other       shift  SS      9575.3       9575.2      -0.1        214.1       214.3      +0.1
+riu_fabric  other       shift  FF      9761.9       9761.8      -0.1        110.7       110.8      +0.1
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 
 .. Mean clock arrival in ps that the port delays count from.
@@ -337,45 +340,63 @@ riu_fabric  other       shift  FF      9593.8       9593.7      -0.1        268.
 =====  ======  ==========  =========  ==========
 mode   corner  mean views  mean flat  difference
 =====  ======  ==========  =========  ==========
-func   SS      499.5       501.3      +1.8
-func   FF      299.7       300.9      +1.1
-mbist  SS      499.5       501.3      +1.8
-mbist  FF      299.7       300.9      +1.1
-shift  SS      499.5       501.3      +1.8
-shift  FF      299.7       300.9      +1.1
+func   SS      558.9       557.2      -1.6
+func   FF      334.2       331.5      -2.6
+mbist  SS      558.9       557.2      -1.6
+mbist  FF      334.2       331.5      -2.6
+shift  SS      558.9       557.2      -1.6
+shift  FF      334.2       331.5      -2.6
 =====  ======  ==========  =========  ==========
 
 The func and mbist figures are equal. Shift gives the same hold slack and its
 setup slack at the 10 ns period. In func and mbist no path through
 ``scan_in`` or ``scan_out`` is timed on either side, so the views carry the
-false paths of those modes. Every hold difference in func and mbist is
-within 2.0 ps, and every setup difference within 3.5 ps but at the fabric's
-``fab_out`` pins and at the scan pins in shift.
+false paths of those modes. Every setup and hold difference in func and mbist
+lies within 3.9 ps, inside the 5 ps that the hand-off allows: the largest are
+the fabric's ``fab_in`` and ``fab_out`` groups, whose views are 3.9 ps
+optimistic in hold at SS and 3.7 ps at FF, and 1.3 ps in setup at SS.
 
 **Pins that face the top's ports.** These are the bank's ``cache_req`` and
 ``cache_rsp`` groups and the fabric's ``fab_in`` and ``fab_out`` groups. The
 port delays count from the register that ``at_mean_arrival`` finds nearest
 the registers' mean clock arrival. On the views these are the top's own
-registers, and flat they are all registers, the partitions' included. In run
-S10 every partition's registers lie within 5.0 ps of the top's at SS and FF
-(Partition budgets, "Fabric ports in the top", clock table), and the flat
-mean is 1.8 ps later at SS and 1.1 ps later at FF, so the hold differences
-of release 1.2 (up to 6.2 ps) are gone. The views are optimistic in setup by
-3.5 ps at the bank's cache ports and by 7.0 ps at the fabric's ``fab_out``
-at SS (+25.1 ps on the views, +18.2 ps flat). Of the 7.0 ps the later flat
-mean explains none, since it would favour flat timing; the rest was not
-traced path by path.
+registers, and flat they are all registers, the partitions' included, so the
+two sessions take their input and output delays from different registers
+wherever the partitions' registers are off the top's mean (Partition
+budgets, clock table of the release). Release 2.0's partitions put the flat
+mean within a few ps of the top's own, and the views lie within 3.9 ps.
 
-**Scan pins in shift.** The bank's ``scan_in`` differs by 8.2 ps of setup at
-SS and its ``scan_out`` by 9.1 ps of setup at FF and 9.2 ps of hold at SS;
-the fabric's ``scan_out`` by 23.8 ps of setup and 20.0 ps of hold at SS, on
-the pessimistic side. These paths run from and to the top's scan ports
+**The 7.0 ps of release 1.3 at ``fab_out``.** The worst setup path through
+``u_fabric/fab_out_ready`` at func SS was reported in full in both sessions
+of the S10 layouts (``TRACE`` of ``scripts/checks/flat_timing.tcl``). Views:
++25.2 ps, flat: +18.2 ps. The 7.0 ps are three terms. The input delay counts
+from the register nearest the mean clock arrival: on the views that is a
+register of the top's merge at 535.2 ps, flat a register of the fabric at
+538.2 ps, since the flat mean takes the partitions' registers too; 3.0 ps.
+The top's port buffer and stub take 27.8 ps for a rising input on the views
+and 29.3 ps for the falling one that the flat path's worst case takes;
+1.5 ps. Inside the fabric, the view's setup arc at the pin is 130.2 ps, while
+the flat path, through the fabric's input buffer, its logic, a delay cell and
+a hold buffer to ``u_egress.u_buffer.staged[0]``, asks the equivalent of
+132.7 ps from the same clock pin; 2.5 ps, from the arc's one input slew and
+one edge. The first term follows the placement of the reference register and
+shrinks as the partitions' registers come to the top's mean; the other two
+are the limits of one timing arc a pin.
+
+In release 1.3's hand-off the first term was said to explain none of the
+7.0 ps; it explains 3.0 ps, since a later reference register makes the input
+arrive later and flat setup worse.
+
+**Scan pins in shift.** The bank's ``scan_out`` differs by 16.6 ps of hold
+at SS and the bank's ``scan_in`` by 5.2 ps of setup at FF, the fabric's
+``scan_in`` by 5.0 ps of hold at SS; the views are pessimistic on the first
+two and optimistic on the third. These paths run from and to the top's scan ports
 across the die, through the top's port buffers and hold cells, and keep at
-least 3.8 ns of setup and 168 ps of hold on both sides. They were not traced
-path by path in run S10.
+least 3.9 ns of setup and 32 ps of hold on both sides. They were not traced
+path by path in run S11.
 
-No group is negative on either side. The tightest are the fabric's
-``fab_out`` with +25.1 ps of setup on the views at SS (+18.2 ps flat) and
-+48.2 ps of hold on the views at FF. In run S5, before the partitions'
-registers were brought to the top's mean, the views were optimistic by up
-to 20.4 ps of setup at these pins.
+No group is negative on either side. The tightest in func and mbist are the
+fabric's ``fab_in`` with +17.5 ps of setup on the views at SS (+17.2 ps flat)
+and +16.6 ps of hold on the views at FF (+12.9 ps flat). In run S5, before
+the partitions' registers were brought to the top's mean, the views were
+optimistic by up to 20.4 ps of setup at these pins.

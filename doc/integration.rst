@@ -155,6 +155,11 @@ revision 2, where it reads 1 while any cache error counter is non-zero. In
 revision 1 that bit reads 0, so revision 1 needs the four ``ERR_CACHE``
 counters read instead.
 
+Release 2.0 is the 1.1 GHz speed grade of release 1.3: the same function,
+registers, ``ID`` (revision 2), ports, pins and outline, closed at 909 ps. The
+``ID`` does not tell the grades apart, so the chip must know from the part
+which clock it may run. Release 1.3 stays the 1.0 GHz part.
+
 Release 1.3 has the function, the registers and the ``ID`` of release 1.2.
 Release 1.2 made the change as a metal-only ECO of the fabric partition, and
 release 1.3 carries it in the RTL, with the fabric synthesized and laid out
@@ -166,14 +171,15 @@ Input timing
 ------------
 
 The chip must drive every input and take every output within the
-specification's budgets:
+specification's budgets, which are the same in ps for the 1.1 GHz grade but
+for the test and reset ports, which keep half the period (500 ps at 1.0 GHz):
 
 ==================================  ===========  ============
 Ports                               Input delay  Output delay
 ==================================  ===========  ============
 Fabric link, ``fab_*``              550 ps       500 ps
 Cache ports, ``cacheB_*``           400 ps       400 ps
-Reset, scan, test and BIST ports    500 ps       500 ps
+Reset, scan, test and BIST ports    454.5 ps     454.5 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
@@ -224,7 +230,8 @@ An MBIST run is requested by holding ``bist_start`` high through a reset. The
 unit samples it once, at the 8th rising edge after ``rst_n`` is sampled high,
 and ignores it from then on until the next reset. A run therefore never meets
 traffic, and ``bist_start`` may stay high or change freely after that edge.
-The clock must run at 1.0 GHz during the run.
+The clock runs at the grade's frequency during the run, 1.1 GHz for release 2.0
+(1.0 GHz for release 1.3), as the mbist mode is timed.
 
 ``bist_done`` rises at the end of the run, 5,153 cycles after the sample
 edge in the ``mbist`` run of run S2 against the specification's 20,000, and

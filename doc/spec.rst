@@ -9,7 +9,8 @@ an increment to a page with writes in flight waits until the cache has
 acknowledged them. Cores poll completion flags, and a poll that hits is
 answered from the counter lines.
 
-The unit is built in ASAP7 for a 1.0 GHz core clock. It has about 111,000
+The unit is built in ASAP7 for a 1.1 GHz core clock (release 2.0; release 1.3 is the
+1.0 GHz part, see "Speed grades"). It has about 111,000
 cells and 28 SRAMs after synthesis, in three levels:
 
 ==============  ==========================  ===========  ===========  ========================
@@ -418,10 +419,11 @@ Outline              the die, the unit's pins and the free M7 tracks as
 ===================  ===========================================================
 
 The macros' power of the specification's limits is that of 1.0 GHz (4.0 mW
-and 2.0 mW), which sign-off's IR analysis takes. The drop is linear in the
-currents, so at 4.4 mW and 2.2 mW no node drops more than 1.1 times what
-sign-off reports, and the project's IR split check takes that bound against
-the grade's limits.
+and 2.0 mW), which sign-off's IR analysis of each level takes. The project's
+IR split check runs sign-off's IR check once more on each partition, from a
+copy of its configuration whose limits give the macros the grade's 4.4 mW and
+2.2 mW, and takes the top's drop 1.1 times, a bound, since the drop is linear
+in the currents.
 
 The partitions' port budgets of the grade are derived from the top's side of
 each port group on release 1.3's final layouts (Partition budgets document,
@@ -790,21 +792,29 @@ that is about 255 ps (est.). The fabric's spine-side pins are at most about
 Ports (func and mbist)                       Input     Output     Partition
                                                                   keeps
 ===========================================  ========  =========  ==========
-Bank spine ports (lanes, credits, releases,  600 ps    600 ps     370 ps
-errors, MBIST, reset)
-Bank responses                                         740 ps     230 ps
-Fabric spine ports (lanes, credits,          600 ps    600 ps     370 ps
+Bank spine ports (credits, releases, errors, 600 ps    600 ps     279 ps
+MBIST, reset)
+Bank request lanes                           541 ps               338 ps
+Bank responses                                         690 ps     189 ps
+Fabric spine ports (lanes, credits,          600 ps    600 ps     279 ps
 releases, responses, errors, MBIST, reset)
-Fabric response credits                                620 ps     350 ps
-Fabric link ports                            620 ps    570 ps     350 ps,
-                                                                  400 ps
-Bank cache ports                             480 ps    480 ps     490 ps
-Scan and test ports                          500 ps    500 ps     470 ps
+Fabric link ports                            626 ps    565 ps     253 ps,
+                                                                  314 ps
+Bank cache ports                             472 ps,   455 ps     407 ps,
+                                             502 ps               424 ps
+Scan and test ports                          454.5 ps  454.5 ps   424.5 ps
 ===========================================  ========  =========  ==========
 
-* The spine budgets give the top 600 ps, more than twice its estimated
-  255 ps, because its wires are not routed yet. The partition keeps
-  1,000 - 600 - 30 = 370 ps, four times what its side needs.
+These are the budgets of the 909 ps grade, derived from the top's side of
+each group on five routed tops (Partition budgets document, "Budgets at
+909 ps"). A partition keeps 909 ps less its budget and the 30 ps of setup
+uncertainty. The minimum delays are derived the same way, one for SS and one
+for FF, and are 0 on every spine port. The points below give the budgets of
+the 1.0 GHz grade up to release 1.3 and their reasons.
+
+* At 1.0 GHz the spine budgets gave the top 600 ps, more than twice its
+  estimated 255 ps, because its wires were not routed yet. The partition
+  kept 1,000 - 600 - 30 = 370 ps, four times what its side needs.
 * The fabric link ports take the specification's 550 and 500 ps plus 20 ps
   for the top's port buffer and stub, 36 ps for the spread between the clock
   of the chip's reference register and the fabric's registers, and 10 ps of
@@ -841,11 +851,13 @@ Scan and test ports                          500 ps    500 ps     470 ps
   the bank's cache and scan ports and the fabric's link and scan ports.
 
 The minimum input and output delays of the top are zero. The partitions'
-are -40 ps, and -60 ps on the bank's release and cache request outputs and
-on the fabric's MBIST fail flags, for the same unshared clock paths. In
-shift the bank's cache ports and the fabric's link ports have 5,100 ps and
-the scan ports of both 6,000 ps. The budgets are estimates until the top's global
-route gives the wire lengths, and flat timing across both levels checks them.
+were -40 ps up to release 1.3, and -60 ps on the bank's release and cache
+request outputs and on the fabric's MBIST fail flags, for the same unshared
+clock paths; release 2.0 derives them per group and corner (0 on the spine,
+down to -50 ps at SS and -43 ps at FF). In shift the bank's cache ports and
+the fabric's link ports have 5,100 ps and the scan ports of both 6,000 ps.
+Flat timing across both levels and the budgets table check them on the final
+layouts.
 
 MBIST run length
 ~~~~~~~~~~~~~~~~

@@ -462,3 +462,25 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      -
      - `Release 1.3 <r1_3_release.rst>`_
+   * - C2
+     - 51a3e22 (S10 build) at 909 ps
+     - riu_bank, riu_fabric, riu_top, flat
+     - timing of release 1.3's final layouts at 909 ps
+     - -76.4 / -81.9 / -65.8 alone, -68.9 flat
+     -
+     - all met
+     -
+     -
+     -
+     - `Release 1.3 at 909 ps <c2_909_classes.rst>`_
+   * - T1 to T11, D1 to D12, B1
+     - e201fbb to c404ab4
+     - riu_bank, riu_fabric, riu_top
+     - working builds at 909 ps, ECO stage; sign-off timing and flat timing where named
+     - see record
+     -
+     - see record
+     - 0 physical
+     -
+     -
+     - `Closure at 909 ps <d_909_closure.rst>`_

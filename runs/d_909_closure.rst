@@ -1,5 +1,5 @@
-Runs T1 to T11 and D1 to D7: closing the partitions and the top at 909 ps
-==========================================================================
+Runs T1 to T11, D1 to D12 and B1: closing the partitions and the top at 909 ps
+==============================================================================
 
 Working builds of release 2.0 between run C2 (release 1.3 timed at 909 ps) and the release build. Each
 trial changed what the figures before it called for, in the order of the classes of run C2: the ports'
@@ -59,38 +59,76 @@ buffer cost 8 to 20 ps of setup (T7), the driver in LVT or RVT 0 to 9 ps (T11).
 Top and flat timing
 -------------------
 
-======  ==========  ==================================================  ==========  ===========  ==========================
-Run     Commit      Change                                              Top (ECO)   Flat         Worst margin / clock offset
-======  ==========  ==================================================  ==========  ===========  ==========================
-D1      5343b4b     First whole build at 909 ps                         +12.1 ps,   +19.8 ps,    late -45.3 ps (fabric
-                                                                        +8.5 ps     +6.6 ps      ``req1_*``); early -12.1
-                                                                                                 ps (link); u_bank1 -10.6
-                                                                                                 ps at SS, u_fabric +7.9 ps
-                                                                                                 at FF
-D2      5343b4b+    The tree stage aims at a bias measured on D1        +5.6 ps     not timed    u_bank3 +10.2/+12.2 ps,
-                                                                                                 taken back
-D4      01d666f-    The ECO stage trims the partitions' clock buffers   +6.1 ps     (see text)   late -51.5 ps (fabric
-                    against the bias of D1                                                       ``rsp0_*``); early -1.5
-                                                                                                 ps (link); u_bank1
-                                                                                                 -5.1/+7.0 ps
-======  ==========  ==================================================  ==========  ===========  ==========================
+The D runs are whole builds: the partitions and then the top, each top synthesized and laid out against
+the partitions of the run. Flat figures are ``make check-flat-timing`` and ``make budgets-table`` on the
+sign-off parasitics of the three levels; "clock" gives the partitions' register means against the top's
+own at SS and FF, the worst of the five.
+
+======  ==========  =================================================  ==========  ===========  ==============================
+Run     Commit      Change                                             Top (ECO)   Flat         Worst margin late / early;
+                                                                                                clock
+======  ==========  =================================================  ==========  ===========  ==============================
+D1      5343b4b     First whole build at 909 ps                        +12.1 ps,   +19.8 ps,    -45.3 ps (fabric ``req1``) /
+                                                                       +8.5 ps     +6.6 ps      -12.1 ps (link); -10.6 ps
+                                                                                                (``u_bank1``, SS)
+D2      5343b4b+    The tree stage aims at a bias measured on D1       +5.6 ps     not timed    ``u_bank3`` +10.2/+12.2 ps;
+                                                                                                taken back
+D4      01d666f-    The ECO stage trims the partitions' clock buffers  +6.1 ps     not timed    -51.5 ps (fabric ``rsp0``) /
+                    against the bias of D1                                                      -1.5 ps (link); ``u_bank1``
+                                                                                                -5.1/+7.0 ps
+D7      fe10721     Budgets from S10 and D4, early by corner, port     +21.5 ps,   +27.0 ps,    -12.7 ps (fabric releases) /
+                    margin 2 ps                                        +10.7 ps    +10.2 ps     +2.1 ps; ``u_bank0`` -7.5/-6.4
+                                                                                                ps
+D8      883bd6f+    Budgets from S10, D4 and D7                        +17.8 ps,   not passed   -29.3 ps (bank releases) /
+                                                                       +10.0 ps    (unrouted    -8.7 ps; ``u_bank1`` -9.5/-14.5
+                                                                                   mend net)    ps
+D9      883bd6f+    Budgets from four tops; unrouted nets refused      +8.8 ps,    +9.0 ps,     -21.8 ps (``u_bank3`` cache
+                                                                       +11.0 ps    +6.6 ps      responses) / +2.1 ps; ``u_bank2``
+                                                                                                +10.5 ps at SS
+D10     969c143-    Spine at 600 ps, cache stubs held, ECO hold keeps  not timed   not timed    fabric sign-off hold -0.2 ps
+                    5 ps of setup; link 628/-30 ps
+D11     969c143     Link 624/-28 ps                                    stopped     not timed    global route -205.7 ps
+D12     b4468f5+    Link 628/-29 ps                                    +18.9 ps,   not timed    -31.7 ps / -30.0 ps (bank
+                                                                       +9.7 ps                  responses)
+B1      b4468f5+    Link 626/-28 ps                                    +17.8 ps,   +19.3 ps,    +3.1 ps / +5.0 ps (bank cache
+                                                                       +10.2 ps    +9.8 ps      requests); ``u_bank0`` -6.8/-5.9
+                                                                                                ps
+======  ==========  =================================================  ==========  ===========  ==============================
 
 D1 passed flat timing, but the budgets table showed the top taking more than the budgets derived from S10
-on several spine groups (up to 51.5 ps on the fabric's responses in D4): the top was synthesized and
-repaired at 909 ps, and its stations and merge moved. The derivation therefore takes the worse of the two
-tops, S10 and D4, with 5 ps of margin in place of 10 ps; with 10 ps the link's late budget would have been
-630 ps, which the fabric's ``fab_out_ready`` paths cannot give. The top's early side is -31.5 ps at SS and
--20.0 ps at FF on the link, since the derates act on longer clock paths at SS, so each group has an early
-budget for each corner, and the layout stages pad to FF's.
+on several spine groups: the top was synthesized and repaired at 909 ps, and its stations and merge moved.
+Each later top moved again, because every partition change reaches the top's synthesis and placement
+through the partitions' placement-stage views, and the top's tree latency went from 578 ps (D4) to 466 ps
+(D7) and 570 ps (D8) at SS. The derivation therefore takes the worst side over every top measured, with
+5 ps of margin, and the spine groups whose partition side is a pin register keep 600 ps, which the top's
+side on them never reached (at most 535.9 ps). The top's early side is -31.5 ps at SS and -20.0 ps at FF on
+the link in D4, since the derates act on longer clock paths at SS, so each group has an early budget for
+each corner, and the layout stages pad to FF's.
 
-The partitions' clocks: the tree stage balances each partition to the top's own registers on its
+Three flow faults showed on the way. The route stage's overflow count took an edge of capacity 2 for
+2 tracks where it has 3 (D7, fixed). A mending buffer's net in the fabric was left without a wire, which
+neither the router's check nor check_wiring saw and flat timing found as an unannotated driver (D8); every
+ECO trial that leaves such a net is now taken back, and the stage stops on one. And the top's hold repair
+put 57 ps on a cache response stub of ``u_bank3`` (D9); every cache stub is now held, as the link's are.
+
+The link's inputs are the one group below the derivation's rule. With the derived 628 ps and -30 ps at FF
+the fabric's paths from ``fab_out_ready`` to ``u_egress.u_buffer.staged[0]`` held neither (D10: sign-off
+hold -0.2 ps at FF, +5.4 ps of setup, no mend that did not cost more setup than it had). D11 and D12 tried
+624/-28 ps and 628/-29 ps: D11's top stopped at global route, where the top's design repair put 4,321
+buffers on nets into the partitions and a release path from ``u_release_id_station`` to the fabric missed
+by 211.7 ps; D12's fabric met its own timing at +1.6/+2.6 ps, but its top took 31.7 ps more than the bank's
+response budget. B1 (626 ps, -28 ps at FF, in a worktree of its own) gave the fabric +10.9/+3.2 ps at
+sign-off and a top whose every margin is 0 or more, and is the release's setting. The release build S11
+is B1's commit, and reproduces it.
+
+The partitions' clocks. The tree stage balances each partition to the top's own registers on its
 placement estimate. On D1, flat timing put ``u_bank1`` and ``u_bank3`` 10.6 and 10.3 ps early at SS and
-0.1 and 0.4 ps late at FF, and ``u_fabric`` 7.9 ps late at FF. The views and extracted wires at the ECO stage
-estimated each bank 6.1 to 7.1 ps later at SS and 4.0 to 4.8 ps later at FF than flat timing, and the fabric
-1.4 and 0.4 ps; that difference is the bias of ``flow/riu_top/clock_bias.tsv``. A bias at the tree stage
-(D2) moved with the cells it chose (a delay cell's estimate was 12 ps off) and was taken back. At the ECO
-stage the buffers alone follow it within 1.2 ps (D4). What remains is the spread between the corners: the
-top's branches to the far banks carry more wire than its branches to its own registers, so those banks run
-later at FF than at SS by 10.7 ps against the top's registers, and any buffer in front of the pin adds at
-least about 0.55 ps at FF for each ps at SS. A window of 10 ps (within 5 ps each way) then leaves
-``u_bank1`` short by up to 2 ps, which the release build's figures give below.
+0.1 and 0.4 ps late at FF, and ``u_fabric`` 7.9 ps late at FF. The views and extracted wires at the ECO
+stage estimated each bank 6.1 to 7.1 ps later at SS and 4.0 to 4.8 ps later at FF than flat timing. A
+bias at the tree stage (D2) moved with the cells it chose and was taken back. At the ECO stage, sizing the
+buffers in front of each partition against that bias came within 1.2 ps of flat timing on the same top
+(D4), but the bias of one top did not hold on the next (D7: 3.4 ps off), and the trim was removed. What
+the delay cells cannot close is the spread between the corners: a partition whose branch carries more
+wire than the top's own runs later at FF than at SS against the top's registers, and a buffer in front of
+its pin adds at least about 0.55 ps at FF for each ps at SS. The release's offsets are listed in the run
+record of R2.0.
