@@ -158,7 +158,7 @@ define grade_ir
 $(GRADE_SIGNOFF_DIR)/$(1)/report.json: $(call stamp,signoff/$(1).toml signoff/$(1).limits.toml scripts/grade_config.py) \
     $(call level_dir,$(1),6_final)/6_final.def
 	python3 scripts/grade_config.py $(1) $(GRADE_RATIO) $(GRADE_DIR)
-	signoff run $(GRADE_DIR)/$(1).toml -j $(SIGNOFF_JOBS) --only ir --out $(GRADE_SIGNOFF_DIR)/$(1) \
+	signoff run $(GRADE_DIR)/$(1).toml -j $$(SIGNOFF_JOBS) --only ir --out $(GRADE_SIGNOFF_DIR)/$(1) \
 	  > $(GRADE_SIGNOFF_DIR).$(1).log 2>&1 || { tail -5 $(GRADE_SIGNOFF_DIR).$(1).log; exit 1; }
 	tail -1 $(GRADE_SIGNOFF_DIR).$(1).log
 endef
