@@ -98,29 +98,31 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S10 (release 1.3), with a
+Flat timing of the final layouts of run S11 (release 2.0), with a
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, gives (clock table of ``make
-budgets-table``):
+budgets-table``, run R2.0):
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all registers                 498.1 ps  300.0 ps
-The top's own registers                        496.9 ps  299.7 ps
-``u_bank0`` first clock buffer                 307.2 ps  186.6 ps
-``u_bank1`` first clock buffer                 294.2 ps  183.5 ps
-``u_bank2`` first clock buffer                 304.2 ps  185.5 ps
-``u_bank3`` first clock buffer                 301.5 ps  188.1 ps
-``u_fabric`` first clock buffer                315.9 ps  190.4 ps
+Insertion delay, all registers                 558.4 ps  334.0 ps
+The top's own registers                        561.2 ps  337.3 ps
+``u_bank0`` first clock buffer                 369.6 ps  226.8 ps
+``u_bank1`` first clock buffer                 378.3 ps  230.5 ps
+``u_bank2`` first clock buffer                 375.7 ps  231.1 ps
+``u_bank3`` first clock buffer                 379.2 ps  230.6 ps
+``u_fabric`` first clock buffer                379.2 ps  230.5 ps
 =============================================  ========  ========
 
 The register counts include the spare flops, which hang on the clock tree
-but are in no scan chain. Each partition's registers land within 5.0 ps of
-the top's mean at SS, from -4.4 ps (``u_bank1``) to +5.0 ps (``u_bank0``),
-and within 4.4 ps at FF, as the Partition budgets document gives them with
-the partitions' latency. In run S5 they were late by 10 to 24 ps, and in run
-S7 up to 7.2 ps early at SS. The figures are the same in every mode. Flat
-timing at TT was not run.
+but are in no scan chain. At SS the partitions' registers lie from 6.7 ps
+(``u_fabric``) and 6.6 ps (``u_bank0``) early to level with the top's mean
+(``u_bank3``), and at FF from 5.8 ps (``u_bank0``) to 1.8 ps early, as the
+Partition budgets document gives them with the partitions' latency; the aim
+is 5 ps. The figures are the same in every mode. Flat timing at TT was not
+run. Release 1.3's tree (run S10) had an insertion delay of 498.1 ps at SS
+and 300.0 ps at FF; the top of release 2.0 was synthesized and laid out
+again at 909 ps, and its tree is longer.
 
 Reset of the cache group
 ------------------------
@@ -183,13 +185,11 @@ Reset, scan, test and BIST ports    454.5 ps     454.5 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (496.9 ps at SS and 299.7 ps at FF, see
+mean of the top's own registers (561.2 ps at SS and 337.3 ps at FF, see
 "Clock"), and the minimum of each is 0. The unit is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
-timing of the final layouts of run S10 with these budgets passes in every
-mode at SS and FF, with +22.1 ps of setup and +8.3 ps of hold at worst. The
-worst setup path runs from ``fab_out_ready`` into the fabric's egress buffer,
-and the worst hold path lies inside ``u_fabric`` at FF.
+timing of the final layouts of run S11 at 909 ps with these budgets passes in
+every mode at SS and FF, with +17.0 ps of setup and +8.9 ps of hold at worst.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -390,31 +390,35 @@ straps, so the chip must feed each M9 strap along its length, with contacts
 on each strap at most 30 um apart. Fed at their ends alone, the straps over
 the fabric would drop several hundred mV (design review case T6).
 
-With this feed, run S4 measures a static drop at the top of 0.83% on VDD and
-0.75% on VSS, worst at the load node of the south-east bank, and 0.23% in
-the bank and 0.35% in the fabric, so the worst sum is 1.18% against 2%. The
-sign-off command places each partition's current at a node on each of its
-supply straps, not at its cells, so the top's figure shows how the grid feeds
-the partitions' pins. Each partition's own figure covers its macro rows, with
-4 mW per 256x128 macro and 2 mW per other macro.
+With this feed, run S11 (release 2.0) measures a static drop at the top of
+0.87% on VDD and 0.78% on VSS, worst at the load node of the south-east bank,
+and 0.15% in the bank and 0.39% in the fabric with the macros at the grade's
+power, so the worst sum, with the top's drop taken 1.1 times for the grade's
+macro power, is 1.33% against 2%. The sign-off command places each
+partition's current at a node on each of its supply straps, not at its
+cells, so the top's figure shows how the grid feeds the partitions' pins.
+Each partition's own figure covers its macro rows.
 
-The power of each level in the ``workload`` run, func mode at TT and
-1.0 GHz, as the sign-off command reports it for run S2:
+The power of each level in the ``workload`` run, func mode at TT, as the
+sign-off command reports it for run S11 at 1.1 GHz, with the macros at the
+specification's 1.0 GHz power (4 mW a 256x128 macro, 2 mW the others), and
+with the grade's (4.4 mW and 2.2 mW), which adds a tenth of the macros':
 
-=======================  ========  ============  =======  =======
-Level                    Total     SRAM macros   Clock    Leakage
-=======================  ========  ============  =======  =======
-``riu_bank``, each       37.3 mW   32.3 mW       1.3 mW   0.65 mW
-``riu_fabric``           62.7 mW   60.1 mW       0.9 mW   1.03 mW
-``riu_top``, own logic   2.2 mW    none          0.9 mW   0.01 mW
-Unit                     214.1 mW
-=======================  ========  ============  =======  =======
+=======================  =================  ==================  ===========  =========
+Level                    Total, 1.0 GHz     Total, grade's      SRAM macros  Leakage
+                         macro power        macro power         (grade's)    (cells)
+=======================  =================  ==================  ===========  =========
+``riu_bank``, each       39.1 mW            40.9 mW             19.8 mW      0.67 mW
+``riu_fabric``           67.3 mW            68.9 mW             17.6 mW      1.04 mW
+``riu_top``, own logic   2.4 mW             2.4 mW              none         0.02 mW
+Unit                     226.0 mW           234.8 mW
+=======================  =================  ==================  ===========  =========
 
-The figures are from run S2; the partitions' power in run S4 is within
-0.1 mW of them. The unit's figure is the top's, which counts each partition
-with the power of its own run. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the SRAM power is what the macros' timing views
-state, so both are estimates. The top's IR check carried this load, 214 mW on each rail.
+The unit's figure is the top's, which counts each partition with the power
+of its own run. At 1.0 GHz (release 1.3, run S10) the unit took 213.9 mW. The
+activity comes from a simulation without cell delays, so glitch power is left
+out, and the SRAM power is what the specification states, so both are
+estimates. The top's IR check carried 226 mW on each rail.
 
 Routing over the unit
 ---------------------

@@ -255,6 +255,25 @@ caught and the fourth is one of the two proved equivalent. The sources under ``r
 commit 354e233 are identical to the patched copy that the runs of release 1.2 read at commit cea44bd,
 so run B5 below still covers the cache error code.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 changed neither RTL nor bench; its design descriptions give the clock at 0.909 ns, so the
+bench runs its twelve tests at the grade's clock. The sign-off runs of S11 (commit ff9947f) ran the bench,
+coverage and mutants at each level with that clock, with the figures of V1:
+
+==============  ==========  ==========  ==========  ========  ========
+Level           Bench runs  Lines       Branches    Drawn     Control
+==============  ==========  ==========  ==========  ========  ========
+``riu_bank``    12 of 12    301 of 301  144 of 146  30 of 30  20 of 20
+``riu_fabric``  12 of 12    289 of 289  130 of 130  30 of 30  20 of 20
+``riu_top``     12 of 12    685 of 685  322 of 324  30 of 30  20 of 20
+==============  ==========  ==========  ==========  ========  ========
+
+The bench figures are unchanged in cycles: 2,000 increments per 1,000 cycles, a poll hit in 11 cycles and
+MBIST in 5,153 cycles. At the top two further mutants were proved equivalent and two control mutants
+set aside by rule and redrawn, as in V1. CI ran the same source checks of the three levels.
+
 Release 1.2
 ~~~~~~~~~~~
 

@@ -3,34 +3,34 @@ riu_bank,bench_cycles,8759
 riu_bank,bench_increments_per_kcycle,2000
 riu_bank,bench_mbist_cycles,5153
 riu_bank,bench_poll_hit_cycles,11
-riu_bank,cell_area_um2,4752.47
+riu_bank,cell_area_um2,4734.17
 riu_bank,core_area_um2,18916.2
 riu_bank,die_area_um2,19519.9
 riu_bank,excepted_endpoints,96
 riu_bank,exceptions,10
-riu_bank,hold_slack_ns,0.008326
-riu_bank,period_ns,1
-riu_bank,power_mw,37.25
-riu_bank,setup_slack_ns,0.019006
-riu_bank,synth_cells,24249
+riu_bank,hold_slack_ns,0.009128
+riu_bank,period_ns,0.909
+riu_bank,power_mw,39.0659
+riu_bank,setup_slack_ns,0.031277
+riu_bank,synth_cells,24394
 riu_bank,timed_endpoints,40355
-riu_bank,wire_length_um,304233
+riu_bank,wire_length_um,294299
 riu_fabric,bench_cycles,8759
 riu_fabric,bench_increments_per_kcycle,2000
 riu_fabric,bench_mbist_cycles,5153
 riu_fabric,bench_poll_hit_cycles,11
-riu_fabric,cell_area_um2,2100.23
+riu_fabric,cell_area_um2,2067.56
 riu_fabric,core_area_um2,7038.29
 riu_fabric,die_area_um2,7632.46
 riu_fabric,excepted_endpoints,64
 riu_fabric,exceptions,10
-riu_fabric,hold_slack_ns,0.008274
-riu_fabric,period_ns,1
-riu_fabric,power_mw,62.6496
-riu_fabric,setup_slack_ns,0.015727
-riu_fabric,synth_cells,9133
-riu_fabric,timed_endpoints,22222
-riu_fabric,wire_length_um,118981
+riu_fabric,hold_slack_ns,0.003191
+riu_fabric,period_ns,0.909
+riu_fabric,power_mw,67.3217
+riu_fabric,setup_slack_ns,0.010936
+riu_fabric,synth_cells,9159
+riu_fabric,timed_endpoints,22312
+riu_fabric,wire_length_um,120288
 riu_fabric_eco,bench_cycles,8759
 riu_fabric_eco,bench_increments_per_kcycle,2000
 riu_fabric_eco,bench_mbist_cycles,5153
@@ -51,18 +51,18 @@ riu_top,bench_cycles,8759
 riu_top,bench_increments_per_kcycle,2000
 riu_top,bench_mbist_cycles,5153
 riu_top,bench_poll_hit_cycles,11
-riu_top,cell_area_um2,1748.49
+riu_top,cell_area_um2,1757.84
 riu_top,core_area_um2,157051
 riu_top,die_area_um2,159123
 riu_top,excepted_endpoints,480
 riu_top,exceptions,10
-riu_top,hold_slack_ns,0.011719
-riu_top,period_ns,1
-riu_top,power_mw,213.932
-riu_top,setup_slack_ns,0.025881
-riu_top,synth_cells,4496
+riu_top,hold_slack_ns,0.008968
+riu_top,period_ns,0.909
+riu_top,power_mw,226.034
+riu_top,setup_slack_ns,0.015785
+riu_top,synth_cells,4499
 riu_top,timed_endpoints,21431
-riu_top,wire_length_um,387042
+riu_top,wire_length_um,389622
 riu_top_eco,bench_cycles,8759
 riu_top_eco,bench_increments_per_kcycle,2000
 riu_top_eco,bench_mbist_cycles,5153
