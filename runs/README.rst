@@ -484,3 +484,47 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      -
      -
      - `Closure at 909 ps <d_909_closure.rst>`_
+   * - S11
+     - ff9947f
+     - riu_bank
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +31.3
+     - 0
+     - +9.1 FF
+     - 0 physical
+     - 0
+     - 4734
+     - `Release 2.0 <r2_0_release.rst>`_
+   * - S11
+     - ff9947f
+     - riu_fabric
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +10.9
+     - 0
+     - +3.2 FF
+     - 0 physical
+     - 0
+     - 2068
+     - `Release 2.0 <r2_0_release.rst>`_
+   * - S11
+     - ff9947f
+     - riu_top
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +15.8
+     - 0
+     - +9.0 FF
+     - 0 physical
+     - 0
+     - 1758
+     - `Release 2.0 <r2_0_release.rst>`_
+   * - R2.0
+     - ff9947f (S11 build)
+     - riu_bank, riu_fabric, riu_top
+     - release run, SIGNOFF PASS at every level
+     - +31.3 / +10.9 / +15.8 (sign-off)
+     - 0
+     - +9.1 / +3.2 / +9.0 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 2.0 <r2_0_release.rst>`_

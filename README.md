@@ -4,143 +4,155 @@ Fergus-RIU is a remote increment unit that sits beside one memory-side cache gro
 accelerator. Remote increments arrive on a 256-bit credit-based flit link, are spread over four banks by
 line address and are applied to 64-bit counters held in on-chip counter lines. Page writes pass through
 to the cache slices, increments to a page with writes in flight wait for their acknowledges, and flag
-polls are answered from the counter lines. The design is in ASAP7 at 1.0 GHz with memory BIST and full
-scan: a top level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition
-`riu_bank`, 28 SRAMs in all.
+polls are answered from the counter lines. The design is in ASAP7 with memory BIST and full scan: a top
+level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition `riu_bank`,
+28 SRAMs in all. Release 2.0 is the 1.1 GHz speed grade (909 ps at SS); release 1.3 is the 1.0 GHz part.
 
-![Top level after routing, run S10](doc/pictures/riu_top_routed.png)
+![Top level after routing, run S11](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S10 (commit 51a3e22), release 1.3: the fabric strip at the west edge
+The picture is the routed top of run S11 (commit ff9947f), release 2.0: the fabric strip at the west edge
 with the corridor for the clock, reset and test pins below it, the top logic column, the spine between the
 north banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
 generated.
 
-**Status: signed off and released as 1.3.** Release 1.3 is the next base-layer build of the fabric. The
-cache error bit (`STATUS` bit 3) and ID revision 2, which release 1.2 added by a metal-only ECO, are now in
-the RTL, the fabric's port budgets are derived from the top's side, and the fabric and the top are laid out
-again to them. A clean checkout of commit 51a3e22 built with `make -j2 signoff SIGNOFF_ARGS=--record` (run
-S10) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`; the project's own checks and the scan
-shift simulation on the final netlists pass. `signoff/pending` is empty. Release 1.3 is that build: `make
-views`, `make view-vs-flat`, `make budgets-table` and `signoff run --release` at the three levels pass
-(run R1.3). The figures in this README are from S10 and R1.3 unless another run is named. Later
-commits change documents, run records, the recorded figures and the pictures drawn from S10 only.
+**Status: signed off and released as 2.0, the 1.1 GHz grade.** Release 2.0 is release 1.3's unit, function,
+registers, ID, bench, outline and pins, closed at a period of 909 ps at SS in func and mbist with the
+chip's port delays unchanged in ps. No RTL changed: every class of failing path that release 1.3 showed at
+909 ps was closed by budgets, hold padding, cell choice, clock gate cloning and the layout flow. A clean
+checkout of commit ff9947f built with `make -j2 signoff SIGNOFF_ARGS=--record` (run S11) gives SIGNOFF PASS at
+`riu_bank`, `riu_fabric` and `riu_top`, each with its goal of `period_ns` at most 0.909, and the scan
+shift on the final netlists passes; `make checks` passes on S11's layouts at commit 762e47e, whose IR
+split check changed after S11 (the release record says why). `signoff/pending` is empty. Release 2.0 is that
+build: `make views`, `make view-vs-flat`, `make budgets-table`, three DRC draws at each level and
+`signoff run --release` at the three levels (run R2.0). The figures in this README are from S11 and R2.0
+unless another run is named. Two targets of the grade are listed as open: one bank port's budget margin
+(`rsp_valid` of `u_bank1`, -10.9 ps, where flat timing has +65.4 ps) and the partitions' clocks (`u_bank0`
+and `u_fabric` up to 6.7 ps from the top's mean, against 5 ps). Release 1.3 stays the signed-off
+1.0 GHz part and builds from commit 51a3e22.
 
 ## Targets
 
-Figures from run S10, a clean checkout of commit 51a3e22 built with
-`make -j2 signoff SIGNOFF_ARGS=--record`, unless named otherwise. Slack figures that touch an SRAM rest on
-the kit's single-corner SRAM views and are estimates.
+Figures from run S11, a clean checkout of commit ff9947f built with `make -j2 signoff SIGNOFF_ARGS=--record`,
+and from the release run R2.0 on that build, unless named otherwise. Slack figures that touch an SRAM rest
+on the kit's single-corner SRAM views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty | sign-off: bank +19.0 ps, fabric +15.7 ps, top +25.9 ps | S10 sign-off `slack` | met |
-| hold | 8 ps uncertainty | sign-off at FF: bank +8.3 ps, fabric +8.3 ps, top +11.7 ps | S10 sign-off `slack` | met |
-| throughput | 2 increments per cycle | 2000 per 1000 cycles | bench `test=workload` | met |
-| poll that hits | at most 14 cycles | 11 | bench `test=latency` | met |
-| MBIST run | at most 20,000 cycles | 5,153 | bench `test=mbist` | met |
-| MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | bench `test=stuck,faults` | met |
-| SLVT share | at most 35% at each level | 0% | synthesis, `make check-slvt` | met |
-| bank outline | near square, 54% | 158.98 x 123.12 um (1.29:1), die-area goal 19,600 um2 | S10 sign-off `goals` | met |
-| fabric outline | 52% | 31.00 x 246.24 um, die-area goal 7,650 um2; outline and every pin as in release 1.1 | S10 sign-off `goals`, `make check-abstract` | met |
-| die outline | about 1.6:1, fixed at RTL freeze | 504.58 x 315.36 um (1.60:1), die-area goal 159,200 um2 | S10 sign-off `goals` | met |
-| channels between partitions | at most 12 um | 8.64 um | S7 floorplan check; the top's floorplan is unchanged since | met |
-| every third M7 track free | | no M7 wire, via or strap within 0.016 um of a reserved track | S4 routed DEF; the top's grid and M7 use are unchanged since | met |
-| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S10 `make scan-shift` | met |
-| static IR drop, partitions | 0.4% per rail | bank 0.17%, fabric 0.35% | S10 sign-off `ir` | met |
-| static IR drop, top | 1.6% per rail | 0.83% VDD, 0.74% VSS | S10 sign-off `ir` | met |
-| IR split between levels | 2% in all | worst rail 1.17% | S10 `make check-ir-split` | met |
-| SRAM path slack in func | at least 25 ps at SS | bank +123.3 ps, fabric +131.9 ps | S10 `make check-sram-slack` | met |
-| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +22.1 ps, hold +8.3 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,090 drivers without are listed and drive nothing | S10 `make check-flat-timing` | met |
-| one set of bank budgets in four placements | | every late margin +19.1 ps or more and every early margin +18.1 ps or more, in func, mbist and shift at SS and FF, for every port group of all four copies | S10 `make budgets-table`, `doc/budgets.rst` | met |
-| fabric budgets against the top's side | every margin 0 or more | every late margin +10.0 ps or more and every early margin +20.8 ps or more, in func, mbist and shift at SS and FF, for every port group (release 1.2: down to -188.3 ps late and -33.9 ps early) | S10 `make budgets-table`, `doc/budgets.rst` | met |
-| partition clock at the top's mean | within 5 ps at SS and FF, flat | SS: -4.4 ps (`u_bank1`) to +5.0 ps (`u_bank0`); FF: -4.4 ps (`u_fabric`) to +3.3 ps (`u_bank3`) | S10 `make budgets-table` clock table | met |
-| cells | about 124,000 | about 110,800 (bank 24,249, fabric 9,133, top 4,496, spares not counted) | S10 synthesis | recorded |
+| core clock, setup | 1.1 GHz grade: 909 ps at SS, 30 ps uncertainty | sign-off: bank +31.3 ps, fabric +10.9 ps, top +15.8 ps; `period_ns` 0.909 at every level | S11 sign-off `slack`, `goals` | met |
+| hold | 8 ps uncertainty | sign-off at FF: bank +9.1 ps, fabric +3.2 ps, top +9.0 ps | S11 sign-off `slack` | met |
+| throughput | 2 increments per cycle | 2000 per 1000 cycles | S11 bench `test=workload` | met |
+| poll that hits | at most 14 cycles | 11 | S11 bench `test=latency` | met |
+| MBIST run | at most 20,000 cycles | 5,153 | S11 bench `test=mbist` | met |
+| MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | S11 bench `test=stuck,faults` | met |
+| SLVT share | at most 35% at each level | bank 4.8%, fabric 3.1%, top 5.6% of the final netlists' cells (0% after synthesis, which maps to RVT and LVT) | S11 `make check-slvt` (final netlists) | met |
+| bank outline | released | 158.54 x 123.12 um, die-area goal 19,600 um2 | S11 sign-off `goals` | met |
+| fabric outline | released | 31.00 x 246.24 um, die-area goal 7,650 um2; outline and every pin as in release 1.1 | S11 sign-off `goals`, `make check-abstract` | met |
+| die outline | released | 504.58 x 315.36 um, die-area goal 159,200 um2; the unit's pins and M7 use as released | S11 sign-off `goals` | met |
+| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S11 `make scan-shift` | met |
+| static IR drop, partitions | 0.4% per rail at the grade's macro power | at the grade's macro power (4.4 and 2.2 mW): bank 0.15%, fabric 0.39% (VSS); at the limits' 1.0 GHz power, sign-off's own run: 0.15% and 0.38% | S11 sign-off `ir`, `make check-ir-split` | met |
+| static IR drop, top | 1.6% per rail | 0.87% VDD, 0.78% VSS; 0.96% taken 1.1 times for the grade's macro power | S11 sign-off `ir`, `make check-ir-split` | met |
+| IR split between levels | 2% in all | worst rail 1.33% (VDD), the top's drop taken 1.1 times and the fabric's at the grade's macro power | S11 `make check-ir-split` | met |
+| SRAM path slack in func | at least 25 ps at SS at 909 ps | bank +57.1 ps, fabric +88.8 ps | S11 `make check-sram-slack` | met |
+| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +17.0 ps, hold +8.9 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,096 drivers without are listed and drive nothing | S11 `make check-flat-timing` | met |
+| bank and fabric budgets against the top's side | every margin 0 or more | fabric: every late margin +5.3 ps or more and every early margin +9.5 ps or more; bank: every early margin +4.0 ps or more, every late margin +29.2 ps or more but one: `rsp_valid` of `u_bank1`, -10.9 ps (the top's merge takes 700.9 ps of 690 ps; flat +65.4 ps), in func, mbist and shift at SS and FF | R2.0 `make budgets-table`, `doc/budgets.rst` | listed |
+| partition clock at the top's mean | within 5 ps at SS and FF, flat | SS: -6.7 ps (`u_fabric`) and -6.6 ps (`u_bank0`) to 0.0 ps (`u_bank3`); FF: -5.8 ps (`u_bank0`) to -1.8 ps (`u_bank2`) | R2.0 `make budgets-table` clock table | listed |
+| views against flat timing | within 5 ps in setup and hold, func and mbist | within 3.9 ps in setup and hold in func and mbist at SS and FF (the fabric's link groups, in hold); release 1.3's 7.0 ps at `fab_out` traced to its three terms | R2.0 `make view-vs-flat`, `doc/handoff.rst` | met |
+| DRC draws | at least three at each level | seeds 0 (S11 and R2.0), 1 and 2 at each level: bank 42 of 208 windows a draw, fabric 36 of 100, top 327 of 1,632; no marker beyond the stock rules' in any draw | S11 and R2.0 sign-off `drc`, seeds 1 and 2 | met |
+| cells | about 124,000 | about 111,200 after synthesis (bank 24,394, fabric 9,159, top 4,499, spares not counted) | S11 synthesis | recorded |
 
 ## Sign-off
 
-| level | verdict (run S10) | release verdict (R1.3) |
+| level | verdict (run S11) | release verdict (R2.0) |
 |---|---|---|
 | riu_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-The layout trials, the DRC markers and the runs S9 and S10 are in
-[runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst), the comparison of releases 1.0 and 1.1 in
-[runs/c1_worst_paths.rst](runs/c1_worst_paths.rst), and the release record with report excerpts in
-[runs/r1_3_release.rst](runs/r1_3_release.rst); the recorded figures are in `runs/signoff.csv`. The
-project's own checks of S10 (`make checks`, `make scan-shift`): four-state, SRAM slack (+123.3 ps bank,
-+131.9 ps fabric), flat timing (setup +22.1 ps, hold +8.3 ps, every loaded driver with parasitics), IR
-split (1.17%), SLVT share (0%), connection maps and the fabric's abstract against release 1.1's pins pass,
-and the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`, 240,320
-flop states). CI (`.ci/run` in a clean clone of 51a3e22, empty environment and HOME): 18 passed, 0
-failed, 591 s.
+The classes of failing paths of release 1.3 at 909 ps are in [runs/c2_909_classes.rst](runs/c2_909_classes.rst),
+the closure trials in [runs/d_909_closure.rst](runs/d_909_closure.rst), and the release record with report
+excerpts in [runs/r2_0_release.rst](runs/r2_0_release.rst); the recorded figures are in `runs/signoff.csv`.
+The project's own checks: `make checks` on S11's layouts at commit 762e47e passes (four-state, SRAM slack +57.1 ps bank and +88.8 ps fabric, flat timing +17.0/+8.9 ps with every loaded driver extracted, IR split 1.33% worst rail, SLVT share 5.6% at most, the connection maps, the fabric's abstract against release 1.1's pins); the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`, 240,320 flop states). `make checks` of S11 itself, at ff9947f, failed the IR split check alone in its first form, which took every drop 1.1 times and bounded the fabric at 0.418% (release record). CI (`.ci/run` in a clean clone of 762e47e, empty environment and HOME): 18 passed, 0 failed, 722 s; the later commits change documents only.
+
+## Release 2.0
+
+Release 2.0 is the 1.1 GHz speed grade, built from a clean checkout of commit ff9947f as run S11 and
+released as run R2.0 ([runs/r2_0_release.rst](runs/r2_0_release.rst)). The commits after ff9947f change the
+IR split check and the documents only, and leave its layouts and sign-off as they are. The function, the registers, the ID
+(`64'h0000_0000_5249_5502`), the bench, the outlines, the unit's pins and the free M7 tracks are release
+1.3's, and no RTL changed. Against release 1.3 it changes:
+
+- **The period.** `constraints/core_clock.sdc` sets 909 ps for func, mbist and the layout flow; the test
+  and reset ports keep half the period, and the chip's port delays stay in ps (link 550 and 500 ps, cache
+  400 ps). Each sign-off configuration adds a goal of `period_ns` at most 0.909, and the limits' 1.0 ns
+  stays the longest period that sign-off accepts. The specification has a section "Speed grades".
+- **Where 1.3 failed at 909 ps.** Run C2 ([runs/c2_909_classes.rst](runs/c2_909_classes.rst)) timed
+  1.3's layouts at 909 ps alone and flat and sorted every failing endpoint into classes: nearly all were
+  the partitions' inputs, whose blanket 60 ps hold pad the delay cells turned into up to 285 ps at SS;
+  then the bank's 740 ps response budget, the fabric's `fab_out_ready` into an early-clocked RVT clock
+  gate, and two LVT logic paths (add with forwarding -19.1 ps, a fabric counter -11.9 ps). Hold passed.
+- **Budgets at 909 ps.** Every bank and fabric port group has a late budget and an early budget at SS and
+  at FF, derived from the top's side on five routed tops (S10 and four working tops of 2.0) with a 5 ps
+  margin; the spine groups whose partition side is a pin register keep 600 ps, and the fabric's link
+  inputs take 626 ps and -28 ps at FF, 3.2 and 3.4 ps inside the top's worst side, as much as the
+  fabric's `fab_out_ready` paths leave (Partition budgets, "Budgets at 909 ps";
+  `constraints/LEVEL/budgets.sdc`, `scripts/budget_derivation.py`, `make budget-derivation`).
+- **Hold padding to the budgets.** The partitions' ports are padded to their early budgets plus 2 ps, in
+  place of the blanket 60 ps; hold repair keeps the setup margin at every level, the bank's tree stage
+  included, and in the route and ECO stages.
+- **Cell choice and clock gates.** Setup repair may take SLVT cells at every stage (at most 5.6% of a
+  level's cells). The fabric's egress output gate and ingress input gate, whose enables come from
+  `fab_out_ready` and `fab_in_valid`, are cloned into 16 SLVT gates of 16 registers each, so that each
+  gate is clocked near its registers (`flow/riu_fabric/clock_gates.tsv`).
+- **Flow.** The floorplans take the released outlines; the route, ECO and finish stages read the
+  constraints again on extracted clocks, so that the ports count from sign-off's reference register; the
+  ECO stage mends the last hold endpoints by threshold voltage before buffers, keeps 5 ps of setup in its
+  hold round and takes back any trial that leaves a net without wires; the top holds every cache stub
+  against repair, as it holds the link's; the route stage counts overflow against the tracks an edge has. The ECO stage also buffers any partition input that drives cells straight from its pin (in S11: `mbist_run` at the bank, `scan_in[13]` and `test_mode` at the fabric), with setup and hold unchanged.
+- **IR at the grade's macro power.** The specification's limits give sign-off the macros' power at
+  1.0 GHz (4.0 and 2.0 mW), and a level's configuration cannot raise it. `make check-ir-split` runs
+  sign-off's IR check once more on each partition, from a copy of its configuration whose limits give the
+  grade's 4.4 and 2.2 mW (`scripts/grade_config.py`), and takes the top's drop 1.1 times, a bound since
+  the drop is linear in the currents.
+- **The 7.0 ps of release 1.3's views at `fab_out`,** traced to the reference register of the port
+  delays (3.0 ps), the port buffer's edge (1.5 ps) and the view's single setup arc (2.5 ps); at 909 ps
+  the views lie within 3.9 ps of flat timing in func and mbist (`doc/handoff.rst`).
+
+The figures before and after, sign-off unless named (slack in ps):
+
+| figure | release 1.3, run S10, 1,000 ps | release 2.0, run S11, 909 ps |
+|---|---|---|
+| `riu_bank` setup / hold | +19.0 / +8.3 | +31.3 / +9.1 |
+| `riu_fabric` setup / hold | +15.7 / +8.3 | +10.9 / +3.2 |
+| `riu_top` setup / hold | +25.9 / +11.7 | +15.8 / +9.0 |
+| flat timing setup / hold | +22.1 / +8.3 | +17.0 / +8.9 |
+| SRAM path slack at SS, bank / fabric | +123.3 / +131.9 | +57.1 / +88.8 |
+| cells after synthesis, bank / fabric / top | 24,249 / 9,133 / 4,496 | 24,394 / 9,159 / 4,499 |
+| final cells, SLVT and LVT share, bank | 30,333 cells: 0% SLVT, 9.3% LVT | 30,398 cells: 4.8% SLVT, 6.0% LVT |
+| final cells, SLVT and LVT share, fabric | 13,789 cells: 0% SLVT, 13.3% LVT | 13,583 cells: 3.1% SLVT, 13.9% LVT |
+| final cells, SLVT and LVT share, top | 14,094 cells: 0% SLVT, 34.4% LVT | 14,376 cells: 5.6% SLVT, 27.7% LVT |
+| power at the workload, TT (bank each / fabric / unit) | 37.3 / 62.6 / 213.9 mW | 39.1 / 67.3 / 226.0 mW with the macros at the limits' 1.0 GHz power; 40.9 / 68.9 / 234.8 mW with the grade's |
+| leakage at TT, cells (bank each / fabric / top's own) | 0.65 / 1.04 / 0.01 mW | 0.67 / 1.04 / 0.02 mW |
+| IR drop, worst rail, bank / fabric / top | 0.17% / 0.35% / 0.83% | 0.15% / 0.39% / 0.96% (the partitions at the grade's macro power, the top 1.1 times its 0.87%) |
+| worst bank budget margin, late / early | +19.1 / +18.1 | -10.9 (`rsp_valid` of `u_bank1`; +29.2 otherwise) / +4.0 |
+| worst fabric budget margin, late / early | +10.0 / +20.8 | +5.3 / +9.5 |
+
+Release 1.3 stays buildable and signed off at 1.0 GHz: a clean checkout of 51a3e22 and `make -j2 signoff`
+rebuild it as run S10 did, and its sign-off passes `lock`, which now holds the testbench alone.
 
 ## Release 1.3
 
-Release 1.3 is commit 51a3e22, built from a clean checkout as run S10 and released as run R1.3. Against
-release 1.2 it changes:
-
-- **The ECO folded into the sources.** `rtl/` and `tb/` are release 1.1's with release 1.2's patches
-  applied: the cache error register in `fab_config`, `STATUS` bit 3 and `ID` reading
-  `64'h0000_0000_5249_5502`. The function, the registers and the ID are release 1.2's, and no other RTL
-  or bench change is in this release. The fabric and the top run `+test=cache_error` in their benches.
-  The ECO's patches, flow stage (`flow/eco.mk`), design descriptions and sign-off configurations
-  (`riu_fabric_eco`, `riu_top_eco`) are gone, and `make signoff` signs off `riu_bank`, `riu_fabric` and
-  `riu_top` again. Synthesis builds the register and its read from base cells, and every spare group of
-  the fabric is placed whole and unused (7 groups, 98 cells, at the centres of release 1.1; in S10 no
-  spare cell's output drives a load). Bench, coverage and mutants pass at the three levels on the folded
-  sources (run V1 and every sign-off run since).
-- **Fabric budgets from the top's side.** Each fabric port group's late and early budget in func, mbist
-  and shift is derived from the top's side as run S8 measured it, with a margin of 10 ps: link inputs
-  620 ps and outputs 570 ps, response credits 620 ps, minimum delays of -40 ps (-60 ps on the fail flags),
-  and in shift 5,100 ps on the link and 6,000 ps on the scan ports (Partition budgets, "Fabric budgets
-  from the top's side"). They are in the fabric's constraints by mode and in its sign-off configuration.
-  The chip's port budgets in the limits do not change.
-  On the release 1.3 build every fabric margin is 0 or more (late +10.0 ps and early +20.8 ps at worst),
-  where release 1.2 had the link ports at -56.7 ps late and -23.2 ps early, the response credits at
-  -8.5 ps, the fail flags at -33.9 ps early and in shift the link and scan ports down to -188.3 ps.
-- **The top's link input stubs held.** The top's hold repair had put a cell on eight link input stubs
-  (up to 55.7 ps); those stubs are now held against repair like the link and cache request outputs, and
-  the fabric meets hold at those pins by its early budget.
-- **Hold repair that keeps the setup margin.** Run C1 ([runs/c1_worst_paths.rst](runs/c1_worst_paths.rst))
-  laid out releases 1.0 and 1.1 from their commits and compared their ten worst setup paths: the fabric
-  lost its slack between them (+21.1 ps in S5 to +13.0 ps in S7 at sign-off) to one 56 ps hold delay cell
-  that the tree stage put on a register's D pin behind `fab_out_ready`, since its hold repair could spend
-  a path's setup slack to zero; the top lost it through the fabric's timing view and 7 ps of intended
-  clock balance. The fabric's and the top's tree stages now keep the setup margin in hold repair; the
-  bank's layout is unchanged and stays that of release 1.1, byte for byte.
-- **The fabric's outline and pins kept.** The fabric's floorplan places every pin from a table of release
-  1.1's abstract (`flow/riu_fabric/pins.tsv`, written by `scripts/pin_table.py`) and stops if the die
-  differs; with the folded RTL the pin placer had moved pins by up to 1.9 um. `make check-abstract`
-  compares the final abstract with the table (outline, 1,078 pins, 1,190 shapes) and passes; its bad
-  input is a table with one pin moved. Macro placement and spare group centres are computed as in 1.1.
-- **A DRC repair round.** The ECO stage routes again the nets near each sign-off DRC marker listed for the
-  level (`flow/LEVEL/drc_markers.tsv`), each marker a trial of its own. The fabric lists two V0.M1.AUX.3
-  markers that the sign-off deck found on working builds (seed 0, and seeds 1, 6 and 9 of twelve draws),
-  where the router had left an M1 stub over a cell's V0, which the router's own check cannot see; 37 and
-  38 nets were routed again, with no router marker and setup 11.3 to 11.2 ps in the flow's report
-  ([runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst)).
-
-The fabric's and the top's slack and margins before and after, in ps (sign-off figures unless named):
-
-| figure | release 1.2, run S8 | release 1.3, run S10 |
-|---|---|---|
-| `riu_bank` setup / hold | +19.0 / +8.3 | +19.0 / +8.3 (same layout) |
-| fabric setup / hold | +11.2 / +8.7 (`riu_fabric_eco`) | +15.7 / +8.3 |
-| top setup / hold | +12.3 / +11.0 (`riu_top_eco`) | +25.9 / +11.7 |
-| flat timing setup / hold (`make check-flat-timing`) | +15.7 / +8.3 | +22.1 / +8.3 |
-| fabric SRAM path slack at SS (`make check-sram-slack`) | +95.3 | +131.9 |
-| fabric IR drop, worst rail | 0.35% | 0.35% |
-| worst fabric budget margin, late / early (`make budgets-table`) | -188.3 / -33.9 | +10.0 / +20.8 |
-| worst bank budget margin, late / early | +21.6 / +16.2 | +19.1 / +18.1 |
-| partition registers against the top's mean, SS / FF | -7.2 to -1.8 / -4.2 to +4.2 (S7) | -4.4 to +5.0 / -4.4 to +3.3 |
-
-Release 1.2 stays buildable: a clean checkout of ecbf0c8 and `make -j2 signoff` rebuild its layouts,
-ECO and checks as run S8 did, and a clean checkout of f001cb9 builds release 1.1 as run S7 did (`make
-layouts` alone builds the layouts). The sign-off command's `lock` check now holds the function of release
-1.2 as folded files, so the sign-off of such a rebuild fails `lock` at every level, as expected; the
-release records of 1.2 and 1.1 stand.
+Release 1.3 is commit 51a3e22, the 1.0 GHz part, built from a clean checkout as run S10 and released as run
+R1.3 ([runs/r1_3_release.rst](runs/r1_3_release.rst)); it stays signed off and buildable from that commit.
+Against release 1.2 it folded the ECO into the RTL (the cache error register, `STATUS` bit 3 and `ID`
+`64'h0000_0000_5249_5502`), derived the fabric's budgets from the top's side, laid out the fabric and the
+top again to them with every fabric pin in release 1.1's place, kept the setup margin in the fabric's and
+the top's hold repair, and added a DRC repair round for listed sign-off markers. Its sign-off: `riu_bank`
++19.0/+8.3 ps, `riu_fabric` +15.7/+8.3 ps, `riu_top` +25.9/+11.7 ps; flat timing +22.1/+8.3 ps
+([runs/s9_s10_fabric_respin.rst](runs/s9_s10_fabric_respin.rst), [runs/c1_worst_paths.rst](runs/c1_worst_paths.rst)).
+The sign-off command's `lock` check now holds the testbench alone, which release 1.3's sign-off at its
+own commit passes. Release 1.2 (ecbf0c8) and 1.1 (f001cb9) rebuild as runs S8 and S7 did; their sign-off
+fails `lock`, since their `tb/` is not release 1.3's, as expected, and their release records stand.
 
 ## Release 1.2
 
@@ -195,21 +207,31 @@ constant status field, because sign-off found 64 merge registers untimed at the 
 
 `signoff/pending` is empty. What is still open or only partly checked:
 
-- The timing views differ from flat timing by more than 5 ps of setup at the fabric's `fab_out` pins at
-  SS, where the views are 7.0 ps optimistic (+25.1 ps against +18.2 ps flat), and at the scan pins in
-  shift (up to 23.8 ps, pessimistic); neither was traced path by path (`doc/handoff.rst`). Hold differs by
-  at most 2.0 ps outside shift.
-- The bank's tree stage runs hold repair without the setup margin that the fabric's and the top's now
-  keep, so that the bank's layout stays that of release 1.1; the bank was not laid out with the change.
-- The flow's finish and ECO stages read the port constraints before extracting, so they take the port
-  budgets' reference register from clock arrivals without wires. On the release 1.1 fabric that register
-  was 8.9 ps earlier than on extracted wires, and the flow saw the input paths that much better than
-  sign-off does (run C1). Not changed in this release.
-- The DRC repair round acts on a list of sign-off markers. Sign-off's deck checks a draw of windows, so
-  a marker in a window that no draw took is not found. On working builds the deck found two markers in
-  the fabric (seed 0 on one layout, seeds 1, 6 and 9 of twelve draws on the next), both now routed away; the release fabric passes the four draws that had found them (seeds 0, 1, 6, 9). The
-  top of release 1.3 passes seeds 0 and 1 (327 of its 1,632 windows each), and the bank's three draws are
-  those of release 1.1 (84 of 208 windows). The rest of each die was not checked by the deck.
+- The partitions' registers against the top's own mean: the aim is 5 ps at SS and FF, and in run S11 `u_bank0` lies 6.6 ps early at SS and 5.8 ps at FF and `u_fabric` 6.7 ps early at SS (R2.0 budgets table); the other three partitions lie within 3.1 ps.
+  The tree stage balances each partition on placement estimates, and a partition whose branch carries
+  more wire than the top's own runs later at FF than at SS against the top's registers; a buffer in front
+  of its pin adds at least about 0.55 ps at FF for each ps at SS, so the delay cells cannot close a
+  spread of more than 10 ps between the corners. A trim of those buffers at the ECO stage against a bias
+  measured in flat timing came within 1.2 ps on one top and 3.4 ps off on the next, and was removed
+  ([runs/d_909_closure.rst](runs/d_909_closure.rst)). Flat timing and every budget margin pass with
+  these offsets.
+- One bank port's budget: on `rsp_valid` of `u_bank1` the top's merge takes 700.9 ps of the 690 ps budget
+  at SS (-10.9 ps), where the five tops that the budgets were derived from took at most 684.1 ps. Flat
+  timing passes the path with +65.4 ps and the bank alone meets its budget with +76.4 ps; a budget of
+  706 ps would hold both sides, but the bank was not laid out again to it.
+- The specification's limits give sign-off the macros' power of 1.0 GHz (4.0 mW and 2.0 mW), and they
+  cannot be raised from a level's configuration: sign-off's IR check runs at that power, and the grade's
+  4.4 mW and 2.2 mW enter only through `make check-ir-split`, which bounds the drop at 1.1 times
+  sign-off's. The limits misstate the grade's macro power; no pending row stands, since no check fails.
+- The fabric's link inputs take 3.2 ps (late) and 3.4 ps (early at FF) of margin over the worst top's
+  side measured, against 5 ps elsewhere; the paths from `fab_out_ready` to the egress buffer leave no
+  more. The top's side of the link moved by 19 ps between the working tops of release 2.0 with the clock
+  spread between the chip's reference register and the fabric's registers.
+- The budgets are derived from the working tops of 2.0 as well as release 1.3's; the release's own top is
+  checked against them by `make budgets-table` only.
+- The DRC repair round acts on a list of sign-off markers, and sign-off's deck checks a draw of windows:
+  the release build ran three draws at each level (42 of the bank's 208 windows, 36 of the fabric's 100 and 327 of the top's 1,632 in each draw), and the rest of each die was not checked
+  by the deck.
 - A saturated error counter keeping `STATUS` bit 3 at 1 is checked only in the reference model's own
   test: the bench cannot reach 2^32 errors, and sign-off forbids forcing a counter inside the design.
   The sweep of an error across the clear's edge rests on the fabric's latencies on an idle link.
@@ -236,12 +258,12 @@ scan check of every level. It ends with a line `N passed, N failed`.
 
 `make -j2 signoff` rebuilds every level from the sources to GDS, runs the sign-off command on `riu_bank`,
 `riu_fabric` and `riu_top`, partitions side by side and then the top, and then the project's own checks
-(`make checks`: four-state simulation, SRAM path slack, flat timing, IR split, SLVT share, connection maps
-against the layout, the fabric's abstract against release 1.1's pins) and the scan shift simulation on the
-final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a release run (`--release`) compares
+(`make checks`: four-state simulation, SRAM path slack, flat timing, IR split with each partition's IR at
+the grade's macro power, SLVT share, connection maps against the layout, the fabric's abstract against
+release 1.1's pins) and the scan shift simulation on the final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a release run (`--release`) compares
 with that record and so runs after it, on its own. `make views` builds the hand-off views of every level
 under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and `make budgets-table` time the partition
-ports, `make pictures` draws the routed top and its IR maps. `make checks-fail` shows each own check
+ports, `make budget-derivation` derives the partitions' budgets from budgets-table figures, `make pictures` draws the routed top and its IR maps. `make checks-fail` shows each own check
 failing on its bad input. Other targets: `make synth`, `make place`, `make finish`, `make maps`, `make
 model` (protocol models, outside CI), `make early`.
 
