@@ -48,7 +48,7 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb $(call stamp,flow/common/route.tcl)
 build/$(1)/5_route.def build/$(1)/5_route.v: build/$(1)/5_route.odb
 
 build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl flow/common/clock_balance.tcl \
-    $(wildcard flow/$(1)/drc_markers.tsv))
+    $(wildcard flow/$(1)/drc_markers.tsv flow/$(1)/eco_trim.tsv))
 	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)))
 	cat build/$(1)/reports/6_eco.rpt
 

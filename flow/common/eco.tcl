@@ -252,10 +252,60 @@ proc eco_round {kind {cell ""}} {
   if {$gained && $markers_after <= $markers_before && $unrouted_after <= $unrouted_before} {
     end_trial -keep
     puts $report "kept $summary"
-  } else {
-    end_trial -undo
-    puts $report "taken back $summary"
+    return 1
   }
+  end_trial -undo
+  puts $report "taken back $summary"
+  return 0
+}
+
+# TRIM ROUND
+# The edits of a trim table (below) as one trial. The router's own session for small edits places the cells
+# that changed and routes the nets that changed, clock nets too: the rounds above, which destroy the wires of
+# changed nets and route them again, left the clock nets of a resized delay cell without wires. The trial is
+# kept only if it adds no router marker and no net without wire, and loses no more than 1 ps of setup or hold.
+proc trim_round {edits} {
+  global block top_layer setup_margin report
+  set setup_before [worst_slack max]
+  set hold_before [worst_slack min]
+  set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  set unrouted_before [unrouted_nets]
+  begin_trial
+  follow_edits
+  foreach {cell from to} $edits {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "eco: the trim table names $cell, which the layout does not hold"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $from} {
+      error "eco: $cell is $master, not $from as the trim table has it"
+    }
+    replace_cell [get_cells $cell] $to
+    puts $report "trim $cell from $from to $to"
+  }
+  set result [follow_edits -detailed -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1]]
+  global_route -end_incremental -allow_congestion
+  filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL \
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  global_connect
+  extract_for_timing $::env(SDC)
+  set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  set unrouted_after [unrouted_nets]
+  set summary [format "trim: router %s, markers %d -> %d, unrouted nets %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $result $markers_before $markers_after $unrouted_before $unrouted_after $setup_before $setup_after $hold_before $hold_after]
+  if {$markers_after <= $markers_before && $unrouted_after <= $unrouted_before &&
+      $setup_after >= min($setup_before, $setup_margin) - 1.0 && $hold_after >= min($hold_before, 0.0) - 1.0} {
+    end_trial -keep
+    puts $report "kept $summary"
+    return 1
+  }
+  end_trial -undo
+  puts $report "taken back $summary"
+  return 0
 }
 
 # PARTITION CLOCK PINS
@@ -386,6 +436,38 @@ foreach cell {L R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
 }
 if {[worst_slack max] < $setup_margin} {
   eco_round setup
+  incr edits
+}
+# TRIM TABLE
+# Edits that flat timing of an earlier build of this same layout called for, as the last round (make
+# eco-trim-table, scripts/eco_trim.py): other masters on the delay cells in front of a partition's clock pin,
+# whose registers lay more than 4 ps from the top's mean, and SLVT on the top's cells of a path through a
+# partition pin that took more than its budget. The table names each cell with the master it has here; a
+# cell that is missing or has another master stops the stage, as does a round that is taken back.
+set trim_file $::env(FLOW_DIR)/$level/eco_trim.tsv
+if {[file exists $trim_file]} {
+  set trim_edits {}
+  set channel [open $trim_file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4 || [lindex $fields 0] ni {clock data}} {
+      error "eco: can't read the trim table line: $line"
+    }
+    lappend trim_edits {*}[lrange $fields 1 3]
+  }
+  close $channel
+  if {[llength $trim_edits] == 0} {
+    error "eco: no edit in $trim_file"
+  }
+  if {![trim_round $trim_edits]} {
+    error "eco: the trim table's round was taken back"
+  }
+  foreach inst [partition_instances] {
+    puts $report "clock after the trim [offset_text $inst]"
+  }
   incr edits
 }
 if {$edits == 0} {

@@ -130,6 +130,25 @@ budgets-table:
 	    $(BUDGET_DIR)/$(session).txt),$(call budget_file,$(level))) || exit 1; \
 	  cat $(call budget_file,$(level));)
 
+# TOP ECO TRIM TABLE
+# From the figures that make budgets-table wrote: partitions whose registers lie more than 4 ps from the top's
+# mean get other masters on the delay cells in front of their clock pins, and partition pins under a late
+# margin of 0 get SLVT on the top's cells of their worst path (scripts/eco_trim.py). The table goes to
+# build/checks/eco_trim.tsv; the top's ECO stage applies the committed copy, flow/riu_top/eco_trim.tsv.
+ECO_TRIM_RUN ?=
+eco_trim_spefs = - $(SIGNOFF_DIR_riu_top)/parasitics/{corner}.spef \
+  $(foreach bank,$(BANK_INSTANCES),$(bank) $(SIGNOFF_DIR_riu_bank)/parasitics/{corner}.spef) \
+  u_fabric $(SIGNOFF_DIR_riu_fabric)/parasitics/{corner}.spef
+
+.PHONY: eco-trim-table
+eco-trim-table:
+	rm -rf $(CHECK_DIR)/eco_trim
+	$(PYTHON_EXE) scripts/eco_trim.py --ports $(BUDGET_DIR) --work $(CHECK_DIR)/eco_trim --out $(CHECK_DIR)/eco_trim.tsv \
+	  --platform $(PLATFORM_DIR) --sdc constraints/riu_top/func.sdc \
+	  --sram-sdcs "$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" \
+	  --netlists "$(foreach level,$(PARTITIONS) riu_top,$(call level_dir,$(level),6_final)/6_final.v)" \
+	  --spefs "$(eco_trim_spefs)" --run "$(ECO_TRIM_RUN)" -- $(PNR) -threads $(CHECK_THREADS)
+
 # The bad inputs are the figures of func SS, cut to one port a group: from run S5 with the responses of
 # u_bank1 left out, and from the release 1.2 build with the fabric's own figure of rsp1_valid left out.
 budgets-table-fails:
