@@ -12,7 +12,7 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S11 at commit ff9947f
+Measured figures are from the final layouts of run S12 at commit ae64866
 (release 2.0, 909 ps), except where another run is named.
 
 Bank partition
@@ -576,41 +576,41 @@ input is 2.9 ps higher than against the sign-off's own timing.
 Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
-req0_*       in      541      u_bank0  +386.9   +159.8   +620.9   +74.5    +244.3     +56.0
-req0_*       in      541      u_bank1  +207.1   +273.1   +539.7   +148.6   +49.3      +126.1
-req0_*       in      541      u_bank2  +326.5   +173.2   +606.1   +89.3    +190.2     +62.9
+req0_*       in      541      u_bank0  +392.1   +154.4   +624.8   +70.3    +249.4     +51.8
+req0_*       in      541      u_bank1  +207.1   +273.1   +539.6   +148.6   +49.3      +126.1
+req0_*       in      541      u_bank2  +326.4   +173.3   +606.0   +89.4    +190.2     +63.0
 req0_*       in      541      u_bank3  +179.7   +284.2   +524.0   +157.6   +30.9      +138.3
-req1_*       in      541      u_bank0  +392.3   +155.8   +609.2   +70.2    +235.2     +51.4
+req1_*       in      541      u_bank0  +397.5   +150.4   +613.1   +66.0    +240.4     +47.2
 req1_*       in      541      u_bank1  +171.7   +267.1   +515.4   +139.4   +51.3      +118.6
-req1_*       in      541      u_bank2  +339.1   +166.2   +600.5   +76.0    +176.3     +57.6
+req1_*       in      541      u_bank2  +339.1   +166.2   +600.5   +76.1    +176.2     +57.7
 req1_*       in      541      u_bank3  +185.2   +275.5   +507.7   +153.9   +31.2      +133.5
-req_credit   out     600      u_bank0  +463.6   +221.5   +676.6   +101.5   +353.7     +61.1
-req_credit   out     600      u_bank1  +347.4   +346.3   +613.4   +168.4   +237.5     +128.0
-req_credit   out     600      u_bank2  +520.1   +188.8   +703.4   +87.4    +410.2     +46.9
+req_credit   out     600      u_bank0  +458.2   +226.6   +672.4   +105.4   +348.3     +65.0
+req_credit   out     600      u_bank1  +347.4   +346.2   +613.4   +168.4   +237.5     +128.0
+req_credit   out     600      u_bank2  +520.2   +188.7   +703.4   +87.3    +410.2     +46.9
 req_credit   out     600      u_bank3  +309.7   +364.9   +597.1   +176.9   +199.7     +136.5
-rsp_*        out/in  690/600  u_bank0  +203.9   +101.9   +516.3   +47.3    +127.6     +22.4
-rsp_*        out/in  690/600  u_bank1  +65.4    +104.4   +455.6   +53.7    -10.9      +25.4
-rsp_*        out/in  690/600  u_bank2  +169.6   +104.0   +501.3   +49.0    +93.2      +24.4
-rsp_*        out/in  690/600  u_bank3  +105.5   +129.0   +460.0   +67.5    +29.2      +39.2
-release_*    out/in  600      u_bank0  +402.9   +121.3   +611.3   +61.6    +310.0     +36.3
-release_*    out/in  600      u_bank1  +188.7   +131.0   +539.8   +69.7    +95.2      +37.9
-release_*    out/in  600      u_bank2  +310.4   +93.6    +583.8   +56.6    +216.7     +18.0
+rsp_*        out/in  690/600  u_bank0  +198.6   +107.0   +512.1   +51.2    +122.2     +26.3
+rsp_*        out/in  690/600  u_bank1  +86.7    +104.4   +462.3   +53.7    +10.3      +25.4
+rsp_*        out/in  690/600  u_bank2  +169.7   +103.9   +501.3   +49.0    +93.3      +24.3
+rsp_*        out/in  690/600  u_bank3  +105.5   +129.0   +460.0   +67.5    +29.1      +39.2
+release_*    out/in  600      u_bank0  +408.1   +126.4   +615.2   +65.6    +315.2     +40.2
+release_*    out/in  600      u_bank1  +188.7   +131.0   +539.8   +69.7    +95.1      +37.9
+release_*    out/in  600      u_bank2  +310.4   +93.6    +583.7   +56.6    +216.7     +18.0
 release_*    out/in  600      u_bank3  +256.8   +135.1   +562.6   +71.0    +163.2     +40.2
-mbist_*      out/in  600      u_bank0  +302.8   +222.2   +592.5   +114.8   +196.4     +63.9
-mbist_*      out/in  600      u_bank1  +172.7   +355.4   +530.3   +193.4   +87.9      +154.4
-mbist_*      out/in  600      u_bank2  +342.2   +170.4   +606.6   +83.0    +256.1     +39.5
-mbist_*      out/in  600      u_bank3  +179.9   +335.4   +535.8   +175.7   +95.1      +124.9
-cache_req_*  out/in  455/472  u_bank0  +145.0   +96.7    +318.8   +33.9    +2.6       +11.1
-cache_req_*  out/in  455/472  u_bank1  +150.0   +102.4   +316.2   +30.9    +7.6       +6.4
-cache_req_*  out/in  455/472  u_bank2  +146.5   +102.0   +314.5   +29.7    +7.5       +6.0
-cache_req_*  out/in  455/472  u_bank3  +145.1   +100.0   +315.6   +30.5    +9.6       +4.0
-cache_rsp_*  in      502      u_bank0  +120.3   +77.8    +306.4   +23.5    +32.2      +10.5
-cache_rsp_*  in      502      u_bank1  +125.0   +73.5    +309.3   +20.6    +36.8      +6.4
-cache_rsp_*  in      502      u_bank2  +125.3   +72.5    +310.2   +19.2    +37.4      +5.4
-cache_rsp_*  in      502      u_bank3  +127.0   +71.1    +309.5   +20.3    +38.7      +4.0
-others       out/in  600      u_bank0  +334.6   +323.5   +572.7   +173.4   +254.4     +108.7
+mbist_*      out/in  600      u_bank0  +307.9   +227.3   +596.5   +118.7   +201.6     +67.8
+mbist_*      out/in  600      u_bank1  +172.7   +355.4   +530.3   +193.4   +88.0      +154.4
+mbist_*      out/in  600      u_bank2  +342.2   +170.4   +606.5   +82.9    +256.1     +39.4
+mbist_*      out/in  600      u_bank3  +179.9   +335.4   +535.8   +175.7   +95.2      +124.9
+cache_req_*  out/in  455/472  u_bank0  +141.1   +92.7    +321.2   +31.8    +5.1       +6.7
+cache_req_*  out/in  455/472  u_bank1  +142.5   +92.1    +321.5   +33.0    +5.0       +7.4
+cache_req_*  out/in  455/472  u_bank2  +140.9   +92.9    +321.1   +31.9    +4.8       +7.0
+cache_req_*  out/in  455/472  u_bank3  +139.4   +94.4    +321.8   +32.7    +7.0       +4.9
+cache_rsp_*  in      502      u_bank0  +122.9   +73.4    +310.0   +21.4    +34.8      +6.1
+cache_rsp_*  in      502      u_bank1  +122.4   +74.5    +308.9   +22.8    +34.2      +7.3
+cache_rsp_*  in      502      u_bank2  +122.6   +73.5    +309.9   +21.4    +34.7      +6.4
+cache_rsp_*  in      502      u_bank3  +124.3   +72.0    +309.1   +22.5    +36.1      +4.9
+others       out/in  600      u_bank0  +339.8   +328.6   +576.6   +177.3   +259.5     +112.6
 others       out/in  600      u_bank1  +196.4   +377.3   +514.6   +219.9   +100.9     +189.3
-others       out/in  600      u_bank2  +355.1   +295.3   +597.5   +166.4   +259.5     +114.5
+others       out/in  600      u_bank2  +355.1   +295.4   +597.6   +166.5   +259.6     +114.4
 others       out/in  600      u_bank3  +276.5   +372.2   +550.6   +216.6   +180.9     +151.9
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 
@@ -618,41 +618,41 @@ others       out/in  600      u_bank3  +276.5   +372.2   +550.6   +216.6   +180.
 Ports        Dir     Budget   Bank     mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      541      u_bank0  +386.9    +159.8    +620.9    +74.5     +244.3      +56.0
-req0_*       in      541      u_bank1  +207.1    +273.1    +539.7    +148.6    +49.3       +126.1
-req0_*       in      541      u_bank2  +326.5    +173.2    +606.1    +89.3     +190.2      +62.9
+req0_*       in      541      u_bank0  +392.1    +154.4    +624.8    +70.3     +249.4      +51.8
+req0_*       in      541      u_bank1  +207.1    +273.1    +539.6    +148.6    +49.3       +126.1
+req0_*       in      541      u_bank2  +326.4    +173.3    +606.0    +89.4     +190.2      +63.0
 req0_*       in      541      u_bank3  +179.7    +284.2    +524.0    +157.6    +30.9       +138.3
-req1_*       in      541      u_bank0  +392.3    +155.8    +609.2    +70.2     +235.2      +51.4
+req1_*       in      541      u_bank0  +397.5    +150.4    +613.1    +66.0     +240.4      +47.2
 req1_*       in      541      u_bank1  +171.7    +267.1    +515.4    +139.4    +51.3       +118.6
-req1_*       in      541      u_bank2  +339.1    +166.2    +600.5    +76.0     +176.3      +57.6
+req1_*       in      541      u_bank2  +339.1    +166.2    +600.5    +76.1     +176.2      +57.7
 req1_*       in      541      u_bank3  +185.2    +275.5    +507.7    +153.9    +31.2       +133.5
-req_credit   out     600      u_bank0  +463.6    +221.5    +676.6    +101.5    +353.7      +61.1
-req_credit   out     600      u_bank1  +347.4    +346.3    +613.4    +168.4    +237.5      +128.0
-req_credit   out     600      u_bank2  +520.1    +188.8    +703.4    +87.4     +410.2      +46.9
+req_credit   out     600      u_bank0  +458.2    +226.6    +672.4    +105.4    +348.3      +65.0
+req_credit   out     600      u_bank1  +347.4    +346.2    +613.4    +168.4    +237.5      +128.0
+req_credit   out     600      u_bank2  +520.2    +188.7    +703.4    +87.3     +410.2      +46.9
 req_credit   out     600      u_bank3  +309.7    +364.9    +597.1    +176.9    +199.7      +136.5
-rsp_*        out/in  690/600  u_bank0  +203.9    +101.9    +516.3    +47.3     +127.6      +22.4
-rsp_*        out/in  690/600  u_bank1  +65.4     +104.4    +455.6    +53.7     -10.9       +25.4
-rsp_*        out/in  690/600  u_bank2  +169.6    +104.0    +501.3    +49.0     +93.2       +24.4
-rsp_*        out/in  690/600  u_bank3  +105.5    +129.0    +460.0    +67.5     +29.2       +39.2
-release_*    out/in  600      u_bank0  +402.9    +121.3    +611.3    +61.6     +310.0      +36.3
-release_*    out/in  600      u_bank1  +188.7    +131.0    +539.8    +69.7     +95.2       +37.9
-release_*    out/in  600      u_bank2  +310.4    +93.6     +583.8    +56.6     +216.7      +18.0
+rsp_*        out/in  690/600  u_bank0  +198.6    +107.0    +512.1    +51.2     +122.2      +26.3
+rsp_*        out/in  690/600  u_bank1  +86.7     +104.4    +462.3    +53.7     +10.3       +25.4
+rsp_*        out/in  690/600  u_bank2  +169.7    +103.9    +501.3    +49.0     +93.3       +24.3
+rsp_*        out/in  690/600  u_bank3  +105.5    +129.0    +460.0    +67.5     +29.1       +39.2
+release_*    out/in  600      u_bank0  +408.1    +126.4    +615.2    +65.6     +315.2      +40.2
+release_*    out/in  600      u_bank1  +188.7    +131.0    +539.8    +69.7     +95.1       +37.9
+release_*    out/in  600      u_bank2  +310.4    +93.6     +583.7    +56.6     +216.7      +18.0
 release_*    out/in  600      u_bank3  +256.8    +135.1    +562.6    +71.0     +163.2      +40.2
-mbist_*      out/in  600      u_bank0  +302.8    +222.2    +592.5    +114.8    +196.4      +63.9
-mbist_*      out/in  600      u_bank1  +172.7    +355.4    +530.3    +193.4    +87.9       +154.4
-mbist_*      out/in  600      u_bank2  +342.2    +170.4    +606.6    +83.0     +256.1      +39.5
-mbist_*      out/in  600      u_bank3  +179.9    +335.4    +535.8    +175.7    +95.1       +124.9
-cache_req_*  out/in  455/472  u_bank0  +145.0    +96.7     +318.8    +33.9     +2.6        +11.1
-cache_req_*  out/in  455/472  u_bank1  +150.0    +102.4    +316.2    +30.9     +7.6        +6.4
-cache_req_*  out/in  455/472  u_bank2  +146.5    +102.0    +314.5    +29.7     +7.5        +6.0
-cache_req_*  out/in  455/472  u_bank3  +145.1    +100.0    +315.6    +30.5     +9.6        +4.0
-cache_rsp_*  in      502      u_bank0  +120.3    +77.8     +306.4    +23.5     +32.2       +10.5
-cache_rsp_*  in      502      u_bank1  +125.0    +73.5     +309.3    +20.6     +36.8       +6.4
-cache_rsp_*  in      502      u_bank2  +125.3    +72.5     +310.2    +19.2     +37.4       +5.4
-cache_rsp_*  in      502      u_bank3  +127.0    +71.1     +309.5    +20.3     +38.7       +4.0
-others       out/in  600      u_bank0  +334.6    +323.5    +572.7    +173.4    +254.4      +108.7
+mbist_*      out/in  600      u_bank0  +307.9    +227.3    +596.5    +118.7    +201.6      +67.8
+mbist_*      out/in  600      u_bank1  +172.7    +355.4    +530.3    +193.4    +88.0       +154.4
+mbist_*      out/in  600      u_bank2  +342.2    +170.4    +606.5    +82.9     +256.1      +39.4
+mbist_*      out/in  600      u_bank3  +179.9    +335.4    +535.8    +175.7    +95.2       +124.9
+cache_req_*  out/in  455/472  u_bank0  +141.1    +92.7     +321.2    +31.8     +5.1        +6.7
+cache_req_*  out/in  455/472  u_bank1  +142.5    +92.1     +321.5    +33.0     +5.0        +7.4
+cache_req_*  out/in  455/472  u_bank2  +140.9    +92.9     +321.1    +31.9     +4.8        +7.0
+cache_req_*  out/in  455/472  u_bank3  +139.4    +94.4     +321.8    +32.7     +7.0        +4.9
+cache_rsp_*  in      502      u_bank0  +122.9    +73.4     +310.0    +21.4     +34.8       +6.1
+cache_rsp_*  in      502      u_bank1  +122.4    +74.5     +308.9    +22.8     +34.2       +7.3
+cache_rsp_*  in      502      u_bank2  +122.6    +73.5     +309.9    +21.4     +34.7       +6.4
+cache_rsp_*  in      502      u_bank3  +124.3    +72.0     +309.1    +22.5     +36.1       +4.9
+others       out/in  600      u_bank0  +339.8    +328.6    +576.6    +177.3    +259.5      +112.6
 others       out/in  600      u_bank1  +196.4    +377.3    +514.6    +219.9    +100.9      +189.3
-others       out/in  600      u_bank2  +355.1    +295.3    +597.5    +166.4    +259.5      +114.5
+others       out/in  600      u_bank2  +355.1    +295.4    +597.6    +166.5    +259.6      +114.4
 others       out/in  600      u_bank3  +276.5    +372.2    +550.6    +216.6    +180.9      +151.9
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 
@@ -660,45 +660,45 @@ others       out/in  600      u_bank3  +276.5    +372.2    +550.6    +216.6    +
 Ports        Dir     Budget  Bank     shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                       setup     hold      setup     hold      margin      margin
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      5000    u_bank0  +9477.9   +159.8    +9712.3   +74.5     +4703.3     +56.0
-req0_*       in      5000    u_bank1  +9298.1   +273.1    +9631.0   +148.6    +4508.3     +126.5
-req0_*       in      5000    u_bank2  +9417.5   +173.2    +9697.4   +89.3     +4649.2     +62.9
-req0_*       in      5000    u_bank3  +9270.7   +284.2    +9615.0   +157.6    +4489.9     +138.3
-req1_*       in      5000    u_bank0  +9483.7   +155.8    +9700.6   +70.2     +4694.2     +51.4
+req0_*       in      5000    u_bank0  +9483.1   +154.4    +9716.2   +70.3     +4708.4     +51.8
+req0_*       in      5000    u_bank1  +9298.1   +273.1    +9631.0   +148.6    +4508.3     +126.6
+req0_*       in      5000    u_bank2  +9417.4   +173.3    +9697.4   +89.4     +4649.2     +63.0
+req0_*       in      5000    u_bank3  +9270.7   +284.2    +9615.0   +157.6    +4489.9     +138.4
+req1_*       in      5000    u_bank0  +9488.8   +150.4    +9704.5   +66.0     +4699.4     +47.2
 req1_*       in      5000    u_bank1  +9262.7   +267.1    +9606.8   +139.4    +4510.3     +118.6
-req1_*       in      5000    u_bank2  +9430.1   +166.2    +9691.9   +76.0     +4635.3     +57.6
-req1_*       in      5000    u_bank3  +9276.4   +275.5    +9599.1   +153.9    +4490.2     +133.5
-req_credit   out     5000    u_bank0  +9554.6   +221.5    +9767.6   +101.5    +4753.7     +61.1
-req_credit   out     5000    u_bank1  +9438.4   +346.3    +9704.4   +168.4    +4637.5     +128.0
-req_credit   out     5000    u_bank2  +9611.1   +188.8    +9794.4   +87.4     +4810.1     +46.9
+req1_*       in      5000    u_bank2  +9430.1   +166.2    +9691.9   +76.1     +4635.2     +57.7
+req1_*       in      5000    u_bank3  +9276.3   +275.5    +9599.1   +153.9    +4490.2     +133.5
+req_credit   out     5000    u_bank0  +9549.2   +226.6    +9763.4   +105.4    +4748.3     +65.0
+req_credit   out     5000    u_bank1  +9438.4   +346.2    +9704.4   +168.4    +4637.5     +128.0
+req_credit   out     5000    u_bank2  +9611.2   +188.7    +9794.4   +87.3     +4810.2     +46.9
 req_credit   out     5000    u_bank3  +9400.7   +364.9    +9688.1   +176.9    +4599.7     +136.5
-rsp_*        out/in  5000    u_bank0  +9295.0   +101.9    +9607.3   +47.3     +4437.6     +22.4
-rsp_*        out/in  5000    u_bank1  +9156.4   +104.4    +9546.6   +53.7     +4299.1     +25.4
-rsp_*        out/in  5000    u_bank2  +9260.6   +104.0    +9592.3   +49.0     +4403.2     +24.4
-rsp_*        out/in  5000    u_bank3  +9196.5   +129.0    +9551.0   +67.5     +4339.2     +39.2
-release_*    out/in  5000    u_bank0  +9493.9   +121.3    +9702.3   +61.6     +4710.0     +36.3
+rsp_*        out/in  5000    u_bank0  +9289.6   +107.0    +9603.1   +51.2     +4432.2     +26.3
+rsp_*        out/in  5000    u_bank1  +9177.7   +104.4    +9553.3   +53.7     +4320.3     +25.4
+rsp_*        out/in  5000    u_bank2  +9260.6   +103.9    +9592.3   +49.0     +4403.3     +24.3
+rsp_*        out/in  5000    u_bank3  +9196.5   +129.0    +9551.0   +67.5     +4339.1     +39.2
+release_*    out/in  5000    u_bank0  +9499.1   +126.4    +9706.2   +65.6     +4715.2     +40.2
 release_*    out/in  5000    u_bank1  +9279.7   +131.0    +9630.8   +69.7     +4495.2     +37.9
-release_*    out/in  5000    u_bank2  +9401.4   +93.6     +9674.8   +56.6     +4616.7     +18.0
+release_*    out/in  5000    u_bank2  +9401.4   +93.6     +9674.7   +56.6     +4616.7     +18.0
 release_*    out/in  5000    u_bank3  +9347.8   +135.1    +9653.6   +71.0     +4563.2     +40.2
-mbist_*      out/in  5000    u_bank0  +9393.8   +222.2    +9683.5   +114.8    +4596.4     +63.9
+mbist_*      out/in  5000    u_bank0  +9398.9   +227.3    +9687.5   +118.7    +4601.6     +67.8
 mbist_*      out/in  5000    u_bank1  +9263.7   +355.4    +9621.3   +193.4    +4488.0     +154.4
-mbist_*      out/in  5000    u_bank2  +9433.2   +170.4    +9697.6   +83.0     +4656.1     +39.5
+mbist_*      out/in  5000    u_bank2  +9433.2   +170.4    +9697.5   +82.9     +4656.1     +39.4
 mbist_*      out/in  5000    u_bank3  +9270.9   +335.4    +9626.8   +175.7    +4495.1     +124.9
-cache_req_*  out/in  5100    u_bank0  +4636.0   +96.7     +4809.8   +33.9     +30.6       +11.1
-cache_req_*  out/in  5100    u_bank1  +4641.0   +102.4    +4807.2   +30.9     +35.6       +6.4
-cache_req_*  out/in  5100    u_bank2  +4637.5   +102.0    +4805.5   +29.7     +35.5       +6.0
-cache_req_*  out/in  5100    u_bank3  +4636.1   +100.0    +4806.6   +30.5     +37.6       +4.0
-cache_rsp_*  in      5100    u_bank0  +4611.3   +77.8     +4797.4   +23.5     +30.2       +10.5
-cache_rsp_*  in      5100    u_bank1  +4616.0   +73.5     +4800.3   +20.6     +34.8       +6.4
-cache_rsp_*  in      5100    u_bank2  +4616.3   +72.5     +4801.2   +19.2     +35.4       +5.4
-cache_rsp_*  in      5100    u_bank3  +4617.9   +71.1     +4800.5   +20.3     +36.7       +4.0
-scan_in/out  out/in  6000    u_bank0  +4223.7   +309.6    +4574.5   +163.6    +463.8      +139.6
-scan_in/out  out/in  6000    u_bank1  +4002.4   +446.9    +4486.1   +239.0    +222.7      +211.6
-scan_in/out  out/in  6000    u_bank2  +4302.1   +274.3    +4617.7   +138.6    +551.8      +95.4
-scan_in/out  out/in  6000    u_bank3  +4029.2   +430.4    +4499.2   +229.0    +261.6      +195.9
-others       out/in  5000    u_bank0  +9425.6   +323.5    +9663.7   +173.4    +4654.4     +108.7
+cache_req_*  out/in  5100    u_bank0  +4632.1   +92.7     +4812.2   +31.8     +33.1       +6.7
+cache_req_*  out/in  5100    u_bank1  +4633.5   +92.1     +4812.5   +33.0     +33.0       +7.4
+cache_req_*  out/in  5100    u_bank2  +4631.9   +92.9     +4812.1   +31.9     +32.8       +7.0
+cache_req_*  out/in  5100    u_bank3  +4630.4   +94.4     +4812.8   +32.7     +35.0       +4.9
+cache_rsp_*  in      5100    u_bank0  +4613.9   +73.4     +4801.0   +21.4     +32.8       +6.1
+cache_rsp_*  in      5100    u_bank1  +4613.4   +74.5     +4799.9   +22.8     +32.2       +7.3
+cache_rsp_*  in      5100    u_bank2  +4613.6   +73.5     +4800.9   +21.4     +32.7       +6.4
+cache_rsp_*  in      5100    u_bank3  +4615.3   +72.0     +4800.1   +22.5     +34.1       +4.9
+scan_in/out  out/in  6000    u_bank0  +4226.3   +305.2    +4578.1   +161.5    +466.3      +137.5
+scan_in/out  out/in  6000    u_bank1  +3999.8   +447.9    +4485.7   +241.2    +220.1      +213.7
+scan_in/out  out/in  6000    u_bank2  +4299.5   +275.3    +4617.3   +140.8    +546.2      +97.6
+scan_in/out  out/in  6000    u_bank3  +4026.5   +431.3    +4498.9   +231.1    +259.0      +198.1
+others       out/in  5000    u_bank0  +9430.8   +328.6    +9667.6   +177.3    +4659.5     +112.6
 others       out/in  5000    u_bank1  +9287.4   +377.3    +9605.6   +219.9    +4500.8     +189.3
-others       out/in  5000    u_bank2  +9446.1   +295.3    +9688.5   +166.4    +4659.5     +114.5
+others       out/in  5000    u_bank2  +9446.1   +295.4    +9688.6   +166.5    +4659.6     +114.4
 others       out/in  5000    u_bank3  +9367.5   +372.2    +9641.6   +216.6    +4580.9     +151.9
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 
@@ -706,21 +706,21 @@ others       out/in  5000    u_bank3  +9367.5   +372.2    +9641.6   +216.6    +4
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            561.2               337.3                561.2                337.3                561.2                337.3
-u_bank0   369.6    554.6      226.8    331.5      369.6     554.6      226.8     331.5      369.6     554.6      226.8     331.5
+riu_top            561.3               337.3                561.3                337.3                561.3                337.3
+u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1     335.5      375.8     559.9      231.1     335.5
 u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
-u_bank2   375.7    559.7      231.1    335.5      375.7     559.7      231.1     335.5      375.7     559.7      231.1     335.5
+u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
 u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  379.2    554.5      230.5    332.5      379.2     554.5      230.5     332.5      379.2     554.5      230.5     332.5
-all                558.4               334.0                558.4                334.0                558.4                334.0
+u_fabric  387.7    561.2      235.3    336.5      387.7     561.2      235.3     336.5      387.7     561.2      235.3     336.5
+all                560.1               335.3                560.1                335.3                560.1                335.3
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin -10.9 ps rsp_* u_bank1 func SS
-worst early margin +4.0 ps cache_req_* u_bank3 func SS
+worst late margin +4.8 ps cache_req_* u_bank2 func SS
+worst early margin +4.9 ps cache_req_* u_bank3 func SS
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S11 at commit ff9947f, the
+The tables are from the final layouts of run S12 at commit ae64866, the
 release 2.0 build at 909 ps, with the sign-off command's parasitics (run
 R2.0). Slack, margins and clock arrivals are in ps. The func and mbist tables
 agree because the two modes have the same constraints at both levels, and
@@ -728,25 +728,26 @@ shift has the func hold figures because the minimum delays are the same.
 
 What the tables show:
 
-* One set of bank budgets holds in all four placements but at one port.
-  Every early margin is +4.0 ps or more (``cache_req_*`` of ``u_bank3`` at
-  SS), and every late margin +29.2 ps or more but on ``rsp_valid`` of
-  ``u_bank1``, where the top takes 700.9 ps of the 690 ps budget at SS
-  (-10.9 ps). The top's merge decodes ``rsp_valid`` of each bank into its
-  lane choice and credit counters in the same cycle; its side of that port
-  was 668.1 ps in S10 and 684.1 ps in D8, and the top of S11, laid out again
-  against the partitions of the release, takes 700.9 ps. Flat timing passes
-  the path with +65.4 ps, and the bank alone meets the 690 ps with +76.4 ps,
-  so a budget of 706 ps would hold both sides, but the bank was not laid out
-  again to it. This is listed.
+* One set of bank budgets holds in all four placements. Every late margin is
+  +4.8 ps or more (``cache_req_*`` of ``u_bank2`` at SS) and every early
+  margin +4.9 ps or more (``cache_req_*`` and ``cache_rsp_*`` of ``u_bank3``
+  at SS), in func, mbist and shift at SS and FF.
+* ``rsp_valid`` of ``u_bank1`` keeps its budget by +10.3 ps. The top's merge
+  decodes ``rsp_valid`` of each bank into its lane choice and credit counters
+  in the same cycle; its side of that port was 668.1 ps in S10 and 684.1 ps in
+  D8, and the top of S11 took 700.9 ps of the 690 ps (-10.9 ps), with an RVT
+  ``OR3x1`` of the credit count at 54.1 ps on the path. The top's trim put
+  that cell in SLVT (run record T12), and the top now takes 679.7 ps.
 * Flat timing closes at every port group of every copy.
-* The cache ports keep their budgets by +4.0 ps early and +10.0 ps late or
+* The cache ports keep their budgets by +4.8 ps late and +4.9 ps early or
   more, and the release outputs their early budgets by +18.0 ps or more.
 * The clock table gives each partition's register mean against the top's
-  own (``riu_top``): at SS from -6.7 ps (``u_fabric``) and -6.6 ps
-  (``u_bank0``) to 0.0 ps (``u_bank3``), at FF from -5.8 ps (``u_bank0``) to
-  -1.8 ps (``u_bank2``). ``u_bank0`` and ``u_fabric`` lie outside the aim of
-  5 ps (run record of the closure trials); this is listed.
+  own (``riu_top``): at SS from -2.2 ps (``u_bank1``) to -0.1 ps
+  (``u_bank3`` and ``u_fabric``), at FF from -3.1 ps (``u_bank1``) to
+  -0.7 ps (``u_fabric``), within the aim of 5 ps (from the unrounded means;
+  the table's columns are rounded). In S11 ``u_bank0`` and
+  ``u_fabric`` lay 6.6 and 6.7 ps early at SS; the trim resized the delay
+  cells in front of their clock pins against flat timing (run record T12).
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments
@@ -800,73 +801,73 @@ below is that file whole.
 Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
-fab_*       out/in  565/626  u_fabric  +17.0    +39.3    +152.5   +15.5    +5.3       +9.5
-req0_*      out     600      u_fabric  +361.1   +126.6   +621.6   +58.2    +260.1     +16.5
-req1_*      out     600      u_fabric  +255.2   +158.9   +573.8   +73.2    +159.4     +34.0
-req_credit  in      600      u_fabric  +278.9   +197.2   +587.2   +83.7    +193.1     +69.6
-rsp0_*      in      600      u_fabric  +208.5   +359.7   +547.8   +169.1   +100.2     +148.8
-rsp1_*      in      600      u_fabric  +204.9   +348.1   +542.8   +170.8   +98.7      +154.6
-rsp_credit  out     600      u_fabric  +152.7   +284.6   +508.6   +135.4   +53.7      +97.6
-release_*   in      600      u_fabric  +230.4   +334.7   +507.6   +190.4   +115.6     +166.1
-bank_error  in      600      u_fabric  +315.8   +284.9   +595.0   +129.7   +206.4     +111.7
-mbist_*     out/in  600      u_fabric  +510.2   +97.4    +701.6   +49.3    +407.8     +11.4
-others      in      600      u_fabric  +487.0   +213.7   +668.9   +112.6   +434.0     +79.7
+fab_*       out/in  565/626  u_fabric  +19.8    +32.2    +155.6   +13.1    +8.1       +9.2
+req0_*      out     600      u_fabric  +353.1   +131.9   +617.0   +61.6    +252.2     +19.9
+req1_*      out     600      u_fabric  +247.2   +164.3   +569.1   +76.7    +151.4     +37.4
+req_credit  in      600      u_fabric  +284.2   +189.2   +590.6   +79.1    +198.5     +65.0
+rsp0_*      in      600      u_fabric  +213.8   +351.8   +551.2   +164.5   +105.5     +144.2
+rsp1_*      in      600      u_fabric  +210.2   +340.2   +546.2   +166.2   +104.1     +150.0
+rsp_credit  out     600      u_fabric  +144.8   +289.9   +504.0   +138.9   +45.7      +101.0
+release_*   in      600      u_fabric  +235.8   +326.7   +511.1   +185.7   +121.0     +161.5
+bank_error  in      600      u_fabric  +321.1   +276.9   +598.5   +125.1   +211.7     +107.1
+mbist_*     out/in  600      u_fabric  +515.5   +102.8   +705.0   +50.2    +413.1     +16.7
+others      in      600      u_fabric  +492.3   +205.7   +672.4   +108.0   +439.3     +75.1
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
 
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*       out/in  565/626  u_fabric  +17.0     +39.3     +152.5    +15.5     +5.3        +9.5
-req0_*      out     600      u_fabric  +361.1    +126.6    +621.6    +58.2     +260.1      +16.5
-req1_*      out     600      u_fabric  +255.2    +158.9    +573.8    +73.2     +159.4      +34.0
-req_credit  in      600      u_fabric  +278.9    +197.2    +587.2    +83.7     +193.1      +69.6
-rsp0_*      in      600      u_fabric  +208.5    +359.7    +547.8    +169.1    +100.2      +148.8
-rsp1_*      in      600      u_fabric  +204.9    +348.1    +542.8    +170.8    +98.7       +154.6
-rsp_credit  out     600      u_fabric  +152.7    +284.6    +508.6    +135.4    +53.7       +97.6
-release_*   in      600      u_fabric  +230.4    +334.7    +507.6    +190.4    +115.6      +166.1
-bank_error  in      600      u_fabric  +315.8    +284.9    +595.0    +129.7    +206.4      +111.7
-mbist_*     out/in  600      u_fabric  +510.2    +97.4     +701.6    +49.3     +407.8      +11.4
-others      in      600      u_fabric  +487.0    +213.7    +668.9    +112.6    +434.0      +79.7
+fab_*       out/in  565/626  u_fabric  +19.8     +32.2     +155.6    +13.1     +8.1        +9.2
+req0_*      out     600      u_fabric  +353.1    +131.9    +617.0    +61.6     +252.2      +19.9
+req1_*      out     600      u_fabric  +247.2    +164.3    +569.1    +76.7     +151.4      +37.4
+req_credit  in      600      u_fabric  +284.2    +189.2    +590.6    +79.1     +198.5      +65.0
+rsp0_*      in      600      u_fabric  +213.8    +351.8    +551.2    +164.5    +105.5      +144.2
+rsp1_*      in      600      u_fabric  +210.2    +340.2    +546.2    +166.2    +104.1      +150.0
+rsp_credit  out     600      u_fabric  +144.8    +289.9    +504.0    +138.9    +45.7       +101.0
+release_*   in      600      u_fabric  +235.8    +326.7    +511.1    +185.7    +121.0      +161.5
+bank_error  in      600      u_fabric  +321.1    +276.9    +598.5    +125.1    +211.7      +107.1
+mbist_*     out/in  600      u_fabric  +515.5    +102.8    +705.0    +50.2     +413.1      +16.7
+others      in      600      u_fabric  +492.3    +205.7    +672.4    +108.0    +439.3      +75.1
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*        out/in  5100    u_fabric  +4658.0   +39.3     +4793.4   +15.5     +29.3       +9.5
-req0_*       out     5000    u_fabric  +9452.1   +126.6    +9712.6   +58.2     +4660.1     +16.5
-req1_*       out     5000    u_fabric  +9346.2   +158.9    +9664.8   +73.2     +4559.4     +34.0
-req_credit   in      5000    u_fabric  +9369.9   +197.2    +9678.2   +83.7     +4593.2     +69.6
-rsp0_*       in      5000    u_fabric  +9299.5   +359.7    +9638.8   +169.1    +4500.2     +148.8
-rsp1_*       in      5000    u_fabric  +9295.9   +348.1    +9633.8   +170.8    +4498.7     +154.6
-rsp_credit   out     5000    u_fabric  +9243.7   +284.6    +9599.6   +135.4    +4453.7     +97.6
-release_*    in      5000    u_fabric  +9321.4   +334.7    +9598.6   +190.4    +4515.6     +166.1
-bank_error   in      5000    u_fabric  +9406.8   +284.9    +9686.0   +129.7    +4606.4     +111.7
-mbist_*      out/in  5000    u_fabric  +9601.2   +97.4     +9792.6   +49.3     +4807.8     +11.4
-scan_in/out  out/in  6000    u_fabric  +4344.0   +90.4     +4656.0   +35.3     +821.2      +13.7
-others       in      5000    u_fabric  +9578.0   +213.7    +9759.9   +112.6    +4834.0     +79.7
+fab_*        out/in  5100    u_fabric  +4660.8   +32.2     +4796.6   +13.1     +32.1       +9.2
+req0_*       out     5000    u_fabric  +9444.1   +131.9    +9708.0   +61.6     +4652.2     +19.9
+req1_*       out     5000    u_fabric  +9338.2   +164.3    +9660.1   +76.7     +4551.4     +37.4
+req_credit   in      5000    u_fabric  +9375.2   +189.2    +9681.6   +79.1     +4598.5     +65.0
+rsp0_*       in      5000    u_fabric  +9304.8   +351.8    +9642.2   +164.5    +4505.5     +144.2
+rsp1_*       in      5000    u_fabric  +9301.2   +340.2    +9637.2   +166.2    +4504.1     +150.0
+rsp_credit   out     5000    u_fabric  +9235.8   +289.9    +9595.0   +138.9    +4445.7     +101.0
+release_*    in      5000    u_fabric  +9326.8   +326.7    +9602.1   +185.7    +4521.0     +161.5
+bank_error   in      5000    u_fabric  +9412.1   +276.9    +9689.5   +125.1    +4611.7     +107.1
+mbist_*      out/in  5000    u_fabric  +9606.5   +102.8    +9796.0   +50.2     +4813.1     +16.7
+scan_in/out  out/in  6000    u_fabric  +4346.7   +83.3     +4659.1   +32.9     +823.9      +11.3
+others       in      5000    u_fabric  +9583.3   +205.7    +9763.4   +108.0    +4839.3     +75.1
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            561.2               337.3                561.2                337.3                561.2                337.3
-u_bank0   369.6    554.6      226.8    331.5      369.6     554.6      226.8     331.5      369.6     554.6      226.8     331.5
+riu_top            561.3               337.3                561.3                337.3                561.3                337.3
+u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1     335.5      375.8     559.9      231.1     335.5
 u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
-u_bank2   375.7    559.7      231.1    335.5      375.7     559.7      231.1     335.5      375.7     559.7      231.1     335.5
+u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
 u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  379.2    554.5      230.5    332.5      379.2     554.5      230.5     332.5      379.2     554.5      230.5     332.5
-all                558.4               334.0                558.4                334.0                558.4                334.0
+u_fabric  387.7    561.2      235.3    336.5      387.7     561.2      235.3     336.5      387.7     561.2      235.3     336.5
+all                560.1               335.3                560.1                335.3                560.1                335.3
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +5.3 ps fab_* u_fabric func SS
-worst early margin +9.5 ps fab_* u_fabric func SS
+worst late margin +8.1 ps fab_* u_fabric func SS
+worst early margin +9.2 ps fab_* u_fabric func FF
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from run S11 (a clean build of commit ff9947f), the release 2.0
+The table is from run S12 (a clean build of commit ae64866), the release 2.0
 build at 909 ps, with the fabric's budgets of the section "Budgets at
 909 ps", timed with the parasitics of the sign-off runs of ``riu_bank``,
 ``riu_fabric`` and ``riu_top`` (run R2.0). Slack, margins and clock arrivals
@@ -875,9 +876,10 @@ are in ps.
 What the table shows:
 
 * Every margin of every fabric group is 0 or more, in func, mbist and shift
-  at SS and FF. The worst late margin is +5.3 ps and the worst early margin
-  +9.5 ps, both on ``fab_*`` at SS, the link whose budgets take the fabric's
-  room (section "Budgets at 909 ps").
+  at SS and FF. The worst late margin is +8.1 ps and the worst early margin
+  +9.2 ps, both on ``fab_*``, the link whose budgets take the fabric's room
+  (section "Budgets at 909 ps"); in S11 they were +5.3 and +9.5 ps, with the
+  fabric's registers 6.7 ps early at SS.
 * Flat timing closes at every group.
 
 The comparison below is that of release 1.3 with release 1.2, from runs S8

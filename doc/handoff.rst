@@ -60,7 +60,7 @@ ecbf0c8: 19 files a level, 57 in all, the fabric's from its ECO'd layout and
 the top's with the ECO'd fabric's views and GDS. Release 1.3 is handed off by
 ``make views`` in run S10, on commit 51a3e22: 19 files a level, 57 in all.
 Release 2.0, the 1.1 GHz grade, is handed off by ``make views`` in run R2.0,
-on the layouts of run S11 at commit ff9947f: 19 files a level, 57 in all,
+on the layouts of run S12 at commit ae64866: 19 files a level, 57 in all,
 with each mode's constraints at 909 ps and each corner's own minimum delays.
 
 Building
@@ -173,7 +173,7 @@ slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock
 arrival that the port delays count from in each session. Both tables are
 written to ``build/views/view_vs_flat.rst`` and are copied below as the
-target wrote them on the layouts of run S11 at commit ff9947f (release 2.0, 909 ps). All figures are
+target wrote them on the layouts of run S12 at commit ae64866 (release 2.0, 909 ps). All figures are
 in ps. The group *other* holds the reset, ``scan_en``, ``test_mode`` and the
 bank's ``bank_index`` and ``cache_error``, the clock aside. *none* means that
 no path through the group is timed.
@@ -183,156 +183,156 @@ no path through the group is timed.
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 partition   group       mode   corner  setup views  setup flat  difference  hold views  hold flat  difference
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
-riu_bank    req0        func   SS      177.7        176.5       -1.1        156.7       158.2      +1.5
-riu_bank    req0        func   FF      518.8        517.6       -1.2        71.5        73.2       +1.7
-riu_bank    req0        mbist  SS      177.7        176.5       -1.1        156.7       158.2      +1.5
-riu_bank    req0        mbist  FF      518.8        517.6       -1.2        71.5        73.2       +1.7
-riu_bank    req0        shift  SS      9268.7       9267.5      -1.1        156.7       158.2      +1.5
-riu_bank    req0        shift  FF      9609.8       9608.8      -1.0        71.5        73.2       +1.7
-riu_bank    req1        func   SS      166.1        165.0       -1.1        153.4       155.0      +1.5
-riu_bank    req1        func   FF      504.6        503.3       -1.3        67.8        69.5       +1.8
-riu_bank    req1        mbist  SS      166.1        165.0       -1.1        153.4       155.0      +1.5
-riu_bank    req1        mbist  FF      504.6        503.3       -1.3        67.8        69.5       +1.8
-riu_bank    req1        shift  SS      9257.1       9256.0      -1.1        153.4       155.0      +1.5
-riu_bank    req1        shift  FF      9595.6       9594.6      -1.0        67.8        69.5       +1.8
-riu_bank    req_credit  func   SS      292.5        294.3       +1.8        198.7       197.6      -1.2
-riu_bank    req_credit  func   FF      589.4        591.2       +1.8        93.1        92.0       -1.1
-riu_bank    req_credit  mbist  SS      292.5        294.3       +1.8        198.7       197.6      -1.2
-riu_bank    req_credit  mbist  FF      589.4        591.2       +1.8        93.1        92.0       -1.1
-riu_bank    req_credit  shift  SS      9383.5       9385.3      +1.8        198.7       197.6      -1.2
-riu_bank    req_credit  shift  FF      9680.4       9682.2      +1.8        93.1        92.0       -1.1
-riu_bank    rsp         func   SS      47.8         49.7        +1.9        103.4       102.1      -1.3
-riu_bank    rsp         func   FF      448.4        449.9       +1.5        49.7        48.2       -1.4
-riu_bank    rsp         mbist  SS      47.8         49.7        +1.9        103.4       102.1      -1.3
-riu_bank    rsp         mbist  FF      448.4        449.9       +1.5        49.7        48.2       -1.4
-riu_bank    rsp         shift  SS      9138.8       9140.7      +1.9        103.4       102.1      -1.3
-riu_bank    rsp         shift  FF      9539.5       9540.9      +1.5        49.7        48.2       -1.4
-riu_bank    release     func   SS      176.3        179.4       +3.1        93.6        92.5       -1.0
-riu_bank    release     func   FF      534.9        537.5       +2.7        55.5        54.4       -1.0
-riu_bank    release     mbist  SS      176.3        179.4       +3.1        93.6        92.5       -1.0
-riu_bank    release     mbist  FF      534.9        537.5       +2.7        55.5        54.4       -1.0
-riu_bank    release     shift  SS      9267.3       9270.4      +3.1        93.6        92.5       -1.0
-riu_bank    release     shift  FF      9625.9       9628.5      +2.7        55.5        54.4       -1.0
-riu_bank    mbist       func   SS      174.4        173.3       -1.1        172.4       171.4      -1.0
+riu_bank    req0        func   SS      177.7        176.5       -1.1        151.7       153.1      +1.4
+riu_bank    req0        func   FF      518.8        517.6       -1.2        67.6        69.1       +1.5
+riu_bank    req0        mbist  SS      177.7        176.5       -1.1        151.7       153.1      +1.4
+riu_bank    req0        mbist  FF      518.8        517.6       -1.2        67.6        69.1       +1.5
+riu_bank    req0        shift  SS      9268.7       9267.5      -1.1        151.7       153.1      +1.4
+riu_bank    req0        shift  FF      9609.8       9608.8      -1.0        67.6        69.1       +1.5
+riu_bank    req1        func   SS      166.1        165.0       -1.1        148.5       149.9      +1.4
+riu_bank    req1        func   FF      504.6        503.3       -1.3        63.9        65.4       +1.5
+riu_bank    req1        mbist  SS      166.1        165.0       -1.1        148.5       149.9      +1.4
+riu_bank    req1        mbist  FF      504.6        503.3       -1.3        63.9        65.4       +1.5
+riu_bank    req1        shift  SS      9257.1       9256.0      -1.1        148.5       149.9      +1.4
+riu_bank    req1        shift  FF      9595.6       9594.6      -1.0        63.9        65.4       +1.5
+riu_bank    req_credit  func   SS      292.5        294.3       +1.8        198.7       197.5      -1.2
+riu_bank    req_credit  func   FF      589.4        591.2       +1.8        93.1        91.9       -1.1
+riu_bank    req_credit  mbist  SS      292.5        294.3       +1.8        198.7       197.5      -1.2
+riu_bank    req_credit  mbist  FF      589.4        591.2       +1.8        93.1        91.9       -1.1
+riu_bank    req_credit  shift  SS      9383.5       9385.3      +1.8        198.7       197.5      -1.2
+riu_bank    req_credit  shift  FF      9680.4       9682.2      +1.8        93.1        91.9       -1.1
+riu_bank    rsp         func   SS      69.4         71.3        +1.9        105.8       104.7      -1.1
+riu_bank    rsp         func   FF      455.3        456.7       +1.5        50.8        49.5       -1.3
+riu_bank    rsp         mbist  SS      69.4         71.3        +1.9        105.8       104.7      -1.1
+riu_bank    rsp         mbist  FF      455.3        456.7       +1.5        50.8        49.5       -1.3
+riu_bank    rsp         shift  SS      9160.4       9162.3      +1.9        105.8       104.7      -1.1
+riu_bank    rsp         shift  FF      9546.3       9547.7      +1.4        50.8        49.5       -1.3
+riu_bank    release     func   SS      176.2        179.4       +3.1        93.5        92.5       -1.0
+riu_bank    release     func   FF      534.9        537.5       +2.7        55.4        54.4       -1.0
+riu_bank    release     mbist  SS      176.2        179.4       +3.1        93.5        92.5       -1.0
+riu_bank    release     mbist  FF      534.9        537.5       +2.7        55.4        54.4       -1.0
+riu_bank    release     shift  SS      9267.2       9270.4      +3.1        93.5        92.5       -1.0
+riu_bank    release     shift  FF      9625.9       9628.5      +2.7        55.4        54.4       -1.0
+riu_bank    mbist       func   SS      174.4        173.3       -1.1        172.4       171.3      -1.0
 riu_bank    mbist       func   FF      531.2        530.3       -0.9        87.7        86.6       -1.1
-riu_bank    mbist       mbist  SS      174.4        173.3       -1.1        172.4       171.4      -1.0
+riu_bank    mbist       mbist  SS      174.4        173.3       -1.1        172.4       171.3      -1.0
 riu_bank    mbist       mbist  FF      531.2        530.3       -0.9        87.7        86.6       -1.1
-riu_bank    mbist       shift  SS      9265.4       9264.3      -1.1        172.4       171.4      -1.0
+riu_bank    mbist       shift  SS      9265.4       9264.3      -1.1        172.4       171.3      -1.0
 riu_bank    mbist       shift  FF      9622.2       9621.3      -0.9        87.7        86.6       -1.1
-riu_bank    cache_req   func   SS      140.9        139.2       -1.7        97.7        101.1      +3.3
-riu_bank    cache_req   func   FF      314.8        315.2       +0.3        36.1        34.0       -2.2
-riu_bank    cache_req   mbist  SS      140.9        139.2       -1.7        97.7        101.1      +3.3
-riu_bank    cache_req   mbist  FF      314.8        315.2       +0.3        36.1        34.0       -2.2
-riu_bank    cache_req   shift  SS      4631.9       4630.2      -1.7        97.7        101.1      +3.3
-riu_bank    cache_req   shift  FF      4805.8       4806.2      +0.3        36.1        34.0       -2.2
-riu_bank    cache_rsp   func   SS      117.0        115.3       -1.7        76.8        74.4       -2.4
-riu_bank    cache_rsp   func   FF      302.7        303.1       +0.3        25.4        23.4       -2.0
-riu_bank    cache_rsp   mbist  SS      117.0        115.3       -1.7        76.8        74.4       -2.4
-riu_bank    cache_rsp   mbist  FF      302.7        303.1       +0.3        25.4        23.4       -2.0
-riu_bank    cache_rsp   shift  SS      4608.0       4606.3      -1.7        76.8        74.4       -2.4
-riu_bank    cache_rsp   shift  FF      4793.7       4794.1      +0.3        25.4        23.4       -2.0
+riu_bank    cache_req   func   SS      141.2        143.1       +1.8        102.1       101.0      -1.1
+riu_bank    cache_req   func   FF      317.9        317.6       -0.2        36.1        35.2       -0.9
+riu_bank    cache_req   mbist  SS      141.2        143.1       +1.8        102.1       101.0      -1.1
+riu_bank    cache_req   mbist  FF      317.9        317.6       -0.2        36.1        35.2       -0.9
+riu_bank    cache_req   shift  SS      4632.2       4634.1      +1.8        102.1       101.0      -1.1
+riu_bank    cache_req   shift  FF      4808.9       4808.6      -0.2        36.1        35.2       -0.9
+riu_bank    cache_rsp   func   SS      121.3        120.2       -1.1        76.6        78.1       +1.5
+riu_bank    cache_rsp   func   FF      305.5        305.2       -0.2        25.4        24.6       -0.7
+riu_bank    cache_rsp   mbist  SS      121.3        120.2       -1.1        76.6        78.1       +1.5
+riu_bank    cache_rsp   mbist  FF      305.5        305.2       -0.2        25.4        24.6       -0.7
+riu_bank    cache_rsp   shift  SS      4612.3       4611.2      -1.1        76.6        78.1       +1.5
+riu_bank    cache_rsp   shift  FF      4796.5       4796.2      -0.2        25.4        24.6       -0.7
 riu_bank    scan_in     func   SS      none         none                    none        none
 riu_bank    scan_in     func   FF      none         none                    none        none
 riu_bank    scan_in     mbist  SS      none         none                    none        none
 riu_bank    scan_in     mbist  FF      none         none                    none        none
-riu_bank    scan_in     shift  SS      3978.8       3983.4      +4.7        279.1       275.9      -3.2
-riu_bank    scan_in     shift  FF      4475.3       4480.4      +5.2        138.4       136.1      -2.4
+riu_bank    scan_in     shift  SS      3978.6       3983.7      +5.1        279.0       279.6      +0.7
+riu_bank    scan_in     shift  FF      4475.2       4479.2      +4.0        138.4       137.4      -1.1
 riu_bank    scan_out    func   SS      none         none                    none        none
 riu_bank    scan_out    func   FF      none         none                    none        none
 riu_bank    scan_out    mbist  SS      none         none                    none        none
 riu_bank    scan_out    mbist  FF      none         none                    none        none
-riu_bank    scan_out    shift  SS      4027.6       4025.7      -1.9        348.2       364.8      +16.6
-riu_bank    scan_out    shift  FF      4516.9       4514.7      -2.1        165.3       170.0      +4.7
-riu_bank    other       func   SS      171.4        173.0       +1.6        297.8       299.3      +1.4
-riu_bank    other       func   FF      512.8        513.9       +1.1        165.4       166.9      +1.6
-riu_bank    other       mbist  SS      171.4        173.0       +1.6        297.8       299.3      +1.4
-riu_bank    other       mbist  FF      512.8        513.9       +1.1        165.4       166.9      +1.6
-riu_bank    other       shift  SS      9262.4       9264.0      +1.6        297.8       299.3      +1.4
-riu_bank    other       shift  FF      9603.8       9604.9      +1.1        165.4       166.9      +1.6
-riu_fabric  fab_in      func   SS      17.5         17.2        -0.3        58.4        54.4       -3.9
-riu_fabric  fab_in      func   FF      152.3        154.2       +1.9        16.6        12.9       -3.7
-riu_fabric  fab_in      mbist  SS      17.5         17.2        -0.3        58.4        54.4       -3.9
-riu_fabric  fab_in      mbist  FF      152.3        154.2       +1.9        16.6        12.9       -3.7
-riu_fabric  fab_in      shift  SS      4655.6       4652.2      -3.4        58.4        54.4       -3.9
-riu_fabric  fab_in      shift  FF      4793.4       4795.2      +1.9        16.6        12.9       -3.7
-riu_fabric  fab_out     func   SS      20.3         19.0        -1.3        42.5        38.7       -3.9
-riu_fabric  fab_out     func   FF      152.4        154.2       +1.8        20.4        16.8       -3.6
-riu_fabric  fab_out     mbist  SS      20.3         19.0        -1.3        42.5        38.7       -3.9
-riu_fabric  fab_out     mbist  FF      152.4        154.2       +1.8        20.4        16.8       -3.6
-riu_fabric  fab_out     shift  SS      4661.3       4660.0      -1.3        42.5        38.7       -3.9
-riu_fabric  fab_out     shift  FF      4793.4       4795.2      +1.8        20.4        16.8       -3.6
-riu_fabric  req0        func   SS      339.3        340.1       +0.8        136.0       135.9      -0.1
-riu_fabric  req0        func   FF      610.7        611.1       +0.4        63.4        63.3       -0.1
-riu_fabric  req0        mbist  SS      339.3        340.1       +0.8        136.0       135.9      -0.1
-riu_fabric  req0        mbist  FF      610.7        611.1       +0.4        63.4        63.3       -0.1
-riu_fabric  req0        shift  SS      9430.3       9431.1      +0.8        136.0       135.9      -0.1
-riu_fabric  req0        shift  FF      9701.7       9702.1      +0.4        63.4        63.3       -0.1
-riu_fabric  req1        func   SS      235.1        235.6       +0.5        171.0       170.8      -0.1
-riu_fabric  req1        func   FF      564.4        564.6       +0.2        79.6        79.4       -0.2
-riu_fabric  req1        mbist  SS      235.1        235.6       +0.5        171.0       170.8      -0.1
-riu_fabric  req1        mbist  FF      564.4        564.6       +0.2        79.6        79.4       -0.2
-riu_fabric  req1        shift  SS      9326.1       9326.6      +0.5        171.0       170.8      -0.1
-riu_fabric  req1        shift  FF      9655.4       9655.6      +0.2        79.6        79.4       -0.2
-riu_fabric  req_credit  func   SS      273.9        273.9       -0.1        196.8       196.9      +0.1
-riu_fabric  req_credit  func   FF      587.4        587.3       -0.1        82.1        82.2       +0.1
-riu_fabric  req_credit  mbist  SS      273.9        273.9       -0.1        196.8       196.9      +0.1
-riu_fabric  req_credit  mbist  FF      587.4        587.3       -0.1        82.1        82.2       +0.1
-riu_fabric  req_credit  shift  SS      9364.9       9364.9      -0.1        196.8       196.9      +0.1
-riu_fabric  req_credit  shift  FF      9678.4       9678.3      -0.1        82.1        82.2       +0.1
-riu_fabric  rsp0        func   SS      196.2        196.1       -0.0        359.3       359.4      +0.1
-riu_fabric  rsp0        func   FF      545.7        545.6       -0.1        166.3       166.4      +0.1
-riu_fabric  rsp0        mbist  SS      196.2        196.1       -0.0        359.3       359.4      +0.1
-riu_fabric  rsp0        mbist  FF      545.7        545.6       -0.1        166.3       166.4      +0.1
-riu_fabric  rsp0        shift  SS      9287.2       9287.1      -0.1        359.3       359.4      +0.1
-riu_fabric  rsp0        shift  FF      9636.7       9636.6      -0.1        166.3       166.4      +0.1
-riu_fabric  rsp1        func   SS      208.4        208.3       -0.1        353.6       353.7      +0.1
-riu_fabric  rsp1        func   FF      546.6        546.5       -0.1        172.5       172.6      +0.1
-riu_fabric  rsp1        mbist  SS      208.4        208.3       -0.1        353.6       353.7      +0.1
-riu_fabric  rsp1        mbist  FF      546.6        546.5       -0.1        172.5       172.6      +0.1
-riu_fabric  rsp1        shift  SS      9299.4       9299.3      -0.1        353.6       353.7      +0.1
-riu_fabric  rsp1        shift  FF      9637.6       9637.5      -0.1        172.5       172.6      +0.1
-riu_fabric  rsp_credit  func   SS      131.4        132.1       +0.7        301.9       301.8      -0.1
-riu_fabric  rsp_credit  func   FF      498.9        499.3       +0.4        143.8       143.6      -0.2
-riu_fabric  rsp_credit  mbist  SS      131.4        132.1       +0.7        301.9       301.8      -0.1
-riu_fabric  rsp_credit  mbist  FF      498.9        499.3       +0.4        143.8       143.6      -0.2
-riu_fabric  rsp_credit  shift  SS      9222.4       9223.1      +0.7        301.9       301.8      -0.1
-riu_fabric  rsp_credit  shift  FF      9589.9       9590.3      +0.4        143.8       143.6      -0.2
-riu_fabric  release     func   SS      223.1        223.1       -0.1        337.5       337.6      +0.1
-riu_fabric  release     func   FF      519.1        519.5       +0.5        190.8       190.9      +0.1
-riu_fabric  release     mbist  SS      223.1        223.1       -0.1        337.5       337.6      +0.1
-riu_fabric  release     mbist  FF      519.1        519.5       +0.5        190.8       190.9      +0.1
-riu_fabric  release     shift  SS      9314.1       9314.0      -0.1        337.5       337.6      +0.1
-riu_fabric  release     shift  FF      9610.1       9610.5      +0.5        190.8       190.9      +0.1
-riu_fabric  bank_error  func   SS      307.6        307.5       -0.1        285.7       285.8      +0.1
-riu_fabric  bank_error  func   FF      594.0        593.9       -0.1        128.7       128.8      +0.1
-riu_fabric  bank_error  mbist  SS      307.6        307.5       -0.1        285.7       285.8      +0.1
-riu_fabric  bank_error  mbist  FF      594.0        593.9       -0.1        128.7       128.8      +0.1
-riu_fabric  bank_error  shift  SS      9398.6       9398.5      -0.1        285.7       285.8      +0.1
-riu_fabric  bank_error  shift  FF      9685.0       9684.9      -0.1        128.7       128.8      +0.1
-riu_fabric  mbist       func   SS      512.0        512.0       -0.1        103.3       103.3      +0.1
-riu_fabric  mbist       func   FF      705.4        705.3       -0.1        51.8        51.8       +0.1
-riu_fabric  mbist       mbist  SS      512.0        512.0       -0.1        103.3       103.3      +0.1
-riu_fabric  mbist       mbist  FF      705.4        705.3       -0.1        51.8        51.8       +0.1
-riu_fabric  mbist       shift  SS      9603.0       9603.0      -0.1        103.3       103.3      +0.1
-riu_fabric  mbist       shift  FF      9796.4       9796.3      -0.1        51.8        51.8       +0.1
+riu_bank    scan_out    shift  SS      4027.4       4029.4      +2.0        348.0       346.8      -1.2
+riu_bank    scan_out    shift  FF      4516.8       4516.0      -0.8        165.2       168.7      +3.5
+riu_bank    other       func   SS      171.4        173.0       +1.6        297.9       299.3      +1.4
+riu_bank    other       func   FF      512.8        513.9       +1.1        165.4       167.0      +1.6
+riu_bank    other       mbist  SS      171.4        173.0       +1.6        297.9       299.3      +1.4
+riu_bank    other       mbist  FF      512.8        513.9       +1.1        165.4       167.0      +1.6
+riu_bank    other       shift  SS      9262.4       9264.0      +1.6        297.9       299.3      +1.4
+riu_bank    other       shift  FF      9603.8       9604.9      +1.1        165.4       167.0      +1.6
+riu_fabric  fab_in      func   SS      22.7         22.8        +0.1        50.2        50.2       -0.0
+riu_fabric  fab_in      func   FF      155.7        156.5       +0.7        11.9        9.5        -2.4
+riu_fabric  fab_in      mbist  SS      22.7         22.8        +0.1        50.2        50.2       -0.0
+riu_fabric  fab_in      mbist  FF      155.7        156.5       +0.7        11.9        9.5        -2.4
+riu_fabric  fab_in      shift  SS      4647.7       4648.0      +0.3        50.2        50.2       -0.0
+riu_fabric  fab_in      shift  FF      4796.7       4797.5      +0.7        11.9        9.5        -2.4
+riu_fabric  fab_out     func   SS      25.4         24.6        -0.9        34.4        34.5       +0.0
+riu_fabric  fab_out     func   FF      155.8        156.5       +0.7        15.7        13.4       -2.3
+riu_fabric  fab_out     mbist  SS      25.4         24.6        -0.9        34.4        34.5       +0.0
+riu_fabric  fab_out     mbist  FF      155.8        156.5       +0.7        15.7        13.4       -2.3
+riu_fabric  fab_out     shift  SS      4666.4       4665.6      -0.9        34.4        34.5       +0.0
+riu_fabric  fab_out     shift  FF      4796.8       4797.5      +0.6        15.7        13.4       -2.3
+riu_fabric  req0        func   SS      331.5        332.1       +0.7        141.2       141.2      +0.0
+riu_fabric  req0        func   FF      606.1        606.5       +0.4        66.8        66.7       -0.1
+riu_fabric  req0        mbist  SS      331.5        332.1       +0.7        141.2       141.2      +0.0
+riu_fabric  req0        mbist  FF      606.1        606.5       +0.4        66.8        66.7       -0.1
+riu_fabric  req0        shift  SS      9422.5       9423.1      +0.7        141.2       141.2      +0.0
+riu_fabric  req0        shift  FF      9697.1       9697.5      +0.4        66.8        66.7       -0.1
+riu_fabric  req1        func   SS      227.3        227.7       +0.4        176.2       176.2      -0.0
+riu_fabric  req1        func   FF      559.8        560.0       +0.2        83.0        82.8       -0.2
+riu_fabric  req1        mbist  SS      227.3        227.7       +0.4        176.2       176.2      -0.0
+riu_fabric  req1        mbist  FF      559.8        560.0       +0.2        83.0        82.8       -0.2
+riu_fabric  req1        shift  SS      9318.3       9318.7      +0.4        176.2       176.2      -0.0
+riu_fabric  req1        shift  FF      9650.8       9651.0      +0.2        83.0        82.8       -0.2
+riu_fabric  req_credit  func   SS      279.2        279.2       -0.1        188.9       189.0      +0.1
+riu_fabric  req_credit  func   FF      590.8        590.7       -0.1        77.5        77.6       +0.1
+riu_fabric  req_credit  mbist  SS      279.2        279.2       -0.1        188.9       189.0      +0.1
+riu_fabric  req_credit  mbist  FF      590.8        590.7       -0.1        77.5        77.6       +0.1
+riu_fabric  req_credit  shift  SS      9370.2       9370.2      -0.1        188.9       189.0      +0.1
+riu_fabric  req_credit  shift  FF      9681.8       9681.7      -0.1        77.5        77.6       +0.1
+riu_fabric  rsp0        func   SS      201.5        201.4       -0.1        351.4       351.5      +0.1
+riu_fabric  rsp0        func   FF      549.1        549.0       -0.1        161.7       161.8      +0.1
+riu_fabric  rsp0        mbist  SS      201.5        201.4       -0.1        351.4       351.5      +0.1
+riu_fabric  rsp0        mbist  FF      549.1        549.0       -0.1        161.7       161.8      +0.1
+riu_fabric  rsp0        shift  SS      9292.5       9292.4      -0.1        351.4       351.5      +0.1
+riu_fabric  rsp0        shift  FF      9640.1       9640.0      -0.1        161.7       161.8      +0.1
+riu_fabric  rsp1        func   SS      213.7        213.6       -0.1        345.6       345.8      +0.1
+riu_fabric  rsp1        func   FF      550.0        550.0       -0.1        167.9       168.0      +0.1
+riu_fabric  rsp1        mbist  SS      213.7        213.6       -0.1        345.6       345.8      +0.1
+riu_fabric  rsp1        mbist  FF      550.0        550.0       -0.1        167.9       168.0      +0.1
+riu_fabric  rsp1        shift  SS      9304.7       9304.6      -0.1        345.6       345.8      +0.1
+riu_fabric  rsp1        shift  FF      9641.0       9641.0      -0.1        167.9       168.0      +0.1
+riu_fabric  rsp_credit  func   SS      123.6        124.2       +0.6        307.0       307.1      +0.0
+riu_fabric  rsp_credit  func   FF      494.4        494.7       +0.4        147.2       147.0      -0.2
+riu_fabric  rsp_credit  mbist  SS      123.6        124.2       +0.6        307.0       307.1      +0.0
+riu_fabric  rsp_credit  mbist  FF      494.4        494.7       +0.4        147.2       147.0      -0.2
+riu_fabric  rsp_credit  shift  SS      9214.6       9215.2      +0.6        307.0       307.1      +0.0
+riu_fabric  rsp_credit  shift  FF      9585.4       9585.7      +0.4        147.2       147.0      -0.2
+riu_fabric  release     func   SS      228.5        228.4       -0.1        329.6       329.7      +0.1
+riu_fabric  release     func   FF      522.5        523.0       +0.5        186.2       186.3      +0.1
+riu_fabric  release     mbist  SS      228.5        228.4       -0.1        329.6       329.7      +0.1
+riu_fabric  release     mbist  FF      522.5        523.0       +0.5        186.2       186.3      +0.1
+riu_fabric  release     shift  SS      9319.5       9319.4      -0.1        329.6       329.7      +0.1
+riu_fabric  release     shift  FF      9613.5       9614.0      +0.5        186.2       186.3      +0.1
+riu_fabric  bank_error  func   SS      312.9        312.8       -0.1        277.8       277.9      +0.1
+riu_fabric  bank_error  func   FF      597.4        597.3       -0.1        124.1       124.2      +0.1
+riu_fabric  bank_error  mbist  SS      312.9        312.8       -0.1        277.8       277.9      +0.1
+riu_fabric  bank_error  mbist  FF      597.4        597.3       -0.1        124.1       124.2      +0.1
+riu_fabric  bank_error  shift  SS      9403.9       9403.8      -0.1        277.8       277.9      +0.1
+riu_fabric  bank_error  shift  FF      9688.4       9688.3      -0.1        124.1       124.2      +0.1
+riu_fabric  mbist       func   SS      517.4        517.3       -0.1        108.5       108.7      +0.2
+riu_fabric  mbist       func   FF      700.8        701.1       +0.2        47.1        47.2       +0.1
+riu_fabric  mbist       mbist  SS      517.4        517.3       -0.1        108.5       108.7      +0.2
+riu_fabric  mbist       mbist  FF      700.8        701.1       +0.2        47.1        47.2       +0.1
+riu_fabric  mbist       shift  SS      9608.4       9608.3      -0.1        108.5       108.7      +0.2
+riu_fabric  mbist       shift  FF      9791.8       9792.1      +0.2        47.1        47.2       +0.1
 riu_fabric  scan_in     func   SS      none         none                    none        none
 riu_fabric  scan_in     func   FF      none         none                    none        none
 riu_fabric  scan_in     mbist  SS      none         none                    none        none
 riu_fabric  scan_in     mbist  FF      none         none                    none        none
-riu_fabric  scan_in     shift  SS      4326.3       4327.9      +1.7        91.7        86.7       -5.0
-riu_fabric  scan_in     shift  FF      4648.5       4652.4      +4.0        36.4        32.1       -4.2
+riu_fabric  scan_in     shift  SS      4331.4       4333.5      +2.1        83.6        82.5       -1.1
+riu_fabric  scan_in     shift  FF      4651.8       4654.6      +2.8        31.7        28.8       -2.9
 riu_fabric  scan_out    func   SS      none         none                    none        none
 riu_fabric  scan_out    func   FF      none         none                    none        none
 riu_fabric  scan_out    mbist  SS      none         none                    none        none
 riu_fabric  scan_out    mbist  FF      none         none                    none        none
-riu_fabric  scan_out    shift  SS      4589.5       4586.1      -3.4        152.6       152.2      -0.4
-riu_fabric  scan_out    shift  FF      4782.0       4778.8      -3.3        69.0        70.7       +1.8
-riu_fabric  other       func   SS      484.3        484.2       -0.1        214.1       214.3      +0.1
-riu_fabric  other       func   FF      670.9        670.8       -0.1        110.7       110.8      +0.1
-riu_fabric  other       mbist  SS      484.3        484.2       -0.1        214.1       214.3      +0.1
-riu_fabric  other       mbist  FF      670.9        670.8       -0.1        110.7       110.8      +0.1
-riu_fabric  other       shift  SS      9575.3       9575.2      -0.1        214.1       214.3      +0.1
-riu_fabric  other       shift  FF      9761.9       9761.8      -0.1        110.7       110.8      +0.1
+riu_fabric  scan_out    shift  SS      4581.5       4581.9      +0.4        157.6       157.8      +0.2
+riu_fabric  scan_out    shift  FF      4777.4       4775.4      -2.0        72.3        73.0       +0.6
+riu_fabric  other       func   SS      489.6        489.5       -0.1        206.2       206.3      +0.1
+riu_fabric  other       func   FF      674.3        674.3       -0.1        106.1       106.2      +0.1
+riu_fabric  other       mbist  SS      489.6        489.5       -0.1        206.2       206.3      +0.1
+riu_fabric  other       mbist  FF      674.3        674.3       -0.1        106.1       106.2      +0.1
+riu_fabric  other       shift  SS      9580.6       9580.5      -0.1        206.2       206.3      +0.1
+riu_fabric  other       shift  FF      9765.3       9765.3      -0.1        106.1       106.2      +0.1
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 
 .. Mean clock arrival in ps that the port delays count from.
@@ -340,21 +340,24 @@ riu_fabric  other       shift  FF      9761.9       9761.8      -0.1        110.
 =====  ======  ==========  =========  ==========
 mode   corner  mean views  mean flat  difference
 =====  ======  ==========  =========  ==========
-func   SS      558.9       557.2      -1.6
-func   FF      334.2       331.5      -2.6
-mbist  SS      558.9       557.2      -1.6
-mbist  FF      334.2       331.5      -2.6
-shift  SS      558.9       557.2      -1.6
-shift  FF      334.2       331.5      -2.6
+func   SS      558.9       558.9      +0.0
+func   FF      334.2       332.8      -1.4
+mbist  SS      558.9       558.9      +0.0
+mbist  FF      334.2       332.8      -1.4
+shift  SS      558.9       558.9      +0.0
+shift  FF      334.2       332.8      -1.4
 =====  ======  ==========  =========  ==========
 
 The func and mbist figures are equal. Shift gives the same hold slack and its
 setup slack at the 10 ns period. In func and mbist no path through
 ``scan_in`` or ``scan_out`` is timed on either side, so the views carry the
 false paths of those modes. Every setup and hold difference in func and mbist
-lies within 3.9 ps, inside the 5 ps that the hand-off allows: the largest are
-the fabric's ``fab_in`` and ``fab_out`` groups, whose views are 3.9 ps
-optimistic in hold at SS and 3.7 ps at FF, and 1.3 ps in setup at SS.
+lies within 3.1 ps, inside the 5 ps that the hand-off allows: the largest are
+the bank's ``release`` group, whose views are 3.1 ps pessimistic in setup at
+SS, and the fabric's ``fab_in`` and ``fab_out`` groups, whose views are 2.4
+and 2.3 ps optimistic in hold at FF. In run S11, before the top's trim brought
+``u_bank0`` and ``u_fabric`` to the top's mean (run record T12), the fabric's
+groups were 3.9 ps optimistic in hold at SS.
 
 **Pins that face the top's ports.** These are the bank's ``cache_req`` and
 ``cache_rsp`` groups and the fabric's ``fab_in`` and ``fab_out`` groups. The
@@ -364,7 +367,8 @@ registers, and flat they are all registers, the partitions' included, so the
 two sessions take their input and output delays from different registers
 wherever the partitions' registers are off the top's mean (Partition
 budgets, clock table of the release). Release 2.0's partitions put the flat
-mean within a few ps of the top's own, and the views lie within 3.9 ps.
+mean within 1.4 ps of the top's own at SS and FF (the table above), and the
+views lie within 3.1 ps.
 
 **The 7.0 ps of release 1.3 at ``fab_out``.** The worst setup path through
 ``u_fabric/fab_out_ready`` at func SS was reported in full in both sessions
@@ -387,16 +391,16 @@ In release 1.3's hand-off the first term was said to explain none of the
 7.0 ps; it explains 3.0 ps, since a later reference register makes the input
 arrive later and flat setup worse.
 
-**Scan pins in shift.** The bank's ``scan_out`` differs by 16.6 ps of hold
-at SS and the bank's ``scan_in`` by 5.2 ps of setup at FF, the fabric's
-``scan_in`` by 5.0 ps of hold at SS; the views are pessimistic on the first
-two and optimistic on the third. These paths run from and to the top's scan ports
-across the die, through the top's port buffers and hold cells, and keep at
-least 3.9 ns of setup and 32 ps of hold on both sides. They were not traced
-path by path in run S11.
+**Scan pins in shift.** The bank's ``scan_in`` differs by 5.1 ps of setup
+at SS and 4.0 ps at FF, the views pessimistic; the other scan groups lie
+within 3.5 ps. These paths run from and to the top's scan ports across the
+die, through the top's port buffers and hold cells, and keep at least 3.9 ns
+of setup and 28 ps of hold on both sides. They were not traced path by path
+in run S12. In run S11 the bank's ``scan_out`` differed by 16.6 ps of hold at
+SS; that group now differs by 1.2 ps.
 
 No group is negative on either side. The tightest in func and mbist are the
-fabric's ``fab_in`` with +17.5 ps of setup on the views at SS (+17.2 ps flat)
-and +16.6 ps of hold on the views at FF (+12.9 ps flat). In run S5, before
+fabric's ``fab_in`` with +22.7 ps of setup on the views at SS (+22.8 ps flat)
+and +11.9 ps of hold on the views at FF (+9.5 ps flat). In run S5, before
 the partitions' registers were brought to the top's mean, the views were
 optimistic by up to 20.4 ps of setup at these pins.

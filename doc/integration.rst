@@ -98,28 +98,31 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S11 (release 2.0), with a
+Flat timing of the final layouts of run S12 (release 2.0), with a
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, gives (clock table of ``make
 budgets-table``, run R2.0):
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all registers                 558.4 ps  334.0 ps
-The top's own registers                        561.2 ps  337.3 ps
-``u_bank0`` first clock buffer                 369.6 ps  226.8 ps
+Insertion delay, all registers                 560.1 ps  335.3 ps
+The top's own registers                        561.3 ps  337.3 ps
+``u_bank0`` first clock buffer                 375.8 ps  231.1 ps
 ``u_bank1`` first clock buffer                 378.3 ps  230.5 ps
-``u_bank2`` first clock buffer                 375.7 ps  231.1 ps
+``u_bank2`` first clock buffer                 375.6 ps  231.1 ps
 ``u_bank3`` first clock buffer                 379.2 ps  230.6 ps
-``u_fabric`` first clock buffer                379.2 ps  230.5 ps
+``u_fabric`` first clock buffer                387.7 ps  235.3 ps
 =============================================  ========  ========
 
 The register counts include the spare flops, which hang on the clock tree
-but are in no scan chain. At SS the partitions' registers lie from 6.7 ps
-(``u_fabric``) and 6.6 ps (``u_bank0``) early to level with the top's mean
-(``u_bank3``), and at FF from 5.8 ps (``u_bank0``) to 1.8 ps early, as the
-Partition budgets document gives them with the partitions' latency; the aim
-is 5 ps. The figures are the same in every mode. Flat timing at TT was not
+but are in no scan chain. At SS the partitions' registers lie from 2.2 ps
+(``u_bank1``) to 0.1 ps (``u_bank3`` and ``u_fabric``) early against the
+top's mean, and at FF from 3.1 ps (``u_bank1``) to 0.7 ps (``u_fabric``)
+early, as the Partition budgets document gives them with the partitions'
+latency; the aim is 5 ps. The delay cells in front of ``u_bank0``'s and
+``u_fabric``'s clock pins were resized at the top's ECO stage against flat
+timing (run record T12); before that, in run S11, those two lay 6.6 and
+6.7 ps early at SS. The figures are the same in every mode. Flat timing at TT was not
 run. Release 1.3's tree (run S10) had an insertion delay of 498.1 ps at SS
 and 300.0 ps at FF; the top of release 2.0 was synthesized and laid out
 again at 909 ps, and its tree is longer.
@@ -185,11 +188,11 @@ Reset, scan, test and BIST ports    454.5 ps     454.5 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (561.2 ps at SS and 337.3 ps at FF, see
+mean of the top's own registers (561.3 ps at SS and 337.3 ps at FF, see
 "Clock"), and the minimum of each is 0. The unit is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
-timing of the final layouts of run S11 at 909 ps with these budgets passes in
-every mode at SS and FF, with +17.0 ps of setup and +8.9 ps of hold at worst.
+timing of the final layouts of run S12 at 909 ps with these budgets passes in
+every mode at SS and FF, with +19.8 ps of setup and +8.9 ps of hold at worst.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -390,7 +393,7 @@ straps, so the chip must feed each M9 strap along its length, with contacts
 on each strap at most 30 um apart. Fed at their ends alone, the straps over
 the fabric would drop several hundred mV (design review case T6).
 
-With this feed, run S11 (release 2.0) measures a static drop at the top of
+With this feed, run S12 (release 2.0) measures a static drop at the top of
 0.87% on VDD and 0.78% on VSS, worst at the load node of the south-east bank,
 and 0.15% in the bank and 0.39% in the fabric with the macros at the grade's
 power, so the worst sum, with the top's drop taken 1.1 times for the grade's
@@ -400,7 +403,7 @@ cells, so the top's figure shows how the grid feeds the partitions' pins.
 Each partition's own figure covers its macro rows.
 
 The power of each level in the ``workload`` run, func mode at TT, as the
-sign-off command reports it for run S11 at 1.1 GHz, with the macros at the
+sign-off command reports it for run S12 at 1.1 GHz, with the macros at the
 specification's 1.0 GHz power (4 mW a 256x128 macro, 2 mW the others), and
 with the grade's (4.4 mW and 2.2 mW), which adds a tenth of the macros':
 
@@ -481,9 +484,11 @@ The following were not checked, or were checked and failed:
   unit's mean clock arrival. The partners' own paths, the chip's clock
   source and its skew to the unit were not modelled.
 * The partitions' budgets are measured against the top's side in flat
-  timing, in the Partition budgets document. In run S10 every port group of
-  the fabric and of all four bank copies keeps its budgets in func, mbist and
-  shift at SS and FF, the fabric's with +10.0 ps or more late and +20.8 ps or more early.
+  timing, in the Partition budgets document. In run S12 (release 2.0) every
+  port group of the fabric and of all four bank copies keeps its budgets in
+  func, mbist and shift at SS and FF, the bank's with +4.8 ps or more late and
+  +4.9 ps or more early, the fabric's with +8.1 ps or more late and +9.2 ps or
+  more early.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
 * Scan is checked by a shift through every chain of the final netlists in

@@ -259,8 +259,9 @@ Release 2.0
 ~~~~~~~~~~~
 
 Release 2.0 changed neither RTL nor bench; its design descriptions give the clock at 0.909 ns, so the
-bench runs its twelve tests at the grade's clock. The sign-off runs of S11 (commit ff9947f) ran the bench,
-coverage and mutants at each level with that clock, with the figures of V1:
+bench runs its twelve tests at the grade's clock. The sign-off runs of S11 (commit ff9947f) and of the
+release build S12 (commit ae64866) ran the bench, coverage and mutants at each level with that clock and
+passed them, with the figures of V1:
 
 ==============  ==========  ==========  ==========  ========  ========
 Level           Bench runs  Lines       Branches    Drawn     Control

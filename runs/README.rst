@@ -517,11 +517,55 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      - 1758
      - `Release 2.0 <r2_0_release.rst>`_
+   * - T12
+     - ff9947f (S11 build), then ae64866
+     - riu_top
+     - trial: the top's trim table from flat timing, laid into S11's routed top; sign-off parasitics, slack, clocks, electrical, corners
+     - +22.1
+     - 0
+     - +9.0 FF
+     - 0 physical
+     - 0
+     -
+     - `Top trim <t12_top_trim.rst>`_
+   * - S12
+     - ae64866
+     - riu_bank
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +31.3
+     - 0
+     - +9.1 FF
+     - 0 physical
+     - 0
+     - 4734
+     - `Release 2.0 <r2_0_release.rst>`_
+   * - S12
+     - ae64866
+     - riu_fabric
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +10.9
+     - 0
+     - +3.2 FF
+     - 0 physical
+     - 0
+     - 2068
+     - `Release 2.0 <r2_0_release.rst>`_
+   * - S12
+     - ae64866
+     - riu_top
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +22.1
+     - 0
+     - +9.0 FF
+     - 0 physical
+     - 0
+     - 1758
+     - `Release 2.0 <r2_0_release.rst>`_
    * - R2.0
-     - ff9947f (S11 build)
+     - ae64866 (S12 build)
      - riu_bank, riu_fabric, riu_top
      - release run, SIGNOFF PASS at every level
-     - +31.3 / +10.9 / +15.8 (sign-off)
+     - +31.3 / +10.9 / +22.1 (sign-off)
      - 0
      - +9.1 / +3.2 / +9.0 FF (sign-off)
      - 0 physical

@@ -118,8 +118,10 @@ hold -0.2 ps at FF, +5.4 ps of setup, no mend that did not cost more setup than 
 buffers on nets into the partitions and a release path from ``u_release_id_station`` to the fabric missed
 by 211.7 ps; D12's fabric met its own timing at +1.6/+2.6 ps, but its top took 31.7 ps more than the bank's
 response budget. B1 (626 ps, -28 ps at FF, in a worktree of its own) gave the fabric +10.9/+3.2 ps at
-sign-off and a top whose every margin is 0 or more, and is the release's setting. The release build S11
-is B1's commit, and reproduces it.
+sign-off and a top whose every margin is 0 or more, and is the release's setting. The release builds
+are B1's settings: S11 adds the ECO stage's buffers on bare partition inputs, and its top, laid out again,
+took 700.9 ps of the bank's 690 ps response budget; S12 adds the top's trim of run T12, which closes that
+port and the partitions' clocks.
 
 The partitions' clocks. The tree stage balances each partition to the top's own registers on its
 placement estimate. On D1, flat timing put ``u_bank1`` and ``u_bank3`` 10.6 and 10.3 ps early at SS and
@@ -130,5 +132,5 @@ buffers in front of each partition against that bias came within 1.2 ps of flat 
 (D4), but the bias of one top did not hold on the next (D7: 3.4 ps off), and the trim was removed. What
 the delay cells cannot close is the spread between the corners: a partition whose branch carries more
 wire than the top's own runs later at FF than at SS against the top's registers, and a buffer in front of
-its pin adds at least about 0.55 ps at FF for each ps at SS. The release's offsets are listed in the run
-record of R2.0.
+its pin adds at least about 0.55 ps at FF for each ps at SS. Run T12 trims the delay cells of the finished
+top against flat timing of that same top, the bias then being measured and not carried from another top.

@@ -8,9 +8,9 @@ polls are answered from the counter lines. The design is in ASAP7 with memory BI
 level `riu_top` with one fabric partition `riu_fabric` and four copies of the bank partition `riu_bank`,
 28 SRAMs in all. Release 2.0 is the 1.1 GHz speed grade (909 ps at SS); release 1.3 is the 1.0 GHz part.
 
-![Top level after routing, run S11](doc/pictures/riu_top_routed.png)
+![Top level after routing, run S12](doc/pictures/riu_top_routed.png)
 
-The picture is the routed top of run S11 (commit ff9947f), release 2.0: the fabric strip at the west edge
+The picture is the routed top of run S12 (commit ae64866), release 2.0: the fabric strip at the west edge
 with the corridor for the clock, reset and test pins below it, the top logic column, the spine between the
 north banks (R0) and the mirrored south banks, and the port-buffer strips along the north, south and west
 edges. It is drawn by `scripts/layout_picture.py` from the routed DEF (`make pictures`) and committed as
@@ -19,66 +19,67 @@ generated.
 **Status: signed off and released as 2.0, the 1.1 GHz grade.** Release 2.0 is release 1.3's unit, function,
 registers, ID, bench, outline and pins, closed at a period of 909 ps at SS in func and mbist with the
 chip's port delays unchanged in ps. No RTL changed: every class of failing path that release 1.3 showed at
-909 ps was closed by budgets, hold padding, cell choice, clock gate cloning and the layout flow. A clean
-checkout of commit ff9947f built with `make -j2 signoff SIGNOFF_ARGS=--record` (run S11) gives SIGNOFF PASS at
-`riu_bank`, `riu_fabric` and `riu_top`, each with its goal of `period_ns` at most 0.909, and the scan
-shift on the final netlists passes; `make checks` passes on S11's layouts at commit 762e47e, whose IR
-split check changed after S11 (the release record says why). `signoff/pending` is empty. Release 2.0 is that
-build: `make views`, `make view-vs-flat`, `make budgets-table`, three DRC draws at each level and
-`signoff run --release` at the three levels (run R2.0). The figures in this README are from S11 and R2.0
-unless another run is named. Two targets of the grade are listed as open: one bank port's budget margin
-(`rsp_valid` of `u_bank1`, -10.9 ps, where flat timing has +65.4 ps) and the partitions' clocks (`u_bank0`
-and `u_fabric` up to 6.7 ps from the top's mean, against 5 ps). Release 1.3 stays the signed-off
-1.0 GHz part and builds from commit 51a3e22.
+909 ps was closed by budgets, hold padding, cell choice, clock gate cloning, the layout flow and a trim of
+the top from flat timing. A clean checkout of commit ae64866 built with `make -j2 signoff
+SIGNOFF_ARGS=--record` (run S12) gives SIGNOFF PASS at `riu_bank`, `riu_fabric` and `riu_top`, each with its
+goal of `period_ns` at most 0.909; `make checks` and the scan shift on the final netlists pass in the same
+run. `signoff/pending` is empty. Release 2.0 is that build: `make views`, `make view-vs-flat`, `make
+budgets-table`, three DRC draws at each level and `signoff run --release` at the three levels (run R2.0).
+Every target of the grade is met, the partitions' budgets against the top's side and the partitions'
+clocks at the top's mean included, which the first release build, S11 (commit ff9947f), left open
+(`rsp_valid` of `u_bank1` -10.9 ps, `u_bank0` and `u_fabric` up to 6.7 ps from the top's mean) and the
+top's trim closed (run T12). The figures in this README are from S12 and R2.0 unless another run is
+named. Release 1.3 stays the signed-off 1.0 GHz part and builds from commit 51a3e22.
 
 ## Targets
 
-Figures from run S11, a clean checkout of commit ff9947f built with `make -j2 signoff SIGNOFF_ARGS=--record`,
+Figures from run S12, a clean checkout of commit ae64866 built with `make -j2 signoff SIGNOFF_ARGS=--record`,
 and from the release run R2.0 on that build, unless named otherwise. Slack figures that touch an SRAM rest
 on the kit's single-corner SRAM views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 1.1 GHz grade: 909 ps at SS, 30 ps uncertainty | sign-off: bank +31.3 ps, fabric +10.9 ps, top +15.8 ps; `period_ns` 0.909 at every level | S11 sign-off `slack`, `goals` | met |
-| hold | 8 ps uncertainty | sign-off at FF: bank +9.1 ps, fabric +3.2 ps, top +9.0 ps | S11 sign-off `slack` | met |
-| throughput | 2 increments per cycle | 2000 per 1000 cycles | S11 bench `test=workload` | met |
-| poll that hits | at most 14 cycles | 11 | S11 bench `test=latency` | met |
-| MBIST run | at most 20,000 cycles | 5,153 | S11 bench `test=mbist` | met |
-| MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | S11 bench `test=stuck,faults` | met |
-| SLVT share | at most 35% at each level | bank 4.8%, fabric 3.1%, top 5.6% of the final netlists' cells (0% after synthesis, which maps to RVT and LVT) | S11 `make check-slvt` (final netlists) | met |
-| bank outline | released | 158.54 x 123.12 um, die-area goal 19,600 um2 | S11 sign-off `goals` | met |
-| fabric outline | released | 31.00 x 246.24 um, die-area goal 7,650 um2; outline and every pin as in release 1.1 | S11 sign-off `goals`, `make check-abstract` | met |
-| die outline | released | 504.58 x 315.36 um, die-area goal 159,200 um2; the unit's pins and M7 use as released | S11 sign-off `goals` | met |
-| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S11 `make scan-shift` | met |
-| static IR drop, partitions | 0.4% per rail at the grade's macro power | at the grade's macro power (4.4 and 2.2 mW): bank 0.15%, fabric 0.39% (VSS); at the limits' 1.0 GHz power, sign-off's own run: 0.15% and 0.38% | S11 sign-off `ir`, `make check-ir-split` | met |
-| static IR drop, top | 1.6% per rail | 0.87% VDD, 0.78% VSS; 0.96% taken 1.1 times for the grade's macro power | S11 sign-off `ir`, `make check-ir-split` | met |
-| IR split between levels | 2% in all | worst rail 1.33% (VDD), the top's drop taken 1.1 times and the fabric's at the grade's macro power | S11 `make check-ir-split` | met |
-| SRAM path slack in func | at least 25 ps at SS at 909 ps | bank +57.1 ps, fabric +88.8 ps | S11 `make check-sram-slack` | met |
-| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +17.0 ps, hold +8.9 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,096 drivers without are listed and drive nothing | S11 `make check-flat-timing` | met |
-| bank and fabric budgets against the top's side | every margin 0 or more | fabric: every late margin +5.3 ps or more and every early margin +9.5 ps or more; bank: every early margin +4.0 ps or more, every late margin +29.2 ps or more but one: `rsp_valid` of `u_bank1`, -10.9 ps (the top's merge takes 700.9 ps of 690 ps; flat +65.4 ps), in func, mbist and shift at SS and FF | R2.0 `make budgets-table`, `doc/budgets.rst` | listed |
-| partition clock at the top's mean | within 5 ps at SS and FF, flat | SS: -6.7 ps (`u_fabric`) and -6.6 ps (`u_bank0`) to 0.0 ps (`u_bank3`); FF: -5.8 ps (`u_bank0`) to -1.8 ps (`u_bank2`) | R2.0 `make budgets-table` clock table | listed |
-| views against flat timing | within 5 ps in setup and hold, func and mbist | within 3.9 ps in setup and hold in func and mbist at SS and FF (the fabric's link groups, in hold); release 1.3's 7.0 ps at `fab_out` traced to its three terms | R2.0 `make view-vs-flat`, `doc/handoff.rst` | met |
-| DRC draws | at least three at each level | seeds 0 (S11 and R2.0), 1 and 2 at each level: bank 42 of 208 windows a draw, fabric 36 of 100, top 327 of 1,632; no marker beyond the stock rules' in any draw | S11 and R2.0 sign-off `drc`, seeds 1 and 2 | met |
-| cells | about 124,000 | about 111,200 after synthesis (bank 24,394, fabric 9,159, top 4,499, spares not counted) | S11 synthesis | recorded |
+| core clock, setup | 1.1 GHz grade: 909 ps at SS, 30 ps uncertainty | sign-off: bank +31.3 ps, fabric +10.9 ps, top +22.1 ps; `period_ns` 0.909 at every level | S12 sign-off `slack`, `goals` | met |
+| hold | 8 ps uncertainty | sign-off at FF: bank +9.1 ps, fabric +3.2 ps, top +9.0 ps | S12 sign-off `slack` | met |
+| throughput | 2 increments per cycle | 2000 per 1000 cycles | S12 bench `test=workload` | met |
+| poll that hits | at most 14 cycles | 11 | S12 bench `test=latency` | met |
+| MBIST run | at most 20,000 cycles | 5,153 | S12 bench `test=mbist` | met |
+| MBIST names a faulty macro | each of 28 | 28 of 28 stuck bits, 4 of 4 coupling and write-through cases | S12 bench `test=stuck,faults` | met |
+| SLVT share | at most 35% at each level | bank 4.8%, fabric 3.1%, top 5.7% of the final netlists' cells (0% after synthesis, which maps to RVT and LVT) | S12 `make check-slvt` (final netlists) | met |
+| bank outline | released | 158.54 x 123.12 um, die-area goal 19,600 um2 | S12 sign-off `goals` | met |
+| fabric outline | released | 31.00 x 246.24 um, die-area goal 7,650 um2; outline and every pin as in release 1.1 | S12 sign-off `goals`, `make check-abstract` | met |
+| die outline | released | 504.58 x 315.36 um, die-area goal 159,200 um2; the unit's pins and M7 use as released | S12 sign-off `goals` | met |
+| scan chains | at most 300 flops, ending at the edge nearest the test pins | 120 chains of 194 to 261 flops; shift through every chain of the final netlists | S12 `make scan-shift` | met |
+| static IR drop, partitions | 0.4% per rail at the grade's macro power | at the grade's macro power (4.4 and 2.2 mW): bank 0.15%, fabric 0.39% (VSS); at the limits' 1.0 GHz power, sign-off's own run: 0.15% and 0.38% | S12 sign-off `ir`, `make check-ir-split` | met |
+| static IR drop, top | 1.6% per rail | 0.87% VDD, 0.78% VSS; 0.96% taken 1.1 times for the grade's macro power | S12 sign-off `ir`, `make check-ir-split` | met |
+| IR split between levels | 2% in all | worst rail 1.33% (VDD), the top's drop taken 1.1 times and the fabric's at the grade's macro power | S12 `make check-ir-split` | met |
+| SRAM path slack in func | at least 25 ps at SS at 909 ps | bank +57.1 ps, fabric +88.8 ps | S12 `make check-sram-slack` | met |
+| flat timing across levels | extracted parasitics, every mode at SS and FF | setup +19.8 ps, hold +8.9 ps worst; every loaded driver and both sides of all 4,224 partition pins have parasitics, and the 1,096 drivers without are listed and drive nothing | S12 `make check-flat-timing` | met |
+| bank and fabric budgets against the top's side | every margin 0 or more | bank: every late margin +4.8 ps or more and every early margin +4.9 ps or more (`rsp_valid` of `u_bank1` +10.3 ps; S11 -10.9 ps); fabric: +8.1 ps late and +9.2 ps early or more; in func, mbist and shift at SS and FF | R2.0 `make budgets-table`, `doc/budgets.rst` | met |
+| partition clock at the top's mean | within 5 ps at SS and FF, flat | SS: -2.2 ps (`u_bank1`) to -0.1 ps (`u_bank3`, `u_fabric`); FF: -3.1 ps (`u_bank1`) to -0.7 ps (`u_fabric`) | R2.0 `make budgets-table` clock table | met |
+| views against flat timing | within 5 ps in setup and hold, func and mbist | within 3.1 ps in setup and hold in func and mbist at SS and FF (the bank's `release` group, in setup); release 1.3's 7.0 ps at `fab_out` traced to its three terms | R2.0 `make view-vs-flat`, `doc/handoff.rst` | met |
+| DRC draws | at least three at each level | seeds 0 (S12 and R2.0), 1 and 2 at each level: bank 42 of 208 windows a draw, fabric 36 of 100, top 327 of 1,632; no marker beyond the stock rules' in any draw | S12 and R2.0 sign-off `drc`, seeds 1 and 2 | met |
+| cells | about 124,000 | about 111,200 after synthesis (bank 24,394, fabric 9,159, top 4,499, spares not counted) | S12 synthesis | recorded |
 
 ## Sign-off
 
-| level | verdict (run S11) | release verdict (R2.0) |
+| level | verdict (run S12) | release verdict (R2.0) |
 |---|---|---|
 | riu_bank | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
 The classes of failing paths of release 1.3 at 909 ps are in [runs/c2_909_classes.rst](runs/c2_909_classes.rst),
-the closure trials in [runs/d_909_closure.rst](runs/d_909_closure.rst), and the release record with report
+the closure trials in [runs/d_909_closure.rst](runs/d_909_closure.rst), the top's trim in
+[runs/t12_top_trim.rst](runs/t12_top_trim.rst), and the release record with report
 excerpts in [runs/r2_0_release.rst](runs/r2_0_release.rst); the recorded figures are in `runs/signoff.csv`.
-The project's own checks: `make checks` on S11's layouts at commit 762e47e passes (four-state, SRAM slack +57.1 ps bank and +88.8 ps fabric, flat timing +17.0/+8.9 ps with every loaded driver extracted, IR split 1.33% worst rail, SLVT share 5.6% at most, the connection maps, the fabric's abstract against release 1.1's pins); the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`, 240,320 flop states). `make checks` of S11 itself, at ff9947f, failed the IR split check alone in its first form, which took every drop 1.1 times and bounded the fabric at 0.418% (release record). CI (`.ci/run` in a clean clone of 762e47e, empty environment and HOME): 18 passed, 0 failed, 722 s; the later commits change documents only.
+The project's own checks, in run S12: `make checks` passes (four-state, SRAM slack +57.1 ps bank and +88.8 ps fabric, flat timing +19.8/+8.9 ps with every loaded driver extracted, IR split 1.33% worst rail, SLVT share 5.7% at most, the connection maps, the fabric's abstract against release 1.1's pins), and the scan shift through all 120 chains of the final netlists passes (33,680 bits at `scan_out`, 240,320 flop states). CI (`.ci/run` in a clean clone of ae64866, empty environment and HOME): 18 passed, 0 failed, 734 s; the later commits change documents only.
 
 ## Release 2.0
 
-Release 2.0 is the 1.1 GHz speed grade, built from a clean checkout of commit ff9947f as run S11 and
-released as run R2.0 ([runs/r2_0_release.rst](runs/r2_0_release.rst)). The commits after ff9947f change the
-IR split check and the documents only, and leave its layouts and sign-off as they are. The function, the registers, the ID
+Release 2.0 is the 1.1 GHz speed grade, built from a clean checkout of commit ae64866 as run S12 and
+released as run R2.0 ([runs/r2_0_release.rst](runs/r2_0_release.rst)). The commits after ae64866 change the
+documents only. The function, the registers, the ID
 (`64'h0000_0000_5249_5502`), the bench, the outlines, the unit's pins and the free M7 tracks are release
 1.3's, and no RTL changed. Against release 1.3 it changes:
 
@@ -100,7 +101,7 @@ IR split check and the documents only, and leave its layouts and sign-off as the
 - **Hold padding to the budgets.** The partitions' ports are padded to their early budgets plus 2 ps, in
   place of the blanket 60 ps; hold repair keeps the setup margin at every level, the bank's tree stage
   included, and in the route and ECO stages.
-- **Cell choice and clock gates.** Setup repair may take SLVT cells at every stage (at most 5.6% of a
+- **Cell choice and clock gates.** Setup repair may take SLVT cells at every stage (at most 5.7% of a
   level's cells). The fabric's egress output gate and ingress input gate, whose enables come from
   `fab_out_ready` and `fab_in_valid`, are cloned into 16 SLVT gates of 16 registers each, so that each
   gate is clocked near its registers (`flow/riu_fabric/clock_gates.tsv`).
@@ -108,7 +109,15 @@ IR split check and the documents only, and leave its layouts and sign-off as the
   constraints again on extracted clocks, so that the ports count from sign-off's reference register; the
   ECO stage mends the last hold endpoints by threshold voltage before buffers, keeps 5 ps of setup in its
   hold round and takes back any trial that leaves a net without wires; the top holds every cache stub
-  against repair, as it holds the link's; the route stage counts overflow against the tracks an edge has. The ECO stage also buffers any partition input that drives cells straight from its pin (in S11: `mbist_run` at the bank, `scan_in[13]` and `test_mode` at the fabric), with setup and hold unchanged.
+  against repair, as it holds the link's; the route stage counts overflow against the tracks an edge has. The ECO stage also buffers any partition input that drives cells straight from its pin (in S11 and S12: `mbist_run` at the bank, `scan_in[13]` and `test_mode` at the fabric), with setup and hold unchanged.
+- **The top's trim from flat timing.** The first release build, S11, left `rsp_valid` of `u_bank1` 10.9 ps
+  over its budget at the top's merge and `u_bank0` and `u_fabric` 6.6 and 6.7 ps early against the top's
+  register mean, because the top's flow times the partitions by their views and sees neither. `make
+  eco-trim-table` (`scripts/eco_trim.py`) searches flat timing of a finished build for delay cell masters
+  that bring each partition within 4 ps of the top's mean, and for SLVT cells on the top's side of a port
+  over its budget; run T12 wrote `flow/riu_top/eco_trim.tsv` from S11 (three delay cells resized, one
+  `OR3x1` of the merge's credit count in SLVT), and the top's ECO stage applies it as its last round
+  through the router's edit session ([runs/t12_top_trim.rst](runs/t12_top_trim.rst)).
 - **IR at the grade's macro power.** The specification's limits give sign-off the macros' power at
   1.0 GHz (4.0 and 2.0 mW), and a level's configuration cannot raise it. `make check-ir-split` runs
   sign-off's IR check once more on each partition, from a copy of its configuration whose limits give the
@@ -116,26 +125,26 @@ IR split check and the documents only, and leave its layouts and sign-off as the
   the drop is linear in the currents.
 - **The 7.0 ps of release 1.3's views at `fab_out`,** traced to the reference register of the port
   delays (3.0 ps), the port buffer's edge (1.5 ps) and the view's single setup arc (2.5 ps); at 909 ps
-  the views lie within 3.9 ps of flat timing in func and mbist (`doc/handoff.rst`).
+  the views lie within 3.1 ps of flat timing in func and mbist (`doc/handoff.rst`).
 
 The figures before and after, sign-off unless named (slack in ps):
 
-| figure | release 1.3, run S10, 1,000 ps | release 2.0, run S11, 909 ps |
+| figure | release 1.3, run S10, 1,000 ps | release 2.0, run S12, 909 ps |
 |---|---|---|
 | `riu_bank` setup / hold | +19.0 / +8.3 | +31.3 / +9.1 |
 | `riu_fabric` setup / hold | +15.7 / +8.3 | +10.9 / +3.2 |
-| `riu_top` setup / hold | +25.9 / +11.7 | +15.8 / +9.0 |
-| flat timing setup / hold | +22.1 / +8.3 | +17.0 / +8.9 |
+| `riu_top` setup / hold | +25.9 / +11.7 | +22.1 / +9.0 |
+| flat timing setup / hold | +22.1 / +8.3 | +19.8 / +8.9 |
 | SRAM path slack at SS, bank / fabric | +123.3 / +131.9 | +57.1 / +88.8 |
 | cells after synthesis, bank / fabric / top | 24,249 / 9,133 / 4,496 | 24,394 / 9,159 / 4,499 |
 | final cells, SLVT and LVT share, bank | 30,333 cells: 0% SLVT, 9.3% LVT | 30,398 cells: 4.8% SLVT, 6.0% LVT |
 | final cells, SLVT and LVT share, fabric | 13,789 cells: 0% SLVT, 13.3% LVT | 13,583 cells: 3.1% SLVT, 13.9% LVT |
-| final cells, SLVT and LVT share, top | 14,094 cells: 0% SLVT, 34.4% LVT | 14,376 cells: 5.6% SLVT, 27.7% LVT |
+| final cells, SLVT and LVT share, top | 14,094 cells: 0% SLVT, 34.4% LVT | 14,376 cells: 5.7% SLVT, 27.7% LVT |
 | power at the workload, TT (bank each / fabric / unit) | 37.3 / 62.6 / 213.9 mW | 39.1 / 67.3 / 226.0 mW with the macros at the limits' 1.0 GHz power; 40.9 / 68.9 / 234.8 mW with the grade's |
 | leakage at TT, cells (bank each / fabric / top's own) | 0.65 / 1.04 / 0.01 mW | 0.67 / 1.04 / 0.02 mW |
 | IR drop, worst rail, bank / fabric / top | 0.17% / 0.35% / 0.83% | 0.15% / 0.39% / 0.96% (the partitions at the grade's macro power, the top 1.1 times its 0.87%) |
-| worst bank budget margin, late / early | +19.1 / +18.1 | -10.9 (`rsp_valid` of `u_bank1`; +29.2 otherwise) / +4.0 |
-| worst fabric budget margin, late / early | +10.0 / +20.8 | +5.3 / +9.5 |
+| worst bank budget margin, late / early | +19.1 / +18.1 | +4.8 / +4.9 |
+| worst fabric budget margin, late / early | +10.0 / +20.8 | +8.1 / +9.2 |
 
 Release 1.3 stays buildable and signed off at 1.0 GHz: a clean checkout of 51a3e22 and `make -j2 signoff`
 rebuild it as run S10 did, and its sign-off passes `lock`, which now holds the testbench alone.
@@ -207,18 +216,16 @@ constant status field, because sign-off found 64 merge registers untimed at the 
 
 `signoff/pending` is empty. What is still open or only partly checked:
 
-- The partitions' registers against the top's own mean: the aim is 5 ps at SS and FF, and in run S11 `u_bank0` lies 6.6 ps early at SS and 5.8 ps at FF and `u_fabric` 6.7 ps early at SS (R2.0 budgets table); the other three partitions lie within 3.1 ps.
-  The tree stage balances each partition on placement estimates, and a partition whose branch carries
-  more wire than the top's own runs later at FF than at SS against the top's registers; a buffer in front
-  of its pin adds at least about 0.55 ps at FF for each ps at SS, so the delay cells cannot close a
-  spread of more than 10 ps between the corners. A trim of those buffers at the ECO stage against a bias
-  measured in flat timing came within 1.2 ps on one top and 3.4 ps off on the next, and was removed
-  ([runs/d_909_closure.rst](runs/d_909_closure.rst)). Flat timing and every budget margin pass with
-  these offsets.
-- One bank port's budget: on `rsp_valid` of `u_bank1` the top's merge takes 700.9 ps of the 690 ps budget
-  at SS (-10.9 ps), where the five tops that the budgets were derived from took at most 684.1 ps. Flat
-  timing passes the path with +65.4 ps and the bank alone meets its budget with +76.4 ps; a budget of
-  706 ps would hold both sides, but the bank was not laid out again to it.
+- The top's trim table names cells of S11's top, which S12 rebuilt the same up to the ECO stage's last
+  round. A change to anything that the top's layout reads before that round can rename or move those
+  cells: the stage then stops on the first cell that is missing or has another master, and the table must
+  be written again with `make budgets-table eco-trim-table` on a build without it. The trim's targets are
+  4 ps for the clocks and a 5 ps margin for the port, judged by flat timing with sign-off's parasitics;
+  the flow's own estimate of the partitions' clocks, from their views, still differs from flat timing by
+  up to 4.5 ps (run record T12).
+- The bank's worst budget margins are +4.8 ps late and +4.9 ps early (`cache_req_*`), under the 5 ps that
+  the derivation put on the budgets; the S11 release record gave the bank's late margins as +29.2 ps or
+  more but on `rsp_valid`, where its own table shows `cache_req_*` of `u_bank0` at +2.6 ps.
 - The specification's limits give sign-off the macros' power of 1.0 GHz (4.0 mW and 2.0 mW), and they
   cannot be raised from a level's configuration: sign-off's IR check runs at that power, and the grade's
   4.4 mW and 2.2 mW enter only through `make check-ir-split`, which bounds the drop at 1.1 times
@@ -263,7 +270,7 @@ the grade's macro power, SLVT share, connection maps against the layout, the fab
 release 1.1's pins) and the scan shift simulation on the final netlists. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; a release run (`--release`) compares
 with that record and so runs after it, on its own. `make views` builds the hand-off views of every level
 under `build/views` (`doc/handoff.rst`), `make view-vs-flat` and `make budgets-table` time the partition
-ports, `make budget-derivation` derives the partitions' budgets from budgets-table figures, `make pictures` draws the routed top and its IR maps. `make checks-fail` shows each own check
+ports, `make budget-derivation` derives the partitions' budgets from budgets-table figures, `make eco-trim-table` writes the top's trim table from them, `make pictures` draws the routed top and its IR maps. `make checks-fail` shows each own check
 failing on its bad input. Other targets: `make synth`, `make place`, `make finish`, `make maps`, `make
 model` (protocol models, outside CI), `make early`.
 
@@ -280,9 +287,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | tb/ | top-level testbench, reference model, partner models, SRAM models with fault models |
 | model/ | protocol and bank pipeline models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, pin table, grid, port buffers, spare cells, placement, scan, clock tree, routing, ECO and DRC repair, GDS and view scripts |
+| flow/ | floorplan, pin table, grid, port buffers, spare cells, placement, scan, clock tree, routing, ECO, DRC repair and the top's trim table, GDS and view scripts |
 | tools/ | everything that names the team's tools |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| scripts/ | own checks, generators of the connection maps and pictures |
+| scripts/ | own checks, generators of the connection maps, pictures, budgets and the top's trim table |
 | doc/ | specification, interface, integration notes, budgets, review table, verification, models, connection maps, hand-off views |
 | runs/ | table of runs, their records and the recorded sign-off figures |
