@@ -27,6 +27,28 @@ BACKEND_ENV_riu_top = BLOCK_LEFS="$(foreach level,$(PARTITIONS),$(abspath build/
 BACKEND_VIEWS_riu_top = $(FINAL_VIEWS)
 
 
+# The partitions' ECO stage writes the final layout. The top's writes 6_1_eco, which its trim stage
+# finishes (below).
+ECO_RESULT_riu_bank := 6_final
+ECO_RESULT_riu_fabric := 6_final
+ECO_RESULT_riu_top := 6_1_eco
+
+# OPEN EXTRACTION
+# Parasitics of a routed DEF as sign-off extracts them (flow/common/extract.tcl), for the top's flat timing.
+OPENROAD ?= openroad -no_splash -no_init -exit
+EXTRACT_LEFS = $(FINISH_LEFS) $(FINISH_BLOCK_LEFS_$(1))
+open_extract = mkdir -p build/$(1)/logs && env PLATFORM_DIR=$(PLATFORM_DIR) DEF=build/$(1)/$(2).def \
+  SPEF=build/$(1)/$(2)_rcx.spef LEFS="$(call EXTRACT_LEFS,$(1))" $(OPENROAD) -threads $(PNR_THREADS) \
+  flow/common/extract.tcl > build/$(1)/logs/$(2)_rcx.log 2>&1 || { tail -20 build/$(1)/logs/$(2)_rcx.log; exit 1; }
+
+define open_extraction
+build/$(1)/$(2)_rcx.spef: build/$(1)/$(2).def $(call stamp,flow/common/extract.tcl) \
+    $(if $(filter riu_top,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef))
+	$$(call open_extract,$(1),$(2))
+endef
+$(foreach level,$(LEVELS),$(eval $(call open_extraction,$(level),6_final)))
+$(eval $(call open_extraction,riu_top,6_1_eco))
+
 define backend_level
 build/$(1)/3_stitch.odb: build/$(1)/3_place.odb $(call stamp,flow/common/scan_stitch.tcl)
 	$$(call pnr_stage,$(1),flow/common/scan_stitch.tcl,3_3_scan_stitch)
@@ -47,11 +69,12 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb $(call stamp,flow/common/route.tcl)
 
 build/$(1)/5_route.def build/$(1)/5_route.v: build/$(1)/5_route.odb
 
-build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl flow/common/clock_balance.tcl \
-    $(wildcard flow/$(1)/drc_markers.tsv flow/$(1)/eco_trim.tsv))
-	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)))
+build/$(1)/$(ECO_RESULT_$(1)).odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl flow/common/eco_session.tcl \
+    flow/common/clock_balance.tcl $(wildcard flow/$(1)/drc_markers.tsv))
+	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)) ECO_RESULT=$(ECO_RESULT_$(1)))
 	cat build/$(1)/reports/6_eco.rpt
 
+build/$(1)/$(ECO_RESULT_$(1)).def build/$(1)/$(ECO_RESULT_$(1)).v: build/$(1)/$(ECO_RESULT_$(1)).odb
 build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb $(call stamp,flow/common/finish_gds.py) $(FINISH_GDS_$(1))
@@ -71,6 +94,44 @@ finish-$(1): build/$(1)/6_final.gds $(if $(filter riu_top,$(1)),,build/$(1)/fina
   build/$(1)/final/$(1)_ff.lib build/$(1)/final/$(1)_tt.lib)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_level,$(level))))
+
+# TOP CLOCK TRIM
+# Flat timing of the top's routed layout with the final partitions, on the open extraction's parasitics,
+# puts each partition's registers against the top's own mean and each partition pin against its budget.
+# Partitions more than 4 ps off get other masters on the delay cells in front of their clock pins, and pins
+# over their late budget SLVT on the top's cells of their worst path (scripts/eco_trim.py). The table goes to
+# the trim folder and the router's edit session lays it in (flow/common/trim.tcl). Flat timing of the result
+# must put every partition within 5 ps at SS and FF and every port margin at 0 or more, or the stage stops
+# and writes no final layout.
+TRIM_DIR := build/riu_top/trim
+TRIM_THREADS ?= 2
+BANK_CONSTRAINTS ?= constraints/riu_bank
+TRIM_PARTITIONS := $(foreach level,$(PARTITIONS),--partition $(level),build/$(level)/6_final.v,build/$(level)/6_final_rcx.spef)
+TRIM_INPUTS := $(foreach level,$(PARTITIONS),build/$(level)/6_final.v build/$(level)/6_final_rcx.spef) \
+  $(call stamp,flow/common/trim.tcl flow/common/eco_session.tcl flow/common/clock_balance.tcl scripts/top_trim.py \
+  scripts/eco_trim.py scripts/eco_trim.tcl scripts/port_slack.tcl scripts/checks/flat_timing.tcl) \
+  $(call stamp,$(wildcard constraints/*.sdc constraints/riu_top/*.sdc constraints/riu_bank/*.sdc constraints/riu_fabric/*.sdc))
+trim_sessions = python3 scripts/top_trim.py sessions --router "$(PNR) -threads $(TRIM_THREADS)" --platform $(PLATFORM_DIR) \
+  --bank-constraints $(BANK_CONSTRAINTS) $(TRIM_PARTITIONS) --top-netlist build/riu_top/$(1).v \
+  --top-spef build/riu_top/$(1)_rcx.spef --out $(TRIM_DIR)/$(2) $(3)
+
+build/riu_top/6_final.odb: build/riu_top/6_1_eco.odb build/riu_top/6_1_eco.v build/riu_top/6_1_eco_rcx.spef $(TRIM_INPUTS)
+	rm -rf $(TRIM_DIR) build/riu_top/6_2_trim.*
+	$(call trim_sessions,6_1_eco,before)
+	python3 scripts/eco_trim.py --ports $(TRIM_DIR)/before --work $(TRIM_DIR)/search --out $(TRIM_DIR)/eco_trim.tsv \
+	  --platform $(PLATFORM_DIR) --sdc constraints/riu_top/func.sdc \
+	  --sram-sdcs "$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" \
+	  --netlists "$(foreach level,$(PARTITIONS),build/$(level)/6_final.v) build/riu_top/6_1_eco.v" \
+	  --spefs "- build/riu_top/6_1_eco_rcx.spef $(foreach bank,u_bank0 u_bank1 u_bank2 u_bank3,$(bank) build/riu_bank/6_final_rcx.spef) u_fabric build/riu_fabric/6_final_rcx.spef" \
+	  -- $(PNR) -threads $(TRIM_THREADS)
+	$(call pnr_stage,riu_top,flow/common/trim.tcl,6_trim,$(BACKEND_ENV_riu_top) ECO_INPUT=6_1_eco \
+	  TRIM_TABLE=$(abspath $(TRIM_DIR)/eco_trim.tsv))
+	cat build/riu_top/reports/6_trim.rpt
+	$(call open_extract,riu_top,6_final)
+	$(call trim_sessions,6_final,after,--own $(TRIM_DIR)/before)
+	python3 scripts/top_trim.py check --ports $(TRIM_DIR)/after --limit 5 > $(TRIM_DIR)/check.txt; status=$$?; \
+	  cat $(TRIM_DIR)/check.txt; test $$status -eq 0 || { mkdir -p $(TRIM_DIR)/failed; \
+	  mv build/riu_top/6_final.* $(TRIM_DIR)/failed/; exit 1; }
 
 # FINAL PARTITION VIEWS
 # Abstract and timing views of the routed partitions for the top, one corner

@@ -25,7 +25,7 @@ pnr_stage = mkdir -p build/$(1)/reports build/$(1)/logs && \
 
 define layout_level
 build/$(1)/2_1_floorplan.odb: build/$(1)/1_synth.v $(call stamp,flow/$(1)/floorplan.tcl $(FLOORPLAN_COMMON) \
-    $(filter-out flow/$(1)/floorplan.tcl flow/$(1)/drc_markers.tsv flow/$(1)/eco_trim.tsv,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.tsv))) $(if $(filter riu_top,$(1)),$(PARTITION_VIEWS))
+    $(filter-out flow/$(1)/floorplan.tcl flow/$(1)/drc_markers.tsv,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.tsv))) $(if $(filter riu_top,$(1)),$(PARTITION_VIEWS))
 	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
 	cat build/$(1)/reports/2_floorplan.rpt
 

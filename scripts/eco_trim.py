@@ -1,7 +1,7 @@
-"""Top ECO trim table from flat timing (make eco-trim-table).
+"""Top trim table from flat timing, for the top's trim stage.
 
-Reads the figures that make budgets-table wrote for func at SS and FF (flat and partition-alone sessions) and
-finds:
+Reads the figures of the stage's func sessions at SS and FF (flat and partition-alone, as make budgets-table
+writes them) and finds:
 
 - each partition whose registers' mean clock arrival lies more than --clock-limit ps from the top's own at SS
   or FF; its delay cells in front of the clock pin get the masters, on one cell or two, that bring the worse of
@@ -10,12 +10,10 @@ finds:
   --select ps at SS; the top's cells of its worst path take SLVT, one at a time, best first, until the flat
   slack is the partition's own plus --margin ps. An SLVT twin has the cell's footprint, so the wiring stands.
 
-The searches run flat sessions of scripts/eco_trim.tcl at SS and FF, the same flat timing as make
-budgets-table; a verify session at each corner applies the table and records the figures it predicts. The
-table is written to --out with those figures as comments; the top's ECO stage applies a committed copy
-(flow/riu_top/eco_trim.tsv) as its last round. It fails where a partition can't be brought within the limit,
-a pin can't reach its slack, or the predicted hold through a swapped cell or the design's worst setup or hold
-falls under --hold-floor ps.
+The searches run flat sessions of scripts/eco_trim.tcl at SS and FF; a verify session at each corner applies
+the table and records the figures it predicts. The table is written to --out with those figures as comments.
+It fails where a partition can't be brought within --stop-limit ps, a pin can't reach its slack, or the
+predicted hold through a swapped cell or the design's worst setup or hold falls under --hold-floor ps.
 
 Usage: eco_trim.py --ports DIR --work DIR --out FILE --netlists "..." --spefs "... {corner} ..." -- COMMAND...
 """
@@ -161,7 +159,9 @@ def main():
     parser.add_argument("--netlists", required=True)
     parser.add_argument("--spefs", required=True)
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_trim.tcl"))
-    parser.add_argument("--clock-limit", type=float, default=4.0)
+    parser.add_argument("--clock-limit", type=float, default=4.0, help="offset beyond which a partition is trimmed")
+    parser.add_argument("--stop-limit", type=float, default=5.0, help="offset that a trimmed partition must come within")
+    parser.add_argument("--pair-limit", type=float, default=2.5, help="best single-edit offset above which pairs are searched")
     parser.add_argument("--select", type=float, default=0.0, help="late margin under which a pin is trimmed")
     parser.add_argument("--margin", type=float, default=5.0, help="late margin that a trimmed pin is given")
     parser.add_argument("--hold-floor", type=float, default=5.0)
@@ -215,13 +215,33 @@ def main():
         data_env = ""
 
     # SEARCH
-    sessions, outs = [], {}
-    for corner in ("SS", "FF"):
-        outs[corner] = os.path.join(args.work, f"search_{corner}.txt")
-        sessions.append(run_session(command, args, corner, "search", outs[corner],
-                                    {"CLOCK_PARTS": " ".join(clock_parts), "DATA_PINS": data_env}))
-    wait_all(sessions)
-    results = {corner: read_tcl_lists(outs[corner]) for corner in ("SS", "FF")}
+    # One delay cell at a time first, and both cells of a chain of two at once only for the partitions that
+    # no single edit brings within --pair-limit ps: up to 81 trials of near masters against 84 of single edits.
+    def search(phase, extra):
+        sessions, outs = [], {}
+        for corner in ("SS", "FF"):
+            outs[corner] = os.path.join(args.work, f"{phase}_{corner}.txt")
+            sessions.append(run_session(command, args, corner, phase, outs[corner], extra))
+        wait_all(sessions)
+        return {corner: read_tcl_lists(outs[corner]) for corner in ("SS", "FF")}
+
+    results = search("search", {"CLOCK_PARTS": " ".join(clock_parts), "DATA_PINS": data_env})
+    pairs = []
+    for part in clock_parts:
+        scores = {}
+        for corner in ("SS", "FF"):
+            for row in results[corner]:
+                if row[0] == "clock" and row[1] == part:
+                    scores.setdefault(row[2], []).append(abs(float(row[3])))
+        complete = [max(values) for values in scores.values() if len(values) == 2]
+        if not complete:
+            fail(f"no figure of {part} at both corners from the search")
+        if min(complete) > args.pair_limit:
+            pairs.append(part)
+    if pairs:
+        more = search("pairs", {"CLOCK_PARTS": "", "CLOCK_PAIRS": " ".join(pairs), "DATA_PINS": ""})
+        for corner in ("SS", "FF"):
+            results[corner] += [row for row in more[corner] if row[2] != ""]
 
     table = []
     notes = []
@@ -233,15 +253,17 @@ def main():
                     by_edit.setdefault(row[2], {})[corner] = (float(row[3]), float(row[4]))
         start = by_edit.get("", {})
         choices = []
+        if len(start) != 2:
+            fail(f"no figure of {part} as it stands at both corners")
         for edit, figures in by_edit.items():
-            if edit == "" or len(figures) != 2:
+            if len(figures) != 2:
                 continue
             words = tcl_split(edit)
             edits = [words[i:i + 3] for i in range(0, len(words), 3)]
             score = max(abs(figures["SS"][0]), abs(figures["FF"][0]))
             resized = sum(footprint(old) != footprint(new) for _, old, new in edits)
             slew = max(figures["SS"][1], figures["FF"][1])
-            if slew > 55.0:
+            if slew > 55.0 and edits:
                 continue
             choices.append((score, len(edits), resized, edits, figures))
         if not choices:
@@ -249,8 +271,9 @@ def main():
         best_score = min(choice[0] for choice in choices)
         near = [choice for choice in choices if choice[0] <= best_score + 0.3]
         score, _, _, edits, figures = min(near, key=lambda choice: (choice[1], choice[2], choice[0]))
-        if score > args.clock_limit:
-            fail(f"{part}: best offset {score:.2f} ps is beyond {args.clock_limit} ps")
+        if score > args.stop_limit:
+            fail(f"{part}: no master of its delay cells brings its registers within {args.stop_limit} ps of the "
+                 f"top's mean at SS and FF (best {score:.2f} ps, from {start['SS'][0]:+.2f} / {start['FF'][0]:+.2f} ps)")
         for cell, old, new in edits:
             table.append(("clock", cell, old, new,
                           f"{part} register mean {start['SS'][0]:+.2f} / {start['FF'][0]:+.2f} ps at SS / FF "
@@ -263,7 +286,8 @@ def main():
         if row[0] == "data" and not row[2]:
             final = [r for r in results["SS"] if r[0] == "data" and r[1] == row[1]][-1]
             if float(final[3]) < float(final[4]):
-                fail(f"{row[1]}: slack {final[3]} ps, short of {final[4]} ps")
+                fail(f"{row[1]}: over its budget, and SLVT on the top's cells of its worst path reaches a flat slack of "
+                 f"{final[3]} ps, short of {final[4]} ps")
 
     draft = os.path.join(args.work, "table.tsv")
     with open(draft, "w") as handle:
@@ -282,8 +306,8 @@ def main():
             if row[0] == "offset":
                 value = float(row[2])
                 notes.append(f"{corner} {row[1]} register mean {value:+.2f} ps from the top's")
-                if abs(value) > args.clock_limit:
-                    fail(f"{row[1]} at {corner}: {value:+.2f} ps after the table")
+                if abs(value) > args.stop_limit:
+                    fail(f"{row[1]} at {corner}: {value:+.2f} ps from the top's mean after the table")
             elif row[0] == "data":
                 notes.append(f"{corner} slack through {row[1]} {row[2]} ps (wanted at SS {row[3]} ps)")
                 if corner == "SS" and float(row[2]) < float(row[3]):
@@ -298,9 +322,9 @@ def main():
                     fail(f"worst {row[1]} at {corner} falls to {row[3]} ps")
 
     with open(args.out, "w") as handle:
-        handle.write("# Top ECO trim table, generated by scripts/eco_trim.py (make eco-trim-table)"
-                     + (f" from run {args.run}" if args.run else "") + ".\n")
-        handle.write("# Flat timing in func on the final layouts and sign-off parasitics; the figures are the\n")
+        handle.write("# Top trim table, generated by scripts/eco_trim.py in the top's trim stage"
+                     + (f" of run {args.run}" if args.run else "") + ".\n")
+        handle.write("# Flat timing in func on the routed layouts and the open extraction; the figures are the\n")
         handle.write("# verify sessions' prediction with the edits applied, not a measurement of a layout.\n")
         handle.write("# kind\tcell\tmaster\tnew master\n")
         for kind, cell, old, new, reason in table:

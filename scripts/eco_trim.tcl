@@ -1,9 +1,9 @@
-# Flat timing session of scripts/eco_trim.py: one corner, in func, on the final layouts of the three levels
-# and the parasitics that make budgets-table reads (scripts/checks/flat_timing.tcl loads them).
+# Flat timing session of scripts/eco_trim.py: one corner, in func, on the routed layouts of the three levels
+# and the parasitics that the caller names (scripts/checks/flat_timing.tcl loads them).
 #
 # PHASE search: for each partition in CLOCK_PARTS, the offset of its registers' mean clock arrival from the
-#   top's own, with each master of the delay masters on one cell of its delay chain, and on two cells at once
-#   where the chain has two; and for each pin in DATA_PINS (a partition's own cell pin on a port's net, and the
+#   top's own, with each master of the delay masters on one cell of its delay chain, and for each partition in
+#   CLOCK_PAIRS on two cells at once where the chain has two; and for each pin in DATA_PINS (a partition's own cell pin on a port's net, and the
 #   flat slack wanted through it), the top's cells of the worst path through it swapped to SLVT one at a time,
 #   the best first, until the slack is reached. Only search at SS looks for data swaps.
 # PHASE verify: the edits of TABLE applied, and the offsets, the slack through each data pin, the worst hold
@@ -80,21 +80,48 @@ proc worst_slack_of {kind} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Delay masters in three threshold voltages: a partition's path and the top's registers' can scale apart
+# between SS and FF, and an SLVT cell has the smallest ratio of slow to fast delay of the three.
+set delay_sizes {BUFx {2 3 4 4f 5 6f 8 10 12 12f} HB {1xp67 2xp67 3xp67 4xp67}}
 set delay_masters {}
-foreach size {2 3 4 4f 5 6f 8 10 12 12f} {
-  foreach vt {R L} {
-    lappend delay_masters BUFx${size}_ASAP7_75t_$vt
-  }
-}
-foreach size {1 2 3 4} {
-  foreach vt {R L} {
-    lappend delay_masters HB${size}xp67_ASAP7_75t_$vt
+foreach family {BUFx HB} {
+  foreach size [dict get $delay_sizes $family] {
+    foreach vt {R L SL} {
+      lappend delay_masters ${family}${size}_ASAP7_75t_$vt
+    }
   }
 }
 
-if {$::env(PHASE) eq "search"} {
+# Masters of a cell's own family within one size of its own, in every threshold voltage, for searches of
+# two cells at once.
+proc near_masters {master} {
+  global delay_sizes
+  if {![regexp {^(BUFx|HB)(.+)_ASAP7_75t_(R|L|SL)$} $master -> family size vt]} {
+    return [list $master]
+  }
+  set sizes [dict get $delay_sizes $family]
+  set index [lsearch -exact $sizes $size]
+  set near {}
+  foreach other [lrange $sizes [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+    foreach vt {R L SL} {
+      lappend near ${family}${other}_ASAP7_75t_$vt
+    }
+  }
+  return $near
+}
+
+if {$::env(PHASE) in {search pairs}} {
   # CLOCK CANDIDATES
+  # One cell at a time for the partitions of CLOCK_PARTS, and both cells of a chain of two at once for those
+  # of CLOCK_PAIRS.
+  set searches {}
   foreach part $::env(CLOCK_PARTS) {
+    lappend searches $part single
+  }
+  foreach part [expr {[info exists ::env(CLOCK_PAIRS)] ? $::env(CLOCK_PAIRS) : ""}] {
+    lappend searches $part pair
+  }
+  foreach {part kind} $searches {
     set chain [delay_chain $part]
     if {[llength $chain] == 0} {
       error "eco-trim: $part has no delay cell in front of its clock pin"
@@ -102,14 +129,16 @@ if {$::env(PHASE) eq "search"} {
     set original [lmap cell $chain {get_property [get_cells $cell] ref_name}]
     puts $output [list clock $part {} [format %.2f [offset $part]] [format %.1f [chain_slew $chain]]]
     set trials {}
-    foreach cell $chain {
-      foreach master $delay_masters {
-        lappend trials [list $cell $master]
+    if {$kind eq "single"} {
+      foreach cell $chain {
+        foreach master $delay_masters {
+          lappend trials [list $cell $master]
+        }
       }
     }
-    if {[llength $chain] == 2} {
-      foreach first $delay_masters {
-        foreach second $delay_masters {
+    if {$kind eq "pair" && [llength $chain] == 2} {
+      foreach first [near_masters [lindex $original 0]] {
+        foreach second [near_masters [lindex $original 1]] {
           lappend trials [list [lindex $chain 0] $first [lindex $chain 1] $second]
         }
       }

@@ -12,7 +12,7 @@ CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 .PHONY: checks checks-fail
 checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps check-abstract
 checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
-  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails
+  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails top-trim-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
@@ -130,25 +130,6 @@ budgets-table:
 	    $(BUDGET_DIR)/$(session).txt),$(call budget_file,$(level))) || exit 1; \
 	  cat $(call budget_file,$(level));)
 
-# TOP ECO TRIM TABLE
-# From the figures that make budgets-table wrote: partitions whose registers lie more than 4 ps from the top's
-# mean get other masters on the delay cells in front of their clock pins, and partition pins under a late
-# margin of 0 get SLVT on the top's cells of their worst path (scripts/eco_trim.py). The table goes to
-# build/checks/eco_trim.tsv; the top's ECO stage applies the committed copy, flow/riu_top/eco_trim.tsv.
-ECO_TRIM_RUN ?=
-eco_trim_spefs = - $(SIGNOFF_DIR_riu_top)/parasitics/{corner}.spef \
-  $(foreach bank,$(BANK_INSTANCES),$(bank) $(SIGNOFF_DIR_riu_bank)/parasitics/{corner}.spef) \
-  u_fabric $(SIGNOFF_DIR_riu_fabric)/parasitics/{corner}.spef
-
-.PHONY: eco-trim-table
-eco-trim-table:
-	rm -rf $(CHECK_DIR)/eco_trim
-	$(PYTHON_EXE) scripts/eco_trim.py --ports $(BUDGET_DIR) --work $(CHECK_DIR)/eco_trim --out $(CHECK_DIR)/eco_trim.tsv \
-	  --platform $(PLATFORM_DIR) --sdc constraints/riu_top/func.sdc \
-	  --sram-sdcs "$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" \
-	  --netlists "$(foreach level,$(PARTITIONS) riu_top,$(call level_dir,$(level),6_final)/6_final.v)" \
-	  --spefs "$(eco_trim_spefs)" --run "$(ECO_TRIM_RUN)" -- $(PNR) -threads $(CHECK_THREADS)
-
 # The bad inputs are the figures of func SS, cut to one port a group: from run S5 with the responses of
 # u_bank1 left out, and from the release 1.2 build with the fabric's own figure of rsp1_valid left out.
 budgets-table-fails:
@@ -235,3 +216,12 @@ BUDGET_RUNS ?= build=$(BUDGET_DIR)
 .PHONY: budget-derivation
 budget-derivation:
 	python3 scripts/budget_derivation.py $(BUDGET_RUNS) --margin $(BUDGET_MARGIN_PS) --out $(CHECK_DIR)/budget_derivation.rst
+
+# TOP TRIM CHECK
+# The check that ends the top's trim stage, on the figures of trial N1's top before its trim (every partition
+# 6.9 to 7.7 ps late at SS), cut to the clock lines and two ports a partition copy, with u_bank1's registers
+# moved to 7.2 ps early at SS and the late margin of its rsp_valid to -1.5 ps.
+top-trim-fails:
+	$(call expect_failure,python3 scripts/top_trim.py check --ports $(CHECK_CASES)/top_trim,top-trim)
+	grep -q "^miss: u_bank1 registers -7.[0-9]* ps from the top's mean at SS" $(CHECK_DIR)/top-trim-fails.log
+	grep -q "^miss: u_bank1/rsp_valid late margin -1.50 ps at SS" $(CHECK_DIR)/top-trim-fails.log
