@@ -12,7 +12,7 @@ CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 .PHONY: checks checks-fail
 checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps check-abstract
 checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
-  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails
+  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails power-split-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
@@ -189,6 +189,26 @@ check-ir-split: $(foreach level,$(PARTITIONS),$(GRADE_SIGNOFF_DIR)/$(level)/repo
 
 check-ir-split-fails:
 	$(call expect_failure,$(call ir_split,$(foreach level,riu_top $(PARTITIONS),$(CHECK_CASES)/ir_split/$(level).json)),ir-split)
+
+# POWER BY SOURCE
+# Each level's workload power from its sign-off run, split into the cells' groups, the macros' Liberty views
+# and the limits' macro_mw that sign-off adds to each macro, and the unit's from the top with its partitions.
+# It reports and does not judge, but stops when a file, a figure or a line is missing or the parts miss
+# sign-off's figures. The bad inputs are the bank's report of run S12 without clock_power_mw, and its
+# instances cut to the five macros and three cells of each group.
+POWER_CASES := $(CHECK_CASES)/power_split
+power_split = python3 scripts/power_split.py $(1)
+
+.PHONY: power-split power-split-fails
+power-split:
+	$(call power_split,$(foreach level,$(LEVELS),$(SIGNOFF_DIR_$(level))) --out $(CHECK_DIR)/power_split.rst)
+
+power-split-fails:
+	$(call expect_failure,$(call power_split,$(POWER_CASES)/no_figure/riu_bank),power-split)
+	grep -q "has no figure clock_power_mw" $(CHECK_DIR)/power-split-fails.log
+	mv $(CHECK_DIR)/power-split-fails.log $(CHECK_DIR)/power-split-fails-figure.log
+	$(call expect_failure,$(call power_split,$(POWER_CASES)/cut_instances/riu_bank),power-split)
+	grep -q "clock cells 0.0014 mW from .*, sign-off's figure 1.3436 mW" $(CHECK_DIR)/power-split-fails.log
 
 # SLVT SHARE
 .PHONY: check-slvt check-slvt-fails
