@@ -395,33 +395,80 @@ the fabric would drop several hundred mV (design review case T6).
 
 With this feed, run S12 (release 2.0) measures a static drop at the top of
 0.87% on VDD and 0.78% on VSS, worst at the load node of the south-east bank,
-and 0.15% in the bank and 0.39% in the fabric with the macros at the grade's
-power, so the worst sum, with the top's drop taken 1.1 times for the grade's
-macro power, is 1.33% against 2%. The sign-off command places each
-partition's current at a node on each of its supply straps, not at its
-cells, so the top's figure shows how the grid feeds the partitions' pins.
-Each partition's own figure covers its macro rows.
+and 0.15% in the bank and 0.38% in the fabric, so the worst sum is 1.24%
+against 2% (VDD). The sign-off command places each partition's current at a
+node on each of its supply straps, not at its cells, so the top's figure
+shows how the grid feeds the partitions' pins. Each partition's own figure
+covers its macro rows.
 
-The power of each level in the ``workload`` run, func mode at TT, as the
-sign-off command reports it for run S12 at 1.1 GHz, with the macros at the
-specification's 1.0 GHz power (4 mW a 256x128 macro, 2 mW the others), and
-with the grade's (4.4 mW and 2.2 mW), which adds a tenth of the macros':
+Sign-off's IR check draws at every macro more current than the grade needs.
+It charges each macro with the energy of the kit's SRAM view, 1.345 pJ on
+every edge of each clock pin whether the macro is accessed or not, and adds
+the specification's 1.0 GHz macro power on top. Its currents in run S12:
 
-=======================  =================  ==================  ===========  =========
-Level                    Total, 1.0 GHz     Total, grade's      SRAM macros  Leakage
-                         macro power        macro power         (grade's)    (cells)
-=======================  =================  ==================  ===========  =========
-``riu_bank``, each       39.1 mW            40.9 mW             19.8 mW      0.67 mW
-``riu_fabric``           67.3 mW            68.9 mW             17.6 mW      1.04 mW
-``riu_top``, own logic   2.4 mW             2.4 mW              none         0.02 mW
-Unit                     226.0 mW           234.8 mW
-=======================  =================  ==================  ===========  =========
+============================  =================  ========  =================
+Instance                      Sign-off, S12      At 0.7 V  1.1 GHz grade
+============================  =================  ========  =================
+``fakeram_256x128``, each     7.14 to 7.16 mW    10.2 mA   4.4 mW, 6.3 mA
+``fakeram7_256x34``           5.12 mW            7.3 mA    2.2 mW, 3.1 mA
+``fakeregfile_64x64``, each   8.04 to 8.05 mW    11.5 mA   2.2 mW, 3.1 mA
+Each bank, at the top         39.07 mW           55.8 mA   25.2 mW, 35.9 mA
+``u_fabric``, at the top      67.32 mW           96.2 mA   20.6 mW, 29.4 mA
+Unit, each rail               226.0 mW           322.9 mA  123.6 mW, 176.6 mA
+============================  =================  ========  =================
 
-The unit's figure is the top's, which counts each partition with the power
-of its own run. At 1.0 GHz (release 1.3, run S10) the unit took 213.9 mW. The
-activity comes from a simulation without cell delays, so glitch power is left
-out, and the SRAM power is what the specification states, so both are
-estimates. The top's IR check carried 226 mW on each rail.
+The cells draw the same current in sign-off's run as in the grade's budget,
+so the drops above bound those of the grade's power. The project's IR split check runs the partitions
+again with the grade's 4.4 mW and 2.2 mW added to the views' energy, and takes
+the top's drop 1.1 times. It gives 0.39% in the fabric, 0.96% at the top and
+1.33% for the worst rail in run S12, a wider bound than needed (run record
+W1).
+
+The chip should budget the cells' power at the workload plus the
+specification's macro power at its clock: 4.4 mW a 256x128 macro and 2.2 mW
+the others at 1.1 GHz (release 2.0), 4.0 mW and 2.0 mW at 1.0 GHz (release
+1.3). The cells' power is that of the ``workload`` run, func mode at TT, of
+run S12 for 1.1 GHz and of run S10 for 1.0 GHz:
+
+=======================  =========  =========  =========  =========
+Level                    Budget,    Sign-off,  Budget,    Sign-off,
+                         1.1 GHz    S12        1.0 GHz    S10
+=======================  =========  =========  =========  =========
+``riu_bank``, each       25.2 mW    39.1 mW    22.9 mW    37.3 mW
+``riu_fabric``           20.6 mW    67.3 mW    18.5 mW    62.6 mW
+``riu_top``, own cells   2.5 mW     2.5 mW     2.3 mW     2.3 mW
+Unit                     123.6 mW   226.0 mW   112.3 mW   213.9 mW
+=======================  =========  =========  =========  =========
+
+Sign-off's figure is made of the cells, the views' energy and the limits'
+macro power, which is the 1.0 GHz figure in both runs:
+
+=======================  ========  =========  =========  ========  =========  =========
+Level                    Cells,    Views,     Limits,    Cells,    Views,     Limits,
+                         S12       S12        S12        S10       S10        S10
+=======================  ========  =========  =========  ========  =========  =========
+``riu_bank``, each       5.35 mW   15.72 mW   18.0 mW    4.87 mW   14.38 mW   18.0 mW
+``riu_fabric``           2.95 mW   48.37 mW   16.0 mW    2.54 mW   44.11 mW   16.0 mW
+``riu_top``, own cells   2.45 mW   none       none       2.28 mW   none       none
+Unit                     26.81 mW  111.23 mW  88.0 mW    24.31 mW  101.62 mW  88.0 mW
+=======================  ========  =========  =========  ========  =========  =========
+
+At 1.0 GHz sign-off's figure therefore exceeds the budget by the views'
+energy alone. At 1.1 GHz it exceeds it by the views' energy less the tenth
+that the grade adds to the macros, 1.8 mW a bank, 1.6 mW for the fabric and
+8.8 mW for the unit. Of the views' 111.23 mW in the unit, 106.42 mW is the
+clock pins' energy (36 pins at 2.96 mW) and the rest their leakage and other
+pins. The cells' figure holds the clock network, the registers, the
+combinational cells and their leakage, which is 0.15 mW for the unit in run
+S12. Sign-off's leakage figure also holds the views' leakage of 0.13 mW a
+macro.
+
+We take the specification's macro power as each macro's whole power, leakage
+included. The activity comes from a simulation without cell delays, so
+glitch power is left out, and every figure is an estimate. Release 2.0 run at
+1.0 GHz would take about 112.4 mW, from the cells of run S12 with their
+dynamic power scaled by 0.91 and their leakage kept, within 0.1 mW of run
+S10.
 
 Routing over the unit
 ---------------------
