@@ -418,12 +418,15 @@ Outline              the die, the unit's pins and the free M7 tracks as
                      released; the partitions' outlines of the RTL freeze
 ===================  ===========================================================
 
-The macros' power of the specification's limits is that of 1.0 GHz (4.0 mW
-and 2.0 mW), which sign-off's IR analysis of each level takes. The project's
-IR split check runs sign-off's IR check once more on each partition, from a
-copy of its configuration whose limits give the macros the grade's 4.4 mW and
-2.2 mW, and takes the top's drop 1.1 times, a bound, since the drop is linear
-in the currents.
+The macros' power of the specification's limits is that of 1.0 GHz (4.0 mW and
+2.0 mW). Sign-off's power and IR analysis of each level adds it to the energy
+of the kit's SRAM views, 1.345 pJ on every edge of each clock pin, so in run
+S12 its IR analysis carries 7.14 to 7.16 mW a 256x128 macro, 5.12 mW the
+256x34 macro and 8.04 to 8.05 mW a register file, more than the grade's
+figures. The project's IR split check runs sign-off's IR check once more on
+each partition, from a copy of its configuration whose limits give the macros
+the grade's 4.4 mW and 2.2 mW, and takes the top's drop 1.1 times, a bound,
+since the drop is linear in the currents.
 
 The partitions' port budgets of the grade are derived from the top's side of
 each port group on release 1.3's final layouts (Partition budgets document,
@@ -581,12 +584,14 @@ it asks 0.072 um of spacing, which a bus on the reserved track would not
 have.
 
 The static IR-drop limit of 2% per rail is shared, with 1.6% for the top and
-0.4% for each partition. Most of the drop is in the top's M8 and M9, because the
-macro power is dense. A bank's macro row draws 18 mW (four 4 mW and one 2 mW
-macro, active every cycle) in about 76 x 84 um, which is 2.8 W/mm\ :sup:`2`
-before any logic power. Each partition's own analysis places that power at
-its macro rows. The top's analysis feeds each rail along all of its M9
-straps and draws each partition's power from its supply pins, and gives
+0.4% for each partition. Most of the drop is in the top's M8 and M9, because
+the macro power is dense. A bank's macro row draws 18 mW at 1.0 GHz and 19.8
+mW at 1.1 GHz (four 4.0 or 4.4 mW and one 2.0 or 2.2 mW macro, active every
+cycle) in about 76 x 84 um, which is 2.8 and 3.1 W/mm\ :sup:`2` before any
+logic power. Each partition's own analysis places that power at its macro
+rows, with the SRAM views' clock energy added, 33.7 mW in the bank's row in
+run S12 (5.3 W/mm\ :sup:`2`). The top's analysis feeds each rail along all of
+its M9 straps and draws each partition's power from its supply pins, and gives
 0.83% on VDD and 0.75% on VSS in run S5, against 0.23% in the bank and 0.35%
 in the fabric. The Integration notes state the feed that the chip must
 provide.
