@@ -161,7 +161,7 @@ def main():
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_trim.tcl"))
     parser.add_argument("--clock-limit", type=float, default=4.0, help="offset beyond which a partition is trimmed")
     parser.add_argument("--stop-limit", type=float, default=5.0, help="offset that a trimmed partition must come within")
-    parser.add_argument("--pair-limit", type=float, default=2.5, help="best single-edit offset above which pairs are searched")
+    parser.add_argument("--pair-limit", type=float, default=1.0, help="best single-edit offset above which pairs are searched")
     parser.add_argument("--select", type=float, default=0.0, help="late margin under which a pin is trimmed")
     parser.add_argument("--margin", type=float, default=5.0, help="late margin that a trimmed pin is given")
     parser.add_argument("--hold-floor", type=float, default=5.0)

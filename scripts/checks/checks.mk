@@ -238,7 +238,7 @@ budget-derivation:
 	python3 scripts/budget_derivation.py $(BUDGET_RUNS) --margin $(BUDGET_MARGIN_PS) --out $(CHECK_DIR)/budget_derivation.rst
 
 # TOP TRIM CHECK
-# The check that ends the top's trim stage, on the figures of trial N1's top before its trim (every partition
+# The check that ends the top's trim stage, on the figures of trial K1's top before its trim (every partition
 # 6.9 to 7.7 ps late at SS), cut to the clock lines and two ports a partition copy, with u_bank1's registers
 # moved to 7.2 ps early at SS and the late margin of its rsp_valid to -1.5 ps.
 top-trim-fails:
