@@ -12,8 +12,8 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S12 at commit ae64866
-(release 2.0, 909 ps), except where another run is named.
+Measured figures are from the final layouts of run S14 at commit a2fe657
+(release 2.1, 909 ps), except where another run is named.
 
 Bank partition
 --------------
@@ -589,8 +589,8 @@ req_credit   out     600      u_bank1  +347.4   +346.2   +613.4   +168.4   +237.
 req_credit   out     600      u_bank2  +520.2   +188.7   +703.4   +87.3    +410.2     +46.9
 req_credit   out     600      u_bank3  +309.7   +364.9   +597.1   +176.9   +199.7     +136.5
 rsp_*        out/in  690/600  u_bank0  +198.6   +107.0   +512.1   +51.2    +122.2     +26.3
-rsp_*        out/in  690/600  u_bank1  +86.7    +104.4   +462.3   +53.7    +10.3      +25.4
-rsp_*        out/in  690/600  u_bank2  +169.7   +103.9   +501.3   +49.0    +93.3      +24.3
+rsp_*        out/in  690/600  u_bank1  +87.0    +104.4   +462.4   +53.7    +10.6      +25.4
+rsp_*        out/in  690/600  u_bank2  +169.6   +103.9   +501.3   +49.0    +93.2      +24.3
 rsp_*        out/in  690/600  u_bank3  +105.5   +129.0   +460.0   +67.5    +29.1      +39.2
 release_*    out/in  600      u_bank0  +408.1   +126.4   +615.2   +65.6    +315.2     +40.2
 release_*    out/in  600      u_bank1  +188.7   +131.0   +539.8   +69.7    +95.1      +37.9
@@ -600,14 +600,14 @@ mbist_*      out/in  600      u_bank0  +307.9   +227.3   +596.5   +118.7   +201.
 mbist_*      out/in  600      u_bank1  +172.7   +355.4   +530.3   +193.4   +88.0      +154.4
 mbist_*      out/in  600      u_bank2  +342.2   +170.4   +606.5   +82.9    +256.1     +39.4
 mbist_*      out/in  600      u_bank3  +179.9   +335.4   +535.8   +175.7   +95.2      +124.9
-cache_req_*  out/in  455/472  u_bank0  +141.1   +92.7    +321.2   +31.8    +5.1       +6.7
-cache_req_*  out/in  455/472  u_bank1  +142.5   +92.1    +321.5   +33.0    +5.0       +7.4
-cache_req_*  out/in  455/472  u_bank2  +140.9   +92.9    +321.1   +31.9    +4.8       +7.0
-cache_req_*  out/in  455/472  u_bank3  +139.4   +94.4    +321.8   +32.7    +7.0       +4.9
-cache_rsp_*  in      502      u_bank0  +122.9   +73.4    +310.0   +21.4    +34.8      +6.1
-cache_rsp_*  in      502      u_bank1  +122.4   +74.5    +308.9   +22.8    +34.2      +7.3
-cache_rsp_*  in      502      u_bank2  +122.6   +73.5    +309.9   +21.4    +34.7      +6.4
-cache_rsp_*  in      502      u_bank3  +124.3   +72.0    +309.1   +22.5    +36.1      +4.9
+cache_req_*  out/in  455/472  u_bank0  +148.0   +99.7    +321.4   +30.9    +5.6       +7.3
+cache_req_*  out/in  455/472  u_bank1  +147.8   +104.0   +320.5   +32.1    +5.4       +8.0
+cache_req_*  out/in  455/472  u_bank2  +147.7   +100.0   +321.3   +31.0    +5.3       +7.6
+cache_req_*  out/in  455/472  u_bank3  +146.6   +101.5   +320.8   +31.7    +7.4       +5.6
+cache_rsp_*  in      502      u_bank0  +123.3   +74.0    +309.1   +20.5    +35.2      +6.8
+cache_rsp_*  in      502      u_bank1  +122.8   +75.1    +308.0   +21.9    +34.7      +8.0
+cache_rsp_*  in      502      u_bank2  +123.1   +74.1    +308.9   +20.5    +35.2      +7.0
+cache_rsp_*  in      502      u_bank3  +124.8   +72.7    +308.2   +21.5    +36.5      +5.6
 others       out/in  600      u_bank0  +339.8   +328.6   +576.6   +177.3   +259.5     +112.6
 others       out/in  600      u_bank1  +196.4   +377.3   +514.6   +219.9   +100.9     +189.3
 others       out/in  600      u_bank2  +355.1   +295.4   +597.6   +166.5   +259.6     +114.4
@@ -631,8 +631,8 @@ req_credit   out     600      u_bank1  +347.4    +346.2    +613.4    +168.4    +
 req_credit   out     600      u_bank2  +520.2    +188.7    +703.4    +87.3     +410.2      +46.9
 req_credit   out     600      u_bank3  +309.7    +364.9    +597.1    +176.9    +199.7      +136.5
 rsp_*        out/in  690/600  u_bank0  +198.6    +107.0    +512.1    +51.2     +122.2      +26.3
-rsp_*        out/in  690/600  u_bank1  +86.7     +104.4    +462.3    +53.7     +10.3       +25.4
-rsp_*        out/in  690/600  u_bank2  +169.7    +103.9    +501.3    +49.0     +93.3       +24.3
+rsp_*        out/in  690/600  u_bank1  +87.0     +104.4    +462.4    +53.7     +10.6       +25.4
+rsp_*        out/in  690/600  u_bank2  +169.6    +103.9    +501.3    +49.0     +93.2       +24.3
 rsp_*        out/in  690/600  u_bank3  +105.5    +129.0    +460.0    +67.5     +29.1       +39.2
 release_*    out/in  600      u_bank0  +408.1    +126.4    +615.2    +65.6     +315.2      +40.2
 release_*    out/in  600      u_bank1  +188.7    +131.0    +539.8    +69.7     +95.1       +37.9
@@ -642,14 +642,14 @@ mbist_*      out/in  600      u_bank0  +307.9    +227.3    +596.5    +118.7    +
 mbist_*      out/in  600      u_bank1  +172.7    +355.4    +530.3    +193.4    +88.0       +154.4
 mbist_*      out/in  600      u_bank2  +342.2    +170.4    +606.5    +82.9     +256.1      +39.4
 mbist_*      out/in  600      u_bank3  +179.9    +335.4    +535.8    +175.7    +95.2       +124.9
-cache_req_*  out/in  455/472  u_bank0  +141.1    +92.7     +321.2    +31.8     +5.1        +6.7
-cache_req_*  out/in  455/472  u_bank1  +142.5    +92.1     +321.5    +33.0     +5.0        +7.4
-cache_req_*  out/in  455/472  u_bank2  +140.9    +92.9     +321.1    +31.9     +4.8        +7.0
-cache_req_*  out/in  455/472  u_bank3  +139.4    +94.4     +321.8    +32.7     +7.0        +4.9
-cache_rsp_*  in      502      u_bank0  +122.9    +73.4     +310.0    +21.4     +34.8       +6.1
-cache_rsp_*  in      502      u_bank1  +122.4    +74.5     +308.9    +22.8     +34.2       +7.3
-cache_rsp_*  in      502      u_bank2  +122.6    +73.5     +309.9    +21.4     +34.7       +6.4
-cache_rsp_*  in      502      u_bank3  +124.3    +72.0     +309.1    +22.5     +36.1       +4.9
+cache_req_*  out/in  455/472  u_bank0  +148.0    +99.7     +321.4    +30.9     +5.6        +7.3
+cache_req_*  out/in  455/472  u_bank1  +147.8    +104.0    +320.5    +32.1     +5.4        +8.0
+cache_req_*  out/in  455/472  u_bank2  +147.7    +100.0    +321.3    +31.0     +5.3        +7.6
+cache_req_*  out/in  455/472  u_bank3  +146.6    +101.5    +320.8    +31.7     +7.4        +5.6
+cache_rsp_*  in      502      u_bank0  +123.3    +74.0     +309.1    +20.5     +35.2       +6.8
+cache_rsp_*  in      502      u_bank1  +122.8    +75.1     +308.0    +21.9     +34.7       +8.0
+cache_rsp_*  in      502      u_bank2  +123.1    +74.1     +308.9    +20.5     +35.2       +7.0
+cache_rsp_*  in      502      u_bank3  +124.8    +72.7     +308.2    +21.5     +36.5       +5.6
 others       out/in  600      u_bank0  +339.8    +328.6    +576.6    +177.3    +259.5      +112.6
 others       out/in  600      u_bank1  +196.4    +377.3    +514.6    +219.9    +100.9      +189.3
 others       out/in  600      u_bank2  +355.1    +295.4    +597.6    +166.5    +259.6      +114.4
@@ -673,8 +673,8 @@ req_credit   out     5000    u_bank1  +9438.4   +346.2    +9704.4   +168.4    +4
 req_credit   out     5000    u_bank2  +9611.2   +188.7    +9794.4   +87.3     +4810.2     +46.9
 req_credit   out     5000    u_bank3  +9400.7   +364.9    +9688.1   +176.9    +4599.7     +136.5
 rsp_*        out/in  5000    u_bank0  +9289.6   +107.0    +9603.1   +51.2     +4432.2     +26.3
-rsp_*        out/in  5000    u_bank1  +9177.7   +104.4    +9553.3   +53.7     +4320.3     +25.4
-rsp_*        out/in  5000    u_bank2  +9260.6   +103.9    +9592.3   +49.0     +4403.3     +24.3
+rsp_*        out/in  5000    u_bank1  +9178.0   +104.4    +9553.4   +53.7     +4320.6     +25.4
+rsp_*        out/in  5000    u_bank2  +9260.6   +103.9    +9592.3   +49.0     +4403.2     +24.3
 rsp_*        out/in  5000    u_bank3  +9196.5   +129.0    +9551.0   +67.5     +4339.1     +39.2
 release_*    out/in  5000    u_bank0  +9499.1   +126.4    +9706.2   +65.6     +4715.2     +40.2
 release_*    out/in  5000    u_bank1  +9279.7   +131.0    +9630.8   +69.7     +4495.2     +37.9
@@ -684,18 +684,18 @@ mbist_*      out/in  5000    u_bank0  +9398.9   +227.3    +9687.5   +118.7    +4
 mbist_*      out/in  5000    u_bank1  +9263.7   +355.4    +9621.3   +193.4    +4488.0     +154.4
 mbist_*      out/in  5000    u_bank2  +9433.2   +170.4    +9697.5   +82.9     +4656.1     +39.4
 mbist_*      out/in  5000    u_bank3  +9270.9   +335.4    +9626.8   +175.7    +4495.1     +124.9
-cache_req_*  out/in  5100    u_bank0  +4632.1   +92.7     +4812.2   +31.8     +33.1       +6.7
-cache_req_*  out/in  5100    u_bank1  +4633.5   +92.1     +4812.5   +33.0     +33.0       +7.4
-cache_req_*  out/in  5100    u_bank2  +4631.9   +92.9     +4812.1   +31.9     +32.8       +7.0
-cache_req_*  out/in  5100    u_bank3  +4630.4   +94.4     +4812.8   +32.7     +35.0       +4.9
-cache_rsp_*  in      5100    u_bank0  +4613.9   +73.4     +4801.0   +21.4     +32.8       +6.1
-cache_rsp_*  in      5100    u_bank1  +4613.4   +74.5     +4799.9   +22.8     +32.2       +7.3
-cache_rsp_*  in      5100    u_bank2  +4613.6   +73.5     +4800.9   +21.4     +32.7       +6.4
-cache_rsp_*  in      5100    u_bank3  +4615.3   +72.0     +4800.1   +22.5     +34.1       +4.9
-scan_in/out  out/in  6000    u_bank0  +4226.3   +305.2    +4578.1   +161.5    +466.3      +137.5
-scan_in/out  out/in  6000    u_bank1  +3999.8   +447.9    +4485.7   +241.2    +220.1      +213.7
-scan_in/out  out/in  6000    u_bank2  +4299.5   +275.3    +4617.3   +140.8    +546.2      +97.6
-scan_in/out  out/in  6000    u_bank3  +4026.5   +431.3    +4498.9   +231.1    +259.0      +198.1
+cache_req_*  out/in  5100    u_bank0  +4639.0   +99.7     +4812.4   +30.9     +33.6       +7.3
+cache_req_*  out/in  5100    u_bank1  +4638.8   +104.0    +4811.5   +32.1     +33.4       +8.0
+cache_req_*  out/in  5100    u_bank2  +4638.7   +100.0    +4812.3   +31.0     +33.3       +7.6
+cache_req_*  out/in  5100    u_bank3  +4637.6   +101.5    +4811.8   +31.7     +35.4       +5.6
+cache_rsp_*  in      5100    u_bank0  +4614.3   +74.0     +4800.1   +20.5     +33.2       +6.8
+cache_rsp_*  in      5100    u_bank1  +4613.8   +75.1     +4799.0   +21.9     +32.7       +8.0
+cache_rsp_*  in      5100    u_bank2  +4614.1   +74.1     +4799.9   +20.5     +33.2       +7.0
+cache_rsp_*  in      5100    u_bank3  +4615.8   +72.7     +4799.2   +21.5     +34.5       +5.6
+scan_in/out  out/in  6000    u_bank0  +4226.7   +305.9    +4577.1   +160.6    +466.8      +136.6
+scan_in/out  out/in  6000    u_bank1  +4000.2   +448.5    +4484.8   +240.3    +220.5      +212.8
+scan_in/out  out/in  6000    u_bank2  +4299.9   +275.9    +4616.4   +139.8    +553.4      +96.7
+scan_in/out  out/in  6000    u_bank3  +4027.0   +431.9    +4498.0   +230.2    +259.4      +197.1
 others       out/in  5000    u_bank0  +9430.8   +328.6    +9667.6   +177.3    +4659.5     +112.6
 others       out/in  5000    u_bank1  +9287.4   +377.3    +9605.6   +219.9    +4500.8     +189.3
 others       out/in  5000    u_bank2  +9446.1   +295.4    +9688.6   +166.5    +4659.6     +114.4
@@ -711,43 +711,46 @@ u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1    
 u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
 u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
 u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  387.7    561.2      235.3    336.5      387.7     561.2      235.3     336.5      387.7     561.2      235.3     336.5
-all                560.1               335.3                560.1                335.3                560.1                335.3
+u_fabric  387.8    562.1      234.9    336.5      387.8     562.1      234.9     336.5      387.8     562.1      234.9     336.5
+all                560.2               335.2                560.2                335.2                560.2                335.2
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +4.8 ps cache_req_* u_bank2 func SS
-worst early margin +4.9 ps cache_req_* u_bank3 func SS
+worst late margin +5.3 ps cache_req_* u_bank2 func SS
+worst early margin +5.6 ps cache_req_* u_bank3 func SS
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S12 at commit ae64866, the
-release 2.0 build at 909 ps, with the sign-off command's parasitics (run
-R2.0). Slack, margins and clock arrivals are in ps. The func and mbist tables
+The tables are from the final layouts of run S14 at commit a2fe657, the
+release 2.1 build at 909 ps, with the sign-off command's parasitics (run
+R2.1). Slack, margins and clock arrivals are in ps. The func and mbist tables
 agree because the two modes have the same constraints at both levels, and
 shift has the func hold figures because the minimum delays are the same.
 
 What the tables show:
 
 * One set of bank budgets holds in all four placements. Every late margin is
-  +4.8 ps or more (``cache_req_*`` of ``u_bank2`` at SS) and every early
-  margin +4.9 ps or more (``cache_req_*`` and ``cache_rsp_*`` of ``u_bank3``
-  at SS), in func, mbist and shift at SS and FF.
-* ``rsp_valid`` of ``u_bank1`` keeps its budget by +10.3 ps. The top's merge
+  +5.3 ps or more (``cache_req_*`` of ``u_bank2`` at SS) and every early
+  margin +5.6 ps or more (``cache_req_*`` and ``cache_rsp_*`` of ``u_bank3``
+  at SS), in func, mbist and shift at SS and FF. In release 2.0 (run S12)
+  they were +4.8 and +4.9 ps.
+* ``rsp_valid`` of ``u_bank1`` keeps its budget by +10.6 ps. The top's merge
   decodes ``rsp_valid`` of each bank into its lane choice and credit counters
   in the same cycle; its side of that port was 668.1 ps in S10 and 684.1 ps in
   D8, and the top of S11 took 700.9 ps of the 690 ps (-10.9 ps), with an RVT
   ``OR3x1`` of the credit count at 54.1 ps on the path. The top's trim put
-  that cell in SLVT (run record T12), and the top now takes 679.7 ps.
+  that cell in SLVT (run record T12; in release 2.1 the top's trim stage, run
+  record X1), and the top now takes 679.4 ps.
 * Flat timing closes at every port group of every copy.
-* The cache ports keep their budgets by +4.8 ps late and +4.9 ps early or
+* The cache ports keep their budgets by +5.3 ps late and +5.6 ps early or
   more, and the release outputs their early budgets by +18.0 ps or more.
 * The clock table gives each partition's register mean against the top's
-  own (``riu_top``): at SS from -2.2 ps (``u_bank1``) to -0.1 ps
-  (``u_bank3`` and ``u_fabric``), at FF from -3.1 ps (``u_bank1``) to
-  -0.7 ps (``u_fabric``), within the aim of 5 ps (from the unrounded means;
-  the table's columns are rounded). In S11 ``u_bank0`` and
-  ``u_fabric`` lay 6.6 and 6.7 ps early at SS; the trim resized the delay
-  cells in front of their clock pins against flat timing (run record T12).
+  own (``riu_top``): at SS from -2.2 ps (``u_bank1``) to +0.8 ps
+  (``u_fabric``), at FF from -3.1 ps (``u_bank1``) to -0.8 ps
+  (``u_fabric``), within the aim of 5 ps (from the unrounded means; the
+  table's columns are rounded). Before the top's trim stage ``u_bank0`` and
+  ``u_fabric`` lay 6.6 and 6.7 ps early at SS, as in S11; the stage resized
+  the delay cells in front of their clock pins against flat timing of the
+  same build (run record X1).
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments
@@ -801,52 +804,52 @@ below is that file whole.
 Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
-fab_*       out/in  565/626  u_fabric  +19.8    +32.2    +155.6   +13.1    +8.1       +9.2
-req0_*      out     600      u_fabric  +353.1   +131.9   +617.0   +61.6    +252.2     +19.9
-req1_*      out     600      u_fabric  +247.2   +164.3   +569.1   +76.7    +151.4     +37.4
-req_credit  in      600      u_fabric  +284.2   +189.2   +590.6   +79.1    +198.5     +65.0
-rsp0_*      in      600      u_fabric  +213.8   +351.8   +551.2   +164.5   +105.5     +144.2
-rsp1_*      in      600      u_fabric  +210.2   +340.2   +546.2   +166.2   +104.1     +150.0
-rsp_credit  out     600      u_fabric  +144.8   +289.9   +504.0   +138.9   +45.7      +101.0
-release_*   in      600      u_fabric  +235.8   +326.7   +511.1   +185.7   +121.0     +161.5
-bank_error  in      600      u_fabric  +321.1   +276.9   +598.5   +125.1   +211.7     +107.1
-mbist_*     out/in  600      u_fabric  +515.5   +102.8   +705.0   +50.2    +413.1     +16.7
-others      in      600      u_fabric  +492.3   +205.7   +672.4   +108.0   +439.3     +75.1
+fab_*       out/in  565/626  u_fabric  +21.1    +32.0    +154.7   +12.2    +9.4       +8.4
+req0_*      out     600      u_fabric  +352.2   +132.8   +617.1   +61.6    +251.3     +19.9
+req1_*      out     600      u_fabric  +246.3   +165.1   +569.2   +76.7    +150.5     +37.4
+req_credit  in      600      u_fabric  +285.0   +188.3   +590.6   +79.2    +199.3     +65.1
+rsp0_*      in      600      u_fabric  +214.7   +350.9   +551.2   +164.6   +106.3     +144.2
+rsp1_*      in      600      u_fabric  +211.1   +339.3   +546.2   +166.3   +104.9     +150.1
+rsp_credit  out     600      u_fabric  +143.9   +290.8   +504.1   +138.9   +44.8      +101.0
+release_*   in      600      u_fabric  +236.6   +325.8   +511.1   +185.8   +121.9     +161.5
+bank_error  in      600      u_fabric  +322.0   +276.0   +598.5   +125.2   +212.6     +107.2
+mbist_*     out/in  600      u_fabric  +516.4   +103.6   +705.0   +50.2    +414.0     +17.6
+others      in      600      u_fabric  +493.2   +204.8   +672.4   +108.1   +440.2     +75.1
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
 
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*       out/in  565/626  u_fabric  +19.8     +32.2     +155.6    +13.1     +8.1        +9.2
-req0_*      out     600      u_fabric  +353.1    +131.9    +617.0    +61.6     +252.2      +19.9
-req1_*      out     600      u_fabric  +247.2    +164.3    +569.1    +76.7     +151.4      +37.4
-req_credit  in      600      u_fabric  +284.2    +189.2    +590.6    +79.1     +198.5      +65.0
-rsp0_*      in      600      u_fabric  +213.8    +351.8    +551.2    +164.5    +105.5      +144.2
-rsp1_*      in      600      u_fabric  +210.2    +340.2    +546.2    +166.2    +104.1      +150.0
-rsp_credit  out     600      u_fabric  +144.8    +289.9    +504.0    +138.9    +45.7       +101.0
-release_*   in      600      u_fabric  +235.8    +326.7    +511.1    +185.7    +121.0      +161.5
-bank_error  in      600      u_fabric  +321.1    +276.9    +598.5    +125.1    +211.7      +107.1
-mbist_*     out/in  600      u_fabric  +515.5    +102.8    +705.0    +50.2     +413.1      +16.7
-others      in      600      u_fabric  +492.3    +205.7    +672.4    +108.0    +439.3      +75.1
+fab_*       out/in  565/626  u_fabric  +21.1     +32.0     +154.7    +12.2     +9.4        +8.4
+req0_*      out     600      u_fabric  +352.2    +132.8    +617.1    +61.6     +251.3      +19.9
+req1_*      out     600      u_fabric  +246.3    +165.1    +569.2    +76.7     +150.5      +37.4
+req_credit  in      600      u_fabric  +285.0    +188.3    +590.6    +79.2     +199.3      +65.1
+rsp0_*      in      600      u_fabric  +214.7    +350.9    +551.2    +164.6    +106.3      +144.2
+rsp1_*      in      600      u_fabric  +211.1    +339.3    +546.2    +166.3    +104.9      +150.1
+rsp_credit  out     600      u_fabric  +143.9    +290.8    +504.1    +138.9    +44.8       +101.0
+release_*   in      600      u_fabric  +236.6    +325.8    +511.1    +185.8    +121.9      +161.5
+bank_error  in      600      u_fabric  +322.0    +276.0    +598.5    +125.2    +212.6      +107.2
+mbist_*     out/in  600      u_fabric  +516.4    +103.6    +705.0    +50.2     +414.0      +17.6
+others      in      600      u_fabric  +493.2    +204.8    +672.4    +108.1    +440.2      +75.1
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*        out/in  5100    u_fabric  +4660.8   +32.2     +4796.6   +13.1     +32.1       +9.2
-req0_*       out     5000    u_fabric  +9444.1   +131.9    +9708.0   +61.6     +4652.2     +19.9
-req1_*       out     5000    u_fabric  +9338.2   +164.3    +9660.1   +76.7     +4551.4     +37.4
-req_credit   in      5000    u_fabric  +9375.2   +189.2    +9681.6   +79.1     +4598.5     +65.0
-rsp0_*       in      5000    u_fabric  +9304.8   +351.8    +9642.2   +164.5    +4505.5     +144.2
-rsp1_*       in      5000    u_fabric  +9301.2   +340.2    +9637.2   +166.2    +4504.1     +150.0
-rsp_credit   out     5000    u_fabric  +9235.8   +289.9    +9595.0   +138.9    +4445.7     +101.0
-release_*    in      5000    u_fabric  +9326.8   +326.7    +9602.1   +185.7    +4521.0     +161.5
-bank_error   in      5000    u_fabric  +9412.1   +276.9    +9689.5   +125.1    +4611.7     +107.1
-mbist_*      out/in  5000    u_fabric  +9606.5   +102.8    +9796.0   +50.2     +4813.1     +16.7
-scan_in/out  out/in  6000    u_fabric  +4346.7   +83.3     +4659.1   +32.9     +823.9      +11.3
-others       in      5000    u_fabric  +9583.3   +205.7    +9763.4   +108.0    +4839.3     +75.1
+fab_*        out/in  5100    u_fabric  +4655.6   +32.0     +4795.6   +12.2     +33.4       +8.4
+req0_*       out     5000    u_fabric  +9443.2   +132.8    +9708.1   +61.6     +4651.3     +19.9
+req1_*       out     5000    u_fabric  +9337.3   +165.1    +9660.2   +76.7     +4550.5     +37.4
+req_credit   in      5000    u_fabric  +9376.0   +188.3    +9681.6   +79.2     +4599.3     +65.1
+rsp0_*       in      5000    u_fabric  +9305.6   +350.9    +9642.2   +164.6    +4506.3     +144.2
+rsp1_*       in      5000    u_fabric  +9302.1   +339.3    +9637.2   +166.3    +4504.9     +150.1
+rsp_credit   out     5000    u_fabric  +9234.9   +290.8    +9595.1   +138.9    +4444.8     +101.0
+release_*    in      5000    u_fabric  +9327.6   +325.8    +9602.1   +185.8    +4521.9     +161.5
+bank_error   in      5000    u_fabric  +9413.0   +276.0    +9689.5   +125.2    +4612.6     +107.2
+mbist_*      out/in  5000    u_fabric  +9607.4   +103.6    +9796.0   +50.2     +4814.0     +17.6
+scan_in/out  out/in  6000    u_fabric  +4348.0   +83.1     +4658.2   +32.0     +820.5      +10.4
+others       in      5000    u_fabric  +9584.2   +204.8    +9763.4   +108.1    +4840.2     +75.1
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
@@ -858,28 +861,28 @@ u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1    
 u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
 u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
 u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  387.7    561.2      235.3    336.5      387.7     561.2      235.3     336.5      387.7     561.2      235.3     336.5
-all                560.1               335.3                560.1                335.3                560.1                335.3
+u_fabric  387.8    562.1      234.9    336.5      387.8     562.1      234.9     336.5      387.8     562.1      234.9     336.5
+all                560.2               335.2                560.2                335.2                560.2                335.2
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +8.1 ps fab_* u_fabric func SS
-worst early margin +9.2 ps fab_* u_fabric func FF
+worst late margin +9.4 ps fab_* u_fabric func SS
+worst early margin +8.4 ps fab_* u_fabric func FF
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from run S12 (a clean build of commit ae64866), the release 2.0
+The table is from run S14 (a clean build of commit a2fe657), the release 2.1
 build at 909 ps, with the fabric's budgets of the section "Budgets at
 909 ps", timed with the parasitics of the sign-off runs of ``riu_bank``,
-``riu_fabric`` and ``riu_top`` (run R2.0). Slack, margins and clock arrivals
+``riu_fabric`` and ``riu_top`` (run R2.1). Slack, margins and clock arrivals
 are in ps.
 
 What the table shows:
 
 * Every margin of every fabric group is 0 or more, in func, mbist and shift
-  at SS and FF. The worst late margin is +8.1 ps and the worst early margin
-  +9.2 ps, both on ``fab_*``, the link whose budgets take the fabric's room
-  (section "Budgets at 909 ps"); in S11 they were +5.3 and +9.5 ps, with the
-  fabric's registers 6.7 ps early at SS.
+  at SS and FF. The worst late margin is +9.4 ps and the worst early margin
+  +8.4 ps, both on ``fab_*``, the link whose budgets take the fabric's room
+  (section "Budgets at 909 ps"); in S12 they were +8.1 and +9.2 ps, and in
+  S11 +5.3 and +9.5 ps, with the fabric's registers 6.7 ps early at SS.
 * Flat timing closes at every group.
 
 The comparison below is that of release 1.3 with release 1.2, from runs S8

@@ -62,6 +62,8 @@ the top's with the ECO'd fabric's views and GDS. Release 1.3 is handed off by
 Release 2.0, the 1.1 GHz grade, is handed off by ``make views`` in run R2.0,
 on the layouts of run S12 at commit ae64866: 19 files a level, 57 in all,
 with each mode's constraints at 909 ps and each corner's own minimum delays.
+Release 2.1 is handed off by ``make views`` in run R2.1, on the layouts of
+run S14 at commit a2fe657: 19 files a level, 57 in all.
 
 Building
 --------
@@ -173,7 +175,7 @@ slack through the pins. The difference is flat minus views, so a positive
 figure means that the views are pessimistic. It also gives the mean clock
 arrival that the port delays count from in each session. Both tables are
 written to ``build/views/view_vs_flat.rst`` and are copied below as the
-target wrote them on the layouts of run S12 at commit ae64866 (release 2.0, 909 ps). All figures are
+target wrote them on the layouts of run S14 at commit a2fe657 (release 2.1, 909 ps). All figures are
 in ps. The group *other* holds the reset, ``scan_en``, ``test_mode`` and the
 bank's ``bank_index`` and ``cache_error``, the clock aside. *none* means that
 no path through the group is timed.
@@ -201,12 +203,12 @@ riu_bank    req_credit  mbist  SS      292.5        294.3       +1.8        198.
 riu_bank    req_credit  mbist  FF      589.4        591.2       +1.8        93.1        91.9       -1.1
 riu_bank    req_credit  shift  SS      9383.5       9385.3      +1.8        198.7       197.5      -1.2
 riu_bank    req_credit  shift  FF      9680.4       9682.2      +1.8        93.1        91.9       -1.1
-riu_bank    rsp         func   SS      69.4         71.3        +1.9        105.8       104.7      -1.1
-riu_bank    rsp         func   FF      455.3        456.7       +1.5        50.8        49.5       -1.3
-riu_bank    rsp         mbist  SS      69.4         71.3        +1.9        105.8       104.7      -1.1
-riu_bank    rsp         mbist  FF      455.3        456.7       +1.5        50.8        49.5       -1.3
-riu_bank    rsp         shift  SS      9160.4       9162.3      +1.9        105.8       104.7      -1.1
-riu_bank    rsp         shift  FF      9546.3       9547.7      +1.4        50.8        49.5       -1.3
+riu_bank    rsp         func   SS      69.7         71.5        +1.9        105.8       104.7      -1.1
+riu_bank    rsp         func   FF      455.4        456.9       +1.5        50.8        49.5       -1.3
+riu_bank    rsp         mbist  SS      69.7         71.5        +1.9        105.8       104.7      -1.1
+riu_bank    rsp         mbist  FF      455.4        456.9       +1.5        50.8        49.5       -1.3
+riu_bank    rsp         shift  SS      9160.7       9162.5      +1.9        105.8       104.7      -1.1
+riu_bank    rsp         shift  FF      9546.4       9547.9      +1.5        50.8        49.5       -1.3
 riu_bank    release     func   SS      176.2        179.4       +3.1        93.5        92.5       -1.0
 riu_bank    release     func   FF      534.9        537.5       +2.7        55.4        54.4       -1.0
 riu_bank    release     mbist  SS      176.2        179.4       +3.1        93.5        92.5       -1.0
@@ -219,120 +221,120 @@ riu_bank    mbist       mbist  SS      174.4        173.3       -1.1        172.
 riu_bank    mbist       mbist  FF      531.2        530.3       -0.9        87.7        86.6       -1.1
 riu_bank    mbist       shift  SS      9265.4       9264.3      -1.1        172.4       171.3      -1.0
 riu_bank    mbist       shift  FF      9622.2       9621.3      -0.9        87.7        86.6       -1.1
-riu_bank    cache_req   func   SS      141.2        143.1       +1.8        102.1       101.0      -1.1
-riu_bank    cache_req   func   FF      317.9        317.6       -0.2        36.1        35.2       -0.9
-riu_bank    cache_req   mbist  SS      141.2        143.1       +1.8        102.1       101.0      -1.1
-riu_bank    cache_req   mbist  FF      317.9        317.6       -0.2        36.1        35.2       -0.9
-riu_bank    cache_req   shift  SS      4632.2       4634.1      +1.8        102.1       101.0      -1.1
-riu_bank    cache_req   shift  FF      4808.9       4808.6      -0.2        36.1        35.2       -0.9
-riu_bank    cache_rsp   func   SS      121.3        120.2       -1.1        76.6        78.1       +1.5
-riu_bank    cache_rsp   func   FF      305.5        305.2       -0.2        25.4        24.6       -0.7
-riu_bank    cache_rsp   mbist  SS      121.3        120.2       -1.1        76.6        78.1       +1.5
-riu_bank    cache_rsp   mbist  FF      305.5        305.2       -0.2        25.4        24.6       -0.7
-riu_bank    cache_rsp   shift  SS      4612.3       4611.2      -1.1        76.6        78.1       +1.5
-riu_bank    cache_rsp   shift  FF      4796.5       4796.2      -0.2        25.4        24.6       -0.7
+riu_bank    cache_req   func   SS      141.2        144.9       +3.7        102.1       103.0      +0.9
+riu_bank    cache_req   func   FF      317.9        318.2       +0.4        36.1        35.8       -0.2
+riu_bank    cache_req   mbist  SS      141.2        144.9       +3.7        102.1       103.0      +0.9
+riu_bank    cache_req   mbist  FF      317.9        318.2       +0.4        36.1        35.8       -0.2
+riu_bank    cache_req   shift  SS      4632.2       4635.9      +3.7        102.1       103.0      +0.9
+riu_bank    cache_req   shift  FF      4808.9       4809.2      +0.4        36.1        35.8       -0.2
+riu_bank    cache_rsp   func   SS      121.3        121.8       +0.5        76.6        79.9       +3.3
+riu_bank    cache_rsp   func   FF      305.5        305.9       +0.4        25.4        25.3       -0.1
+riu_bank    cache_rsp   mbist  SS      121.3        121.8       +0.5        76.6        79.9       +3.3
+riu_bank    cache_rsp   mbist  FF      305.5        305.9       +0.4        25.4        25.3       -0.1
+riu_bank    cache_rsp   shift  SS      4612.3       4612.8      +0.5        76.6        79.9       +3.3
+riu_bank    cache_rsp   shift  FF      4796.5       4796.9      +0.4        25.4        25.3       -0.1
 riu_bank    scan_in     func   SS      none         none                    none        none
 riu_bank    scan_in     func   FF      none         none                    none        none
 riu_bank    scan_in     mbist  SS      none         none                    none        none
 riu_bank    scan_in     mbist  FF      none         none                    none        none
-riu_bank    scan_in     shift  SS      3978.6       3983.7      +5.1        279.0       279.6      +0.7
-riu_bank    scan_in     shift  FF      4475.2       4479.2      +4.0        138.4       137.4      -1.1
+riu_bank    scan_in     shift  SS      3978.6       3985.3      +6.8        279.0       281.5      +2.5
+riu_bank    scan_in     shift  FF      4475.2       4479.8      +4.6        138.4       138.0      -0.4
 riu_bank    scan_out    func   SS      none         none                    none        none
 riu_bank    scan_out    func   FF      none         none                    none        none
 riu_bank    scan_out    mbist  SS      none         none                    none        none
 riu_bank    scan_out    mbist  FF      none         none                    none        none
-riu_bank    scan_out    shift  SS      4027.4       4029.4      +2.0        348.0       346.8      -1.2
-riu_bank    scan_out    shift  FF      4516.8       4516.0      -0.8        165.2       168.7      +3.5
+riu_bank    scan_out    shift  SS      4027.4       4031.3      +3.8        348.0       354.4      +6.4
+riu_bank    scan_out    shift  FF      4516.8       4526.7      +9.9        165.2       165.1      -0.1
 riu_bank    other       func   SS      171.4        173.0       +1.6        297.9       299.3      +1.4
 riu_bank    other       func   FF      512.8        513.9       +1.1        165.4       167.0      +1.6
 riu_bank    other       mbist  SS      171.4        173.0       +1.6        297.9       299.3      +1.4
 riu_bank    other       mbist  FF      512.8        513.9       +1.1        165.4       167.0      +1.6
 riu_bank    other       shift  SS      9262.4       9264.0      +1.6        297.9       299.3      +1.4
 riu_bank    other       shift  FF      9603.8       9604.9      +1.1        165.4       167.0      +1.6
-riu_fabric  fab_in      func   SS      22.7         22.8        +0.1        50.2        50.2       -0.0
-riu_fabric  fab_in      func   FF      155.7        156.5       +0.7        11.9        9.5        -2.4
-riu_fabric  fab_in      mbist  SS      22.7         22.8        +0.1        50.2        50.2       -0.0
-riu_fabric  fab_in      mbist  FF      155.7        156.5       +0.7        11.9        9.5        -2.4
-riu_fabric  fab_in      shift  SS      4647.7       4648.0      +0.3        50.2        50.2       -0.0
-riu_fabric  fab_in      shift  FF      4796.7       4797.5      +0.7        11.9        9.5        -2.4
-riu_fabric  fab_out     func   SS      25.4         24.6        -0.9        34.4        34.5       +0.0
-riu_fabric  fab_out     func   FF      155.8        156.5       +0.7        15.7        13.4       -2.3
-riu_fabric  fab_out     mbist  SS      25.4         24.6        -0.9        34.4        34.5       +0.0
-riu_fabric  fab_out     mbist  FF      155.8        156.5       +0.7        15.7        13.4       -2.3
-riu_fabric  fab_out     shift  SS      4666.4       4665.6      -0.9        34.4        34.5       +0.0
-riu_fabric  fab_out     shift  FF      4796.8       4797.5      +0.6        15.7        13.4       -2.3
-riu_fabric  req0        func   SS      331.5        332.1       +0.7        141.2       141.2      +0.0
-riu_fabric  req0        func   FF      606.1        606.5       +0.4        66.8        66.7       -0.1
-riu_fabric  req0        mbist  SS      331.5        332.1       +0.7        141.2       141.2      +0.0
-riu_fabric  req0        mbist  FF      606.1        606.5       +0.4        66.8        66.7       -0.1
-riu_fabric  req0        shift  SS      9422.5       9423.1      +0.7        141.2       141.2      +0.0
-riu_fabric  req0        shift  FF      9697.1       9697.5      +0.4        66.8        66.7       -0.1
-riu_fabric  req1        func   SS      227.3        227.7       +0.4        176.2       176.2      -0.0
-riu_fabric  req1        func   FF      559.8        560.0       +0.2        83.0        82.8       -0.2
-riu_fabric  req1        mbist  SS      227.3        227.7       +0.4        176.2       176.2      -0.0
-riu_fabric  req1        mbist  FF      559.8        560.0       +0.2        83.0        82.8       -0.2
-riu_fabric  req1        shift  SS      9318.3       9318.7      +0.4        176.2       176.2      -0.0
-riu_fabric  req1        shift  FF      9650.8       9651.0      +0.2        83.0        82.8       -0.2
-riu_fabric  req_credit  func   SS      279.2        279.2       -0.1        188.9       189.0      +0.1
+riu_fabric  fab_in      func   SS      23.6         25.3        +1.8        49.3        51.1       +1.8
+riu_fabric  fab_in      func   FF      155.7        157.1       +1.3        11.9        10.2       -1.7
+riu_fabric  fab_in      mbist  SS      23.6         25.3        +1.8        49.3        51.1       +1.8
+riu_fabric  fab_in      mbist  FF      155.7        157.1       +1.3        11.9        10.2       -1.7
+riu_fabric  fab_in      shift  SS      4646.7       4648.9      +2.2        49.3        51.1       +1.8
+riu_fabric  fab_in      shift  FF      4796.7       4798.1      +1.4        11.9        10.2       -1.7
+riu_fabric  fab_out     func   SS      26.4         27.1        +0.8        33.5        35.4       +1.9
+riu_fabric  fab_out     func   FF      155.8        157.1       +1.3        15.8        14.1       -1.6
+riu_fabric  fab_out     mbist  SS      26.4         27.1        +0.8        33.5        35.4       +1.9
+riu_fabric  fab_out     mbist  FF      155.8        157.1       +1.3        15.8        14.1       -1.6
+riu_fabric  fab_out     shift  SS      4667.4       4668.1      +0.8        33.5        35.4       +1.9
+riu_fabric  fab_out     shift  FF      4796.8       4798.1      +1.3        15.8        14.1       -1.6
+riu_fabric  req0        func   SS      330.5        331.2       +0.8        142.1       142.1      -0.1
+riu_fabric  req0        func   FF      606.1        606.5       +0.4        66.8        66.8       -0.1
+riu_fabric  req0        mbist  SS      330.5        331.2       +0.8        142.1       142.1      -0.1
+riu_fabric  req0        mbist  FF      606.1        606.5       +0.4        66.8        66.8       -0.1
+riu_fabric  req0        shift  SS      9421.5       9422.2      +0.8        142.1       142.1      -0.1
+riu_fabric  req0        shift  FF      9697.1       9697.5      +0.4        66.8        66.8       -0.1
+riu_fabric  req1        func   SS      226.3        226.7       +0.5        177.1       177.1      -0.1
+riu_fabric  req1        func   FF      559.8        560.0       +0.2        83.0        82.9       -0.2
+riu_fabric  req1        mbist  SS      226.3        226.7       +0.5        177.1       177.1      -0.1
+riu_fabric  req1        mbist  FF      559.8        560.0       +0.2        83.0        82.9       -0.2
+riu_fabric  req1        shift  SS      9317.3       9317.7      +0.5        177.1       177.1      -0.1
+riu_fabric  req1        shift  FF      9650.8       9651.0      +0.2        83.0        82.9       -0.2
+riu_fabric  req_credit  func   SS      280.1        280.1       -0.1        187.9       188.1      +0.1
 riu_fabric  req_credit  func   FF      590.8        590.7       -0.1        77.5        77.6       +0.1
-riu_fabric  req_credit  mbist  SS      279.2        279.2       -0.1        188.9       189.0      +0.1
+riu_fabric  req_credit  mbist  SS      280.1        280.1       -0.1        187.9       188.1      +0.1
 riu_fabric  req_credit  mbist  FF      590.8        590.7       -0.1        77.5        77.6       +0.1
-riu_fabric  req_credit  shift  SS      9370.2       9370.2      -0.1        188.9       189.0      +0.1
+riu_fabric  req_credit  shift  SS      9371.1       9371.1      -0.1        187.9       188.1      +0.1
 riu_fabric  req_credit  shift  FF      9681.8       9681.7      -0.1        77.5        77.6       +0.1
-riu_fabric  rsp0        func   SS      201.5        201.4       -0.1        351.4       351.5      +0.1
-riu_fabric  rsp0        func   FF      549.1        549.0       -0.1        161.7       161.8      +0.1
-riu_fabric  rsp0        mbist  SS      201.5        201.4       -0.1        351.4       351.5      +0.1
-riu_fabric  rsp0        mbist  FF      549.1        549.0       -0.1        161.7       161.8      +0.1
-riu_fabric  rsp0        shift  SS      9292.5       9292.4      -0.1        351.4       351.5      +0.1
-riu_fabric  rsp0        shift  FF      9640.1       9640.0      -0.1        161.7       161.8      +0.1
-riu_fabric  rsp1        func   SS      213.7        213.6       -0.1        345.6       345.8      +0.1
-riu_fabric  rsp1        func   FF      550.0        550.0       -0.1        167.9       168.0      +0.1
-riu_fabric  rsp1        mbist  SS      213.7        213.6       -0.1        345.6       345.8      +0.1
-riu_fabric  rsp1        mbist  FF      550.0        550.0       -0.1        167.9       168.0      +0.1
-riu_fabric  rsp1        shift  SS      9304.7       9304.6      -0.1        345.6       345.8      +0.1
-riu_fabric  rsp1        shift  FF      9641.0       9641.0      -0.1        167.9       168.0      +0.1
-riu_fabric  rsp_credit  func   SS      123.6        124.2       +0.6        307.0       307.1      +0.0
-riu_fabric  rsp_credit  func   FF      494.4        494.7       +0.4        147.2       147.0      -0.2
-riu_fabric  rsp_credit  mbist  SS      123.6        124.2       +0.6        307.0       307.1      +0.0
-riu_fabric  rsp_credit  mbist  FF      494.4        494.7       +0.4        147.2       147.0      -0.2
-riu_fabric  rsp_credit  shift  SS      9214.6       9215.2      +0.6        307.0       307.1      +0.0
-riu_fabric  rsp_credit  shift  FF      9585.4       9585.7      +0.4        147.2       147.0      -0.2
-riu_fabric  release     func   SS      228.5        228.4       -0.1        329.6       329.7      +0.1
-riu_fabric  release     func   FF      522.5        523.0       +0.5        186.2       186.3      +0.1
-riu_fabric  release     mbist  SS      228.5        228.4       -0.1        329.6       329.7      +0.1
-riu_fabric  release     mbist  FF      522.5        523.0       +0.5        186.2       186.3      +0.1
-riu_fabric  release     shift  SS      9319.5       9319.4      -0.1        329.6       329.7      +0.1
-riu_fabric  release     shift  FF      9613.5       9614.0      +0.5        186.2       186.3      +0.1
-riu_fabric  bank_error  func   SS      312.9        312.8       -0.1        277.8       277.9      +0.1
-riu_fabric  bank_error  func   FF      597.4        597.3       -0.1        124.1       124.2      +0.1
-riu_fabric  bank_error  mbist  SS      312.9        312.8       -0.1        277.8       277.9      +0.1
-riu_fabric  bank_error  mbist  FF      597.4        597.3       -0.1        124.1       124.2      +0.1
-riu_fabric  bank_error  shift  SS      9403.9       9403.8      -0.1        277.8       277.9      +0.1
-riu_fabric  bank_error  shift  FF      9688.4       9688.3      -0.1        124.1       124.2      +0.1
-riu_fabric  mbist       func   SS      517.4        517.3       -0.1        108.5       108.7      +0.2
-riu_fabric  mbist       func   FF      700.8        701.1       +0.2        47.1        47.2       +0.1
-riu_fabric  mbist       mbist  SS      517.4        517.3       -0.1        108.5       108.7      +0.2
-riu_fabric  mbist       mbist  FF      700.8        701.1       +0.2        47.1        47.2       +0.1
-riu_fabric  mbist       shift  SS      9608.4       9608.3      -0.1        108.5       108.7      +0.2
-riu_fabric  mbist       shift  FF      9791.8       9792.1      +0.2        47.1        47.2       +0.1
+riu_fabric  rsp0        func   SS      202.4        202.3       -0.1        350.4       350.5      +0.1
+riu_fabric  rsp0        func   FF      549.1        549.1       -0.1        161.8       161.9      +0.1
+riu_fabric  rsp0        mbist  SS      202.4        202.3       -0.1        350.4       350.5      +0.1
+riu_fabric  rsp0        mbist  FF      549.1        549.1       -0.1        161.8       161.9      +0.1
+riu_fabric  rsp0        shift  SS      9293.4       9293.3      -0.1        350.4       350.5      +0.1
+riu_fabric  rsp0        shift  FF      9640.1       9640.1      -0.1        161.8       161.9      +0.1
+riu_fabric  rsp1        func   SS      214.6        214.5       -0.1        344.7       344.9      +0.2
+riu_fabric  rsp1        func   FF      550.1        550.0       -0.1        168.0       168.1      +0.1
+riu_fabric  rsp1        mbist  SS      214.6        214.5       -0.1        344.7       344.9      +0.2
+riu_fabric  rsp1        mbist  FF      550.1        550.0       -0.1        168.0       168.1      +0.1
+riu_fabric  rsp1        shift  SS      9305.6       9305.5      -0.1        344.7       344.9      +0.2
+riu_fabric  rsp1        shift  FF      9641.1       9641.0      -0.1        168.0       168.1      +0.1
+riu_fabric  rsp_credit  func   SS      122.6        123.2       +0.7        308.0       308.0      -0.0
+riu_fabric  rsp_credit  func   FF      494.4        494.8       +0.4        147.2       147.0      -0.2
+riu_fabric  rsp_credit  mbist  SS      122.6        123.2       +0.7        308.0       308.0      -0.0
+riu_fabric  rsp_credit  mbist  FF      494.4        494.8       +0.4        147.2       147.0      -0.2
+riu_fabric  rsp_credit  shift  SS      9213.6       9214.2      +0.7        308.0       308.0      -0.0
+riu_fabric  rsp_credit  shift  FF      9585.4       9585.8      +0.4        147.2       147.0      -0.2
+riu_fabric  release     func   SS      229.4        229.3       -0.1        328.6       328.8      +0.1
+riu_fabric  release     func   FF      522.5        523.0       +0.5        186.3       186.4      +0.1
+riu_fabric  release     mbist  SS      229.4        229.3       -0.1        328.6       328.8      +0.1
+riu_fabric  release     mbist  FF      522.5        523.0       +0.5        186.3       186.4      +0.1
+riu_fabric  release     shift  SS      9320.4       9320.3      -0.1        328.6       328.8      +0.1
+riu_fabric  release     shift  FF      9613.5       9614.0      +0.5        186.3       186.4      +0.1
+riu_fabric  bank_error  func   SS      313.8        313.7       -0.1        276.8       276.9      +0.1
+riu_fabric  bank_error  func   FF      597.4        597.3       -0.1        124.1       124.3      +0.1
+riu_fabric  bank_error  mbist  SS      313.8        313.7       -0.1        276.8       276.9      +0.1
+riu_fabric  bank_error  mbist  FF      597.4        597.3       -0.1        124.1       124.3      +0.1
+riu_fabric  bank_error  shift  SS      9404.8       9404.7      -0.1        276.8       276.9      +0.1
+riu_fabric  bank_error  shift  FF      9688.4       9688.3      -0.1        124.1       124.3      +0.1
+riu_fabric  mbist       func   SS      518.3        518.2       -0.1        109.4       109.6      +0.1
+riu_fabric  mbist       func   FF      700.9        701.1       +0.3        47.2        47.3       +0.1
+riu_fabric  mbist       mbist  SS      518.3        518.2       -0.1        109.4       109.6      +0.1
+riu_fabric  mbist       mbist  FF      700.9        701.1       +0.3        47.2        47.3       +0.1
+riu_fabric  mbist       shift  SS      9609.3       9609.2      -0.1        109.4       109.6      +0.1
+riu_fabric  mbist       shift  FF      9791.9       9792.1      +0.3        47.2        47.3       +0.1
 riu_fabric  scan_in     func   SS      none         none                    none        none
 riu_fabric  scan_in     func   FF      none         none                    none        none
 riu_fabric  scan_in     mbist  SS      none         none                    none        none
 riu_fabric  scan_in     mbist  FF      none         none                    none        none
-riu_fabric  scan_in     shift  SS      4331.4       4333.5      +2.1        83.6        82.5       -1.1
-riu_fabric  scan_in     shift  FF      4651.8       4654.6      +2.8        31.7        28.8       -2.9
+riu_fabric  scan_in     shift  SS      4332.3       4336.1      +3.7        82.6        83.4       +0.7
+riu_fabric  scan_in     shift  FF      4651.8       4655.3      +3.4        31.7        29.4       -2.3
 riu_fabric  scan_out    func   SS      none         none                    none        none
 riu_fabric  scan_out    func   FF      none         none                    none        none
 riu_fabric  scan_out    mbist  SS      none         none                    none        none
 riu_fabric  scan_out    mbist  FF      none         none                    none        none
-riu_fabric  scan_out    shift  SS      4581.5       4581.9      +0.4        157.6       157.8      +0.2
-riu_fabric  scan_out    shift  FF      4777.4       4775.4      -2.0        72.3        73.0       +0.6
-riu_fabric  other       func   SS      489.6        489.5       -0.1        206.2       206.3      +0.1
-riu_fabric  other       func   FF      674.3        674.3       -0.1        106.1       106.2      +0.1
-riu_fabric  other       mbist  SS      489.6        489.5       -0.1        206.2       206.3      +0.1
-riu_fabric  other       mbist  FF      674.3        674.3       -0.1        106.1       106.2      +0.1
-riu_fabric  other       shift  SS      9580.6       9580.5      -0.1        206.2       206.3      +0.1
-riu_fabric  other       shift  FF      9765.3       9765.3      -0.1        106.1       106.2      +0.1
+riu_fabric  scan_out    shift  SS      4580.5       4582.8      +2.3        158.6       160.3      +1.8
+riu_fabric  scan_out    shift  FF      4777.4       4776.1      -1.3        72.3        73.6       +1.2
+riu_fabric  other       func   SS      490.5        490.4       -0.1        205.3       205.4      +0.1
+riu_fabric  other       func   FF      674.4        674.3       -0.1        106.1       106.2      +0.1
+riu_fabric  other       mbist  SS      490.5        490.4       -0.1        205.3       205.4      +0.1
+riu_fabric  other       mbist  FF      674.4        674.3       -0.1        106.1       106.2      +0.1
+riu_fabric  other       shift  SS      9581.5       9581.4      -0.1        205.3       205.4      +0.1
+riu_fabric  other       shift  FF      9765.4       9765.3      -0.1        106.1       106.2      +0.1
 ==========  ==========  =====  ======  ===========  ==========  ==========  ==========  =========  ==========
 
 .. Mean clock arrival in ps that the port delays count from.
@@ -340,11 +342,11 @@ riu_fabric  other       shift  FF      9765.3       9765.3      -0.1        106.
 =====  ======  ==========  =========  ==========
 mode   corner  mean views  mean flat  difference
 =====  ======  ==========  =========  ==========
-func   SS      558.9       558.9      +0.0
+func   SS      558.9       559.0      +0.1
 func   FF      334.2       332.8      -1.4
-mbist  SS      558.9       558.9      +0.0
+mbist  SS      558.9       559.0      +0.1
 mbist  FF      334.2       332.8      -1.4
-shift  SS      558.9       558.9      +0.0
+shift  SS      558.9       559.0      +0.1
 shift  FF      334.2       332.8      -1.4
 =====  ======  ==========  =========  ==========
 
@@ -352,12 +354,17 @@ The func and mbist figures are equal. Shift gives the same hold slack and its
 setup slack at the 10 ns period. In func and mbist no path through
 ``scan_in`` or ``scan_out`` is timed on either side, so the views carry the
 false paths of those modes. Every setup and hold difference in func and mbist
-lies within 3.1 ps, inside the 5 ps that the hand-off allows: the largest are
-the bank's ``release`` group, whose views are 3.1 ps pessimistic in setup at
-SS, and the fabric's ``fab_in`` and ``fab_out`` groups, whose views are 2.4
-and 2.3 ps optimistic in hold at FF. In run S11, before the top's trim brought
-``u_bank0`` and ``u_fabric`` to the top's mean (run record T12), the fabric's
-groups were 3.9 ps optimistic in hold at SS.
+lies within 3.7 ps, inside the 5 ps that the hand-off allows: the largest are
+the bank's ``cache_req`` group, whose views are 3.7 ps pessimistic in setup
+at SS, and the bank's ``release`` group, 3.1 ps pessimistic in setup at SS.
+In run S12 (release 2.0) every difference lay within 3.1 ps. In shift the
+bank's ``scan_out`` reads 9.9 ps pessimistic in setup at FF (S12: -0.8 ps),
+which the 10 ns period leaves without effect; it was not traced.
+
+In run S13, an earlier build of the release sources whose trim left the
+fabric's registers 2.2 ps early at SS, flat timing counted the top's cache
+ports from a fabric register instead, and the bank's ``cache_req`` group read
+6.2 ps optimistic in setup and 8.7 ps in hold at SS (run record X1).
 
 **Pins that face the top's ports.** These are the bank's ``cache_req`` and
 ``cache_rsp`` groups and the fabric's ``fab_in`` and ``fab_out`` groups. The
@@ -366,9 +373,13 @@ the registers' mean clock arrival. On the views these are the top's own
 registers, and flat they are all registers, the partitions' included, so the
 two sessions take their input and output delays from different registers
 wherever the partitions' registers are off the top's mean (Partition
-budgets, clock table of the release). Release 2.0's partitions put the flat
+budgets, clock table of the release). Release 2.1's partitions put the flat
 mean within 1.4 ps of the top's own at SS and FF (the table above), and the
-views lie within 3.1 ps.
+views lie within 3.7 ps. Which register the flat session picks turns on
+tenths of a ps: in S14 it is a spare flop of ``u_bank0`` and in S12 it was a
+register of the top's merge, both with 32.1 ps of clock reconvergence credit
+on the banks' ``cache_req`` paths, and in S13 a register of the fabric with
+25.7 ps.
 
 **The 7.0 ps of release 1.3 at ``fab_out``.** The worst setup path through
 ``u_fabric/fab_out_ready`` at func SS was reported in full in both sessions
@@ -391,16 +402,17 @@ In release 1.3's hand-off the first term was said to explain none of the
 7.0 ps; it explains 3.0 ps, since a later reference register makes the input
 arrive later and flat setup worse.
 
-**Scan pins in shift.** The bank's ``scan_in`` differs by 5.1 ps of setup
-at SS and 4.0 ps at FF, the views pessimistic; the other scan groups lie
-within 3.5 ps. These paths run from and to the top's scan ports across the
-die, through the top's port buffers and hold cells, and keep at least 3.9 ns
-of setup and 28 ps of hold on both sides. They were not traced path by path
-in run S12. In run S11 the bank's ``scan_out`` differed by 16.6 ps of hold at
-SS; that group now differs by 1.2 ps.
+**Scan pins in shift.** The bank's ``scan_out`` differs by 9.9 ps of setup
+at FF and 6.4 ps of hold at SS, and its ``scan_in`` by 6.8 ps of setup at
+SS, the views pessimistic in each; the fabric's scan groups lie within
+3.7 ps. These paths run from and to the top's scan ports across the die,
+through the top's port buffers and hold cells, and keep at least 3.9 ns of
+setup and 29 ps of hold on both sides. They were not traced path by path in
+run S14. In run S12 the bank's ``scan_in`` differed by 5.1 ps and its
+``scan_out`` by 3.5 ps.
 
 No group is negative on either side. The tightest in func and mbist are the
-fabric's ``fab_in`` with +22.7 ps of setup on the views at SS (+22.8 ps flat)
-and +11.9 ps of hold on the views at FF (+9.5 ps flat). In run S5, before
+fabric's ``fab_in`` with +23.6 ps of setup on the views at SS (+25.3 ps flat)
+and +11.9 ps of hold on the views at FF (+10.2 ps flat). In run S5, before
 the partitions' registers were brought to the top's mean, the views were
 optimistic by up to 20.4 ps of setup at these pins.

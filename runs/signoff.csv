@@ -51,15 +51,15 @@ riu_top,bench_cycles,8759
 riu_top,bench_increments_per_kcycle,2000
 riu_top,bench_mbist_cycles,5153
 riu_top,bench_poll_hit_cycles,11
-riu_top,cell_area_um2,1757.91
+riu_top,cell_area_um2,1757.88
 riu_top,core_area_um2,157051
 riu_top,die_area_um2,159123
 riu_top,excepted_endpoints,480
 riu_top,exceptions,10
 riu_top,hold_slack_ns,0.008968
 riu_top,period_ns,0.909
-riu_top,power_mw,226.036
-riu_top,setup_slack_ns,0.022122
+riu_top,power_mw,226.035
+riu_top,setup_slack_ns,0.023001
 riu_top,synth_cells,4499
 riu_top,timed_endpoints,21431
 riu_top,wire_length_um,389633

@@ -160,6 +160,22 @@ the partitions' grade runs, and say in its comment that sign-off's IR current ex
 every macro. A check that keeps the other reading should take the largest partition ratio from the reports
 (1.046 in S12) rather than a fixed 1.1. We did not change the check.
 
+Release 2.1
+-----------
+
+``make power-split`` ran in release 2.1's build, run S14 (commit a2fe657), on its own sign-off folders.
+Its partitions are S12's byte for byte and its figures are S12's: the bank 39.066 mW, the fabric 67.322
+mW, the top 226.035 mW with 2.449 mW of its own cells, and for the unit 26.805 mW of cells, 111.229 mW of
+SRAM view energy and 88.000 mW of the limits' macro power. From ``build/checks/power_split.rst``:
+
+.. code-block:: text
+
+   Run test=workload, mode func, corner TT, clk at 0.91 ns. Sign-off's power_mw is 226.035 mW, and the
+   parts give it within 0.010 mW.
+   Cells (first four rows)         26.805   11.9
+   Macro views (next four rows)    111.229  49.2
+   Limits' macro power (macro_mw)  88.000   38.9
+
 Not checked
 -----------
 
@@ -171,5 +187,4 @@ Not checked
   of every figure.
 * S12's cells were not simulated at 1.0 GHz. The 1.0 GHz figure of release 2.0 is scaled from the 0.91 ns
   run and is an estimate.
-* The split was run on the stored folders of S12 and S10 and on its two bad inputs only, not on a new
-  build.
+* The split was first run on the stored folders of S12 and S10 and on its two bad inputs.
