@@ -572,3 +572,124 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      -
      - `Release 2.0 <r2_0_release.rst>`_
+   * - W1
+     - bec9e57 (S12 and S10 sign-off folders)
+     - riu_bank, riu_fabric, riu_top
+     - analysis: the workload power of each level split by source from sign-off's reports
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Power by source <w1_power_by_source.rst>`_
+   * - X1
+     - ae64866 (S12 build), b6de28e
+     - riu_top
+     - analysis: the partitions' clock estimate of the top's flow against flat timing, term by term
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - K1
+     - working tree before b6de28e, the partitions' final views on the open extraction
+     - riu_top
+     - trial: tree, route, ECO; trim stage stopped (u_bank1 best 5.41 ps from the top's mean)
+     - +34.6 (ECO stage)
+     - 0
+     - +10.0 FF
+     -
+     -
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - K2
+     - as K1, with at most 60 um between tree cells
+     - riu_top
+     - trial: tree, route, ECO; trim stage stopped (u_bank0 6.0 / 5.1 ps early)
+     - +9.2 (ECO stage)
+     - 0
+     - +9.1 FF
+     -
+     -
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - K3
+     - as K1, with at most 100 um between tree cells
+     - riu_top
+     - trial: route stage stopped, setup at global route -184.6 ps
+     - -184.6 (global route)
+     -
+     -
+     -
+     -
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - K4
+     - 71ef0e7 with SLVT delay masters in the top's tree stage
+     - riu_top
+     - trial: whole top flow, trim stage PASS; sign-off parasitics and make budgets-table
+     - +21.9 (trim stage)
+     - 0
+     - +10.2 FF
+     -
+     - 0 router markers
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - S13
+     - 71ef0e7
+     - riu_bank, riu_fabric, riu_top
+     - clean build; partitions SIGNOFF PASS at 909 ps, stopped during the top's sign-off (views 8.7 ps off flat timing at the banks' cache_req)
+     - +31.3 / +10.9 / +21.7 (top: trim stage)
+     - 0
+     - +9.1 / +3.2 / +9.4 FF
+     - 0 physical
+     - 0
+     -
+     - `Clock estimate <x1_clock_estimate.rst>`_
+   * - S14
+     - a2fe657
+     - riu_bank
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +31.3
+     - 0
+     - +9.1 FF
+     - 0 physical
+     - 0
+     - 4734
+     - `Release 2.1 <r2_1_release.rst>`_
+   * - S14
+     - a2fe657
+     - riu_fabric
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +10.9
+     - 0
+     - +3.2 FF
+     - 0 physical
+     - 0
+     - 2068
+     - `Release 2.1 <r2_1_release.rst>`_
+   * - S14
+     - a2fe657
+     - riu_top
+     - clean build with the top's trim stage, sign-off, SIGNOFF PASS at 909 ps
+     - +23.0
+     - 0
+     - +9.0 FF
+     - 0 physical
+     - 0
+     - 1758
+     - `Release 2.1 <r2_1_release.rst>`_
+   * - R2.1
+     - a2fe657 (S14 build)
+     - riu_bank, riu_fabric, riu_top
+     - release run, SIGNOFF PASS at every level; three DRC draws at each level
+     - +31.3 / +10.9 / +23.0 (sign-off)
+     - 0
+     - +9.1 / +3.2 / +9.0 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 2.1 <r2_1_release.rst>`_
