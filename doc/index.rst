@@ -23,3 +23,6 @@ The documents of the unit are:
   level, written from the final netlists and DEF files.
 * Hand-off views: the views of every level, how they are built and checked,
   and the partitions' timing views against flat timing.
+* `Releases <releases.rst>`__: every release from 1.0 to 2.1, its build
+  commit and runs, what it changed against the one before and how to build it,
+  and the RTL freeze.

@@ -538,9 +538,9 @@ functional clock. The top then placed at +111.3 ps.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the commit that declares it in the README, after the clean
-build and sign-off of run S2, and the outline is fixed from the measured areas
-of that run:
+The RTL is frozen after the clean build and sign-off of run S2 (Releases,
+section "RTL freeze"), and the outline is fixed from the measured areas of that
+run:
 
 ==============  =====================  ==============  ================================
 Level           Outline (um)           Area (um2)      Set by
@@ -797,8 +797,8 @@ that is about 255 ps (est.). The fabric's spine-side pins are at most about
 Ports (func and mbist)                       Input     Output     Partition
                                                                   keeps
 ===========================================  ========  =========  ==========
-Bank spine ports (credits, releases, errors, 600 ps    600 ps     279 ps
-MBIST, reset)
+Bank spine ports (credits, releases,         600 ps    600 ps     279 ps
+errors, MBIST, reset)
 Bank request lanes                           541 ps               338 ps
 Bank responses                                         690 ps     189 ps
 Fabric spine ports (lanes, credits,          600 ps    600 ps     279 ps
