@@ -84,9 +84,7 @@ What each class needs and what sets it
 The worst path of each class was reported in full with ``ENDPOINTS`` set (func, SS). Launch and capture
 are clock arrivals at the registers, or at the budget's reference register for a port.
 
-Hold-fix cells at the partitions' inputs (bank 306 of 310 spine endpoints, fabric 261 of 268 link inputs,
-all 166 response inputs and all 81 other spine inputs; at the top 259 link endpoints through the fabric's
-view; flat 262 of 268 link inputs)
+Hold-fix cells at the partitions' inputs (bank 306 of 310 spine endpoints, fabric 261 of 268 link inputs, all 166 response inputs and all 81 other spine inputs; at the top 259 link endpoints through the fabric's view; flat 262 of 268 link inputs)
    ``mbist_we`` to ``u_mbist.bist_we`` in the bank: 309.1 ps of data, of which 271.0 ps are four
    ``HB*xp67`` delay cells, -76.4 ps; ``fab_in_flit[107]`` to ``u_ingress.in_flit[107]`` in the fabric,
    273.2 ps of delay cells in 274.0 ps, -74.5 ps. Every input is registered next to its pin, so the path is

@@ -19,7 +19,7 @@ The script finds every object by query, from the names that synthesis keeps for 
 =====================  ============================================================  ==========
 Edit point             Query                                                         Net
 =====================  ============================================================  ==========
-read data 0, 1, 3      pins A2 and A3 of the AO32 ahead of D of each entry's data     ``_07947_``,
+read data 0, 1, 3      pins A2 and A3 of the AO32 ahead of D of each entry's data    ``_07947_``,
                        flop, the same net in both entries                            ``_07952_``,
                                                                                      ``_07975_``
 ID select (low)        pin A3 of the AO32 behind the inverter on read data 0, with    ``_07904_``
@@ -78,20 +78,25 @@ and no change on V0 or above M6, with ``nets_rerouted`` = 28.
 Trials
 ------
 
-=====  ===========================================================  ==========  ==========  ==========
-Trial  Change                                                       SS setup    ECO paths   FF hold
-                                                                    worst (ps)  SS setup    worst (ps)
-=====  ===========================================================  ==========  ==========  ==========
-start  release 1.1 fabric, same session and constraints            +6.9                    +8.4
-A1     spares nearest all pins of the joined nets; bit 0 by AO22,   -77.6       -77.6       +9.6
-       bit 1 by inverter and NAND, bit 3 by AO22; plain reroute
-A2     bit 0 on the mux's A3, bit 1 by one AO22, bit 3 by a NAND    +8.8        +52.3       +9.6
-       in place of its inverter; spares nearest the entry muxes;
-       plain reroute
-A3     A2 routed with every other net held                          -26.6       -26.6       +8.4
-A4     read gates take spares before the register's gates           +6.1        +76.8       +8.3
-A5     unused inverter's input tied                                 +5.7        +65.0       +8.1
-=====  ===========================================================  ==========  ==========  ==========
++-------+-------------------------------------------------------------+------------+------------+------------+
+| Trial | Change                                                      | SS setup   | ECO paths  | FF hold    |
+|       |                                                             | worst (ps) | SS setup   | worst (ps) |
++=======+=============================================================+============+============+============+
+| start | release 1.1 fabric, same session and constraints            | +6.9       |            | +8.4       |
++-------+-------------------------------------------------------------+------------+------------+------------+
+| A1    | spares nearest all pins of the joined nets; bit 0 by AO22,  | -77.6      | -77.6      | +9.6       |
+|       | bit 1 by inverter and NAND, bit 3 by AO22; plain reroute    |            |            |            |
++-------+-------------------------------------------------------------+------------+------------+------------+
+| A2    | bit 0 on the mux's A3, bit 1 by one AO22, bit 3 by a NAND   | +8.8       | +52.3      | +9.6       |
+|       | in place of its inverter; spares nearest the entry muxes;   |            |            |            |
+|       | plain reroute                                               |            |            |            |
++-------+-------------------------------------------------------------+------------+------------+------------+
+| A3    | A2 routed with every other net held                         | -26.6      | -26.6      | +8.4       |
++-------+-------------------------------------------------------------+------------+------------+------------+
+| A4    | read gates take spares before the register's gates          | +6.1       | +76.8      | +8.3       |
++-------+-------------------------------------------------------------+------------+------------+------------+
+| A5    | unused inverter's input tied                                | +5.7       | +65.0      | +8.1       |
++-------+-------------------------------------------------------------+------------+------------+------------+
 
 The figures are the route stage's own (``reports/6_2_route.rpt``, func mode of the flow's constraints,
 extracted wires). The start row is the release 1.1 DEF read by the final session of A3 to A5; A1 and A2

@@ -18,7 +18,7 @@ Causes and fixes
   M7 straps. The floorplan stage counts those cuts (``2_grid_cuts.tsv``): 22,848 V6 cuts on each rail of
   each bank, 14,763 and 15,162 on the fabric's VDD and VSS, against the same 22,848 in S2, which were
   there but fed from nowhere. The top now drops 0.83% on VDD and 0.75% on VSS (S3, and the same in S5),
-drawn per rail in ``doc/pictures/riu_top_ir_VDD.png`` and ``riu_top_ir_VSS.png`` by ``make pictures``.
+  drawn per rail in ``doc/pictures/riu_top_ir_VDD.png`` and ``riu_top_ir_VSS.png`` by ``make pictures``.
 - **V7.M7.EN.1.** The S2 macro grid's M8 straps ran past the ends of the M7 straps, so V7 cuts sat at a
   strap's end. A wider M7 strap across both free tracks of a triple does not serve: the technology's
   width table allows no M7 width between 0.032 and 0.160 um, and above 0.033 um it asks 0.072 um of
