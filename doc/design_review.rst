@@ -91,8 +91,9 @@ run P2), called run P2 below.
        slices included. The unit also drops and counts flits sent without
        credit and cache responses that it did not ask for.
      - ``reset`` run, with a slice model that holds an acknowledge across the
-       reset and a router model that keeps its credits. Both must be dropped
-       and counted.
+       reset and a router model that keeps its credits and sends on them
+       once the credits returned since the reset are used up. Both must be
+       dropped and counted.
    * - R7
      - The tag array's read data fed only the tag compare, so the tag arrays
        (result bits 12, 17, 22 and 27) had no capture register to compare
@@ -251,9 +252,12 @@ better choice. Each change is stated in the Fergus-RIU specification.
    * - C1
      - The pending table has 48 entries per bank, against 32 in the plan.
      - Of the sizes from 16 to 48, 48 brings the bank nearest its planned
-       24,000 cells (24,285 in the trial synthesis). It also keeps page
-       writes at the full rate up to an acknowledge latency of 36 cycles.
+       24,000 cells (24,285 in the trial synthesis). The 48 entries hold
+       page writes that miss, about 0.4 a cycle over the four banks, up to
+       an acknowledge latency of about 100 cycles.
      - Trial synthesis at 16, 24, 32, 40 and 48 entries. ``pending`` run.
+       The page-write rate is derived from the issue slots and is not
+       measured by any run.
    * - C2
      - The bank has no 512-bit fill buffer. Each fill beat is written from
        the cache response input register straight into the data array that

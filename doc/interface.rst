@@ -211,15 +211,16 @@ per cycle. After that it returns one credit for each flit that leaves the
 ingress buffer, including a flit that passes an empty buffer on its bypass.
 
 ``fab_in_ready`` is low while the unit is in reset and until its first credit
-has been returned. It is high from the cycle after the first credit pulse at
-the latest, and it then stays high until the next reset. It never drops
-during operation, because the credits already keep the sender within the
-buffer.
+pulse. It rises in the cycle of the first credit pulse or in the cycle after
+it, and then stays high until the next reset. The credits alone keep the
+sender within the buffer, so ``fab_in_ready`` does not drop in operation.
 
-A flit that is transferred while the sender holds no credit (the unit's count
-of credits returned minus flits received is zero) is dropped. It has no
-effect, returns no credit and is counted in ``ERR_LINK``. A flit offered
-while ``fab_in_ready`` is low is not transferred and is not counted.
+A flit that is transferred while the sender holds no credit is dropped. The
+unit counts the sender's credits as its count of credits returned minus
+flits received, both since the reset, and a credit pulse counts from its own
+cycle. A dropped flit has no effect, returns no credit and is counted in
+``ERR_LINK``. A flit offered while ``fab_in_ready`` is low is not transferred
+and is not counted.
 
 A transferred flit whose two slots are both empty has no effect, but it uses
 and returns a credit like any other flit.
@@ -331,14 +332,18 @@ Number  Name          Access  Content
 
 The error counters are 32 bits in data bits 31:0, with bits 63:32 zero. They
 saturate at 2\ :sup:`32` - 1 and are cleared by reset and by a write of 1 to
-``CONTROL`` bit 0. Bits of ``STATUS`` and ``MBIST_RESULT`` not listed read 0.
+``CONTROL`` bit 0. A dropped flit or cache response is counted, and a dropped
+cache response sets ``STATUS`` bit 3, by the fourth edge after the edge at
+which the unit samples it. Bits of ``STATUS`` and ``MBIST_RESULT`` not listed
+read 0.
 
 ``STATUS`` bit 3 reads 1 while any of ``ERR_CACHE0`` to ``ERR_CACHE3`` is
 non-zero. It is set by the dropped fill beats and acknowledges that those
 counters count, stays set when a counter saturates, and is cleared with the
-counters. A clear in the same cycle as an event wins, for the bit as for the
-counters, and a read in slot 1 behind a clear in slot 0 of the same flit sees
-0.
+counters. An error sampled at least four cycles before the edge at which the
+clear's flit is transferred is cleared, from the counters and from the bit,
+and whether a later one survives the clear is free. A read in slot 1 behind
+a clear in slot 0 of the same flit sees 0.
 
 ``ID`` gives the revision in bits 7:0:
 
@@ -446,8 +451,9 @@ unit to the state after power-up:
   ``bist_fail`` are cleared.
 
 The unit also guards against a partner that was not reset with it. A router
-that keeps its old credits and sends is caught by the credit check, and its
-flits are dropped and counted in ``ERR_LINK``. A fill beat or acknowledge
+that keeps its old credits and sends on them is caught only once it has sent
+more flits than the unit has returned credits since the reset. Those flits
+are dropped and counted in ``ERR_LINK``. A fill beat or acknowledge
 from before the reset is dropped and counted in ``ERR_CACHEB``, provided that
 it arrives before its id is used again. After that the unit cannot tell it
 from a real acknowledge, which is why the group must be reset as one.
@@ -500,8 +506,9 @@ themselves, and in any order against bank responses. Within one response
 flit, slot 0 is older than slot 1 when both come from one bank.
 
 A request waits only for earlier requests to its own bank, for the page
-writes described below, and for credit. Polls and configuration requests
-never wait on page writes.
+writes described below, for credit, and behind an earlier flit that the
+dispatch holds. Polls and configuration requests never wait on the pending
+table.
 
 Outcomes
 ~~~~~~~~
@@ -555,8 +562,10 @@ Outcomes
    * - Miss whose victim is dirty
      - The bank sends the victim's four write-back beats, then the fill
        request, and waits for the four fill beats before it applies the
-       request and goes on. A clean victim is not written back. Later
-       requests to that bank wait. The other banks go on.
+       request and goes on. A clean victim is not written back. A line is
+       dirty once an increment, whatever its operand (0 included), or a
+       page write has written it since its fill. Later requests to that
+       bank wait. The other banks go on.
    * - Increment to line L, then straight after an increment to line L plus
        64 KiB
      - Both are applied. L is written back with the first increment in it,
@@ -568,12 +577,13 @@ Outcomes
    * - Configuration requests in one flit with bank traffic
      - The flit is taken as a whole, so a configuration slot waits until
        the other slot's bank has credit. Configuration requests never wait
-       for page writes.
+       on the pending table.
    * - Configuration read of an error counter while errors occur
-     - The count includes an error or not, depending on timing. The order is
-       free.
-   * - ``CONTROL`` clear in the same cycle as a counted error
-     - The error may or may not survive the clear. The order is free.
+     - A read whose flit is transferred at edge E counts every error sampled
+       at edge E - 4 or earlier. Whether it counts a later one is free.
+   * - ``CONTROL`` clear while errors occur
+     - See the rule for ``STATUS`` bit 3 and the counters under
+       "Configuration registers".
    * - Flit with two requests for one bank
      - Both enter that bank in the same cycle, slot 0 first.
    * - Page write while one bank has no free queue entry
@@ -614,17 +624,19 @@ Throughput
 
 A bank applies one increment every two cycles. The four banks together take
 two increments per cycle, which is the peak of the link in. The unit sustains
-that rate on lines that are held, which the testbench measures as increment
-slots taken per 1,000 cycles in steady state (the specification asks for at
-least 2,000). The measurement uses flits of two increments each, with the
-increments spread evenly over the banks and the router holding enough
-credits to send a flit every cycle. A stream of
-consecutive counters, which sends eight increments to one bank in four
-cycles, must reach the same rate.
+that rate for increments with or without return on lines that are held, which
+the testbench measures as increment slots taken per 1,000 cycles in steady
+state (the specification asks for at least 2,000). The measurement uses
+flits of two increments each, with or without return, with the increments
+spread evenly over the banks and the router holding enough credits to send a
+flit every cycle. A stream of consecutive counters, which sends eight
+increments to one bank in four cycles, must reach the same rate.
 
 The rate is measured on held lines because a miss stalls its bank, for about
 11 cycles from the miss to the re-issue in the testbench. A stream over lines
 that are not held therefore runs below two increments a cycle. The
 ``workload`` run loads the lines of each stream first and then measures
 2,000 increments per 1,000 cycles on both the random and the
-consecutive-counter streams (testbench at commit c434c33).
+consecutive-counter streams (testbench at commit c434c33). Both streams hold
+increments without return only, so no run measures the rate of increments
+with return.

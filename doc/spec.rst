@@ -714,19 +714,28 @@ Pending table
 A write id is held from dispatch until the dispatch sees its release. For a
 page write that misses, that is about 12 cycles inside the unit (seven from
 the lane register to the cache port, five from the acknowledge back to the
-free list) plus the slice's acknowledge latency A. Every page write takes a
-queue entry in all four banks, and a bank frees at most one entry a cycle, so
-at most one page write a cycle can enter. The ids in flight are the page
-write rate times (12 + A).
+free list) plus the slice's acknowledge latency A. A page write that hits
+releases its id at once, so A does not apply to it.
 
-=======  ==============================  ===============================
-Entries  Largest A at one page write     Largest A at one page write
-         per cycle                       every two cycles
-=======  ==============================  ===============================
-16       4                               20
-32       20                              52
-48       36                              84
-=======  ==============================  ===============================
+No page-write rate is required, and the banks set the rate at which page
+writes can enter. Every page write, whichever bank owns it, takes an issue
+slot of two cycles in each of the four banks, and one that misses holds its
+owning bank for about four cycles. With misses spread evenly over the banks,
+a bank spends 3/4 x 2 + 1/4 x 4 = 2.5 cycles on each page write, so page
+writes that miss enter at about 0.4 a cycle. Misses that all fall in one bank
+enter at 0.25 a cycle, and page writes that hit at 0.5. The ids in flight are
+the rate r times (12 + A), so N entries hold r up to A = N / r - 12. The
+rates are derived from the issue slots and the table from this sum, and no
+run measures them.
+
+=======  ============================  ============================
+Entries  Largest A at 0.4 a cycle      Largest A at 0.25 a cycle
+         (misses over all banks)       (misses in one bank)
+=======  ============================  ============================
+16       16 / 0.4 - 12 = 28            16 / 0.25 - 12 = 52
+32       32 / 0.4 - 12 = 68            32 / 0.25 - 12 = 116
+48       48 / 0.4 - 12 = 108           48 / 0.25 - 12 = 180
+=======  ============================  ============================
 
 The table of the trial synthesis gives the bank's cells against the number
 of entries. The bank also holds its five macros at every size.
@@ -742,10 +751,13 @@ Entries  Bank cells
 =======  ===========
 
 We set 48 entries, the top of the accepted range of 16 to 48, because it
-brings the bank nearest its planned 24,000 cells. They keep page writes at
-the full rate against an acknowledge latency of 36 cycles, and at half that
-rate up to 84 cycles. A slower slice only slows page writes, which then wait
-for an id in the dispatch, and never slows increments to other pages. Each
+brings the bank nearest its planned 24,000 cells. They hold page writes that
+miss at 0.4 a cycle up to an acknowledge latency of about 100 cycles. This is
+below the 108 cycles of the table, which leaves no time for a wait in the
+bank queues, while at 0.4 a cycle the banks are always busy and the second
+page write of a flit queues behind the first. A slower slice slows page
+writes, and once every id is held, the page write's flit and every flit
+behind it wait in the dispatch, increments to other pages included. Each
 entry costs about 280 cells, for its page, its two compares with the two
 lanes and its bit in the 16 queued wait sets. The knob moves only the banks,
 so it cannot bring the fabric partition and the top logic to their estimates.

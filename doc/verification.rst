@@ -408,6 +408,8 @@ Weaknesses
   idle fabric.
 - ``STATUS`` bit 3 at a saturated counter is checked only in the reference model's self-test.
 - Latency is measured only on an idle unit.
+- The ``workload`` streams hold increments without return only, so the rate of increments with return,
+  which the Interface specification gives under "Throughput", is not measured.
 - The specification does not say what the data inputs carry during a test read. The write-through cases
   catch a read that writes whatever they carry, but only in ``u_bank1.u_data_ram3``. A stuck test write
   enable of another macro would not be seen.
