@@ -85,11 +85,19 @@ flow-checks-$(1): build/$(1)/3_stitch.odb flow/common/flow_checks.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_checks,$(level))))
 
+# Two bad inputs on the bank's stitched placement: a constraint file that names a missing port, and one
+# that leaves exactly one output free.
+flow_check_case = env $(call pnr_env,riu_bank) REPORTS=$(abspath build/flow_checks_fail) CHECK_STAGE=3_stitch \
+  SDC=$(abspath tests/cases/flow/$(1).sdc) $(PNR) -threads $(PNR_THREADS) $(abspath flow/common/flow_checks.tcl) \
+  > build/flow_checks_fail/$(1).log 2>&1
+
 .PHONY: flow-checks-fail
-flow-checks-fail: build/riu_bank/3_stitch.odb flow/common/flow_checks.tcl tests/cases/flow/missing_port.sdc
+flow-checks-fail: build/riu_bank/3_stitch.odb flow/common/flow_checks.tcl \
+    tests/cases/flow/missing_port.sdc tests/cases/flow/one_free_output.sdc
 	mkdir -p build/flow_checks_fail
-	if env $(call pnr_env,riu_bank) REPORTS=$(abspath build/flow_checks_fail) CHECK_STAGE=3_stitch \
-	    SDC=$(abspath tests/cases/flow/missing_port.sdc) $(PNR) -threads $(PNR_THREADS) \
-	    $(abspath flow/common/flow_checks.tcl) > build/flow_checks_fail/log 2>&1; then \
+	if $(call flow_check_case,missing_port); then \
 	  echo "flow checks passed a constraint file that names a missing port"; exit 1; fi
-	grep "FAIL constraint matches nothing" build/flow_checks_fail/log
+	grep "FAIL constraint matches nothing" build/flow_checks_fail/missing_port.log
+	if $(call flow_check_case,one_free_output); then \
+	  echo "flow checks passed a constraint file that leaves one output free"; exit 1; fi
+	grep -x "FAIL unconstrained endpoints: 1" build/flow_checks_fail/one_free_output.log

@@ -21,8 +21,14 @@ set_wire_values
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set setup_messages [sta::redirect_string_end]
-if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages -> count]} {
-  lappend failures "$count unconstrained endpoints"
+# The count comes as "There is 1 unconstrained endpoint." or "There are N unconstrained endpoints.", and
+# a line about them that reads otherwise fails too.
+foreach line [split $setup_messages \n] {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $line -> count]} {
+    lappend failures "unconstrained endpoints: $count"
+  } elseif {[regexp -nocase {unconstrained} $line]} {
+    lappend failures "unparsed line on unconstrained endpoints: [string trim $line]"
+  }
 }
 
 # MACROS
