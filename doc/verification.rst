@@ -320,8 +320,8 @@ Own checks
 ----------
 
 The project's own scripts cover what sign-off does not measure: a four-state simulation in which no
-control output is unknown after reset, SRAM path slack at SS, flat timing across the levels, the IR-drop
-split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
+control output is unknown after reset, SRAM path slack at SS on the final layout with propagated clocks,
+flat timing across the levels, the IR-drop split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
 ``tests/cases/checks``. The protocol and pipeline models run outside CI (``make model``).
 
 The four-state simulation runs the RTL of the top's design description. The layout checks, the scan

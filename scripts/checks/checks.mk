@@ -37,10 +37,11 @@ check-four-state-fails: $(FOUR_STATE_FILES)
 	$(call expect_failure,$(four_state) $(shell cat $(CHECK_CASES)/four_state_no_reset.args),four-state)
 
 # SRAM SLACK
-# Setup at SS in func mode into and out of every macro of each partition.
+# Setup at SS in func mode into and out of every macro of each partition, on the clock tree from the tree
+# stage on.
 sram_slack = LAYOUT=$(call level_dir,$(1),$(2))/$(2).odb SDC=constraints/$(1)/func.sdc EXTRA_SDC=$(3) \
   SPEF=$(if $(filter 6_final,$(2)),$(SIGNOFF_DIR_$(1))/parasitics/SS.spef) PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(CHECK_PNR) scripts/checks/sram_slack.tcl
+  PROPAGATED=$(if $(filter 2_% 3_%,$(2)),0,1) $(CHECK_PNR) scripts/checks/sram_slack.tcl
 
 .PHONY: check-sram-slack check-sram-slack-fails
 check-sram-slack:
@@ -53,8 +54,11 @@ check-sram-slack:
 	    || { status=1; tail -3 $(CHECK_DIR)/sram-slack-$(level).log; };) \
 	exit $$status
 
+# The second bad input delays the cell that drives one macro's clock pin on the final layout, which only a
+# check that propagates the clock sees.
 check-sram-slack-fails:
 	$(call expect_failure,$(call sram_slack,riu_bank,3_place,$(CHECK_CASES)/late_clock.sdc),sram-slack)
+	$(call expect_failure,$(call sram_slack,riu_bank,6_final,$(CHECK_CASES)/late_macro_clock.sdc),sram-slack)
 
 # FLAT TIMING
 # The fabric's netlist of the stage, and each level's sign-off parasitics.

@@ -3,7 +3,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach variable {PLATFORM_DIR LAYOUT SDC} {
+foreach variable {PLATFORM_DIR LAYOUT SDC PROPAGATED} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     fail "$variable is not set"
   }
@@ -54,9 +54,19 @@ if {$block eq "NULL"} {
 }
 set level [$block getName]
 
+# CLOCKS
+# A layout with its clock tree is timed on the tree: each macro's clock buffer and the skew between the
+# leaves lie on exactly these paths.
+set propagated [expr {$::env(PROPAGATED) eq "1"}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 if {$extra_sdc ne ""} {
   read_sdc $extra_sdc
+}
+if {$propagated} {
+  set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
 if {$spef ne ""} {
@@ -96,20 +106,41 @@ if {[llength $macros] == 0} {
 
 set worst ""
 set failures {}
-puts [format "%-36s %-20s %10s %10s" macro master "in (ps)" "out (ps)"]
+puts [format "%-36s %-20s %10s %10s %10s" macro master "clock (ps)" "in (ps)" "out (ps)"]
 foreach name [lsort $macros] {
   set cell [get_cells $name]
   set inputs {}
   set outputs {}
+  set clock_pins {}
   foreach pin [get_pins -of_objects $cell] {
     set direction [get_property $pin direction]
-    if {$direction eq "input" && ![get_property $pin is_clock]} {
+    if {$direction eq "input" && [get_property $pin is_clock]} {
+      lappend clock_pins $pin
+    } elseif {$direction eq "input"} {
       lappend inputs $pin
     } elseif {$direction eq "output"} {
       lappend outputs $pin
     }
   }
-  set row {}
+
+  # The clock's latest arrival at the macro's clock pins (two on a two-port register file) through the tree.
+  if {[llength $clock_pins] == 0} {
+    lappend failures "$name has no clock pin"
+    set row [list none]
+  } elseif {!$propagated} {
+    set row [list ideal]
+  } else {
+    set latest ""
+    foreach pin $clock_pins {
+      set arrival [sta::format_time [$pin arrival rise max] 1]
+      if {![string is double -strict $arrival] || $arrival <= 0.0} {
+        lappend failures "$name: clock arrives at [get_full_name $pin] at $arrival ps, not through a tree"
+      } elseif {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    set row [list [expr {$latest eq "" ? "none" : $latest}]]
+  }
   foreach {pins direction} [list $inputs in $outputs out] {
     set slack [worst_slack $pins $direction]
     if {$slack eq "" || ![string is double -strict $slack]} {
@@ -125,14 +156,14 @@ foreach name [lsort $macros] {
     }
     lappend row [format "%.1f" $slack]
   }
-  puts [format "%-36s %-20s %10s %10s" $name [get_property $cell ref_name] {*}$row]
+  puts [format "%-36s %-20s %10s %10s %10s" $name [get_property $cell ref_name] {*}$row]
 }
 
 if {$worst ne ""} {
   set worst [format "%.1f ps" $worst]
 }
-set summary [format "%s, %d macros, worst %s (at least %.1f ps), SS func, %s" \
-  $level [llength $macros] $worst $min_slack $parasitics]
+set summary [format "%s, %d macros, worst %s (at least %.1f ps), SS func, %s clocks, %s" \
+  $level [llength $macros] $worst $min_slack [expr {$propagated ? "propagated" : "ideal"}] $parasitics]
 if {[llength $failures] > 0} {
   fail "$summary; [join $failures {; }]"
 }
