@@ -4,10 +4,9 @@ source [file join $here .. clock.sdc]
 source [file join $here sram.sdc]
 
 # MODE
-# Scan shift: every clock gate is held open and the chains pass through the scan inputs of the flops.
-set_case_analysis 1 [get_ports scan_en]
-# The register files are black boxes in shift, with chip and write enables held low.
-set_case_analysis 1 [get_ports test_mode]
+# Shift and capture at 10 ns. The scan enable and test mode take no case analysis, so that this mode times
+# them from their ports at the shift period: the scan enable into every flop's and clock gate's SE pin, and
+# test mode into the register files' read and write enables.
 
 source [file join $here .. shift_ports.sdc]
 

@@ -3,9 +3,8 @@ set here [file dirname [info script]]
 source [file join $here .. clock.sdc]
 
 # MODE
-# Scan shift: every clock gate is held open and the chains pass through the scan inputs of the flops.
-set_case_analysis 1 [get_ports scan_en]
-# The SRAMs in the partitions are black boxes in shift, with chip and write enables held low.
-set_case_analysis 1 [get_ports test_mode]
+# Shift and capture at 10 ns. The scan enable and test mode take no case analysis, so that this mode times
+# them from their ports at the shift period: the scan enable into every flop's and clock gate's SE pin, and
+# test mode into the partitions' SRAM enables.
 
 source [file join $here .. shift_ports.sdc]
