@@ -288,10 +288,12 @@ The four fill beats of a line come in order 0 to 3. They need not be in
 consecutive cycles, and acknowledges may come between them. Acknowledges may
 come in any order. Opcodes 2 and 3 must not be sent.
 
-A fill beat while the bank has no fill outstanding, or an acknowledge for an
-id that the bank has not sent or has already seen acknowledged, is dropped
-and counted in ``ERR_CACHEB`` (``ERR_CACHE0`` to ``ERR_CACHE3`` for banks 0
-to 3).
+A fill beat or an acknowledge answers a request only when the bank samples it
+after the edge at which the slice sampled that request. A response sampled
+at that edge or earlier, a fill beat while the bank has no fill outstanding,
+and an acknowledge for an id that the bank has not sent or has already seen
+acknowledged are dropped and counted in ``ERR_CACHEB`` (``ERR_CACHE0`` to
+``ERR_CACHE3`` for banks 0 to 3), which also sets ``STATUS`` bit 3.
 
 Requirements on the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~

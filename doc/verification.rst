@@ -52,6 +52,11 @@ Runs
      - every register, error counters and their clear, unknown opcodes and registers, traffic mixed in.
        Then ``STATUS`` bit 3 and ``ID`` (see "Cache error and ID"). The bank runs ``config`` alone
      -
+   * - ``early_response``
+     - last in the run above, at every level. A fill beat and an acknowledge that each bank samples at
+       the edge that loads its cache request or at the slice's sampling edge, which must be counted and
+       change nothing, and responses one edge later, which must be taken (see "Early responses")
+     -
    * - ``test=backpressure,credits``
      - ``fab_out_ready`` low for up to 60 cycles, link credits withheld. Then slices that lend 63 credits
        and return none while each bank has 82 requests to send (fills, write-backs of dirty victims, page
@@ -225,6 +230,43 @@ at offset 0 is therefore the clear's own edge and not the one before it.
 A saturated counter cannot be reached in the hardware. It takes 2\ :sup:`32` errors, sign-off does not
 let the bench reach inside ``dut``, and no existing test forces a counter. Only the model's self-test
 checks it.
+
+Early responses
+~~~~~~~~~~~~~~~
+
+A slice samples a request at the edge after the bank loads it into its cache request register, and can
+answer it one edge after that at the earliest. A fill beat or an acknowledge that the bank samples at the
+load edge or at the slice's edge therefore answers nothing, and the bank must drop it and count it in its
+``ERR_CACHE`` counter (Interface specification, "Responses"). In ``early_response`` the slice sends such
+a response before it can see the request. Its edge is planned from a calibration request of the same kind
+on the idle bank, where a poll's fill and a page write both reach the slice 9 edges after their flit, and
+every case checks on the cache port that the request and the response fell on the planned edges. Each
+bank runs these cases:
+
+======================================  ================================================================
+Case                                    Check
+======================================  ================================================================
+Fill beat at each of the two edges      a poll of counter 7 of a line not held, and beat 3 of that line
+                                        with every data bit inverted: ``ERR_CACHE`` reads 1 and
+                                        ``STATUS`` bit 3 is set, the bank sends one fill, and the poll
+                                        and a poll in each data array return the slice's words
+First fill beat one edge later          the slice answers the fill at once: no error, and the same polls
+Acknowledge at each of the two edges    a page write whose acknowledge the slice holds for 200 cycles,
+                                        and an increment with return to the same page in another bank
+                                        one flit later. The stray acknowledge carries the page write's
+                                        id. The counter reads 1 while the slice holds its acknowledge,
+                                        the increment is answered at least 8 cycles after that
+                                        acknowledge, and the acknowledge itself is taken
+Acknowledge one edge later              the slice acknowledges at once: no error, and the increment is
+                                        answered after the acknowledge
+Another id at each of the two edges     the acknowledge of a page write held at the slice, at the edges
+                                        of a new page write: taken, no error
+======================================  ================================================================
+
+The acknowledge cases run twice, with 21 and then 42 write ids held by page writes at the slices, so
+that their page writes take ids 21 and 42, and each bit of the id is set in one pass and clear in the
+other. The ids follow the dispatch's choice of the lowest free id, which is why the test takes each id
+from a calibration page write and fails when the case's page write takes another.
 
 Results
 ~~~~~~~
@@ -407,6 +449,11 @@ Weaknesses
   fails the sweep even where the rule for the clear still holds. Errors meet reads and clears only on an
   idle fabric.
 - ``STATUS`` bit 3 at a saturated counter is checked only in the reference model's self-test.
+- ``early_response`` places its stray responses from a calibration on an idle bank, because the bench
+  cannot see a request before the slice does. A change in the latency from a flit to the cache port
+  fails the test until it is calibrated again, and no case puts a stray response on a busy bank or
+  against a write-back. The reference model's compare of response data passes unknown bits, so the
+  test checks the line's polls for unknown bits itself.
 - Latency is measured only on an idle unit.
 - The ``workload`` streams hold increments without return only, so the rate of increments with return,
   which the Interface specification gives under "Throughput", is not measured.

@@ -92,6 +92,14 @@ module bank_line
   logic                    ack_known;
   logic [P-1:0]            rsp_select;
   logic                    fill_beat;
+  logic                    new_fill;             // loaded into the request register at the last edge
+  logic                    new_page;
+  logic [WID_W-1:0]        new_id;
+  logic                    prev_fill;            // loaded an edge before
+  logic                    prev_page;
+  logic [WID_W-1:0]        prev_id;
+  logic                    young_fill;
+  logic                    young_page;
   logic [P-1:0]            sent;                 // page writes awaiting acknowledge
   logic [P-1:0]            due;                  // releases not yet sent
   logic [P-1:0]            pick;
@@ -131,10 +139,41 @@ module bank_line
     end
   end
 
-  // An acknowledge counts only for an id that was sent and not yet acknowledged.
+  // A response answers a request only when it was sampled after the edge at which the slice sampled that
+  // request. The input register holds a response sampled at the last edge. A request loaded at that edge is
+  // sampled by the slice at the next one, and one loaded an edge before was sampled at the last edge, so a
+  // fill beat or an acknowledge that meets either of them is dropped and counted. The window keeps its own
+  // copies of the loads, so that the request register drives only the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_fill <= 1'b0;
+      new_page <= 1'b0;
+      prev_fill <= 1'b0;
+      prev_page <= 1'b0;
+    end else begin
+      new_fill <= send & (state == S_FILL);
+      new_page <= send_page;
+      prev_fill <= new_fill;
+      prev_page <= new_page;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_page) begin
+      new_id <= head_wid;
+    end
+    if (new_page) begin
+      prev_id <= new_id;
+    end
+  end
+
+  assign young_fill = new_fill | prev_fill;
+  assign young_page = (new_page & (new_id == rsp_id_q)) | (prev_page & (prev_id == rsp_id_q));
+
+  // An acknowledge counts only for an id that was sent, can have been seen, and is not yet acknowledged.
   assign ack = rsp_valid_q & (rsp_op_q == CACHE_RSP_ACK);
-  assign ack_known = ack & (|(sent & rsp_select));
-  assign fill_beat = rsp_valid_q & (rsp_op_q == CACHE_RSP_FILL) & (state == S_WAIT);
+  assign ack_known = ack & (|(sent & rsp_select)) & ~young_page;
+  assign fill_beat = rsp_valid_q & (rsp_op_q == CACHE_RSP_FILL) & (state == S_WAIT) & ~young_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
