@@ -41,6 +41,9 @@ open_extract = mkdir -p build/$(1)/logs && env PLATFORM_DIR=$(PLATFORM_DIR) DEF=
   SPEF=build/$(1)/$(2)_rcx.spef LEFS="$(call EXTRACT_LEFS,$(1))" $(OPENROAD) -threads $(PNR_THREADS) \
   flow/common/extract.tcl > build/$(1)/logs/$(2)_rcx.log 2>&1 || { tail -20 build/$(1)/logs/$(2)_rcx.log; exit 1; }
 
+# The top's ECO stage reads its partitions' clocks on the open extraction of its routed layout.
+ECO_ENV_riu_top = OPEN_EXTRACT="$(OPENROAD) -threads $(PNR_THREADS)" EXTRACT_LEFS="$(abspath $(call EXTRACT_LEFS,riu_top))"
+
 define open_extraction
 build/$(1)/$(2)_rcx.spef: build/$(1)/$(2).def $(call stamp,flow/common/extract.tcl) \
     $(if $(filter riu_top,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/final/$(level).lef))
@@ -70,8 +73,8 @@ build/$(1)/5_route.odb: build/$(1)/4_cts.odb $(call stamp,flow/common/route.tcl)
 build/$(1)/5_route.def build/$(1)/5_route.v: build/$(1)/5_route.odb
 
 build/$(1)/$(ECO_RESULT_$(1)).odb: build/$(1)/5_route.odb $(call stamp,flow/common/eco.tcl flow/common/eco_session.tcl \
-    flow/common/clock_balance.tcl $(wildcard flow/$(1)/drc_markers.tsv))
-	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)) ECO_RESULT=$(ECO_RESULT_$(1)))
+    flow/common/clock_balance.tcl flow/common/extract.tcl $(wildcard flow/$(1)/drc_markers.tsv))
+	$$(call pnr_stage,$(1),flow/common/eco.tcl,6_eco,$(BACKEND_ENV_$(1)) $(ECO_ENV_$(1)) ECO_RESULT=$(ECO_RESULT_$(1)))
 	cat build/$(1)/reports/6_eco.rpt
 
 build/$(1)/$(ECO_RESULT_$(1)).def build/$(1)/$(ECO_RESULT_$(1)).v: build/$(1)/$(ECO_RESULT_$(1)).odb
@@ -115,21 +118,34 @@ trim_sessions = python3 scripts/top_trim.py sessions --router "$(PNR) -threads $
   --bank-constraints $(BANK_CONSTRAINTS) $(TRIM_PARTITIONS) --top-netlist build/riu_top/$(1).v \
   --top-spef build/riu_top/$(1)_rcx.spef --out $(TRIM_DIR)/$(2) $(3)
 
+eco_trim = python3 scripts/eco_trim.py --ports $(TRIM_DIR)/$(2) --work $(TRIM_DIR)/$(3) --out $(TRIM_DIR)/$(4) \
+  --platform $(PLATFORM_DIR) --sdc constraints/riu_top/func.sdc \
+  --sram-sdcs "$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" \
+  --netlists "$(foreach level,$(PARTITIONS),build/$(level)/6_final.v) build/riu_top/$(1).v" \
+  --spefs "- build/riu_top/$(1)_rcx.spef $(foreach bank,u_bank0 u_bank1 u_bank2 u_bank3,$(bank) build/riu_bank/6_final_rcx.spef) u_fabric build/riu_fabric/6_final_rcx.spef" \
+  -- $(PNR) -threads $(TRIM_THREADS)
+
+# A second round measures the trimmed layout again and mends the pins that its clock edits left over their
+# budget. Flat timing counts the ports from the register nearest the mean clock arrival, and a clock edit can
+# move that register to another partition, whose shorter common clock path cost the banks' cache_req ports
+# up to 6.6 ps of reconvergence credit in trial Y7, which no session could foresee before the layout held the
+# edits. A round without misses writes an empty table and passes the layout on.
 build/riu_top/6_final.odb: build/riu_top/6_1_eco.odb build/riu_top/6_1_eco.v build/riu_top/6_1_eco_rcx.spef $(TRIM_INPUTS)
 	rm -rf $(TRIM_DIR) build/riu_top/6_2_trim.*
 	$(call trim_sessions,6_1_eco,before)
-	python3 scripts/eco_trim.py --ports $(TRIM_DIR)/before --work $(TRIM_DIR)/search --out $(TRIM_DIR)/eco_trim.tsv \
-	  --platform $(PLATFORM_DIR) --sdc constraints/riu_top/func.sdc \
-	  --sram-sdcs "$(foreach level,$(PARTITIONS),constraints/$(level)/sram.sdc)" \
-	  --netlists "$(foreach level,$(PARTITIONS),build/$(level)/6_final.v) build/riu_top/6_1_eco.v" \
-	  --spefs "- build/riu_top/6_1_eco_rcx.spef $(foreach bank,u_bank0 u_bank1 u_bank2 u_bank3,$(bank) build/riu_bank/6_final_rcx.spef) u_fabric build/riu_fabric/6_final_rcx.spef" \
-	  -- $(PNR) -threads $(TRIM_THREADS)
+	$(call eco_trim,6_1_eco,before,search,eco_trim.tsv)
 	$(call pnr_stage,riu_top,flow/common/trim.tcl,6_trim,$(BACKEND_ENV_riu_top) ECO_INPUT=6_1_eco \
-	  TRIM_TABLE=$(abspath $(TRIM_DIR)/eco_trim.tsv))
+	  TRIM_TABLE=$(abspath $(TRIM_DIR)/eco_trim.tsv) TRIM_RESULT=6_2_trim)
 	cat build/riu_top/reports/6_trim.rpt
+	$(call open_extract,riu_top,6_2_trim)
+	$(call trim_sessions,6_2_trim,after,--own $(TRIM_DIR)/before)
+	$(call eco_trim,6_2_trim,after,search_2,eco_trim_2.tsv)
+	$(call pnr_stage,riu_top,flow/common/trim.tcl,6_trim_2,$(BACKEND_ENV_riu_top) ECO_INPUT=6_2_trim \
+	  TRIM_TABLE=$(abspath $(TRIM_DIR)/eco_trim_2.tsv) TRIM_REPORT=6_trim_2)
+	cat build/riu_top/reports/6_trim_2.rpt
 	$(call open_extract,riu_top,6_final)
-	$(call trim_sessions,6_final,after,--own $(TRIM_DIR)/before)
-	python3 scripts/top_trim.py check --ports $(TRIM_DIR)/after --limit 5 > $(TRIM_DIR)/check.txt; status=$$?; \
+	$(call trim_sessions,6_final,final,--own $(TRIM_DIR)/before)
+	python3 scripts/top_trim.py check --ports $(TRIM_DIR)/final --limit 5 > $(TRIM_DIR)/check.txt; status=$$?; \
 	  cat $(TRIM_DIR)/check.txt; test $$status -eq 0 || { mkdir -p $(TRIM_DIR)/failed; \
 	  mv build/riu_top/6_final.* $(TRIM_DIR)/failed/; exit 1; }
 

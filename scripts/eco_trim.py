@@ -52,14 +52,19 @@ def offsets(ports, corner):
     return {part: value - means["riu_top"] for part, value in means.items() if part.startswith("u_")}
 
 
-def data_pins(ports, select, margin):
-    """Pins whose late margin at SS is under select, with the flat slack wanted through them: the
-    partition's own slack plus the margin."""
+def data_pins(ports, select, margin, shifts, allowance):
+    """Pins whose late margin at SS, less the shift by which the clock edits move their partition's
+    registers (shifts[instance], taken from an output and given to an input) and less an allowance for the
+    derates and reconvergence of the changed clock paths, is under select; with the flat slack wanted
+    through them once the edits are in (the partition's own slack plus the margin), the least that passes
+    (its own slack), and the slack under which the search starts: the target for a pin under select by the
+    shift alone, its own slack for one that the allowance adds. Bus bits are named without braces on both
+    sides."""
     own = {}
     for level in ("riu_bank", "riu_fabric"):
         for fields in read_figures(os.path.join(ports, f"func_SS_{level}.txt")):
             if fields[0] == "own" and fields[7] != "none":
-                own[(level, fields[3])] = float(fields[7])
+                own[(level, fields[3].strip("{}"))] = float(fields[7])
     if not own:
         fail("no partition-alone figures")
     wanted = []
@@ -71,9 +76,11 @@ def data_pins(ports, select, margin):
         name = name.strip("{}")
         if (level, name) not in own:
             continue
-        late = float(fields[6]) - own[(level, name)]
-        if late < select:
-            wanted.append((instance, name, fields[5], own[(level, name)] + margin, late))
+        shift = shifts.get(instance, 0.0) * (1.0 if fields[5] == "out" else -1.0)
+        late = float(fields[6]) - own[(level, name)] - shift
+        if late - allowance < select:
+            trigger = own[(level, name)] + (margin if late < select else 0.0)
+            wanted.append((instance, name, fields[5], own[(level, name)] + margin, late, own[(level, name)], trigger))
     return wanted
 
 
@@ -163,7 +170,9 @@ def main():
     parser.add_argument("--stop-limit", type=float, default=5.0, help="offset that a trimmed partition must come within")
     parser.add_argument("--pair-limit", type=float, default=1.0, help="best single-edit offset above which pairs are searched")
     parser.add_argument("--select", type=float, default=0.0, help="late margin under which a pin is trimmed")
-    parser.add_argument("--margin", type=float, default=5.0, help="late margin that a trimmed pin is given")
+    parser.add_argument("--margin", type=float, default=5.0, help="late margin that a trimmed pin is aimed at")
+    parser.add_argument("--allowance", type=float, default=3.0,
+                        help="ps beyond a partition's clock shift by which a pin's margin may fall")
     parser.add_argument("--hold-floor", type=float, default=5.0)
     parser.add_argument("--run", default="", help="the run whose layouts are trimmed, for the table's header")
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -176,44 +185,6 @@ def main():
     before = {corner: offsets(args.ports, corner) for corner in ("SS", "FF")}
     clock_parts = sorted(part for part in before["SS"]
                          if max(abs(before["SS"][part]), abs(before["FF"].get(part, 0.0))) > args.clock_limit)
-    pins = data_pins(args.ports, args.select, args.margin)
-
-    # The flat session names a partition pin by its own cell on the port's net: take the driver of an
-    # output and the worst load of an input from the session itself, by name of the port.
-    data_spec = []
-    for instance, name, direction, target, late in pins:
-        escaped = name.replace("[", "\\[").replace("]", "\\]")
-        data_spec.append((f"{instance}/{escaped}", direction, target, late))
-
-    resolve_out = os.path.join(args.work, "pins.txt")
-    resolve_script = os.path.join(args.work, "pins.tcl")
-    with open(resolve_script, "w") as handle:
-        handle.write(f"source {os.path.join(os.path.dirname(args.script), 'checks', 'flat_timing.tcl')}\n")
-        handle.write("set output [open $::env(OUT) w]\n")
-        for port, direction, target, late in data_spec:
-            side = "output" if direction == "out" else "input"
-            handle.write(
-                "set worst {}; set worst_slack 1e30\n"
-                f"foreach pin [get_pins -of_objects [get_nets {{{port}}}] -filter \"direction=={side}\"] {{\n"
-                "  if {[string first / [get_full_name $pin]] < 0} continue\n"
-                f"  if {{[string first {{{port.split('/')[0]}/}} [get_full_name $pin]] != 0}} continue\n"
-                "  set s [get_property $pin slack_max]\n"
-                "  if {$s < $worst_slack} { set worst_slack $s; set worst [get_full_name $pin] }\n"
-                "}\n"
-                f"puts $output [list {{{port}}} $worst {target:.2f}]\n")
-        handle.write("close $output\nexit 0\n")
-    if data_spec:
-        saved = args.script
-        args.script = resolve_script
-        wait_all([run_session(command, args, "SS", "pins", resolve_out, {})])
-        args.script = saved
-        resolved = [tcl_split(line.strip()) for line in open(resolve_out) if line.strip()]
-        if len(resolved) != len(data_spec) or any(not row[1] for row in resolved):
-            fail(f"can't find the partition cell pin of every port: {resolved}")
-        data_env = " ".join(f"{row[1]} {row[2]}" for row in resolved)
-    else:
-        data_env = ""
-
     # SEARCH
     # One delay cell at a time first, and both cells of a chain of two at once only for the partitions that
     # no single edit brings within --pair-limit ps: up to 81 trials of near masters against 84 of single edits.
@@ -225,7 +196,7 @@ def main():
         wait_all(sessions)
         return {corner: read_tcl_lists(outs[corner]) for corner in ("SS", "FF")}
 
-    results = search("search", {"CLOCK_PARTS": " ".join(clock_parts), "DATA_PINS": data_env})
+    results = search("search", {"CLOCK_PARTS": " ".join(clock_parts), "DATA_PINS": ""})
     pairs = []
     for part in clock_parts:
         scores = {}
@@ -245,6 +216,7 @@ def main():
 
     table = []
     notes = []
+    shifts = {}
     for part in clock_parts:
         by_edit = {}
         for corner in ("SS", "FF"):
@@ -274,10 +246,61 @@ def main():
         if score > args.stop_limit:
             fail(f"{part}: no master of its delay cells brings its registers within {args.stop_limit} ps of the "
                  f"top's mean at SS and FF (best {score:.2f} ps, from {start['SS'][0]:+.2f} / {start['FF'][0]:+.2f} ps)")
+        shifts[part] = figures["SS"][0] - start["SS"][0]
         for cell, old, new in edits:
             table.append(("clock", cell, old, new,
                           f"{part} register mean {start['SS'][0]:+.2f} / {start['FF'][0]:+.2f} ps at SS / FF "
                           f"-> {figures['SS'][0]:+.2f} / {figures['FF'][0]:+.2f} ps"))
+    # DATA PINS
+    # Chosen once the clock edits are known, since an edit that moves a partition's clock later takes that
+    # much from the top's side of its outputs.
+    pins = data_pins(args.ports, args.select, args.margin, shifts, args.allowance)
+    clock_table = os.path.join(args.work, "clock_table.tsv")
+    with open(clock_table, "w") as handle:
+        for kind, cell, old, new, _ in table:
+            handle.write(f"{kind}\t{cell}\t{old}\t{new}\n")
+
+    # The flat session names a partition pin by its own cell on the port's net: take the driver of an
+    # output and the worst load of an input from the session itself, by name of the port.
+    data_spec = []
+    for instance, name, direction, target, late, floor, trigger in pins:
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        data_spec.append((f"{instance}/{escaped}", direction, target, late, floor, trigger))
+
+    resolve_out = os.path.join(args.work, "pins.txt")
+    resolve_script = os.path.join(args.work, "pins.tcl")
+    with open(resolve_script, "w") as handle:
+        handle.write(f"source {os.path.join(os.path.dirname(args.script), 'checks', 'flat_timing.tcl')}\n")
+        handle.write("set output [open $::env(OUT) w]\n")
+        for port, direction, target, late, floor, trigger in data_spec:
+            side = "output" if direction == "out" else "input"
+            handle.write(
+                "set worst {}; set worst_slack 1e30\n"
+                f"foreach pin [get_pins -of_objects [get_nets {{{port}}}] -filter \"direction=={side}\"] {{\n"
+                "  if {[string first / [get_full_name $pin]] < 0} continue\n"
+                f"  if {{[string first {{{port.split('/')[0]}/}} [get_full_name $pin]] != 0}} continue\n"
+                "  set s [get_property $pin slack_max]\n"
+                "  if {$s < $worst_slack} { set worst_slack $s; set worst [get_full_name $pin] }\n"
+                "}\n"
+                f"puts $output [list {{{port}}} $worst {target:.2f}]\n")
+        handle.write("close $output\nexit 0\n")
+    if data_spec:
+        saved = args.script
+        args.script = resolve_script
+        wait_all([run_session(command, args, "SS", "pins", resolve_out, {})])
+        args.script = saved
+        resolved = [tcl_split(line.strip()) for line in open(resolve_out) if line.strip()]
+        if len(resolved) != len(data_spec) or any(not row[1] for row in resolved):
+            fail(f"can't find the partition cell pin of every port: {resolved}")
+        data_env = " ".join(f"{row[1]} {row[2]} {spec[5]:.2f}" for row, spec in zip(resolved, data_spec))
+        verify_env = " ".join(f"{row[1]} {spec[4]:.2f}" for row, spec in zip(resolved, data_spec))
+        floors = {row[1]: spec[4] for row, spec in zip(resolved, data_spec)}
+        results["SS"] += search("data", {"CLOCK_PARTS": "", "DATA_PINS": data_env, "TABLE": clock_table})["SS"]
+    else:
+        data_env = ""
+        verify_env = ""
+        floors = {}
+
     for row in results["SS"]:
         if row[0] == "data" and row[2]:
             cell, old, new = tcl_split(row[2])
@@ -285,9 +308,9 @@ def main():
     for row in results["SS"]:
         if row[0] == "data" and not row[2]:
             final = [r for r in results["SS"] if r[0] == "data" and r[1] == row[1]][-1]
-            if float(final[3]) < float(final[4]):
+            if float(final[3]) < floors[row[1]]:
                 fail(f"{row[1]}: over its budget, and SLVT on the top's cells of its worst path reaches a flat slack of "
-                 f"{final[3]} ps, short of {final[4]} ps")
+                 f"{final[3]} ps, short of {floors[row[1]]:.2f} ps")
 
     draft = os.path.join(args.work, "table.tsv")
     with open(draft, "w") as handle:
@@ -299,7 +322,7 @@ def main():
     for corner in ("SS", "FF"):
         verify[corner] = os.path.join(args.work, f"verify_{corner}.txt")
         sessions.append(run_session(command, args, corner, "verify", verify[corner],
-                                    {"TABLE": draft, "DATA_PINS": data_env}))
+                                    {"TABLE": draft, "DATA_PINS": verify_env}))
     wait_all(sessions)
     for corner in ("SS", "FF"):
         for row in read_tcl_lists(verify[corner]):

@@ -1,11 +1,12 @@
 # Flat timing session of scripts/eco_trim.py: one corner, in func, on the routed layouts of the three levels
 # and the parasitics that the caller names (scripts/checks/flat_timing.tcl loads them).
 #
-# PHASE search: for each partition in CLOCK_PARTS, the offset of its registers' mean clock arrival from the
+# PHASE search, pairs or data: for each partition in CLOCK_PARTS, the offset of its registers' mean clock arrival from the
 #   top's own, with each master of the delay masters on one cell of its delay chain, and for each partition in
-#   CLOCK_PAIRS on two cells at once where the chain has two; and for each pin in DATA_PINS (a partition's own cell pin on a port's net, and the
-#   flat slack wanted through it), the top's cells of the worst path through it swapped to SLVT one at a time,
-#   the best first, until the slack is reached. Only search at SS looks for data swaps.
+#   CLOCK_PAIRS on two cells at once where the chain has two; and for each pin in DATA_PINS (a partition's own cell pin on a port's net, the
+#   flat slack wanted through it, and the slack under which it is searched), the top's cells of the worst path through it swapped to SLVT one at a time,
+#   the best first, until the slack is reached. Only search at SS looks for data swaps, and the data phase
+#   does so with the clock edits of TABLE in place.
 # PHASE verify: the edits of TABLE applied, and the offsets, the slack through each data pin, the worst hold
 #   through each swapped cell and the design's worst setup and hold written.
 source [file join [file dirname [file normalize [info script]]] checks flat_timing.tcl]
@@ -110,7 +111,36 @@ proc near_masters {master} {
   return $near
 }
 
-if {$::env(PHASE) in {search pairs}} {
+# The edits of a table, each checked against the master that it names. The constraints are read again
+# afterwards: their port delays count from the register nearest the mean clock arrival, which
+# at_mean_arrival picks when they are read, and a clock edit can move both.
+proc apply_table {file} {
+  set swapped {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] kind cell from to
+    if {[get_property [get_cells $cell] ref_name] ne $from} {
+      error "eco-trim: $cell is [get_property [get_cells $cell] ref_name], not $from"
+    }
+    replace_cell [get_cells $cell] $to
+    lappend swapped $cell
+  }
+  close $channel
+  read_sdc $::env(SDC)
+  foreach sdc $::env(SRAM_SDCS) {
+    read_sdc $sdc
+  }
+  if {$::env(EXTRA_SDC) ne ""} {
+    read_sdc $::env(EXTRA_SDC)
+  }
+  set_propagated_clock [all_clocks]
+  return $swapped
+}
+
+if {$::env(PHASE) in {search pairs data}} {
   # CLOCK CANDIDATES
   # One cell at a time for the partitions of CLOCK_PARTS, and both cells of a chain of two at once for those
   # of CLOCK_PAIRS.
@@ -165,11 +195,19 @@ if {$::env(PHASE) in {search pairs}} {
   }
 
   # DATA SWAPS
+  # The data phase searches with the clock edits of TABLE in place, since they move the partitions' ports.
+  if {$::env(PHASE) eq "data"} {
+    apply_table $::env(TABLE)
+  }
   if {$::env(CORNER) eq "SS"} {
-    foreach {name target} $::env(DATA_PINS) {
+    # A pin is searched only where its slack is under its trigger, and then towards its target.
+    foreach {name target trigger} $::env(DATA_PINS) {
       set pin [get_pins $name]
       set slack [get_property $pin slack_max]
       puts $output [list data $name {} [format %.2f $slack] $target]
+      if {$slack >= $trigger} {
+        continue
+      }
       for {set step 0} {$step < 20 && $slack < $target} {incr step} {
         set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
         set best ""
@@ -181,8 +219,9 @@ if {$::env(PHASE) in {search pairs}} {
           }
           set cell_name [get_full_name $cell]
           set master [get_property $cell ref_name]
-          # Top cells only, and not the registers, the port buffers or the cells of the clock.
-          if {[string first / $cell_name] >= 0 || [string match port_buf* $cell_name]
+          # Top cells only, and not the registers or the cells of the clock. A port buffer may take SLVT: on a
+          # bank's cache_req output it is the top's only cell (trial Y8).
+          if {[string first / $cell_name] >= 0
               || [string match *clock_delay* $cell_name] || [string match clkbuf* $cell_name]
               || [string match *DFF* $master] || [string match SDF* $master] || [string match *_SL $master]} {
             continue
@@ -213,20 +252,7 @@ if {$::env(PHASE) in {search pairs}} {
   # VERIFY
   set before_setup [worst_slack_of max]
   set before_hold [worst_slack_of min]
-  set swapped {}
-  set channel [open $::env(TABLE)]
-  foreach line [split [read $channel] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lassign [split $line \t] kind cell from to
-    if {[get_property [get_cells $cell] ref_name] ne $from} {
-      error "eco-trim: $cell is [get_property [get_cells $cell] ref_name], not $from"
-    }
-    replace_cell [get_cells $cell] $to
-    lappend swapped $cell
-  }
-  close $channel
+  set swapped [apply_table $::env(TABLE)]
   foreach part $partitions {
     puts $output [list offset $part [format %.2f [offset $part]]]
   }

@@ -7,6 +7,53 @@ puts $report "level $level"
 puts $report "before"
 puts $report [join [corner_figures] \n]
 
+# PARTITION CLOCKS ON THE OPEN EXTRACTION
+# The tree stage balances the partitions' clocks on estimated wires, and the router's extraction of the
+# routed tree can put the top's own registers several ps earlier than the open extraction that sign-off
+# uses (run X1: up to 9.7 ps; 12.9 ps on the top of trial Y3, whose banks flat timing put 11 to 18 ps
+# early, beyond what the trim stage's masters reach). At a level with partitions, the routed layout is
+# extracted by the open engine once, and each partition's offset by it, less the offset by the router's
+# extraction, is kept as a bias on the router's figures for the rest of the stage.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+set clock_round_limit 3.0
+
+proc clock_cost {} {
+  set cost 0.0
+  foreach inst [partition_instances] {
+    set cost [expr {max($cost, [offset_cost [partition_offsets $inst]])}]
+  }
+  return $cost
+}
+
+if {[llength [partition_instances]] > 0} {
+  foreach variable {OPEN_EXTRACT EXTRACT_LEFS} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+      error "eco: $variable is not set, so the partitions' clocks can't be read on the open extraction"
+    }
+  }
+  set open_def $::env(RESULTS)/6_eco_clock.def
+  set open_spef $::env(RESULTS)/6_eco_clock_rcx.spef
+  write_def $open_def
+  exec env PLATFORM_DIR=$::env(PLATFORM_DIR) DEF=$open_def SPEF=$open_spef LEFS=$::env(EXTRACT_LEFS) \
+    {*}$::env(OPEN_EXTRACT) $::env(FLOW_DIR)/common/extract.tcl > $::env(RESULTS)/6_eco_clock_rcx.log 2>@1
+  read_spef $open_spef
+  set open_offsets [dict create]
+  foreach inst [partition_instances] {
+    dict set open_offsets [$inst getName] [partition_offsets $inst]
+  }
+  extract_for_timing $::env(SDC)
+  foreach inst [partition_instances] {
+    set name [$inst getName]
+    set router [partition_offsets $inst]
+    foreach scene {slow fast} {
+      dict set offset_bias $name $scene [expr {[dict get $open_offsets $name $scene] - [dict get $router $scene]}]
+    }
+    puts $report [format "clock on the open extraction %s %+.1f ps at SS, %+.1f ps at FF (router's %+.1f / %+.1f ps)" \
+      $name [dict get $open_offsets $name slow] [dict get $open_offsets $name fast] [dict get $router slow] \
+      [dict get $router fast]]
+  }
+}
+
 # ECO ROUNDS
 # Hold and setup get a round each, hold first, and hold endpoints that the hold round leaves a round of
 # buffers in front of their pins. A round is a trial, taken back
@@ -142,8 +189,7 @@ proc eco_round {kind {cell ""}} {
 
 # PARTITION CLOCK PINS
 # The offsets of each partition's registers from the top's own mean, by the
-# partitions' timing views on the extracted wires.
-source $::env(FLOW_DIR)/common/clock_balance.tcl
+# partitions' timing views on the extracted wires, with the open extraction's bias.
 foreach inst [partition_instances] {
   puts $report "clock [offset_text $inst]"
 }
@@ -240,7 +286,60 @@ proc drc_round {file} {
   return $fixed
 }
 
+# CLOCK ROUND
+# The delay cells in front of each partition more than 3 ps from the top's mean are sized again, and a
+# cell is added where sizing alone leaves it off, by the biased offsets. The router's session for small
+# edits places and routes what changed, since a round that destroys and routes the nets again leaves a
+# resized delay cell's clock nets without wires (run T12). The round is kept only if it brings the worst
+# partition nearer by 0.5 ps or more, adds no router marker or net without wire, and loses no more than
+# 1 ps of setup or hold.
+proc clock_round {} {
+  global top_layer setup_margin report
+  set setup_before [worst_slack max]
+  set hold_before [worst_slack min]
+  set markers_before [router_markers $::env(REPORTS)/6_eco_drc_before.rpt]
+  set unrouted_before [unrouted_nets]
+  set clock_before [clock_cost]
+  begin_trial
+  follow_edits
+  foreach inst [partition_instances] {
+    if {[offset_cost [partition_offsets $inst]] > $::clock_round_limit} {
+      trim_delay_cells $inst {}
+      refine_delay_chain $inst {}
+      puts $report "clock round sets [offset_text $inst]"
+    }
+  }
+  set result [follow_edits -detailed -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1]]
+  global_route -end_incremental -allow_congestion
+  filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL \
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+  global_connect
+  extract_for_timing $::env(SDC)
+  set markers_after [router_markers $::env(REPORTS)/6_eco_drc_after.rpt]
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  set unrouted_after [unrouted_nets]
+  set clock_after [clock_cost]
+  set summary [format "clock: router %s, markers %d -> %d, unrouted nets %d -> %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, worst partition %.1f -> %.1f ps" \
+    $result $markers_before $markers_after $unrouted_before $unrouted_after $setup_before $setup_after $hold_before \
+    $hold_after $clock_before $clock_after]
+  if {$markers_after <= $markers_before && $unrouted_after <= $unrouted_before && $clock_after < $clock_before - 0.5 &&
+      $setup_after >= min($setup_before, $setup_margin) - 1.0 && $hold_after >= min($hold_before, 0.0) - 1.0} {
+    end_trial -keep
+    puts $report "kept $summary"
+    return 1
+  }
+  end_trial -undo
+  puts $report "taken back $summary"
+  return 0
+}
+
 set edits 0
+if {[llength [partition_instances]] > 0 && [clock_cost] > $clock_round_limit} {
+  clock_round
+  incr edits
+}
 if {[llength [bare_ports]] > 0} {
   eco_round ports
   incr edits

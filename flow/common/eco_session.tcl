@@ -141,7 +141,11 @@ proc trim_round {edits} {
     if {$master ne $from} {
       error "eco: $cell is $master, not $from as the trim table has it"
     }
+    # A port buffer is dont_touch against the repairs, and only its threshold voltage changes here.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell [get_cells $cell] $to
+    $inst setDoNotTouch $kept
     puts $report "trim $cell from $from to $to"
   }
   set result [follow_edits -detailed -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer \

@@ -78,9 +78,17 @@ proc overflow {file} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# At the top, hold is repaired ahead of setup as well as after it. The setup repair takes all its moves
+# back when it leaves hold worse than it found it, and a hold miss that the design repair left at the
+# partitions' pins was enough for that, however much setup it had gained.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+if {$level eq "riu_top"} {
+  read_port_hold_sdc $hold_margin
+  repair_timing -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+  read_port_hold_sdc 0
+}
 allow_slvt
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 bar_slvt

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/eco_session.tcl
 # folder by the trim stage), as the top's last round. A cell that is missing or has another master stops
 # the stage, as does a round that is taken back. A table without edits passes the layout on as it is.
 extract_for_timing $::env(SDC)
-set report [open $::env(REPORTS)/6_trim.rpt w]
+set report [open $::env(REPORTS)/[expr {[info exists ::env(TRIM_REPORT)] ? $::env(TRIM_REPORT) : "6_trim"}].rpt w]
 puts $report "level $level"
 puts $report "before"
 puts $report [join [corner_figures] \n]
@@ -39,4 +39,4 @@ if {[llength $edits] == 0} {
   }
 }
 check_placement
-write_result 6_final
+write_result [expr {[info exists ::env(TRIM_RESULT)] ? $::env(TRIM_RESULT) : "6_final"}]
