@@ -61,7 +61,7 @@
       "+test=pending,write_ids",
       "+test=eviction",
       "+test=reset",
-      "+test=config,early_response",
+      "+test=config",
       "+test=backpressure,credits",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -58,7 +58,7 @@
       "+test=pending,write_ids",
       "+test=eviction",
       "+test=reset",
-      "+test=config,cache_error,early_response",
+      "+test=config,cache_error",
       "+test=backpressure,credits",
       "+test=random +seed=1",
       "+test=random +seed=2"

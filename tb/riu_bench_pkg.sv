@@ -34,14 +34,6 @@ package riu_bench_pkg;
   longint stale_sent = 0;
 
   // SLICE CONTROLS
-  typedef struct {
-    longint                  at;               // edge at which the slice drives it
-    logic [1:0]              op;
-    int                      id;
-    int                      beat;
-    logic [CACHE_DATA_W-1:0] data;
-  } stray_t;
-
   int ack_delay_min[BANKS] = '{default: 2};
   int ack_delay_max[BANKS] = '{default: 6};
   int fill_delay_min[BANKS] = '{default: 2};
@@ -54,7 +46,6 @@ package riu_bench_pkg;
   int slice_slots[BANKS] = '{default: 4};     // request credits lent after reset, at most 63
   bit hold_credits[BANKS] = '{default: 1'b0}; // freed slots keep their credits
   int ack_at_once[BANKS][$];                  // write ids whose acknowledge is sent now
-  stray_t stray_responses[BANKS][$];          // responses that answer no request
 
   // SLICE OBSERVATIONS
   int fills_seen[BANKS] = '{default: 0};

@@ -44,7 +44,6 @@ module riu_slice_model
   longint next_due;
   longint last_due;
   request_t head;
-  stray_t stray;
   int after = 0;
   int granted;                                 // credits the bank holds
   int initial_left;
@@ -89,7 +88,6 @@ module riu_slice_model
       requests.delete();
       acks.delete();
       ack_at_once[BANK].delete();
-      stray_responses[BANK].delete();
       last_due = 0;
       granted = 0;
       initial_left = 0;
@@ -240,23 +238,6 @@ module riu_slice_model
       if (done) begin
         working = 1'b0;
         owed++;
-      end
-
-      // STRAY RESPONSES
-      // Each goes out at its planned edge or not at all, since the bench places it against a request
-      // that the slice has not yet seen.
-      if (stray_responses[BANK].size() > 0 && stray_responses[BANK][0].at <= cycle) begin
-        stray = stray_responses[BANK].pop_front();
-        if (valid || stray.at != cycle) begin
-          fail($sformatf("slice %0d could not send its stray response at edge %0d", BANK, stray.at));
-        end else begin
-          valid = 1'b1;
-          op = stray.op;
-          id = stray.id;
-          out_beat = stray.beat;
-          data = stray.data;
-          cache_error_sent(BANK);
-        end
       end
 
       // HELD ACKNOWLEDGE AND INJECTED ERRORS

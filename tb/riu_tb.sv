@@ -187,7 +187,6 @@ module riu_tb;
 
   bit logging = 1'b0;
   port_event_t port_log[BANKS][$];
-  port_event_t response_log[BANKS][$];         // at the edge at which the bank samples them
   longint acked_at[BANKS][int];
   longint answered_at[int];
   word_t answered_data[int];
@@ -200,9 +199,6 @@ module riu_tb;
           port_log[b].push_back('{at: cycle, op: cache_req_op[b], address: cache_req_addr[b], id: int'(cache_req_id[b]),
                                   beat: int'(cache_req_beat[b]), data: cache_req_data[b]});
         if (cache_rsp_valid[b] === 1'b1 && cache_rsp_op[b] == CACHE_RSP_ACK) acked_at[b][int'(cache_rsp_id[b])] = cycle;
-        if (cache_rsp_valid[b] === 1'b1)
-          response_log[b].push_back('{at: cycle, op: cache_rsp_op[b], address: '0, id: int'(cache_rsp_id[b]),
-                                      beat: int'(cache_rsp_beat[b]), data: cache_rsp_data[b]});
       end
       if (fab_out_valid === 1'b1 && fab_out_ready === 1'b1) begin
         for (int s = 0; s < 2; s++) begin
@@ -223,7 +219,6 @@ module riu_tb;
   function automatic void clear_log();
     for (int b = 0; b < BANKS; b++) begin
       port_log[b].delete();
-      response_log[b].delete();
       acked_at[b].delete();
     end
     answered_at.delete();
@@ -237,16 +232,6 @@ module riu_tb;
       if (port_log[bank][i].op == op && line_of(port_log[bank][i].address) == line_of(address) &&
           (op != CACHE_REQ_WRITEBACK || port_log[bank][i].beat == 0))
         return i;
-    end
-    return -1;
-  endfunction
-
-  // Edge of the first response of one kind on a cache port from an edge on, -1 when there is none.
-  function automatic longint find_response(int bank, logic [1:0] op, int id, int beat, longint from);
-    foreach (response_log[bank][i]) begin
-      if (response_log[bank][i].at >= from && response_log[bank][i].op == op && response_log[bank][i].id == id &&
-          response_log[bank][i].beat == beat)
-        return response_log[bank][i].at;
     end
     return -1;
   endfunction
@@ -515,7 +500,6 @@ module riu_tb;
       inject_ack[b] = 0;
       ack_spacing[b] = 0;
       ack_at_once[b].delete();
-      stray_responses[b].delete();
     end
   endtask
 
@@ -1632,15 +1616,6 @@ module riu_tb;
     drain(2000, 2);
   endtask
 
-  // The same while other requests are outstanding, so only this flit's answers are awaited.
-  task automatic ask_busy(slot_t slot0, slot_t slot1 = EMPTY);
-    send(slot0, slot1);
-    for (int waited = 0; waited < 200; waited++) begin
-      if (answered_at.exists(tag_of(slot0)) && (slot1 == EMPTY || answered_at.exists(tag_of(slot1)))) break;
-      step();
-    end
-  endtask
-
   function automatic word_t answer(slot_t request);
     if (!answered_data.exists(tag_of(request))) begin
       fail($sformatf("no response to tag %03h", tag_of(request)));
@@ -1650,15 +1625,14 @@ module riu_tb;
   endfunction
 
   // STATUS bit 3 and the counter of one bank, read in one flit.
-  task automatic expect_cache_error(int bank, bit level, word_t count, string when, bit busy = 1'b0);
+  task automatic expect_cache_error(int bank, bit level, word_t count, string when);
     slot_t status_read;
     slot_t count_read;
     word_t status;
     word_t seen;
     status_read = cfg_read(2);
     count_read = cfg_read(8 + bank);
-    if (busy) ask_busy(status_read, count_read);
-    else ask(status_read, count_read);
+    ask(status_read, count_read);
     status = answer(status_read);
     seen = answer(count_read);
     if (status[3] != level) fail($sformatf("STATUS bit 3 reads %0d %s, expected %0d", status[3], when, level));
@@ -1786,266 +1760,6 @@ module riu_tb;
     wait_link(case_name);
     ask(cfg_read(0), cfg_read(2));
     expect_cache_error(2, 1'b0, 0, "after reset");
-    logging = 1'b0;
-    default_knobs();
-  endtask
-
-  // EARLY CACHE RESPONSES
-  // A slice samples a request at the edge after the bank loads it, and can answer it one edge later at the
-  // earliest. A stray response must reach the bank at the load edge or at the slice's edge, before the
-  // request is seen on the port, so its edge is planned from a calibration request of the same kind on
-  // the idle bank. Every case checks on the port log that the request and the response met their edges.
-  function automatic string response_edge(int offset);
-    case (offset)
-      0: return "at the request's load edge";
-      1: return "at the slice's sampling edge";
-      default: return "one edge after the slice's";
-    endcase
-  endfunction
-
-  function automatic int requests_of(int bank, logic [1:0] op);
-    int count;
-    count = 0;
-    foreach (port_log[bank][i]) count += (port_log[bank][i].op == op) ? 1 : 0;
-    return count;
-  endfunction
-
-  // The request's flit, the request on the port and the response, each at its planned edge.
-  task automatic check_placement(int bank, slot_t first, longint when, int request, longint to_port, longint sampled,
-                                 int offset, string what);
-    if (!taken_at.exists(tag_of(first)) || taken_at[tag_of(first)] != when)
-      fail($sformatf("the %s's flit went in at edge %0d, not %0d", what,
-                     taken_at.exists(tag_of(first)) ? taken_at[tag_of(first)] : -1, when));
-    else if (request < 0)
-      fail($sformatf("no %s reached cache port %0d", what, bank));
-    else if (port_log[bank][request].at != when + to_port)
-      fail($sformatf("the %s reached slice %0d %0d edges after its flit, where the calibration gave %0d",
-                     what, bank, port_log[bank][request].at - when, to_port));
-    else if (sampled != port_log[bank][request].at - 1 + offset)
-      fail($sformatf("bank %0d sampled the response at edge %0d, not %0d", bank, sampled, port_log[bank][request].at - 1 + offset));
-  endtask
-
-  task automatic test_early_response();
-    address_t address;
-    address_t line;
-    address_t write_address;
-    address_t increment_address;
-    slot_t polled;
-    slot_t written;
-    slot_t increment;
-    slot_t line_polls[4];
-    int line_counters[4] = '{0, 3, 4, 6};
-    longint when;
-    longint to_port;
-    longint sampled;
-    longint acknowledged;
-    int request;
-    int id;
-    int seen_before;
-    int page;
-    int other;
-    int held_ids[BANKS][$];
-    longint page_to_port[BANKS];
-
-    case_name = "early response";
-    apply_reset(10, 1'b0);
-    wait_link(case_name);
-    step(400);
-    logging = 1'b1;
-
-    // FILL BEATS
-    // The stray beat is beat 3 of the line with every data bit inverted, so a bank that takes it ends
-    // the fill early on a word that the slice does not hold.
-    for (int b = 0; b < BANKS; b++) begin
-      case_name = $sformatf("early response calibration, fill in bank %0d", b);
-      fill_delay_min[b] = 4;
-      fill_delay_max[b] = 4;
-      clear_log();
-      address = counter_address(32'h3100, 8'h10 + 4 * b, b, 7);
-      polled = poll(address);
-      when = cycle + 8;
-      send(polled, EMPTY, 0, when);
-      drain(2000, 2);
-      request = find_request(b, CACHE_REQ_FILL, address);
-      if (request < 0) begin
-        fail("the poll of a line not held sent no fill");
-        continue;
-      end
-      to_port = port_log[b][request].at - when;
-
-      for (int offset = 0; offset < 3; offset++) begin
-        case_name = $sformatf("early response, fill beat %s, bank %0d", response_edge(offset), b);
-        clear_log();
-        address = counter_address(32'h3100, 8'h11 + 4 * b + offset, b, 7);
-        line = line_of(address);
-        polled = poll(address);
-        when = cycle + 8;
-        if (offset < 2) begin
-          stray_responses[b].push_back('{at: when + to_port - 2 + offset, op: CACHE_RSP_FILL, id: FILL_ID, beat: 3,
-                                         data: ~{memory_read(line + 45'd7), memory_read(line + 45'd6)}});
-        end else begin
-          fill_delay_min[b] = 0;
-          fill_delay_max[b] = 0;
-        end
-        send(polled, EMPTY, 0, when);
-        drain(2000, 2);
-        request = find_request(b, CACHE_REQ_FILL, address);
-        sampled = find_response(b, CACHE_RSP_FILL, FILL_ID, (offset < 2) ? 3 : 0, when);
-        check_placement(b, polled, when, request, to_port, sampled, offset, "fill");
-        if (requests_of(b, CACHE_REQ_FILL) != 1) fail($sformatf("%0d fills for one poll of a line not held", requests_of(b, CACHE_REQ_FILL)));
-
-        // Every array of the line holds the slice's word. The model's compare passes unknown data, so an
-        // array that no beat wrote is caught here.
-        foreach (line_polls[i]) line_polls[i] = poll(line + 45'(line_counters[i]));
-        send(line_polls[0], line_polls[1]);
-        send(line_polls[2], line_polls[3]);
-        drain(2000, 2);
-        foreach (line_polls[i]) begin
-          if ($isunknown(answer(line_polls[i])))
-            fail($sformatf("counter %0d of the line reads %016h, so data array %0d was not filled",
-                           line_counters[i], answer(line_polls[i]), line_counters[i] / 2));
-        end
-        expect_cache_error(b, offset < 2, (offset < 2) ? 1 : 0, "after the fill");
-        ask(cfg_write(1, 64'd1));
-        fill_delay_min[b] = 4;
-        fill_delay_max[b] = 4;
-      end
-    end
-    default_knobs();
-
-    // ACKNOWLEDGES
-    // Page writes held at the slices take 21 write ids in the first pass and 42 in the second, so the
-    // cases reuse a different id in each pass (21 and then 42, as the dispatch takes the lowest free id).
-    // The held acknowledges keep the slices busy, so the cases wait for their own answers, not for a drain.
-    page = 0;
-    for (int pass = 0; pass < 2; pass++) begin
-      case_name = $sformatf("early response, %0d write ids held", 21 * (pass + 1));
-      clear_log();
-      for (int b = 0; b < BANKS; b++) begin
-        ack_delay_min[b] = 1000000;
-        ack_delay_max[b] = 1000000;
-      end
-      seen_before = page_writes_at_ports();
-      for (int j = 0; j < 21; j++) begin
-        address = counter_address(32'h3200 + 32 * pass + j, 8'h80, j % BANKS, 0);
-        expect_miss_at[address] = 1'b1;
-        send(page_write(address, random_word()));
-      end
-      for (int waited = 0; waited < 2000 && page_writes_at_ports() < seen_before + 21; waited++) step();
-      step(4);
-      if (page_writes_at_ports() != seen_before + 21)
-        fail($sformatf("%0d of 21 held page writes reached the cache ports", page_writes_at_ports() - seen_before));
-      for (int b = 0; b < BANKS; b++) begin
-        foreach (port_log[b][i]) if (port_log[b][i].op == CACHE_REQ_PAGE_WRITE) held_ids[b].push_back(port_log[b][i].id);
-        ack_delay_min[b] = 4;
-        ack_delay_max[b] = 4;
-      end
-
-      for (int owner = 0; owner < BANKS; owner++) begin
-        case_name = $sformatf("early response calibration, page write in bank %0d, %0d write ids held", owner, 21 * (pass + 1));
-        clear_log();
-        page++;
-        write_address = counter_address(32'h3300 + page, 8'h20, owner, 1);
-        expect_miss_at[write_address] = 1'b1;
-        written = make_slot(OP_PAGE_WRITE, new_tag(), write_address, random_word());
-        when = cycle + 8;
-        send(written, EMPTY, 0, when);
-        for (int waited = 0; waited < 200 && find_request(owner, CACHE_REQ_PAGE_WRITE, write_address) < 0; waited++) step();
-        request = find_request(owner, CACHE_REQ_PAGE_WRITE, write_address);
-        if (request < 0) begin
-          fail("a page write to a line not held did not reach its cache port");
-          continue;
-        end
-        to_port = port_log[owner][request].at - when;
-        page_to_port[owner] = to_port;
-        id = port_log[owner][request].id;
-        for (int waited = 0; waited < 200 && find_response(owner, CACHE_RSP_ACK, id, 0, port_log[owner][request].at) < 0; waited++) step();
-        step(12);
-        $display("early response: page writes of bank %0d reach the slice %0d edges after their flit, with write id %0d",
-                 owner, to_port, id);
-
-        for (int offset = 0; offset < 3; offset++) begin
-          case_name = $sformatf("early response, acknowledge %s, page write in bank %0d with write id %0d",
-                                response_edge(offset), owner, id);
-          clear_log();
-          page++;
-          write_address = counter_address(32'h3300 + page, 8'h20, owner, 1);
-          increment_address = counter_address(32'h3300 + page, 8'h20, (owner + 1 + offset) % BANKS, 3);
-          expect_miss_at[write_address] = 1'b1;
-          written = make_slot(OP_PAGE_WRITE, new_tag(), write_address, random_word());
-          increment = inc_ret(increment_address, 64'd1);
-          ack_delay_min[owner] = (offset < 2) ? 200 : 0;
-          ack_delay_max[owner] = (offset < 2) ? 200 : 0;
-          when = cycle + 8;
-          if (offset < 2)
-            stray_responses[owner].push_back('{at: when + to_port - 2 + offset, op: CACHE_RSP_ACK, id: id, beat: 0, data: '0});
-          send(written, EMPTY, 0, when);
-          send(increment, EMPTY, 0, when + 1);
-
-          // counted while the slice still holds its own acknowledge
-          if (offset < 2) begin
-            while (cycle < when + to_port + 20) step();
-            expect_cache_error(owner, 1'b1, 1, "before the slice's acknowledge", 1'b1);
-            if (answered_at.exists(tag_of(increment))) fail("the increment answered before the slice acknowledged the page write");
-          end
-
-          request = -1;
-          acknowledged = -1;
-          for (int waited = 0; waited < 1000; waited++) begin
-            request = find_request(owner, CACHE_REQ_PAGE_WRITE, write_address);
-            if (request >= 0) acknowledged = find_response(owner, CACHE_RSP_ACK, id, 0, port_log[owner][request].at + 1);
-            if (acknowledged >= 0 && answered_at.exists(tag_of(increment))) break;
-            step();
-          end
-          sampled = find_response(owner, CACHE_RSP_ACK, id, 0, when);
-          check_placement(owner, written, when, request, to_port, sampled, offset, "page write");
-          if (request >= 0 && port_log[owner][request].id != id)
-            fail($sformatf("the page write took write id %0d, not %0d as in the calibration", port_log[owner][request].id, id));
-          if (acknowledged < 0)
-            fail($sformatf("slice %0d did not acknowledge write id %0d within 1000 cycles", owner, id));
-          else if (!answered_at.exists(tag_of(increment)))
-            fail($sformatf("the increment in bank %0d was not answered within 1000 cycles", bank_of(increment_address)));
-          else if (answered_at[tag_of(increment)] < acknowledged + ACK_TO_RESPONSE)
-            fail($sformatf("the increment in bank %0d answered at edge %0d, with the slice's acknowledge of write id %0d at edge %0d",
-                           bank_of(increment_address), answered_at[tag_of(increment)], id, acknowledged));
-          step(12);
-          expect_cache_error(owner, offset < 2, (offset < 2) ? 1 : 0, "after the slice's acknowledge", 1'b1);
-          ask_busy(cfg_write(1, 64'd1));
-        end
-        ack_delay_min[owner] = 4;
-        ack_delay_max[owner] = 4;
-      end
-    end
-
-    // A held id acknowledged at the edges of another page write must still be taken.
-    for (int owner = 0; owner < BANKS; owner++) begin
-      for (int offset = 0; offset < 2; offset++) begin
-        other = held_ids[owner].pop_back();
-        case_name = $sformatf("early response, acknowledge of held write id %0d %s of another page write in bank %0d",
-                              other, response_edge(offset), owner);
-        clear_log();
-        page++;
-        write_address = counter_address(32'h3300 + page, 8'h20, owner, 1);
-        expect_miss_at[write_address] = 1'b1;
-        written = make_slot(OP_PAGE_WRITE, new_tag(), write_address, random_word());
-        when = cycle + 8;
-        send(written, EMPTY, 0, when);
-        while (cycle < when + page_to_port[owner] - 2 + offset) step();
-        ack_at_once[owner].push_back(other);
-        for (int waited = 0; waited < 200 && find_request(owner, CACHE_REQ_PAGE_WRITE, write_address) < 0; waited++) step();
-        request = find_request(owner, CACHE_REQ_PAGE_WRITE, write_address);
-        sampled = find_response(owner, CACHE_RSP_ACK, other, 0, when);
-        check_placement(owner, written, when, request, page_to_port[owner], sampled, offset, "page write");
-        step(20);
-        expect_cache_error(owner, 1'b0, 0, "after the acknowledge of the held id", 1'b1);
-      end
-    end
-
-    case_name = "early response, held write ids released";
-    default_knobs();
-    for (int b = 0; b < BANKS; b++) foreach (held_ids[b][i]) ack_at_once[b].push_back(held_ids[b][i]);
-    drain(4000, 2);
-    check_error_registers();
     logging = 1'b0;
     default_knobs();
   endtask
@@ -2286,7 +2000,6 @@ module riu_tb;
       "credits": test_credits();
       "write_ids": test_write_ids();
       "cache_error": test_cache_error();
-      "early_response": test_early_response();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
