@@ -625,14 +625,14 @@ Throughput
 ~~~~~~~~~~
 
 A bank applies one increment every two cycles. The four banks together take
-two increments per cycle, which is the peak of the link in. The unit sustains
-that rate for increments with or without return on lines that are held, which
-the testbench measures as increment slots taken per 1,000 cycles in steady
-state (the specification asks for at least 2,000). The measurement uses
-flits of two increments each, with or without return, with the increments
-spread evenly over the banks and the router holding enough credits to send a
-flit every cycle. A stream of consecutive counters, which sends eight
-increments to one bank in four cycles, must reach the same rate.
+two increments per cycle, which is the peak of the link in. The unit must
+sustain that rate for increments with or without return on lines that are
+held, counted as increment slots taken per 1,000 cycles in steady state (the
+specification asks for at least 2,000), with flits of two increments each,
+with or without return, spread evenly over the banks and the router holding
+enough credits to send a flit every cycle. A stream of consecutive counters,
+which sends eight increments to one bank in four cycles, must reach the same
+rate.
 
 The rate is measured on held lines because a miss stalls its bank, for about
 11 cycles from the miss to the re-issue in the testbench. A stream over lines

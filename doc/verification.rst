@@ -364,7 +364,10 @@ Own checks
 The project's own scripts cover what sign-off does not measure: a four-state simulation in which no
 control output is unknown after reset, SRAM path slack at SS on the final layout with propagated clocks,
 flat timing across the levels, the IR-drop split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
-``tests/cases/checks``. The protocol and pipeline models run outside CI (``make model``).
+``tests/cases/checks``; the SRAM check has two, a late clock on the bank's placement and, on its final
+layout, a delay on the cell that drives one data array's clock pin, which only a check on the clock tree
+sees. CI's flow checks fail on a constraint that matches nothing and on any unconstrained endpoint, one
+included; ``make flow-checks-fail`` shows both on the bank's stitched placement (``tests/cases/flow``). The protocol and pipeline models run outside CI (``make model``).
 
 The four-state simulation runs the RTL of the top's design description. The layout checks, the scan
 shift and the connection maps take the fabric's final netlist, database and DEF from ``FABRIC_BUILD``
