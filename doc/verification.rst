@@ -52,11 +52,6 @@ Runs
      - every register, error counters and their clear, unknown opcodes and registers, traffic mixed in.
        Then ``STATUS`` bit 3 and ``ID`` (see "Cache error and ID"). The bank runs ``config`` alone
      -
-   * - ``early_response``
-     - last in the run above, at every level. A fill beat and an acknowledge that each bank samples at
-       the edge that loads its cache request or at the slice's sampling edge, which must be counted and
-       change nothing, and responses one edge later, which must be taken (see "Early responses")
-     -
    * - ``test=backpressure,credits``
      - ``fab_out_ready`` low for up to 60 cycles, link credits withheld. Then slices that lend 63 credits
        and return none while each bank has 82 requests to send (fills, write-backs of dirty victims, page
@@ -68,9 +63,11 @@ Runs
 
 Sign-off allows twelve runs, so the ``faults``, ``credits``, ``write_ids`` and ``cache_error`` tests
 share a run with the ``stuck``, ``backpressure``, ``pending`` and ``config`` tests. ``+test`` takes a
-list separated by commas, and each test in it starts from its own reset. The twelve runs take about 5 s
-together in the simulator that sign-off uses, and about 10 s in the four-state simulator, where all
-twelve pass too. Figures of the ``stuck,faults``, ``reset`` and ``backpressure,credits`` runs are from
+list separated by commas, and each test in it starts from its own reset. None of the runs places a cache
+response inside the bank's response window. That rule is tested by a unit testbench of the line handler
+(see "Response window"), because the top-level testbench is held equal to the specification's copy. The
+twelve runs take about 5 s together in the simulator that sign-off uses, and about 10 s in the
+four-state simulator, where all twelve pass too. Figures of the ``stuck,faults``, ``reset`` and ``backpressure,credits`` runs are from
 the function checks of the bench change, on commit 8a6ff30 with that change. The timings and the mutant counts below are from the
 function checks of the partition mutant tests, on commit 074de95 with that change. The other figures
 are from sign-off's bench check at commit c434c33 and later.
@@ -231,42 +228,81 @@ A saturated counter cannot be reached in the hardware. It takes 2\ :sup:`32` err
 let the bench reach inside ``dut``, and no existing test forces a counter. Only the model's self-test
 checks it.
 
-Early responses
+Response window
 ~~~~~~~~~~~~~~~
 
-A slice samples a request at the edge after the bank loads it into its cache request register, and can
-answer it one edge after that at the earliest. A fill beat or an acknowledge that the bank samples at the
-load edge or at the slice's edge therefore answers nothing, and the bank must drop it and count it in its
-``ERR_CACHE`` counter (Interface specification, "Responses"). In ``early_response`` the slice sends such
-a response before it can see the request. Its edge is planned from a calibration request of the same kind
-on the idle bank, where a poll's fill and a page write both reach the slice 9 edges after their flit, and
-every case checks on the cache port that the request and the response fell on the planned edges. Each
-bank runs these cases:
+A slice samples a request at the edge after the bank loads it into its cache request register (the load
+edge, L), and can answer it at L+2 at the earliest. A fill beat or an acknowledge that the bank samples at
+L or L+1 therefore answers nothing. The line handler must drop it and pulse ``cache_error``, and change
+nothing else (Interface specification, "Responses"). Release 2.1 took such a response as the answer, so a
+stray fill beat ended the fill and a stray acknowledge released its write id early.
 
-======================================  ================================================================
-Case                                    Check
-======================================  ================================================================
-Fill beat at each of the two edges      a poll of counter 7 of a line not held, and beat 3 of that line
-                                        with every data bit inverted: ``ERR_CACHE`` reads 1 and
-                                        ``STATUS`` bit 3 is set, the bank sends one fill, and the poll
-                                        and a poll in each data array return the slice's words
-First fill beat one edge later          the slice answers the fill at once: no error, and the same polls
-Acknowledge at each of the two edges    a page write whose acknowledge the slice holds for 200 cycles,
-                                        and an increment with return to the same page in another bank
-                                        one flit later. The stray acknowledge carries the page write's
-                                        id. The counter reads 1 while the slice holds its acknowledge,
-                                        the increment is answered at least 8 cycles after that
-                                        acknowledge, and the acknowledge itself is taken
-Acknowledge one edge later              the slice acknowledges at once: no error, and the increment is
-                                        answered after the acknowledge
-Another id at each of the two edges     the acknowledge of a page write held at the slice, at the edges
-                                        of a new page write: taken, no error
-======================================  ================================================================
+The rule is tested by a unit testbench of the line handler, ``tb/bank_line_tb.sv``, which drives
+``bank_line`` alone. The bench plays the bank's pipeline and the slice, and the slice grants four request
+credits after reset and returns one for each request. Inputs change one time unit (a tenth of the clock
+period) after a rising edge, so every response is sampled at one known edge. The bench finds L on the port
+as the edge that raises ``cache_req_valid``. A response at L+1 or later is driven once the request is seen.
+A response at L must be driven before the bench can see the request, so its edge is taken from the edge at
+which the handler sampled ``miss``, plus the latency measured on the first fill and the first page write.
+Every case then checks on the port that the request was loaded and each response sampled at its planned
+edge.
 
-The acknowledge cases run twice, with 21 and then 42 write ids held by page writes at the slices, so
-that their page writes take ids 21 and 42, and each bit of the id is set in one pass and clear in the
-other. The ids follow the dispatch's choice of the lowest free id, which is why the test takes each id
-from a calibration page write and fails when the case's page write takes another.
+==============================  ===========================================  ===========================================
+Case                            Driven                                       Checked
+==============================  ===========================================  ===========================================
+Reset                           reset, ``bist_run`` low after it             256 tag words written to 0, 16 cycles of
+                                                                             ``init_credit``, then idle
+Fill, first beat at L+2         a poll or an increment with return on a      no ``cache_error``. Each beat written to
+                                line whose tag word is not valid, and four   its data array at the head's index with
+                                beats from L+2                               the slice's data, in the cycle after it
+                                                                             is sampled. One rewind and one tag write
+                                                                             of the valid tag, with beat 3
+Stray fill beat at L or L+1     as above, and beat 3 with inverted data      one ``cache_error``, in the cycle after
+                                sampled at L or L+1, then the four beats     the stray beat, and the same writes as
+                                from L+2                                     above, with nothing from the stray beat
+Acknowledge at L+2              a page write of id W, acknowledged at L+2    no ``cache_error``, and W released once,
+                                                                             after the acknowledge
+Stray acknowledge at L or L+1   the same page write, a stray acknowledge     one ``cache_error``. W is not released
+                                of W at L or L+1 and the real one at L+24    before the real acknowledge, and once
+                                                                             after it
+Other ids at L and L+1          page writes of W xor 1 and W xor 2, then     no ``cache_error``, and each id released
+                                one of W. The first two are acknowledged     once after its own acknowledge
+                                at L and L+1 of W's page write, W at L+24
+==============================  ===========================================  ===========================================
+
+The fill cases run three times, alternately for a poll and an increment with return. The real beats
+start at L+2, L+3 and L+4 in turn, with 0, 1 and 2 idle cycles between them. The acknowledge cases run
+for every write id from 0 to 47, so each bit of the id is set in some cases and clear in others. There are
+202 cases. Each case also checks the fields of the request (the fill's line address, and the page write's
+address and operand), and every cycle checks that no control output is unknown. The bench prints a line for each case and ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and the count of failures. A watchdog of 100,000 cycles ends a run
+that hangs.
+
+``make check-response-window`` runs the bench on ``rtl/bank_line.sv`` with the package, the clock gate
+and the clock gate cell's model. It passes only when the simulator exits with 0 and the log's last line
+is ``BENCH PASS``, so a run that cannot start, stops early or exceeds its 300 s limit fails.
+``make check-response-window-fails`` runs the same bench on the line handler of release 2.1, kept
+unchanged as ``tests/cases/checks/bank_line_released.sv``. It must fail, with the failure lines of a
+stray fill beat at L and at L+1 and of stray acknowledges of ids 21 and 42, and with no failure in the
+cases whose responses must be taken. Both targets are in ``make checks`` and ``make checks-fail``, and CI
+runs them after the flow checks. A run takes 0.3 s in the simulator and 3 s through make.
+
+====================  ===============  ========  ========================================
+Line handler          Cases passed     Failures  Last line
+====================  ===============  ========  ========================================
+Release 2.1           100 of 202       318       ``BENCH FAIL 318 failures in 202 cases``
+Current               202 of 202       0         ``BENCH PASS``
+====================  ===============  ========  ========================================
+
+On release 2.1 every stray case fails and every other case passes. A stray fill beat is written to data
+array 3 and ends the fill, and a stray acknowledge releases its id at once::
+
+  BENCH FAIL fill stray beat at L, poll, gap 0: data write 0 is beat 3 index 193 data 62d2538f864676b123b764f1267e0f18 at edge 308, not beat 0 index 193 data 5ae93d2781179b6382b4313e2a54fda0 at edge 310 (edge 325)
+  BENCH FAIL ack 21 stray at L: id 21 released at edge 3337, before its acknowledge at edge 3359 (edge 3371)
+
+We also ran the bench on two altered copies of the current handler, outside the repository. One drops an
+acknowledge of any id at L and L+1, the other drops fill beats at L+2 as well. Both failed, in the
+other-id cases (192 failures) and in the fill cases without gaps (15 failures).
 
 Results
 ~~~~~~~
@@ -363,11 +399,13 @@ Own checks
 
 The project's own scripts cover what sign-off does not measure: a four-state simulation in which no
 control output is unknown after reset, SRAM path slack at SS on the final layout with propagated clocks,
-flat timing across the levels, the IR-drop split and the SLVT share (``make checks``). Each was seen to fail on a bad input kept under
-``tests/cases/checks``; the SRAM check has two, a late clock on the bank's placement and, on its final
-layout, a delay on the cell that drives one data array's clock pin, which only a check on the clock tree
-sees. CI's flow checks fail on a constraint that matches nothing and on any unconstrained endpoint, one
-included; ``make flow-checks-fail`` shows both on the bank's stitched placement (``tests/cases/flow``). The protocol and pipeline models run outside CI (``make model``).
+flat timing across the levels, the IR-drop split, the SLVT share and the line handler's unit testbench
+(``make checks``). Each was seen to fail on a bad input kept under ``tests/cases/checks``; the SRAM check
+has two, a late clock on the bank's placement and, on its final layout, a delay on the cell that drives
+one data array's clock pin, which only a check on the clock tree sees. CI's flow checks fail on a
+constraint that matches nothing and on any unconstrained endpoint, one included; ``make
+flow-checks-fail`` shows both on the bank's stitched placement (``tests/cases/flow``). The protocol and
+pipeline models run outside CI (``make model``).
 
 The four-state simulation runs the RTL of the top's design description. The layout checks, the scan
 shift and the connection maps take the fabric's final netlist, database and DEF from ``FABRIC_BUILD``
@@ -452,11 +490,14 @@ Weaknesses
   fails the sweep even where the rule for the clear still holds. Errors meet reads and clears only on an
   idle fabric.
 - ``STATUS`` bit 3 at a saturated counter is checked only in the reference model's self-test.
-- ``early_response`` places its stray responses from a calibration on an idle bank, because the bench
-  cannot see a request before the slice does. A change in the latency from a flit to the cache port
-  fails the test until it is calibrated again, and no case puts a stray response on a busy bank or
-  against a write-back. The reference model's compare of response data passes unknown bits, so the
-  test checks the line's polls for unknown bits itself.
+- The response window is tested at the unit level only. The bank's ``ERR_CACHE`` counter and ``STATUS``
+  bit 3 in the fabric are not in the unit testbench, and the top-level testbench, held equal to the
+  specification's copy, has no such case. A dropped response is seen only as the ``cache_error`` pulse.
+- A stray response at L is placed from the latency from ``miss`` to the load edge that the unit bench
+  measures on its first requests. A change of that latency fails the check on the planned edge until the
+  bench is changed with it.
+- No stray response meets a write-back, a handler with other work pending, or a second response in the
+  window. The make targets run one seed.
 - Latency is measured only on an idle unit.
 - The ``workload`` streams hold increments without return only, so the rate of increments with return,
   which the Interface specification gives under "Throughput", is not measured.

@@ -10,9 +10,11 @@ SLVT_MAX_PCT := 35
 CHECK_PNR = $(PNR) -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-fail
-checks: check-four-state check-sram-slack check-flat-timing check-ir-split check-slvt check-maps check-abstract
-checks-fail: check-four-state-fails check-sram-slack-fails check-flat-timing-fails check-ir-split-fails check-slvt-fails \
-  check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails top-trim-fails power-split-fails
+checks: check-four-state check-response-window check-sram-slack check-flat-timing check-ir-split check-slvt check-maps \
+  check-abstract
+checks-fail: check-four-state-fails check-response-window-fails check-sram-slack-fails check-flat-timing-fails \
+  check-ir-split-fails check-slvt-fails check-maps-fails budgets-table-fails scan-shift-fails check-abstract-fails \
+  top-trim-fails power-split-fails
 
 # Runs a check on a bad input and passes only where the check fails with its FAIL line.
 expect_failure = mkdir -p $(CHECK_DIR) && if $(1) > $(CHECK_DIR)/$(2)-fails.log 2>&1; then \
@@ -35,6 +37,34 @@ check-four-state: $(FOUR_STATE_FILES)
 
 check-four-state-fails: $(FOUR_STATE_FILES)
 	$(call expect_failure,$(four_state) $(shell cat $(CHECK_CASES)/four_state_no_reset.args),four-state)
+
+# RESPONSE WINDOW
+# The line handler's unit testbench. It passes only when the simulator ends without error and the log's last
+# line is BENCH PASS, so a run that cannot start, stops early or times out fails.
+RESPONSE_WINDOW_FILES := rtl/riu_pkg.sv rtl/riu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv
+RESPONSE_WINDOW_WALL_S ?= 300
+response_window = ( timeout $(RESPONSE_WINDOW_WALL_S) \
+  $(call sim_top,$(RESPONSE_WINDOW_FILES) $(1) tb/bank_line_tb.sv,bank_line_tb,1) > $(2) 2>&1; status=$$?; \
+  grep -h "^BENCH" $(2) | head -n 20; last="$$(tail -n 1 $(2))"; \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $(2); then \
+    echo "PASS response-window: $$(grep -c "^case .*: pass," $(2)) cases"; \
+  else echo "FAIL response-window: exit $$status, last line: $$last"; exit 1; fi )
+
+.PHONY: check-response-window check-response-window-fails
+check-response-window: $(RESPONSE_WINDOW_FILES) rtl/bank_line.sv tb/bank_line_tb.sv
+	mkdir -p $(CHECK_DIR)
+	$(call response_window,rtl/bank_line.sv,$(CHECK_DIR)/response-window.log)
+
+# The bad input is the line handler of release 2.1. It must fail on the stray fill beats and acknowledges at
+# both edges, and on nothing else.
+RESPONSE_WINDOW_BAD := $(CHECK_DIR)/response-window-released.log
+check-response-window-fails: $(RESPONSE_WINDOW_FILES) $(CHECK_CASES)/bank_line_released.sv tb/bank_line_tb.sv
+	$(call expect_failure,$(call response_window,$(CHECK_CASES)/bank_line_released.sv,$(RESPONSE_WINDOW_BAD)),response-window)
+	grep -m 1 "^BENCH FAIL fill stray beat at L, .*: data write 0 is beat 3 " $(RESPONSE_WINDOW_BAD)
+	grep -m 1 "^BENCH FAIL fill stray beat at L+1, .*: rewind at edge " $(RESPONSE_WINDOW_BAD)
+	grep -m 1 "^BENCH FAIL ack 21 stray at L: id 21 released at edge " $(RESPONSE_WINDOW_BAD)
+	grep -m 1 "^BENCH FAIL ack 42 stray at L+1: id 42 released at edge " $(RESPONSE_WINDOW_BAD)
+	! grep "^BENCH FAIL \(fill first beat\|ack [0-9]* at L+2\|acks of\)" $(RESPONSE_WINDOW_BAD)
 
 # SRAM SLACK
 # Setup at SS in func mode into and out of every macro of each partition, on the clock tree from the tree
