@@ -33,7 +33,8 @@ link_view = mkdir -p $(@D) && ln -f $(1) $@ 2> /dev/null || cp -f $(1) $@
 define view_corner
 $(VIEW_DIR)/$(1)/$(1)_$(2).spef $(if $(filter ss,$(2)),$(VIEW_DIR)/$(1)/$(1).v $(VIEW_DIR)/$(1)/$(1)_pg.v \
   $(if $(filter riu_top,$(1)),$(VIEW_DIR)/$(1)/$(1).lef)) &: \
-  $(call view_build,$(1))/6_final.odb $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1))
+  $(call view_build,$(1))/6_final.odb $(call view_build,$(1))/6_final_rcx.spef \
+  $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1))
 	$$(call pnr_stage,$(notdir $(call view_build,$(1))),flow/common/views.tcl,views_$(2),$(VIEWS_ENV_$(1)) \
 	  VIEWS=$(abspath $(VIEW_DIR)/$(1)) CORNER=$(call upper,$(2)))
 endef
@@ -42,7 +43,8 @@ endef
 # One session for each mode and corner, from the mode's flattened constraints. The top reads the
 # partitions' views of the same mode and corner.
 define view_mode
-$(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(call view_build,$(1))/6_final.odb $(VIEW_DIR)/$(1)/$(1)_$(2).sdc \
+$(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(call view_build,$(1))/6_final.odb $(call view_build,$(1))/6_final_rcx.spef \
+    $(VIEW_DIR)/$(1)/$(1)_$(2).sdc \
     $(call stamp,flow/common/views.tcl flow/common/platform.tcl) $(VIEWS_INPUTS_$(1)) \
     $(if $(filter riu_top,$(1)),$(foreach level,$(PARTITIONS),$(VIEW_DIR)/$(level)/$(level)_$(2)_$(3).lib))
 	$$(call pnr_stage,$(notdir $(call view_build,$(1))),flow/common/views.tcl,views_$(2)_$(3),$(VIEWS_ENV_$(1)) \

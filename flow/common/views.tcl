@@ -44,7 +44,14 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_wire_values
 set level [[ord::get_db_block] getName]
-extract_for_timing $view_sdc
+
+# The views carry the open extraction's parasitics, which equal sign-off's. The router's own extraction read
+# the top's tree up to 12.9 ps earlier, which put the views up to 14.2 ps off flat timing (run record R2.2).
+set open_spef $::env(RESULTS)/6_final_rcx.spef
+if {![file readable $open_spef]} {
+  error "views: no open extraction at $open_spef"
+}
+read_spef $open_spef
 
 # TIMING VIEW OF A MODE
 # A mode session writes its timing view only. The corner session writes the
@@ -83,7 +90,7 @@ if {$mode ne ""} {
   close $target
   puts "timing view $mode $corner: $removed arcs of [llength $false_pins] false path ports left out"
 } else {
-  write_spef $view_dir/${level}_$view.spef
+  file copy -force $open_spef $view_dir/${level}_$view.spef
   if {$corner eq "SS"} {
     write_verilog $view_dir/$level.v
     write_verilog -include_pwr_gnd $view_dir/${level}_pg.v
