@@ -473,7 +473,7 @@ riu_top     52 (8 each of AO22x1, BUFx2, NAND2x1, NOR2x1 and      5 (FAx1, CON)
 ==========  ===================================================  ============================
 
 The bad input for this part cuts two nets of the bank out of its sign-off SPEF
-(``tests/cases/checks/spef_cut_nets.txt``): one between two cells inside the bank, and the bank's half of
+(``tests/cases/checks/spef_cut_nets.txt``): one inside the bank (in release 2.2 a buffer's net), and the bank's half of
 ``req_credit``, which the timer does not report and the pin check does.
 
 Weaknesses

@@ -100,9 +100,10 @@ flat_timing = python3 scripts/checks/flat_timing.py --router "$(CHECK_PNR)" --pl
 check-flat-timing:
 	$(call flat_timing,$(CHECK_STAGE)) --out $(CHECK_DIR)/flat_timing_$(CHECK_STAGE)
 
-# The second bad input is the sign-off parasitics without the bank's nets that the case names. One joins two
-# cells on the way to req_credit, the other is the bank's half of req_credit, which only the check of the
-# partition pins sees.
+# The second bad input is the sign-off parasitics without the bank's nets that the case names. One is a net
+# inside the bank (net3740: two cells on the way to req_credit in release 2.1's netlist, a buffer's net of 29
+# loads in release 2.2's), the other is the bank's half of req_credit, which only the check of the partition
+# pins sees.
 FLAT_CUT_DIR := $(CHECK_DIR)/flat_timing_cut_spef
 cut_nets = awk -v names="$(1)" 'BEGIN { split(names, list); for (item in list) cut[list[item]] = 1 } \
   FNR == NR { if ($$1 ~ /^\*[0-9]+$$/ && $$2 in cut) ids[$$1] = 1; next } \
@@ -121,7 +122,7 @@ check-flat-timing-fails:
 	done;)
 	$(call expect_failure,$(call flat_timing,6_final) --spef '$(FLAT_CUT_DIR)/{level}_{corner}.spef' \
 	  --out $(CHECK_DIR)/flat_timing_cut,flat-timing)
-	grep -q "u_bank0/_24805_/Y (INVx2_ASAP7_75t_L, 1 loads" $(CHECK_DIR)/flat-timing-fails.log
+	grep -q "u_bank0/[^ ]* ([A-Za-z0-9_]*, [0-9]* loads, unannotated)" $(CHECK_DIR)/flat-timing-fails.log
 	grep -q "u_bank0/req_credit (partition side" $(CHECK_DIR)/flat-timing-fails.log
 
 # PARTITION PORT SLACK
