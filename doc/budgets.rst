@@ -12,8 +12,8 @@ serve all four copies. The last section checks this on the final layouts.
 
 The budgets come from the partitions' port constraints and from the port
 entries of their sign-off configurations, which give the same numbers.
-Measured figures are from the final layouts of run S14 at commit a2fe657
-(release 2.1, 909 ps), except where another run is named.
+Measured figures are from the final layouts of run S16 at commit 502069e
+(release 2.2, 909 ps), except where another run is named.
 
 Bank partition
 --------------
@@ -481,9 +481,9 @@ Group            Ports                                                     Timed
 others           ``rst_n`` (in), ``cache_error`` (out)                     every mode
 ===============  ========================================================  ==========
 
-The group "others" also holds ``bank_index``, ``scan_en`` and ``test_mode``,
-which no mode times at the top, because the top ties ``bank_index`` and holds
-the other two by case analysis. The target stops when a session, a constraint
+The group "others" also holds ``bank_index``, ``scan_en`` and ``test_mode``.
+The top ties ``bank_index``, and func and mbist hold the other two by case
+analysis, so only shift times them, at the 10 ns period. The target stops when a session, a constraint
 file or a figure is missing, when a line can't be read, when a group has no
 setup or hold figure in a mode that times it, or when the scan data ports are
 timed in func or mbist. It ends with the worst late and early margin over every
@@ -576,181 +576,180 @@ input is 2.9 ps higher than against the sign-off's own timing.
 Ports        Dir     Budget   Bank     func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
-req0_*       in      541      u_bank0  +392.1   +154.4   +624.8   +70.3    +249.4     +51.8
-req0_*       in      541      u_bank1  +207.1   +273.1   +539.6   +148.6   +49.3      +126.1
-req0_*       in      541      u_bank2  +326.4   +173.3   +606.0   +89.4    +190.2     +63.0
-req0_*       in      541      u_bank3  +179.7   +284.2   +524.0   +157.6   +30.9      +138.3
-req1_*       in      541      u_bank0  +397.5   +150.4   +613.1   +66.0    +240.4     +47.2
-req1_*       in      541      u_bank1  +171.7   +267.1   +515.4   +139.4   +51.3      +118.6
-req1_*       in      541      u_bank2  +339.1   +166.2   +600.5   +76.1    +176.2     +57.7
-req1_*       in      541      u_bank3  +185.2   +275.5   +507.7   +153.9   +31.2      +133.5
-req_credit   out     600      u_bank0  +458.2   +226.6   +672.4   +105.4   +348.3     +65.0
-req_credit   out     600      u_bank1  +347.4   +346.2   +613.4   +168.4   +237.5     +128.0
-req_credit   out     600      u_bank2  +520.2   +188.7   +703.4   +87.3    +410.2     +46.9
-req_credit   out     600      u_bank3  +309.7   +364.9   +597.1   +176.9   +199.7     +136.5
-rsp_*        out/in  690/600  u_bank0  +198.6   +107.0   +512.1   +51.2    +122.2     +26.3
-rsp_*        out/in  690/600  u_bank1  +87.0    +104.4   +462.4   +53.7    +10.6      +25.4
-rsp_*        out/in  690/600  u_bank2  +169.6   +103.9   +501.3   +49.0    +93.2      +24.3
-rsp_*        out/in  690/600  u_bank3  +105.5   +129.0   +460.0   +67.5    +29.1      +39.2
-release_*    out/in  600      u_bank0  +408.1   +126.4   +615.2   +65.6    +315.2     +40.2
-release_*    out/in  600      u_bank1  +188.7   +131.0   +539.8   +69.7    +95.1      +37.9
-release_*    out/in  600      u_bank2  +310.4   +93.6    +583.7   +56.6    +216.7     +18.0
-release_*    out/in  600      u_bank3  +256.8   +135.1   +562.6   +71.0    +163.2     +40.2
-mbist_*      out/in  600      u_bank0  +307.9   +227.3   +596.5   +118.7   +201.6     +67.8
-mbist_*      out/in  600      u_bank1  +172.7   +355.4   +530.3   +193.4   +88.0      +154.4
-mbist_*      out/in  600      u_bank2  +342.2   +170.4   +606.5   +82.9    +256.1     +39.4
-mbist_*      out/in  600      u_bank3  +179.9   +335.4   +535.8   +175.7   +95.2      +124.9
-cache_req_*  out/in  455/472  u_bank0  +148.0   +99.7    +321.4   +30.9    +5.6       +7.3
-cache_req_*  out/in  455/472  u_bank1  +147.8   +104.0   +320.5   +32.1    +5.4       +8.0
-cache_req_*  out/in  455/472  u_bank2  +147.7   +100.0   +321.3   +31.0    +5.3       +7.6
-cache_req_*  out/in  455/472  u_bank3  +146.6   +101.5   +320.8   +31.7    +7.4       +5.6
-cache_rsp_*  in      502      u_bank0  +123.3   +74.0    +309.1   +20.5    +35.2      +6.8
-cache_rsp_*  in      502      u_bank1  +122.8   +75.1    +308.0   +21.9    +34.7      +8.0
-cache_rsp_*  in      502      u_bank2  +123.1   +74.1    +308.9   +20.5    +35.2      +7.0
-cache_rsp_*  in      502      u_bank3  +124.8   +72.7    +308.2   +21.5    +36.5      +5.6
-others       out/in  600      u_bank0  +339.8   +328.6   +576.6   +177.3   +259.5     +112.6
-others       out/in  600      u_bank1  +196.4   +377.3   +514.6   +219.9   +100.9     +189.3
-others       out/in  600      u_bank2  +355.1   +295.4   +597.6   +166.5   +259.6     +114.4
-others       out/in  600      u_bank3  +276.5   +372.2   +550.6   +216.6   +180.9     +151.9
+req0_*       in      541      u_bank0  +351.3   +146.7   +619.9   +71.2    +222.6     +32.5
+req0_*       in      541      u_bank1  +209.7   +259.4   +539.9   +143.7   +77.8      +118.7
+req0_*       in      541      u_bank2  +336.8   +199.8   +606.9   +94.5    +208.1     +64.3
+req0_*       in      541      u_bank3  +186.1   +294.2   +513.8   +166.5   +53.8      +140.2
+req1_*       in      541      u_bank0  +366.9   +132.6   +621.8   +57.4    +232.1     +33.9
+req1_*       in      541      u_bank1  +213.7   +268.2   +531.6   +138.8   +81.9      +115.4
+req1_*       in      541      u_bank2  +339.0   +181.4   +596.5   +80.9    +224.1     +57.1
+req1_*       in      541      u_bank3  +184.7   +277.4   +521.0   +148.2   +42.8      +124.7
+req_credit   out     600      u_bank0  +471.6   +210.2   +668.9   +103.7   +374.7     +40.4
+req_credit   out     600      u_bank1  +281.9   +381.5   +568.8   +197.4   +185.1     +134.1
+req_credit   out     600      u_bank2  +475.2   +216.0   +661.2   +111.6   +378.4     +48.3
+req_credit   out     600      u_bank3  +391.0   +287.8   +616.3   +155.5   +294.2     +92.2
+rsp_*        out/in  690/600  u_bank0  +127.8   +144.7   +497.9   +62.4    +78.7      +37.6
+rsp_*        out/in  690/600  u_bank1  +53.9    +134.6   +449.6   +61.4    +4.8       +38.5
+rsp_*        out/in  690/600  u_bank2  +122.5   +146.3   +487.3   +61.0    +73.4      +39.4
+rsp_*        out/in  690/600  u_bank3  +92.0    +138.0   +467.5   +67.6    +42.9      +43.1
+release_*    out/in  600      u_bank0  +381.0   +134.7   +607.7   +63.3    +274.9     +43.8
+release_*    out/in  600      u_bank1  +220.0   +105.9   +547.5   +56.4    +123.7     +32.8
+release_*    out/in  600      u_bank2  +356.8   +134.1   +595.6   +72.1    +266.7     +38.6
+release_*    out/in  600      u_bank3  +217.6   +136.5   +544.2   +71.7    +127.4     +48.0
+mbist_*      out/in  600      u_bank0  +285.5   +208.3   +577.7   +87.1    +216.1     +36.0
+mbist_*      out/in  600      u_bank1  +211.3   +329.1   +521.9   +167.9   +107.6     +119.7
+mbist_*      out/in  600      u_bank2  +338.5   +189.3   +597.3   +87.0    +240.1     +35.8
+mbist_*      out/in  600      u_bank3  +236.4   +320.1   +535.7   +149.7   +133.6     +101.0
+cache_req_*  out/in  455/472  u_bank0  +139.0   +84.3    +316.6   +29.2    +0.1       +5.4
+cache_req_*  out/in  455/472  u_bank1  +139.5   +81.7    +314.8   +31.6    +0.1       +5.8
+cache_req_*  out/in  455/472  u_bank2  +138.1   +84.0    +316.1   +29.8    +0.5       +5.9
+cache_req_*  out/in  455/472  u_bank3  +139.4   +83.2    +314.7   +31.6    +0.0       +5.9
+cache_rsp_*  in      502      u_bank0  +116.3   +72.9    +303.6   +19.0    +35.9      +5.1
+cache_rsp_*  in      502      u_bank1  +116.9   +72.8    +301.7   +21.4    +36.3      +5.8
+cache_rsp_*  in      502      u_bank2  +115.5   +74.1    +303.1   +19.7    +34.9      +5.7
+cache_rsp_*  in      502      u_bank3  +117.1   +72.5    +301.9   +21.3    +36.5      +5.5
+others       out/in  600      u_bank0  +280.7   +319.8   +516.2   +157.9   +191.5     +95.2
+others       out/in  600      u_bank1  +287.3   +336.2   +548.2   +211.1   +202.0     +152.3
+others       out/in  600      u_bank2  +293.9   +297.9   +524.9   +153.7   +204.7     +91.1
+others       out/in  600      u_bank3  +319.4   +310.3   +571.5   +185.5   +234.1     +122.8
 ===========  ======  =======  =======  =======  =======  =======  =======  =========  ==========
 
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget   Bank     mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      541      u_bank0  +392.1    +154.4    +624.8    +70.3     +249.4      +51.8
-req0_*       in      541      u_bank1  +207.1    +273.1    +539.6    +148.6    +49.3       +126.1
-req0_*       in      541      u_bank2  +326.4    +173.3    +606.0    +89.4     +190.2      +63.0
-req0_*       in      541      u_bank3  +179.7    +284.2    +524.0    +157.6    +30.9       +138.3
-req1_*       in      541      u_bank0  +397.5    +150.4    +613.1    +66.0     +240.4      +47.2
-req1_*       in      541      u_bank1  +171.7    +267.1    +515.4    +139.4    +51.3       +118.6
-req1_*       in      541      u_bank2  +339.1    +166.2    +600.5    +76.1     +176.2      +57.7
-req1_*       in      541      u_bank3  +185.2    +275.5    +507.7    +153.9    +31.2       +133.5
-req_credit   out     600      u_bank0  +458.2    +226.6    +672.4    +105.4    +348.3      +65.0
-req_credit   out     600      u_bank1  +347.4    +346.2    +613.4    +168.4    +237.5      +128.0
-req_credit   out     600      u_bank2  +520.2    +188.7    +703.4    +87.3     +410.2      +46.9
-req_credit   out     600      u_bank3  +309.7    +364.9    +597.1    +176.9    +199.7      +136.5
-rsp_*        out/in  690/600  u_bank0  +198.6    +107.0    +512.1    +51.2     +122.2      +26.3
-rsp_*        out/in  690/600  u_bank1  +87.0     +104.4    +462.4    +53.7     +10.6       +25.4
-rsp_*        out/in  690/600  u_bank2  +169.6    +103.9    +501.3    +49.0     +93.2       +24.3
-rsp_*        out/in  690/600  u_bank3  +105.5    +129.0    +460.0    +67.5     +29.1       +39.2
-release_*    out/in  600      u_bank0  +408.1    +126.4    +615.2    +65.6     +315.2      +40.2
-release_*    out/in  600      u_bank1  +188.7    +131.0    +539.8    +69.7     +95.1       +37.9
-release_*    out/in  600      u_bank2  +310.4    +93.6     +583.7    +56.6     +216.7      +18.0
-release_*    out/in  600      u_bank3  +256.8    +135.1    +562.6    +71.0     +163.2      +40.2
-mbist_*      out/in  600      u_bank0  +307.9    +227.3    +596.5    +118.7    +201.6      +67.8
-mbist_*      out/in  600      u_bank1  +172.7    +355.4    +530.3    +193.4    +88.0       +154.4
-mbist_*      out/in  600      u_bank2  +342.2    +170.4    +606.5    +82.9     +256.1      +39.4
-mbist_*      out/in  600      u_bank3  +179.9    +335.4    +535.8    +175.7    +95.2       +124.9
-cache_req_*  out/in  455/472  u_bank0  +148.0    +99.7     +321.4    +30.9     +5.6        +7.3
-cache_req_*  out/in  455/472  u_bank1  +147.8    +104.0    +320.5    +32.1     +5.4        +8.0
-cache_req_*  out/in  455/472  u_bank2  +147.7    +100.0    +321.3    +31.0     +5.3        +7.6
-cache_req_*  out/in  455/472  u_bank3  +146.6    +101.5    +320.8    +31.7     +7.4        +5.6
-cache_rsp_*  in      502      u_bank0  +123.3    +74.0     +309.1    +20.5     +35.2       +6.8
-cache_rsp_*  in      502      u_bank1  +122.8    +75.1     +308.0    +21.9     +34.7       +8.0
-cache_rsp_*  in      502      u_bank2  +123.1    +74.1     +308.9    +20.5     +35.2       +7.0
-cache_rsp_*  in      502      u_bank3  +124.8    +72.7     +308.2    +21.5     +36.5       +5.6
-others       out/in  600      u_bank0  +339.8    +328.6    +576.6    +177.3    +259.5      +112.6
-others       out/in  600      u_bank1  +196.4    +377.3    +514.6    +219.9    +100.9      +189.3
-others       out/in  600      u_bank2  +355.1    +295.4    +597.6    +166.5    +259.6      +114.4
-others       out/in  600      u_bank3  +276.5    +372.2    +550.6    +216.6    +180.9      +151.9
+req0_*       in      541      u_bank0  +351.3    +146.7    +619.9    +71.2     +222.6      +32.5
+req0_*       in      541      u_bank1  +209.7    +259.4    +539.9    +143.7    +77.8       +118.7
+req0_*       in      541      u_bank2  +336.8    +199.8    +606.9    +94.5     +208.1      +64.3
+req0_*       in      541      u_bank3  +186.1    +294.2    +513.8    +166.5    +53.8       +140.2
+req1_*       in      541      u_bank0  +366.9    +132.6    +621.8    +57.4     +232.1      +33.9
+req1_*       in      541      u_bank1  +213.7    +268.2    +531.6    +138.8    +81.9       +115.4
+req1_*       in      541      u_bank2  +339.0    +181.4    +596.5    +80.9     +224.1      +57.1
+req1_*       in      541      u_bank3  +184.7    +277.4    +521.0    +148.2    +42.8       +124.7
+req_credit   out     600      u_bank0  +471.6    +210.2    +668.9    +103.7    +374.7      +40.4
+req_credit   out     600      u_bank1  +281.9    +381.5    +568.8    +197.4    +185.1      +134.1
+req_credit   out     600      u_bank2  +475.2    +216.0    +661.2    +111.6    +378.4      +48.3
+req_credit   out     600      u_bank3  +391.0    +287.8    +616.3    +155.5    +294.2      +92.2
+rsp_*        out/in  690/600  u_bank0  +127.8    +144.7    +497.9    +62.4     +78.7       +37.6
+rsp_*        out/in  690/600  u_bank1  +53.9     +134.6    +449.6    +61.4     +4.8        +38.5
+rsp_*        out/in  690/600  u_bank2  +122.5    +146.3    +487.3    +61.0     +73.4       +39.4
+rsp_*        out/in  690/600  u_bank3  +92.0     +138.0    +467.5    +67.6     +42.9       +43.1
+release_*    out/in  600      u_bank0  +381.0    +134.7    +607.7    +63.3     +274.9      +43.8
+release_*    out/in  600      u_bank1  +220.0    +105.9    +547.5    +56.4     +123.7      +32.8
+release_*    out/in  600      u_bank2  +356.8    +134.1    +595.6    +72.1     +266.7      +38.6
+release_*    out/in  600      u_bank3  +217.6    +136.5    +544.2    +71.7     +127.4      +48.0
+mbist_*      out/in  600      u_bank0  +285.5    +208.3    +577.7    +87.1     +216.1      +36.0
+mbist_*      out/in  600      u_bank1  +211.3    +329.1    +521.9    +167.9    +107.6      +119.7
+mbist_*      out/in  600      u_bank2  +338.5    +189.3    +597.3    +87.0     +240.1      +35.8
+mbist_*      out/in  600      u_bank3  +236.4    +320.1    +535.7    +149.7    +133.6      +101.0
+cache_req_*  out/in  455/472  u_bank0  +139.0    +84.3     +316.6    +29.2     +0.1        +5.4
+cache_req_*  out/in  455/472  u_bank1  +139.5    +81.7     +314.8    +31.6     +0.1        +5.8
+cache_req_*  out/in  455/472  u_bank2  +138.1    +84.0     +316.1    +29.8     +0.5        +5.9
+cache_req_*  out/in  455/472  u_bank3  +139.4    +83.2     +314.7    +31.6     +0.0        +5.9
+cache_rsp_*  in      502      u_bank0  +116.3    +72.9     +303.6    +19.0     +35.9       +5.1
+cache_rsp_*  in      502      u_bank1  +116.9    +72.8     +301.7    +21.4     +36.3       +5.8
+cache_rsp_*  in      502      u_bank2  +115.5    +74.1     +303.1    +19.7     +34.9       +5.7
+cache_rsp_*  in      502      u_bank3  +117.1    +72.5     +301.9    +21.3     +36.5       +5.5
+others       out/in  600      u_bank0  +280.7    +319.8    +516.2    +157.9    +191.5      +95.2
+others       out/in  600      u_bank1  +287.3    +336.2    +548.2    +211.1    +202.0      +152.3
+others       out/in  600      u_bank2  +293.9    +297.9    +524.9    +153.7    +204.7      +91.1
+others       out/in  600      u_bank3  +319.4    +310.3    +571.5    +185.5    +234.1      +122.8
 ===========  ======  =======  =======  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Bank     shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                       setup     hold      setup     hold      margin      margin
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
-req0_*       in      5000    u_bank0  +9483.1   +154.4    +9716.2   +70.3     +4708.4     +51.8
-req0_*       in      5000    u_bank1  +9298.1   +273.1    +9631.0   +148.6    +4508.3     +126.6
-req0_*       in      5000    u_bank2  +9417.4   +173.3    +9697.4   +89.4     +4649.2     +63.0
-req0_*       in      5000    u_bank3  +9270.7   +284.2    +9615.0   +157.6    +4489.9     +138.4
-req1_*       in      5000    u_bank0  +9488.8   +150.4    +9704.5   +66.0     +4699.4     +47.2
-req1_*       in      5000    u_bank1  +9262.7   +267.1    +9606.8   +139.4    +4510.3     +118.6
-req1_*       in      5000    u_bank2  +9430.1   +166.2    +9691.9   +76.1     +4635.2     +57.7
-req1_*       in      5000    u_bank3  +9276.3   +275.5    +9599.1   +153.9    +4490.2     +133.5
-req_credit   out     5000    u_bank0  +9549.2   +226.6    +9763.4   +105.4    +4748.3     +65.0
-req_credit   out     5000    u_bank1  +9438.4   +346.2    +9704.4   +168.4    +4637.5     +128.0
-req_credit   out     5000    u_bank2  +9611.2   +188.7    +9794.4   +87.3     +4810.2     +46.9
-req_credit   out     5000    u_bank3  +9400.7   +364.9    +9688.1   +176.9    +4599.7     +136.5
-rsp_*        out/in  5000    u_bank0  +9289.6   +107.0    +9603.1   +51.2     +4432.2     +26.3
-rsp_*        out/in  5000    u_bank1  +9178.0   +104.4    +9553.4   +53.7     +4320.6     +25.4
-rsp_*        out/in  5000    u_bank2  +9260.6   +103.9    +9592.3   +49.0     +4403.2     +24.3
-rsp_*        out/in  5000    u_bank3  +9196.5   +129.0    +9551.0   +67.5     +4339.1     +39.2
-release_*    out/in  5000    u_bank0  +9499.1   +126.4    +9706.2   +65.6     +4715.2     +40.2
-release_*    out/in  5000    u_bank1  +9279.7   +131.0    +9630.8   +69.7     +4495.2     +37.9
-release_*    out/in  5000    u_bank2  +9401.4   +93.6     +9674.7   +56.6     +4616.7     +18.0
-release_*    out/in  5000    u_bank3  +9347.8   +135.1    +9653.6   +71.0     +4563.2     +40.2
-mbist_*      out/in  5000    u_bank0  +9398.9   +227.3    +9687.5   +118.7    +4601.6     +67.8
-mbist_*      out/in  5000    u_bank1  +9263.7   +355.4    +9621.3   +193.4    +4488.0     +154.4
-mbist_*      out/in  5000    u_bank2  +9433.2   +170.4    +9697.5   +82.9     +4656.1     +39.4
-mbist_*      out/in  5000    u_bank3  +9270.9   +335.4    +9626.8   +175.7    +4495.1     +124.9
-cache_req_*  out/in  5100    u_bank0  +4639.0   +99.7     +4812.4   +30.9     +33.6       +7.3
-cache_req_*  out/in  5100    u_bank1  +4638.8   +104.0    +4811.5   +32.1     +33.4       +8.0
-cache_req_*  out/in  5100    u_bank2  +4638.7   +100.0    +4812.3   +31.0     +33.3       +7.6
-cache_req_*  out/in  5100    u_bank3  +4637.6   +101.5    +4811.8   +31.7     +35.4       +5.6
-cache_rsp_*  in      5100    u_bank0  +4614.3   +74.0     +4800.1   +20.5     +33.2       +6.8
-cache_rsp_*  in      5100    u_bank1  +4613.8   +75.1     +4799.0   +21.9     +32.7       +8.0
-cache_rsp_*  in      5100    u_bank2  +4614.1   +74.1     +4799.9   +20.5     +33.2       +7.0
-cache_rsp_*  in      5100    u_bank3  +4615.8   +72.7     +4799.2   +21.5     +34.5       +5.6
-scan_in/out  out/in  6000    u_bank0  +4226.7   +305.9    +4577.1   +160.6    +466.8      +136.6
-scan_in/out  out/in  6000    u_bank1  +4000.2   +448.5    +4484.8   +240.3    +220.5      +212.8
-scan_in/out  out/in  6000    u_bank2  +4299.9   +275.9    +4616.4   +139.8    +553.4      +96.7
-scan_in/out  out/in  6000    u_bank3  +4027.0   +431.9    +4498.0   +230.2    +259.4      +197.1
-others       out/in  5000    u_bank0  +9430.8   +328.6    +9667.6   +177.3    +4659.5     +112.6
-others       out/in  5000    u_bank1  +9287.4   +377.3    +9605.6   +219.9    +4500.8     +189.3
-others       out/in  5000    u_bank2  +9446.1   +295.4    +9688.6   +166.5    +4659.6     +114.4
-others       out/in  5000    u_bank3  +9367.5   +372.2    +9641.6   +216.6    +4580.9     +151.9
+req0_*       in      5000    u_bank0  +9442.3   +146.7    +9710.9   +71.2     +4681.5     +32.5
+req0_*       in      5000    u_bank1  +9300.7   +259.4    +9630.9   +143.7    +4536.8     +118.7
+req0_*       in      5000    u_bank2  +9427.8   +199.8    +9698.0   +94.5     +4667.1     +64.5
+req0_*       in      5000    u_bank3  +9277.1   +294.2    +9604.9   +166.5    +4512.8     +140.2
+req1_*       in      5000    u_bank0  +9457.9   +133.2    +9713.3   +57.4     +4691.1     +33.9
+req1_*       in      5000    u_bank1  +9304.7   +268.2    +9622.7   +138.8    +4540.9     +115.4
+req1_*       in      5000    u_bank2  +9430.1   +181.9    +9687.6   +80.9     +4683.1     +57.1
+req1_*       in      5000    u_bank3  +9275.7   +277.4    +9612.5   +148.2    +4501.8     +124.7
+req_credit   out     5000    u_bank0  +9562.6   +210.2    +9759.9   +103.7    +4774.7     +40.4
+req_credit   out     5000    u_bank1  +9372.9   +381.5    +9659.8   +197.4    +4585.1     +134.1
+req_credit   out     5000    u_bank2  +9566.2   +216.0    +9752.2   +111.6    +4778.4     +48.3
+req_credit   out     5000    u_bank3  +9482.0   +287.8    +9707.3   +155.5    +4694.2     +92.2
+rsp_*        out/in  5000    u_bank0  +9218.9   +144.7    +9589.0   +62.4     +4388.7     +37.6
+rsp_*        out/in  5000    u_bank1  +9144.9   +134.6    +9540.6   +61.4     +4314.8     +38.5
+rsp_*        out/in  5000    u_bank2  +9213.5   +146.3    +9578.3   +61.0     +4383.4     +39.4
+rsp_*        out/in  5000    u_bank3  +9183.0   +138.0    +9558.5   +67.6     +4352.8     +43.1
+release_*    out/in  5000    u_bank0  +9472.0   +134.7    +9698.7   +63.3     +4674.9     +43.8
+release_*    out/in  5000    u_bank1  +9311.0   +105.9    +9638.5   +56.4     +4523.7     +32.8
+release_*    out/in  5000    u_bank2  +9447.8   +134.1    +9686.6   +72.1     +4666.7     +38.6
+release_*    out/in  5000    u_bank3  +9308.6   +136.5    +9635.2   +71.7     +4527.4     +48.0
+mbist_*      out/in  5000    u_bank0  +9376.5   +208.3    +9668.7   +87.1     +4616.1     +36.0
+mbist_*      out/in  5000    u_bank1  +9302.3   +329.1    +9612.9   +167.9    +4507.6     +119.7
+mbist_*      out/in  5000    u_bank2  +9429.5   +189.3    +9688.3   +87.0     +4640.1     +35.8
+mbist_*      out/in  5000    u_bank3  +9327.4   +320.1    +9626.7   +149.7    +4533.6     +101.0
+cache_req_*  out/in  5100    u_bank0  +4630.0   +84.3     +4807.6   +29.2     +34.5       +5.4
+cache_req_*  out/in  5100    u_bank1  +4630.5   +81.7     +4805.8   +31.6     +35.1       +5.8
+cache_req_*  out/in  5100    u_bank2  +4629.1   +84.0     +4807.1   +29.8     +33.6       +5.9
+cache_req_*  out/in  5100    u_bank3  +4630.4   +83.2     +4805.7   +31.6     +34.9       +5.9
+cache_rsp_*  in      5100    u_bank0  +4607.3   +72.9     +4794.6   +19.0     +33.9       +5.1
+cache_rsp_*  in      5100    u_bank1  +4607.9   +72.8     +4792.7   +21.4     +34.3       +5.8
+cache_rsp_*  in      5100    u_bank2  +4606.4   +74.1     +4794.1   +19.7     +32.9       +5.7
+cache_rsp_*  in      5100    u_bank3  +4608.1   +72.5     +4792.9   +21.3     +34.5       +5.5
+scan_in/out  out/in  6000    u_bank0  +4212.0   +318.5    +4572.9   +162.9    +457.7      +135.5
+scan_in/out  out/in  6000    u_bank1  +3929.6   +478.1    +4457.0   +249.7    +203.2      +220.2
+scan_in/out  out/in  6000    u_bank2  +4206.3   +235.4    +4587.6   +130.2    +539.3      +90.1
+scan_in/out  out/in  6000    u_bank3  +4019.1   +431.9    +4479.8   +236.2    +256.9      +184.5
+others       out/in  5000    u_bank0  +2635.1   +319.8    +3854.4   +157.9    -599.0      +95.2
+others       out/in  5000    u_bank1  +2206.0   +336.2    +3650.7   +211.1    -1026.1     +152.3
+others       out/in  5000    u_bank2  +2440.7   +297.9    +3764.6   +153.7    -791.4      +91.1
+others       out/in  5000    u_bank3  +2151.2   +310.3    +3626.4   +185.5    -1080.9     +122.8
 ===========  ======  ======  =======  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            561.3               337.3                561.3                337.3                561.3                337.3
-u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1     335.5      375.8     559.9      231.1     335.5
-u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
-u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
-u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  387.8    562.1      234.9    336.5      387.8     562.1      234.9     336.5      387.8     562.1      234.9     336.5
-all                560.2               335.2                560.2                335.2                560.2                335.2
+riu_top            579.9               360.7                579.9                360.7                579.9                360.7
+u_bank0   386.4    580.9      247.5    362.3      386.4     580.9      247.5     362.3      386.4     580.9      247.5     362.3
+u_bank1   385.4    581.3      245.0    360.2      385.4     581.3      245.0     360.2      385.4     581.3      245.0     360.2
+u_bank2   385.3    579.9      246.9    361.7      385.3     579.9      246.9     361.7      385.3     579.9      246.9     361.7
+u_bank3   385.7    581.5      245.1    360.4      385.7     581.5      245.1     360.4      385.7     581.5      245.1     360.4
+u_fabric  405.2    578.0      258.7    359.7      405.2     578.0      258.7     359.7      405.2     578.0      258.7     359.7
+all                580.6               361.0                580.6                361.0                580.6                361.0
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +5.3 ps cache_req_* u_bank2 func SS
-worst early margin +5.6 ps cache_req_* u_bank3 func SS
+worst late margin -1080.9 ps others u_bank3 shift SS
+worst early margin +5.1 ps cache_rsp_* u_bank0 func FF
 
 .. End of the output of make budgets-table.
 
-The tables are from the final layouts of run S14 at commit a2fe657, the
-release 2.1 build at 909 ps, with the sign-off command's parasitics (run
-R2.1). Slack, margins and clock arrivals are in ps. The func and mbist tables
+The tables are from the final layouts of run S16 at commit 502069e, the
+release 2.2 build at 909 ps, with the sign-off command's parasitics (run
+R2.2). Slack, margins and clock arrivals are in ps. The func and mbist tables
 agree because the two modes have the same constraints at both levels, and
 shift has the func hold figures because the minimum delays are the same.
 
 What the tables show:
 
-* One set of bank budgets holds in all four placements. Every late margin is
-  +5.3 ps or more (``cache_req_*`` of ``u_bank2`` at SS) and every early
-  margin +5.6 ps or more (``cache_req_*`` and ``cache_rsp_*`` of ``u_bank3``
-  at SS), in func, mbist and shift at SS and FF. In release 2.0 (run S12)
-  they were +4.8 and +4.9 ps.
-* ``rsp_valid`` of ``u_bank1`` keeps its budget by +10.6 ps. The top's merge
-  decodes ``rsp_valid`` of each bank into its lane choice and credit counters
-  in the same cycle; its side of that port was 668.1 ps in S10 and 684.1 ps in
-  D8, and the top of S11 took 700.9 ps of the 690 ps (-10.9 ps), with an RVT
-  ``OR3x1`` of the credit count at 54.1 ps on the path. The top's trim put
-  that cell in SLVT (run record T12; in release 2.1 the top's trim stage, run
-  record X1), and the top now takes 679.4 ps.
+* One set of bank budgets holds in all four placements in func and mbist at
+  SS and FF. Every late margin is 0 or more, the least +0.0 ps on
+  ``cache_req_*`` of ``u_bank3`` and +0.1 ps on those of ``u_bank0`` and
+  ``u_bank1``, and every early margin +5.1 ps or more (``cache_rsp_*`` of
+  ``u_bank0``). The cache outputs came out of the top's trim stage just over
+  their budgets: its clock edits moved the register that the port delays
+  count from into the fabric, with 6.6 ps less reconvergence credit on these
+  paths, and its second round gave the ports' buffers SLVT (run record R2.2).
+  In release 2.1 (run S14) the least margins were +5.3 and +5.6 ps.
+* Shift misses: the group "others" holds ``scan_en`` and ``test_mode``, which
+  shift now times, and their 5,000 ps shift budget leaves the top no room for
+  its side from the chip's port, which takes half the period itself. Its late
+  margin is -599.0 to -1,080.9 ps (``u_bank3``). The cache and scan ports have
+  5,100 and 6,000 ps for the same reason; these two need about 6,100 ps. Flat
+  timing closes there with +2,151.2 ps or more, and the miss stands in
+  ``signoff/pending``.
 * Flat timing closes at every port group of every copy.
-* The cache ports keep their budgets by +5.3 ps late and +5.6 ps early or
-  more, and the release outputs their early budgets by +18.0 ps or more.
 * The clock table gives each partition's register mean against the top's
-  own (``riu_top``): at SS from -2.2 ps (``u_bank1``) to +0.8 ps
-  (``u_fabric``), at FF from -3.1 ps (``u_bank1``) to -0.8 ps
-  (``u_fabric``), within the aim of 5 ps (from the unrounded means; the
-  table's columns are rounded). Before the top's trim stage ``u_bank0`` and
-  ``u_fabric`` lay 6.6 and 6.7 ps early at SS, as in S11; the stage resized
-  the delay cells in front of their clock pins against flat timing of the
-  same build (run record X1).
+  own (``riu_top``): at SS from +0.0 to +1.6 ps (``u_bank3``), with the fabric
+  at -1.9 ps, and at FF from -1.0 ps (``u_fabric``) to +1.6 ps
+  (``u_bank0``), within the aim of 5 ps. Before the top's ECO clock round the open
+  extraction put the banks 7.3 to 14.3 ps early at SS (run record R2.2).
 
 The tables are written by ``make budgets-table`` into
 ``build/checks/bank_port_slack.txt``, and the text between the two comments
@@ -791,8 +790,8 @@ Group            Ports                                                     Timed
 others           ``rst_n`` (in)                                            every mode
 ===============  ========================================================  ==========
 
-As for the bank, "others" also holds ``scan_en`` and ``test_mode``, which no
-mode times. The fabric's table is written into
+As for the bank, "others" also holds ``scan_en`` and ``test_mode``, which
+only shift times. The fabric's table is written into
 ``build/checks/fabric_port_slack.txt``, and the text between the two comments
 below is that file whole.
 
@@ -804,85 +803,86 @@ below is that file whole.
 Ports       Dir     Budget   Instance  func SS  func SS  func FF  func FF  func late  func early
                                        setup    hold     setup    hold     margin     margin
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
-fab_*       out/in  565/626  u_fabric  +21.1    +32.0    +154.7   +12.2    +9.4       +8.4
-req0_*      out     600      u_fabric  +352.2   +132.8   +617.1   +61.6    +251.3     +19.9
-req1_*      out     600      u_fabric  +246.3   +165.1   +569.2   +76.7    +150.5     +37.4
-req_credit  in      600      u_fabric  +285.0   +188.3   +590.6   +79.2    +199.3     +65.1
-rsp0_*      in      600      u_fabric  +214.7   +350.9   +551.2   +164.6   +106.3     +144.2
-rsp1_*      in      600      u_fabric  +211.1   +339.3   +546.2   +166.3   +104.9     +150.1
-rsp_credit  out     600      u_fabric  +143.9   +290.8   +504.1   +138.9   +44.8      +101.0
-release_*   in      600      u_fabric  +236.6   +325.8   +511.1   +185.8   +121.9     +161.5
-bank_error  in      600      u_fabric  +322.0   +276.0   +598.5   +125.2   +212.6     +107.2
-mbist_*     out/in  600      u_fabric  +516.4   +103.6   +705.0   +50.2    +414.0     +17.6
-others      in      600      u_fabric  +493.2   +204.8   +672.4   +108.1   +440.2     +75.1
+fab_*       out/in  565/626  u_fabric  +14.7    +34.5    +149.0   +11.6    +3.0       +7.8
+req0_*      out     600      u_fabric  +362.8   +153.7   +629.2   +65.8    +261.9     +24.1
+req1_*      out     600      u_fabric  +277.9   +162.7   +584.8   +79.4    +186.4     +33.6
+req_credit  in      600      u_fabric  +282.2   +261.8   +588.2   +121.6   +182.6     +101.2
+rsp0_*      in      600      u_fabric  +205.1   +351.9   +556.1   +166.3   +98.0      +147.8
+rsp1_*      in      600      u_fabric  +208.3   +351.8   +545.7   +170.6   +90.9      +154.7
+rsp_credit  out     600      u_fabric  +140.5   +335.8   +516.1   +155.2   +45.2      +116.3
+release_*   in      600      u_fabric  +163.7   +320.4   +521.2   +173.6   +56.8      +161.0
+bank_error  in      600      u_fabric  +267.5   +284.1   +575.5   +138.1   +158.1     +120.3
+mbist_*     out/in  600      u_fabric  +409.6   +142.2   +636.8   +67.7    +306.6     +37.3
+others      in      600      u_fabric  +222.9   +443.8   +488.6   +275.6   +169.9     +242.6
 ==========  ======  =======  ========  =======  =======  =======  =======  =========  ==========
 
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 Ports       Dir     Budget   Instance  mbist SS  mbist SS  mbist FF  mbist FF  mbist late  mbist early
                                        setup     hold      setup     hold      margin      margin
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*       out/in  565/626  u_fabric  +21.1     +32.0     +154.7    +12.2     +9.4        +8.4
-req0_*      out     600      u_fabric  +352.2    +132.8    +617.1    +61.6     +251.3      +19.9
-req1_*      out     600      u_fabric  +246.3    +165.1    +569.2    +76.7     +150.5      +37.4
-req_credit  in      600      u_fabric  +285.0    +188.3    +590.6    +79.2     +199.3      +65.1
-rsp0_*      in      600      u_fabric  +214.7    +350.9    +551.2    +164.6    +106.3      +144.2
-rsp1_*      in      600      u_fabric  +211.1    +339.3    +546.2    +166.3    +104.9      +150.1
-rsp_credit  out     600      u_fabric  +143.9    +290.8    +504.1    +138.9    +44.8       +101.0
-release_*   in      600      u_fabric  +236.6    +325.8    +511.1    +185.8    +121.9      +161.5
-bank_error  in      600      u_fabric  +322.0    +276.0    +598.5    +125.2    +212.6      +107.2
-mbist_*     out/in  600      u_fabric  +516.4    +103.6    +705.0    +50.2     +414.0      +17.6
-others      in      600      u_fabric  +493.2    +204.8    +672.4    +108.1    +440.2      +75.1
+fab_*       out/in  565/626  u_fabric  +14.7     +34.5     +149.0    +11.6     +3.0        +7.8
+req0_*      out     600      u_fabric  +362.8    +153.7    +629.2    +65.8     +261.9      +24.1
+req1_*      out     600      u_fabric  +277.9    +162.7    +584.8    +79.4     +186.4      +33.6
+req_credit  in      600      u_fabric  +282.2    +261.8    +588.2    +121.6    +182.6      +101.2
+rsp0_*      in      600      u_fabric  +205.1    +351.9    +556.1    +166.3    +98.0       +147.8
+rsp1_*      in      600      u_fabric  +208.3    +351.8    +545.7    +170.6    +90.9       +154.7
+rsp_credit  out     600      u_fabric  +140.5    +335.8    +516.1    +155.2    +45.2       +116.3
+release_*   in      600      u_fabric  +163.7    +320.4    +521.2    +173.6    +56.8       +161.0
+bank_error  in      600      u_fabric  +267.5    +284.1    +575.5    +138.1    +158.1      +120.3
+mbist_*     out/in  600      u_fabric  +409.6    +142.2    +636.8    +67.7     +306.6      +37.3
+others      in      600      u_fabric  +222.9    +443.8    +488.6    +275.6    +169.9      +242.6
 ==========  ======  =======  ========  ========  ========  ========  ========  ==========  ===========
 
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 Ports        Dir     Budget  Instance  shift SS  shift SS  shift FF  shift FF  shift late  shift early
                                        setup     hold      setup     hold      margin      margin
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
-fab_*        out/in  5100    u_fabric  +4655.6   +32.0     +4795.6   +12.2     +33.4       +8.4
-req0_*       out     5000    u_fabric  +9443.2   +132.8    +9708.1   +61.6     +4651.3     +19.9
-req1_*       out     5000    u_fabric  +9337.3   +165.1    +9660.2   +76.7     +4550.5     +37.4
-req_credit   in      5000    u_fabric  +9376.0   +188.3    +9681.6   +79.2     +4599.3     +65.1
-rsp0_*       in      5000    u_fabric  +9305.6   +350.9    +9642.2   +164.6    +4506.3     +144.2
-rsp1_*       in      5000    u_fabric  +9302.1   +339.3    +9637.2   +166.3    +4504.9     +150.1
-rsp_credit   out     5000    u_fabric  +9234.9   +290.8    +9595.1   +138.9    +4444.8     +101.0
-release_*    in      5000    u_fabric  +9327.6   +325.8    +9602.1   +185.8    +4521.9     +161.5
-bank_error   in      5000    u_fabric  +9413.0   +276.0    +9689.5   +125.2    +4612.6     +107.2
-mbist_*      out/in  5000    u_fabric  +9607.4   +103.6    +9796.0   +50.2     +4814.0     +17.6
-scan_in/out  out/in  6000    u_fabric  +4348.0   +83.1     +4658.2   +32.0     +820.5      +10.4
-others       in      5000    u_fabric  +9584.2   +204.8    +9763.4   +108.1    +4840.2     +75.1
+fab_*        out/in  5100    u_fabric  +4655.7   +34.5     +4790.0   +11.6     +27.0       +7.8
+req0_*       out     5000    u_fabric  +9453.8   +153.7    +9720.2   +65.8     +4661.9     +24.1
+req1_*       out     5000    u_fabric  +9368.9   +162.7    +9675.8   +79.4     +4586.4     +33.6
+req_credit   in      5000    u_fabric  +9373.2   +261.8    +9679.2   +121.6    +4582.6     +101.2
+rsp0_*       in      5000    u_fabric  +9296.1   +351.9    +9647.1   +166.3    +4498.0     +147.8
+rsp1_*       in      5000    u_fabric  +9299.3   +351.8    +9636.7   +170.6    +4490.9     +154.7
+rsp_credit   out     5000    u_fabric  +9231.5   +335.8    +9607.1   +155.2    +4445.2     +116.3
+release_*    in      5000    u_fabric  +9254.7   +320.4    +9612.2   +173.6    +4456.8     +161.0
+bank_error   in      5000    u_fabric  +9358.5   +284.1    +9666.5   +138.1    +4558.1     +120.3
+mbist_*      out/in  5000    u_fabric  +9500.6   +142.2    +9727.8   +67.7     +4706.6     +37.3
+scan_in/out  out/in  6000    u_fabric  +4313.5   +87.6     +4642.2   +32.3     +801.3      +10.7
+others       in      5000    u_fabric  +3622.3   +200.0    +4298.7   +88.2     -259.5      +41.1
 ===========  ======  ======  ========  ========  ========  ========  ========  ==========  ===========
 
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 Clock     func SS  func SS    func FF  func FF    mbist SS  mbist SS   mbist FF  mbist FF   shift SS  shift SS   shift FF  shift FF
           pin      registers  pin      registers  pin       registers  pin       registers  pin       registers  pin       registers
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
-riu_top            561.3               337.3                561.3                337.3                561.3                337.3
-u_bank0   375.8    559.9      231.1    335.5      375.8     559.9      231.1     335.5      375.8     559.9      231.1     335.5
-u_bank1   378.3    559.0      230.5    334.2      378.3     559.0      230.5     334.2      378.3     559.0      230.5     334.2
-u_bank2   375.6    559.7      231.1    335.5      375.6     559.7      231.1     335.5      375.6     559.7      231.1     335.5
-u_bank3   379.2    561.2      230.6    334.5      379.2     561.2      230.6     334.5      379.2     561.2      230.6     334.5
-u_fabric  387.8    562.1      234.9    336.5      387.8     562.1      234.9     336.5      387.8     562.1      234.9     336.5
-all                560.2               335.2                560.2                335.2                560.2                335.2
+riu_top            579.9               360.7                579.9                360.7                579.9                360.7
+u_bank0   386.4    580.9      247.5    362.3      386.4     580.9      247.5     362.3      386.4     580.9      247.5     362.3
+u_bank1   385.4    581.3      245.0    360.2      385.4     581.3      245.0     360.2      385.4     581.3      245.0     360.2
+u_bank2   385.3    579.9      246.9    361.7      385.3     579.9      246.9     361.7      385.3     579.9      246.9     361.7
+u_bank3   385.7    581.5      245.1    360.4      385.7     581.5      245.1     360.4      385.7     581.5      245.1     360.4
+u_fabric  405.2    578.0      258.7    359.7      405.2     578.0      258.7     359.7      405.2     578.0      258.7     359.7
+all                580.6               361.0                580.6                361.0                580.6                361.0
 ========  =======  =========  =======  =========  ========  =========  ========  =========  ========  =========  ========  =========
 
-worst late margin +9.4 ps fab_* u_fabric func SS
-worst early margin +8.4 ps fab_* u_fabric func FF
+worst late margin -259.5 ps others u_fabric shift SS
+worst early margin +7.8 ps fab_* u_fabric func FF
 
 .. End of the output of make budgets-table for the fabric.
 
-The table is from run S14 (a clean build of commit a2fe657), the release 2.1
+The table is from run S16 (a clean build of commit 502069e), the release 2.2
 build at 909 ps, with the fabric's budgets of the section "Budgets at
 909 ps", timed with the parasitics of the sign-off runs of ``riu_bank``,
-``riu_fabric`` and ``riu_top`` (run R2.1). Slack, margins and clock arrivals
-are in ps.
+``riu_fabric`` and ``riu_top``. Slack, margins and clock arrivals are in ps.
 
 What the table shows:
 
-* Every margin of every fabric group is 0 or more, in func, mbist and shift
-  at SS and FF. The worst late margin is +9.4 ps and the worst early margin
-  +8.4 ps, both on ``fab_*``, the link whose budgets take the fabric's room
-  (section "Budgets at 909 ps"); in S12 they were +8.1 and +9.2 ps, and in
-  S11 +5.3 and +9.5 ps, with the fabric's registers 6.7 ps early at SS.
+* Every margin of every fabric group is 0 or more in func and mbist at SS and
+  FF. The worst late margin is +3.0 ps and the worst early margin +7.8 ps,
+  both on ``fab_*``, the link whose budgets take the fabric's room (section
+  "Budgets at 909 ps"); in S14 they were +9.4 and +8.4 ps on the same fabric
+  layout, so the new top's side of the link took 6.4 ps more.
+* In shift the group "others" (``scan_en``, ``test_mode``) misses by 259.5 ps
+  late, as the bank's does (above).
 * Flat timing closes at every group.
 
 The comparison below is that of release 1.3 with release 1.2, from runs S8

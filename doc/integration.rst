@@ -98,30 +98,31 @@ It balances the top's own registers against the partitions' registers, which
 it reaches through delay cells in front of each partition's clock pin, so the
 chip sees one clock pin with one insertion delay. We take the insertion delay
 as the mean clock arrival of the registers, midway between early and late.
-Flat timing of the final layouts of run S14 (release 2.1), with a
+Flat timing of the final layouts of run S16 (release 2.2), with a
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, gives (clock table of ``make
-budgets-table``, run R2.1):
+budgets-table``, run R2.2):
 
 =============================================  ========  ========
 Point                                          SS        FF
 =============================================  ========  ========
-Insertion delay, all registers                 560.2 ps  335.2 ps
-The top's own registers                        561.3 ps  337.3 ps
-``u_bank0`` first clock buffer                 375.8 ps  231.1 ps
-``u_bank1`` first clock buffer                 378.3 ps  230.5 ps
-``u_bank2`` first clock buffer                 375.6 ps  231.1 ps
-``u_bank3`` first clock buffer                 379.2 ps  230.6 ps
-``u_fabric`` first clock buffer                387.8 ps  234.9 ps
+Insertion delay, all registers                 580.6 ps  361.0 ps
+The top's own registers                        579.9 ps  360.7 ps
+``u_bank0`` first clock buffer                 386.4 ps  247.5 ps
+``u_bank1`` first clock buffer                 385.4 ps  245.0 ps
+``u_bank2`` first clock buffer                 385.3 ps  246.9 ps
+``u_bank3`` first clock buffer                 385.7 ps  245.1 ps
+``u_fabric`` first clock buffer                405.2 ps  258.7 ps
 =============================================  ========  ========
 
 The register counts include the spare flops, which hang on the clock tree
-but are in no scan chain. At SS the partitions' registers lie from 2.2 ps
-early (``u_bank1``) to 0.8 ps late (``u_fabric``) against the top's mean,
-and at FF from 3.1 ps (``u_bank1``) to 0.8 ps (``u_fabric``) early, as the
-Partition budgets document gives them with the partitions' latency; the aim
-is 5 ps. The top's trim stage resized the delay cells in front of
-``u_bank0``'s and ``u_fabric``'s clock pins against flat timing of the same
-build (run record X1); before it, those two lay 6.6 and 6.7 ps early at SS. The figures are the same in every mode. Flat timing at TT was not
+but are in no scan chain. At SS the partitions' registers lie from 1.9 ps
+early (``u_fabric``) to 1.6 ps late (``u_bank3``) against the top's mean,
+and at FF from 1.0 ps early (``u_fabric``) to 1.6 ps late (``u_bank0``), as
+the Partition budgets document gives them with the partitions' latency; the
+aim is 5 ps. The top's ECO stage balanced the delay cells in front of the
+partitions' clock pins on the open extraction, and its trim stage resized
+four of them against flat timing of the same build (run record R2.2); before
+the ECO stage's clock round the banks lay 7.3 to 14.3 ps early at SS. The figures are the same in every mode. Flat timing at TT was not
 run. Release 1.3's tree (run S10) had an insertion delay of 498.1 ps at SS
 and 300.0 ps at FF; the top of release 2.0 was synthesized and laid out
 again at 909 ps, and its tree is longer.
@@ -187,11 +188,11 @@ Reset, scan, test and BIST ports    454.5 ps     454.5 ps
 ==================================  ===========  ============
 
 The delays count from the clock arrival of the top's register nearest the
-mean of the top's own registers (561.3 ps at SS and 337.3 ps at FF, see
+mean of the top's own registers (579.9 ps at SS and 360.7 ps at FF, see
 "Clock"), and the minimum of each is 0. The unit is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 4.0 fF on every output. Flat
-timing of the final layouts of run S14 at 909 ps with these budgets passes in
-every mode at SS and FF, with +21.1 ps of setup and +8.9 ps of hold at worst.
+timing of the final layouts of run S16 at 909 ps with these budgets passes in
+every mode at SS and FF, with +14.7 ps of setup and +9.1 ps of hold at worst.
 
 Two inputs have no register at the unit's pin and go straight into logic, so
 a late arrival on them takes time from the unit's own path:
@@ -429,7 +430,9 @@ the others at 1.1 GHz (release 2.0), 4.0 mW and 2.0 mW at 1.0 GHz (release
 1.3). The cells' power is that of the ``workload`` run, func mode at TT, of
 run S12 for 1.1 GHz and of run S10 for 1.0 GHz. Run S14 (release 2.1) gives
 the S12 figures within 0.01 mW, since its partitions are S12's and its top
-differs only in the trim's cells:
+differs only in the trim's cells. Run S16 (release 2.2) gives the unit's
+cells 27.8 mW against 26.8 mW (``make power-split``), so the unit's budget at
+1.1 GHz is 124.6 mW:
 
 =======================  =========  =========  =========  =========
 Level                    Budget,    Sign-off,  Budget,    Sign-off,
@@ -532,11 +535,12 @@ The following were not checked, or were checked and failed:
   unit's mean clock arrival. The partners' own paths, the chip's clock
   source and its skew to the unit were not modelled.
 * The partitions' budgets are measured against the top's side in flat
-  timing, in the Partition budgets document. In run S14 (release 2.1) every
+  timing, in the Partition budgets document. In run S16 (release 2.2) every
   port group of the fabric and of all four bank copies keeps its budgets in
-  func, mbist and shift at SS and FF, the bank's with +5.3 ps or more late and
-  +5.6 ps or more early, the fabric's with +9.4 ps or more late and +8.4 ps or
-  more early.
+  func and mbist at SS and FF, the bank's with +0.0 ps or more late and
+  +5.1 ps or more early, the fabric's with +3.0 ps or more late and +7.8 ps or
+  more early. In shift ``scan_en`` and ``test_mode`` miss their 5,000 ps
+  budgets by up to 1,080.9 ps at the banks and 259.5 ps at the fabric.
 * The reserved M7 tracks were counted in the routed DEF for these notes.
   Sign-off has no check of them.
 * Scan is checked by a shift through every chain of the final netlists in

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Fergus-RIU has had six releases. Each is built from a clean checkout of its build commit into an empty
+Fergus-RIU has had seven releases. Each is built from a clean checkout of its build commit into an empty
 build folder by ``make -j2 signoff SIGNOFF_ARGS=--record`` (the build run), and released from that build
 by ``make views`` and ``signoff run --release`` at every level (the release run). Each release run has a
 record with the sign-off verdicts and report excerpts. Figures below are sign-off's unless another check
@@ -16,6 +16,12 @@ is named, slack is in ps at SS for setup and at FF for hold, and each figure nam
      - build run
      - release run and record
      - levels signed off
+   * - 2.2
+     - 502069e
+     - 909 ps
+     - S16
+     - `R2.2: the response window, three checks and the top's trim <../runs/r2_2_release.rst>`__
+     - ``riu_bank``, ``riu_fabric``, ``riu_top``
    * - 2.1
      - a2fe657
      - 909 ps
@@ -69,6 +75,105 @@ testbench and pass ``lock``. Releases 1.2 and 1.1 rebuild as runs S8 and S7 did,
 records stand. Release 1.0 shares release 1.1's RTL and testbench, so its sign-off would fail ``lock`` in
 the same way. This follows from the testbench and was not run, since release 1.0 was not signed off
 again after the lock changed.
+
+Release 2.2
+-----------
+
+Release 2.2 is built from commit 502069e as run S16 and released as run R2.2. It keeps release 2.1's
+function, registers, ID, testbench, outlines, pins and period, and changes against it:
+
+* **The bank's response window (RTL).** A fill beat or an acknowledge that the bank sampled at the edge
+  that loaded its cache request, or at the next edge, at which the slice samples the request, was taken
+  as that request's answer: a stray fill beat ended the fill with its data and a stray acknowledge freed
+  the page write's id early. The line handler now drops and counts such a response (Interface
+  specification, "Responses"), from registers of its own, so that the request register still drives only
+  the port. A unit bench of the line handler (``make check-response-window``, in CI) drives such
+  responses at both edges and fails on the release 2.1 handler. The bank is laid out again, and with it
+  the top; the fabric's layout is release 2.1's.
+* **SRAM path slack on the clock tree.** ``make check-sram-slack`` propagates the clocks from the tree
+  stage on, so that each macro's clock buffer and the leaves' skew count, and shows a second bad input, a
+  late clock cell in front of one macro, that only such a check sees. Release 2.1's figures (+57.1 and
+  +88.8 ps) were taken with ideal clocks.
+* **The test ports in shift.** The shift constraints no longer hold ``scan_en`` and ``test_mode`` by case
+  analysis, so shift times them from their ports at 10 ns into every SE pin and the macros' enables.
+* **One unconstrained endpoint fails CI.** The flow checks read the singular line of ``check_setup`` as
+  well as the plural, and ``make flow-checks-fail`` has a second bad input with exactly one free output.
+* **The top's flow.** Hold is repaired ahead of setup at the top's global route, the ECO stage balances
+  the partitions' clocks by the open extraction before its other rounds, and the trim stage runs a second
+  round on its own result, in which a port buffer may take SLVT. The trials that showed each cause are in
+  the release record.
+* **Documents.** The Interface document states the rules that the design keeps where it was silent or
+  wrong (the response window, the error counters' timing against reads and clears, ``fab_in_ready`` and
+  the credits after reset, dirty lines, held flits), and the specification's page-write rate is derived
+  from the banks' issue slots.
+
+Run S16 built commit 502069e from an empty folder. ``make -j2 signoff SIGNOFF_ARGS=--record`` laid out
+every level and signed off the partitions; the top's sign-off run was then started by hand with the same
+command at 12 cores, and ``make checks`` and the scan shift followed. Commit 502069e still held release
+2.1's scan chain map, so ``make check-maps`` and the scan shift failed on the bank's new chains; with the
+map written again from S16 (commit a3d1fd0) both pass on the same build. The hand-off views were written
+with the view scripts of commit c33f702, which read the open extraction. The release runs (R2.2) ran on
+the S16 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, run S14
+     - release 2.2, run S16
+   * - ``riu_bank`` setup / hold
+     - +31.3 / +9.1
+     - +38.3 / +9.6
+   * - ``riu_fabric`` setup / hold
+     - +10.9 / +3.2
+     - +10.9 / +3.2 (the same layout)
+   * - ``riu_top`` setup / hold
+     - +23.0 / +9.0
+     - +19.6 / +9.1
+   * - flat timing setup / hold
+     - +21.1 / +8.9
+     - +14.7 / +9.1
+   * - SRAM path slack, bank / fabric
+     - +57.1 / +88.8 (ideal clocks)
+     - +60.5 / +91.9 (on the clock tree)
+   * - partition clocks at the top's mean, SS / FF
+     - -2.2 to +0.8 / -3.1 to -0.8 ps
+     - -1.9 to +1.6 / -1.0 to +1.6 ps
+   * - worst bank budget margin, late / early, func and mbist
+     - +5.3 / +5.6
+     - +0.0 / +5.1
+   * - worst fabric budget margin, late / early, func and mbist
+     - +9.4 / +8.4
+     - +3.0 / +7.8
+   * - budget margin of ``scan_en`` and ``test_mode`` in shift
+     - not timed
+     - -1,080.9 (bank), -259.5 (fabric): missed
+   * - views against flat timing, func and mbist
+     - within 3.7 ps
+     - within 6.5 ps
+   * - the top's trim
+     - one round: three delay cells and one SLVT cell
+     - ECO clock round (a delay cell added at two banks, all resized), trim round 1: four delay cells;
+       round 2: 19 port buffers in SLVT
+   * - SLVT share, worst level
+     - 5.7% (top)
+     - 6.7% (top)
+   * - scan flops at the top, longest chain
+     - 30,040, 261
+     - 30,104, 262
+   * - power at the workload, TT, sign-off (unit)
+     - 226.0 mW
+     - 227.1 mW: cells 27.8, SRAM views 111.3, limits' macro power 88.0
+   * - chip's budget at 1.1 GHz (unit)
+     - 123.6 mW
+     - 124.6 mW
+   * - DRC draws a level
+     - three (seeds 0, 1, 2)
+     - one (seed 0); seeds 1 and 2 not run
+
+Every other target of the grade stands as in release 2.1's table below, with the figures of S16: the
+bench's throughput, latency and MBIST figures are the same, and the outlines and pins are unchanged.
+
 
 Release 2.1
 -----------

@@ -693,3 +693,135 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
      - 0
      -
      - `Release 2.1 <r2_1_release.rst>`_
+   * - Y1
+     - 1fe7715 sources, first form of the window
+     - riu_bank, riu_fabric, riu_top
+     - trial: layouts; top stopped at global route (setup repair taken back for hold)
+     - +27.9 / +9.8 / -161.7 (top: global route)
+     -
+     - +10.0 / +3.4 / - FF
+     - 0 physical
+     -
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y2
+     - as Y1 with the window's own registers, hold first at global route at every level
+     - riu_bank, riu_fabric, riu_top
+     - trial: layouts; trim stopped on a fabric output over its budget
+     - +29.1 / +8.4 / +22.4 (top: route)
+     - 0
+     - +4.7 / +3.9 / +10.4 FF
+     - 0 physical
+     -
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y3
+     - as Y2, hold first at the top only
+     - riu_top
+     - trial: tree, route, ECO; trim stopped (u_bank0 -18.10 / -8.84 ps, best 6.64 ps)
+     - +21.8 (ECO stage)
+     - 0
+     - +9.4 FF
+     - 0 physical
+     -
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y4
+     - as Y3 with a clock round through the ECO rounds' reroute
+     - riu_top
+     - trial: ECO stage stopped, 12 clock nets open
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y5
+     - as Y3 with the clock round through the small-edit session
+     - riu_top
+     - trial: ECO clock round kept (worst partition 14.3 to 2.7 ps); trim check found 18 cache_req ports 0.01 to 0.62 ps over budget
+     - +18.0 (trim stage)
+     - 0
+     - +9.4 FF
+     - 0 physical
+     - 0 router markers
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y6 to Y9
+     - as Y5 with the trim's data search changed
+     - riu_top
+     - trials: trim stage; the same 18 misses (Y6, Y7), a second round stopped on the port buffers (Y8, Y9)
+     - +18.0 (trim stage)
+     - 0
+     - +9.4 FF
+     - 0 physical
+     - 0 router markers
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - Y10
+     - b354a7b's flow on the trials' build
+     - riu_top
+     - trial: tree, route, ECO, two trim rounds; trim PASS (partitions -1.94 to +1.64 ps)
+     - +18.0 (trim stage)
+     - 0
+     - +9.4 FF
+     - 0 physical
+     - 0 router markers
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - S15
+     - b354a7b
+     - riu_bank, riu_fabric, riu_top
+     - clean build; layouts as Y10, fabric SIGNOFF PASS; stopped in the bank's sign-off (CI on b354a7b failed lock on the testbench)
+     - +28.8 / +9.8 / +18.0 (flow)
+     - 0
+     - +9.8 / +3.4 / +9.4 FF (flow)
+     - 0 physical
+     -
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - S16
+     - 502069e
+     - riu_bank
+     - clean build, sign-off, SIGNOFF PASS at 909 ps
+     - +38.3
+     - 0
+     - +9.6 FF
+     - 0 physical
+     - 0
+     - 4793
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - S16
+     - 502069e
+     - riu_fabric
+     - clean build, sign-off, SIGNOFF PASS at 909 ps (release 2.1's layout)
+     - +10.9
+     - 0
+     - +3.2 FF
+     - 0 physical
+     - 0
+     - 2068
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - S16
+     - 502069e
+     - riu_top
+     - clean build with the ECO clock round and two trim rounds, sign-off (by hand at 12 cores), SIGNOFF PASS at 909 ps
+     - +19.6
+     - 0
+     - +9.1 FF
+     - 0 physical
+     - 0
+     - 1784
+     - `Release 2.2 <r2_2_release.rst>`_
+   * - R2.2
+     - 502069e (S16 build)
+     - riu_bank, riu_fabric, riu_top
+     - RELEASE_ROW
+     - +38.3 / +10.9 / +19.6 (sign-off)
+     - 0
+     - +9.6 / +3.2 / +9.1 FF (sign-off)
+     - 0 physical
+     - 0
+     -
+     - `Release 2.2 <r2_2_release.rst>`_
