@@ -817,7 +817,7 @@ run S6 on it is the sign-off command's ``cell_area_um2``, the top's own cells on
    * - R2.2
      - 502069e (S16 build)
      - riu_bank, riu_fabric, riu_top
-     - RELEASE_ROW
+     - release run, SIGNOFF PASS at every level (29, 29, 30 passed)
      - +38.3 / +10.9 / +19.6 (sign-off)
      - 0
      - +9.6 / +3.2 / +9.1 FF (sign-off)

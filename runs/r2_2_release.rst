@@ -193,11 +193,15 @@ new bank netlist (commit 7e65d70).
      parasitics from SS.spef; u_data_ram0.u_macro out: -88.8 ps
    FAIL unconstrained endpoints: 1
 
-Release run R2.2 on the S16 build:
+Release run R2.2 on the S16 build (``signoff run signoff/LEVEL.toml --release``, the top's at 10 cores,
+the bank's restarted at 8 cores after a start at one):
 
 .. code-block:: text
 
-   RELEASE_LINES
+   SIGNOFF PASS riu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riu_fabric: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s      (each level, against S16's recorded figures)
 
 ``make views`` wrote 19 files a level, 57 in all, with the view scripts of commit c33f702. ``make
 view-vs-flat``, ``make budgets-table``, ``make power-split`` and ``make pictures`` ran on the build; their
