@@ -169,7 +169,7 @@ the S16 build.
      - 124.6 mW
    * - DRC draws a level
      - three (seeds 0, 1, 2)
-     - one (seed 0); seeds 1 and 2 not run
+     - three at the bank and the fabric; one (seed 0) at the top, whose seeds 1 and 2 were not run
 
 Every other target of the grade stands as in release 2.1's table below, with the figures of S16: the
 bench's throughput, latency and MBIST figures are the same, and the outlines and pins are unchanged.

@@ -237,8 +237,9 @@ top     +18.0 / +9.4 ps (trim)           +19.6 / +9.1 ps
 What was not run
 ----------------
 
-DRC checked one draw of windows a level (seed 0, in S16 and again in R2.2); the extra draws of seeds 1
-and 2 that release 2.1 ran were not run for 2.2. Flat timing at TT was not run. The trials' layouts were
+DRC drew seeds 1 and 2 beside seed 0 at the bank (42 of 208 windows each) and the fabric (36 of 100), and
+all passed; at the top only seed 0 ran (327 of 1,632 windows, in S16 and again in R2.2), and its seeds 1
+and 2 were not run for time. The rest of each die was not checked by the deck. Flat timing at TT was not run. The trials' layouts were
 not signed off. The top-level testbench has no stray-response case, since it is the specification's locked
 copy; the unit bench stands in for it.
 

@@ -71,7 +71,7 @@ The full table is in [Releases](doc/releases.rst), and the detail behind a row i
 | partition clocks | 5 ps from the top's mean | -1.9 to +1.6 ps | [S16](doc/budgets.rst) | met |
 | top's trim | from its own build | ECO clock round and two trim rounds close S16 | [R2.2](runs/r2_2_release.rst) | met |
 | views against flat | 5 ps, func and mbist | within 6.5 ps (bank's cache ports) | [R2.2](doc/handoff.rst) | missed by 1.5 ps |
-| DRC draws | three a level | fabric: seeds 0, 1 and 2 pass; bank and top: seed 0 (S16 and R2.2) | [R2.2](runs/r2_2_release.rst) | not met |
+| DRC draws | three a level | bank and fabric: seeds 0, 1 and 2 pass; top: seed 0 only (S16 and R2.2) | [R2.2](runs/r2_2_release.rst) | not met at the top |
 | cells | about 124,000 | about 110,700 after synthesis | [S16](doc/releases.rst) | recorded |
 
 ## Sign-off
@@ -112,8 +112,8 @@ The full table is in [Releases](doc/releases.rst), and the detail behind a row i
 - The fabric's link keeps +3.0 ps of late margin over the new top's side, not 5 ps (+9.4 ps in release 2.1
   on the same fabric layout); that side has moved by up to 19 ps between tops. [Budgets](doc/budgets.rst)
 - The budgets come from working tops of 2.0 and 1.3; the release's top is checked by `make budgets-table` only. [Budgets](doc/budgets.rst)
-- DRC checks sampled windows: three draws for the fabric, one for the bank and the top in release 2.2 (their
-  seeds 1 and 2 were not run), and DRC repair acts on listed markers only. [R2.2](runs/r2_2_release.rst)
+- DRC checks sampled windows: three draws for the bank and the fabric, one for the top in release 2.2 (its
+  seeds 1 and 2 were not run for time), and DRC repair acts on listed markers only. [R2.2](runs/r2_2_release.rst)
 - Flat timing at TT was not run. [R2.2](runs/r2_2_release.rst)
 - A saturated error counter is checked only in the reference model; the clear's sweep rests on an idle
   link's latencies. [Verification](doc/verification.rst)
