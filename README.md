@@ -19,8 +19,8 @@ DEF (`make pictures`) and committed as generated.
 
 Release 2.2 is a clean checkout of 502069e built by `make -j2 signoff SIGNOFF_ARGS=--record` (run S16)
 and released from that build (run R2.2). SIGNOFF PASS stands at `riu_bank`, `riu_fabric` and `riu_top`,
-each with its goal of `period_ns` at most 0.909. One own target is missed and stands in `signoff/pending`:
-the partitions' shift budgets of `scan_en` and `test_mode` (below). The figures here come from S16 and R2.2
+each with its goal of `period_ns` at most 0.909. Two own targets are missed and stand in `signoff/pending`:
+the partitions' shift budgets of `scan_en` and `test_mode`, and the views' 5 ps against flat timing (below). The figures here come from S16 and R2.2
 at 502069e. The commits after it write the scan chain map again from S16 (a3d1fd0), have the hand-off
 views read the open extraction (c33f702, with which R2.2's `make views` ran), add the line handler's unit
 testbench with its make targets and CI step, let the flat timing check's bad input name its driver by form
