@@ -82,7 +82,7 @@ The full table is in [Releases](doc/releases.rst), and the detail behind a row i
 | riu_fabric | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 | riu_top | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-`make checks` and the scan shift pass on S16's build with the scan map written again from it (commit a3d1fd0); against release 2.1's map, which the build commit still held, `make check-maps` and the scan shift failed on the bank's new chains. The top's sign-off run was started by hand with the Makefile's command at 12 cores in place of 6. CI: 19 passed, 0 failed, 1,044 s at 8cbec86. The recorded figures are in `runs/signoff.csv` and every run is in the
+`make checks` and the scan shift pass on S16's build with the scan map written again from it (commit a3d1fd0); against release 2.1's map, which the build commit still held, `make check-maps` and the scan shift failed on the bank's new chains. The top's sign-off run was started by hand with the Makefile's command at 12 cores in place of 6. CI: 19 passed, 0 failed, 955 s at a79852e (clean clone, empty environment and HOME); later commits change documents and `signoff/pending` only. The recorded figures are in `runs/signoff.csv` and every run is in the
 [table of runs](runs/README.rst).
 
 ## Open items
